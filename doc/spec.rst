@@ -1,0 +1,469 @@
+==========================================================
+hannayite-int: INT Hop-Latency Aggregation Engine
+==========================================================
+
+.. sectnum::
+
+Design
+======
+
+The engine takes in-band telemetry (INT) records from the INT sink of a
+carrier switch, keeps hop-latency histograms for up to 1,024 flows, and
+exports a flow's statistics to the CPU-port collector when the flow is
+evicted by a hash collision, aged out by the sweeper or flushed by
+software. It is built in ASAP7 as two hardened levels that both close at
+943 ps (1.06 GHz) at the SS corner, 0.63 V and 100 C:
+
+* ``hla_slice``, the flow slice, instantiated four times. Each slice holds
+  256 flow slots (two ways of 128 sets) and one sketch bank per hop.
+* ``hla_top``, the shared top. It holds the ingress port, the latency and
+  hash front end, the distributor, the key store, the export merger, the
+  sweeper, the register file, memory BIST control and the TAP.
+
+Every record is sent to exactly one slice, chosen by its flow hash, and
+each slice accepts one record every two cycles on its own. The engine
+therefore sustains one record every two cycles (530 M records/s) even when
+every flow hashes to the same slice.
+
+The engine behaves as if the records and sweeper operations sent to one
+slice were applied one at a time, in the order in which they were
+accepted. The pipelines, their forwarding paths and the credit loops are
+built so that no interleaving changes a result. The reference model
+``tb/hla_model.sv`` applies the rules of section 3 in exactly that way.
+
+Data formats
+============
+
+All fields are little-endian bit ranges, least significant bit first.
+
+Ingress record
+--------------
+
+A record is two 256-bit beats on the ``ing_`` AXI4-Stream port. Beat 0
+has ``ing_tlast`` low and beat 1 has it high. The two beats form one
+512-bit record ``R = {beat1, beat0}`` laid out as follows.
+
+=============  =====  ===================================================
+Bits of R      Width  Field
+=============  =====  ===================================================
+31:0           32     source IPv4 address
+63:32          32     destination IPv4 address
+79:64          16     source L4 port
+95:80          16     destination L4 port
+103:96         8      IP protocol
+135:104        32     sequence number
+138:136        3      hop count (values above 4 are taken as 4)
+143:139        5      reserved, ignored
+144+88h+31:    32     hop h ingress timestamp (h = 0 to 3)
+144+88h
+144+88h+63:    32     hop h egress timestamp
+144+88h+32
+144+88h+87:    24     hop h queue depth
+144+88h+64
+511:496        16     reserved, ignored
+=============  =====  ===================================================
+
+Bits 103:0 are the flow key (the 5-tuple). Hop h is present when h is
+less than the hop count and less than ``HOPS``. Fields of absent hops are
+ignored.
+
+Flow-table entry
+----------------
+
+Each flow slot holds one 64-bit entry in its way's flow-table SRAM.
+
+=====  =====  ==========================================================
+Bits   Width  Field
+=====  =====  ==========================================================
+31:0   32     last sequence number
+47:32  16     tag, hash bits 24:9
+59:48  12     loss count, saturating at 4,095
+61:60  2      age, sweeper passes since the flow was last seen,
+              saturating at 3
+62     1      recency bit
+63     1      valid
+=====  =====  ==========================================================
+
+Sketch row
+----------
+
+Each sketch bank holds one 128-bit row per flow slot.
+
+=======  =====  ========================================================
+Bits     Width  Field
+=======  =====  ========================================================
+103:0    104    eight latency bin counters, bin b at bits 13b+12:13b,
+                each 13 bits and saturating at 8,191
+127:104  24     peak queue depth
+=======  =====  ========================================================
+
+Export record
+-------------
+
+An export record is three 256-bit beats on the ``exp_`` AXI4-Stream port,
+with ``exp_tlast`` high on beat 2. The beats form one 768-bit record
+``E = {beat2, beat1, beat0}``.
+
+=========  =====  ======================================================
+Bits of E  Width  Field
+=========  =====  ======================================================
+103:0      104    flow key, as in the ingress record
+167:104    64     flow-table entry as it was before the export
+169:168    2      reason: 1 eviction, 2 age-out, 3 flush
+171:170    2      slice
+179:172    8      flow slot {way, set}
+255:180    76     zero
+383:256    128    sketch row of hop 0
+511:384    128    sketch row of hop 1
+639:512    128    sketch row of hop 2
+767:640    128    sketch row of hop 3 (zero when ``HOPS`` is 3)
+=========  =====  ======================================================
+
+Processing rules
+================
+
+Flow hash
+---------
+
+The flow hash ``H`` is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7,
+reflected input and output, initial value 0xFFFFFFFF, final XOR
+0xFFFFFFFF) over the 13 bytes of the flow key, byte k being key bits
+8k+7:8k, in the order k = 0 to 12. It is the value that ``zlib.crc32``
+returns for those bytes. The hash selects:
+
+=========  ==========  =================================================
+Hash bits  Name        Use
+=========  ==========  =================================================
+1:0        slice       the slice that owns the flow
+8:2        set         the flow-table set inside the slice
+24:9       tag         stored in the entry and compared on lookup
+=========  ==========  =================================================
+
+Two flows with equal hash bits 24:0 are one flow to the engine. Their
+records update the same entry, and the key store keeps the key of the
+record that inserted it.
+
+Hop latency and bins
+--------------------
+
+The latency of hop h is ``L = (egress - ingress) mod 2^32``. With ``S``
+the value of the ``BIN_SHIFT`` register (0 to 24), the bin index is
+
+* 0 when ``L < 2^S``,
+* otherwise the smaller of 7 and ``floor(log2(L)) - S + 1``.
+
+Bin 7 so collects every latency from ``2^(S+6)`` upwards. With the reset
+value ``S = 6`` and a 1 ns timestamp unit the bin edges are 64, 128, 256,
+512, 1,024, 2,048 and 4,096 ns.
+
+Lookup
+------
+
+For a record of flow key K, the slice reads both ways of set
+``H[8:2]``. Way w hits when its entry is valid and its tag equals
+``H[24:9]``. Way 0 is taken when both hit; this only happens if an entry
+was written with a tag equal to the other way's, which the rules below
+never do.
+
+Hit
+---
+
+On a hit in way w the entry is updated as follows, and every present hop
+h updates row {w, set} of bank h.
+
+* Sequence: let ``D`` be ``seq - last`` as a signed 32-bit number. If
+  ``D > 0``, the loss count adds ``D - 1`` (saturating at 4,095) and
+  ``last`` becomes ``seq``. If ``D <= 0`` (a late, duplicate or
+  reordered record), neither field changes.
+* Age becomes 0.
+* The recency bit of way w is written so that the two ways' recency bits
+  XOR to w. The other way's entry is not written.
+* Sketch: the counter of the hop's bin adds 1, saturating at 8,191, and
+  the peak depth becomes the larger of the stored peak and the hop's
+  queue depth.
+
+Banks of hops that the record does not carry are not changed.
+
+Miss, insert and eviction
+-------------------------
+
+On a miss the record takes a victim way:
+
+* the lower-numbered invalid way, if either way is invalid (an insert);
+* otherwise the older way, which is way ``1 - (r0 XOR r1)``, r0 and r1
+  being the recency bits (an eviction).
+
+On an eviction the old entry and the rows of slot {victim, set} in every
+bank are exported with reason 1, before any change. The new entry is
+valid, with the record's tag, ``last = seq``, loss count 0, age 0, and
+its recency bit written so that the two bits XOR to the victim way.
+Every bank's row of the slot restarts from zero, and each present hop
+then counts once in its bin, with its queue depth as the peak.
+
+Sweep
+-----
+
+A sweep operation on set s of a slice visits way 0, then way 1. A valid
+way whose age is at least ``AGE_LIMIT`` is aged out: its entry and its
+rows in every bank are exported with reason 2, and the entry is written
+invalid (all 64 bits zero). A valid way below the limit has its age
+increased by 1, saturating at 3, with every other field unchanged. An
+invalid way is left alone. The sweep changes no recency bit.
+
+The sweeper visits the sets of each slice in order 0 to 127 and then
+starts again. Each slice has its own set pointer, which reset clears.
+
+Flush
+-----
+
+Writing 1 to ``CTRL.FLUSH`` makes the sweeper send a flush operation to
+every set of every slice. A flush exports each valid way with reason 3
+and writes it invalid. ``CTRL.FLUSH`` reads 1 until the last flush
+operation has been accepted by its slice, and the status bit
+``STATUS.FLUSH_DONE`` then rises once the last exported record has left
+the ``exp_`` port. Records that arrive during the flush are processed
+normally, in order with the flush operations of their slice.
+
+Export order
+------------
+
+The exports of one slice leave in the order in which the slice made them.
+Exports of different slices may interleave in any order at record
+boundaries, except that an eviction is never held behind an age-out or a
+flush export of another slice that is waiting at the same time. The bench
+compares the exports of each slice as a separate ordered stream.
+
+Key store
+---------
+
+The key store holds the flow key of every slot. A slice reports a
+decision for every record and for every way that a sweep or flush
+exports, in its processing order, with the slot concerned. At a decision
+that exports, the top reads the old key of the slot into the export
+queue's key list before any later key write to that slot, and at a
+decision that inserts, it writes the record's key. An export therefore
+always carries the key of the flow whose rows it holds, even when a new
+flow takes the slot before the rows reach the merger.
+
+Ingress framing
+---------------
+
+The ingress port frames records by ``ing_tlast``. When a first beat is
+expected, a beat with ``ing_tlast`` high is discarded and counted in
+``CNT_DISCARDS``. When a second beat is expected, a beat with
+``ing_tlast`` low replaces the held first beat, which is discarded and
+counted. After every reset the port expects a first beat. A reset between
+the two beats of a record therefore loses that record, counts its second
+beat as a discard, and leaves every later record aligned.
+
+Throughput and flow control
+===========================
+
+Rate
+----
+
+The ingress port accepts one beat every cycle while ``ing_tready`` is
+high, so a record every two cycles. ``ing_tready`` stays high under a
+sustained record every two cycles, with every flow in one slice and at
+most one record in two evicting, while ``exp_tready`` is high. The bench
+measures the figure ``hot_slice_records_per_kcycle`` (goal: at least
+499.5) over a window of such traffic.
+
+Credits
+-------
+
+Each slice has a return buffer of six entries, each holding one exported
+flow (576 bits). The distributor keeps one credit counter per slice,
+which reset sets to 6. A record costs one credit and a sweep or flush
+operation costs two, so that an operation never finds the return buffer
+full. The slice returns a credit when a record hits or inserts without
+eviction, when a sweep or flush way does not export, and when an export
+has left its return buffer. The distributor sends nothing to a slice
+whose counter is below the cost.
+
+The export merger gives evictions priority over age-outs and flushes. The
+sweeper issues an operation only into a two-cycle slot in which no record
+is sent, only when its slice has two credits, and only when the export
+queue has room for two export records beyond all that is already owed to
+it.
+
+Ingress back-pressure
+---------------------
+
+``ing_tready`` falls when a record cannot be sent because its slice has no
+credit and the ingress skid buffer fills. It also stays low in reset,
+during memory BIST, and during the flow-table clearing after reset and
+after BIST.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=============  ==============================  ============  ===============
+Clock          Source                          Period        Domain
+=============  ==============================  ============  ===============
+``core_clk``   port                            943 ps        datapath, both
+                                                             levels
+``reg_clk``    port, ``core_clk`` divided by   1,886 ps      ``hla_csr``,
+               2 in the chip's clock                         AXI4-Lite port
+               controller
+``tck``        port, asynchronous              20 ns         ``hla_tap``
+=============  ==============================  ============  ===============
+
+The rising edges of ``reg_clk`` fall on rising edges of ``core_clk``, and
+the two are timed together as related clocks, so that no synchronizer
+stands between them. The AXI4-Lite master is clocked by the same
+``reg_clk``. The only asynchronous crossings are between ``tck`` and
+``core_clk``, through two-flop synchronizers, and they carry only levels
+that stay stable until the other side has answered (a four-phase
+handshake). In shift mode ``core_clk`` and ``reg_clk`` both run at 10 ns.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
+
+Resets
+------
+
+=========  ==========  =====================================================
+Reset      Kind        Effect
+=========  ==========  =====================================================
+``rst_n``  active low  resets the ``core_clk`` and ``reg_clk`` domains of
+                       the top and, through a registered synchronous reset,
+                       every slice
+``trst_n`` active low  resets the TAP asynchronously
+=========  ==========  =====================================================
+
+``rst_n`` enters a two-flop synchronizer in each of the ``core_clk`` and
+``reg_clk`` domains. The synchronized ``core_clk`` reset is registered
+once in the top and once more at each slice's edge, on the slice's
+ungated clock, and it holds the slice's root clock gate open. The minimum
+``rst_n`` pulse is 16 ``core_clk`` cycles (15.1 ns): two synchronizer
+stages in the ``reg_clk`` domain take at most three ``reg_clk`` edges
+(six ``core_clk`` cycles), the distribution and slice edge registers two,
+the root gate one, and the pipelines' deepest flow of valid bits in a
+slice (request, lookup, update, write-back, return) seven more, which
+totals 16.
+
+A reset of ``rst_n`` alone empties every pipeline, buffer, credit counter
+and queue, drops any record half received, clears every register to its
+reset value, and starts the flow-table clearing. Flow-table contents and
+exports not yet sent are lost. The TAP keeps its state. If the TAP is
+requesting memory BIST at that moment, the core does not start BIST again
+after the reset: it reports the run as aborted (``MBIST_STATUS.ABORTED``)
+until the TAP drops its request, and takes the next rising request as a
+new run. This holds for any ``tck`` frequency, and with ``tck`` stopped.
+
+A reset of ``trst_n`` alone puts the TAP in Test-Logic-Reset with
+IDCODE selected and clears its MBIST request. ``trst_n`` acts on the TAP
+state flops directly, both at assertion and at release, with no release
+synchronizer. ``tms`` must be high while ``trst_n`` is released, so that
+the next state is Test-Logic-Reset whichever ``tck`` edge comes first,
+and the first ``tck`` edge after release already follows ``tms``. A BIST
+run that is under way completes, and the core then waits for the request
+to be low before it accepts another.
+
+No port accepts a transfer in reset: ``ing_tready``, the AXI4-Lite
+ready signals and ``exp_tvalid`` are low while the logic behind them is in
+reset. After ``rst_n`` the AXI4-Lite port accepts an access in the first
+``reg_clk`` cycle after the synchronized reset ends, and ``ing_tready``
+rises when the flow-table clearing ends (at most 144 ``core_clk`` cycles
+after ``rst_n`` rises).
+
+Modes
+-----
+
+======== =========== ============= ===================================================
+Mode     test_mode   scan_en       Description
+======== =========== ============= ===================================================
+func     0           0             normal operation at 943 ps
+mbist    0           0             BIST engines own the SRAMs at 943 ps, ingress off
+shift    1           1             scan chains shift at 10 ns on both core clocks
+======== =========== ============= ===================================================
+
+``scan_en`` and ``test_mode`` reach every flop and clock gate through
+buffer trees, never through a register. ``test_mode`` bypasses the
+reset synchronizers so that the scan chains control every reset.
+
+Clock gating and power
+======================
+
+Every slice has a root clock gate right after its clock pin. Its enable
+is the OR of the registered ``wake``, the slice's reset, BIST active and
+the slice's own busy flag (a request, pipeline stage, return-buffer entry
+or ``rsp_`` beat valid). The distributor raises a slice's ``wake`` at
+least two cycles before it sends that slice a request and holds it for
+four cycles after the last one. Inside the slice and in the top every
+pipeline register is loaded only with its stage's valid, through clock
+gates that synthesis infers, so that flop clock power follows the record
+rate. At least 90% of the flops are behind clock gates.
+
+No SRAM has its enable asserted in a cycle without an access. A hit reads
+only the banks of the hops that the record carries.
+
+With uniform hashing a slice gets a record every 8 cycles at full load and
+every 32 at quarter load. A record keeps the root gate open about 11
+cycles (lead, pipeline and busy), so the gate is open about 75% of the
+time at full load and 29% at quarter load, a ratio of 0.39 for the
+root-gated trees. The per-stage gates bring the flops' share down to the
+record rate (0.25), and the sweeper at its reset interval of 1,024 cycles
+opens each gate about 1% of the time at idle. The always-on part (the
+top's trunk to the slices, the ungated port registers, leakage) must stay
+under about 10% of full-load power for the idle target of 15%.
+
+Memories, BIST and clearing
+===========================
+
+Memories
+--------
+
+The engine uses 32 ASAP7 SRAM macros. Their timing rests on typical-only
+Liberty with a 10% derate, so every figure that depends on it is an
+estimate.
+
+==============  =====================  ==================  =====  ======
+Group           Macro                  Size (um)           Count  Level
+==============  =====================  ==================  =====  ======
+sketch banks    ``fakeram_256x128``    16.72 x 84.0        4 per  slice
+                                                           slice
+flow table      ``fakeram7_128x64``    16.72 x 21.6        2 per  slice
+                                                           slice
+key store       ``fakeram_256x128``    16.72 x 84.0        4      top
+export queue    ``fakeregfile_64x64``  8.36 x 28.0         4      top
+==============  =====================  ==================  =====  ======
+
+Read data of a single-port SRAM is valid only in the cycle after the
+read, and is captured there.
+
+Memory BIST
+-----------
+
+Memory BIST is requested through the TAP (``MBIST_CTRL``). The core first
+holds ingress off and waits until every slice and the export queue are
+empty at a record boundary. It then runs March C- with solid data
+backgrounds on all 32 SRAMs at once (each slice's engine on its six, the
+top's engine on the key store and the export queue), clears the flow
+tables, and reports done and a fail bit per SRAM in ``MBIST_STATUS``.
+The SRAM contents are undefined after BIST.
+
+Flow-table clearing
+-------------------
+
+After every reset and every BIST run each slice writes both ways of all
+128 sets to zero, one set a cycle (128 cycles, all slices in parallel).
+Ingress and the sweeper are held off until every slice reports it done
+(``STATUS.INIT_DONE``). The sketch banks and the key store are not
+cleared, because an insert writes every bank's row and the key before any
+of them is read.
+
+Sizing parameter
+================
+
+``HOPS`` (default 4, allowed 3 or 4) sets the number of sketch banks per
+slice. It is set after the first synthesis to the value whose cell count
+comes nearest 24,000 per slice and 17,000 for the top's own logic.
+
+Floorplan and budgets
+=====================
+
+The floorplan, the timing budgets across the levels and the IR-drop
+budget are derived in the implementation plan (``doc/plan.rst``).
