@@ -1,0 +1,543 @@
+// -----------------------------------------------------------------------------
+// hla_export.sv: export merger, export queue and export stream
+// -----------------------------------------------------------------------------
+
+module hla_export
+  import hla_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic [SLICES-1:0]                  dec_export,
+  input  logic [SLICES-1:0]                  old_valid,
+  input  logic [SLICES-1:0][KEY_W-1:0]       old_key,
+  input  logic [SLICES-1:0][1:0]             old_reason,
+  input  logic [SLICES-1:0][SLOT_W-1:0]      old_slot,
+
+  input  logic [SLICES-1:0]                  rsp_ret_valid,
+  input  logic [SLICES-1:0]                  rsp_ret_last,
+  input  logic [SLICES-1:0][RET_BEAT_W-1:0]  rsp_ret_data,
+  output logic [SLICES-1:0]                  rsp_ret_ready,
+
+  output logic [255:0]                       exp_tdata,
+  output logic                               exp_tvalid,
+  output logic                               exp_tlast,
+  input  logic                               exp_tready,
+
+  input  logic [4:0]                         credit_used,
+  output logic                               sweep_room,
+
+  input  logic                               bist_active,
+  input  logic [3:0]                         eq_write,
+  input  logic [3:0]                         eq_read,
+  input  logic [5:0]                         eq_addr,
+  input  logic [63:0]                        eq_wdata,
+  output logic [255:0]                       eq_rdata,
+
+  output logic                               export_sent,
+  output logic                               flush_sent,
+  output logic                               idle
+);
+
+  localparam int SKID     = 3;
+  localparam int LIST     = RETURN_SLOTS + 1;
+  localparam int WINDOW   = 6;
+  localparam int ROWS     = 64;
+
+  typedef struct packed {
+    logic                  last;
+    logic [RET_BEAT_W-1:0] data;
+  } beat_t;
+
+  typedef struct packed {
+    logic [KEY_W-1:0]  key;
+    logic [1:0]        reason;
+    logic [SLOT_W-1:0] slot;
+  } owed_t;
+
+  function automatic logic [2:0] list_next(logic [2:0] index);
+    return (index == 3'(LIST - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // merger side of each slice
+  logic                              locked;
+  logic [SLICES-1:0]                 head_valid;
+  beat_t [SLICES-1:0]                head_beat;
+  logic [SLICES-1:0]                 take;
+  logic [SLICES-1:0]                 listed;
+  owed_t [SLICES-1:0]                list_head;
+  logic [SLICES-1:0][2:0]            stored;
+  logic [SLICES-1:0]                 slice_idle;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+
+    // -------------------------------------------------------------------------
+    // Return port registers
+    // -------------------------------------------------------------------------
+
+    logic  arrived;
+    beat_t arrival;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrived <= 1'b0;
+      end else begin
+        arrived <= rsp_ret_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rsp_ret_valid[s]) begin
+        arrival <= {rsp_ret_last[s], rsp_ret_data[s]};
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Beat buffer behind the port register
+    // -------------------------------------------------------------------------
+
+    // The port register is one more buffer place: a beat that finds the
+    // buffer full stays there, and the ready window keeps the next beat out.
+    beat_t [SKID-1:0] buffer;
+    logic [1:0]       count;
+    logic [1:0]       count_kept;
+    logic [1:0]       count_next;
+    logic             held;
+    logic             held_next;
+    logic             waiting;
+    logic             direct;
+    logic             shift;
+    logic             push;
+
+    assign waiting    = arrived | held;
+    assign shift      = take[s] & count != '0;
+    assign direct     = take[s] & count == '0;
+    assign count_kept = count - 2'(shift);
+    assign push       = waiting & ~direct & count_kept != 2'(SKID);
+    assign held_next  = waiting & ~direct & ~push;
+    assign count_next = count_kept + 2'(push);
+
+    for (genvar i = 0; i < SKID; i++) begin : g_place
+      logic load_arrival;
+      logic load_above;
+
+      assign load_arrival = push & count_kept == 2'(i);
+      if (i < SKID - 1) begin : g_above
+        assign load_above = shift & count > 2'(i + 1);
+      end else begin : g_top
+        assign load_above = 1'b0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (load_arrival | load_above) begin
+          buffer[i] <= load_arrival ? arrival : buffer[(i + 1) % SKID];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        held  <= 1'b0;
+      end else begin
+        count <= count_next;
+        held  <= held_next;
+      end
+    end
+
+    assign head_valid[s] = count != '0 | waiting;
+    assign head_beat[s]  = (count != '0) ? buffer[0] : arrival;
+    assign stored[s]     = 3'(count) + 3'(waiting);
+
+    // -------------------------------------------------------------------------
+    // Ready window
+    // -------------------------------------------------------------------------
+
+    // A ready cycle lets the slice send at most one beat, which lands in the
+    // port register two to five cycles later. Each arrival retires the oldest
+    // ready cycle that could have sent it, and ready stays high only while
+    // every beat still possible fits in the buffer places. Ready is also
+    // held low while the slice owes no return, so the wire rests when idle.
+    logic [2:0]        owed;
+    logic [2:0]        owed_next;
+    logic [WINDOW-1:0] window;
+    logic [WINDOW-1:0] retired;
+    logic [2:0]        open;
+    logic              ready_next;
+
+    assign window[0] = rsp_ret_ready[s];
+
+    always_comb begin
+      logic found;
+      retired = window;
+      found   = ~arrived;
+      for (int age = WINDOW - 1; age >= 2; age--) begin
+        if (!found && retired[age]) begin
+          retired[age] = 1'b0;
+          found        = 1'b1;
+        end
+      end
+      open = '0;
+      for (int age = 0; age < WINDOW - 1; age++) begin
+        open = open + 3'(retired[age]);
+      end
+    end
+
+    assign owed_next  = owed + 3'(dec_export[s]) - 3'(arrived & arrival.last);
+    assign ready_next = owed_next != '0 & (4'(count_next) + 4'(held_next) + 4'(open)) < 4'(SKID + 1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window[WINDOW-1:1] <= '0;
+        rsp_ret_ready[s]   <= 1'b0;
+        owed               <= '0;
+      end else begin
+        owed               <= owed_next;
+        window[WINDOW-1:1] <= retired[WINDOW-2:0];
+        rsp_ret_ready[s]   <= ready_next;
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Key list
+    // -------------------------------------------------------------------------
+
+    // Every export decision owes one return, and a slice holds at most six
+    // returns with one more already through its port, so seven places
+    // cannot overflow.
+    owed_t [LIST-1:0] list;
+    logic [2:0]       list_write;
+    logic [2:0]       list_read;
+    logic [2:0]       list_count;
+    logic             list_pop;
+
+    assign list_pop = take[s] & ~locked;
+
+    always_ff @(posedge clk) begin
+      if (old_valid[s]) begin
+        list[list_write] <= {old_key[s], old_reason[s], old_slot[s]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_write <= '0;
+        list_read  <= '0;
+        list_count <= '0;
+      end else begin
+        if (old_valid[s]) begin
+          list_write <= list_next(list_write);
+        end
+        if (list_pop) begin
+          list_read <= list_next(list_read);
+        end
+        list_count <= list_count + 3'(old_valid[s]) - 3'(list_pop);
+      end
+    end
+
+    assign listed[s]    = list_count != '0;
+    assign list_head[s] = list[list_read];
+
+    assign slice_idle[s] = ~waiting & count == '0 & list_count == '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merger
+  // ---------------------------------------------------------------------------
+
+  // A record is started only with its key at hand and room for all three
+  // rows, and then takes its slice's beats until the last one, so the rows
+  // of one record stay together in the queue.
+  logic [6:0]              used;
+  logic                    room;
+  logic [SLICES-1:0]       eligible;
+  logic [SLICES-1:0]       evicting;
+  logic [SLICES-1:0]       candidates;
+  logic [1:0]              rotate;
+  logic [1:0]              chosen;
+  logic [1:0]              lock_slice;
+  logic [1:0]              source;
+  logic                    start;
+  logic                    write;
+  beat_t                   beat;
+  owed_t                   owed;
+  logic [ROW_W-1:0]        hold;
+  logic [255:0]            row;
+
+  assign room = used <= 7'(ROWS - 3);
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_eligible
+    assign eligible[s] = head_valid[s] & listed[s];
+    assign evicting[s] = eligible[s] & list_head[s].reason == REASON_EVICT;
+  end
+
+  // evictions first, then round robin
+  assign candidates = (evicting != '0) ? evicting : eligible;
+
+  always_comb begin
+    logic found;
+    found  = 1'b0;
+    chosen = rotate;
+    for (int k = 0; k < SLICES; k++) begin
+      if (!found && candidates[2'(rotate + 2'(k))]) begin
+        chosen = 2'(rotate + 2'(k));
+        found  = 1'b1;
+      end
+    end
+  end
+
+  assign start  = ~locked & room & candidates != '0;
+  assign source = locked ? lock_slice : chosen;
+  assign beat   = head_beat[source];
+  assign owed   = list_head[source];
+  assign write  = start | (locked & head_valid[lock_slice]);
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_take
+    assign take[s] = write & source == 2'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      rotate <= '0;
+    end else begin
+      if (start) begin
+        locked <= 1'b1;
+        rotate <= chosen + 1'b1;
+      end else if (write & beat.last) begin
+        locked <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lock_slice <= chosen;
+    end
+  end
+
+  // row 0 of the return waits for row 1, and half of row 2 for its rest
+  always_ff @(posedge clk) begin
+    if (start) begin
+      hold <= beat.data[RET_BEAT_W-1:ENTRY_W];
+    end else if (write & ~beat.last) begin
+      hold[63:0] <= beat.data[RET_BEAT_W-1:RET_BEAT_W-64];
+    end
+  end
+
+  always_comb begin
+    if (!locked) begin
+      row = {76'b0, owed.slot, chosen, owed.reason, beat.data[ENTRY_W-1:0], owed.key};
+    end else if (beat.last) begin
+      row = {beat.data, hold[63:0]};
+    end else begin
+      row = {beat.data[ROW_W-1:0], hold};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Export queue
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]   write_index;
+  logic [5:0]   read_index;
+  logic         read;
+  logic [255:0] rdata;
+
+  for (genvar i = 0; i < 4; i++) begin : g_rf
+    logic        rf_write;
+    logic        rf_read;
+    logic [5:0]  rf_write_addr;
+    logic [5:0]  rf_read_addr;
+    logic [63:0] rf_wdata;
+
+    // BIST port mux
+    always_comb begin
+      if (bist_active) begin
+        rf_write      = eq_write[i];
+        rf_read       = eq_read[i];
+        rf_write_addr = eq_addr;
+        rf_read_addr  = eq_addr;
+        rf_wdata      = eq_wdata;
+      end else begin
+        rf_write      = write;
+        rf_read       = read;
+        rf_write_addr = write_index;
+        rf_read_addr  = read_index;
+        rf_wdata      = row[i*64 +: 64];
+      end
+    end
+
+    hla_rf_64x64 u_rf (
+      .clk       (clk),
+      .write     (rf_write),
+      .write_addr(rf_write_addr),
+      .wdata     (rf_wdata),
+      .read      (rf_read),
+      .read_addr (rf_read_addr),
+      .rdata     (rdata[i*64 +: 64])
+    );
+  end
+
+  assign eq_rdata = rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      used        <= '0;
+    end else begin
+      write_index <= write_index + 6'(write);
+      read_index  <= read_index + 6'(read);
+      used        <= used + 7'(write) - 7'(read);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stage
+  // ---------------------------------------------------------------------------
+
+  // The queue is read one cycle ahead and the port register moves on the
+  // collector's ready, so two skid places take the rows already read when
+  // the port stalls.
+  typedef struct packed {
+    logic         first;
+    logic         last;
+    logic [255:0] data;
+  } out_t;
+
+  logic [1:0]     read_beat;
+  logic           fetched;
+  logic           fetched_first;
+  logic           fetched_last;
+  out_t           fetched_row;
+  out_t [1:0]     skid;
+  logic [1:0]     skid_count;
+  logic [1:0]     skid_kept;
+  logic           port_valid;
+  logic           port_first;
+  logic           port_free;
+  logic           from_skid;
+  logic           skid_push;
+
+  assign read = used != '0 & (3'(port_valid) + 3'(skid_count) + 3'(fetched)) <= 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_beat <= '0;
+      fetched   <= 1'b0;
+    end else begin
+      if (read) begin
+        read_beat <= (read_beat == 2'd2) ? '0 : read_beat + 1'b1;
+      end
+      fetched <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      fetched_first <= read_beat == 2'd0;
+      fetched_last  <= read_beat == 2'd2;
+    end
+  end
+
+  assign fetched_row = {fetched_first, fetched_last, rdata};
+
+  assign port_free = ~port_valid | exp_tready;
+  assign from_skid = port_free & skid_count != '0;
+  assign skid_kept = skid_count - 2'(from_skid);
+  assign skid_push = fetched & ~(port_free & skid_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      port_valid <= 1'b0;
+    end else begin
+      skid_count <= skid_kept + 2'(skid_push);
+      if (port_free) begin
+        port_valid <= skid_count != '0 | fetched;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push & skid_kept == 2'd0 | from_skid & skid_count == 2'd2) begin
+      skid[0] <= (from_skid & skid_count == 2'd2) ? skid[1] : fetched_row;
+    end
+    if (skid_push & skid_kept == 2'd1) begin
+      skid[1] <= fetched_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free & (skid_count != '0 | fetched)) begin
+      {port_first, exp_tlast, exp_tdata} <= from_skid ? skid[0] : fetched_row;
+    end
+  end
+
+  assign exp_tvalid = port_valid;
+
+  // ---------------------------------------------------------------------------
+  // Records sent
+  // ---------------------------------------------------------------------------
+
+  // The collector's ready is registered, so a beat is known to have moved
+  // one cycle after it did.
+  logic ready_seen;
+  logic shown_valid;
+  logic shown_first;
+  logic shown_last;
+  logic shown_flush;
+  logic moved;
+  logic flush_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen   <= 1'b0;
+      shown_valid  <= 1'b0;
+      flush_record <= 1'b0;
+    end else begin
+      ready_seen  <= exp_tready;
+      shown_valid <= port_valid;
+      if (moved & shown_first) begin
+        flush_record <= shown_flush;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shown_first <= port_first;
+    shown_last  <= exp_tlast;
+    shown_flush <= exp_tdata[169:168] == REASON_FLUSH;
+  end
+
+  assign moved       = shown_valid & ready_seen;
+  assign export_sent = moved & shown_last;
+  assign flush_sent  = export_sent & flush_record;
+
+  // ---------------------------------------------------------------------------
+  // Room for sweeper exports
+  // ---------------------------------------------------------------------------
+
+  // Every credit in use may still bring one export record, and beats
+  // waiting at the top are counted once more as rows.
+  logic [7:0] owed_rows;
+
+  always_comb begin
+    owed_rows = 8'(used) + 8'(credit_used) * 8'd3 + 8'd6;
+    for (int s = 0; s < SLICES; s++) begin
+      owed_rows = owed_rows + 8'(stored[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_room <= 1'b0;
+    end else begin
+      sweep_room <= owed_rows <= 8'(ROWS);
+    end
+  end
+
+  assign idle = &slice_idle & ~locked & used == '0 & ~fetched & skid_count == '0 & ~port_valid;
+
+endmodule

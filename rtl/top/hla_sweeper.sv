@@ -1,0 +1,244 @@
+// -----------------------------------------------------------------------------
+// hla_sweeper.sv: paced sweep and flush operations
+// -----------------------------------------------------------------------------
+
+module hla_sweeper
+  import hla_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         hold,
+  input  logic [15:0]                  cfg_sweep_interval,
+  input  logic                         flush_toggle,
+
+  input  logic [SLICES-1:0]            credit_pair,
+  input  logic [SLICES-1:0]            credit_full,
+  input  logic                         sweep_room,
+
+  output logic                         sweep_valid,
+  output logic                         sweep_armed,
+  output logic [1:0]                   sweep_slice,
+  output logic [1:0]                   sweep_op,
+  output logic [SET_W-1:0]             sweep_set,
+  input  logic                         sweep_taken,
+
+  input  logic [SLICES-1:0]            dec_valid,
+  input  logic [SLICES-1:0][2:0]       dec_kind,
+  input  logic [SLICES-1:0][1:0]       undecided,
+  input  logic                         flush_sent,
+
+  output logic                         flush_busy,
+  output logic                         flush_done,
+  output logic                         idle
+);
+
+  // ---------------------------------------------------------------------------
+  // Interval timer
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]       timer;
+  logic [SLICES-1:0] pending;
+  logic [SLICES-1:0] swept;
+  logic              expired;
+
+  assign expired = cfg_sweep_interval != '0 & timer == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer   <= '0;
+      pending <= '0;
+    end else begin
+      if (cfg_sweep_interval == '0) begin
+        timer <= '0;
+      end else if (expired) begin
+        timer <= cfg_sweep_interval - 1'b1;
+      end else begin
+        timer <= timer - 1'b1;
+      end
+      pending <= expired ? '1 : pending & ~swept;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flush walk
+  // ---------------------------------------------------------------------------
+
+  logic              toggle_seen;
+  logic              toggle_last;
+  logic              flush_start;
+  logic [SET_W-1:0]  flush_set;
+  logic [SLICES-1:0] remaining;
+  logic [SLICES-1:0] flushed;
+  logic [SLICES-1:0] remaining_next;
+
+  assign flush_start    = toggle_seen ^ toggle_last;
+  assign remaining_next = remaining & ~flushed;
+
+  // The toggle comes from a reg_clk register. Both clocks are related, so a
+  // plain register samples it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_seen <= 1'b0;
+      toggle_last <= 1'b0;
+      flush_busy  <= 1'b0;
+      flush_set   <= '0;
+      remaining   <= '0;
+    end else begin
+      toggle_seen <= flush_toggle;
+      toggle_last <= toggle_seen;
+      if (flush_start) begin
+        flush_busy <= 1'b1;
+        flush_set  <= '0;
+        remaining  <= '1;
+      end else if (flushed != '0) begin
+        if (remaining_next != '0) begin
+          remaining <= remaining_next;
+        end else begin
+          remaining <= '1;
+          flush_set <= flush_set + 1'b1;
+          if (flush_set == SET_W'(SETS - 1)) begin
+            flush_busy <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Target choice
+  // ---------------------------------------------------------------------------
+
+  // A target is armed, which raises its wake, and may only be sent two
+  // cycles later.
+  logic [SLICES-1:0]             wanted;
+  logic [1:0]                    rotate;
+  logic [1:0]                    chosen;
+  logic                          arm;
+  logic [1:0]                    lead;
+  logic [SLICES-1:0][SET_W-1:0]  set_pointer;
+
+  assign wanted = (flush_busy ? remaining : pending) & credit_pair;
+
+  always_comb begin
+    logic found;
+    found  = 1'b0;
+    chosen = rotate;
+    for (int k = 0; k < SLICES; k++) begin
+      if (!found && wanted[2'(rotate + 2'(k))]) begin
+        chosen = 2'(rotate + 2'(k));
+        found  = 1'b1;
+      end
+    end
+  end
+
+  assign arm = ~sweep_armed & ~hold & ~flush_start & wanted != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_armed <= 1'b0;
+      lead        <= '0;
+      rotate      <= '0;
+    end else begin
+      if (arm) begin
+        sweep_armed <= 1'b1;
+        lead        <= '0;
+        rotate      <= chosen + 1'b1;
+      end else if (sweep_taken | hold | flush_start) begin
+        sweep_armed <= 1'b0;
+      end else if (lead != 2'd2) begin
+        lead <= lead + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arm) begin
+      sweep_slice <= chosen;
+      sweep_op    <= flush_busy ? OP_FLUSH : OP_SWEEP;
+      sweep_set   <= flush_busy ? flush_set : set_pointer[chosen];
+    end
+  end
+
+  assign sweep_valid = sweep_armed & lead == 2'd2 & sweep_room & ~hold;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pointer
+    assign swept[s]   = sweep_taken & sweep_op == OP_SWEEP & sweep_slice == 2'(s);
+    assign flushed[s] = sweep_taken & sweep_op == OP_FLUSH & sweep_slice == 2'(s)
+                      & ~flush_start;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_pointer[s] <= '0;
+      end else if (swept[s]) begin
+        set_pointer[s] <= set_pointer[s] + 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flush completion
+  // ---------------------------------------------------------------------------
+
+  // A slice has finished its last flush operation once a record sent after
+  // it is decided, or once every credit is back. The flush is done when no
+  // flush export is left in flight after that.
+  localparam int FLUSH_COUNT_W = $clog2(SLICES * SETS * 2 + 1);
+
+  logic [SLICES-1:0]        waiting;
+  logic [SLICES-1:0][1:0]   ahead;
+  logic [SLICES-1:0]        record_decided;
+  logic [2:0]               flush_decisions;
+  logic [FLUSH_COUNT_W-1:0] flush_owed;
+  logic                     tracking;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_wait
+    logic last_op;
+
+    assign record_decided[s] = dec_valid[s] & dec_kind[s] <= DEC_EVICT;
+    assign last_op           = flushed[s] & flush_set == SET_W'(SETS - 1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[s] <= 1'b0;
+        ahead[s]   <= '0;
+      end else if (last_op) begin
+        waiting[s] <= 1'b1;
+        ahead[s]   <= undecided[s] - 2'(record_decided[s]);
+      end else if (waiting[s]) begin
+        if (credit_full[s] | (record_decided[s] & ahead[s] == '0)) begin
+          waiting[s] <= 1'b0;
+        end else if (record_decided[s]) begin
+          ahead[s] <= ahead[s] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    flush_decisions = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      flush_decisions = flush_decisions + 3'(dec_valid[s] & dec_kind[s] == DEC_FLUSH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_owed <= '0;
+      tracking   <= 1'b0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_owed <= flush_owed + FLUSH_COUNT_W'(flush_decisions) - FLUSH_COUNT_W'(flush_sent);
+      if (flush_start) begin
+        tracking   <= 1'b1;
+        flush_done <= 1'b0;
+      end else if (tracking & ~flush_busy & waiting == '0 & flush_owed == '0) begin
+        tracking   <= 1'b0;
+        flush_done <= 1'b1;
+      end
+    end
+  end
+
+  assign idle = ~sweep_armed;
+
+endmodule
