@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------------------
+# hla_slice.toml: sign-off configuration of the flow slice
+# ------------------------------------------------------------------------------
+
+include = "signoff/hla_slice.limits.toml"
+design  = "designs/hla_slice.json"
+
+[files]
+synth = "build/flow/hla_slice/results/asap7/hla_slice/base/1_2_yosys.v"
+odb   = "build/flow/hla_slice/results/asap7/hla_slice/base/6_final.odb"
+gds   = "build/flow/hla_slice/results/asap7/hla_slice/base/6_final.gds"
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hla_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/hla_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hla_slice.sdc"]

@@ -1,0 +1,705 @@
+// -----------------------------------------------------------------------------
+// hla_tests_control.sv: reset, memory BIST and register runs
+// -----------------------------------------------------------------------------
+
+module hla_tests_control;
+
+  import hla_model_pkg::*;
+  import hla_stim_pkg::*;
+
+  localparam int DONE    = 0;
+  localparam int PASS    = 1;
+  localparam int ABORTED = 2;
+  localparam int BUSY    = 3;
+
+  localparam int OUTCOME_RUN     = 0;
+  localparam int OUTCOME_ABORTED = 1;
+  localparam int OUTCOME_EITHER  = 2;
+
+  // ===========================================================================
+  // Memory BIST through the TAP
+  // ===========================================================================
+
+  task automatic request(input bit value, input bit previous_expected);
+    bit previous;
+    hla_tb.u_tap.mbist_request(value, previous);
+    if (previous != previous_expected) begin
+      hla_tb.fail($sformatf("MBIST_CTRL captured REQ %0d, expected %0d", previous, previous_expected));
+    end
+  endtask
+
+  task automatic status(output bit [35:0] value);
+    hla_tb.u_tap.mbist_status(value);
+  endtask
+
+  task automatic expect_status_idle(input string where);
+    bit [35:0] value;
+    status(value);
+    if (value[DONE] || value[ABORTED] || value[BUSY]) begin
+      hla_tb.fail($sformatf("%s: MBIST_STATUS %h, expected DONE, ABORTED and BUSY low", where, value));
+    end
+  endtask
+
+  // Polls until DONE, then checks the result
+  task automatic wait_done(input string where, input int polls);
+    bit [35:0] value;
+    int        count;
+    count = 0;
+    status(value);
+    while (!value[DONE] && count < polls) begin
+      if (value[ABORTED]) hla_tb.fail($sformatf("%s: ABORTED during a run", where));
+      hla_tb.u_tap.mbist_status_again(value);
+      count++;
+    end
+    if (!value[DONE]) hla_tb.fail($sformatf("%s: MBIST_STATUS.DONE still low after %0d polls", where, polls));
+    else if (!value[PASS] || value[35:4] != 0 || value[ABORTED]) begin
+      hla_tb.fail($sformatf("%s: BIST finished with PASS %0d, ABORTED %0d, FAIL %h", where, value[PASS],
+                            value[ABORTED], value[35:4]));
+    end
+  endtask
+
+  // Polls until BUSY, so that a run is known to be under way
+  task automatic wait_busy(input string where);
+    bit [35:0] value;
+    int        count;
+    count = 0;
+    status(value);
+    while (!value[BUSY] && !value[DONE] && count < 4) begin
+      hla_tb.u_tap.mbist_status_again(value);
+      count++;
+    end
+    if (!value[BUSY]) hla_tb.fail($sformatf("%s: MBIST_STATUS %h, expected BUSY", where, value));
+  endtask
+
+  task automatic expect_aborted(input string where);
+    bit [35:0] value;
+    status(value);
+    if (!value[ABORTED] || value[DONE] || value[BUSY]) begin
+      hla_tb.fail($sformatf("%s: MBIST_STATUS %h, expected ABORTED alone", where, value));
+    end
+  endtask
+
+  // A whole run from idle, with the core side watched over AXI4-Lite:
+  // STATUS.MBIST_ACTIVE must rise, and ing_tready is low whenever it is set
+  task automatic full_run(input string where);
+    bit [31:0] value;
+    bit        active_seen;
+    bit        ready_seen;
+    bit        finished;
+    active_seen = 0;
+    ready_seen  = 0;
+    finished    = 0;
+    hla_tb.u_export.wait_drained(5000);
+    engine_model.forget();
+    request(1'b1, 1'b0);
+    fork
+      begin
+        wait_done(where, 40);
+        finished = 1;
+      end
+      begin
+        value = '0;
+        while (!finished && !(active_seen && !value[2])) begin
+          hla_tb.csr_read(ADDR_STATUS, value);
+          if (value[2]) active_seen = 1;
+          if (value[2] && hla_tb.ing_tready) ready_seen = 1;
+        end
+      end
+    join
+    if (!active_seen) hla_tb.fail($sformatf("%s: STATUS.MBIST_ACTIVE never read 1", where));
+    if (ready_seen) hla_tb.fail($sformatf("%s: ing_tready high with STATUS.MBIST_ACTIVE set", where));
+    request(1'b0, 1'b1);
+    expect_status_idle({where, ", after REQ fell"});
+    hla_tb.wait_init_done(2000);
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // An access already waiting when rst_n rises must be taken by the fourth
+  // reg_clk edge: the synchronizer ends its reset within three.
+  task automatic first_access(input string where);
+    bit [1:0]  bresp;
+    bit [31:0] rdata;
+    bit [1:0]  rresp;
+    longint    last;
+    hla_tb.u_axil.transfer(ADDR_AGE_LIMIT, 32'd2, 4'hF, 0, 0, ADDR_ID, 0, bresp, rdata, rresp);
+    if (bresp != 2'b00 || rresp != 2'b00 || rdata != ENGINE_ID) begin
+      hla_tb.fail($sformatf("%s: first access gave bresp %0d, rresp %0d, ID %h", where, bresp, rresp, rdata));
+    end
+    last = hla_tb.u_axil.aw_edge;
+    if (hla_tb.u_axil.w_edge > last) last = hla_tb.u_axil.w_edge;
+    if (hla_tb.u_axil.ar_edge > last) last = hla_tb.u_axil.ar_edge;
+    if (last > hla_tb.reset_rise_edge + 4) begin
+      hla_tb.fail($sformatf("%s: access taken %0d reg_clk edges after rst_n rose", where,
+                            last - hla_tb.reset_rise_edge));
+    end
+  endtask
+
+  task automatic engine_reset_with_access(input string where);
+    fork
+      hla_tb.engine_reset(16);
+      begin
+        repeat (10) @(negedge hla_tb.core_clk);
+        first_access(where);
+      end
+    join
+  endtask
+
+  // rst_n for 16 cycles, started at a rising tck edge of the DR scan that
+  // raises REQ (edge 5 enters Update-DR, edge 6 leaves it) plus a delay
+  task automatic reset_in_request(input int edge_number, input real delay_ns, input int expected);
+    bit [63:0] out;
+    bit [35:0] value;
+    int        outcome;
+    string     where;
+    where = $sformatf("rst_n at tck edge %0d + %0.1f ns of the REQ scan", edge_number, delay_ns);
+    hla_tb.u_tap.select(IR_MBIST_CTRL);
+    @(posedge hla_tb.tck);
+    #1;
+    fork
+      hla_tb.u_tap.dr_scan(1, 64'd1, out);
+      begin
+        repeat (edge_number) @(posedge hla_tb.tck);
+        #(delay_ns);
+        hla_tb.engine_reset(16);
+      end
+    join
+    if (out[0]) hla_tb.fail($sformatf("%s: MBIST_CTRL captured REQ 1", where));
+
+    status(value);
+    if (value[ABORTED] && !value[BUSY] && !value[DONE]) begin
+      outcome = OUTCOME_ABORTED;
+    end else if ((value[BUSY] || value[DONE]) && !value[ABORTED]) begin
+      outcome = OUTCOME_RUN;
+    end else begin
+      hla_tb.fail($sformatf("%s: MBIST_STATUS %h shows neither a run nor an abort", where, value));
+      outcome = -1;
+    end
+    if (outcome == OUTCOME_RUN) $display("%s: run", where);
+    if (outcome == OUTCOME_ABORTED) $display("%s: aborted", where);
+    if (expected != OUTCOME_EITHER && outcome != expected) begin
+      hla_tb.fail($sformatf("%s: expected %s", where, expected == OUTCOME_RUN ? "a run" : "ABORTED"));
+    end
+
+    if (outcome == OUTCOME_RUN) wait_done(where, 40);
+    request(1'b0, 1'b1);
+    expect_status_idle({where, ", after REQ fell"});
+    hla_tb.wait_init_done(3000);
+  endtask
+
+  task automatic resets();
+    bit [511:0] record;
+    bit [63:0]  out;
+    bit [31:0]  value;
+    bit [1:0]   bresp;
+    bit [31:0]  rdata;
+    bit [1:0]   rresp;
+    longint     aw_before;
+
+    // From a random start: the power-up reset at its minimum length, with
+    // random beats and an access already waiting at the ports
+    fork
+      begin
+        repeat (16) @(negedge hla_tb.core_clk);
+        hla_tb.release_reset();
+        #(3.1);
+        hla_tb.trst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge hla_tb.core_clk);
+        for (int i = 0; i < 7; i++) hla_tb.u_ingress.push_beat({8{$urandom}}, 1'($urandom), 0);
+      end
+      begin
+        repeat (10) @(negedge hla_tb.core_clk);
+        first_access("power-up reset");
+      end
+    join
+    hla_tb.wait_init_done(2000);
+
+    // The TAP's first scan after trst_n
+    hla_tb.u_tap.idle(1);
+    hla_tb.u_tap.dr_scan(32, 64'h1234_5678, out);
+    if (out[31:0] != TAP_ID) hla_tb.fail($sformatf("IDCODE after trst_n read %h", out[31:0]));
+
+    // rst_n alone in traffic; the TAP keeps its instruction (BYPASS)
+    hla_tb.u_traffic.make_pool(1600, 4'b1111);
+    hla_tb.u_tap.select(IR_BYPASS);
+    fork
+      hla_tb.u_traffic.background(0, 4);
+      begin
+        repeat (1500) @(negedge hla_tb.core_clk);
+        engine_reset_with_access("rst_n in traffic");
+        repeat (1200) @(negedge hla_tb.core_clk);
+        $display("ing_tready rose %0d cycles after rst_n", hla_tb.ready_rise_delay);
+        hla_tb.u_traffic.running = 0;
+      end
+    join
+    hla_tb.u_tap.dr_scan(8, 64'hA5, out);
+    if (out[7:0] != 8'h4A) hla_tb.fail($sformatf("BYPASS lost over rst_n: shifted out %h", out[7:0]));
+
+    // rst_n between the two beats of a record: the second beat stays valid
+    // through the reset and is then discarded
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    record = hla_tb.u_traffic.pool_record(0, 4);
+    hla_tb.u_ingress.push_beat(record[255:0], 1'b0, 0);
+    hla_tb.u_ingress.wait_empty(100);
+    fork
+      hla_tb.engine_reset(16);
+      begin
+        repeat (10) @(negedge hla_tb.core_clk);
+        hla_tb.u_ingress.push_beat(record[511:256], 1'b1, 0);
+      end
+    join
+    hla_tb.u_ingress.wait_empty(400);
+    hla_tb.u_traffic.spread(300, 0, 4);
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    repeat (50) @(negedge hla_tb.core_clk);
+    if (engine_model.count[CNT_DISCARDS] != 1) hla_tb.fail("the second beat after reset was not taken as a discard");
+    hla_tb.check_counters("after rst_n between two beats");
+
+    // rst_n and trst_n together in traffic; right after trst_n the TAP is in
+    // Test-Logic-Reset with IDCODE selected
+    hla_tb.u_tap.select(IR_BYPASS);
+    fork
+      hla_tb.u_traffic.background(0, 4);
+      begin
+        repeat (800) @(negedge hla_tb.core_clk);
+        fork
+          engine_reset_with_access("rst_n with trst_n");
+          begin
+            @(negedge hla_tb.core_clk);
+            hla_tb.tap_reset(15.1);
+          end
+        join
+        hla_tb.u_tap.idle(1);
+        hla_tb.u_tap.dr_scan(32, 64'h1234_5678, out);
+        if (out[31:0] != TAP_ID) hla_tb.fail($sformatf("IDCODE after rst_n with trst_n read %h", out[31:0]));
+        repeat (600) @(negedge hla_tb.core_clk);
+        hla_tb.u_traffic.running = 0;
+      end
+    join
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+
+    // rst_n in each cycle of the request's crossing from tck to core_clk
+    hla_tb.expect_ready_rise = 0;
+    reset_in_request(1, 2.0, OUTCOME_RUN);
+    reset_in_request(3, 2.0, OUTCOME_RUN);
+    reset_in_request(4, 2.0, OUTCOME_EITHER);
+    reset_in_request(5, 2.0, OUTCOME_EITHER);
+    reset_in_request(5, 11.0, OUTCOME_EITHER);
+    reset_in_request(6, 0.5, OUTCOME_ABORTED);
+    reset_in_request(6, 1.5, OUTCOME_ABORTED);
+    reset_in_request(6, 2.4, OUTCOME_ABORTED);
+    reset_in_request(6, 3.3, OUTCOME_ABORTED);
+    reset_in_request(6, 5.2, OUTCOME_ABORTED);
+    reset_in_request(6, 8.0, OUTCOME_ABORTED);
+    reset_in_request(6, 12.0, OUTCOME_ABORTED);
+    hla_tb.expect_ready_rise = 1;
+
+    // rst_n between a write's address and its data; the register keeps its
+    // reset value and the port serves the next access
+    aw_before = hla_tb.u_axil.aw_edge;
+    fork
+      hla_tb.u_axil.transfer(ADDR_BIN_SHIFT, 32'd20, 4'hF, 0, 24, 12'h000, -1, bresp, rdata, rresp);
+      begin
+        while (hla_tb.u_axil.aw_edge == aw_before) @(negedge hla_tb.core_clk);
+        hla_tb.engine_reset(16);
+      end
+    join_any
+    disable fork;
+    hla_tb.u_axil.abort();
+    hla_tb.u_axil.expect_read(ADDR_BIN_SHIFT, 32'hFFFF_FFFF, 32'd6, 2'b00);
+    hla_tb.wait_init_done(2000);
+
+    // test_mode bypasses the reset synchronizers, so rst_n acts at once
+    hla_tb.u_traffic.spread(200, 0, 4);
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    @(negedge hla_tb.core_clk);
+    hla_tb.test_mode = 1'b1;
+    hla_tb.assert_reset();
+    repeat (3) @(negedge hla_tb.core_clk);
+    #0.1;
+    if (hla_tb.ing_tready) hla_tb.fail("ing_tready high 3 cycles into rst_n with test_mode set");
+    repeat (13) @(negedge hla_tb.core_clk);
+    hla_tb.release_reset();
+    @(negedge hla_tb.core_clk);
+    hla_tb.test_mode = 1'b0;
+    hla_tb.wait_init_done(2000);
+
+    hla_tb.u_traffic.spread(200, 0, 4);
+    hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
+  // Memory BIST
+  // ===========================================================================
+
+  // Ingress must stop at a record boundary: once ing_tready has stayed low
+  // for 16 cycles no half record may be held. Records accepted before the
+  // stop are exported before the run, and the next beat taken after the run
+  // meets a forgotten flow table.
+  task automatic request_in_traffic();
+    int low;
+    request(1'b1, 1'b0);
+    low = 0;
+    while (low < 16) begin
+      @(negedge hla_tb.core_clk);
+      #0.1;
+      low = hla_tb.ing_tready ? 0 : low + 1;
+    end
+    if (engine_model.have_first) hla_tb.fail("ingress stopped for BIST inside a record");
+    hla_tb.u_ingress.forget_pending = 1;
+    hla_tb.u_traffic.running = 0;
+    hla_tb.u_ingress.drop_waiting();
+    wait_done("run in traffic", 40);
+    if (engine_model.pending_exports() != 0) begin
+      hla_tb.fail($sformatf("%0d exports of records taken before BIST were not sent before it",
+                            engine_model.pending_exports()));
+      hla_tb.u_export.wait_drained(1);
+    end
+    request(1'b0, 1'b1);
+    expect_status_idle("run in traffic, after REQ fell");
+    hla_tb.wait_init_done(2000);
+  endtask
+
+  // rst_n while REQ is held high: ABORTED, no new run until REQ is seen low,
+  // and the engine works meanwhile
+  task automatic abort_case(input string where, input real tck_ns, input bit stop);
+    bit [31:0] value;
+    hla_tb.tck_period_ns = tck_ns;
+    request(1'b1, 1'b0);
+    wait_busy(where);
+    if (stop) begin
+      @(negedge hla_tb.tck);
+      hla_tb.tck_run = 0;
+    end
+    hla_tb.engine_reset(16);
+    hla_tb.wait_init_done(2000);
+    hla_tb.u_traffic.spread(300, 0, 4);
+    hla_tb.u_ingress.wait_empty(3000);
+    repeat (3000) @(negedge hla_tb.core_clk);
+    hla_tb.csr_read(ADDR_STATUS, value);
+    if (value[2]) hla_tb.fail($sformatf("%s: BIST restarted after rst_n with REQ held", where));
+    hla_tb.u_export.wait_drained(3000);
+    hla_tb.tck_run = 1;
+    expect_aborted(where);
+    request(1'b0, 1'b1);
+    expect_status_idle({where, ", after REQ fell"});
+    hla_tb.tck_period_ns = 20.0;
+  endtask
+
+  // trst_n released with tms high, then tms 0, 1, 1, 0, 0 reaches Shift-IR.
+  // The IR shifts out its captured 0001 and then the bits shifted in, and
+  // the instruction left in it (MBIST_STATUS) has a 36-bit register.
+  task automatic release_to_shift_ir(input bit late);
+    bit        unused;
+    bit [63:0] out;
+    hla_tb.u_tap.set_pins(1'b1, 1'b0);
+    hla_tb.trst_n = 1'b0;
+    #(30.0);
+    if (!late) begin
+      @(posedge hla_tb.tck);
+      #(3.0);
+    end else begin
+      @(negedge hla_tb.tck);
+      #(hla_tb.tck_period_ns / 2.0 - 2.0);
+    end
+    hla_tb.trst_n = 1'b1;
+    if (late) @(posedge hla_tb.tck);
+    hla_tb.u_tap.clock(1'b0, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b1, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b1, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b0, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b0, 1'b0, unused);
+    hla_tb.u_tap.shift(8, 64'h3A, out);
+    if (out[7:0] != 8'hA1) hla_tb.fail($sformatf("Shift-IR after trst_n shifted out %h, expected a1", out[7:0]));
+    hla_tb.u_tap.dr_scan(40, 64'h9, out);
+    if (out[39:36] != 4'h9 || out[3] || out[0]) begin
+      hla_tb.fail($sformatf("MBIST_STATUS after Shift-IR from trst_n shifted out %h", out[39:0]));
+    end
+  endtask
+
+  task automatic mbist();
+    bit [63:0] out;
+    bit [31:0] id;
+    bit [31:0] value;
+    longint    start;
+    hla_tb.start_engine(16, 0);
+
+    // IDCODE first, from Test-Logic-Reset, then through the IR
+    hla_tb.u_tap.idle(1);
+    hla_tb.u_tap.dr_scan(32, 64'hFFFF_FFFF, out);
+    if (out[31:0] != TAP_ID) hla_tb.fail($sformatf("IDCODE from Test-Logic-Reset read %h", out[31:0]));
+    hla_tb.u_tap.read_idcode(id);
+    if (id != TAP_ID) hla_tb.fail($sformatf("IDCODE read %h", id));
+    hla_tb.u_tap.select(4'b0110);
+    hla_tb.u_tap.dr_scan(8, 64'hA5, out);
+    if (out[7:0] != 8'h4A) hla_tb.fail($sformatf("IR 0110 is not BYPASS: shifted out %h", out[7:0]));
+
+    expect_status_idle("before the first run");
+    full_run("first run");
+
+    // In traffic
+    hla_tb.u_traffic.make_pool(1600, 4'b1111);
+    fork
+      hla_tb.u_traffic.background(0, 4);
+      begin
+        repeat (2000) @(negedge hla_tb.core_clk);
+        request_in_traffic();
+      end
+    join
+    hla_tb.u_traffic.spread(300, 0, 4);
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+
+    // rst_n with REQ held, tck normal, slow and stopped
+    abort_case("rst_n with REQ held", 20.0, 0);
+    abort_case("rst_n with REQ held, tck at 60 ns", 60.0, 0);
+    abort_case("rst_n with REQ held, tck stopped", 20.0, 1);
+    full_run("run after aborts");
+
+    // trst_n during a run: the run completes and the core returns to idle
+    request(1'b1, 1'b0);
+    wait_busy("trst_n during a run");
+    hla_tb.tap_reset(25.0);
+    start = hla_tb.cycle;
+    do begin
+      hla_tb.csr_read(ADDR_STATUS, value);
+    end while ((value[2] || !value[0]) && hla_tb.cycle - start < 20000);
+    if (value[2] || !value[0]) hla_tb.fail($sformatf("core not idle after trst_n during a run: STATUS %h", value));
+    hla_tb.u_tap.idle(1);
+    expect_status_idle("after trst_n during a run");
+
+    // Shift-IR right after trst_n, released in the high and in the low phase
+    release_to_shift_ir(0);
+    release_to_shift_ir(1);
+
+    hla_tb.u_traffic.spread(200, 0, 4);
+    hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  localparam bit [1:0] OKAY   = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+
+  task automatic read_write_bits(input bit [11:0] addr, input bit [31:0] mask, input bit [31:0] reset_value);
+    hla_tb.u_axil.expect_write(addr, 32'hFFFF_FFFF, 4'hF, OKAY);
+    hla_tb.u_axil.expect_read(addr, 32'hFFFF_FFFF, mask, OKAY);
+    hla_tb.u_axil.expect_write(addr, 32'h5A5A_5A5A, 4'hF, OKAY);
+    hla_tb.u_axil.expect_read(addr, 32'hFFFF_FFFF, 32'h5A5A_5A5A & mask, OKAY);
+    hla_tb.u_axil.expect_write(addr, 32'h0, 4'hF, OKAY);
+    hla_tb.u_axil.expect_read(addr, 32'hFFFF_FFFF, 32'h0, OKAY);
+    hla_tb.u_axil.expect_write(addr, reset_value, 4'hF, OKAY);
+  endtask
+
+  task automatic strobe_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobes,
+                              input bit [31:0] want);
+    hla_tb.u_axil.expect_write(addr, data, strobes, OKAY);
+    hla_tb.u_axil.expect_read(addr, 32'hFFFF_FFFF, want, OKAY);
+  endtask
+
+  // A write and a read of one register in the same cycle: the write first
+  task automatic write_and_read(input bit [11:0] addr, input bit [31:0] data, input int aw_delay, input int w_delay,
+                                input int ar_delay, input bit [31:0] want);
+    bit [1:0]  bresp;
+    bit [31:0] rdata;
+    bit [1:0]  rresp;
+    hla_tb.u_axil.transfer(addr, data, 4'hF, aw_delay, w_delay, addr, ar_delay, bresp, rdata, rresp);
+    if (bresp != OKAY || rresp != OKAY || rdata != want) begin
+      hla_tb.fail($sformatf("write %h and read together: bresp %0d, rresp %0d, read %h, expected %h", addr, bresp,
+                            rresp, rdata, want));
+    end
+  endtask
+
+  // Latencies around the bin edges of this BIN_SHIFT
+  function bit [511:0] record_near(input bit [103:0] key, input int shift);
+    bit [31:0] latencies [4];
+    bit [23:0] depths [4];
+    int        exponent;
+    for (int h = 0; h < 4; h++) begin
+      exponent = (shift > 24 ? 24 : shift) + $urandom_range(0, 9) - 2;
+      if (exponent < 0) exponent = 0;
+      if (exponent > 31) exponent = 31;
+      case ($urandom_range(0, 2))
+        0:       latencies[h] = (32'd1 << exponent) - 1;
+        1:       latencies[h] = 32'd1 << exponent;
+        default: latencies[h] = (32'd1 << exponent) | ($urandom & ((32'd1 << exponent) - 1));
+      endcase
+      depths[h] = random_depth();
+    end
+    return make_record(key, $urandom, 4, latencies, depths);
+  endfunction
+
+  task automatic csr();
+    bit [31:0] value;
+    bit [11:0] unmapped [8];
+    int        shifts [6];
+    longint    exports_before;
+    longint    ageouts_before;
+    int        flows;
+
+    // Reset values, STATUS first since INIT_DONE rises 128 cycles on
+    repeat (16) @(negedge hla_tb.core_clk);
+    hla_tb.release_reset();
+    #(3.1);
+    hla_tb.trst_n = 1'b1;
+    hla_tb.u_axil.expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_ID, 32'hFFFF_FFFF, ENGINE_ID, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_BIN_SHIFT, 32'hFFFF_FFFF, 32'd6, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 32'd1024, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_AGE_LIMIT, 32'hFFFF_FFFF, 32'd2, OKAY);
+    for (int c = 0; c < 8; c++) hla_tb.u_axil.expect_read(ADDR_COUNTERS + 12'(4*c), 32'hFFFF_FFFF, 32'h0, OKAY);
+    hla_tb.wait_init_done(2000);
+    hla_tb.u_axil.expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h1, OKAY);
+
+    // Read-write bits; unlisted bits read 0
+    read_write_bits(ADDR_BIN_SHIFT, 32'h1F, 32'd6);
+    read_write_bits(ADDR_SWEEP_INTERVAL, 32'hFFFF, 32'd1024);
+    read_write_bits(ADDR_AGE_LIMIT, 32'h3, 32'd2);
+    hla_tb.note_sweep_interval(1024);
+    hla_tb.u_axil.expect_write(ADDR_CTRL, 32'hFFFF_FFFC, 4'hF, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+    hla_tb.u_axil.expect_write(ADDR_CTRL, 32'h2, 4'hF, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+
+    // Read-only registers refuse writes and keep their values
+    hla_tb.u_axil.expect_write(ADDR_ID, 32'h0, 4'hF, SLVERR);
+    hla_tb.u_axil.expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    for (int c = 0; c < 8; c++) hla_tb.u_axil.expect_write(ADDR_COUNTERS + 12'(4*c), 32'hFFFF_FFFF, 4'hF, SLVERR);
+    hla_tb.u_axil.expect_read(ADDR_ID, 32'hFFFF_FFFF, ENGINE_ID, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h1, OKAY);
+    for (int c = 0; c < 8; c++) hla_tb.u_axil.expect_read(ADDR_COUNTERS + 12'(4*c), 32'hFFFF_FFFF, 32'h0, OKAY);
+
+    // Unmapped addresses: SLVERR both ways, reads return 0, nothing changes
+    unmapped = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h080, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      hla_tb.u_axil.expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      hla_tb.u_axil.expect_read(unmapped[i], 32'hFFFF_FFFF, 32'h0, SLVERR);
+    end
+    hla_tb.u_axil.expect_read(ADDR_BIN_SHIFT, 32'hFFFF_FFFF, 32'd6, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 32'd1024, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_AGE_LIMIT, 32'hFFFF_FFFF, 32'd2, OKAY);
+    hla_tb.u_axil.expect_read(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+
+    // Byte strobes
+    strobe_write(ADDR_SWEEP_INTERVAL, 32'h0000_1234, 4'b1111, 32'h1234);
+    strobe_write(ADDR_SWEEP_INTERVAL, 32'hFFFF_FF56, 4'b0001, 32'h1256);
+    strobe_write(ADDR_SWEEP_INTERVAL, 32'h0000_AB00, 4'b0010, 32'hAB56);
+    strobe_write(ADDR_SWEEP_INTERVAL, 32'hFFFF_FFFF, 4'b1100, 32'hAB56);
+    strobe_write(ADDR_SWEEP_INTERVAL, 32'h0000_0000, 4'b0000, 32'hAB56);
+    strobe_write(ADDR_BIN_SHIFT, 32'h0000_0A00, 4'b0010, 32'd6);
+    strobe_write(ADDR_BIN_SHIFT, 32'h0000_000B, 4'b0001, 32'd11);
+    strobe_write(ADDR_AGE_LIMIT, 32'hFFFF_FF01, 4'b0001, 32'd1);
+    hla_tb.set_sweep_interval(1024);
+
+    // A write and a read together, and channels apart or slow to respond
+    write_and_read(ADDR_BIN_SHIFT, 32'd9, 0, 0, 0, 32'd9);
+    write_and_read(ADDR_AGE_LIMIT, 32'd3, 0, 0, 0, 32'd3);
+    write_and_read(ADDR_BIN_SHIFT, 32'd7, 0, 5, 16, 32'd7);
+    write_and_read(ADDR_BIN_SHIFT, 32'd8, 6, 0, 16, 32'd8);
+    hla_tb.u_axil.response_delay = 3;
+    write_and_read(ADDR_AGE_LIMIT, 32'd1, 2, 1, 20, 32'd1);
+    hla_tb.u_axil.response_delay = 0;
+    hla_tb.set_bin_shift(6);
+    hla_tb.set_age_limit(2);
+
+    // BIN_SHIFT on the bins of exported rows; 25 and 31 act as 24
+    shifts = '{0, 3, 12, 24, 25, 31};
+    foreach (shifts[i]) begin
+      hla_tb.set_bin_shift(shifts[i]);
+      for (int f = 0; f < 24; f++) begin
+        hla_tb.u_traffic.send(record_near(key_in(f % 4, 8*i + f / 4, 16'(100*i + f)), shifts[i]), 0);
+        hla_tb.u_traffic.send(record_near(key_in(f % 4, 8*i + f / 4, 16'(100*i + f)), shifts[i]), 0);
+      end
+      hla_tb.u_ingress.wait_empty(2000);
+      hla_tb.u_export.wait_drained(2000);
+      hla_tb.flush_all(20000);
+    end
+    hla_tb.set_bin_shift(6);
+
+    // SWEEP_INTERVAL 0 stops the sweeper, from a fresh start so that its
+    // pointers are known when it runs again
+    hla_tb.engine_reset(16);
+    hla_tb.set_sweep_interval(0);
+    hla_tb.csr_read(ADDR_STATUS, value);
+    if (value[0]) hla_tb.fail("STATUS.INIT_DONE set before the flow-table clearing could have ended");
+    hla_tb.wait_init_done(2000);
+    flows = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int set = s; set < 128; set += 11) begin
+        hla_tb.u_traffic.send(random_record(key_in(s, set, 16'(set + 7)), $urandom, 4), 0);
+        flows++;
+      end
+    end
+    hla_tb.u_ingress.wait_empty(2000);
+    for (int s = 0; s < 4; s++) engine_model.quiet[s] = 1;
+    hla_tb.set_age_limit(0);
+    exports_before = hla_tb.u_export.exports_seen;
+    ageouts_before = hla_tb.u_export.exports_by_reason[REASON_AGEOUT];
+    repeat (3000) @(negedge hla_tb.core_clk);
+    if (hla_tb.u_export.exports_seen != exports_before) hla_tb.fail("exports with SWEEP_INTERVAL 0");
+    hla_tb.set_sweep_interval(16);
+    start_wait(ageouts_before + flows, 6000);
+    hla_tb.set_sweep_interval(0);
+    for (int s = 0; s < 4; s++) engine_model.quiet[s] = 0;
+
+    hla_tb.u_traffic.make_pool(400, 4'b1111);
+    hla_tb.u_traffic.spread(400, 1, 4);
+    hla_tb.finish_test(1);
+  endtask
+
+  task automatic start_wait(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (hla_tb.u_export.exports_by_reason[REASON_AGEOUT] < count && waited < limit) begin
+      @(negedge hla_tb.core_clk);
+      waited++;
+    end
+    if (hla_tb.u_export.exports_by_reason[REASON_AGEOUT] < count) begin
+      hla_tb.fail($sformatf("%0d of %0d age-outs with SWEEP_INTERVAL 16", hla_tb.u_export.exports_by_reason[REASON_AGEOUT],
+                            count));
+    end
+  endtask
+
+
+  // ===========================================================================
+  // Start
+  // ===========================================================================
+
+  // Each run has a process of its own, which keeps the generated code in
+  // pieces that compile quickly.
+  initial begin
+    if (hla_tb.selected("resets")) begin
+      #0.01;
+      resets();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("mbist")) begin
+      #0.01;
+      mbist();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("csr")) begin
+      #0.01;
+      csr();
+      hla_tb.verdict();
+    end
+  end
+
+endmodule

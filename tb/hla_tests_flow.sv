@@ -1,0 +1,344 @@
+// -----------------------------------------------------------------------------
+// hla_tests_flow.sv: pipeline hazard and sweeper runs
+// -----------------------------------------------------------------------------
+
+module hla_tests_flow;
+
+  import hla_model_pkg::*;
+  import hla_stim_pkg::*;
+
+  function bit [511:0] with_latency(input bit [103:0] key, input bit [31:0] sequence_number, input int hop_count,
+                                    input bit [31:0] latency);
+    bit [31:0] latencies [4];
+    bit [23:0] depths [4];
+    for (int h = 0; h < 4; h++) begin
+      latencies[h] = latency;
+      depths[h]    = random_depth();
+    end
+    return make_record(key, sequence_number, hop_count, latencies, depths);
+  endfunction
+
+  task automatic send(input bit [103:0] key, input bit [31:0] sequence_number, input int hop_count);
+    hla_tb.u_traffic.send(random_record(key, sequence_number, hop_count), 0);
+  endtask
+
+  // ===========================================================================
+  // Hazards
+  // ===========================================================================
+
+  // Back-to-back records that meet on one flow, set or slot, all at the full
+  // rate and checked against the model, with the sweeper stopped.
+  task automatic hazards();
+    bit [103:0] flow;
+    bit [103:0] other;
+    bit [103:0] third;
+    bit [103:0] ways [4];
+    bit [31:0]  sequence_number [4];
+    bit [31:0]  hash;
+    int         pick;
+    int         saturate;
+    saturate = 8200;
+    void'($value$plusargs("saturate=%d", saturate));
+    hla_tb.start_engine(16, 0);
+
+    // One flow back to back, with duplicates and reordering
+    flow = key_in(1, 10, 16'h0A0A);
+    for (int i = 0; i < 40; i++) begin
+      send(flow, 32'd1000 + i - (($urandom_range(0, 7) == 0) ? 3 : 0), $urandom_range(0, 7));
+    end
+
+    // Four tags on one set in random order: inserts, evictions, hits on
+    // slots just taken over, and recency from every kind
+    for (int t = 0; t < 4; t++) begin
+      ways[t]     = key_in(2, 33, 16'h0100 + t);
+      sequence_number[t] = $urandom;
+    end
+    for (int i = 0; i < 120; i++) begin
+      pick = $urandom_range(0, 3);
+      sequence_number[pick]++;
+      send(ways[pick], sequence_number[pick], $urandom_range(0, 7));
+    end
+
+    // Explicit order: Z evicts X, then hits the slot it just took, and so on
+    flow  = key_in(3, 77, 16'h0777);
+    other = key_in(3, 77, 16'h0778);
+    third = key_in(3, 77, 16'h0779);
+    send(flow, 1, 4);
+    send(other, 1, 4);
+    send(third, 1, 4);
+    send(third, 2, 4);
+    send(flow, 2, 4);
+    send(flow, 3, 4);
+    send(other, 2, 3);
+    send(other, 3, 1);
+    send(third, 5, 4);
+
+    // Mixed hop counts on one slot: a two-hop flow evicts a four-hop flow,
+    // whose four rows leave whole, and its own rows restart from zero
+    flow  = key_in(0, 5, 16'h0505);
+    other = key_in(0, 5, 16'h0506);
+    third = key_in(0, 5, 16'h0507);
+    for (int i = 0; i < 3; i++) send(flow, 10 + i, 4);
+    send(other, 1, 4);
+    send(third, 1, 2);
+    send(third, 2, 4);
+    send(third, 3, 0);
+    send(third, 4, 7);
+    send(flow, 20, 1);
+    send(flow, 21, 4);
+    send(other, 2, 3);
+
+    // Sequence numbers: loss, late, duplicate, saturation and wrap
+    flow = key_in(1, 90, 16'h0900);
+    send(flow, 100, 1);
+    send(flow, 101, 1);
+    send(flow, 105, 1);
+    send(flow, 103, 1);
+    send(flow, 105, 1);
+    send(flow, 106, 1);
+    send(flow, 106 + 32'h7FFF_FFFF, 1);
+    send(flow, 107, 1);
+    flow = key_in(1, 91, 16'h0910);
+    send(flow, 32'hFFFF_FFF0, 2);
+    send(flow, 32'hFFFF_FFF2, 2);
+    send(flow, 32'h0000_0003, 2);
+    send(flow, 32'hFFFF_FFFF, 2);
+    send(flow, 32'h8000_0003, 2);
+    send(flow, 32'h8000_0002, 2);
+    send(flow, 32'h8000_0010, 2);
+
+    // Hop counts 0 to 7
+    flow = key_in(2, 100, 16'h1000);
+    for (int hops = 0; hops < 8; hops++) send(flow, 50 + hops, hops);
+
+    // Two keys with equal hash bits 24:0 are one flow, under the first key
+    hash  = {7'h11, 16'h5555, 7'd64, 2'd3};
+    flow  = key_for_hash(random_key(), hash);
+    hash  = {7'h22, 16'h5555, 7'd64, 2'd3};
+    other = key_for_hash(random_key(), hash);
+    send(flow, 1, 4);
+    send(other, 2, 4);
+    send(other, 3, 4);
+
+    // Latencies on every bin edge at the reset BIN_SHIFT
+    flow = key_in(0, 120, 16'h1200);
+    for (int e = 0; e < 14; e++) begin
+      hla_tb.u_traffic.send(with_latency(flow, e, 4, (32'd1 << (e + 2)) - 1), 0);
+      hla_tb.u_traffic.send(with_latency(flow, e, 4, 32'd1 << (e + 2)), 0);
+    end
+    hla_tb.u_traffic.send(with_latency(flow, 99, 4, 32'hFFFF_FFFF), 0);
+    hla_tb.u_traffic.send(with_latency(flow, 99, 4, 32'h0), 0);
+
+    soak();
+
+    // A bin counter saturates at 8,191
+    if (saturate > 0) begin
+      flow = key_in(3, 3, 16'h0303);
+      for (int i = 0; i < saturate; i++) hla_tb.u_traffic.send(with_latency(flow, i, 4, 32'd200), 0);
+    end
+
+    hla_tb.finish_test(1);
+  endtask
+
+  // Few flows on few sets, so that nearly every record meets the one ahead
+  task automatic soak();
+    bit [103:0] flows [16];
+    bit [31:0]  sequence_number [16];
+    int         pick;
+    for (int f = 0; f < 16; f++) begin
+      flows[f]    = key_in(f < 9 ? 0 : f % 4, f < 9 ? f / 3 : 64, 16'h2000 + f);
+      sequence_number[f] = $urandom;
+    end
+    for (int i = 0; i < 800; i++) begin
+      pick = ($urandom_range(0, 1) == 0) ? $urandom_range(0, 2) : $urandom_range(0, 15);
+      case ($urandom_range(0, 9))
+        0:       sequence_number[pick] -= $urandom_range(1, 3);
+        1:       ;
+        2:       sequence_number[pick] += $urandom_range(2, 30);
+        default: sequence_number[pick]++;
+      endcase
+      send(flows[pick], sequence_number[pick], $urandom_range(0, 7));
+    end
+  endtask
+
+  // ===========================================================================
+  // Sweeper
+  // ===========================================================================
+
+  task automatic fill_slice(input int slice, input int ways, input int stride, input int tag_base);
+    for (int w = 0; w < ways; w++) begin
+      for (int set = 0; set < 128; set += stride) send(key_in(slice, set, 16'(tag_base + 2*set + w)), $urandom, 4);
+    end
+  endtask
+
+  task automatic wait_ageouts(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (hla_tb.u_export.exports_by_reason[REASON_AGEOUT] < count && waited < limit) begin
+      @(negedge hla_tb.core_clk);
+      waited++;
+    end
+    if (hla_tb.u_export.exports_by_reason[REASON_AGEOUT] < count) begin
+      hla_tb.fail($sformatf("%0d of %0d age-outs after %0d cycles", hla_tb.u_export.exports_by_reason[REASON_AGEOUT],
+                            count, limit));
+    end
+  endtask
+
+  // Age-out decisions counted by the engine, seen through snapshots while
+  // their exports may still be held at the port
+  task automatic decided_ageouts(input int count, input int limit);
+    bit [31:0] value;
+    longint    start;
+    start = hla_tb.cycle;
+    do begin
+      hla_tb.csr_write(ADDR_CTRL, 32'h2);
+      hla_tb.csr_read(ADDR_COUNTERS + 12'(4*CNT_AGEOUTS), value);
+    end while (value < count && hla_tb.cycle - start < limit);
+    if (value < count) hla_tb.fail($sformatf("CNT_AGEOUTS %0d of %0d after %0d cycles", value, count, limit));
+  endtask
+
+  // A fresh start with the sweeper stopped, so its pointers stay at set 0
+  task automatic restart_stopped();
+    bit [31:0] status;
+    hla_tb.engine_reset(16);
+    hla_tb.set_sweep_interval(0);
+    hla_tb.csr_read(ADDR_STATUS, status);
+    if (status[0]) hla_tb.fail("STATUS.INIT_DONE set before the flow-table clearing could have ended");
+    hla_tb.wait_init_done(2000);
+  endtask
+
+  task automatic sweep();
+    longint start_cycle;
+    longint start_records;
+    longint cycles;
+    real    rate;
+    longint     low_before;
+    longint     exports_before;
+    bit [103:0] old_flows [8];
+    hla_tb.start_engine(16, 0);
+
+    // Three slices full of flows, then traffic moves to the fourth, one
+    // record in two evicting, while the sweeper ages the 768 flows out
+    for (int s = 0; s < 3; s++) fill_slice(s, 2, 1, 16'h4000);
+    hla_tb.u_traffic.hot_begin(3);
+    hla_tb.u_traffic.hot_fill();
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.set_age_limit(0);
+    for (int s = 0; s < 3; s++) engine_model.quiet[s] = 1;
+    fork
+      hla_tb.u_traffic.hot_background();
+      begin
+        repeat (400) @(negedge hla_tb.core_clk);
+        hla_tb.u_ingress.hold_ready = 1;
+        start_cycle   = hla_tb.u_ingress.cycle;
+        start_records = hla_tb.u_ingress.records_accepted;
+        hla_tb.set_sweep_interval(4);
+        wait_ageouts(768, 25000);
+        cycles = hla_tb.u_ingress.cycle - start_cycle;
+        rate   = 1000.0 * real'(hla_tb.u_ingress.records_accepted - start_records) / real'(cycles);
+        hla_tb.u_ingress.hold_ready = 0;
+        hla_tb.set_sweep_interval(0);
+        repeat (300) @(negedge hla_tb.core_clk);
+        hla_tb.u_traffic.running = 0;
+      end
+    join
+    $display("FIGURE sweep_hot_slice_records_per_kcycle %0.1f", rate);
+    $display("%0d age-outs in %0d cycles beside the hot slice", hla_tb.u_export.exports_by_reason[REASON_AGEOUT], cycles);
+    if (rate < 499.5) hla_tb.fail($sformatf("hot slice fell to %0.1f records per 1,000 cycles during the sweep", rate));
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    hla_tb.flush_all(20000);
+
+    // Every AGE_LIMIT: flows leave at the visit after their age reaches it
+    for (int limit = 1; limit < 4; limit++) begin
+      restart_stopped();
+      for (int s = 0; s < 4; s++) fill_slice(s, 1 + s % 2, 2 + s, 16'h5000);
+      hla_tb.u_ingress.wait_empty(5000);
+      for (int s = 0; s < 4; s++) engine_model.quiet[s] = 1;
+      hla_tb.set_age_limit(limit);
+      hla_tb.set_sweep_interval(3);
+      wait_ageouts(hla_tb.u_export.exports_by_reason[REASON_AGEOUT] + engine_model.count[CNT_INSERTS], 30000);
+      hla_tb.set_sweep_interval(0);
+      hla_tb.u_export.wait_drained(2000);
+      $display("AGE_LIMIT %0d: %0d flows aged out", limit, engine_model.count[CNT_AGEOUTS]);
+    end
+
+    // An age-out, then a new flow in the same slot while the age-out's
+    // export still waits at the port; the export keeps the old key
+    restart_stopped();
+    exports_before = hla_tb.u_export.exports_seen;
+    for (int i = 0; i < 8; i++) begin
+      old_flows[i] = key_in(2, 16*i + 3, 16'hA000 + i);
+      send(old_flows[i], $urandom, 4);
+    end
+    hla_tb.u_ingress.wait_empty(2000);
+    repeat (50) @(negedge hla_tb.core_clk);
+    hla_tb.set_age_limit(0);
+    hla_tb.u_export.hold_low = 1000000;
+    hla_tb.set_sweep_interval(2);
+    decided_ageouts(8, 20000);
+    hla_tb.set_sweep_interval(0);
+    repeat (50) @(negedge hla_tb.core_clk);
+    engine_model.sweep_operations(2, 128);
+    for (int i = 0; i < 8; i++) send(key_in(2, 16*i + 3, 16'hB000 + i), $urandom, 3);
+    hla_tb.u_ingress.wait_empty(2000);
+    repeat (50) @(negedge hla_tb.core_clk);
+    if (hla_tb.u_export.exports_seen != exports_before || !hla_tb.exp_tvalid) begin
+      hla_tb.fail("age-out exports not waiting at exp_");
+    end
+    hla_tb.u_export.hold_low = 0;
+    hla_tb.u_export.wait_drained(2000);
+
+    // exp_tready held low for long stretches under eviction-heavy traffic:
+    // ing_tready must fall, and nothing may be lost
+    restart_stopped();
+    hla_tb.u_traffic.make_pool(2400, 4'b1111);
+    fork
+      hla_tb.u_traffic.background(0, 4);
+      begin
+        for (int stretch = 0; stretch < 2; stretch++) begin
+          repeat (1500) @(negedge hla_tb.core_clk);
+          low_before = hla_tb.u_ingress.ready_low_cycles;
+          hla_tb.u_export.hold_low = 2500;
+          repeat (2600) @(negedge hla_tb.core_clk);
+          if (hla_tb.u_ingress.ready_low_cycles == low_before) begin
+            hla_tb.fail("ing_tready never fell while exp_tready was held low");
+          end
+        end
+        hla_tb.u_traffic.running = 0;
+      end
+    join
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(10000);
+
+    // Flush under a slow collector
+    hla_tb.u_export.ready_percent = 30;
+    hla_tb.flush_all(40000);
+    hla_tb.u_export.ready_percent = 100;
+    hla_tb.finish_test(1);
+  endtask
+
+
+  // ===========================================================================
+  // Start
+  // ===========================================================================
+
+  // Each run has a process of its own, which keeps the generated code in
+  // pieces that compile quickly.
+  initial begin
+    if (hla_tb.selected("hazards")) begin
+      #0.01;
+      hazards();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("sweep")) begin
+      #0.01;
+      sweep();
+      hla_tb.verdict();
+    end
+  end
+
+endmodule

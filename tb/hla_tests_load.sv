@@ -1,0 +1,289 @@
+// -----------------------------------------------------------------------------
+// hla_tests_load.sv: full, hot-slice, quarter and idle load runs
+// -----------------------------------------------------------------------------
+
+module hla_tests_load;
+
+  import hla_model_pkg::*;
+  import hla_stim_pkg::*;
+
+  // ===========================================================================
+  // Measurement
+  // ===========================================================================
+
+  longint window_cycle;
+  longint window_records;
+
+  task automatic window_open();
+    longint start;
+    start = hla_tb.u_ingress.records_accepted;
+    while (hla_tb.u_ingress.records_accepted == start) @(negedge hla_tb.core_clk);
+    window_cycle   = hla_tb.u_ingress.cycle;
+    window_records = hla_tb.u_ingress.records_accepted;
+  endtask
+
+  // Records per 1,000 cycles since window_open, closed once count more
+  // records have been accepted
+  task automatic window_close(input int count, output real rate, output longint cycles);
+    while (hla_tb.u_ingress.records_accepted < window_records + count) @(negedge hla_tb.core_clk);
+    cycles = hla_tb.u_ingress.cycle - window_cycle;
+    rate   = 1000.0 * real'(hla_tb.u_ingress.records_accepted - window_records) / real'(cycles);
+  endtask
+
+  function void print_mix(input string what);
+    $display("%s: %0d records, %0d hits, %0d inserts, %0d evictions", what, engine_model.count[CNT_RECORDS],
+             engine_model.count[CNT_HITS], engine_model.count[CNT_INSERTS], engine_model.count[CNT_EVICTIONS]);
+  endfunction
+
+  // ===========================================================================
+  // Full load
+  // ===========================================================================
+
+  // A record every two cycles over all slices, four hops each. The measured
+  // window gives the activity for power.
+  task automatic workload();
+    int     steady;
+    real    rate;
+    longint cycles;
+    steady = 4000;
+    void'($value$plusargs("records=%d", steady));
+    hla_tb.start_engine(16, 1024);
+    hla_tb.u_traffic.make_pool(1600, 4'b1111);
+
+    hla_tb.u_traffic.spread(1500, 0, 4);
+    window_open();
+    hla_tb.u_ingress.hold_ready = 1;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    hla_tb.u_traffic.spread(steady, 0, 4);
+    window_close(steady - 8, rate, cycles);
+    hla_tb.u_ingress.hold_ready = 0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE workload_records_per_kcycle %0.1f", rate);
+    $display("workload window: %0d cycles", cycles);
+    print_mix("workload");
+    if (rate < 499.5) hla_tb.fail($sformatf("full load accepted %0.1f records per 1,000 cycles", rate));
+    hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
+  // Hot slice
+  // ===========================================================================
+
+  // Every flow in one slice and one record in two evicting
+  task automatic hot_slice();
+    int     slice;
+    int     measured;
+    real    rate;
+    longint cycles;
+    slice    = 0;
+    measured = 1100;
+    void'($value$plusargs("hot=%d", slice));
+    hla_tb.start_engine(16, 1024);
+
+    hla_tb.u_traffic.hot_begin(slice);
+    hla_tb.u_traffic.hot_fill();
+    hla_tb.u_traffic.hot_stream(300);
+    window_open();
+    hla_tb.u_ingress.hold_ready = 1;
+    fork
+      hla_tb.u_traffic.hot_stream(measured + 200);
+      begin
+        window_close(measured, rate, cycles);
+        hla_tb.u_ingress.hold_ready = 0;
+      end
+      snapshot_in_traffic();
+    join
+    $display("FIGURE hot_slice_records_per_kcycle %0.1f", rate);
+    $display("hot slice %0d window: %0d records in %0d cycles", slice, measured, cycles);
+    print_mix("hot slice");
+    if (cycles < 2000) hla_tb.fail($sformatf("hot-slice window of %0d cycles is too short", cycles));
+    if (rate < 499.5) hla_tb.fail($sformatf("hot slice accepted %0.1f records per 1,000 cycles", rate));
+
+    // Counters once every record has been decided and exported
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    repeat (64) @(negedge hla_tb.core_clk);
+    hla_tb.check_counters("hot slice, after traffic");
+    hla_tb.finish_test(1);
+  endtask
+
+  // All eight counters are copied in one cycle between the snapshot write's
+  // handshake and its response. Decisions trail acceptance by the pipeline.
+  task automatic snapshot_in_traffic();
+    bit [31:0] value [8];
+    longint    low;
+    longint    high;
+    longint    decided;
+    repeat (600) @(negedge hla_tb.core_clk);
+    low = engine_model.count[CNT_RECORDS];
+    hla_tb.csr_write(ADDR_CTRL, 32'h2);
+    high = engine_model.count[CNT_RECORDS];
+    for (int c = 0; c < 8; c++) hla_tb.csr_read(ADDR_COUNTERS + 12'(4*c), value[c]);
+    if (value[CNT_RECORDS] + 4 < low || value[CNT_RECORDS] > high) begin
+      hla_tb.fail($sformatf("snapshot in traffic: CNT_RECORDS %0d outside %0d to %0d", value[CNT_RECORDS], low, high));
+    end
+    decided = longint'(value[CNT_HITS]) + value[CNT_INSERTS] + value[CNT_EVICTIONS];
+    if (decided > value[CNT_RECORDS] || decided + 16 < value[CNT_RECORDS]) begin
+      hla_tb.fail($sformatf("snapshot in traffic: %0d decisions against %0d records", decided, value[CNT_RECORDS]));
+    end
+    if (value[CNT_EXPORTS] > value[CNT_EVICTIONS]) begin
+      hla_tb.fail($sformatf("snapshot in traffic: %0d exports against %0d evictions", value[CNT_EXPORTS],
+                            value[CNT_EVICTIONS]));
+    end
+    $display("snapshot in traffic: records %0d (accepted %0d to %0d), decided %0d", value[CNT_RECORDS], low, high,
+             decided);
+  endtask
+
+  // ===========================================================================
+  // Quarter load
+  // ===========================================================================
+
+  // The table is warmed at full rate, then a record every eight cycles
+  task automatic quarter();
+    int     steady;
+    real    rate;
+    longint cycles;
+    steady = 1200;
+    hla_tb.start_engine(16, 1024);
+    hla_tb.u_traffic.make_pool(1600, 4'b1111);
+
+    hla_tb.u_traffic.spread(1000, 0, 4);
+    hla_tb.u_traffic.spread(40, 6, 4);
+    window_open();
+    $display("FIGURE quarter_start_ns %0.1f", $realtime);
+    hla_tb.u_traffic.spread(steady, 6, 4);
+    window_close(steady - 4, rate, cycles);
+    $display("FIGURE quarter_end_ns %0.1f", $realtime);
+    $display("FIGURE quarter_records_per_kcycle %0.1f", rate);
+    $display("quarter load window: %0d cycles, sweeper interval 1024 cycles", cycles);
+    print_mix("quarter load");
+    if (rate < 124.5 || rate > 125.5) hla_tb.fail($sformatf("quarter load accepted %0.1f records per 1,000 cycles", rate));
+    hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
+  // Idle
+  // ===========================================================================
+
+  // One flow per set of every slice, then no records while the sweeper runs
+  // at its reset interval. The flush ages then show which sets were swept,
+  // which must be a run from set 0 whose length follows the interval.
+  task automatic idle();
+    int     window;
+    int     swept;
+    int     least;
+    longint exports_before;
+    window = 16384;
+    hla_tb.start_engine(16, 0);
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 128; set++) begin
+        hla_tb.u_traffic.send(random_record(key_in(s, set, 16'(set + 1)), $urandom, 4), 0);
+      end
+    end
+    hla_tb.u_ingress.wait_empty(5000);
+    repeat (100) @(negedge hla_tb.core_clk);
+    exports_before = hla_tb.u_export.exports_seen;
+
+    hla_tb.set_sweep_interval(1024);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    repeat (window) @(negedge hla_tb.core_clk);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    $display("idle window: %0d cycles, sweeper interval 1024 cycles", window);
+    hla_tb.set_sweep_interval(0);
+    if (hla_tb.u_export.exports_seen != exports_before) hla_tb.fail("exports while idle with AGE_LIMIT 2");
+
+    hla_tb.flush_all(20000);
+    least = window / 1024 - 2;
+    for (int s = 0; s < 4; s++) begin
+      swept = 0;
+      while (swept < 128 && engine_model.age_raised[s][swept]) swept++;
+      for (int set = swept; set < 128; set++) begin
+        if (engine_model.age_raised[s][set]) hla_tb.fail($sformatf("slice %0d: set %0d aged, set %0d not", s, set, swept));
+      end
+      $display("slice %0d: sets 0 to %0d swept while idle", s, swept - 1);
+      if (swept < least) hla_tb.fail($sformatf("slice %0d: %0d sweep operations in %0d cycles", s, swept, window));
+    end
+    hla_tb.finish_test(0);
+  endtask
+
+
+  // ===========================================================================
+  // Mixed traffic
+  // ===========================================================================
+
+  // Hop counts 0 to 7, idle gaps, stray beats that framing must discard, a
+  // slow collector, and a new BIN_SHIFT for each phase
+  task automatic mixed();
+    int choice;
+    hla_tb.start_engine(16, 1024);
+    hla_tb.u_traffic.make_pool(900, 4'b1111);
+    hla_tb.u_export.ready_percent = 60;
+    for (int phase = 0; phase < 3; phase++) begin
+      hla_tb.set_bin_shift($urandom_range(0, 31));
+      for (int i = 0; i < 1500; i++) begin
+        choice = $urandom_range(0, 99);
+        hla_tb.u_ingress.wait_room(6);
+        if (choice < 2) begin
+          hla_tb.u_ingress.push_beat({8{$urandom}}, 1'b1, $urandom_range(0, 3));
+        end else if (choice < 4) begin
+          hla_tb.u_ingress.push_beat({8{$urandom}}, 1'b0, $urandom_range(0, 3));
+        end else begin
+          hla_tb.u_traffic.send(hla_tb.u_traffic.pool_record(hla_tb.u_traffic.pick(), $urandom_range(0, 7)),
+                                $urandom_range(0, 3));
+        end
+      end
+      hla_tb.u_ingress.wait_empty(10000);
+      hla_tb.u_export.wait_drained(10000);
+      print_mix($sformatf("mixed, phase %0d", phase));
+    end
+    hla_tb.u_export.ready_percent = 100;
+    hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
+  // Start
+  // ===========================================================================
+
+  // Each run has a process of its own, which keeps the generated code in
+  // pieces that compile quickly.
+  initial begin
+    if (hla_tb.selected("workload")) begin
+      #0.01;
+      workload();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("hot_slice")) begin
+      #0.01;
+      hot_slice();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("quarter")) begin
+      #0.01;
+      quarter();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("mixed")) begin
+      #0.01;
+      mixed();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("idle")) begin
+      #0.01;
+      idle();
+      hla_tb.verdict();
+    end
+  end
+
+endmodule
