@@ -3,11 +3,8 @@
  "files": [
   "rtl/common/hla_pkg.sv",
   "rtl/common/hla_icg.sv",
-  "rtl/common/hla_reset_sync.sv",
-  "rtl/common/hla_rf_64x64.sv",
   "rtl/common/hla_sram_128x64.sv",
   "rtl/common/hla_sram_256x128.sv",
-  "rtl/common/hla_sync.sv",
   "rtl/slice/hla_flow_table.sv",
   "rtl/slice/hla_return_buffer.sv",
   "rtl/slice/hla_sketch_bank.sv",
@@ -31,6 +28,9 @@
  "bench": {
   "top": "hla_tb",
   "files": [
+   "rtl/common/hla_reset_sync.sv",
+   "rtl/common/hla_rf_64x64.sv",
+   "rtl/common/hla_sync.sv",
    "rtl/top/hla_counters.sv",
    "rtl/top/hla_csr.sv",
    "rtl/top/hla_distributor.sv",

@@ -22,6 +22,12 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The slice is tested where it stands, by the top's bench, whose RTL
+# holds the export queue.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 # ==============================================================================
 # Modes
 # ==============================================================================
