@@ -75,7 +75,12 @@ moves. The sink may raise or lower ``ing_tvalid`` freely between beats.
 Registers
 =========
 
-The register file is on ``reg_clk``. Registers are 32 bits wide, at
+The register file is on ``reg_clk`` and takes one transaction at a time.
+Its ready signals rise at the first ``reg_clk`` edge that samples the
+synchronized reset released, so an access offered in the next cycle is
+taken. A write's response comes three ``reg_clk`` cycles after the write
+takes effect. Every address bit is decoded, so an unaligned address is
+unmapped. Registers are 32 bits wide, at
 word-aligned byte addresses. Bits not listed read 0 and ignore writes.
 A write to a read-only or unmapped address, or a read of an unmapped
 address, returns SLVERR and has no effect; such a read returns 0. Byte
@@ -135,7 +140,8 @@ IR         Instruction         DR      Description
 =========  ==================  ======  ==============================================
 
 ``MBIST_CTRL`` captures the current ``REQ`` and takes the shifted value at
-Update-DR. ``MBIST_STATUS`` is captured at Capture-DR:
+Update-DR. Only ``trst_n`` clears ``REQ``; Test-Logic-Reset reached through
+``tms`` keeps it. ``MBIST_STATUS`` is captured at Capture-DR:
 
 =======  ===========  =======================================================
 Bits     Name         Description

@@ -282,8 +282,12 @@ has left its return buffer. The distributor sends nothing to a slice
 whose counter is below the cost.
 
 The export merger gives evictions priority over age-outs and flushes. The
-sweeper issues an operation only into a two-cycle slot in which no record
-is sent, only when its slice has two credits, and only when the export
+sweeper issues an operation to a slice only into a two-cycle slot in which
+no record is sent to that slice, so the slices that records leave idle are
+swept while another slice runs at the full rate. A slice that receives a
+record every two cycles is not swept, and a flush of that slice waits
+until its record rate drops. The sweeper issues only when the
+slice has two credits, and only when the export
 queue has room for two export records beyond all that is already owed to
 it.
 
@@ -293,7 +297,9 @@ Ingress back-pressure
 ``ing_tready`` falls when a record cannot be sent because its slice has no
 credit and the ingress skid buffer fills. It also stays low in reset,
 during memory BIST, and during the flow-table clearing after reset and
-after BIST.
+after BIST. When memory BIST is requested, the port still takes the second
+beat of a record already begun and takes no further first beat;
+``ing_tready`` may drop for single cycles before that second beat.
 
 Clocks, resets and modes
 ========================

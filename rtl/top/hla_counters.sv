@@ -51,8 +51,8 @@ module hla_counters
   // Counters and snapshot
   // ---------------------------------------------------------------------------
 
-  // The toggle comes from a reg_clk register; a change is seen one cycle
-  // after it and the copy is taken in the next.
+  // The toggle comes from a reg_clk register. A change is seen one cycle
+  // after it, and the copy is taken in the next.
   logic                    toggle_seen;
   logic                    toggle_last;
   logic                    copy;

@@ -34,15 +34,16 @@ module hla_distributor
   output logic [SLICES-1:0][REQ_W-1:0]       req_data,
   input  logic [SLICES-1:0][1:0]             rsp_credit,
 
+  output logic [SLICES-1:0]                  record_pending,
   output logic [SLICES-1:0]                  credit_pair,
   output logic [SLICES-1:0]                  credit_full,
   output logic [4:0]                         credit_used,
   output logic                               idle
 );
 
-  localparam int FIRST_W   = REQ_W - 2;
-  localparam int SECOND_W  = 81;
   localparam int HOP_W     = BIN_W + DEPTH_W;
+  localparam int FIRST_W   = REQ_W - 2;
+  localparam int SECOND_W  = 3 * HOP_W;
   localparam int CREDITS   = RETURN_SLOTS;
 
   typedef struct packed {
@@ -56,9 +57,10 @@ module hla_distributor
   // Request fields of the staged record
   // ---------------------------------------------------------------------------
 
-  logic [2:0]      hop_count;
-  logic [HOPS-1:0] present;
-  entry_t          staged;
+  logic [2:0]          hop_count;
+  logic [HOPS-1:0]     present;
+  logic [SECOND_W-1:0] second;
+  entry_t              staged;
 
   assign hop_count = first_head[138:136];
 
@@ -66,27 +68,31 @@ module hla_distributor
     assign present[h] = hop_count > 3'(h);
   end
 
-  always_comb begin
-    staged.slice  = hash[1:0];
-    staged.first  = {hop_depths[0 +: DEPTH_W], hop_bins[0 +: BIN_W], 4'(present),
-                     first_head[135:104], hash[24:9], hash[8:2]};
-    staged.second = '0;
-    for (int h = 1; h < HOPS; h++) begin
-      staged.second[(h-1)*HOP_W +: HOP_W] = {hop_depths[h*DEPTH_W +: DEPTH_W],
+  // hops 1 to 3 travel in beat 1, and an absent bank's fields stay zero
+  for (genvar h = 1; h < 4; h++) begin : g_second
+    if (h < HOPS) begin : g_hop
+      assign second[(h-1)*HOP_W +: HOP_W] = {hop_depths[h*DEPTH_W +: DEPTH_W],
                                              hop_bins[h*BIN_W +: BIN_W]};
+    end else begin : g_none
+      assign second[(h-1)*HOP_W +: HOP_W] = '0;
     end
-    staged.key = first_head[KEY_W-1:0];
   end
+
+  assign staged.slice  = hash[1:0];
+  assign staged.first  = {hop_depths[0 +: DEPTH_W], hop_bins[0 +: BIN_W], 4'(present),
+                          first_head[135:104], hash[24:9], hash[8:2]};
+  assign staged.second = second;
+  assign staged.key    = first_head[KEY_W-1:0];
 
   // ---------------------------------------------------------------------------
   // Two-entry record queue
   // ---------------------------------------------------------------------------
 
-  entry_t     entries [2];
-  logic [1:0] count;
-  logic       head;
-  logic       tail;
-  logic       pop;
+  entry_t [1:0] entries;
+  logic [1:0]   count;
+  logic         head;
+  logic         tail;
+  logic         pop;
 
   always_ff @(posedge clk) begin
     if (staged_valid) begin
@@ -119,11 +125,7 @@ module hla_distributor
 
   // port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_in <= '0;
-    end else begin
-      credit_in <= rsp_credit;
-    end
+    credit_in <= rsp_credit;
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
@@ -151,30 +153,42 @@ module hla_distributor
   // Send decision
   // ---------------------------------------------------------------------------
 
-  // A request takes two cycles, beat 0 now and beat 1 in the next cycle. The
-  // queue entry is released with beat 0 but can only be rewritten one cycle
-  // later, so beat 1 still reads it in place.
-  logic       busy;
-  logic [1:0] busy_slice;
-  logic       busy_sweep;
-  logic       busy_entry;
-  logic [1:0] head_slice;
-  logic       send_record;
-  logic       send_sweep;
-  logic [1:0] target;
+  // A request takes two cycles, beat 0 now and beat 1 in the next cycle.
+  // Records go one at a time over all slices. The queue entry is released
+  // with beat 0 but can only be rewritten one cycle later, so beat 1 still
+  // reads it in place.
+  logic              record_busy;
+  logic [1:0]        record_slice;
+  logic              record_entry;
+  logic              sweep_busy;
+  logic [1:0]        sweep_busy_slice;
+  logic [1:0]        head_slice;
+  logic [1:0]        next_slice;
+  logic              send_record;
+  logic              send_sweep;
+  logic [SLICES-1:0] staging;
+  logic [SLICES-1:0] queued;
 
   assign head_slice = entries[head].slice;
+  assign next_slice = entries[~head].slice;
 
-  assign send_record = ~busy & count != '0 & available[head_slice] != '0
+  for (genvar s = 0; s < SLICES; s++) begin : g_pending
+    assign staging[s] = (record_valid | staged_valid) & hash[1:0] == 2'(s);
+    assign queued[s]  = (count != '0 & head_slice == 2'(s))
+                      | (count == 2'd2 & next_slice == 2'(s));
+
+    assign record_pending[s] = staging[s] | queued[s] | (record_busy & record_slice == 2'(s));
+  end
+
+  assign send_record = ~record_busy & count != '0 & available[head_slice] != '0
                      & ~key_full[head_slice];
 
-  // sweeps only use a slot that no record can take
-  assign send_sweep  = ~busy & ~send_record & ~staged_valid & sweep_valid
-                     & credit_pair[sweep_slice];
+  // The sweeper offers only slices that no record is waiting for, so a
+  // sweep never delays a record, and records to other slices go beside it.
+  assign send_sweep  = ~sweep_busy & sweep_valid & credit_pair[sweep_slice];
 
   assign pop         = send_record;
   assign sweep_taken = send_sweep;
-  assign target      = send_record ? head_slice : sweep_slice;
 
   assign key_push  = send_record;
   assign key_slice = head_slice;
@@ -194,17 +208,21 @@ module hla_distributor
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      record_busy <= 1'b0;
+      sweep_busy  <= 1'b0;
     end else begin
-      busy <= send_record | send_sweep;
+      record_busy <= send_record;
+      sweep_busy  <= send_sweep;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_record | send_sweep) begin
-      busy_slice <= target;
-      busy_sweep <= send_sweep;
-      busy_entry <= head;
+    if (send_record) begin
+      record_slice <= head_slice;
+      record_entry <= head;
+    end
+    if (send_sweep) begin
+      sweep_busy_slice <= sweep_slice;
     end
   end
 
@@ -212,39 +230,38 @@ module hla_distributor
   // Request registers
   // ---------------------------------------------------------------------------
 
-  logic [REQ_W-1:0]  beat_next;
-  logic [SLICES-1:0] valid_next;
+  logic [REQ_W-1:0]    record_beat;
   logic [SECOND_W-1:0] second_beat;
+  logic [SLICES-1:0]   record_next;
+  logic [SLICES-1:0]   sweep_first;
+  logic [SLICES-1:0]   sweep_second;
+  logic [SLICES-1:0]   last_next;
 
-  assign second_beat = entries[busy_entry].second;
-
-  always_comb begin
-    if (busy) begin
-      beat_next = busy_sweep ? '0 : REQ_W'(second_beat);
-    end else if (send_record) begin
-      beat_next = {entries[head].first, OP_RECORD};
-    end else begin
-      beat_next = REQ_W'({sweep_set, sweep_op});
-    end
-  end
+  assign second_beat = entries[record_entry].second;
+  assign record_beat = record_busy ? REQ_W'(second_beat) : {entries[head].first, OP_RECORD};
 
   for (genvar s = 0; s < SLICES; s++) begin : g_port
-    assign valid_next[s] = busy ? busy_slice == 2'(s)
-                                : (send_record | send_sweep) & target == 2'(s);
+    assign record_next[s]  = record_busy ? record_slice == 2'(s)
+                                         : send_record & head_slice == 2'(s);
+    assign sweep_first[s]  = send_sweep & sweep_slice == 2'(s);
+    assign sweep_second[s] = sweep_busy & sweep_busy_slice == 2'(s);
+    assign last_next[s]    = (record_busy & record_slice == 2'(s)) | sweep_second[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_valid[s] <= 1'b0;
         req_last[s]  <= 1'b0;
       end else begin
-        req_valid[s] <= valid_next[s];
-        req_last[s]  <= busy & busy_slice == 2'(s);
+        req_valid[s] <= record_next[s] | sweep_first[s] | sweep_second[s];
+        req_last[s]  <= last_next[s];
       end
     end
 
+    // sweep and flush operations carry only the operation and the set
     always_ff @(posedge clk) begin
-      if (valid_next[s]) begin
-        req_data[s] <= beat_next;
+      if (record_next[s] | sweep_first[s] | sweep_second[s]) begin
+        req_data[s] <= sweep_first[s]  ? REQ_W'({sweep_set, sweep_op})
+                     : sweep_second[s] ? '0 : record_beat;
       end
     end
   end
@@ -261,14 +278,7 @@ module hla_distributor
   logic [SLICES-1:0]      wake_next;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_wake
-    logic queued;
-    logic staging;
-
-    assign staging = (record_valid | staged_valid) & hash[1:0] == 2'(s);
-    assign queued  = (count != '0 & head_slice == 2'(s))
-                   | (count == 2'd2 & entries[~head].slice == 2'(s));
-
-    assign wake_next[s] = staging | queued | (busy & busy_slice == 2'(s))
+    assign wake_next[s] = record_pending[s] | sweep_second[s]
                         | (sweep_armed & sweep_slice == 2'(s)) | trail[s] != '0;
 
     always_ff @(posedge clk) begin
@@ -276,7 +286,7 @@ module hla_distributor
         trail[s] <= '0;
         wake[s]  <= 1'b0;
       end else begin
-        if (busy & busy_slice == 2'(s)) begin
+        if (last_next[s]) begin
           trail[s] <= 3'(TRAIL);
         end else if (trail[s] != '0) begin
           trail[s] <= trail[s] - 1'b1;
@@ -286,6 +296,6 @@ module hla_distributor
     end
   end
 
-  assign idle = count == '0 & ~busy & ~staged_valid;
+  assign idle = count == '0 & ~record_busy & ~sweep_busy & ~staged_valid;
 
 endmodule

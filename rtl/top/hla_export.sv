@@ -53,7 +53,7 @@ module hla_export
     logic [KEY_W-1:0]  key;
     logic [1:0]        reason;
     logic [SLOT_W-1:0] slot;
-  } owed_t;
+  } listed_t;
 
   function automatic logic [2:0] list_next(logic [2:0] index);
     return (index == 3'(LIST - 1)) ? '0 : index + 1'b1;
@@ -65,7 +65,7 @@ module hla_export
   beat_t [SLICES-1:0]                head_beat;
   logic [SLICES-1:0]                 take;
   logic [SLICES-1:0]                 listed;
-  owed_t [SLICES-1:0]                list_head;
+  listed_t [SLICES-1:0]              list_head;
   logic [SLICES-1:0][2:0]            stored;
   logic [SLICES-1:0]                 slice_idle;
 
@@ -75,22 +75,15 @@ module hla_export
     // Return port registers
     // -------------------------------------------------------------------------
 
-    logic  arrived;
-    beat_t arrival;
+    logic       arrived;
+    beat_t      arrival;
+    logic       held;
+    logic [2:0] returns;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        arrived <= 1'b0;
-      end else begin
-        arrived <= rsp_ret_valid[s];
-      end
+      arrived <= rsp_ret_valid[s];
     end
 
-    always_ff @(posedge clk) begin
-      if (rsp_ret_valid[s]) begin
-        arrival <= {rsp_ret_last[s], rsp_ret_data[s]};
-      end
-    end
 
     // -------------------------------------------------------------------------
     // Beat buffer behind the port register
@@ -102,7 +95,6 @@ module hla_export
     logic [1:0]       count;
     logic [1:0]       count_kept;
     logic [1:0]       count_next;
-    logic             held;
     logic             held_next;
     logic             waiting;
     logic             direct;
@@ -145,6 +137,15 @@ module hla_export
       end
     end
 
+    // A beat can only come while a return is owed, and never while a beat
+    // waits here with the buffer full, which is the only case in which a
+    // beat stays. That enables the registers, and the pins go straight in.
+    always_ff @(posedge clk) begin
+      if ((returns != '0 | dec_export[s]) & ~(waiting & count == 2'(SKID))) begin
+        arrival <= {rsp_ret_last[s], rsp_ret_data[s]};
+      end
+    end
+
     assign head_valid[s] = count != '0 | waiting;
     assign head_beat[s]  = (count != '0) ? buffer[0] : arrival;
     assign stored[s]     = 3'(count) + 3'(waiting);
@@ -158,8 +159,7 @@ module hla_export
     // ready cycle that could have sent it, and ready stays high only while
     // every beat still possible fits in the buffer places. Ready is also
     // held low while the slice owes no return, so the wire rests when idle.
-    logic [2:0]        owed;
-    logic [2:0]        owed_next;
+    logic [2:0]        returns_next;
     logic [WINDOW-1:0] window;
     logic [WINDOW-1:0] retired;
     logic [2:0]        open;
@@ -183,16 +183,16 @@ module hla_export
       end
     end
 
-    assign owed_next  = owed + 3'(dec_export[s]) - 3'(arrived & arrival.last);
-    assign ready_next = owed_next != '0 & (4'(count_next) + 4'(held_next) + 4'(open)) < 4'(SKID + 1);
+    assign returns_next = returns + 3'(dec_export[s]) - 3'(arrived & arrival.last);
+    assign ready_next   = returns_next != '0 & (4'(count_next) + 4'(held_next) + 4'(open)) < 4'(SKID + 1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         window[WINDOW-1:1] <= '0;
         rsp_ret_ready[s]   <= 1'b0;
-        owed               <= '0;
+        returns            <= '0;
       end else begin
-        owed               <= owed_next;
+        returns            <= returns_next;
         window[WINDOW-1:1] <= retired[WINDOW-2:0];
         rsp_ret_ready[s]   <= ready_next;
       end
@@ -205,11 +205,11 @@ module hla_export
     // Every export decision owes one return, and a slice holds at most six
     // returns with one more already through its port, so seven places
     // cannot overflow.
-    owed_t [LIST-1:0] list;
-    logic [2:0]       list_write;
-    logic [2:0]       list_read;
-    logic [2:0]       list_count;
-    logic             list_pop;
+    listed_t [LIST-1:0] list;
+    logic [2:0]         list_write;
+    logic [2:0]         list_read;
+    logic [2:0]         list_count;
+    logic               list_pop;
 
     assign list_pop = take[s] & ~locked;
 
@@ -260,7 +260,7 @@ module hla_export
   logic                    start;
   logic                    write;
   beat_t                   beat;
-  owed_t                   owed;
+  listed_t                 head_key;
   logic [ROW_W-1:0]        hold;
   logic [255:0]            row;
 
@@ -289,7 +289,7 @@ module hla_export
   assign start  = ~locked & room & candidates != '0;
   assign source = locked ? lock_slice : chosen;
   assign beat   = head_beat[source];
-  assign owed   = list_head[source];
+  assign head_key = list_head[source];
   assign write  = start | (locked & head_valid[lock_slice]);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_take
@@ -325,15 +325,11 @@ module hla_export
     end
   end
 
-  always_comb begin
-    if (!locked) begin
-      row = {76'b0, owed.slot, chosen, owed.reason, beat.data[ENTRY_W-1:0], owed.key};
-    end else if (beat.last) begin
-      row = {beat.data, hold[63:0]};
-    end else begin
-      row = {beat.data[ROW_W-1:0], hold};
-    end
-  end
+  // export record rows: key and entry, rows 0 and 1, rows 2 and 3
+  assign row = ~locked   ? {76'b0, head_key.slot, chosen, head_key.reason,
+                            beat.data[ENTRY_W-1:0], head_key.key}
+             : beat.last ? {beat.data, hold[63:0]}
+             :             {beat.data[ROW_W-1:0], hold};
 
   // ---------------------------------------------------------------------------
   // Export queue
@@ -352,21 +348,11 @@ module hla_export
     logic [63:0] rf_wdata;
 
     // BIST port mux
-    always_comb begin
-      if (bist_active) begin
-        rf_write      = eq_write[i];
-        rf_read       = eq_read[i];
-        rf_write_addr = eq_addr;
-        rf_read_addr  = eq_addr;
-        rf_wdata      = eq_wdata;
-      end else begin
-        rf_write      = write;
-        rf_read       = read;
-        rf_write_addr = write_index;
-        rf_read_addr  = read_index;
-        rf_wdata      = row[i*64 +: 64];
-      end
-    end
+    assign rf_write      = bist_active ? eq_write[i] : write;
+    assign rf_read       = bist_active ? eq_read[i]  : read;
+    assign rf_write_addr = bist_active ? eq_addr     : write_index;
+    assign rf_read_addr  = bist_active ? eq_addr     : read_index;
+    assign rf_wdata      = bist_active ? eq_wdata    : row[i*64 +: 64];
 
     hla_rf_64x64 u_rf (
       .clk       (clk),
@@ -397,9 +383,10 @@ module hla_export
   // Output stage
   // ---------------------------------------------------------------------------
 
-  // The queue is read one cycle ahead and the port register moves on the
-  // collector's ready, so two skid places take the rows already read when
-  // the port stalls.
+  // The port registers load on the collector's ready itself, because a
+  // stream source that learns of a taken beat one cycle late would repeat
+  // it. The queue is read ahead through a registered count, so two skid
+  // places take the rows already read when the port stalls.
   typedef struct packed {
     logic         first;
     logic         last;
@@ -493,11 +480,9 @@ module hla_export
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_seen   <= 1'b0;
       shown_valid  <= 1'b0;
       flush_record <= 1'b0;
     end else begin
-      ready_seen  <= exp_tready;
       shown_valid <= port_valid;
       if (moved & shown_first) begin
         flush_record <= shown_flush;
@@ -506,6 +491,7 @@ module hla_export
   end
 
   always_ff @(posedge clk) begin
+    ready_seen  <= exp_tready;
     shown_first <= port_first;
     shown_last  <= exp_tlast;
     shown_flush <= exp_tdata[169:168] == REASON_FLUSH;

@@ -33,16 +33,12 @@ module hla_ingress (
   logic         ready_seen;
   logic [255:0] beat;
 
+  // Pins go straight into flops. ready_seen is low through reset because
+  // ing_tready is.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_last  <= 1'b0;
-      ready_seen <= 1'b0;
-    end else begin
-      beat_valid <= ing_tvalid;
-      beat_last  <= ing_tlast;
-      ready_seen <= ing_tready;
-    end
+    beat_valid <= ing_tvalid;
+    beat_last  <= ing_tlast;
+    ready_seen <= ing_tready;
   end
 
   always_ff @(posedge clk) begin

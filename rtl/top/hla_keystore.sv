@@ -14,6 +14,7 @@ module hla_keystore
   output logic [SLICES-1:0]                  key_full,
   output logic [SLICES-1:0][1:0]             undecided,
 
+  input  logic [SLICES-1:0]                  busy,
   input  logic [SLICES-1:0]                  rsp_dec_valid,
   input  logic [SLICES-1:0][2:0]             rsp_dec_kind,
   input  logic [SLICES-1:0][SLOT_W-1:0]      rsp_dec_slot,
@@ -49,15 +50,13 @@ module hla_keystore
     logic [SLOT_W-1:0] dec_slot;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        dec_valid[s] <= 1'b0;
-      end else begin
-        dec_valid[s] <= rsp_dec_valid[s];
-      end
+      dec_valid[s] <= rsp_dec_valid[s];
     end
 
+    // A decision only comes while the slice holds a credit, so that enables
+    // the registers and the pins still go straight into them.
     always_ff @(posedge clk) begin
-      if (rsp_dec_valid[s]) begin
+      if (busy[s]) begin
         dec_kind[s] <= rsp_dec_kind[s];
         dec_slot    <= rsp_dec_slot[s];
       end
@@ -150,19 +149,10 @@ module hla_keystore
     end
 
     // BIST port mux
-    always_comb begin
-      if (bist_active) begin
-        enable = ks_enable[s];
-        write  = ks_write;
-        addr   = ks_addr;
-        wdata  = ks_wdata;
-      end else begin
-        enable = insert | export_read | write_pending;
-        write  = insert | write_pending;
-        addr   = write_pending ? old_slot[s] : dec_slot;
-        wdata  = ROW_W'(pending[read_index]);
-      end
-    end
+    assign enable = bist_active ? ks_enable[s] : insert | export_read | write_pending;
+    assign write  = bist_active ? ks_write     : insert | write_pending;
+    assign addr   = bist_active ? ks_addr      : write_pending ? old_slot[s] : dec_slot;
+    assign wdata  = bist_active ? ks_wdata     : ROW_W'(pending[read_index]);
 
     hla_sram_256x128 u_sram (
       .clk   (clk),

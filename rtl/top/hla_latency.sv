@@ -68,16 +68,16 @@ module hla_latency
 
   // The register file limits the shift to 24.
   for (genvar h = 0; h < HOPS; h++) begin : g_bin
-    logic [31:0] above;
-    logic [6:0]  edges;
+    logic [4:0][31:0] spread;
+    logic [31:0]      above;
+    logic [6:0]       edges;
 
     // above[i] is set when the latency is at least 2^i
-    always_comb begin
-      above = latency[h];
-      for (int step = 1; step < 32; step = step * 2) begin
-        above = above | (above >> step);
-      end
+    assign spread[0] = latency[h] | (latency[h] >> 1);
+    for (genvar k = 1; k < 5; k++) begin : g_step
+      assign spread[k] = spread[k-1] | (spread[k-1] >> (1 << k));
     end
+    assign above = spread[4];
 
     assign edges = 7'(above >> cfg_bin_shift);
 

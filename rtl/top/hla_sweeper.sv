@@ -12,6 +12,7 @@ module hla_sweeper
   input  logic [15:0]                  cfg_sweep_interval,
   input  logic                         flush_toggle,
 
+  input  logic [SLICES-1:0]            record_pending,
   input  logic [SLICES-1:0]            credit_pair,
   input  logic [SLICES-1:0]            credit_full,
   input  logic                         sweep_room,
@@ -37,26 +38,30 @@ module hla_sweeper
   // Interval timer
   // ---------------------------------------------------------------------------
 
+  // The first operations fall one interval after reset or after the
+  // interval leaves 0, and an interval of 0 drops every pending one.
   logic [15:0]       timer;
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0] swept;
+  logic              stopped;
   logic              expired;
 
-  assign expired = cfg_sweep_interval != '0 & timer == '0;
+  assign stopped = cfg_sweep_interval == '0;
+  assign expired = ~stopped & timer == 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer   <= '0;
       pending <= '0;
     end else begin
-      if (cfg_sweep_interval == '0) begin
+      if (stopped) begin
         timer <= '0;
-      end else if (expired) begin
-        timer <= cfg_sweep_interval - 1'b1;
+      end else if (timer <= 16'd1) begin
+        timer <= cfg_sweep_interval;
       end else begin
         timer <= timer - 1'b1;
       end
-      pending <= expired ? '1 : pending & ~swept;
+      pending <= stopped ? '0 : expired ? '1 : pending & ~swept;
     end
   end
 
@@ -118,7 +123,9 @@ module hla_sweeper
   logic [1:0]                    lead;
   logic [SLICES-1:0][SET_W-1:0]  set_pointer;
 
-  assign wanted = (flush_busy ? remaining : pending) & credit_pair;
+  // A slice with a record on its way, from the cycle its hash is known on,
+  // is neither chosen nor offered.
+  assign wanted = (flush_busy ? remaining : pending) & credit_pair & ~record_pending;
 
   always_comb begin
     logic found;
@@ -132,7 +139,11 @@ module hla_sweeper
     end
   end
 
-  assign arm = ~sweep_armed & ~hold & ~flush_start & wanted != '0;
+  logic drop;
+
+  assign arm  = ~sweep_armed & ~hold & ~flush_start & wanted != '0;
+  assign drop = hold | flush_start | record_pending[sweep_slice]
+              | (stopped & sweep_op == OP_SWEEP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +155,7 @@ module hla_sweeper
         sweep_armed <= 1'b1;
         lead        <= '0;
         rotate      <= chosen + 1'b1;
-      end else if (sweep_taken | hold | flush_start) begin
+      end else if (sweep_taken | drop) begin
         sweep_armed <= 1'b0;
       end else if (lead != 2'd2) begin
         lead <= lead + 1'b1;
@@ -160,7 +171,7 @@ module hla_sweeper
     end
   end
 
-  assign sweep_valid = sweep_armed & lead == 2'd2 & sweep_room & ~hold;
+  assign sweep_valid = sweep_armed & lead == 2'd2 & sweep_room & ~drop;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pointer
     assign swept[s]   = sweep_taken & sweep_op == OP_SWEEP & sweep_slice == 2'(s);

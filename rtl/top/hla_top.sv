@@ -109,19 +109,16 @@ module hla_top
   logic [SLICES-1:0][7:0]            slice_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // status port registers
+  // Slice pins go straight into flops with no reset. A reset lasts far
+  // longer than the slices take to reset their outputs, and every user of
+  // these flops is reset itself.
   logic [SLICES-1:0] slice_idle;
   logic [SLICES-1:0] slice_ready;
   logic              init_done;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      slice_idle  <= '0;
-      slice_ready <= '0;
-    end else begin
-      slice_idle  <= rsp_idle;
-      slice_ready <= rsp_init_done;
-    end
+    slice_idle  <= rsp_idle;
+    slice_ready <= rsp_init_done;
   end
 
   assign init_done = &slice_ready;
@@ -199,6 +196,7 @@ module hla_top
   logic [1:0]              key_slice;
   logic [KEY_W-1:0]        key;
   logic [SLICES-1:0]       key_full;
+  logic [SLICES-1:0]       record_pending;
   logic [SLICES-1:0]       credit_pair;
   logic [SLICES-1:0]       credit_full;
   logic [4:0]              credit_used;
@@ -215,34 +213,35 @@ module hla_top
   logic [SLICES-1:0][1:0]  undecided;
 
   hla_distributor u_distributor (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .record_valid(record_valid),
-    .staged_valid(staged_valid),
-    .first_head  (first_head),
-    .hash        (hash),
-    .hop_bins        (hop_bins),
-    .hop_depths      (hop_depths),
-    .queue_next  (queue_next),
-    .sweep_valid (sweep_valid),
-    .sweep_armed (sweep_armed),
-    .sweep_slice (sweep_slice),
-    .sweep_op    (sweep_op),
-    .sweep_set   (sweep_set),
-    .sweep_taken (sweep_taken),
-    .key_push    (key_push),
-    .key_slice   (key_slice),
-    .key         (key),
-    .key_full    (key_full),
-    .wake        (wake),
-    .req_valid   (req_valid),
-    .req_last    (req_last),
-    .req_data    (req_data),
-    .rsp_credit  (rsp_credit),
-    .credit_pair (credit_pair),
-    .credit_full (credit_full),
-    .credit_used (credit_used),
-    .idle        (distributor_idle)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .record_valid  (record_valid),
+    .staged_valid  (staged_valid),
+    .first_head    (first_head),
+    .hash          (hash),
+    .hop_bins      (hop_bins),
+    .hop_depths    (hop_depths),
+    .queue_next    (queue_next),
+    .sweep_valid   (sweep_valid),
+    .sweep_armed   (sweep_armed),
+    .sweep_slice   (sweep_slice),
+    .sweep_op      (sweep_op),
+    .sweep_set     (sweep_set),
+    .sweep_taken   (sweep_taken),
+    .key_push      (key_push),
+    .key_slice     (key_slice),
+    .key           (key),
+    .key_full      (key_full),
+    .wake          (wake),
+    .req_valid     (req_valid),
+    .req_last      (req_last),
+    .req_data      (req_data),
+    .rsp_credit    (rsp_credit),
+    .record_pending(record_pending),
+    .credit_pair   (credit_pair),
+    .credit_full   (credit_full),
+    .credit_used   (credit_used),
+    .idle          (distributor_idle)
   );
 
   hla_sweeper u_sweeper (
@@ -251,6 +250,7 @@ module hla_top
     .hold              (~init_done | mbist_hold),
     .cfg_sweep_interval(cfg_sweep_interval),
     .flush_toggle      (flush_toggle),
+    .record_pending    (record_pending),
     .credit_pair       (credit_pair),
     .credit_full       (credit_full),
     .sweep_room        (sweep_room),
@@ -300,6 +300,7 @@ module hla_top
     .key          (key),
     .key_full     (key_full),
     .undecided    (undecided),
+    .busy         (~credit_full),
     .rsp_dec_valid(rsp_dec_valid),
     .rsp_dec_kind (rsp_dec_kind),
     .rsp_dec_slot (rsp_dec_slot),
