@@ -29,6 +29,19 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ==============================================================================
+# Port budgets
+# ==============================================================================
+
+# The slice keeps 40% of the period at each port and the top the other 60%
+# for launch, wire, repeaters and setup.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 
