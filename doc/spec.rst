@@ -449,6 +449,9 @@ empty at a record boundary. It then runs March C- with solid data
 backgrounds on all 32 SRAMs at once (each slice's engine on its six, the
 top's engine on the key store and the export queue), clears the flow
 tables, and reports done and a fail bit per SRAM in ``MBIST_STATUS``.
+Every engine makes one access a cycle, and March C- makes ten accesses
+per word, so the 256-word SRAMs keep a run busy for at least 2,560
+``core_clk`` cycles (2.41 us) between the end of the drain and ``DONE``.
 The SRAM contents are undefined after BIST.
 
 Flow-table clearing

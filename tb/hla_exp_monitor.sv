@@ -20,6 +20,7 @@ module hla_exp_monitor (
   longint exports_seen;
   longint exports_by_reason [4];
   longint last_export_cycle;
+  real    last_beat_ns;
 
   bit [255:0] beats [3];
   int         beat_index;
@@ -35,6 +36,7 @@ module hla_exp_monitor (
     hold_low          = 0;
     exports_seen      = 0;
     last_export_cycle = 0;
+    last_beat_ns      = 0.0;
     beat_index        = 0;
     waiting           = 0;
     waiting_value     = '0;
@@ -67,7 +69,10 @@ module hla_exp_monitor (
       if (waiting && exp_tvalid && {exp_tlast, exp_tdata} != waiting_value) fail("export beat changed while it waited");
       waiting       = exp_tvalid && !exp_tready;
       waiting_value = {exp_tlast, exp_tdata};
-      if (exp_tvalid && exp_tready) take_beat(exp_tdata, exp_tlast);
+      if (exp_tvalid && exp_tready) begin
+        last_beat_ns = $realtime;
+        take_beat(exp_tdata, exp_tlast);
+      end
     end else begin
       waiting    = 0;
       beat_index = 0;

@@ -55,6 +55,11 @@ module hla_tap_driver (
   bit [63:0] request_data;
   bit [63:0] answer_data;
 
+  // Rising tck edges of the last scan: the one that leaves Capture-DR, and
+  // the one that enters Update-IR or Update-DR
+  real capture_ns = 0.0;
+  real update_ns  = 0.0;
+
   task automatic operate(input int operation, input int length, input bit [63:0] data_in, output bit [63:0] data_out);
     wait (!request_pending);
     request_operation = operation;
@@ -89,6 +94,8 @@ module hla_tap_driver (
         clock(1'b1, 1'b0, unused);
         clock(1'b0, 1'b0, unused);
         clock(1'b0, 1'b0, unused);
+        @(posedge tck);
+        capture_ns = $realtime;
       end
       OPERATION_IDLE: begin
         for (int i = 0; i < request_length; i++) clock(1'b0, 1'b0, unused);
@@ -100,6 +107,8 @@ module hla_tap_driver (
       clock(i == request_length - 1, request_data[i], answer_data[i]);
     end
     clock(1'b1, 1'b0, unused);
+    @(posedge tck);
+    update_ns = $realtime;
     clock(1'b0, 1'b0, unused);
   endtask
 
@@ -157,6 +166,13 @@ module hla_tap_driver (
     bit [63:0] out;
     dr_scan(36, 64'($urandom), out);
     status = out[35:0];
+  endtask
+
+  // DONE, PASS, ABORTED and BUSY alone, in a scan a quarter as long
+  task automatic mbist_flags(output bit [3:0] flags);
+    bit [63:0] out;
+    dr_scan(4, 64'($urandom), out);
+    flags = out[3:0];
   endtask
 
 endmodule

@@ -404,19 +404,34 @@ module hla_tb;
   // ===========================================================================
 
   task automatic flush_all(input int limit);
+    flush_begin();
+    flush_wait(limit);
+    for (int s = 0; s < 4; s++) begin
+      if (engine_model.valid_flows(s) != 0) fail($sformatf("model keeps flows of slice %0d after a flush", s));
+    end
+  endtask
+
+  longint flush_start_cycle;
+
+  task automatic flush_begin();
     bit [31:0] value;
-    longint    start;
     csr_write(ADDR_CTRL, 32'h1);
     engine_model.flush_start();
-    start = cycle;
+    flush_start_cycle = cycle;
     csr_read(ADDR_STATUS, value);
     if (value[1]) fail("STATUS.FLUSH_DONE still set right after CTRL.FLUSH was written");
     csr_read(ADDR_CTRL, value);
     if (!value[0]) fail("CTRL.FLUSH reads 0 right after a flush was started");
-    while (value[0] && cycle - start < limit) csr_read(ADDR_CTRL, value);
+  endtask
+
+  // Until CTRL.FLUSH reads 0 and STATUS.FLUSH_DONE 1
+  task automatic flush_wait(input int limit);
+    bit [31:0] value;
+    csr_read(ADDR_CTRL, value);
+    while (value[0] && cycle - flush_start_cycle < limit) csr_read(ADDR_CTRL, value);
     if (value[0]) fail($sformatf("CTRL.FLUSH still 1 after %0d cycles", limit));
     csr_read(ADDR_STATUS, value);
-    while (!value[1] && cycle - start < limit) csr_read(ADDR_STATUS, value);
+    while (!value[1] && cycle - flush_start_cycle < limit) csr_read(ADDR_STATUS, value);
     if (!value[1]) fail($sformatf("STATUS.FLUSH_DONE still low after %0d cycles", limit));
 
     // Every flush export has left the port by now
@@ -424,9 +439,6 @@ module hla_tb;
     if (engine_model.pending_exports() > 0) begin
       fail($sformatf("STATUS.FLUSH_DONE rose with %0d flush exports not seen", engine_model.pending_exports()));
       u_export.wait_drained(1);
-    end
-    for (int s = 0; s < 4; s++) begin
-      if (engine_model.valid_flows(s) != 0) fail($sformatf("model keeps flows of slice %0d after a flush", s));
     end
   endtask
 

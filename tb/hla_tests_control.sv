@@ -16,6 +16,12 @@ module hla_tests_control;
   localparam int OUTCOME_ABORTED = 1;
   localparam int OUTCOME_EITHER  = 2;
 
+  // One access a cycle and ten per word of the 256-word SRAMs
+  localparam int MARCH_CYCLES = 2560;
+
+  // Update-DR of the scan that last raised REQ
+  real request_ns = 0.0;
+
   // ===========================================================================
   // Memory BIST through the TAP
   // ===========================================================================
@@ -23,6 +29,7 @@ module hla_tests_control;
   task automatic request(input bit value, input bit previous_expected);
     bit previous;
     hla_tb.u_tap.mbist_request(value, previous);
+    if (value) request_ns = hla_tb.u_tap.update_ns;
     if (previous != previous_expected) begin
       hla_tb.fail($sformatf("MBIST_CTRL captured REQ %0d, expected %0d", previous, previous_expected));
     end
@@ -40,21 +47,43 @@ module hla_tests_control;
     end
   endtask
 
-  // Polls until DONE, then checks the result
-  task automatic wait_done(input string where, input int polls);
-    bit [35:0] value;
-    int        count;
-    count = 0;
-    status(value);
-    while (!value[DONE] && count < polls) begin
-      if (value[ABORTED]) hla_tb.fail($sformatf("%s: ABORTED during a run", where));
-      hla_tb.u_tap.mbist_status_again(value);
-      count++;
+  // The drain ends after the request and after the last export of the
+  // records taken before the run, so a run may not finish sooner than the
+  // March C- cycles after the later of the two.
+  task automatic check_length(input string where, input real end_ns, input string seen);
+    real start_ns;
+    real cycles;
+    start_ns = request_ns;
+    if (hla_tb.u_export.last_beat_ns > start_ns) start_ns = hla_tb.u_export.last_beat_ns;
+    cycles = (end_ns - start_ns) / hla_tb.period_ns;
+    $display("%s: %s %0.0f cycles after the drain could have ended", where, seen, cycles);
+    if (cycles < real'(MARCH_CYCLES)) begin
+      hla_tb.fail($sformatf("%s: %s %0.0f cycles after the later of REQ and the last export, within one March C- run",
+                            where, seen, cycles));
     end
-    if (!value[DONE]) hla_tb.fail($sformatf("%s: MBIST_STATUS.DONE still low after %0d polls", where, polls));
-    else if (!value[PASS] || value[35:4] != 0 || value[ABORTED]) begin
-      hla_tb.fail($sformatf("%s: BIST finished with PASS %0d, ABORTED %0d, FAIL %h", where, value[PASS],
-                            value[ABORTED], value[35:4]));
+  endtask
+
+  // Short scans until DONE, so that its capture time is known to a few tck
+  // cycles, then the whole register for PASS and FAIL
+  task automatic wait_done(input string where, input real limit_us);
+    bit [35:0] value;
+    bit [3:0]  flags;
+    real       limit_ns;
+    limit_ns = $realtime + limit_us * 1000.0;
+    hla_tb.u_tap.select(IR_MBIST_STATUS);
+    do begin
+      hla_tb.u_tap.mbist_flags(flags);
+      if (flags[ABORTED]) hla_tb.fail($sformatf("%s: ABORTED during a run", where));
+    end while (!flags[DONE] && $realtime < limit_ns);
+    if (!flags[DONE]) begin
+      hla_tb.fail($sformatf("%s: MBIST_STATUS.DONE still low after %0.0f us", where, limit_us));
+      return;
+    end
+    check_length(where, hla_tb.u_tap.capture_ns, "DONE");
+    hla_tb.u_tap.mbist_status_again(value);
+    if (!value[DONE] || !value[PASS] || value[35:4] != 0 || value[ABORTED]) begin
+      hla_tb.fail($sformatf("%s: BIST finished with DONE %0d, PASS %0d, ABORTED %0d, FAIL %h", where, value[DONE],
+                            value[PASS], value[ABORTED], value[35:4]));
     end
   endtask
 
@@ -94,7 +123,7 @@ module hla_tests_control;
     request(1'b1, 1'b0);
     fork
       begin
-        wait_done(where, 40);
+        wait_done(where, 40.0);
         finished = 1;
       end
       begin
@@ -167,6 +196,7 @@ module hla_tests_control;
       end
     join
     if (out[0]) hla_tb.fail($sformatf("%s: MBIST_CTRL captured REQ 1", where));
+    request_ns = hla_tb.u_tap.update_ns;
 
     status(value);
     if (value[ABORTED] && !value[BUSY] && !value[DONE]) begin
@@ -183,7 +213,7 @@ module hla_tests_control;
       hla_tb.fail($sformatf("%s: expected %s", where, expected == OUTCOME_RUN ? "a run" : "ABORTED"));
     end
 
-    if (outcome == OUTCOME_RUN) wait_done(where, 40);
+    if (outcome == OUTCOME_RUN) wait_done(where, 40.0);
     request(1'b0, 1'b1);
     expect_status_idle({where, ", after REQ fell"});
     hla_tb.wait_init_done(3000);
@@ -357,7 +387,7 @@ module hla_tests_control;
     hla_tb.u_ingress.forget_pending = 1;
     hla_tb.u_traffic.running = 0;
     hla_tb.u_ingress.drop_waiting();
-    wait_done("run in traffic", 40);
+    wait_done("run in traffic", 40.0);
     if (engine_model.pending_exports() != 0) begin
       hla_tb.fail($sformatf("%0d exports of records taken before BIST were not sent before it",
                             engine_model.pending_exports()));
@@ -365,6 +395,54 @@ module hla_tests_control;
     end
     request(1'b0, 1'b1);
     expect_status_idle("run in traffic, after REQ fell");
+    hla_tb.wait_init_done(2000);
+  endtask
+
+  // REQ raised between the two beats of a record that evicts a flow, with
+  // the second beat held back for 200 cycles. The port must still take that
+  // beat, and the eviction must leave exp_ before DONE, exactly once.
+  task automatic request_inside_record();
+    bit [103:0] keys [3];
+    bit [511:0] record;
+    longint     evictions;
+    bit         finished;
+    for (int t = 0; t < 3; t++) keys[t] = key_in(1, 40, 16'h0C40 + t);
+    hla_tb.u_traffic.send(random_record(keys[0], 1, 4), 0);
+    hla_tb.u_traffic.send(random_record(keys[1], 1, 4), 0);
+    hla_tb.u_ingress.wait_empty(1000);
+    repeat (50) @(negedge hla_tb.core_clk);
+    evictions = hla_tb.u_export.exports_by_reason[REASON_EVICTION];
+
+    record = random_record(keys[2], 1, 4);
+    hla_tb.u_ingress.push_beat(record[255:0], 1'b0, 0);
+    hla_tb.u_ingress.wait_empty(1000);
+    request(1'b1, 1'b0);
+    repeat (200) @(negedge hla_tb.core_clk);
+    hla_tb.u_ingress.push_beat(record[511:256], 1'b1, 0);
+
+    // The flow table is forgotten once the beat after this record moves
+    finished = 0;
+    fork
+      begin
+        while (hla_tb.u_ingress.pending() > 0 && !finished) @(negedge hla_tb.core_clk);
+        if (hla_tb.u_ingress.pending() > 0) hla_tb.fail("second beat of a begun record not taken before DONE");
+        hla_tb.u_ingress.forget_pending = 1;
+      end
+      begin
+        wait_done("REQ inside a record", 40.0);
+        finished = 1;
+      end
+    join
+    if (hla_tb.u_export.exports_by_reason[REASON_EVICTION] != evictions + 1) begin
+      hla_tb.fail($sformatf("%0d evictions exported before DONE, expected 1",
+                            hla_tb.u_export.exports_by_reason[REASON_EVICTION] - evictions));
+    end
+    if (engine_model.pending_exports() != 0) begin
+      hla_tb.fail("the eviction of a record begun before REQ was not exported before the run");
+      hla_tb.u_export.wait_drained(1);
+    end
+    request(1'b0, 1'b1);
+    expect_status_idle("REQ inside a record, after REQ fell");
     hla_tb.wait_init_done(2000);
   endtask
 
@@ -430,6 +508,8 @@ module hla_tests_control;
     bit [31:0] id;
     bit [31:0] value;
     longint    start;
+    real       active_low_ns;
+    active_low_ns = 0.0;
     hla_tb.start_engine(16, 0);
 
     // IDCODE first, from Test-Logic-Reset, then through the IR
@@ -458,6 +538,12 @@ module hla_tests_control;
     hla_tb.u_ingress.wait_empty(5000);
     hla_tb.u_export.wait_drained(5000);
 
+    // Between the two beats of a record
+    request_inside_record();
+    hla_tb.u_traffic.spread(200, 0, 4);
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+
     // rst_n with REQ held, tck normal, slow and stopped
     abort_case("rst_n with REQ held", 20.0, 0);
     abort_case("rst_n with REQ held, tck at 60 ns", 60.0, 0);
@@ -471,8 +557,10 @@ module hla_tests_control;
     start = hla_tb.cycle;
     do begin
       hla_tb.csr_read(ADDR_STATUS, value);
+      if (!value[2] && active_low_ns == 0.0) active_low_ns = $realtime;
     end while ((value[2] || !value[0]) && hla_tb.cycle - start < 20000);
     if (value[2] || !value[0]) hla_tb.fail($sformatf("core not idle after trst_n during a run: STATUS %h", value));
+    else check_length("trst_n during a run", active_low_ns, "STATUS.MBIST_ACTIVE low");
     hla_tb.u_tap.idle(1);
     expect_status_idle("after trst_n during a run");
 
@@ -626,6 +714,7 @@ module hla_tests_control;
       hla_tb.flush_all(20000);
     end
     hla_tb.set_bin_shift(6);
+    shift_in_traffic();
 
     // SWEEP_INTERVAL 0 stops the sweeper, from a fresh start so that its
     // pointers are known when it runs again
@@ -656,6 +745,54 @@ module hla_tests_control;
     hla_tb.u_traffic.make_pool(400, 4'b1111);
     hla_tb.u_traffic.spread(400, 1, 4);
     hla_tb.finish_test(1);
+  endtask
+
+  // BIN_SHIFT written under full-rate traffic. Records accepted after the
+  // write response use the new value. Those still in the front end at the
+  // write may use either, so from 200 cycles before the write until its
+  // response every hop lands in a bin that both values agree on.
+  task automatic shift_in_traffic();
+    int new_shifts [4];
+    int old_shift;
+    int low;
+    int high;
+    bit agreeing;
+    bit [511:0] record;
+    new_shifts = '{10, 0, 31, 6};
+    old_shift  = 6;
+    agreeing   = 0;
+    low        = 0;
+    high       = 0;
+    hla_tb.u_traffic.make_pool(600, 4'b1111);
+    fork
+      begin
+        hla_tb.u_traffic.running = 1;
+        while (hla_tb.u_traffic.running) begin
+          if (agreeing) record = hla_tb.u_traffic.pool_record_edge_bins(hla_tb.u_traffic.pick(), 4, low, high);
+          else record = hla_tb.u_traffic.pool_record(hla_tb.u_traffic.pick(), 4);
+          hla_tb.u_traffic.send(record, 0);
+        end
+      end
+      begin
+        foreach (new_shifts[i]) begin
+          repeat (800) @(negedge hla_tb.core_clk);
+          low  = old_shift < new_shifts[i] ? old_shift : new_shifts[i];
+          high = old_shift > new_shifts[i] ? old_shift : new_shifts[i];
+          if (low > 24) low = 24;
+          if (high > 24) high = 24;
+          agreeing = 1;
+          repeat (200) @(negedge hla_tb.core_clk);
+          hla_tb.set_bin_shift(new_shifts[i]);
+          agreeing  = 0;
+          old_shift = new_shifts[i];
+        end
+        repeat (400) @(negedge hla_tb.core_clk);
+        hla_tb.u_traffic.running = 0;
+      end
+    join
+    hla_tb.u_ingress.wait_empty(2000);
+    hla_tb.u_export.wait_drained(5000);
+    hla_tb.flush_all(20000);
   endtask
 
   task automatic start_wait(input longint count, input int limit);

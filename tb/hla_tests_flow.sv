@@ -315,7 +315,87 @@ module hla_tests_flow;
     hla_tb.u_export.ready_percent = 30;
     hla_tb.flush_all(40000);
     hla_tb.u_export.ready_percent = 100;
+
+    flush_with_records();
     hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
+  // Records during a flush
+  // ===========================================================================
+
+  // Records of slice 2 during a flush, which exports one flow from each of
+  // its sets. Sets whose flush export has been seen are behind the flush,
+  // so a new flow there stays. The sweeper issues only with room in the
+  // export queue (21 records) for all that it owes, so the flush runs at
+  // most about 24 sets past the last export seen. A set 48 beyond that is
+  // still ahead, and hits and inserts there leave with the flush.
+  localparam int FLUSH_LEAD = 48;
+
+  task automatic flush_with_records();
+    bit [103:0] resident [128];
+    bit [31:0]  resident_sequence [128];
+    bit         second_way [128];
+    bit [103:0] stays [$];
+    bit [31:0]  stays_sequence [$];
+    int         behind;
+    int         ahead;
+    int         pick;
+    int         pointer;
+    longint     start;
+    restart_stopped();
+    for (int set = 0; set < 128; set++) begin
+      resident[set]          = key_in(2, set, 16'h6000 + set);
+      resident_sequence[set] = $urandom;
+      second_way[set]        = 0;
+      send(resident[set], resident_sequence[set], 4);
+    end
+    fill_slice(0, 1, 2, 16'h6400);
+    hla_tb.u_ingress.wait_empty(5000);
+    repeat (100) @(negedge hla_tb.core_clk);
+
+    // A slow collector paces the flush
+    hla_tb.u_export.ready_percent = 25;
+    hla_tb.flush_begin();
+    behind = 0;
+    start  = hla_tb.cycle;
+    while (engine_model.flush_set[2] + FLUSH_LEAD < 128 && hla_tb.cycle - start < 40000) begin
+      pointer = engine_model.flush_set[2];
+      if (behind < pointer && $urandom_range(0, 2) == 0) begin
+        stays.push_back(key_in(2, behind, 16'h6800 + behind));
+        stays_sequence.push_back($urandom);
+        hla_tb.u_traffic.send(random_record(stays[$], stays_sequence[$], $urandom_range(0, 7)), 6);
+        behind += $urandom_range(1, 3);
+      end else if (stays.size() > 0 && $urandom_range(0, 3) == 0) begin
+        pick = $urandom_range(0, stays.size() - 1);
+        stays_sequence[pick] += $urandom_range(1, 3);
+        hla_tb.u_traffic.send(random_record(stays[pick], stays_sequence[pick], $urandom_range(0, 7)), 6);
+      end else begin
+        ahead = $urandom_range(pointer + FLUSH_LEAD, 127);
+        if (!second_way[ahead] && $urandom_range(0, 2) == 0) begin
+          second_way[ahead] = 1;
+          hla_tb.u_traffic.send(random_record(key_in(2, ahead, 16'h6C00 + ahead), $urandom, $urandom_range(0, 7)), 6);
+        end else begin
+          resident_sequence[ahead] += $urandom_range(1, 4);
+          hla_tb.u_traffic.send(random_record(resident[ahead], resident_sequence[ahead], $urandom_range(0, 7)), 6);
+        end
+      end
+    end
+    $display("flush with records: %0d new flows behind the flush", stays.size());
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.flush_wait(40000);
+    hla_tb.u_export.ready_percent = 100;
+
+    // Only the flows inserted behind the flush are left, and they still hit
+    if (engine_model.valid_flows(0) != 0) hla_tb.fail("model keeps flows of slice 0 after a flush");
+    if (engine_model.valid_flows(2) != stays.size()) begin
+      hla_tb.fail($sformatf("model keeps %0d flows of slice 2 after a flush with records, expected %0d",
+                            engine_model.valid_flows(2), stays.size()));
+    end
+    foreach (stays[i]) send(stays[i], stays_sequence[i] + 1, 4);
+    hla_tb.u_ingress.wait_empty(2000);
+    repeat (64) @(negedge hla_tb.core_clk);
+    hla_tb.check_counters("after a flush with records");
   endtask
 
 

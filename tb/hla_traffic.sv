@@ -61,6 +61,21 @@ module hla_traffic;
     return random_record(pool_key[index], sequence_number, hop_count);
   endfunction
 
+  // Every hop in bin 0 or bin 7 at each BIN_SHIFT from low to high (24 at
+  // most), so that the record does not tell the two values apart
+  function bit [511:0] pool_record_edge_bins(input int index, input int hop_count, input int low, input int high);
+    bit [31:0] latencies [4];
+    bit [23:0] depths [4];
+    bit [31:0] sequence_number;
+    for (int h = 0; h < 4; h++) begin
+      if ($urandom_range(0, 1) == 0) latencies[h] = $urandom & ((32'd1 << low) - 1);
+      else latencies[h] = (32'd1 << (high + 6)) | ($urandom & ((32'd1 << (high + 6)) - 1));
+      depths[h] = random_depth();
+    end
+    sequence_number = next_sequence(pool_sequence[index]);
+    return make_record(pool_key[index], sequence_number, hop_count, latencies, depths);
+  endfunction
+
   // ===========================================================================
   // Streams
   // ===========================================================================
