@@ -50,8 +50,9 @@ module hla_flow_table
   input  logic                     test_write,
   input  logic [SET_W-1:0]         test_addr,
   input  logic                     test_ones,
-  output logic [ENTRY_W-1:0]       way0_data,
-  output logic [ENTRY_W-1:0]       way1_data,
+  input  logic                     test_check,
+  input  logic                     test_expect,
+  output logic [1:0]               test_mismatch,
 
   output logic                     busy
 );
@@ -59,9 +60,6 @@ module hla_flow_table
   logic [1:0][ENTRY_W-1:0] read_data;
   logic [1:0][ENTRY_W-1:0] write_data;
   logic [1:0]              write_way;
-
-  assign way0_data = read_data[0];
-  assign way1_data = read_data[1];
 
   // ---------------------------------------------------------------------------
   // Lookup of both ways
@@ -358,6 +356,28 @@ module hla_flow_table
       .rdata (read_data[w])
     );
   end
+
+  // ---------------------------------------------------------------------------
+  // BIST read compare
+  // ---------------------------------------------------------------------------
+
+  localparam int CHECK_W = 16;
+  localparam int CHECKS  = ENTRY_W / CHECK_W;
+
+  logic [1:0][CHECKS-1:0] test_flags;
+
+  always_ff @(posedge clk) begin
+    if (test_check) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int c = 0; c < CHECKS; c++) begin
+          test_flags[w][c] <= |(read_data[w][c*CHECK_W +: CHECK_W] ^ {CHECK_W{test_expect}});
+        end
+      end
+    end
+  end
+
+  assign test_mismatch[0] = |test_flags[0];
+  assign test_mismatch[1] = |test_flags[1];
 
   assign busy = sketch_read | sketch_write | sketch_tail | rsp_dec_valid;
 

@@ -20,11 +20,16 @@ module hla_sketch_bank
   input  logic               test_write,
   input  logic [SLOT_W-1:0]  test_addr,
   input  logic               test_ones,
+  input  logic               test_check,
+  input  logic               test_expect,
 
-  output logic [ROW_W-1:0]   row
+  output logic [ROW_W-1:0]   row,
+  output logic               test_mismatch
 );
 
   localparam int PEAK_LO = BINS * COUNT_W;
+  localparam int CHECK_W = 16;
+  localparam int CHECKS  = ROW_W / CHECK_W;
 
   // ---------------------------------------------------------------------------
   // Counter increment and peak
@@ -91,5 +96,23 @@ module hla_sketch_bank
     .wdata (sram_wdata),
     .rdata (row)
   );
+
+  // ---------------------------------------------------------------------------
+  // BIST read compare
+  // ---------------------------------------------------------------------------
+
+  // The first OR level sits here, next to the SRAM pins, and only one flag
+  // per bank goes to the BIST engine.
+  logic [CHECKS-1:0] test_flags;
+
+  always_ff @(posedge clk) begin
+    if (test_check) begin
+      for (int c = 0; c < CHECKS; c++) begin
+        test_flags[c] <= |(row[c*CHECK_W +: CHECK_W] ^ {CHECK_W{test_expect}});
+      end
+    end
+  end
+
+  assign test_mismatch = |test_flags;
 
 endmodule

@@ -145,8 +145,11 @@ module hla_slice
   logic                     test_write;
   logic [SLOT_W-1:0]        test_addr;
   logic                     test_ones;
-  logic [ENTRY_W-1:0]       way0_data;
-  logic [ENTRY_W-1:0]       way1_data;
+  logic                     test_check;
+  logic                     test_table_check;
+  logic                     test_expect;
+  logic [1:0]               table_mismatch;
+  logic [HOPS-1:0]          bank_mismatch;
 
   hla_flow_table u_flow_table (
     .clk            (clk),
@@ -187,8 +190,9 @@ module hla_slice
     .test_write     (test_write),
     .test_addr      (test_addr[SET_W-1:0]),
     .test_ones      (test_ones),
-    .way0_data      (way0_data),
-    .way1_data      (way1_data),
+    .test_check     (test_table_check),
+    .test_expect    (test_expect),
+    .test_mismatch  (table_mismatch),
     .busy           (table_busy)
   );
 
@@ -198,20 +202,23 @@ module hla_slice
 
   for (genvar h = 0; h < HOPS; h++) begin : g_bank
     hla_sketch_bank u_bank (
-      .clk        (clk),
-      .enable     (bank_enable[h]),
-      .write      (bank_write),
-      .addr       (bank_addr),
-      .fresh      (bank_fresh),
-      .present    (bank_hops[h]),
-      .bin        (bank_bins[h*BIN_W +: BIN_W]),
-      .depth      (bank_depths[h*DEPTH_W +: DEPTH_W]),
-      .test_active(test_active),
-      .test_enable(test_active),
-      .test_write (test_write),
-      .test_addr  (test_addr),
-      .test_ones  (test_ones),
-      .row        (rows[h*ROW_W +: ROW_W])
+      .clk          (clk),
+      .enable       (bank_enable[h]),
+      .write        (bank_write),
+      .addr         (bank_addr),
+      .fresh        (bank_fresh),
+      .present      (bank_hops[h]),
+      .bin          (bank_bins[h*BIN_W +: BIN_W]),
+      .depth        (bank_depths[h*DEPTH_W +: DEPTH_W]),
+      .test_active  (test_active),
+      .test_enable  (test_active),
+      .test_write   (test_write),
+      .test_addr    (test_addr),
+      .test_ones    (test_ones),
+      .test_check   (test_check),
+      .test_expect  (test_expect),
+      .row          (rows[h*ROW_W +: ROW_W]),
+      .test_mismatch(bank_mismatch[h])
     );
   end
 
@@ -252,9 +259,11 @@ module hla_slice
     .test_write       (test_write),
     .test_addr        (test_addr),
     .test_ones        (test_ones),
-    .way0_data        (way0_data),
-    .way1_data        (way1_data),
-    .rows             (rows),
+    .test_check       (test_check),
+    .test_table_check (test_table_check),
+    .test_expect      (test_expect),
+    .table_mismatch   (table_mismatch),
+    .bank_mismatch    (bank_mismatch),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .busy             (bist_busy)

@@ -17,10 +17,12 @@ module hla_slice_bist
   output logic                    test_write,
   output logic [SLOT_W-1:0]       test_addr,
   output logic                    test_ones,
+  output logic                    test_check,
+  output logic                    test_table_check,
+  output logic                    test_expect,
 
-  input  logic [ENTRY_W-1:0]      way0_data,
-  input  logic [ENTRY_W-1:0]      way1_data,
-  input  logic [HOPS*ROW_W-1:0]   rows,
+  input  logic [1:0]              table_mismatch,
+  input  logic [HOPS-1:0]         bank_mismatch,
 
   output logic                    bist_done,
   output logic [5:0]              bist_fail,
@@ -38,7 +40,7 @@ module hla_slice_bist
 
   logic [2:0]        element;
   logic              phase;
-  logic              ending;
+  logic [1:0]        ending;
   logic              has_read;
   logic              has_write;
   logic              descending;
@@ -55,7 +57,7 @@ module hla_slice_bist
   assign step            = ~(has_read & has_write) | phase;
   assign last_address    = descending ? test_addr == '0 : &test_addr;
 
-  assign test_begin        = start & ~test_active & ~ending & ~bist_done;
+  assign test_begin        = start & ~test_active & ~|ending & ~bist_done;
   assign clear_start       = bist_done & ~start;
   assign test_table_enable = test_active & ~test_addr[SLOT_W-1];
   assign test_write        = ~reading;
@@ -64,7 +66,7 @@ module hla_slice_bist
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       test_active <= 1'b0;
-      ending      <= 1'b0;
+      ending      <= '0;
       bist_done   <= 1'b0;
     end else begin
       if (test_begin) begin
@@ -72,8 +74,8 @@ module hla_slice_bist
       end else if (step & last_address & element == LAST_ELEMENT) begin
         test_active <= 1'b0;
       end
-      ending    <= test_active & step & last_address & element == LAST_ELEMENT;
-      bist_done <= ending | bist_done & start;
+      ending    <= {ending[0], test_active & step & last_address & element == LAST_ELEMENT};
+      bist_done <= ending[1] | bist_done & start;
     end
   end
 
@@ -99,45 +101,43 @@ module hla_slice_bist
   // Read check
   // ---------------------------------------------------------------------------
 
-  logic checking;
-  logic check_ones;
-  logic check_table;
+  // The cycle after a read, each SRAM's own logic compares the word with the
+  // background and registers a few partial flags. Those are folded into the
+  // fail bits one cycle later, so that no SRAM output crosses the slice.
+  logic folding;
+  logic table_folding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      checking <= 1'b0;
+      test_check       <= 1'b0;
+      test_table_check <= 1'b0;
+      folding          <= 1'b0;
+      table_folding    <= 1'b0;
     end else begin
-      checking <= test_active & reading;
+      test_check       <= test_active & reading;
+      test_table_check <= test_table_enable & reading;
+      folding          <= test_check;
+      table_folding    <= test_table_check;
     end
   end
 
   always_ff @(posedge clk) begin
     if (test_active & reading) begin
-      check_ones  <= element == 3'd2 || element == 3'd4;
-      check_table <= ~test_addr[SLOT_W-1];
+      test_expect <= element == 3'd2 || element == 3'd4;
     end
   end
 
-  logic [HOPS+1:0] mismatch;
   logic [HOPS+1:0] fail;
-
-  always_comb begin
-    mismatch[0] = check_table & (way0_data != {ENTRY_W{check_ones}});
-    mismatch[1] = check_table & (way1_data != {ENTRY_W{check_ones}});
-    for (int h = 0; h < HOPS; h++) begin
-      mismatch[2+h] = rows[h*ROW_W +: ROW_W] != {ROW_W{check_ones}};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || test_begin) begin
       fail <= '0;
-    end else if (checking) begin
-      fail <= fail | mismatch;
+    end else if (folding) begin
+      fail <= fail | {bank_mismatch, table_mismatch & {2{table_folding}}};
     end
   end
 
   assign bist_fail = 6'(fail);
-  assign busy      = test_active | ending | bist_done;
+  assign busy      = test_active | (|ending) | bist_done;
 
 endmodule

@@ -32,7 +32,9 @@ module hla_export
   input  logic [3:0]                         eq_read,
   input  logic [5:0]                         eq_addr,
   input  logic [63:0]                        eq_wdata,
-  output logic [255:0]                       eq_rdata,
+  input  logic                               eq_check,
+  input  logic                               bist_expect,
+  output logic [3:0]                         eq_mismatch,
 
   output logic                               export_sent,
   output logic                               flush_sent,
@@ -363,9 +365,20 @@ module hla_export
       .read_addr (rf_read_addr),
       .rdata     (rdata[i*64 +: 64])
     );
-  end
 
-  assign eq_rdata = rdata;
+    // BIST compare, first OR level beside the register file
+    logic [3:0] bist_flags;
+
+    always_ff @(posedge clk) begin
+      if (eq_check) begin
+        for (int c = 0; c < 4; c++) begin
+          bist_flags[c] <= |(rdata[i*64 + c*16 +: 16] ^ {16{bist_expect}});
+        end
+      end
+    end
+
+    assign eq_mismatch[i] = |bist_flags;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

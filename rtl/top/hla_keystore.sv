@@ -32,12 +32,16 @@ module hla_keystore
   input  logic                               ks_write,
   input  logic [7:0]                         ks_addr,
   input  logic [ROW_W-1:0]                   ks_wdata,
-  output logic [SLICES*ROW_W-1:0]            ks_rdata,
+  input  logic                               ks_check,
+  input  logic                               bist_expect,
+  output logic [SLICES-1:0]                  ks_mismatch,
 
   output logic                               idle
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH   = 3;
+  localparam int CHECK_W = 16;
+  localparam int CHECKS  = ROW_W / CHECK_W;
 
   logic [SLICES-1:0] slice_idle;
 
@@ -170,7 +174,18 @@ module hla_keystore
     assign old_valid[s] = read_pending;
     assign old_key[s]   = rdata[KEY_W-1:0];
 
-    assign ks_rdata[s*ROW_W +: ROW_W] = rdata;
+    // BIST compare, first OR level beside the SRAM
+    logic [CHECKS-1:0] bist_flags;
+
+    always_ff @(posedge clk) begin
+      if (ks_check) begin
+        for (int c = 0; c < CHECKS; c++) begin
+          bist_flags[c] <= |(rdata[c*CHECK_W +: CHECK_W] ^ {CHECK_W{bist_expect}});
+        end
+      end
+    end
+
+    assign ks_mismatch[s] = |bist_flags;
 
     assign slice_idle[s] = key_count == '0 & ~dec_valid[s] & ~write_pending & ~read_pending;
   end

@@ -26,12 +26,16 @@ module hla_mbist (
   output logic         ks_write,
   output logic [7:0]   ks_addr,
   output logic [127:0] ks_wdata,
-  input  logic [511:0] ks_rdata,
   output logic [3:0]   eq_write,
   output logic [3:0]   eq_read,
   output logic [5:0]   eq_addr,
   output logic [63:0]  eq_wdata,
-  input  logic [255:0] eq_rdata
+
+  output logic         ks_check,
+  output logic         eq_check,
+  output logic         bist_expect,
+  input  logic [3:0]   ks_mismatch,
+  input  logic [3:0]   eq_mismatch
 );
 
   typedef enum logic [2:0] {
@@ -84,12 +88,15 @@ module hla_mbist (
     .ks_write    (ks_write),
     .ks_addr     (ks_addr),
     .ks_wdata    (ks_wdata),
-    .ks_rdata    (ks_rdata),
     .eq_write    (eq_write),
     .eq_read     (eq_read),
     .eq_addr     (eq_addr),
     .eq_wdata    (eq_wdata),
-    .eq_rdata    (eq_rdata)
+    .ks_check    (ks_check),
+    .eq_check    (eq_check),
+    .bist_expect (bist_expect),
+    .ks_mismatch (ks_mismatch),
+    .eq_mismatch (eq_mismatch)
   );
 
   // sequence

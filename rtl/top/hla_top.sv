@@ -278,12 +278,15 @@ module hla_top
   logic                          ks_write;
   logic [7:0]                    ks_addr;
   logic [ROW_W-1:0]              ks_wdata;
-  logic [SLICES*ROW_W-1:0]       ks_rdata;
   logic [3:0]                    eq_write;
   logic [3:0]                    eq_read;
   logic [5:0]                    eq_addr;
   logic [63:0]                   eq_wdata;
-  logic [255:0]                  eq_rdata;
+  logic                          ks_check;
+  logic                          eq_check;
+  logic                          bist_expect;
+  logic [SLICES-1:0]             ks_mismatch;
+  logic [3:0]                    eq_mismatch;
   logic [SLICES-1:0]             old_valid;
   logic [SLICES-1:0][KEY_W-1:0]  old_key;
   logic [SLICES-1:0][1:0]        old_reason;
@@ -316,7 +319,9 @@ module hla_top
     .ks_write     (ks_write),
     .ks_addr      (ks_addr),
     .ks_wdata     (ks_wdata),
-    .ks_rdata     (ks_rdata),
+    .ks_check     (ks_check),
+    .bist_expect  (bist_expect),
+    .ks_mismatch  (ks_mismatch),
     .idle         (keystore_idle)
   );
 
@@ -343,7 +348,9 @@ module hla_top
     .eq_read      (eq_read),
     .eq_addr      (eq_addr),
     .eq_wdata     (eq_wdata),
-    .eq_rdata     (eq_rdata),
+    .eq_check     (eq_check),
+    .bist_expect  (bist_expect),
+    .eq_mismatch  (eq_mismatch),
     .export_sent  (export_sent),
     .flush_sent   (flush_sent),
     .idle         (export_idle)
@@ -478,12 +485,15 @@ module hla_top
     .ks_write        (ks_write),
     .ks_addr         (ks_addr),
     .ks_wdata        (ks_wdata),
-    .ks_rdata        (ks_rdata),
     .eq_write        (eq_write),
     .eq_read         (eq_read),
     .eq_addr         (eq_addr),
     .eq_wdata        (eq_wdata),
-    .eq_rdata        (eq_rdata)
+    .ks_check        (ks_check),
+    .eq_check        (eq_check),
+    .bist_expect     (bist_expect),
+    .ks_mismatch     (ks_mismatch),
+    .eq_mismatch     (eq_mismatch)
   );
 
   // ---------------------------------------------------------------------------

@@ -15,12 +15,16 @@ module hla_top_bist (
   output logic         ks_write,
   output logic [7:0]   ks_addr,
   output logic [127:0] ks_wdata,
-  input  logic [511:0] ks_rdata,
   output logic [3:0]   eq_write,
   output logic [3:0]   eq_read,
   output logic [5:0]   eq_addr,
   output logic [63:0]  eq_wdata,
-  input  logic [255:0] eq_rdata
+
+  output logic         ks_check,
+  output logic         eq_check,
+  output logic         bist_expect,
+  input  logic [3:0]   ks_mismatch,
+  input  logic [3:0]   eq_mismatch
 );
 
   // March C- elements 0 to 5: w0, up r0 w1, up r1 w0, down r0 w1,
@@ -76,9 +80,9 @@ module hla_top_bist (
   logic [7:0] address_d;
   logic       write_d;
   logic       value_d;
-  logic       ks_check;
+  logic       ks_fold;
 
-  assign launch       = start && !running && !ks_check && !done;
+  assign launch       = start && !running && !ks_check && !ks_fold && !done;
   assign address_last = element_down ? address == 8'd0 : address == 8'hFF;
 
   always_comb begin
@@ -136,33 +140,28 @@ module hla_top_bist (
   end
 
   // Read data is valid only in the cycle after the SRAM samples the read,
-  // which is the second cycle after the access registers load.
-  logic eq_check;
-  logic expect_value;
+  // which is the second cycle after the access registers load. In that
+  // cycle the key store and the export queue register partial flags next to
+  // their SRAMs, and the flags are folded into the fail bits one cycle later.
+  logic eq_fold;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ks_check <= 1'b0;
       eq_check <= 1'b0;
+      ks_fold  <= 1'b0;
+      eq_fold  <= 1'b0;
     end else begin
       ks_check <= running && !write;
       eq_check <= eq_read_q;
+      ks_fold  <= ks_check;
+      eq_fold  <= eq_check;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (running && !write) begin
-      expect_value <= value;
-    end
-  end
-
-  // compare against the solid background
-  logic [7:0] mismatch;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      mismatch[i]     = expect_value ? !(&ks_rdata[128*i +: 128]) : |ks_rdata[128*i +: 128];
-      mismatch[4 + i] = expect_value ? !(&eq_rdata[64*i +: 64])   : |eq_rdata[64*i +: 64];
+      bist_expect <= value;
     end
   end
 
@@ -172,23 +171,23 @@ module hla_top_bist (
       fail <= 8'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (ks_check && mismatch[i]) begin
+        if (ks_fold && ks_mismatch[i]) begin
           fail[i] <= 1'b1;
         end
-        if (eq_check && mismatch[4 + i]) begin
+        if (eq_fold && eq_mismatch[i]) begin
           fail[4 + i] <= 1'b1;
         end
       end
     end
   end
 
-  // The last read of the run is checked in the one cycle where a check is
-  // pending while no access runs.
+  // The last read of the run is folded in the one cycle where a fold is
+  // pending while no access and no compare runs.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= start && (done || (ks_check && !running));
+      done <= start && (done || (ks_fold && !ks_check && !running));
     end
   end
 
