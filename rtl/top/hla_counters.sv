@@ -71,12 +71,24 @@ module hla_counters
     end
   end
 
+  // The amounts are registered before the adders, so that the decision
+  // decode and the 32-bit carry do not share a cycle.
+  logic [EVENTS-1:0][2:0] amount_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      amount_held <= '0;
+    end else begin
+      amount_held <= amount;
+    end
+  end
+
   for (genvar e = 0; e < EVENTS; e++) begin : g_event
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[e] <= '0;
-      end else if (amount[e] != '0) begin
-        count[e] <= count[e] + 32'(amount[e]);
+      end else if (amount_held[e] != '0) begin
+        count[e] <= count[e] + 32'(amount_held[e]);
       end
     end
 

@@ -398,8 +398,10 @@ module hla_export
 
   // The port registers load on the collector's ready itself, because a
   // stream source that learns of a taken beat one cycle late would repeat
-  // it. The queue is read ahead through a registered count, so two skid
-  // places take the rows already read when the port stalls.
+  // it. The ready only enables registers and never selects their data, so
+  // that it reaches clock-gate enables alone. The queue is read ahead
+  // through a registered count, so two skid places take the rows already
+  // read when the port stalls.
   typedef struct packed {
     logic         first;
     logic         last;
@@ -462,7 +464,7 @@ module hla_export
 
   always_ff @(posedge clk) begin
     if (skid_push & skid_kept == 2'd0 | from_skid & skid_count == 2'd2) begin
-      skid[0] <= (from_skid & skid_count == 2'd2) ? skid[1] : fetched_row;
+      skid[0] <= (skid_count == 2'd2) ? skid[1] : fetched_row;
     end
     if (skid_push & skid_kept == 2'd1) begin
       skid[1] <= fetched_row;
@@ -471,7 +473,7 @@ module hla_export
 
   always_ff @(posedge clk) begin
     if (port_free & (skid_count != '0 | fetched)) begin
-      {port_first, exp_tlast, exp_tdata} <= from_skid ? skid[0] : fetched_row;
+      {port_first, exp_tlast, exp_tdata} <= (skid_count != '0) ? skid[0] : fetched_row;
     end
   end
 
