@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# config.mk: flow settings of the flow slice
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME              = hla_slice
+export DESIGN_NICKNAME          = hla_slice
+
+include flow/common/asap7.mk
+
+# ==============================================================================
+# Sources
+# ==============================================================================
+
+SLICE_RTL_DIR                  ?= rtl/slice
+SLICE_PACKAGE                  ?= rtl/common/hla_pkg.sv
+SLICE_COMMON                    = $(filter-out %/hla_pkg.sv %/hla_rf_64x64.sv,$(wildcard rtl/common/*.sv))
+
+export VERILOG_FILES           ?= $(SLICE_PACKAGE) $(SLICE_COMMON) $(sort $(wildcard $(SLICE_RTL_DIR)/*.sv))
+export SDC_FILE                 = constraints/hla_slice.sdc
+export FLOW_SDC_FILE            = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS   = 943
+
+export ADDITIONAL_LEFS          = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS          = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# The sketch banks keep their hierarchy, so that each bank's read-modify-write
+# cells can be found by name and held in its SRAM's pin channel.
+export SYNTH_KEEP_MODULES      ?= hla_sketch_bank*
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# The outline, macro row, pins and corridor are derived in the hook scripts
+# from the synthesized area and the macros found in the netlist.
+export SLICE_HEIGHT_UM          = 129.06
+export SLICE_UTILIZATION        = 0.55
+export SLICE_MARGIN_UM          = 2.16
+
+# Pin channel of each mirrored pair, west to east. A sketch pair's channel
+# carries 534 SRAM pins and the banks' own logic, and about 320 nets leave
+# it northwards on M3 and M5. The flow-table pair's channel opens into the
+# logic above its short macros.
+export SLICE_CHANNELS_UM        = 12.96 12.96 8.64
+
+export PRE_FLOORPLAN_TCL        = flow/hla_slice/outline.tcl
+export MACRO_PLACEMENT_TCL      = flow/hla_slice/macros.tcl
+export TAPCELL_TCL              = flow/hla_slice/taps.tcl
+export PDN_TCL                  = flow/hla_slice/pdn.tcl
+export POST_PDN_TCL             = flow/hla_slice/corridor.tcl
+export FASTROUTE_TCL            = flow/hla_slice/layers.tcl
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M6
+export MIN_CLK_ROUTING_LAYER    = M4
+
+# keep-out around every SRAM, in x and in y
+export SLICE_HALO_X_UM          = 1.0
+export SLICE_HALO_Y_UM          = 1.08
+export MACRO_PLACE_HALO         = $(SLICE_HALO_X_UM) $(SLICE_HALO_Y_UM)
+export MACRO_ROWS_HALO_X        = $(SLICE_HALO_X_UM)
+export MACRO_ROWS_HALO_Y        = $(SLICE_HALO_Y_UM)
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY            = 0.62
+export SLICE_PIN_CLEARANCE_UM   = 2.16
+export PRE_IO_PLACEMENT_TCL     = flow/hla_slice/pins.tcl
+export SLICE_ROW_REGION_UM      = 32.4
+export SLICE_ROW_CELLS          = u_return_buffer.entry_rows:128 \
+                                  u_flow_table.bank_bins:3 \
+                                  u_flow_table.bank_depths:24 \
+                                  u_flow_table.bank_hops:1
+export SLICE_ROW_CONES          = u_bist.bist_fail:1:2
+export SLICE_CONE_DEPTH         = 12
+export SLICE_RETURN_PINS        = rsp_ret_*
+export PRE_GLOBAL_PLACE_TCL     = flow/hla_slice/regions.tcl
+export POST_GLOBAL_PLACE_TCL    = flow/hla_slice/release_regions.tcl
+export POST_DETAIL_PLACE_TCL    = flow/common/supplies.tcl
+export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+# Nets between the channels and the logic beside the ways can only go round
+# the 84-um macros, which the router finds late.
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/layers.tcl
+export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl

@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------------------
+# views.tcl: slice timing view at one corner
+# ------------------------------------------------------------------------------
+
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output. VIEW_SDC keeps the driving cell out of the SDC,
+# so that the arcs hold no driver delay for the top to count twice.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+set ::env(SIGNOFF_MODE) func
+set ::env(VIEW_SDC) 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name hla_slice_$corner -cell_name hla_slice \
+  $::env(RESULTS_DIR)/hla_slice_$corner.lib
+puts "View: hla_slice_$corner.lib in func mode"

@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------------------
+# config.mk: flow settings of the shared top
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME              = hla_top
+export DESIGN_NICKNAME          = hla_top
+export TOP_FLOW_DIR             = flow/hla_top
+
+include flow/common/asap7.mk
+
+# ==============================================================================
+# Sources
+# ==============================================================================
+
+# The slices are hardened blocks, read as black boxes from their Liberty
+# view. The flow table's SRAM wrapper belongs to the slice alone.
+TOP_PACKAGE                     = rtl/common/hla_pkg.sv
+TOP_COMMON                      = $(filter-out $(TOP_PACKAGE) %/hla_sram_128x64.sv,$(sort $(wildcard rtl/common/*.sv)))
+
+export VERILOG_FILES           ?= $(TOP_PACKAGE) $(TOP_COMMON) $(sort $(wildcard rtl/top/*.sv))
+export SDC_FILE                 = constraints/hla_top.sdc
+export FLOW_SDC_FILE            = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS   = 943
+
+# ==============================================================================
+# Macros and views
+# ==============================================================================
+
+TOP_SLICE_RESULTS              ?= build/flow/hla_slice/results/asap7/hla_slice/base
+TOP_SLICE_LEF                  ?= $(TOP_SLICE_RESULTS)/hla_slice.lef
+TOP_SLICE_LIB_SLOW             ?= $(TOP_SLICE_RESULTS)/hla_slice_slow.lib
+TOP_SLICE_LIB_FAST             ?= $(TOP_SLICE_RESULTS)/hla_slice_fast.lib
+
+export ADDITIONAL_LEFS          = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                                  $(TOP_SLICE_LEF)
+TOP_SRAM_LIBS                   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS          = $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
+
+# The slice has a view per corner; the SRAMs' typical view serves both.
+export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
+export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# The die follows from the whole engine's content at the planned
+# utilization. The slice's content is read from its placed database.
+export TOP_UTILIZATION          = 0.53
+
+# The core spans the die's width and all but one row at the north and
+# south edges, so that no supply rail sticks out of the die. The slices fill
+# the core's height, and the tracks follow the core (tracks.tcl).
+export TOP_CORE_MARGIN_ROWS     = 1
+override export MAKE_TRACKS     = $(TOP_FLOW_DIR)/tracks.tcl
+export TOP_WEST_STRIP           = 6.0
+export TOP_CHANNEL_WIDTH        = 8.0
+export TOP_PIN_CHANNEL_MIN      = 8.0
+export TOP_SLICE_DB            ?= $(TOP_SLICE_RESULTS)/3_place.odb
+
+export PRE_FLOORPLAN_TCL        = $(TOP_FLOW_DIR)/size.tcl
+export MACRO_PLACEMENT_TCL      = $(TOP_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL              = $(TOP_FLOW_DIR)/taps.tcl
+export PDN_TCL                  = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL             = $(TOP_FLOW_DIR)/bumps.tcl
+
+# The macros are placed by script, flush with the core's edges. The stock
+# macro placer then finds them fixed, and rejects them if a halo crosses
+# the core's edge.
+export MACRO_PLACE_HALO         = 0 0
+export MACRO_ROWS_HALO_X        = 1.0
+export MACRO_ROWS_HALO_Y        = 1.08
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+# Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating.
+export TOP_BUMP_PITCH           = 50.0
+export TOP_BUMP_PAD             = 16.0
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# The top's own rows are filled to about 60% before repair, so the target
+# density follows the content: a fixed target below the average fill never
+# lets global placement spread the cells.
+export PLACE_DENSITY_LB_ADDON   = 0.20
+
+# The free rows are split into narrow channels between the macros. With the
+# stock step bound (1.05) the placer's step diverged there (GPL-0305), in
+# both global placements.
+export GLOBAL_PLACEMENT_ARGS    = -max_phi_coef 1.02
+export PRE_IO_PLACEMENT_TCL     = $(TOP_FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
+export POST_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export MIN_CLK_ROUTING_LAYER    = M4
+export TOP_M6_ADJUSTMENT        = 0.20
+export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/layers.tcl

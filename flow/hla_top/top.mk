@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------------------
+# top.mk: flow stages of the shared top
+# ------------------------------------------------------------------------------
+
+# Included by flow/Makefile.flow, whose FLOW_THREADS, FLOW_DONT_USE and
+# FLOW_STAGE it uses.
+
+TOP_VARIANT        ?= base
+TOP_WORK            = build/flow/hla_top
+TOP_RESULTS         = $(TOP_WORK)/results/asap7/hla_top/$(TOP_VARIANT)
+TOP_REPORTS         = $(TOP_WORK)/reports/asap7/hla_top/$(TOP_VARIANT)
+TOP_STAMPS          = $(TOP_WORK)/stamps/$(TOP_VARIANT)
+TOP_CONFIG          = flow/hla_top/config.mk
+TOP_SDC             = constraints/hla_top.sdc
+
+# The slice is read from its abstract and timing views, and its placed
+# database gives its content for the die size.
+TOP_SLICE_RESULTS  ?= build/flow/hla_slice/results/asap7/hla_slice/base
+TOP_SLICE_LEF      ?= $(TOP_SLICE_RESULTS)/hla_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_RESULTS)/hla_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_RESULTS)/hla_slice_fast.lib
+TOP_SLICE_DB       ?= $(TOP_SLICE_RESULTS)/3_place.odb
+
+TOP_RTL            ?= rtl/common/hla_pkg.sv \
+                      $(filter-out %/hla_pkg.sv %/hla_sram_128x64.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                      $(sort $(wildcard rtl/top/*.sv))
+
+TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                        DESIGN_CONFIG=$(TOP_CONFIG) \
+                        WORK_HOME=$(TOP_WORK) \
+                        FLOW_VARIANT=$(TOP_VARIANT) \
+                        NUM_CORES=$(FLOW_THREADS) \
+                        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                        VERILOG_FILES="$(TOP_RTL)" \
+                        TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
+                        TOP_SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) \
+                        TOP_SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+                        TOP_SLICE_DB=$(TOP_SLICE_DB)
+TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
+TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
+
+# Each stage hashes its own inputs and the settings sections that it reads.
+TOP_SYNTH_IN        = $(TOP_RTL) $(TOP_SDC) flow/common/synth.tcl \
+                      $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+TOP_SYNTH_SET       = $(TOP_CONFIG) {Sources {Macros and views}} flow/common/asap7.mk {Synthesis}
+TOP_FLOORPLAN_IN    = flow/hla_top/size.tcl flow/hla_top/macros.tcl \
+                      flow/hla_top/tracks.tcl flow/hla_top/taps.tcl flow/hla_top/pdn.tcl flow/hla_top/bumps.tcl \
+                      flow/hla_top/layers.tcl \
+                      $(if $(TOP_SLICE_CONTENT),,$(TOP_SLICE_DB))
+TOP_FLOORPLAN_SET   = $(TOP_CONFIG) {Floorplan {Power grid}} flow/common/asap7.mk {Corners}
+TOP_PLACE_IN        = flow/hla_top/pins.tcl flow/hla_top/corridor.tcl \
+                      flow/hla_top/place_repair.tcl flow/hla_top/summary.tcl \
+                      flow/common/supplies.tcl flow/hla_top/images.tcl
+TOP_PLACE_SET       = $(TOP_CONFIG) {Placement} flow/common/asap7.mk {Corners {Placement and repair}}
+TOP_GRT_IN          = flow/hla_top/grt.tcl flow/hla_top/layers.tcl \
+                      flow/hla_top/corridor.tcl flow/hla_top/summary.tcl \
+                      flow/hla_top/images.tcl
+TOP_GRT_SET         = $(TOP_CONFIG) {Routing} flow/common/asap7.mk {Corners}
+
+.PHONY: top-synth top-floorplan top-place top-grt
+
+top-synth:
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name synth \
+	  -inputs "$(TOP_SYNTH_IN)" -sections "$(TOP_SYNTH_SET)" -outputs $(TOP_RESULTS)/1_synth.odb \
+	  -- $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name floorplan -after synth \
+	  -inputs "$(TOP_FLOORPLAN_IN)" -sections "$(TOP_FLOORPLAN_SET)" -outputs $(TOP_RESULTS)/2_floorplan.odb \
+	  -- $(TOP_ORFS) do-floorplan
+
+# Setup is repaired on the placed database (place_repair.tcl), and its
+# pictures are drawn from it.
+top-place: top-floorplan
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name place -after floorplan \
+	  -inputs "$(TOP_PLACE_IN)" -sections "$(TOP_PLACE_SET)" -outputs $(TOP_RESULTS)/3_place.odb \
+	  -- sh -c '$(TOP_ORFS) do-place && \
+	  $(TOP_PICTURES) RUN_LOG_NAME_STEM=3_pictures TOP_PICTURE_STAGE=3_place run'
+
+# The trial routes the placed database with ideal clocks, so that the
+# corridor over the slices is judged before the tree is built.
+top-grt: top-place
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name grt -after place \
+	  -inputs "$(TOP_GRT_IN)" -sections "$(TOP_GRT_SET)" -outputs $(TOP_RESULTS)/5_1_grt_trial.odb \
+	  -- sh -c '$(TOP_RUN)/grt.tcl RUN_LOG_NAME_STEM=5_1_grt_trial run && \
+	  $(TOP_PICTURES) RUN_LOG_NAME_STEM=5_pictures TOP_PICTURE_STAGE=5_1_grt_trial run'
