@@ -8,7 +8,7 @@ export TMPDIR      ?= /tmp
 SIGNOFF             = signoff run
 SIGNOFF_THREADS    := 6
 
-.PHONY: all ci bench bench-slice mutants early early-slice early-top signoff clean-signoff
+.PHONY: all ci bench bench-slice mutants early early-slice early-top early-top-netlist
 
 all: slice-place top-place
 
@@ -38,8 +38,25 @@ mutants:
 early-slice: slice-place
 	$(SIGNOFF) signoff/hla_slice.toml -j $(SIGNOFF_THREADS) --early $(SLICE_RESULTS)/3_place.odb
 
-early-top: top-synth
-	$(SIGNOFF) signoff/hla_top.toml -j $(SIGNOFF_THREADS) --early $(TOP_RESULTS)/1_synth.v
+# Landing checks have no slice views yet, so the top is synthesized with the
+# slice as a black box of its RTL ports, in a variant of its own.
+TOP_EARLY_RESULTS   = build/flow/hla_top/results/asap7/hla_top/early
+
+early-top:
+	$(MAKE) early-top-netlist TOP_VARIANT=early TOP_SLICE_LEF= TOP_SLICE_LIB_SLOW= TOP_SLICE_LIB_FAST= \
+	  TOP_RTL="$(TOP_RTL) rtl/common/hla_sram_128x64.sv $(sort $(wildcard rtl/slice/*.sv))" \
+	  ADDITIONAL_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" \
+	  SYNTH_BLACKBOXES=hla_slice
+	$(SIGNOFF) signoff/hla_top.toml -j $(SIGNOFF_THREADS) --early $(TOP_EARLY_RESULTS)/hla_top_early.v
+
+# read_slang gives a black box its generate loop's variable as a parameter,
+# which OpenSTA cannot read, so the override is dropped from the instances.
+early-top-netlist:
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	perl -0pe 's/hla_slice\s*#\(\s*\.h\([^)]*\)\s*\)/hla_slice/g' \
+	  $(TOP_RESULTS)/1_2_yosys.v > $(TOP_RESULTS)/hla_top_early.v
 
 early: early-slice early-top
 
@@ -47,4 +64,4 @@ early: early-slice early-top
 # Landing checks
 # ==============================================================================
 
-ci: bench bench-slice ci-slice early
+ci: bench bench-slice mutants ci-slice early

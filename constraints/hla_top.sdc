@@ -74,7 +74,11 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 set_load 10.0 [all_outputs]
-set_load 5.0  [get_ports ing_tready]
+# The sink's 5 fF holds where the ingress runs; in shift the generic 10 fF
+# of every other output applies.
+if {$mode ne "shift"} {
+  set_load 5.0 [get_ports ing_tready]
+}
 
 # Port delays count from the mean clock arrival at the registers once the
 # tree is built.

@@ -27,6 +27,38 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The flow slice, hardened at its own level. Until its views are built the
+# early run takes its RTL's ports.
+[[macro]]
+name = "hla_slice"
+lef  = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice.lef"
+gds  = "build/flow/hla_slice/results/asap7/hla_slice/base/6_final.gds"
+lib  = { slow = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_slow.lib", fast = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_fast.lib" }
+
+# ==============================================================================
+# Port budgets in shift
+# ==============================================================================
+
+# The locked budgets of the data ports hold in func and mbist. In shift the
+# same ports keep the same delays, well inside the 10 ns period.
+[[timing.port]]
+name       = "ing_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.420]
+output_ns  = [0.0, 0.420]
+
+[[timing.port]]
+name       = "exp_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.500]
+output_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name       = "csr_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.750]
+output_ns  = [0.0, 0.750]
+
 # ==============================================================================
 # Modes
 # ==============================================================================

@@ -21,23 +21,50 @@ set block [ord::get_db_block]
 # Constraints
 # ==============================================================================
 
-# While the SDC is read, every object query must match something.
+# While the SDC is read, every pattern of every object query must match
+# something on its own, so that a misspelt name in a list is caught too. The
+# flow reads the SDC with no mode set; the sign-off modes are read after the
+# timing checks below.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $queries {
-  rename $query ::strict_$query
-  proc $query {args} [string map [list QUERY $query] {
-    set found [::strict_QUERY {*}$args]
-    if {[llength $found] == 0 && "-quiet" ni $args} {
-      fail "constraint matches nothing: QUERY $args"
+
+proc check_patterns {query arguments} {
+  set options {}
+  set patterns {}
+  for {set i 0} {$i < [llength $arguments]} {incr i} {
+    set argument [lindex $arguments $i]
+    if {$argument in {-filter -of_objects -hsc}} {
+      lappend options $argument [lindex $arguments [incr i]]
+    } elseif {[string match -* $argument]} {
+      lappend options $argument
+    } else {
+      lappend patterns {*}$argument
     }
-    return $found
-  }]
+  }
+  if {"-quiet" in $options} {
+    return
+  }
+  foreach pattern $patterns {
+    if {[llength [::strict_$query -quiet {*}$options $pattern]] == 0} {
+      fail "constraint matches nothing: $query $pattern $options"
+    }
+  }
 }
-read_sdc $::env(CHECK_SDC)
-foreach query $queries {
-  rename $query {}
-  rename ::strict_$query $query
+
+proc read_strict {sdc} {
+  foreach query $::queries {
+    rename $query ::strict_$query
+    proc $query {args} [string map [list QUERY $query] {
+      check_patterns QUERY $args
+      return [::strict_QUERY {*}$args]
+    }]
+  }
+  read_sdc $sdc
+  foreach query $::queries {
+    rename $query {}
+    rename ::strict_$query $query
+  }
 }
+read_strict $::env(CHECK_SDC)
 
 # Every endpoint is timed, and every register has a clock.
 set no_input 0
@@ -52,6 +79,12 @@ foreach error [sta::check_timing_cmd $no_input $no_output $multiple $no_clock \
   set objects [lrange $error 1 end]
   fail "[lindex $error 0] [join [lrange $objects 0 4] {, }]"
 }
+
+foreach mode $::env(CHECK_MODES) {
+  set ::env(SIGNOFF_MODE) $mode
+  read_strict $::env(CHECK_SDC)
+}
+unset ::env(SIGNOFF_MODE)
 
 # ==============================================================================
 # Macros

@@ -76,11 +76,11 @@ foreach channel $channels {
         if {$y < $y_low || $y > $y_high} {
           continue
         }
-        incr capacity [$grid getCapacity $layer $i $j]
-        incr usage    [$grid getUsage $layer $i $j]
+        set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+        set usage    [expr {$usage + [$grid getUsage $layer $i $j]}]
       }
     }
-    set line [format "%-22s %-5s %9d %9d %6.1f%%" $label [$layer getName] $capacity $usage \
+    set line [format "%-22s %-5s %9.0f %9.0f %6.1f%%" $label [$layer getName] $capacity $usage \
       [expr {$capacity ? 100.0 * $usage / $capacity : 0.0}]]
     puts $line
     puts $report $line

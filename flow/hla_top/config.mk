@@ -94,6 +94,10 @@ export PLACE_DENSITY_LB_ADDON   = 0.20
 # stock step bound (1.05) the placer's step diverged there (GPL-0305), in
 # both global placements.
 export GLOBAL_PLACEMENT_ARGS    = -max_phi_coef 1.02
+
+# Repeaters on the long buses are first put on the wire's path over a slice.
+# The legalizer may move them up to 86 um (1,600 sites) to the nearest channel.
+export DETAIL_PLACEMENT_ARGS    = -max_displacement {1600 100}
 export PRE_IO_PLACEMENT_TCL     = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 export POST_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/place_repair.tcl

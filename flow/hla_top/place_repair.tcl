@@ -9,7 +9,7 @@ source $::env(TOP_FLOW_DIR)/summary.tcl
 # tree; hold waits for the built tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement
 source flow/common/supplies.tcl
