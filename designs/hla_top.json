@@ -95,7 +95,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_128x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "hla_slice"
  ],
  "platform": "asap7",
  "flow": {
