@@ -30,14 +30,15 @@ by its record under ``runs/``.
      - high
      - An insert or age-out reads every bank of the slot and every bank's
        row restarts from zero.
-     - ``test=hazards`` (mixed hop counts on one slot, against the model)
+     - ``test=hazards`` (mixed hop counts on one slot, against the model):
+       passes
    * - DR-02
      - In a hot slice ages never move, so "older way" is undefined and a
        flow can stay forever while newer ones evict each other.
      - high
      - A recency bit per entry, written so that the two bits XOR to the
        way last written; the victim is the other way.
-     - ``test=hot_slice`` (victim order against the model)
+     - ``test=hot_slice`` (victim order against the model): passes
    * - DR-03
      - Sweeper exports share the merger round-robin with evictions, and a
        two-way age-out returns six beats; a hot slice drops to one record
@@ -46,68 +47,74 @@ by its record under ``runs/``.
      - Credits reserve return room for two exports per operation,
        evictions win at the merger, and the sweeper issues only with room
        for two export records reserved.
-     - ``test=sweep`` (hot-slice rate measured during the sweep)
+     - ``test=sweep``: passes, 499.9 records per 1,000 cycles in the hot
+       slice during the sweep
    * - DR-04
      - With the root gate opened only by ``wake``, gated flops see no edge
        in reset and BIST never runs in a slice.
      - high
      - Gate enable is the OR of registered ``wake``, reset, BIST active and
        busy; ``wake`` leads requests and is held after them.
-     - ``test=resets``, ``test=mbist``; four-state reset simulation (open)
+     - ``test=resets``, ``test=mbist``: pass; four-state reset simulation
+       not yet written
    * - DR-05
      - After power-up or BIST the flow table holds random valid entries and
        the first records export phantom flows.
      - high
      - A 128-cycle clearing walk after every reset and BIST run, with
        ingress and the sweeper held off until it ends.
-     - ``test=resets``, ``test=mbist``; gate-level runs from all ones (open)
+     - ``test=resets``, ``test=mbist``: pass; gate-level runs from all ones
+       wait for the final netlist
    * - DR-06
      - A ``reg_clk`` divided inside the engine is invisible to the AXI4-Lite
        master, which could launch on the wrong ``core_clk`` edge.
      - high
      - ``reg_clk`` is a port from the chip's clock controller, timed as a
        related clock.
-     - ``test=csr`` with ``reg_clk`` in phase; sign-off ``csr_`` budgets
+     - ``test=csr`` with ``reg_clk`` in phase: passes; the ``csr_`` budgets
+       pass the early sign-off run in every mode
    * - DR-07
      - Registering ``scan_en`` at the slice edge puts it on a chain, so the
        first 0 shifted through it stops the shift.
      - high
      - ``scan_en`` and ``test_mode`` reach the slice flops through buffer
        trees.
-     - scan shift simulation through every chain (open)
+     - scan shift simulation through every chain: not yet run, chains
+       are not stitched
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high
      - The sweeper is paced by ``SWEEP_INTERVAL`` and every stage is gated
        by its own valid.
-     - ``test=idle`` and ``test=quarter`` power runs (open)
+     - ``test=idle`` and ``test=quarter`` pass; the power ratios wait for
+       the final netlist
    * - DR-09
      - A mirrored pair of sketch banks puts 534 nets into one pin channel
        that escapes north on M3 and M5 only.
      - high
      - Each bank's read-modify-write logic sits in its own pin channel, so
        only the old row and controls leave it.
-     - slice global route congestion (``runs/``)
+     - slice global route (run S05): no overflow
    * - DR-10
      - The stock tree clocks a slice's flops 85 ps after the top's, which
        breaks hold on near inputs and setup on far outputs.
      - medium
      - A 30 ps skew budget, slice clock pins fed from an early tap, minimum
        input delays in the slice SDC, views without ``set_driving_cell``.
-     - flat timing across the levels (open)
+     - flat timing across the levels: not yet run
    * - DR-11
      - At the stock layer adjustment the M6 corridor over a slice has fewer
        tracks than the 700 nets that cross it.
      - medium
      - The top's own M6 adjustment of at most 0.3 and a slice abstract with
        the corridor open on M6.
-     - top trial global route (``runs/``)
+     - top trial global route: not finished in this pass
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.
      - medium
      - Counters count on ``core_clk`` and are read through a snapshot.
-     - ``test=hot_slice`` (counters against the model)
+     - ``test=hot_slice`` (counters against the model): passes
    * - DR-13
      - A sweep ages out flow A, a new flow B takes the slot, and A's rows
        reach the merger after B's key was written, so A is exported under
@@ -115,14 +122,15 @@ by its record under ``runs/``.
      - high
      - A decision with the slot is reported for every age-out too, and the
        top reads the old key at that decision into the export's key list.
-     - ``test=sweep`` (age-out then insert on one slot)
+     - ``test=sweep`` (age-out then insert on one slot): passes
    * - DR-14
      - A late or duplicate sequence number gives a huge modulo gap and
        saturates the loss count.
      - medium
      - The difference is taken as signed 32-bit; only a positive one adds
        loss and moves the last number.
-     - ``test=hazards`` (reordered, duplicate and wrapping numbers)
+     - ``test=hazards`` (reordered, duplicate and wrapping numbers):
+       passes
    * - DR-15
      - A reset between the two beats of a record leaves the sink's second
        beat, which a beat counter takes as a first beat, misaligning every
@@ -130,7 +138,7 @@ by its record under ``runs/``.
      - high
      - Records are framed by ``ing_tlast``; a beat with ``ing_tlast`` where a
        first beat is expected is discarded and counted.
-     - ``test=resets`` (reset between beats)
+     - ``test=resets`` (reset between beats): passes
    * - DR-16
      - A 16-cycle ``rst_n`` is shorter than one ``tck`` period, so the TAP
        keeps its BIST request and the core restarts BIST or deadlocks.
@@ -138,11 +146,11 @@ by its record under ``runs/``.
      - After reset the core ignores the request until it has seen it low,
        and reports ``ABORTED`` meanwhile; works with ``tck`` stopped.
      - ``test=mbist`` (reset with the request held, ``tck`` slow and
-       stopped)
+       stopped): passes
    * - DR-17
      - A synchronized ``trst_n`` release makes the TAP miss the first two
        TMS bits after release.
      - medium
      - ``trst_n`` acts on the TAP state flops directly; TMS must be high at
        release.
-     - ``test=mbist`` (Shift-IR reached right after release)
+     - ``test=mbist`` (Shift-IR reached right after release): passes

@@ -15,7 +15,7 @@ Sizing
 ======
 
 ``HOPS`` was set after the first synthesis of each value. The counts are
-the mapped ASAP7 cells of the slice (run ``S01`` in ``runs/``).
+the mapped ASAP7 cells of the slice (run S01 in ``runs/``).
 
 =====  ============  =========================  ==================
 HOPS   Slice cells   Target                     Chosen
@@ -25,8 +25,9 @@ HOPS   Slice cells   Target                     Chosen
 =====  ============  =========================  ==================
 
 Four hops come nearest the slice target. The top's own logic synthesizes
-to about 32,600 cells against the estimate of 17,000 (run ``T01``), within
-the locked bound of 34,000. Most of the excess is the export merger, which
+to 39,152 cells at the WC corner against the estimate of 17,000 (run T01),
+within the 1.5 times 34,000 that the locked size allows a synthesized
+netlist. Most of the excess is the export merger, which
 holds for each slice a key list of seven entries and four 193-bit beat
 buffers that absorb returned beats sent up to three cycles after
 ``rsp_ret_ready`` falls.
@@ -54,17 +55,18 @@ core utilization                      51.9%
 ====================================  ==================
 
 The macro row sets the width, so the slice sits a little below its
-planned 55%. The die is the whole content over 0.53:
+planned 55%. The die is the whole content over 0.53, figured from the
+synthesized content; after placement and repair (run T02) it reads:
 
 ====================================  ==================
 Item                                  Die
 ====================================  ==================
-one slice's content (placed)          8,787 um2
-whole content                         47,513 um2
-die                                   694.66 x 129.06 um
-aspect ratio                          5.38
-die utilization                       53.0%
-top's own utilization                 60.3%
+one slice's content (placed)          8,752 um2
+top's own cells, taps and SRAMs      12,971 um2
+die                                   690.39 x 129.60 um
+aspect ratio                          5.33
+die utilization                       53.6%
+top's own utilization                 73.9%
 ====================================  ==================
 
 The top's own figure (the die less the slice footprints, channels
