@@ -108,7 +108,8 @@ by its record under ``runs/``.
      - medium
      - The top's own M6 adjustment of at most 0.3 and a slice abstract with
        the corridor open on M6.
-     - top trial global route: not finished in this pass
+     - top trial global route (run T03): corridor use at most 35.8%, but
+       139,793 overflows outside the corridor; open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.

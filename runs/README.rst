@@ -24,6 +24,7 @@ S04    slice   detailed placement       0.0       0.0         not read  n/a     
 S05    slice   global route             see S05   see S05     not read  0           n/a    8,753
 T01    top     detailed placement       -242.8    -288,934    not read  n/a         n/a    see T01
 T02    top     detailed placement       -16.2     -186.1      -5.6      n/a         n/a    see T02
+T03    top     global route (trial)     -118.7    -104,480    -5.3      139,793     n/a    see T02
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the

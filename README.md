@@ -33,7 +33,8 @@ SRAMs' typical-only Liberty and are estimates.
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | 0.0 ps (TNS 0) | `S04` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -16.2 ps (TNS -186 ps) | `T02` |
 | Slice global route | no overflow | 0 overflow | `S05` |
-| Top trial global route, M6 corridor use | no overflow | not finished in this pass | |
+| Top trial global route | no overflow | 139,793 overflow; WNS -118.7 ps | `T03` |
+| M6 corridor use over slices 0, 1, 2 | at most 63% | 20.3%, 35.8%, 21.3% | `T03` |
 | Die | about 5:1, 53% | 690.39 x 129.60 um, 5.33:1, 53.6% | `T02` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 52% | `S04` |
 | Hold, IR drop, power ratios, SLVT share, gated flops, DRC, LVS | see the specification | not yet measured | |
@@ -51,8 +52,9 @@ Closed:
 - synthesis, floorplan, power grid and placement of both levels.
 
 Open (each with its figure in `signoff/pending`):
-- the top's trial global route and the M6 corridor's use over each slice
-  (review case DR-11);
+- the top's trial global route overflows (139,793, `T03`): east-west
+  segments land over the slices outside the M6 corridor, whose own use is
+  at most 35.8%; the plan's first fallback has not been tried;
 - clock trees: the slice read -412.7 ps of setup after the flow's tree step
   without timing repair (`S05`), and the top's hold (-5.6 ps at the fast
   corner at placement, `T02`) waits for hold repair after the tree;
