@@ -79,12 +79,13 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: bench of both levels, mutants, the slice through global placement with its floorplan checks, and the early sign-off of both levels |
+| `make -j2 ci` | the landing checks: bench of both levels, mutants, the slice through global placement with its floorplan checks, and the early sign-off of both levels |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make slice-place`, `make top-place` | a level through placement |
 | `make slice-grt`, `make top-grt` | a level through global routing |
 
-The test command is `make ci`. `build/` may be a link to a cache folder;
+The test command is `make -j2 ci`, which `.ci/run` calls; it took 26 minutes
+on this 15-core machine from a clean clone. `build/` may be a link to a cache folder;
 every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
