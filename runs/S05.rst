@@ -22,3 +22,24 @@ After the clock tree the slice read a setup WNS of -412.7 ps (TNS
 tree is built, and the flow's tree step ran without timing repair, so
 this figure is not yet a judgement of the tree. It is the first work of
 the clock-tree pass, together with hold.
+
+The pin channels between the SRAMs (review case DR-09) were read from the
+same global route, with a layer adjustment of 0.20 (at the platform's 0.25
+two gcells north of the last bank still overflowed):
+
+===============  ======  ======  ======  ======  ==================
+Channel          M2      M3      M4      M5      Nets leaving north
+===============  ======  ======  ======  ======  ==================
+bank pair 0      45.3%   75.0%   34.2%   63.6%   383
+bank pair 1      43.4%   74.6%   32.5%   65.4%   396
+way pair         50.5%   76.4%   39.6%   57.7%   312
+===============  ======  ======  ======  ======  ==================
+
+M6 reads full there because the corridor closes it to the slice. After
+the global route the slice read -127.5 ps of setup (the root gate's enable
+from ``reset_n``, whose ungated register the tree balanced to the gated
+leaves, 610 ps late against the gate's 167 ps) and -174.3 ps of hold at
+the input-port registers, which sit behind a seven-buffer chain that lands
+90 to 170 ps late at FF. The fixes (an ungated enable register apart from
+the reset distribution, early clocking of the edge registers) belong to
+the clock-tree pass.
