@@ -37,3 +37,16 @@ T02's worst path is a counter's 32-bit carry (915 ps arrival against
 899 ps required). Hold at the fast corner is left to the clock-tree pass,
 where hold repair runs. The top's own utilization is above the plan's 49%
 because the top's logic is about twice the estimate (plan, section 1).
+
+Caveat. T01 to T03 read the slice from an abstract and a Liberty view made
+in the flow's scratch folder (the abstract from the slice's clock-tree
+database, the Liberty with the 40% port budgets), not from views that
+``make`` builds, so every top figure is an estimate. A later rerun of the
+top with changed placement settings (step bound 1.02, M6 adjustment 0.10)
+placed at -62.8 ps (TNS -1,402.7 ps), worse than T02 and outside the
+-47 ps target; its worst paths are the export key-list read pointer into
+the export queue's write data (212 ps on one net, a 7-deep mux) and a
+counter's 32-bit carry (-51.4 ps). Its trial route overflowed by 104,615,
+8,950 of 11,560 overflowed gcells over slice 1. Those settings did not
+land, and which of the two placements the committed flow reproduces has
+not been checked.

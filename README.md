@@ -31,7 +31,7 @@ SRAMs' typical-only Liberty and are estimates.
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized, 41,101 placed | `T01`, `T02` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | 0.0 ps (TNS 0) | `S04` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -16.2 ps (TNS -186 ps) | `T02` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -16.2 ps (TNS -186 ps); a later rerun with other settings read -62.8 ps; both on scratch slice views, estimates | `T02` |
 | Slice global route | no overflow | 0 overflow | `S05` |
 | Top trial global route | no overflow | 139,793 overflow; WNS -118.7 ps | `T03` |
 | M6 corridor use over slices 0, 1, 2 | at most 63% | 20.3%, 35.8%, 21.3% | `T03` |
