@@ -13,6 +13,7 @@ SIGNOFF_THREADS    := 6
 all: slice-place top-place
 
 include flow/Makefile.flow
+include scripts/figures.mk
 
 # ==============================================================================
 # Function

@@ -6,6 +6,7 @@
   "rtl/common/hla_sram_128x64.sv",
   "rtl/common/hla_sram_256x128.sv",
   "rtl/slice/hla_flow_table.sv",
+  "rtl/slice/hla_reset_copy.sv",
   "rtl/slice/hla_return_buffer.sv",
   "rtl/slice/hla_sketch_bank.sv",
   "rtl/slice/hla_slice.sv",

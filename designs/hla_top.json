@@ -9,6 +9,7 @@
   "rtl/common/hla_sram_256x128.sv",
   "rtl/common/hla_sync.sv",
   "rtl/slice/hla_flow_table.sv",
+  "rtl/slice/hla_reset_copy.sv",
   "rtl/slice/hla_return_buffer.sv",
   "rtl/slice/hla_sketch_bank.sv",
   "rtl/slice/hla_slice.sv",

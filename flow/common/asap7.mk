@@ -13,9 +13,9 @@ export SYNTH_HDL_FRONTEND       = slang
 export SYNTH_REPEATABLE_BUILD   = 1
 export CORNER                   = WC
 
-# The first threshold flavour gives the flops and the clock buffers. The
-# stock adder map (FAx1, HAxp5) and area mapping left long carry chains that
-# placement could not recover, so adders are left to ABC's delay script.
+# Adders go to ABC's delay script rather than the kit's full-adder map, and
+# low and super-low threshold cells are allowed, so that the logic maps for
+# 943 ps at SS. The first flavour named gives the flops and clock buffers.
 export ASAP7_USE_VT             = LVT RVT SLVT
 export ADDER_MAP_FILE           =
 export SYNTH_ARGS               = -noabc
@@ -40,9 +40,12 @@ export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
-export HOLD_SLACK_MARGIN        = 10
 export SETUP_SLACK_MARGIN       = 0
 export TNS_END_PERCENT          = 100
+
+# Hold inside a block reads a few ps worse in flat timing than alone, so it
+# is repaired with a margin.
+export HOLD_SLACK_MARGIN        = 5
 
 # ==============================================================================
 # Clock tree
@@ -55,8 +58,21 @@ export PRE_CTS_TCL              = flow/common/cts_pre.tcl
 export POST_CTS_TCL             = flow/common/cts_post.tcl
 export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Leaf clusters are kept small, since 50-um clusters left edge registers
+# with over 100 ps of clock slew on their leaf wires.
+export CTS_CLUSTER_SIZE         = 16
+export CTS_CLUSTER_DIAMETER     = 20
+
 # ==============================================================================
-# Reports
+# Detailed route
 # ==============================================================================
 
-export SKIP_REPORT_METRICS      = 0
+# Antenna diodes are added after routing, in a few rounds at most.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+# The kit's SRAM and register-file models have no layout of their own.
+export GDS_ALLOW_EMPTY          = fake.*

@@ -7,6 +7,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source flow/common/cts_balance.tcl
 
 repair_timing_helper
 detailed_placement

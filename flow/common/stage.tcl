@@ -69,7 +69,8 @@ foreach input [lsort [dict get $options -inputs]] {
 }
 
 # Settings files are arranged by stage under ruled titles. A stage reads the
-# text ahead of the first title and the sections named for it.
+# text ahead of the first title and the sections named for it, less comments
+# and blank lines.
 proc sections {path titles} {
   set channel [open $path r]
   set lines [split [read $channel] \n]
@@ -89,7 +90,7 @@ proc sections {path titles} {
       incr i 2
       continue
     }
-    if {$keep} {
+    if {$keep && [string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
       lappend kept $line
     }
   }

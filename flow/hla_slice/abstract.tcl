@@ -6,7 +6,7 @@
 # M1 to M5 are blocked whole, and M6 everywhere but the corridor band, where
 # only the supply straps remain, as pins.
 
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]

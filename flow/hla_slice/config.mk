@@ -26,8 +26,9 @@ export ADDITIONAL_LIBS          = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # The sketch banks keep their hierarchy, so that each bank's read-modify-write
-# cells can be found by name and held in its SRAM's pin channel.
-export SYNTH_KEEP_MODULES      ?= hla_sketch_bank*
+# cells can be found by name and held in its SRAM's pin channel. The reset
+# copies keep theirs so that they are not merged into one register.
+export SYNTH_KEEP_MODULES      ?= hla_sketch_bank* hla_reset_copy*
 
 # ==============================================================================
 # Floorplan

@@ -9,15 +9,16 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-set ::env(SIGNOFF_MODE) func
+# The flow's constraints leave scan_en free, so that the view holds the
+# shift arcs beside the functional ones.
+set ::env(SIGNOFF_MODE) flow
 set ::env(VIEW_SDC) 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name hla_slice_$corner -cell_name hla_slice \
   $::env(RESULTS_DIR)/hla_slice_$corner.lib
-puts "View: hla_slice_$corner.lib in func mode"
+puts "View: hla_slice_$corner.lib with functional and shift arcs"

@@ -56,6 +56,20 @@ module hla_slice
     start_held <= bist_start;
   end
 
+  // Unit resets
+  // Each large unit takes its own copy of the reset one cycle after the edge
+  // register, so that no reset net spans the slice. The copies keep their
+  // hierarchy in synthesis, which would otherwise merge them.
+  logic request_reset_n;
+  logic table_reset_n;
+  logic buffer_reset_n;
+  logic bist_reset_n;
+
+  hla_reset_copy u_request_reset (.clk(core_clk), .rst_n_in(reset_n), .rst_n_out(request_reset_n));
+  hla_reset_copy u_table_reset   (.clk(core_clk), .rst_n_in(reset_n), .rst_n_out(table_reset_n));
+  hla_reset_copy u_buffer_reset  (.clk(core_clk), .rst_n_in(reset_n), .rst_n_out(buffer_reset_n));
+  hla_reset_copy u_bist_reset    (.clk(core_clk), .rst_n_in(reset_n), .rst_n_out(bist_reset_n));
+
   logic clk;
   logic clock_enable;
   logic request_busy;
@@ -101,7 +115,7 @@ module hla_slice
 
   hla_slice_request u_request (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (request_reset_n),
     .req_valid     (req_valid),
     .req_last      (req_last),
     .req_data      (req_data),
@@ -153,7 +167,7 @@ module hla_slice
 
   hla_flow_table u_flow_table (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (table_reset_n),
     .lookup         (lookup),
     .lookup_set     (lookup_set),
     .request_valid  (request_valid),
@@ -228,7 +242,7 @@ module hla_slice
 
   hla_return_buffer u_return_buffer (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (buffer_reset_n),
     .alloc_first    (alloc_first),
     .alloc_second   (alloc_second),
     .first_entry    (first_entry),
@@ -250,7 +264,7 @@ module hla_slice
 
   hla_slice_bist u_bist (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (bist_reset_n),
     .start            (start_held),
     .test_begin       (test_begin),
     .clear_start      (clear_start),

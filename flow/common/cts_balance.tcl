@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------------------
+# cts_balance.tcl: delay chains cut back to the mean arrival
+# ------------------------------------------------------------------------------
+
+# The tree builder pads each branch with a chain of delay buffers up to the
+# latest arrival of its siblings. Port budgets count from the mean arrival at
+# the registers, so each chain is shortened until the sinks behind it sit at
+# the mean of their clock. Run after the SDC is read with the tree built.
+
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+proc bypass {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# ==============================================================================
+# Chains
+# ==============================================================================
+
+# A chain starts at a delay buffer whose input is not driven by another one
+# and ends where its output fans out or leaves the chain.
+set chains {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set chain [list $inst]
+  while {1} {
+    set loads {}
+    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} {
+      break
+    }
+    lappend chain [lindex $loads 0]
+  }
+  lappend chains [list [get_property [get_pins [$inst getName]/A] arrival_max_rise] $chain]
+}
+
+# Outer chains first, since cutting one moves every chain behind it.
+estimate_parasitics -placement
+set chains [lmap entry [lsort -real -index 0 $chains] {lindex $entry 1}]
+
+# ==============================================================================
+# Cut back
+# ==============================================================================
+
+set removed 0
+foreach chain $chains {
+  estimate_parasitics -placement
+  set last  [lindex $chain end]
+  set sinks [clock_sinks [[$last findITerm Y] getNet]]
+  set clock [get_property [get_pins -quiet [lindex $sinks 0]] clocks]
+  if {[llength $clock] != 1} {
+    continue
+  }
+  set target [mean_clock_arrival [get_name $clock] slow]
+  set behind [mean_arrival $sinks]
+  if {$behind eq ""} {
+    continue
+  }
+  set first  [get_pins [[lindex $chain 0] getName]/A]
+  set span   [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] \
+                    - [get_property $first arrival_max_rise]}]
+  set step   [expr {$span / [llength $chain]}]
+  set excess [expr {int(floor(($behind - $target) / $step + 0.5))}]
+  set cut    [expr {max(0, min($excess, [llength $chain]))}]
+  puts [format "Chain %-24s %2d buffers, %4d sinks at %6.1f ps against %6.1f ps: %d cut" \
+    [[lindex $chain 0] getName] [llength $chain] [llength $sinks] $behind $target $cut]
+  foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
+    bypass $inst
+    incr removed
+  }
+}
+puts "Delay buffers removed: $removed"
+estimate_parasitics -placement

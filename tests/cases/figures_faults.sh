@@ -1,0 +1,71 @@
+#!/bin/bash
+# ------------------------------------------------------------------------------
+# figures_faults.sh: bad inputs that the figure scripts must refuse
+# ------------------------------------------------------------------------------
+
+# Run by 'make figures-faults' from the project's root, after the Liberty
+# lists are written. Each case must fail with its expected message.
+set -u
+work=$FIGURES_WORK/faults
+mkdir -p "$work"
+openroad_run="openroad -no_init -no_splash -threads 1 -exit"
+missed=0
+
+expect() {
+  local name=$1 message=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "$(printf '%-22s' "$name") MISSED (passed)"
+    missed=$((missed + 1))
+  elif grep -q -- "$message" "$work/$name.log"; then
+    echo "$(printf '%-22s' "$name") caught"
+  else
+    echo "$(printf '%-22s' "$name") MISSED (failed without: $message)"
+    missed=$((missed + 1))
+  fi
+}
+
+# ==============================================================================
+# Flat timing
+# ==============================================================================
+
+# a slice SPEF that lost the parasitics of one internal net
+awk '!done && /^\*D_NET _/ {skip = 1}
+     skip && /^\*END/ {skip = 0; done = 1; next}
+     !skip' "$SLICE_PARASITICS/SS.spef" > "$work/slice_lost_net.spef"
+expect flat_lost_net "loaded drivers without parasitics" \
+  env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
+  FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
+  FLAT_TOP_SPEF="$TOP_PARASITICS/SS.spef" FLAT_SLICE_SPEF="$work/slice_lost_net.spef" \
+  FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS="$FLAT_IDEAL_CLOCKS" \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# ==============================================================================
+# Layout figures
+# ==============================================================================
+
+# an SLVT bar that the slice cannot meet
+expect figures_bar "miss their bars" \
+  env FIGURES_DB="$SLICE_DB" FIGURES_SLVT_MAX=0.05 FIGURES_GATED_MIN=0.90 \
+  $openroad_run scripts/figures.tcl
+
+# a block database whose block the level does not place
+expect figures_block "is not placed" \
+  env FIGURES_DB="$SLICE_DB" FIGURES_BLOCK_DBS="$SLICE_DB" FIGURES_SLVT_MAX=0.32 FIGURES_GATED_MIN=0.90 \
+  $openroad_run scripts/figures.tcl
+
+# a clock slew limit of 10 ps
+expect clock_slew_limit "over the SDC's limit" \
+  env SLEW_CORNER=SS SIGNOFF_MODE=func SLEW_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
+  SLEW_DB="$SLICE_DB" SLEW_SPEF="$SLICE_PARASITICS/SS.spef" SLEW_SDC=tests/cases/clock_slew_limit.sdc \
+  $openroad_run scripts/clock_slew.tcl
+
+# ==============================================================================
+# Verdict
+# ==============================================================================
+
+if [ $missed -gt 0 ]; then
+  echo "FAIL: $missed faults missed"
+  exit 1
+fi
+echo "every fault caught"
