@@ -14,6 +14,7 @@ all: slice-place top-place
 
 include flow/Makefile.flow
 include scripts/figures.mk
+include scripts/sim/sim.mk
 
 # ==============================================================================
 # Function

@@ -416,6 +416,17 @@ opens each gate about 1% of the time at idle. The always-on part (the
 top's trunk to the slices, the ungated port registers, leakage) must stay
 under about 10% of full-load power for the idle target of 15%.
 
+Standard-cell power, the SRAM macros left out, is limited against the
+full-load run (``test=workload``) at the typical corner, each run over its
+bench window, as the table gives.
+
+==================  ==========  ================================
+Run                 Load        Limit against ``test=workload``
+==================  ==========  ================================
+``test=quarter``    25%         40%
+``test=idle``       0           15%
+==================  ==========  ================================
+
 Memories, BIST and clearing
 ===========================
 

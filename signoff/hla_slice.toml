@@ -29,6 +29,18 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ==============================================================================
+# Scan
+# ==============================================================================
+
+# Scan flops and their chains are added in layout. The functional compare
+# holds the shift enable low, and the chain ports are rewired there.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# ==============================================================================
 # Port budgets
 # ==============================================================================
 

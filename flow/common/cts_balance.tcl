@@ -9,6 +9,11 @@
 
 source /opt/signoff/sdc.tcl
 
+# Placement estimates after the tree, the global route's after routing.
+if {![info exists ::balance_parasitics]} {
+  set ::balance_parasitics -placement
+}
+
 set block [ord::get_db_block]
 
 proc clock_sinks {net} {
@@ -77,67 +82,68 @@ proc bypass {inst} {
 # Chains
 # ==============================================================================
 
-# A chain starts at a delay buffer whose input is not driven by another one
-# and ends where its output fans out or leaves the chain.
-set chains {}
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set chain [list $inst]
-  while {1} {
-    set loads {}
-    foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} {
-      break
-    }
-    lappend chain [lindex $loads 0]
-  }
-  lappend chains [list [get_property [get_pins [$inst getName]/A] arrival_max_rise] $chain]
-}
-
-# Outer chains first, since cutting one moves every chain behind it.
-estimate_parasitics -placement
-set chains [lmap entry [lsort -real -index 0 $chains] {lindex $entry 1}]
-
-# ==============================================================================
-# Cut back
-# ==============================================================================
-
+# Each pass measures again, since a chain's buffers differ in delay and the
+# mean moves as chains are cut.
 set removed 0
-foreach chain $chains {
-  estimate_parasitics -placement
-  set last  [lindex $chain end]
-  set sinks [clock_sinks [[$last findITerm Y] getNet]]
-  set clock [get_property [get_pins -quiet [lindex $sinks 0]] clocks]
-  if {[llength $clock] != 1} {
-    continue
+for {set pass 0} {$pass < 3} {incr pass} {
+  # A chain starts at a delay buffer whose input is not driven by another one
+  # and ends where its output fans out or leaves the chain.
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set loads {}
+      foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} {
+        break
+      }
+      lappend chain [lindex $loads 0]
+    }
+    lappend chains [list [get_property [get_pins [$inst getName]/A] arrival_max_rise] $chain]
   }
-  set target [mean_clock_arrival [get_name $clock] slow]
-  set behind [mean_arrival $sinks]
-  if {$behind eq ""} {
-    continue
-  }
-  set first  [get_pins [[lindex $chain 0] getName]/A]
-  set span   [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] \
-                    - [get_property $first arrival_max_rise]}]
-  set step   [expr {$span / [llength $chain]}]
-  set excess [expr {int(floor(($behind - $target) / $step + 0.5))}]
-  set cut    [expr {max(0, min($excess, [llength $chain]))}]
-  puts [format "Chain %-24s %2d buffers, %4d sinks at %6.1f ps against %6.1f ps: %d cut" \
-    [[lindex $chain 0] getName] [llength $chain] [llength $sinks] $behind $target $cut]
-  foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
-    bypass $inst
-    incr removed
+
+  # Outer chains first, since cutting one moves every chain behind it.
+  estimate_parasitics $::balance_parasitics
+  set chains [lmap entry [lsort -real -index 0 $chains] {lindex $entry 1}]
+
+  # cut back
+  foreach chain $chains {
+    estimate_parasitics $::balance_parasitics
+    set last  [lindex $chain end]
+    set sinks [clock_sinks [[$last findITerm Y] getNet]]
+    set clock [get_property [get_pins -quiet [lindex $sinks 0]] clocks]
+    if {[llength $clock] != 1} {
+      continue
+    }
+    set target [mean_clock_arrival [get_name $clock] slow]
+    set behind [mean_arrival $sinks]
+    if {$behind eq ""} {
+      continue
+    }
+    set first  [get_pins [[lindex $chain 0] getName]/A]
+    set span   [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] \
+                      - [get_property $first arrival_max_rise]}]
+    set step   [expr {$span / [llength $chain]}]
+    set excess [expr {int(floor(($behind - $target) / $step + 0.5))}]
+    set cut    [expr {max(0, min($excess, [llength $chain]))}]
+    puts [format "Chain %-24s %2d buffers, %4d sinks at %6.1f ps against %6.1f ps: %d cut" \
+      [[lindex $chain 0] getName] [llength $chain] [llength $sinks] $behind $target $cut]
+    foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
+      bypass $inst
+      incr removed
+    }
   }
 }
 puts "Delay buffers removed: $removed"
-estimate_parasitics -placement
+estimate_parasitics $::balance_parasitics

@@ -2,6 +2,7 @@
 # after_grt.tcl: supplies and SRAM channel use after global route
 # ------------------------------------------------------------------------------
 
+source flow/common/grt_post.tcl
 source flow/common/supplies.tcl
 
 set block [ord::get_db_block]

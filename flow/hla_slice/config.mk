@@ -51,6 +51,11 @@ export MACRO_PLACEMENT_TCL      = flow/hla_slice/macros.tcl
 export TAPCELL_TCL              = flow/hla_slice/taps.tcl
 export PDN_TCL                  = flow/hla_slice/pdn.tcl
 export POST_PDN_TCL             = flow/hla_slice/corridor.tcl
+
+# Flops become scan flops once the floorplan is built, and are stitched by
+# location after the first placement and again on the final one.
+export POST_FLOORPLAN_TCL       = flow/common/scan_swap.tcl
+export SCAN_CLOCKS              = core_clk
 export FASTROUTE_TCL            = flow/hla_slice/layers.tcl
 
 export MIN_ROUTING_LAYER        = M2
@@ -79,6 +84,8 @@ export SLICE_ROW_CELLS          = u_return_buffer.entry_rows:128 \
 export SLICE_ROW_CONES          = u_bist.bist_fail:1:2
 export SLICE_CONE_DEPTH         = 12
 export SLICE_RETURN_PINS        = rsp_ret_*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL           = flow/common/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL     = flow/hla_slice/regions.tcl
 export POST_GLOBAL_PLACE_TCL    = flow/hla_slice/release_regions.tcl
 export POST_DETAIL_PLACE_TCL    = flow/common/supplies.tcl

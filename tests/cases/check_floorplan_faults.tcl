@@ -94,16 +94,16 @@ $moved setLocation [expr {[$macro xMax] + $units / 10}] [expr {[$macro yMin] + 2
 check_copy keep_out "keep-out"
 $moved setLocation {*}$location
 
-# a falling-edge flop, which has no scan twin
+# a scan flop of another kind than the chains use
 set flop {}
 foreach inst [$block getInsts] {
-  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
     set flop $inst
     break
   }
 }
 set master [$flop getMaster]
-$flop swapMaster [[ord::get_db] findMaster DFFLQNx1_ASAP7_75t_L]
+$flop swapMaster [[ord::get_db] findMaster SDFLx1_ASAP7_75t_L]
 check_copy scan_flop "has no scan twin"
 $flop swapMaster $master
 

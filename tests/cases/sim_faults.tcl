@@ -1,0 +1,112 @@
+# ------------------------------------------------------------------------------
+# sim_faults.tcl: planted faults that the simulation checks must catch
+# ------------------------------------------------------------------------------
+
+# Run from the project's root by 'make sim-faults'. Each fault is planted in
+# a copy under the build folder, and its check must fail with the expected
+# message. rtl/ and doc/ are left as they are. SIM_FAULTS names a subset.
+source scripts/sim/sim_common.tcl
+
+set folder  [setting SIM_BUILD build/sim]/faults
+set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit stuck_bit}]
+set missed  0
+file mkdir $folder
+
+proc check_copy {fault script expected settings} {
+  global folder missed
+  set saved {}
+  foreach {name value} $settings {
+    lappend saved $name [setting $name]
+    set ::env($name) $value
+  }
+  set start  [clock milliseconds]
+  set failed [catch {exec tclsh $script 2>@1} output]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  foreach {name value} $saved {
+    set ::env($name) $value
+  }
+  set caught [expr {$failed && [string match *$expected* $output]}]
+  puts [format "%-16s %-7s %6.1f s" $fault [expr {$caught ? "caught" : "MISSED"}] $seconds]
+  if {!$caught} {
+    incr missed
+    puts $output
+  }
+}
+
+# Copy of the RTL with one line replaced
+proc patched_rtl {name path pattern replacement} {
+  global folder
+  set root $folder/$name
+  file delete -force $root
+  file mkdir $root
+  file copy rtl $root/rtl
+  set text [read_log $root/$path]
+  if {[regsub -line $pattern $text $replacement text] != 1} {
+    fail "$name: the line to patch is not in $path"
+  }
+  set channel [open $root/$path w]
+  puts -nonewline $channel $text
+  close $channel
+  return $root
+}
+
+# ==============================================================================
+# Faults
+# ==============================================================================
+
+# csr_awready keeps its old value in reset
+if {"awready_reset" in $faults} {
+  set root [patched_rtl awready_reset rtl/top/hla_csr.sv {^\s*csr_awready\s*<=\s*1'b0;\s*$} {}]
+  check_copy awready_reset scripts/sim/reset_x.tcl "csr_awready unknown" [list RTL_ROOT $root NETLIST {}]
+}
+
+# every sketch bank enabled in every cycle outside BIST
+if {"bank_enable" in $faults} {
+  set root [patched_rtl bank_enable rtl/slice/hla_sketch_bank.sv \
+              {^(\s*assign sram_enable\s*=\s*test_active \? test_enable :)\s*enable;} {\1 1'b1;}]
+  check_copy bank_enable scripts/sim/sram_enables.tcl "enable without an access" \
+    [list RTL_ROOT $root SRAM_TESTS idle]
+}
+
+# an idle limit that no design can meet
+if {"idle_limit" in $faults} {
+  set spec [read_log [setting SPEC doc/spec.rst]]
+  if {![regsub -line {^(``test=idle``\s.*\s)[0-9.]+(\s*%\s*)$} $spec {\10.1\2} spec]} {
+    fail "doc/spec.rst has no row for ``test=idle``"
+  }
+  set channel [open $folder/spec.rst w]
+  puts -nonewline $channel $spec
+  close $channel
+  check_copy idle_limit scripts/sim/power_ratios.tcl "over its limit" [list SPEC $folder/spec.rst]
+}
+
+# bit 0 of one flow-table SRAM model reads 1 whatever was written
+if {"stuck_bit" in $faults} {
+  set models $folder/stuck_bit
+  file delete -force $models
+  file mkdir $models/rtl
+  set source rtl/models
+  if {[setting MODELS_ROOT] ne ""} {
+    set source [setting MODELS_ROOT]/rtl/models
+  }
+  file copy $source $models/rtl/models
+  set path $models/rtl/models/fakeram7_128x64.sv
+  set text [read_log $path]
+  if {[regsub -line {^(\s*rd_out <= [^;']+);} $text {\1 | 64'd1;} text] != 1} {
+    fail "stuck_bit: the read in fakeram7_128x64.sv is not where it was"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  check_copy stuck_bit scripts/sim/mbist_gates.tcl "did not pass" \
+    [list MODELS_ROOT $models SIM_BUILD $models/build]
+}
+
+# ==============================================================================
+# Verdict
+# ==============================================================================
+
+if {$missed > 0} {
+  fail "$missed planted faults missed"
+}
+puts "PASS: every planted fault was caught"
