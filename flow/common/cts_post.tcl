@@ -9,6 +9,15 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 source flow/common/cts_balance.tcl
 
+# The chains are stitched again on the built tree, from late to early clock
+# arrivals, so that shifting needs no hold buffers across the tree's skew.
+if {[info exists ::env(SCAN_CLOCKS)]} {
+  set ::env(SCAN_ARRIVAL_BAND) 20
+  source flow/common/scan_stitch.tcl
+  unset ::env(SCAN_ARRIVAL_BAND)
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

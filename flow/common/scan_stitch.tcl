@@ -181,6 +181,22 @@ if {[llength $blocks]} {
 # Chain order
 # ==============================================================================
 
+# Once the tree is built, a chain runs from late clock arrivals to early
+# ones, in bands of SCAN_ARRIVAL_BAND ps, so that no shift path needs hold
+# buffers across the skew of the tree. Before it, a group is one band.
+proc scan_arrival_bands {members} {
+  if {![info exists ::env(SCAN_ARRIVAL_BAND)]} {
+    return [list $members]
+  }
+  set bands {}
+  foreach point $members {
+    set pin     [get_pins "[[lindex $point 0] getName]/CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend bands [expr {int(floor($arrival / $::env(SCAN_ARRIVAL_BAND)))}] $point
+  }
+  return [lmap index [lsort -integer -decreasing [dict keys $bands]] {dict get $bands $index}]
+}
+
 # Flop groups are numbered west to east, and top chain k takes group k and
 # chain k of each block in its share, so that low chains meet the western
 # blocks. Within a share, the block nearest to the group comes first.
@@ -196,8 +212,10 @@ foreach item [lsort -integer -index 0 $groups] {
   set elements {}
   foreach clock $clocks {
     set members [lsearch -all -inline -index 3 $group $clock]
-    foreach point [scan_serpentine $members] {
-      lappend elements [list flop [lindex $point 0] $clock]
+    foreach band [scan_arrival_bands $members] {
+      foreach point [scan_serpentine $band] {
+        lappend elements [list flop [lindex $point 0] $clock]
+      }
     }
   }
   if {[llength $blocks]} {
