@@ -45,6 +45,7 @@
    "rtl/top/hla_tap.sv",
    "rtl/top/hla_top.sv",
    "rtl/top/hla_top_bist.sv",
+   "tb/hla_fault_pkg.sv",
    "tb/hla_stim_pkg.sv",
    "tb/hla_model.sv",
    "tb/hla_axil_master.sv",
@@ -69,6 +70,7 @@
    "+test=sweep",
    "+test=resets",
    "+test=mbist",
+   "+test=mbist_fault",
    "+test=csr",
    "+test=mixed +seed=2",
    "+test=mixed +seed=3"

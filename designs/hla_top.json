@@ -62,6 +62,7 @@
  "bench": {
   "top": "hla_tb",
   "files": [
+   "tb/hla_fault_pkg.sv",
    "tb/hla_stim_pkg.sv",
    "tb/hla_model.sv",
    "tb/hla_axil_master.sv",
@@ -86,6 +87,7 @@
    "+test=sweep",
    "+test=resets",
    "+test=mbist",
+   "+test=mbist_fault",
    "+test=csr",
    "+test=mixed +seed=2",
    "+test=mixed +seed=3"

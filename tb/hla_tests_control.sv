@@ -63,9 +63,13 @@ module hla_tests_control;
     end
   endtask
 
+  task automatic wait_done(input string where, input real limit_us);
+    wait_result(where, limit_us, 32'd0);
+  endtask
+
   // Short scans until DONE, so that its capture time is known to a few tck
   // cycles, then the whole register for PASS and FAIL
-  task automatic wait_done(input string where, input real limit_us);
+  task automatic wait_result(input string where, input real limit_us, input bit [31:0] expected_fail);
     bit [35:0] value;
     bit [3:0]  flags;
     real       limit_ns;
@@ -81,9 +85,9 @@ module hla_tests_control;
     end
     check_length(where, hla_tb.u_tap.capture_ns, "DONE");
     hla_tb.u_tap.mbist_status_again(value);
-    if (!value[DONE] || !value[PASS] || value[35:4] != 0 || value[ABORTED]) begin
-      hla_tb.fail($sformatf("%s: BIST finished with DONE %0d, PASS %0d, ABORTED %0d, FAIL %h", where, value[DONE],
-                            value[PASS], value[ABORTED], value[35:4]));
+    if (!value[DONE] || value[PASS] != (expected_fail == 0) || value[35:4] != expected_fail || value[ABORTED]) begin
+      hla_tb.fail($sformatf("%s: BIST finished with DONE %0d, PASS %0d, ABORTED %0d, FAIL %h, expected FAIL %h", where,
+                            value[DONE], value[PASS], value[ABORTED], value[35:4], expected_fail));
     end
   endtask
 
@@ -573,6 +577,108 @@ module hla_tests_control;
   endtask
 
   // ===========================================================================
+  // Memory BIST with stuck bits
+  // ===========================================================================
+
+  // Cycles from the REQ update to the late faults. Every engine is then in
+  // its down r1,w0 element. For every SRAM size the earlier r0 reads of the
+  // last word are past, and the final element has not reached it yet.
+  localparam int LATE_CYCLES = 1950;
+
+  // Words and bits of SRAM n, numbered as the FAIL bits
+  function automatic int sram_words(input int number);
+    if (number < 24) return (number % 6 < 2) ? 128 : 256;
+    return (number < 28) ? 256 : 64;
+  endfunction
+
+  function automatic int sram_bits(input int number);
+    if (number < 24) return (number % 6 < 2) ? 64 : 128;
+    return (number < 28) ? 128 : 64;
+  endfunction
+
+  function automatic void plant_random(input bit [31:0] numbers);
+    for (int n = 0; n < 32; n++) begin
+      if (numbers[n]) begin
+        hla_fault_pkg::plant(n, $urandom_range(0, sram_words(n) - 1), $urandom_range(0, sram_bits(n) - 1),
+                             1'($urandom));
+      end
+    end
+  endfunction
+
+  // The faults stay in until DONE has been read. By then the flow tables
+  // are cleared, and nothing reads them before the faults are taken out.
+  task automatic faulty_run(input string where, input bit [31:0] expected_fail);
+    hla_tb.u_export.wait_drained(5000);
+    engine_model.forget();
+    request(1'b1, 1'b0);
+    wait_result(where, 40.0, expected_fail);
+    hla_fault_pkg::clear_all();
+    request(1'b0, 1'b1);
+    expect_status_idle({where, ", after REQ fell"});
+    hla_tb.wait_init_done(2000);
+  endtask
+
+  // A stuck-at-1 bit appears in the last word of every SRAM once the
+  // descending r0 element has passed it. Only the final r0 element can find
+  // it, so each engine must run that element to its last address.
+  task automatic late_fault_run(input string where);
+    real plant_ns;
+    hla_tb.u_export.wait_drained(5000);
+    engine_model.forget();
+    request(1'b1, 1'b0);
+    plant_ns = request_ns + LATE_CYCLES * hla_tb.period_ns;
+    fork
+      wait_result(where, 40.0, 32'hFFFF_FFFF);
+      begin
+        if (plant_ns > $realtime) #(plant_ns - $realtime);
+        else hla_tb.fail($sformatf("%s: the faults came too late to plant", where));
+        for (int n = 0; n < 32; n++) begin
+          hla_fault_pkg::plant(n, sram_words(n) - 1, $urandom_range(0, sram_bits(n) - 1), 1'b1);
+        end
+      end
+    join
+    hla_fault_pkg::clear_all();
+    request(1'b0, 1'b1);
+    expect_status_idle({where, ", after REQ fell"});
+    hla_tb.wait_init_done(2000);
+  endtask
+
+  task automatic mbist_fault();
+    bit [31:0] half;
+    hla_tb.start_engine(16, 0);
+    hla_tb.u_tap.idle(1);
+    if (hla_fault_pkg::present != 32'hFFFF_FFFF) begin
+      hla_tb.fail($sformatf("SRAM models found only for FAIL bits %h", hla_fault_pkg::present));
+    end
+    expect_status_idle("before the first run");
+
+    // One SRAM of a slice and one of the top, at the last and first word
+    hla_fault_pkg::plant(10, 255, 127, 1'b0);
+    hla_fault_pkg::plant(26, 0, 0, 1'b1);
+    faulty_run("slice 1 bank 2 and key store 2", 32'h0400_0400);
+    hla_fault_pkg::plant(19, 127, 63, 1'b1);
+    hla_fault_pkg::plant(31, 63, 17, 1'b0);
+    faulty_run("slice 3 way 1 and export queue 3", 32'h8008_0000);
+
+    // A random half of the SRAMs, then the other half, so that every FAIL
+    // bit is seen high and low
+    half = $urandom;
+    plant_random(half);
+    faulty_run("random half", half);
+    plant_random(~half);
+    faulty_run("other half", ~half);
+
+    late_fault_run("late faults in every SRAM");
+
+    // No fail bit stays from the runs before
+    full_run("run without faults");
+
+    hla_tb.u_traffic.make_pool(400, 4'b1111);
+    hla_tb.u_traffic.spread(400, 0, 4);
+    hla_tb.finish_test(1);
+  endtask
+
+  // ===========================================================================
   // Registers
   // ===========================================================================
 
@@ -742,6 +848,8 @@ module hla_tests_control;
     hla_tb.set_sweep_interval(0);
     for (int s = 0; s < 4; s++) engine_model.quiet[s] = 0;
 
+    counter_crossing();
+
     hla_tb.u_traffic.make_pool(400, 4'b1111);
     hla_tb.u_traffic.spread(400, 1, 4);
     hla_tb.finish_test(1);
@@ -808,6 +916,86 @@ module hla_tests_control;
     end
   endtask
 
+  // ===========================================================================
+  // Counters past 2^16
+  // ===========================================================================
+
+  task automatic discard_beats(input int count);
+    for (int i = 0; i < count; i++) begin
+      hla_tb.u_ingress.wait_room(8);
+      hla_tb.u_ingress.push_beat({8{$urandom}}, 1'b1, 0);
+    end
+  endtask
+
+  task automatic wait_quiet();
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    repeat (50) @(negedge hla_tb.core_clk);
+  endtask
+
+  // Records and discards run past 65,536, where every counter bit above the
+  // low 16 first moves. A read without a new snapshot must give the last
+  // copy, and a snapshot taken while a count crosses must give that count.
+  task automatic counter_crossing();
+    bit [31:0] saved [8];
+    bit [31:0] value;
+    bit [31:0] floor_count;
+    bit [31:0] ceiling_count;
+    bit        streaming;
+    int        samples;
+
+    hla_tb.u_traffic.make_pool(64, 4'b1111);
+    hla_tb.u_traffic.spread(65536 - 600 - int'(engine_model.count[CNT_RECORDS]), 0, 4);
+    wait_quiet();
+    hla_tb.check_counters("600 records below 2^16");
+    saved = engine_model.count;
+
+    hla_tb.u_traffic.spread(1200, 0, 4);
+    wait_quiet();
+    if (engine_model.count[CNT_RECORDS] < 32'h1_0000 || engine_model.count[CNT_HITS] < 32'h1_0000) begin
+      hla_tb.fail($sformatf("records %0d and hits %0d, not past 2^16", engine_model.count[CNT_RECORDS],
+                            engine_model.count[CNT_HITS]));
+    end
+    for (int c = 0; c < 8; c++) begin
+      hla_tb.csr_read(ADDR_COUNTERS + 12'(4*c), value);
+      if (value != saved[c]) begin
+        hla_tb.fail($sformatf("counter %0d reads %0d past 2^16 with no new snapshot, last copy %0d", c, value,
+                              saved[c]));
+      end
+    end
+    hla_tb.check_counters("records past 2^16");
+
+    // Discards come one a cycle. The copy lies between the count a little
+    // before the snapshot write, since a beat takes a few cycles to reach
+    // its counter, and the count at the write's response.
+    discard_beats(65536 - 1500 - int'(engine_model.count[CNT_DISCARDS]));
+    wait_quiet();
+    hla_tb.check_counters("1,500 discards below 2^16");
+    streaming = 1;
+    samples   = 0;
+    fork
+      begin
+        discard_beats(3000);
+        hla_tb.u_ingress.wait_empty(5000);
+        streaming = 0;
+      end
+      while (streaming) begin
+        floor_count = engine_model.count[CNT_DISCARDS] - 16;
+        hla_tb.csr_write(ADDR_CTRL, 32'h2);
+        ceiling_count = engine_model.count[CNT_DISCARDS];
+        hla_tb.csr_read(ADDR_COUNTERS + 12'(4*CNT_DISCARDS), value);
+        samples++;
+        if (value < floor_count || value > ceiling_count) begin
+          hla_tb.fail($sformatf("CNT_DISCARDS snapshot %0d in a stream, outside %0d to %0d", value, floor_count,
+                                ceiling_count));
+        end
+      end
+    join
+    $display("%0d snapshots while discards crossed 2^16", samples);
+    wait_quiet();
+    hla_tb.check_counters("discards past 2^16");
+  endtask
+
 
   // ===========================================================================
   // Start
@@ -827,6 +1015,14 @@ module hla_tests_control;
     if (hla_tb.selected("mbist")) begin
       #0.01;
       mbist();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("mbist_fault")) begin
+      #0.01;
+      mbist_fault();
       hla_tb.verdict();
     end
   end

@@ -56,7 +56,6 @@ module hla_counters
   logic                    toggle_seen;
   logic                    toggle_last;
   logic                    copy;
-  logic [EVENTS-1:0][31:0] count;
   logic [EVENTS-1:0][31:0] snapshot;
 
   assign copy = toggle_seen ^ toggle_last;
@@ -72,7 +71,7 @@ module hla_counters
   end
 
   // The amounts are registered before the adders, so that the decision
-  // decode and the 32-bit carry do not share a cycle.
+  // decode and the adders do not share a cycle.
   logic [EVENTS-1:0][2:0] amount_held;
 
   always_ff @(posedge clk) begin
@@ -83,22 +82,73 @@ module hla_counters
     end
   end
 
+  // Each counter adds in three parts (bits 3:0, 15:4 and 31:16), and each
+  // part's carry reaches the next part a cycle later. The snapshot takes
+  // the low part at the copy and the others a cycle after it, the top part
+  // with its carry still owed, so that all parts give the count of one
+  // cycle. The low part is four bits wide, so that any run of a few
+  // records exercises the carry and the late copy.
+  logic copy_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_high <= 1'b0;
+    end else begin
+      copy_high <= copy;
+    end
+  end
+
   for (genvar e = 0; e < EVENTS; e++) begin : g_event
+    logic [3:0]   low;
+    logic [15:4]  middle;
+    logic [31:16] top;
+    logic [4:0]   low_sum;
+    logic         low_carry;
+    logic         middle_carry;
+    logic [3:0]   low_copy;
+    logic [31:4]  high_copy;
+
+    assign low_sum = 5'(low) + 5'(amount_held[e]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count[e] <= '0;
-      end else if (amount_held[e] != '0) begin
-        count[e] <= count[e] + 32'(amount_held[e]);
+        low          <= '0;
+        low_carry    <= 1'b0;
+        middle       <= '0;
+        middle_carry <= 1'b0;
+        top          <= '0;
+      end else begin
+        if (amount_held[e] != '0) begin
+          low <= low_sum[3:0];
+        end
+        low_carry <= (amount_held[e] != '0) & low_sum[4];
+        if (low_carry) begin
+          middle <= middle + 1'b1;
+        end
+        middle_carry <= low_carry & (&middle);
+        if (middle_carry) begin
+          top <= top + 1'b1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        snapshot[e] <= '0;
+        low_copy <= '0;
       end else if (copy) begin
-        snapshot[e] <= count[e];
+        low_copy <= low;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        high_copy <= '0;
+      end else if (copy_high) begin
+        high_copy <= {top + 16'(middle_carry), middle};
+      end
+    end
+
+    assign snapshot[e] = {high_copy, low_copy};
   end
 
   assign cnt_records   = snapshot[0];

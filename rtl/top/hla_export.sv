@@ -57,8 +57,8 @@ module hla_export
     logic [SLOT_W-1:0] slot;
   } listed_t;
 
-  function automatic logic [2:0] list_next(logic [2:0] index);
-    return (index == 3'(LIST - 1)) ? '0 : index + 1'b1;
+  function automatic logic [2:0] ring_next(logic [2:0] index);
+    return (index == 3'(LIST - 2)) ? '0 : index + 1'b1;
   endfunction
 
   // merger side of each slice
@@ -206,18 +206,49 @@ module hla_export
 
     // Every export decision owes one return, and a slice holds at most six
     // returns with one more already through its port, so seven places
-    // cannot overflow.
-    listed_t [LIST-1:0] list;
+    // cannot overflow. The oldest entry is held in its own head register,
+    // so that the merger's decision and the queue's write data start from a
+    // flop and not from a read of the list. The other six places form a
+    // ring behind it.
+    listed_t [LIST-2:0] list;
+    listed_t            head;
+    listed_t            entering;
     logic [2:0]         list_write;
     logic [2:0]         list_read;
     logic [2:0]         list_count;
     logic               list_pop;
+    logic               ring_empty;
+    logic               to_head;
+    logic               from_ring;
 
-    assign list_pop = take[s] & ~locked;
+    // The key is taken from the list a cycle after its record starts. The
+    // merger stays locked on the record for at least two more cycles, so it
+    // never reads a head that is about to move, and the list's flops are
+    // enabled from a register rather than from the merger's decision.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_pop <= 1'b0;
+      end else begin
+        list_pop <= take[s] & ~locked;
+      end
+    end
+
+    assign entering   = {old_key[s], old_reason[s], old_slot[s]};
+    assign ring_empty = list_count <= 3'd1;
+    assign from_ring  = list_pop & ~ring_empty;
+    assign to_head    = old_valid[s] & (list_count == '0 | list_pop & ring_empty);
 
     always_ff @(posedge clk) begin
-      if (old_valid[s]) begin
-        list[list_write] <= {old_key[s], old_reason[s], old_slot[s]};
+      if (old_valid[s] & ~to_head) begin
+        list[list_write] <= entering;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (from_ring) begin
+        head <= list[list_read];
+      end else if (to_head) begin
+        head <= entering;
       end
     end
 
@@ -227,18 +258,18 @@ module hla_export
         list_read  <= '0;
         list_count <= '0;
       end else begin
-        if (old_valid[s]) begin
-          list_write <= list_next(list_write);
+        if (old_valid[s] & ~to_head) begin
+          list_write <= ring_next(list_write);
         end
-        if (list_pop) begin
-          list_read <= list_next(list_read);
+        if (from_ring) begin
+          list_read <= ring_next(list_read);
         end
         list_count <= list_count + 3'(old_valid[s]) - 3'(list_pop);
       end
     end
 
     assign listed[s]    = list_count != '0;
-    assign list_head[s] = list[list_read];
+    assign list_head[s] = head;
 
     assign slice_idle[s] = ~waiting & count == '0 & list_count == '0;
   end
@@ -342,6 +373,30 @@ module hla_export
   logic         read;
   logic [255:0] rdata;
 
+  // A row is written to the queue a cycle after the merger forms it, so
+  // that the merger's decision and the register files' write setup do not
+  // share a cycle. used counts it from the merger's write, for room, and
+  // filled from the register files' write, for reading.
+  logic         row_write;
+  logic [5:0]   row_index;
+  logic [255:0] row_held;
+  logic [6:0]   filled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write <= 1'b0;
+    end else begin
+      row_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      row_index <= write_index;
+      row_held  <= row;
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_rf
     logic        rf_write;
     logic        rf_read;
@@ -350,11 +405,11 @@ module hla_export
     logic [63:0] rf_wdata;
 
     // BIST port mux
-    assign rf_write      = bist_active ? eq_write[i] : write;
+    assign rf_write      = bist_active ? eq_write[i] : row_write;
     assign rf_read       = bist_active ? eq_read[i]  : read;
-    assign rf_write_addr = bist_active ? eq_addr     : write_index;
+    assign rf_write_addr = bist_active ? eq_addr     : row_index;
     assign rf_read_addr  = bist_active ? eq_addr     : read_index;
-    assign rf_wdata      = bist_active ? eq_wdata    : row[i*64 +: 64];
+    assign rf_wdata      = bist_active ? eq_wdata    : row_held[i*64 +: 64];
 
     hla_rf_64x64 u_rf (
       .clk       (clk),
@@ -385,10 +440,12 @@ module hla_export
       write_index <= '0;
       read_index  <= '0;
       used        <= '0;
+      filled      <= '0;
     end else begin
       write_index <= write_index + 6'(write);
       read_index  <= read_index + 6'(read);
       used        <= used + 7'(write) - 7'(read);
+      filled      <= filled + 7'(row_write) - 7'(read);
     end
   end
 
@@ -422,7 +479,7 @@ module hla_export
   logic           from_skid;
   logic           skid_push;
 
-  assign read = used != '0 & (3'(port_valid) + 3'(skid_count) + 3'(fetched)) <= 3'd2;
+  assign read = filled != '0 & (3'(port_valid) + 3'(skid_count) + 3'(fetched)) <= 3'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
