@@ -47,15 +47,23 @@ export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SL
 # ==============================================================================
 
 # The die follows from the whole engine's content at the planned
-# utilization. The slice's content is read from its placed database.
-export TOP_UTILIZATION          = 0.53
+# utilization. The slice's content is read from its placed database. The
+# west strip holds the export queue and the export port's output stage,
+# so it is about 16 um longer than planned. The die takes that up at 52%
+# rather than the middle block, whose width the key store's pin channels
+# set.
+export TOP_UTILIZATION          = 0.52
 
 # The core spans the die's width and all but one row at the north and
 # south edges, so that no supply rail sticks out of the die. The slices fill
 # the core's height, and the tracks follow the core (tracks.tcl).
 export TOP_CORE_MARGIN_ROWS     = 1
 override export MAKE_TRACKS     = $(TOP_FLOW_DIR)/tracks.tcl
-export TOP_WEST_STRIP           = 6.0
+
+# The west strip is the export port's logic beside the die's edge (this
+# width) and the export queue's column against slice 0. The logic holds the
+# queue's output stage (about 780 flops), the counters and the registers.
+export TOP_WEST_STRIP           = 14.0
 export TOP_CHANNEL_WIDTH        = 8.0
 export TOP_PIN_CHANNEL_MIN      = 8.0
 export TOP_SLICE_DB            ?= $(TOP_SLICE_RESULTS)/3_place.odb
@@ -85,7 +93,7 @@ export TOP_BUMP_PAD             = 16.0
 # Placement
 # ==============================================================================
 
-# The top's own rows are filled to about 60% before repair, so the target
+# The top's own rows are filled to over 70% before repair, so the target
 # density follows the content: a fixed target below the average fill never
 # lets global placement spread the cells.
 export PLACE_DENSITY_LB_ADDON   = 0.20

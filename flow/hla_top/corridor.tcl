@@ -34,3 +34,29 @@ proc slice_corridor {} {
   }
   list [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]
 }
+
+# The die's margin rows above and below a slice are outside its abstract,
+# so the router sees a few free tracks of every layer there and runs long
+# east-west wires along the die's edge. They are closed up to M6, which
+# leaves the open band as the only way across a slice.
+proc close_slice_margins {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set die   [$block getDieArea]
+  set low   [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set high  [[$tech findLayer M6] getRoutingLevel]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hla_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set level $low} {$level <= $high} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      odb::dbObstruction_create $block $layer [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+      incr count 2
+    }
+  }
+  return $count
+}

@@ -16,10 +16,14 @@ set stem  $::env(REPORTS_DIR)/5_1_grt_trial
 # Route
 # ==============================================================================
 
-# Overflow is allowed so that the trial always ends with a figure.
+# The trial uses the CUGR router. FastRoute gives the layer above a macro's
+# topmost fully obstructed layer under half its tracks, so over a slice it
+# counts 3 of the 9 M6 tracks of a gcell in the open band (351 in a slice's
+# height against 1,008 after the adjustment) and cannot pass the corridor's
+# buses. Overflow is allowed so that the trial always ends with a figure.
+close_slice_margins
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file ${stem}_congestion.rpt
+global_route -use_cugr -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 
@@ -49,12 +53,34 @@ foreach net [$block getNets] {
   }
 }
 
+# Supply straps in the band: the top's own and the slices' M6 pins. The
+# slices are placed R0 or MY, so a pin's height above the slice's south
+# edge is the same as in the master.
 set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m6} {
         lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hla_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m6} {
+          lappend straps [list [$box xMin] [$box xMax] \
+            [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+        }
       }
     }
   }
@@ -103,6 +129,81 @@ foreach item [lsort -integer -index 0 $slices] {
 }
 close $corridor
 puts [exec cat ${stem}_corridor.txt]
+
+# ==============================================================================
+# Overflow by region
+# ==============================================================================
+
+# The router's gcell grid is summed over each slice (its open band and the
+# rest) and over the top's own area (west strip, channels and middle block),
+# for every routing layer.
+set grid   [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set column_region {}
+foreach x $grid_x {
+  set region top
+  foreach item $slices {
+    set box [[lindex $item 1] getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      set region [[lindex $item 1] getName]
+    }
+  }
+  lappend column_region $region
+}
+set band_y0 [expr {[[[lindex $slices 0 1] getBBox] yMin] + round($band_low * $dbu)}]
+set band_y1 [expr {[[[lindex $slices 0 1] getBBox] yMin] + round($band_high * $dbu)}]
+
+array set overflow {}
+set regions {}
+set layers {}
+set tech [ord::get_db_tech]
+set level_low  [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set level_high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+for {set level $level_low} {$level <= $level_high} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  lappend layers [$layer getName]
+  for {set i 0} {$i < [llength $grid_x]} {incr i} {
+    set region [lindex $column_region $i]
+    for {set j 0} {$j < [llength $grid_y]} {incr j} {
+      set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+      if {$excess <= 0} {
+        continue
+      }
+      set key $region
+      if {$region ne "top"} {
+        set y [lindex $grid_y $j]
+        set key [expr {$y >= $band_y0 && $y < $band_y1 ? "$region band" : "$region outside"}]
+      }
+      if {![info exists overflow($key,[$layer getName])]} {
+        set overflow($key,[$layer getName]) 0.0
+        lappend regions $key
+      }
+      set overflow($key,[$layer getName]) [expr {$overflow($key,[$layer getName]) + $excess}]
+    }
+  }
+}
+
+set report [open ${stem}_overflow.txt w]
+puts $report [format "%-20s %s %8s" region [join [lmap name $layers {format %7s $name}]] total]
+set total 0
+foreach key [lsort -unique $regions] {
+  set sum 0
+  set line [format "%-20s" $key]
+  foreach name $layers {
+    set value 0
+    if {[info exists overflow($key,$name)]} {
+      set value [expr {round($overflow($key,$name))}]
+    }
+    append line [format " %7d" $value]
+    incr sum $value
+  }
+  puts $report [format "%s %8d" $line $sum]
+  incr total $sum
+}
+puts $report [format "%-20s %s %8d" total [string repeat " " [expr {8 * [llength $layers] - 1}]] $total]
+close $report
+puts [exec cat ${stem}_overflow.txt]
 
 # ==============================================================================
 # Timing

@@ -2,8 +2,9 @@
 # images.tcl: layout pictures of a stage
 # ------------------------------------------------------------------------------
 
-# Writes STAGE_layout.png (cells and signal wiring or guides), STAGE_cells.png
-# and STAGE_power.png beside the stage's reports.
+# Writes STAGE_layout.png (cells and signal wiring or guides), STAGE_cells.png,
+# STAGE_power.png and, after a global route, STAGE_congestion.png beside the
+# stage's reports.
 proc draw_pictures {} {
   set stem $::env(REPORTS_DIR)/$::env(TOP_PICTURE_STAGE)
 
@@ -40,6 +41,15 @@ proc draw_pictures {} {
   gui::set_display_controls "Nets/Ground" visible true
   gui::set_display_controls "Instances/StdCells/*" visible false
   save_image -resolution $resolution ${stem}_power.png
+
+  # routing congestion, once the database holds a global route
+  if {[[ord::get_db_block] getGCellGrid] ne "NULL"} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -resolution $resolution ${stem}_congestion.png
+  }
 }
 
 # Images are drawn only inside the GUI's event loop, which gui::show opens

@@ -12,6 +12,7 @@ foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
     set site_width [expr {double([$found getWidth]) / $dbu}]
+    set row_height [expr {double([$found getHeight]) / $dbu}]
   }
 }
 
@@ -54,7 +55,8 @@ set queue     [instances_of fakeregfile_64x64 4]
 lassign [master_size [lindex $slices 0]] slice_width slice_height
 set channel    $::env(TOP_CHANNEL_WIDTH)
 set pitch      [expr {ceil(($slice_width + $channel) / $site_width - 1e-6) * $site_width}]
-set west_strip [expr {ceil($::env(TOP_WEST_STRIP) / $site_width - 1e-6) * $site_width}]
+lassign [master_size [lindex $queue 0]] file_width file_height
+set west_strip [expr {ceil(($::env(TOP_WEST_STRIP) + $file_width) / $site_width - 1e-6) * $site_width}]
 
 set slice_x(0) [expr {$core_x0 + $west_strip}]
 set slice_x(1) [expr {$slice_x(0) + $pitch}]
@@ -94,17 +96,16 @@ foreach index {0 1 2 3} orientation {MY R0 MY R0} {
 # Export queue
 # ==============================================================================
 
-# The register files stand on the key store, each against a pin channel
-# and mirrored like the SRAM below it, so the channels run on to the north.
-lassign [master_size [lindex $queue 0]] file_width file_height
-set file_y [expr {double([[[lindex $key_store 0] getBBox] yMax]) / $dbu}]
-set file_x(0) [expr {$sram_x(0) + $sram_width - $file_width}]
-set file_x(1) $sram_x(1)
-set file_x(2) [expr {$sram_x(2) + $sram_width - $file_width}]
-set file_x(3) $sram_x(3)
-
-foreach index {0 1 2 3} orientation {MY R0 MY R0} {
-  place_fixed [lindex $queue $index] $file_x($index) $file_y $orientation
+# The register files stand in a column in the west strip, against slice 0,
+# with their pins facing west to the export port's logic. The merger's rows
+# reach them registered, through the corridor, and the read data stays beside
+# the port. Kept out of the middle block, they leave its whole width above the
+# key store to the front end and the merger. Positions are whole sites and
+# rows, as place_macro snaps them.
+set file_x     [expr {$slice_x(0) - ceil($file_width / $site_width - 1e-6) * $site_width}]
+set file_pitch [expr {ceil($file_height / $row_height - 1e-6) * $row_height}]
+foreach index {0 1 2 3} {
+  place_fixed [lindex $queue $index] $file_x [expr {$core_y0 + $index * $file_pitch}] R0
 }
 
 puts [format "macros.tcl: slice channels %.3f um, pin channels %.3f um, middle block %.3f to %.3f um" \

@@ -66,7 +66,8 @@ if {[info exists ::env(TOP_SLICE_DB)] && [file exists $::env(TOP_SLICE_DB)]} {
 
 # West to east the strip holds the west strip, two slices, the middle block
 # and two slices, with a channel on each side of the middle block and
-# between the slices of a pair.
+# between the slices of a pair. The west strip holds the export port's logic
+# and, against slice 0, the column of the export queue's register files.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -87,7 +88,8 @@ set die_height  [expr {$core_height + 2 * $margin}]
 
 # Slice positions are snapped to the row sites, as macros.tcl places them.
 set pitch       [expr {ceil(($slice_width + $channel) / $site_width - 1e-6) * $site_width}]
-set west_strip  [expr {ceil($west_strip / $site_width - 1e-6) * $site_width}]
+set file_width  [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) / $dbu}]
+set west_strip  [expr {ceil(($west_strip + $file_width) / $site_width - 1e-6) * $site_width}]
 set fixed       [expr {$west_strip + 3 * $pitch + $slice_width + $channel}]
 
 set content   [expr {$top_cells + $top_macros + 4 * $slice_content}]
