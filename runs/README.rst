@@ -25,8 +25,19 @@ S05    slice   global route             see S05   see S05     not read  0       
 T01    top     detailed placement       -242.8    -288,934    not read  n/a         n/a    see T01
 T02    top     detailed placement       -16.2     -186.1      -5.6      n/a         n/a    see T02
 T03    top     global route (trial)     -118.7    -104,480    -5.3      139,793     n/a    see T02
+T04    top     detailed placement       -52.9     -1,757.2    -92.0     n/a         n/a    12,761
+T05    top     global route (trial)     -538.3    -90,914     -91.7     29,127      n/a    12,761
+T06    top     detailed placement       -351.2    -3,994.7    -94.1     12,096 (a)  n/a    12,849
+T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929       n/a    12,772
+S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
-slice's own SRAMs included). No run has reached detailed routing, so no
-DRC count exists yet.
+slice's own SRAMs included; from T04 on the top's figure leaves out taps).
+No run has reached detailed routing, so no DRC count exists yet. From T05
+on the top's overflow is CUGR's, summed over its gcell grid.
+
+(a) From a routing session without pin access, not the flow's trial.
+(b) At placement; the trial route reads -299.0 ps (TNS -17,444 ps).
+(c) The flow's own report after global route; on the route's parasitics
+the port registers sat 36 to 185 ps after the mean arrival (S06).

@@ -11,8 +11,8 @@ package hla_fault_pkg;
   // SRAMs are numbered as the FAIL bits of MBIST_STATUS. Each may hold one
   // stuck bit, which every read of its word returns. All start off.
   bit [31:0] stuck                = '0;
-  int        stuck_address [32]   = '{default: 0};
-  int        stuck_bit     [32]   = '{default: 0};
+  int        stuck_address [32];
+  int        stuck_bit     [32];
   bit [31:0] stuck_value          = '0;
 
   // Set by every model that found its number, so that a test can see that

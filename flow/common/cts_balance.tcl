@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 
 proc clock_sinks {net} {
   set sinks {}
+  set ::clock_traversed {}
   set nets [list $net]
   while {[llength $nets]} {
     set next {}
@@ -29,6 +30,7 @@ proc clock_sinks {net} {
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+          lappend ::clock_traversed [$inst getName]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -117,9 +119,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics $::balance_parasitics
   set chains [lmap entry [lsort -real -index 0 $chains] {lindex $entry 1}]
 
-  # cut back
+  # Cuts are decided on one timing of the whole tree and then made, so that
+  # the global route can follow them at once. A chain behind one that is
+  # cut waits for the next pass.
+  set behind_cut {}
+  set cuts {}
   foreach chain $chains {
-    estimate_parasitics $::balance_parasitics
+    if {[[lindex $chain 0] getName] in $behind_cut} {
+      continue
+    }
     set last  [lindex $chain end]
     set sinks [clock_sinks [[$last findITerm Y] getNet]]
     set clock [get_property [get_pins -quiet [lindex $sinks 0]] clocks]
@@ -139,11 +147,25 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set cut    [expr {max(0, min($excess, [llength $chain]))}]
     puts [format "Chain %-24s %2d buffers, %4d sinks at %6.1f ps against %6.1f ps: %d cut" \
       [[lindex $chain 0] getName] [llength $chain] [llength $sinks] $behind $target $cut]
-    foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
-      bypass $inst
-      incr removed
+    if {$cut > 0} {
+      lappend cuts {*}[lrange $chain 0 [expr {$cut - 1}]]
+      lappend behind_cut {*}$::clock_traversed
     }
   }
+  if {![llength $cuts]} {
+    break
+  }
+  if {$::balance_parasitics eq "-global_routing"} {
+    global_route -start_incremental
+  }
+  foreach inst $cuts {
+    bypass $inst
+    incr removed
+  }
+  if {$::balance_parasitics eq "-global_routing"} {
+    global_route -end_incremental
+  }
+  estimate_parasitics $::balance_parasitics
 }
 puts "Delay buffers removed: $removed"
 estimate_parasitics $::balance_parasitics

@@ -10,10 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -global_routing
 
-global_route -start_incremental
 set ::balance_parasitics -global_routing
 source flow/common/cts_balance.tcl
 repair_timing_helper
+
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -98,5 +98,5 @@ export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 # Nets between the channels and the logic beside the ways can only go round
 # the 84-um macros, which the router finds late.
 export GLOBAL_ROUTE_ARGS        = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
-export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl

@@ -528,9 +528,14 @@ module hla_export
     end
   end
 
+  // Only the last flag is reset, so that no control output of the engine is
+  // unknown after reset; the data stay unreset.
   always_ff @(posedge clk) begin
     if (port_free & (skid_count != '0 | fetched)) begin
       {port_first, exp_tlast, exp_tdata} <= (skid_count != '0) ? skid[0] : fetched_row;
+    end
+    if (!rst_n) begin
+      exp_tlast <= 1'b0;
     end
   end
 

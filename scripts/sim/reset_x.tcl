@@ -33,12 +33,22 @@ proc sources_at {root files} {
 
 # Icarus cannot elaborate some of the RTL's packed-array loops, so RTL runs
 # take Yosys's elaboration of it (flattened, processes only, no
-# optimization), which keeps every register and its reset as written.
+# optimization), which keeps every register and its reset as written. The
+# SRAM models read the bench's fault package, so they stay out of it and go
+# to Icarus as written.
 proc elaborate {top files folder} {
   set elaborated $folder/${top}_rtl.v
+  set stubs      $folder/model_stubs.sv
+  set channel [open $stubs w]
+  foreach model [macro_models] {
+    if {[regexp {(module\s+fake\w+\s*\([^;]*\);)} [read_log $model] all header]} {
+      puts $channel "(* blackbox *)\n$header\nendmodule\n"
+    }
+  }
+  close $channel
   set script [open $folder/elaborate_$top.ys w]
   puts $script "read_verilog -lib scripts/sim/hla_icg_cells.v"
-  puts $script "read_slang $files"
+  puts $script "read_slang $stubs $files"
   puts $script "hierarchy -check -top $top"
   puts $script "proc"
   puts $script "bwmuxmap"
@@ -48,8 +58,8 @@ proc elaborate {top files folder} {
   return $elaborated
 }
 
-set rtl  [elaborate hla_top [concat [sources_at $root [rtl_files]] [macro_models]] $folder]
-set runs [list rtl [list $rtl scripts/sim/hla_icg_cells.v]]
+set rtl  [elaborate hla_top [sources_at $root [rtl_files]] $folder]
+set runs [list rtl [concat $rtl scripts/sim/hla_icg_cells.v [macro_models]]]
 
 set netlist [setting NETLIST]
 if {$netlist ne ""} {
@@ -61,7 +71,7 @@ if {$netlist ne ""} {
     check_cells [list $top $slice] [concat $models [macro_models]]
   } else {
     check_cells [list $top] [concat $models [macro_models]]
-    set slice [elaborate hla_slice [concat [sources_at $root [slice_rtl_files]] [macro_models]] $folder]
+    set slice [elaborate hla_slice [sources_at $root [slice_rtl_files]] $folder]
   }
   lappend runs netlist [concat $models [macro_models] $top $slice]
 }
