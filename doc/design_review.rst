@@ -56,15 +56,19 @@ by its record under ``runs/``.
      - Gate enable is the OR of registered ``wake``, reset, BIST active and
        busy; ``wake`` leads requests and is held after them.
      - ``test=resets``, ``test=mbist``: pass; four-state reset simulation
-       not yet written
+       (``make reset-x``) on the RTL: passes, 11 control outputs known in
+       every sample after a 16-cycle reset (it first found ``exp_tlast``
+       unknown, which is now reset); not yet run on the final netlists
    * - DR-05
      - After power-up or BIST the flow table holds random valid entries and
        the first records export phantom flows.
      - high
      - A 128-cycle clearing walk after every reset and BIST run, with
        ingress and the sweeper held off until it ends.
-     - ``test=resets``, ``test=mbist``: pass; gate-level runs from all ones
-       wait for the final netlist
+     - ``test=resets``, ``test=mbist``, ``test=mbist_fault``: pass; memory
+       BIST on netlists of an earlier build (synthesized top, placed
+       slice, before scan; ``make mbist-gates``, Verilator) passes; the
+       final netlists are not yet run
    * - DR-06
      - A ``reg_clk`` divided inside the engine is invisible to the AXI4-Lite
        master, which could launch on the wrong ``core_clk`` edge.
@@ -79,15 +83,20 @@ by its record under ``runs/``.
      - high
      - ``scan_en`` and ``test_mode`` reach the slice flops through buffer
        trees.
-     - scan shift simulation through every chain: not yet run, chains
-       are not stitched
+     - ``scripts/check_scan.tcl`` on the placed slice: every SE pin is
+       driven from ``scan_en`` through buffers only and no control reaches
+       a D or SI pin (passes, and fails on a register planted in the
+       path); scan shift simulation through every chain: not yet run
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high
      - The sweeper is paced by ``SWEEP_INTERVAL`` and every stage is gated
        by its own valid.
-     - ``test=idle`` and ``test=quarter`` pass; the power ratios wait for
-       the final netlist
+     - ``test=idle`` and ``test=quarter`` pass; power ratios
+       (``make power-ratios``) on the synthesized netlists, without clock
+       trees or parasitics, at the 1,024-cycle interval: idle 20.2% against
+       15%, quarter load 43.4% against 40%; both fail, estimates, final
+       netlist not yet run
    * - DR-09
      - A mirrored pair of sketch banks puts 534 nets into one pin channel
        that escapes north on M3 and M5 only.
@@ -108,8 +117,9 @@ by its record under ``runs/``.
      - medium
      - The top's own M6 adjustment of at most 0.3 and a slice abstract with
        the corridor open on M6.
-     - top trial global route (run T03): corridor use at most 35.8%, but
-       139,793 overflows outside the corridor; open
+     - top trial global route (run T07, with CUGR): corridor use 30.3%,
+       62.1%, 33.7% and 0% over slices 0 to 3; 4,929 overflows remain,
+       4,142 of them in the top's own area; open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.

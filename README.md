@@ -9,35 +9,39 @@ the flow is evicted, aged out or flushed. The engine holds 32 SRAMs and
 sustains one record every two cycles (530 M records/s) even when every flow
 hashes to one slice.
 
-![placed top: west strip, slices 0 and 1, the middle block with the key store and export queue, slices 2 and 3](runs/top_placed.png)
+![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans; clock trees, routing, GDS and the `signoff` run of
-every check are the next work (section "Status").
+their designed floorplans, the slice with scan chains; the slice is being
+taken through routing, and the top's clock tree, routing, GDS and the
+`signoff` run of every check are the next work (section "Status").
 
 ## Targets and results
 
-The function figures come from the RTL and bench of commit `9504c9b`. The
-layout figures come from the runs recorded in `runs/`, made on that RTL
-with the flow scripts committed in `bf96217`. Timing figures rest on the
-SRAMs' typical-only Liberty and are estimates.
+The function figures come from the RTL and bench of commit `8bcd7fb`. The
+layout figures come from the runs recorded in `runs/`, each made with the
+flow scripts committed with its record. Timing figures rest on the SRAMs'
+typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hot-slice throughput | at least 499.5 records per 1,000 cycles | 500.0 (499.9 during a sweep of the other slices) | bench `test=hot_slice`, `test=sweep` |
-| Bench | every run passes | 11 of 11 | `make bench` |
+| Bench | every run passes | 12 of 12 | `make bench` |
 | Coverage | 90% of lines and branches | pass | `signoff --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | `make mutants` |
+| Mutants | at least 85% caught | 27 of 30, 19 of 20 in control | `make mutants` |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
-| Top's own cells | about 17,000 | 39,152 synthesized, 41,101 placed | `T01`, `T02` |
-| Slice placed setup at SS, 943 ps | WNS at least -47 ps | 0.0 ps (TNS 0) | `S04` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -16.2 ps (TNS -186 ps); a later rerun with other settings read -62.8 ps; both on scratch slice views, estimates | `T02` |
-| Slice global route | no overflow | 0 overflow | `S05` |
-| Top trial global route | no overflow | 139,793 overflow; WNS -118.7 ps | `T03` |
-| M6 corridor use over slices 0, 1, 2 | at most 63% | 20.3%, 35.8%, 21.3% | `T03` |
-| Die | about 5:1, 53% | 690.39 x 129.60 um, 5.33:1, 53.6% | `T02` |
-| Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 52% | `S04` |
-| Hold, IR drop, power ratios, SLVT share, gated flops, DRC, LVS | see the specification | not yet measured | |
+| Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
+| Slice placed setup at SS, 943 ps | WNS at least -47 ps | +40.3 ps with scan (TNS 0) | `S07` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | +0.1 ps (TNS 0), on the slice views of a development copy | `T07` |
+| Slice global route | no overflow | 0 before scan (`S06`); with scan, congestion left to the detailed router | `S06`, `S07` |
+| Top trial global route | no overflow | 4,929 overflow (CUGR), setup -299.0 ps after it | `T07` |
+| M6 corridor use over slices 0 to 3 | at most 63% | 30.3%, 62.1%, 33.7%, 0% of 1,120 tracks | `T07` |
+| Die | about 5:1, 53% | 705.89 x 129.60 um, 5.45:1, 52.4% | `T07` |
+| Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 54% with scan | `S07` |
+| Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
+| Power ratios | idle 15%, quarter load 40% of full load | 20.2% and 43.4%, synthesized netlists without trees (estimates); fail | `make power-ratios` |
+| SLVT share, gated flops | at most 32%, at least 90% | slice 11.5% and 99.9%, engine 12.0% and 96.4%, on databases before scan | `make figures` |
+| Hold, IR drop, DRC, LVS | see the specification | not yet measured | |
 
 ## Status
 
@@ -47,28 +51,35 @@ Closed:
   (`doc/design_review.rst`);
 - the whole RTL at full size, with `HOPS` = 4;
 - the self-checking bench and reference model, with mutants and coverage
-  passing;
+  passing, and SRAM models that take planted faults for the BIST runs;
 - constraints for `func`, `mbist` and `shift` at both levels;
-- synthesis, floorplan, power grid and placement of both levels.
+- synthesis, floorplan, power grid and placement of both levels, each
+  within the placed-timing target; scan flops and eight chains in the
+  slice, held by `scripts/check_scan.tcl`;
+- the project's own scripts, each with a planted fault that it catches:
+  flat timing (`make flat-timing`), layout figures and clock slew
+  (`make figures`), four-state reset, memory BIST on netlists, power ratios
+  and SRAM enables (`make sim-checks`).
 
 Open (each with its figure in `signoff/pending`):
-- the top's trial global route overflows (139,793, `T03`): east-west
-  segments land over the slices outside the M6 corridor, whose own use is
-  at most 35.8%; the plan's first fallback has not been tried;
-- clock trees: the slice read -412.7 ps of setup after the flow's tree step
-  without timing repair (`S05`), and the top's hold (-5.6 ps at the fast
-  corner at placement, `T02`) waits for hold repair after the tree;
-- scan insertion and stitching, detailed routing, GDS, the slice's abstract
-  and timing views, and a whole `signoff` run of either level;
-- the project's own scripts for flat timing, scan shift, four-state reset,
-  power ratios, SLVT share, gated flops, clock-pin slew and MBIST on the final
-  netlist;
+- the slice's detailed route, GDS, abstract and timing views from the
+  routed slice, and its whole `signoff` run;
+- the top's scan chains, clock tree (slice clock pins from an early tap),
+  routing and GDS; its trial route still overflows by 4,929 and reads
+  -299.0 ps after it (`T07`);
+- the scan shift simulation through every chain is not written;
+- the power ratios fail on the synthesized netlists (idle 20.2%, quarter
+  load 43.4%); the final netlists have not been run;
+- the slice's clock tree leaves its port registers spread around the mean
+  arrival after routing (36 to 185 ps late in `S06`), which the port-skew
+  limit of the specification will not pass;
 - the top's own logic is about twice its estimate (39,152 cells against
-  17,000), mostly the export merger's key lists and beat buffers, so the
-  top's own utilization is 73.9% against the planned 49%;
-- four mutants survive (BIST pass flag, a slice's March length, a key-store
-  write enable, a root clock-gate enable); none can be seen at the ports
-  without a faulty SRAM or a power measurement.
+  17,000), mostly the export merger's key lists and beat buffers;
+- three mutants survive: one slice's BIST done flag (the controller waits
+  for every engine, so an early flag changes no output), a key-store write
+  enable stuck at 1 (every extra write stores the word already held), and
+  a root clock-gate enable stuck at 1 (power only). None is visible at the
+  ports.
 
 ## Use
 
@@ -83,6 +94,9 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make slice-place`, `make top-place` | a level through placement |
 | `make slice-grt`, `make top-grt` | a level through global routing |
+| `make slice-final`, `make slice-abstract` | the slice routed, with GDS, abstract and timing views |
+| `make reset-x`, `make sim-checks` | the project's simulation checks |
+| `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls; it took 26 minutes
 on this 15-core machine from a clean clone. `build/` may be a link to a cache folder;
