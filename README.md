@@ -90,7 +90,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | the landing checks: bench of both levels, mutants, the slice through global placement with its floorplan checks, and the early sign-off of both levels |
+| `make -j2 ci` | the landing checks: bench of both levels, mutants, the slice through placement with its floorplan and scan checks, and the early sign-off of both levels |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make slice-place`, `make top-place` | a level through placement |
 | `make slice-grt`, `make top-grt` | a level through global routing |
@@ -98,9 +98,11 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make reset-x`, `make sim-checks` | the project's simulation checks |
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
-The test command is `make -j2 ci`, which `.ci/run` calls; it took 26 minutes
-on this 15-core machine from a clean clone. `build/` may be a link to a cache folder;
-every stage reruns when the content of its inputs changes.
+The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
+clone of commit `8bcd7fb` with an empty `HOME` it took 25.6 minutes on this
+15-core machine and passed. It now also runs the scan checks and their
+planted faults on the placed slice. `build/` may be a link to a cache
+folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
 
