@@ -86,7 +86,9 @@ by its record under ``runs/``.
      - ``scripts/check_scan.tcl`` on the placed slice: every SE pin is
        driven from ``scan_en`` through buffers only and no control reaches
        a D or SI pin (passes, and fails on a register planted in the
-       path); scan shift simulation through every chain: not yet run
+       path); scan shift simulation (``make scan-shift``) through all
+       eight chains of the slice's clock-tree netlist and all 16 of the
+       top's placed netlist: passes; final netlists not yet run
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high

@@ -33,3 +33,27 @@ sim-checks:
 
 sim-faults:
 	$(SIM_CHECK) tests/cases/sim_faults.tcl
+
+# ==============================================================================
+# Scan shift
+# ==============================================================================
+
+# SCAN_LEVEL picks hla_slice or hla_top, with that level's netlist and chain
+# report. The top's run takes the slices' netlist from SLICE_NETLIST.
+SCAN_LEVEL              ?= hla_slice
+SLICE_SCAN_REPORT       ?= $(SLICE_REPORTS)/scan_chains.rpt
+TOP_SCAN_REPORT         ?= $(TOP_REPORTS)/scan_chains.rpt
+scan_netlist_hla_slice   = $(SLICE_NETLIST)
+scan_netlist_hla_top     = $(NETLIST)
+scan_report_hla_slice    = $(SLICE_SCAN_REPORT)
+scan_report_hla_top      = $(TOP_SCAN_REPORT)
+SCAN_NETLIST            ?= $(scan_netlist_$(SCAN_LEVEL))
+SCAN_REPORT             ?= $(scan_report_$(SCAN_LEVEL))
+
+# the planted scan fault of sim-faults reads the slice's report too
+export SLICE_SCAN_REPORT
+
+.PHONY: scan-shift
+
+scan-shift:
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) $(SIM_CHECK) scripts/sim/scan_shift.tcl

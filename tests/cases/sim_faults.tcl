@@ -8,7 +8,7 @@
 source scripts/sim/sim_common.tcl
 
 set folder  [setting SIM_BUILD build/sim]/faults
-set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit stuck_bit}]
+set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit stuck_bit scan_bypass}]
 set missed  0
 file mkdir $folder
 
@@ -100,6 +100,44 @@ if {"stuck_bit" in $faults} {
   close $channel
   check_copy stuck_bit scripts/sim/mbist_gates.tcl "did not pass" \
     [list MODELS_ROOT $models SIM_BUILD $models/build]
+}
+
+# one flop of slice chain 3 left out, its successor taking its SI net
+if {"scan_bypass" in $faults} {
+  set root $folder/scan_bypass
+  file delete -force $root
+  set netlist [setting SLICE_NETLIST]
+  set report  [setting SLICE_SCAN_REPORT]
+  need_files $report
+  set text    [read_log [netlist_verilog $netlist $root/written hla_slice]]
+
+  # names with a '/' were made flat when the netlist was written
+  set pins {}
+  foreach position {100 101} {
+    if {![regexp -line "^element 3 $position flop (\\S+) " [read_log $report] all name]} {
+      fail "scan_bypass: $report has no flop at position $position of chain 3"
+    }
+    if {[string first / $name] >= 0} {
+      set name [string map {/ _ [ _ ] _ . _} $name]
+    }
+    set header [string first " \\$name " $text]
+    if {$header < 0} {
+      set header [string first " $name " $text]
+    }
+    set end    [string first ";" $text $header]
+    set pin    [string first ".SI(" $text $header]
+    if {$header < 0 || $pin < 0 || $pin > $end} {
+      fail "scan_bypass: no SI pin of $name in the written netlist"
+    }
+    lappend pins [list [expr {$pin + 4}] [expr {[string first ")" $text $pin] - 1}]]
+  }
+  lassign $pins before after
+  set text [string replace $text {*}$after [string range $text {*}$before]]
+  set channel [open $root/hla_slice.v w]
+  puts -nonewline $channel $text
+  close $channel
+  check_copy scan_bypass scripts/sim/scan_shift.tcl "chains of hla_slice fail to shift as reported (3)" \
+    [list SCAN_NETLIST $root/hla_slice.v SCAN_REPORT $report SIM_BUILD $root/build]
 }
 
 # ==============================================================================

@@ -59,7 +59,8 @@ Closed:
 - the project's own scripts, each with a planted fault that it catches:
   flat timing (`make flat-timing`), layout figures and clock slew
   (`make figures`), four-state reset, memory BIST on netlists, power ratios
-  and SRAM enables (`make sim-checks`).
+  and SRAM enables (`make sim-checks`), and scan shift through every chain
+  (`make scan-shift`).
 
 Open (each with its figure in `signoff/pending`):
 - the slice's detailed route, GDS, abstract and timing views from the
@@ -67,7 +68,9 @@ Open (each with its figure in `signoff/pending`):
 - the top's scan chains, clock tree (slice clock pins from an early tap),
   routing and GDS; its trial route still overflows by 4,929 and reads
   -299.0 ps after it (`T07`);
-- the scan shift simulation through every chain is not written;
+- the scan shift simulation (`make scan-shift`) passes through the slice's
+  eight chains on its clock-tree netlist and the top's 16 on a placed
+  netlist, but not yet on final netlists;
 - the power ratios fail on the synthesized netlists (idle 20.2%, quarter
   load 43.4%); the final netlists have not been run;
 - the slice's clock tree leaves its port registers spread around the mean
