@@ -30,6 +30,7 @@ T05    top     global route (trial)     -538.3    -90,914     -91.7     29,127  
 T06    top     detailed placement       -351.2    -3,994.7    -94.1     12,096 (a)  n/a    12,849
 T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929       n/a    12,772
 S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
+S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -41,3 +42,5 @@ on the top's overflow is CUGR's, summed over its gcell grid.
 (b) At placement; the trial route reads -299.0 ps (TNS -17,444 ps).
 (c) The flow's own report after global route; on the route's parasitics
 the port registers sat 36 to 185 ps after the mean arrival (S06).
+(d) At placement, with scan; the global route was stopped after 143
+rounds with 726 congested gcells in one strip (S07).

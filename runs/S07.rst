@@ -53,6 +53,17 @@ Setting                      Round 10               Round 20
 0.10, chains by arrival      995                    791
 ===========================  =====================  ==================
 
+Allowed to end with congestion, the router did not end: it ran its 30
+rounds again and again (143 rounds in 70 minutes), with 611 and then 726
+congested gcells at rounds 10 and 20 of its last cycle, all horizontal and
+all in the same strip, 80 to 90 um from the west edge and 70 to 130 um
+up. The run was stopped before detailed routing. The strip is where the
+east-west traffic between the sketch banks and the east logic passes over
+the third bank's macro edge; the next run has to relieve it in the
+floorplan (a wider band there, or less traffic through it) or try CUGR,
+which counted the top's capacity correctly (T05), rather than route
+through it again.
+
 Not checked here: clock slew at the leaves, and the port skew after
 routing. The slice's area grew by 3.4% from S05 with scan and hold
 buffers; the outline was not enlarged.

@@ -12,9 +12,9 @@ hashes to one slice.
 ![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans, the slice with scan chains; the slice is being
-taken through routing, and the top's clock tree, routing, GDS and the
-`signoff` run of every check are the next work (section "Status").
+their designed floorplans, the slice with scan chains and its clock tree.
+The slice's global route with scan does not yet converge; routing, GDS and
+the `signoff` run of every check are the next work (section "Status").
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ typical-only Liberty and are estimates.
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +40.3 ps with scan (TNS 0) | `S07` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | +0.1 ps (TNS 0), on the slice views of a development copy | `T07` |
-| Slice global route | no overflow | 0 before scan (`S06`); with scan, congestion left to the detailed router | `S06`, `S07` |
+| Slice global route | no overflow | 0 before scan (`S06`); with scan, 726 congested gcells after 143 rounds, stopped | `S06`, `S07` |
 | Top trial global route | no overflow | 4,929 overflow (CUGR), setup -299.0 ps after it | `T07` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.3%, 62.1%, 33.7%, 0% of 1,120 tracks | `T07` |
 | Die | about 5:1, 53% | 705.89 x 129.60 um, 5.45:1, 52.4% | `T07` |
@@ -63,8 +63,10 @@ Closed:
   (`make scan-shift`).
 
 Open (each with its figure in `signoff/pending`):
-- the slice's detailed route, GDS, abstract and timing views from the
-  routed slice, and its whole `signoff` run;
+- the slice with scan does not route: its global route kept 611 to 726
+  congested gcells in one strip north of the third bank through 143 rounds
+  and was stopped (`S07`), so its detailed route, GDS, abstract and views
+  from the routed slice, and its whole `signoff` run, are still to come;
 - the top's scan chains, clock tree (slice clock pins from an early tap),
   routing and GDS; its trial route still overflows by 4,929 and reads
   -299.0 ps after it (`T07`);
