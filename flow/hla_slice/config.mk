@@ -98,7 +98,9 @@ export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 # Nets between the channels and the logic beside the ways can only go round
 # the 84-um macros, which the router finds late. With scan the neck north
 # of the last bank still held 791 congested gcells after 20 rounds, falling
-# by about 20 a round, so the rest is left to the detailed router.
+# by about 20 a round, so the rest is left to the detailed router. The
+# router then repeated its rounds without ending (S07); the neck needs a
+# floorplan change before this stage can complete.
 export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl
