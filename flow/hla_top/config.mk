@@ -31,6 +31,11 @@ TOP_SLICE_LEF                  ?= $(TOP_SLICE_RESULTS)/hla_slice.lef
 TOP_SLICE_LIB_SLOW             ?= $(TOP_SLICE_RESULTS)/hla_slice_slow.lib
 TOP_SLICE_LIB_FAST             ?= $(TOP_SLICE_RESULTS)/hla_slice_fast.lib
 
+# The slice's chain lengths come from its stitch report, which the slice
+# flow writes among its reports. A folder of copied views holds it beside
+# the views.
+TOP_SLICE_SCAN_REPORT          ?= $(subst /results/,/reports/,$(TOP_SLICE_RESULTS))/scan_chains.rpt
+
 export ADDITIONAL_LEFS          = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                                   $(TOP_SLICE_LEF)
@@ -74,6 +79,13 @@ export TAPCELL_TCL              = $(TOP_FLOW_DIR)/taps.tcl
 export PDN_TCL                  = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL             = $(TOP_FLOW_DIR)/bumps.tcl
 
+# Flops on reg_clk and core_clk become scan flops once the floorplan is
+# built, and the die is sized for them. The reset and handshake
+# synchronizers stay out of the chains, and so does everything on tck.
+export POST_FLOORPLAN_TCL       = flow/common/scan_swap.tcl
+export SCAN_CLOCKS              = reg_clk core_clk
+export SCAN_EXCLUDE             = u_core_reset.* u_reg_reset.* *.u_*_sync.*
+
 # The macros are placed by script, flush with the core's edges. The stock
 # macro placer then finds them fixed, and rejects them if a halo crosses
 # the core's edge.
@@ -109,6 +121,14 @@ export DETAIL_PLACEMENT_ARGS    = -max_displacement {1600 100}
 export PRE_IO_PLACEMENT_TCL     = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 export POST_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# The chains are stitched once, on the final global placement. The first
+# placement has no pins, so the export port's output stage lies in the
+# middle block there, and chains stitched on it held that stage 350 um
+# from its pins through the second placement.
+export PRE_RESIZE_TCL           = flow/common/scan_stitch.tcl
+export SCAN_LOCKUP_CELL         = DLLx1_ASAP7_75t_L
+export SCAN_BLOCK_REPORT        = $(TOP_SLICE_SCAN_REPORT)
 
 # ==============================================================================
 # Routing

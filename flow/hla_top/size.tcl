@@ -17,12 +17,19 @@ proc um2 {master} {
 # Content of the top
 # ==============================================================================
 
+# The flops are counted at the size of their scan twins, which replace them
+# right after the floorplan (scan_swap.tcl). The few left out of the chains
+# are counted the same way.
+set scan       [info exists ::env(SCAN_CLOCKS)]
 set top_cells  0.0
 set top_macros 0.0
 set slice      ""
 set slices     0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {$scan && [regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  }
   if {[$master getName] eq "hla_slice"} {
     set slice $master
     incr slices

@@ -20,6 +20,7 @@ TOP_SLICE_LEF      ?= $(TOP_SLICE_RESULTS)/hla_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_RESULTS)/hla_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_RESULTS)/hla_slice_fast.lib
 TOP_SLICE_DB       ?= $(TOP_SLICE_RESULTS)/3_place.odb
+TOP_SLICE_SCAN_REPORT ?= $(subst /results/,/reports/,$(TOP_SLICE_RESULTS))/scan_chains.rpt
 
 TOP_RTL            ?= rtl/common/hla_pkg.sv \
                       $(filter-out %/hla_pkg.sv %/hla_sram_128x64.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -35,7 +36,8 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                         TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
                         TOP_SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) \
                         TOP_SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
-                        TOP_SLICE_DB=$(TOP_SLICE_DB)
+                        TOP_SLICE_DB=$(TOP_SLICE_DB) \
+                        TOP_SLICE_SCAN_REPORT=$(TOP_SLICE_SCAN_REPORT)
 TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
 TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
 
@@ -45,19 +47,20 @@ TOP_SYNTH_IN        = $(TOP_RTL) $(TOP_SDC) flow/common/synth.tcl \
 TOP_SYNTH_SET       = $(TOP_CONFIG) {Sources {Macros and views}} flow/common/asap7.mk {Synthesis}
 TOP_FLOORPLAN_IN    = flow/hla_top/size.tcl flow/hla_top/macros.tcl \
                       flow/hla_top/tracks.tcl flow/hla_top/taps.tcl flow/hla_top/pdn.tcl flow/hla_top/bumps.tcl \
-                      flow/hla_top/layers.tcl \
+                      flow/hla_top/layers.tcl flow/common/scan_swap.tcl \
                       $(if $(TOP_SLICE_CONTENT),,$(TOP_SLICE_DB))
 TOP_FLOORPLAN_SET   = $(TOP_CONFIG) {Floorplan {Power grid}} flow/common/asap7.mk {Corners}
 TOP_PLACE_IN        = flow/hla_top/pins.tcl flow/hla_top/corridor.tcl \
                       flow/hla_top/place_repair.tcl flow/hla_top/summary.tcl \
-                      flow/common/supplies.tcl flow/hla_top/images.tcl
+                      flow/common/supplies.tcl flow/hla_top/images.tcl \
+                      flow/common/scan_stitch.tcl $(TOP_SLICE_SCAN_REPORT)
 TOP_PLACE_SET       = $(TOP_CONFIG) {Placement} flow/common/asap7.mk {Corners {Placement and repair}}
 TOP_GRT_IN          = flow/hla_top/grt.tcl flow/hla_top/layers.tcl \
                       flow/hla_top/corridor.tcl flow/hla_top/summary.tcl \
                       flow/hla_top/images.tcl
 TOP_GRT_SET         = $(TOP_CONFIG) {Routing} flow/common/asap7.mk {Corners}
 
-.PHONY: top-synth top-floorplan top-place top-grt
+.PHONY: top-synth top-floorplan top-place top-grt top-check
 
 top-synth:
 	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name synth \
@@ -84,3 +87,22 @@ top-grt: top-place
 	  -inputs "$(TOP_GRT_IN)" -sections "$(TOP_GRT_SET)" -outputs $(TOP_RESULTS)/5_1_grt_trial.odb \
 	  -- sh -c '$(TOP_RUN)/grt.tcl RUN_LOG_NAME_STEM=5_1_grt_trial run && \
 	  $(TOP_PICTURES) RUN_LOG_NAME_STEM=5_pictures TOP_PICTURE_STAGE=5_1_grt_trial run'
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# The placed top's chains: two slices' chains and a share of the top's own
+# flops on each of the 16 ports.
+TOP_CHECK_ENV       = CHECK_DB=$(TOP_RESULTS)/3_place.odb \
+                      CHECK_SCAN_CHAINS=16 \
+                      CHECK_SCAN_BALANCE=0.01 \
+                      CHECK_SCAN_CLOCKS="reg_clk core_clk" \
+                      CHECK_SCAN_SYNC="u_core_reset.* u_reg_reset.* *.u_*_sync.*" \
+                      CHECK_SCAN_REPORT=$(TOP_REPORTS)/scan_chains.rpt
+
+top-check: top-place
+	env $(TOP_CHECK_ENV) $(TOP_ORFS) run \
+	  RUN_SCRIPT=scripts/check_scan.tcl RUN_LOG_NAME_STEM=check_scan
+	env $(TOP_CHECK_ENV) $(TOP_ORFS) run \
+	  RUN_SCRIPT=tests/cases/check_scan_faults.tcl RUN_LOG_NAME_STEM=check_scan_faults
