@@ -29,6 +29,7 @@ T04    top     detailed placement       -52.9     -1,757.2    -92.0     n/a     
 T05    top     global route (trial)     -538.3    -90,914     -91.7     29,127      n/a    12,761
 T06    top     detailed placement       -351.2    -3,994.7    -94.1     12,096 (a)  n/a    12,849
 T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929       n/a    12,772
+T08    top     global route (trial)     -82.1 (e) -108.1 (e)  -87.4     4,272       n/a    13,602
 S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
 S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
@@ -44,3 +45,6 @@ on the top's overflow is CUGR's, summed over its gcell grid.
 the port registers sat 36 to 185 ps after the mean arrival (S06).
 (d) At placement, with scan; the global route was stopped after 143
 rounds with 726 congested gcells in one strip (S07).
+(e) At placement, with scan, on the shift paths from scan_in[0] and
+scan_in[1], which the flow timed at 943 ps; function paths reach -0.9 ps.
+The trial route reads -241.4 ps (TNS -44,653 ps).

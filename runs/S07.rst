@@ -62,7 +62,9 @@ east-west traffic between the sketch banks and the east logic passes over
 the third bank's macro edge; the next run has to relieve it in the
 floorplan (a wider band there, or less traffic through it) or try CUGR,
 which counted the top's capacity correctly (T05), rather than route
-through it again.
+through it again. A scratch run of CUGR on the same database ended in 7 s
+with a total wire overflow of 14,732, so it is no
+quick cure either.
 
 Not checked here: clock slew at the leaves, and the port skew after
 routing. The slice's area grew by 3.4% from S05 with scan and hold
