@@ -138,6 +138,17 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold  9  -from $test_inputs -to [get_clocks core_clk]
   set_multicycle_path -setup 5  -from $test_inputs -to [get_clocks reg_clk]
   set_multicycle_path -hold  4  -end -from $test_inputs -to [get_clocks reg_clk]
+
+  # scan_in reaches only SI pins, which take data only while shifting, so
+  # it is timed to the shift cycle as well. The ports lie where the pin
+  # placer puts them, up to 420 um from the chains' first flops.
+  set scan_inputs [get_ports scan_in*]
+  set_input_delay {*}$core_outside -max $shift_budget $scan_inputs
+  set_input_delay {*}$core_outside -min 0.0           $scan_inputs
+  set_multicycle_path -setup 10 -from $scan_inputs -to [get_clocks core_clk]
+  set_multicycle_path -hold  9  -from $scan_inputs -to [get_clocks core_clk]
+  set_multicycle_path -setup 5  -from $scan_inputs -to [get_clocks reg_clk]
+  set_multicycle_path -hold  4  -end -from $scan_inputs -to [get_clocks reg_clk]
 }
 
 # ==============================================================================
