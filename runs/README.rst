@@ -30,6 +30,7 @@ T05    top     global route (trial)     -538.3    -90,914     -91.7     29,127  
 T06    top     detailed placement       -351.2    -3,994.7    -94.1     12,096 (a)  n/a    12,849
 T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929       n/a    12,772
 T08    top     global route (trial)     -82.1 (e) -108.1 (e)  -87.4     4,272       n/a    13,602
+T09    top     detailed placement       -58.1     -256.8      -87.4     n/a         n/a    13,609
 S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
 S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========

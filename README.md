@@ -18,7 +18,7 @@ the `signoff` run of every check are the next work (section "Status").
 
 ## Targets and results
 
-The function figures come from the RTL and bench of commit `8bcd7fb`. The
+The function figures come from the RTL and bench of commit `8bcd7fb`, which the later commits leave unchanged. The
 layout figures come from the runs recorded in `runs/`, each made with the
 flow scripts committed with its record. Timing figures rest on the SRAMs'
 typical-only Liberty and are estimates.
@@ -32,11 +32,11 @@ typical-only Liberty and are estimates.
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +40.3 ps with scan (TNS 0) | `S07` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | +0.1 ps (TNS 0), on the slice views of a development copy | `T07` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | +0.1 ps without scan (`T07`); with scan -82.1 ps on two shift paths and -0.9 ps on function paths (`T08`); -58.1 ps on the export queue's read control after the flow's scan_in budget changed (`T09`); all on a development copy of earlier slice views | `T07` to `T09` |
 | Slice global route | no overflow | 0 before scan (`S06`); with scan, 726 congested gcells after 143 rounds, stopped | `S06`, `S07` |
-| Top trial global route | no overflow | 4,929 overflow (CUGR), setup -299.0 ps after it | `T07` |
-| M6 corridor use over slices 0 to 3 | at most 63% | 30.3%, 62.1%, 33.7%, 0% of 1,120 tracks | `T07` |
-| Die | about 5:1, 53% | 705.89 x 129.60 um, 5.45:1, 52.4% | `T07` |
+| Top trial global route | no overflow | 4,272 overflow with scan (CUGR), setup -241.4 ps after it | `T08` |
+| M6 corridor use over slices 0 to 3 | at most 63% | 29.5%, 61.0%, 30.8%, 0% of 1,120 tracks | `T08` |
+| Die | about 5:1, 53% | 718.42 x 129.60 um, 5.54:1, 52.4% | `T08`, `T09` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 54% with scan | `S07` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
 | Power ratios | idle 15%, quarter load 40% of full load | 20.2% and 43.4%, synthesized netlists without trees (estimates); fail | `make power-ratios` |
@@ -53,9 +53,9 @@ Closed:
 - the self-checking bench and reference model, with mutants and coverage
   passing, and SRAM models that take planted faults for the BIST runs;
 - constraints for `func`, `mbist` and `shift` at both levels;
-- synthesis, floorplan, power grid and placement of both levels, each
-  within the placed-timing target; scan flops and eight chains in the
-  slice, held by `scripts/check_scan.tcl`;
+- synthesis, floorplan, power grid and placement of both levels; scan
+  flops with eight chains in the slice and 16 at the top, held by
+  `scripts/check_scan.tcl`;
 - the project's own scripts, each with a planted fault that it catches:
   flat timing (`make flat-timing`), layout figures and clock slew
   (`make figures`), four-state reset, memory BIST on netlists, power ratios
@@ -67,9 +67,12 @@ Open (each with its figure in `signoff/pending`):
   congested gcells in one strip north of the third bank through 143 rounds
   and was stopped (`S07`), so its detailed route, GDS, abstract and views
   from the routed slice, and its whole `signoff` run, are still to come;
-- the top's scan chains, clock tree (slice clock pins from an early tap),
-  routing and GDS; its trial route still overflows by 4,929 and reads
-  -299.0 ps after it (`T07`);
+- the top's placed setup: the latest placement misses by 58.1 ps on the
+  export queue's read control (`T09`), which met at -0.9 ps in `T08`;
+- the top's clock tree (slice clock pins from an early tap), routing and
+  GDS; its trial route still overflows by 4,272 and reads -241.4 ps after
+  it (`T08`); it was placed against views of an earlier slice build, which
+  have no timing on the slice's scan ports;
 - the scan shift simulation (`make scan-shift`) passes through the slice's
   eight chains on its clock-tree netlist and the top's 16 on a placed
   netlist, but not yet on final netlists;
@@ -104,9 +107,9 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `8bcd7fb` with an empty `HOME` it took 25.6 minutes on this
-15-core machine and passed. It now also runs the scan checks and their
-planted faults on the placed slice. `build/` may be a link to a cache
+clone of commit `a6a11c6` with an empty `HOME` it passed in 21.9 minutes on
+this 15-core machine, with the scan checks and their planted faults on the
+placed slice. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
