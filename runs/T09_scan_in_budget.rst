@@ -31,9 +31,21 @@ Die utilization             52.4%            52.4%
 Top utilization             65.0%            65.1%
 ==========================  ===============  ===============
 
-The ``fetched`` flag enables the queue's read index, its counts and the
-fetched row's flags, and the read decision adds it to the port and skid
-occupancy. The path is shallow, so the miss is the distance between the
-flag and its loads in this placement; T08 met it at -0.9 ps. The trial
-route was not run on this placement, and the hold at FF still comes from
-the old slice view.
+The path is shallow (two gates of logic) and is mostly wire: ``fetched``
+was placed in the middle block at x = 369.6 um, and ``fetched_last`` and
+``fetched_first`` at x = 4 to 5 um in the west strip, so the path crosses
+365 um through seven placement buffers::
+
+     2   41.4   26.8   36.8   88.7 v place12891/Y (BUFx10_ASAP7_75t_SL)
+     1    3.6   28.8  172.7  261.4 v place12889/Y (BUFx12f_ASAP7_75t_SL)
+     1   27.7   26.5  105.6  571.9 v place11005/Y (BUFx12f_ASAP7_75t_SL)
+
+The read decision that ``fetched`` enters feeds both the output stage and
+the register-file addresses in the west strip and the queue's ``used`` and
+``filled`` counts, which the merger in the middle block writes and reads,
+so the placer can leave the flag on either side. T08 happened to keep it
+west (-0.9 ps). A fix has to cut that decision in two, with the middle
+block's counts taking the read a cycle later and the read bound adjusted
+to match; it needs the bench and was not attempted here. The trial route
+was not run on this placement, and the hold at FF still comes from the
+old slice view.
