@@ -31,6 +31,7 @@ T06    top     detailed placement       -351.2    -3,994.7    -94.1     12,096 (
 T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929       n/a    12,772
 T08    top     global route (trial)     -82.1 (e) -108.1 (e)  -87.4     4,272       n/a    13,602
 T09    top     detailed placement       -58.1     -256.8      -87.4     n/a         n/a    13,609
+T10    top     global route (trial)     -4.1 (f)  -15.7 (f)   -88.8     5,773       n/a    13,696
 S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
 S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
@@ -49,3 +50,5 @@ rounds with 726 congested gcells in one strip (S07).
 (e) At placement, with scan, on the shift paths from scan_in[0] and
 scan_in[1], which the flow timed at 943 ps; function paths reach -0.9 ps.
 The trial route reads -241.4 ps (TNS -44,653 ps).
+(f) At placement; the trial route reads -432.1 ps (TNS -73,359 ps) on
+configuration paths from the CSR block to the middle block.

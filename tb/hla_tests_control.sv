@@ -849,6 +849,7 @@ module hla_tests_control;
     for (int s = 0; s < 4; s++) engine_model.quiet[s] = 0;
 
     counter_crossing();
+    eviction_crossing();
 
     hla_tb.u_traffic.make_pool(400, 4'b1111);
     hla_tb.u_traffic.spread(400, 1, 4);
@@ -994,6 +995,75 @@ module hla_tests_control;
     $display("%0d snapshots while discards crossed 2^16", samples);
     wait_quiet();
     hla_tb.check_counters("discards past 2^16");
+  endtask
+
+  // ===========================================================================
+  // Evictions past 2^16
+  // ===========================================================================
+
+  // Slices and sets in turn, with a new tag on every pass, so that once the
+  // first pass has filled the table every record evicts
+  int churn_count = 0;
+
+  function automatic bit [511:0] churn_record();
+    int slice;
+    int set;
+    int pass;
+    slice = churn_count % 4;
+    set   = (churn_count / 4) % 128;
+    pass  = churn_count / 512;
+    churn_count++;
+    return random_record(key_in(slice, set, 16'h8000 + 16'(pass)), $urandom, 4);
+  endfunction
+
+  // The model counts a record once the port takes it, so the records still
+  // queued carry the count a few past the mark
+  task automatic churn_until(input bit [31:0] evictions);
+    while (engine_model.count[CNT_EVICTIONS] < evictions) hla_tb.u_traffic.send(churn_record(), 0);
+  endtask
+
+  // Evictions, and with them exports, run past 65,536 at the export port's
+  // pace of one record in three cycles. A snapshot in the stream may leave
+  // out the records still between ingress and their slice decision (well
+  // under 32), and holds none taken after the write's response.
+  task automatic eviction_crossing();
+    bit [31:0] value;
+    bit [31:0] floor_count;
+    bit [31:0] ceiling_count;
+    bit        streaming;
+    int        samples;
+
+    churn_until(65536 - 600);
+    wait_quiet();
+    hla_tb.check_counters("600 evictions below 2^16");
+
+    streaming = 1;
+    samples   = 0;
+    fork
+      begin
+        churn_until(65536 + 600);
+        hla_tb.u_ingress.wait_empty(5000);
+        streaming = 0;
+      end
+      while (streaming) begin
+        floor_count = engine_model.count[CNT_EVICTIONS] - 32;
+        hla_tb.csr_write(ADDR_CTRL, 32'h2);
+        ceiling_count = engine_model.count[CNT_EVICTIONS];
+        hla_tb.csr_read(ADDR_COUNTERS + 12'(4*CNT_EVICTIONS), value);
+        samples++;
+        if (value < floor_count || value > ceiling_count) begin
+          hla_tb.fail($sformatf("CNT_EVICTIONS snapshot %0d in a stream, outside %0d to %0d", value, floor_count,
+                                ceiling_count));
+        end
+      end
+    join
+    $display("%0d snapshots while evictions crossed 2^16", samples);
+    wait_quiet();
+    if (engine_model.count[CNT_EVICTIONS] < 32'h1_0000 || engine_model.count[CNT_EXPORTS] < 32'h1_0000) begin
+      hla_tb.fail($sformatf("evictions %0d and exports %0d, not past 2^16", engine_model.count[CNT_EVICTIONS],
+                            engine_model.count[CNT_EXPORTS]));
+    end
+    hla_tb.check_counters("evictions past 2^16");
   endtask
 
 

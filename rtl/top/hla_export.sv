@@ -382,6 +382,11 @@ module hla_export
   logic [255:0] row_held;
   logic [6:0]   filled;
 
+  // The merger's count takes a read one cycle late, so that the read
+  // decision stays beside the output stage in the west strip. Room is then
+  // short by one row for that cycle.
+  logic         read_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_write <= 1'b0;
@@ -441,10 +446,12 @@ module hla_export
       read_index  <= '0;
       used        <= '0;
       filled      <= '0;
+      read_seen   <= 1'b0;
     end else begin
       write_index <= write_index + 6'(write);
       read_index  <= read_index + 6'(read);
-      used        <= used + 7'(write) - 7'(read);
+      read_seen   <= read;
+      used        <= used + 7'(write) - 7'(read_seen);
       filled      <= filled + 7'(row_write) - 7'(read);
     end
   end

@@ -32,11 +32,11 @@ typical-only Liberty and are estimates.
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +40.3 ps with scan (TNS 0) | `S07` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | +0.1 ps without scan (`T07`); with scan -82.1 ps on two shift paths and -0.9 ps on function paths (`T08`); -58.1 ps on the export queue's read control after the flow's scan_in budget changed (`T09`); all on a development copy of earlier slice views | `T07` to `T09` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -4.1 ps with scan (TNS -15.7 ps), on a development copy of earlier slice views | `T10` |
 | Slice global route | no overflow | 0 before scan (`S06`); with scan, 726 congested gcells after 143 rounds, stopped | `S06`, `S07` |
-| Top trial global route | no overflow | 4,272 overflow with scan (CUGR), setup -241.4 ps after it | `T08` |
-| M6 corridor use over slices 0 to 3 | at most 63% | 29.5%, 61.0%, 30.8%, 0% of 1,120 tracks | `T08` |
-| Die | about 5:1, 53% | 718.42 x 129.60 um, 5.54:1, 52.4% | `T08`, `T09` |
+| Top trial global route | no overflow | 5,773 overflow with scan (CUGR), setup -432.1 ps on its wires without repair | `T10` |
+| M6 corridor use over slices 0 to 3 | at most 63% | 29.7%, 59.3%, 30.2%, 0% of 1,120 tracks | `T10` |
+| Die | about 5:1, 53% | 718.31 x 129.60 um, 5.54:1, 52.5% | `T10` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 54% with scan | `S07` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
 | Power ratios | idle 15%, quarter load 40% of full load | 20.2% and 43.4%, synthesized netlists without trees (estimates); fail | `make power-ratios` |
@@ -67,12 +67,11 @@ Open (each with its figure in `signoff/pending`):
   congested gcells in one strip north of the third bank through 143 rounds
   and was stopped (`S07`), so its detailed route, GDS, abstract and views
   from the routed slice, and its whole `signoff` run, are still to come;
-- the top's placed setup: the latest placement misses by 58.1 ps on the
-  export queue's read control (`T09`), which met at -0.9 ps in `T08`;
 - the top's clock tree (slice clock pins from an early tap), routing and
-  GDS; its trial route still overflows by 4,272 and reads -241.4 ps after
-  it (`T08`); it was placed against views of an earlier slice build, which
-  have no timing on the slice's scan ports;
+  GDS; its trial route still overflows by 5,773 and reads -432.1 ps on its
+  wires, led by configuration paths from the CSR block in the west strip
+  to the middle block (`T10`); it was placed against views of an earlier
+  slice build, which have no timing on the slice's scan ports;
 - the scan shift simulation (`make scan-shift`) passes through the slice's
   eight chains on its clock-tree netlist and the top's 16 on a placed
   netlist, but not yet on final netlists;
@@ -83,11 +82,13 @@ Open (each with its figure in `signoff/pending`):
   limit of the specification will not pass;
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
-- three mutants survive: one slice's BIST done flag (the controller waits
+- four mutants survive: one slice's BIST done flag (the controller waits
   for every engine, so an early flag changes no output), a key-store write
-  enable stuck at 1 (every extra write stores the word already held), and
-  a root clock-gate enable stuck at 1 (power only). None is visible at the
-  ports.
+  enable stuck at 1 (every extra write stores the word already held), a
+  root clock-gate enable stuck at 1 (power only), and the flow table's
+  sketch terms in a slice's busy flag (a memory BIST request then ends one
+  cycle sooner, a delay for which the specification gives only a lower
+  bound). None is visible at the ports in a way the specification fixes.
 
 ## Use
 
