@@ -22,7 +22,8 @@ export SYNTH_ARGS               = -noabc
 export ABC_AREA                 = 0
 
 export CLOCKGATE_CELL           = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
-export CLOCKGATE_MIN_FLOPS      = 4
+export CLOCKGATE_MIN_FLOPS      = 2
+export SYNTH_RESET_MAP          = flow/common/reset_enable_map.v
 
 # ==============================================================================
 # Corners

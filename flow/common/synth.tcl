@@ -44,6 +44,13 @@ if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
 # Clock gates and flops
 # ==============================================================================
 
+# Resets folded into enables, so that flops with both are gated too. The
+# merge gives each register one enable net, which clockgate needs.
+techmap -map $::env(SYNTH_RESET_MAP)
+techmap
+opt_merge
+opt_clean
+
 # Each group of flops that shares a clock and an enable gets one gate. Its
 # scan enable is tied low here and taken over when the chains are built.
 lassign $::env(CLOCKGATE_CELL) gate_cell gate_enable gate_clock gate_output gate_test

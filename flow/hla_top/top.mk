@@ -42,7 +42,7 @@ TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
 TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
 
 # Each stage hashes its own inputs and the settings sections that it reads.
-TOP_SYNTH_IN        = $(TOP_RTL) $(TOP_SDC) flow/common/synth.tcl \
+TOP_SYNTH_IN        = $(TOP_RTL) $(TOP_SDC) flow/common/synth.tcl flow/common/reset_enable_map.v \
                       $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
 TOP_SYNTH_SET       = $(TOP_CONFIG) {Sources {Macros and views}} flow/common/asap7.mk {Synthesis}
 TOP_FLOORPLAN_IN    = flow/hla_top/size.tcl flow/hla_top/macros.tcl \

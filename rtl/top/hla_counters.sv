@@ -78,7 +78,9 @@ module hla_counters
     if (!rst_n) begin
       amount_held <= '0;
     end else begin
-      amount_held <= amount;
+      if ((amount != '0) | (amount_held != '0)) begin
+        amount_held <= amount;
+      end
     end
   end
 

@@ -128,6 +128,10 @@ module hla_distributor
     credit_in <= rsp_credit;
   end
 
+  logic credit_change;
+
+  assign credit_change = (credit_in != '0) | (cost != '0);
+
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     assign available[s]   = 4'(credits[s]) + 4'(credit_in[s]);
     assign credit_pair[s] = available[s] >= 4'd2;
@@ -136,7 +140,7 @@ module hla_distributor
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits[s] <= 3'(CREDITS);
-      end else begin
+      end else if (credit_change) begin
         credits[s] <= 3'(available[s] - 4'(cost[s]));
       end
     end
@@ -276,6 +280,9 @@ module hla_distributor
 
   logic [SLICES-1:0][2:0] trail;
   logic [SLICES-1:0]      wake_next;
+  logic                   trail_change;
+
+  assign trail_change = (last_next != '0) | (trail != '0);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_wake
     assign wake_next[s] = record_pending[s] | sweep_second[s]
@@ -286,10 +293,12 @@ module hla_distributor
         trail[s] <= '0;
         wake[s]  <= 1'b0;
       end else begin
-        if (last_next[s]) begin
-          trail[s] <= 3'(TRAIL);
-        end else if (trail[s] != '0) begin
-          trail[s] <= trail[s] - 1'b1;
+        if (trail_change) begin
+          if (last_next[s]) begin
+            trail[s] <= 3'(TRAIL);
+          end else if (trail[s] != '0) begin
+            trail[s] <= trail[s] - 1'b1;
+          end
         end
         wake[s] <= wake_next[s];
       end

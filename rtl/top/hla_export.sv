@@ -448,11 +448,19 @@ module hla_export
       filled      <= '0;
       read_seen   <= 1'b0;
     end else begin
-      write_index <= write_index + 6'(write);
-      read_index  <= read_index + 6'(read);
-      read_seen   <= read;
-      used        <= used + 7'(write) - 7'(read_seen);
-      filled      <= filled + 7'(row_write) - 7'(read);
+      if (write) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (read) begin
+        read_index <= read_index + 1'b1;
+      end
+      read_seen <= read;
+      if (write ^ read_seen) begin
+        used <= used + 7'(write) - 7'(read_seen);
+      end
+      if (row_write ^ read) begin
+        filled <= filled + 7'(row_write) - 7'(read);
+      end
     end
   end
 

@@ -239,7 +239,9 @@ module hla_sweeper
       tracking   <= 1'b0;
       flush_done <= 1'b0;
     end else begin
-      flush_owed <= flush_owed + FLUSH_COUNT_W'(flush_decisions) - FLUSH_COUNT_W'(flush_sent);
+      if ((flush_decisions != '0) | flush_sent) begin
+        flush_owed <= flush_owed + FLUSH_COUNT_W'(flush_decisions) - FLUSH_COUNT_W'(flush_sent);
+      end
       if (flush_start) begin
         tracking   <= 1'b1;
         flush_done <= 1'b0;
