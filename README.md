@@ -32,14 +32,14 @@ typical-only Liberty and are estimates.
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +40.3 ps with scan (TNS 0) | `S07` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -4.1 ps with scan (TNS -15.7 ps), on a development copy of earlier slice views | `T10` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views | `T11` |
 | Slice global route | no overflow | 0 before scan (`S06`); with scan, 726 congested gcells after 143 rounds, stopped | `S06`, `S07` |
 | Top trial global route | no overflow | 5,773 overflow with scan (CUGR), setup -432.1 ps on its wires without repair | `T10` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 29.7%, 59.3%, 30.2%, 0% of 1,120 tracks | `T10` |
-| Die | about 5:1, 53% | 718.31 x 129.60 um, 5.54:1, 52.5% | `T10` |
+| Die | about 5:1, 53% | 717.93 x 129.60 um, 5.54:1, 52.4% | `T11` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 54% with scan | `S07` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
-| Power ratios | idle 15%, quarter load 40% of full load | 20.2% and 43.4%, synthesized netlists without trees (estimates); fail | `make power-ratios` |
+| Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates); final netlists not run | `make power-ratios`, `T11` |
 | SLVT share, gated flops | at most 32%, at least 90% | slice 11.5% and 99.9%, engine 12.0% and 96.4%, on databases before scan | `make figures` |
 | Hold, IR drop, DRC, LVS | see the specification | not yet measured | |
 
@@ -75,8 +75,9 @@ Open (each with its figure in `signoff/pending`):
 - the scan shift simulation (`make scan-shift`) passes through the slice's
   eight chains on its clock-tree netlist and the top's 16 on a placed
   netlist, but not yet on final netlists;
-- the power ratios fail on the synthesized netlists (idle 20.2%, quarter
-  load 43.4%); the final netlists have not been run;
+- the power ratios pass on the synthesized netlists (idle 11.3%, quarter
+  load 36.7%, `T11`), but the final netlists, with the top's clock tree,
+  have not been run;
 - the slice's clock tree leaves its port registers spread around the mean
   arrival after routing (36 to 185 ps late in `S06`), which the port-skew
   limit of the specification will not pass;
