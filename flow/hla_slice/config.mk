@@ -81,6 +81,8 @@ export SLICE_ROW_CELLS          = u_return_buffer.entry_rows:128 \
                                   u_flow_table.bank_bins:3 \
                                   u_flow_table.bank_depths:24 \
                                   u_flow_table.bank_hops:1
+export SLICE_ROW_OUTPUTS        = u_return_buffer.rsp_ret_data
+export SLICE_NECK_HOLDER        = DECAPx10_ASAP7_75t_R
 export SLICE_ROW_CONES          = u_bist.bist_fail:1:2
 export SLICE_CONE_DEPTH         = 12
 export SLICE_RETURN_PINS        = rsp_ret_*
@@ -95,12 +97,10 @@ export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 # Global route
 # ==============================================================================
 
-# Nets between the channels and the logic beside the ways can only go round
-# the 84-um macros, which the router finds late. With scan the neck north
-# of the last bank still held 791 congested gcells after 20 rounds, falling
-# by about 20 a round, so the rest is left to the detailed router. The
-# router then repeated its rounds without ending (S07); the neck needs a
-# floorplan change before this stage can complete.
-export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# A route that cannot converge stops after 30 rounds and leaves its
+# congestion report, since the router repeats its rounds without end when
+# it is allowed to finish with congestion (S07), and the flow's repair
+# after global routing stops on any congestion too.
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl

@@ -86,15 +86,14 @@ foreach bank $banks {
 
 # A bank's old row also feeds its part of the return buffer and its BIST
 # check, and the bank's bin and depth registers feed its channel. Those cells
-# sit north of the SRAM row, straight above the channel of their pair, so
-# that each row leaves its channel upwards. The 84-um macros let no horizontal wire cross
-# the row below that.
+# sit north of the SRAM row, near the channel of their pair, so that each
+# row leaves its channel upwards. The 84-um macros let no horizontal wire
+# cross the row below that.
 set band_top [$core yMin]
 foreach macro $macros {
   set band_top [expr {max($band_top, [[$macro getBBox] yMax])}]
 }
 set band_top [expr {$band_top + round($::env(SLICE_HALO_Y_UM) * $units)}]
-set width [expr {round($::env(SLICE_ROW_REGION_UM) * $units)}]
 
 # pair of each bank in bank order, and the channel centre of each pair
 set pair_of {}
@@ -109,15 +108,55 @@ set centres [dict map {pair pin_edges} $edges {
   expr {[tcl::mathop::+ {*}$pin_edges] / [llength $pin_edges]}
 }]
 
+# The band over the easternmost sketch bank is the only way between the
+# west half of the slice and the logic above the flow-table ways, and
+# release_regions.tcl keeps cells out of it after global placement. With
+# return buffer rows packed there, the global route kept 600 to 700
+# congested gcells in that strip (S07).
+set neck_low  [$core xMax]
+set neck_high [$core xMin]
+foreach bank $banks {
+  if {[[$bank getBBox] xMin] > $neck_high} {
+    set neck_low  [expr {[[$bank getBBox] xMin] - $halo}]
+    set neck_high [expr {[[$bank getBBox] xMax] + $halo}]
+  }
+}
+set ::slice_neck [list $neck_low $band_top $neck_high [$core yMax]]
+
+# The global placer counts a blockage's area against every region, so the
+# band is held during global placement by fixed decap cells instead, which
+# release_regions.tcl replaces with a blockage.
+set holder [[ord::get_db] findMaster $::env(SLICE_NECK_HOLDER)]
+if {$holder eq "NULL"} {
+  error "regions.tcl: no master $::env(SLICE_NECK_HOLDER)"
+}
+set holders 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_top || [$box yMax] > [$core yMax]} {
+    continue
+  }
+  set step [$holder getWidth]
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + ($neck_low - [$box xMin] + $site - 1) / $site * $site}]
+  for {} {$x + $step <= $neck_high} {incr x $step} {
+    set inst [odb::dbInst_create $block $holder neck_holder_$holders]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr holders
+  }
+}
+puts "Band over the last bank: $holders holder cells during global placement"
+
+set pairs [llength [lsort -unique [dict values $pair_of]]]
 set groups {}
-dict for {pair centre} $centres {
-  set x_low  [expr {max([$core xMin], $centre - $width / 2)}]
-  set x_high [expr {min([$core xMax], $centre + $width / 2)}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
   set region [odb::dbRegion_create $block rows_$pair]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_low $band_top $x_high [$core yMax]
   dict set groups $pair [odb::dbGroup_create $region rows_$pair]
 }
+set last [dict get $groups [expr {$pairs - 1}]]
 
 # SLICE_ROW_CELLS names each register bus, its bits per bank and the bit
 # where bank 0 starts.
@@ -147,11 +186,10 @@ if {$members == 0} {
   error "regions.tcl: no register of $::env(SLICE_ROW_CELLS) found"
 }
 
-# SLICE_ROW_CONES names registers whose data-input logic joins them, such as
-# the BIST's compare of each old row. The logic is found back to the first
-# register, macro or port.
+# Input logic of a register, back to the first register, macro or port
 proc input_cone {inst depth} {
   set cone {}
+  set seen [dict create]
   set frontier [list $inst]
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
     set next {}
@@ -168,9 +206,10 @@ proc input_cone {inst depth} {
           set source [$driver getInst]
           set master [$source getMaster]
           if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] ||
-              $source in $cone || [$source getGroup] ne "NULL"} {
+              [dict exists $seen $source] || [$source getGroup] ne "NULL"} {
             continue
           }
+          dict set seen $source 1
           lappend cone $source
           lappend next $source
         }
@@ -181,6 +220,24 @@ proc input_cone {inst depth} {
   return $cone
 }
 
+# The return registers join the last region, at the port side.
+set outputs 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach bus $::env(SLICE_ROW_OUTPUTS) {
+    if {[string first "$bus\[" $name] == 0} {
+      $last addInst $inst
+      incr outputs
+      break
+    }
+  }
+}
+if {$outputs == 0} {
+  error "regions.tcl: no register of $::env(SLICE_ROW_OUTPUTS) found"
+}
+
+# SLICE_ROW_CONES names registers whose data-input logic joins them, such as
+# the BIST's compare of each old row.
 set cone_cells 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -205,6 +262,34 @@ foreach inst [$block getInsts] {
     break
   }
 }
-puts "Regions rows_*: $cone_cells cells of register input logic"
 
-puts [format "Regions rows_*: %d registers above %.2f um" $members [expr {$band_top / double($units)}]]
+# The last pair's rows sit in the band east of the one over its east bank,
+# beside the return pins, so that only that pair's old rows and the other
+# pairs' selected rows cross. The other pairs' regions lie over their
+# channels, west of that band. The global placer keeps every other cell out
+# of a region, so the regions are sized for their own cells. Packed into
+# the band over the last bank, the rows filled it to 80% (S07), and with
+# their selection logic legalized to its east side, 1,588 row bits crossed
+# it.
+set width [expr {round($::env(SLICE_ROW_REGION_UM) * $units)}]
+dict for {pair group} $groups {
+  if {$pair == $pairs - 1} {
+    set box [list $neck_high $band_top [$core xMax] [$core yMax]]
+  } else {
+    set centre [dict get $centres $pair]
+    set x_high [expr {min($neck_low, $centre + $width / 2)}]
+    set x_low  [expr {max([$core xMin], $x_high - $width)}]
+    set box [list $x_low $band_top $x_high [$core yMax]]
+  }
+  odb::dbBox_create [$group getRegion] {*}$box
+  set area 0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  puts [format "Region rows_%d: %.2f to %.2f um, %d cells of %.1f um2" $pair \
+    [expr {[lindex $box 0] / double($units)}] [expr {[lindex $box 2] / double($units)}] \
+    [llength [$group getInsts]] [expr {$area / $units / $units}]]
+}
+puts [format "Regions rows_*: %d row registers, %d output registers, %d cells of input logic, above %.2f um" \
+  $members $outputs $cone_cells [expr {$band_top / double($units)}]]
