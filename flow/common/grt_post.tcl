@@ -10,9 +10,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -global_routing
 
+# Repair comes before the balance, whose cuts edit the database outside the
+# resizer and leave its parasitics inconsistent (EST-0104). GRT_REPAIR_ARGS
+# can hold the repair to setup, leaving hold to the routed database.
+repair_timing_helper {*}[env_var_or_empty GRT_REPAIR_ARGS]
+
 set ::balance_parasitics -global_routing
 source flow/common/cts_balance.tcl
-repair_timing_helper
 
 global_route -start_incremental
 detailed_placement

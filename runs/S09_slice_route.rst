@@ -1,0 +1,58 @@
+=====================================
+S09: Slice through global route
+=====================================
+
+The slice was built again from synthesis with the gating change of T11
+and the floorplan of S08 (the second pair's rows east of the band over
+the last bank, the band held free). Figures are at SS with 943 ps and
+rest on the SRAMs' typical-only Liberty.
+
+Global route
+============
+
+At a layer adjustment of 0.10 the route left total overflow 5 after 30
+rounds, in three gcells at the east edge of the first row region
+(x = 40.5 to 41.0 um), with the layers used to 26%. The router's advice
+of a smaller adjustment was taken: at 0.05 the route had 46 congested
+gcells at round 10, most of them over the corner of the last bank, and
+ended with no overflow after 17 rounds::
+
+  Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+  M2      379440     97517    25.70%      0 / 0 / 0
+  M3      501027     162477   32.43%      0 / 0 / 0
+  M4      377058     80315    21.30%      0 / 0 / 0
+  M5      448081     57125    12.75%      0 / 0 / 0
+  M6      134634     36524    27.13%      0 / 0 / 0
+  Total   1840240    433958   23.58%      0 / 0 / 0
+
+Use of each pin channel (M6 is the top's corridor, obstructed)::
+
+  channel            M2      M3      M4      M5    nets north
+  18.88-31.86 um    31.9%   58.7%   17.8%   44.6%   386
+  65.32-78.30 um    28.9%   60.1%   15.0%   44.1%   389
+  111.76-120.42 um  34.3%   67.2%   21.7%   28.1%   283
+
+Hold on the global route
+========================
+
+The flow's own repair after global routing ran before the clock balance,
+on the tree as the builder had estimated it. It found 1,120 hold
+violations (worst -204.8 ps on a scan input, ``u_request.request_seq[3]``),
+put about 1,100 hold buffers in, and the incremental route that followed
+stopped with GRT-0232 (congestion too high). The stage now skips that
+repair: the clock balance and a setup repair run in the project's own
+step, the repair first, since the balance's cuts edit the database
+outside the resizer and the repair then stopped with EST-0104
+(inconsistent parasitics state). Hold is left to the routed database.
+
+After the setup repair and three delay-buffer cuts (mean arrival
+643 ps)::
+
+  worst slack max -19.2
+  worst slack min -230.3
+  Design area 9306 um^2 55% utilization.
+
+The worst hold misses are on scan inputs. The chains were stitched in
+bands of clock arrival on the tree builder's estimate, and the arrivals on
+the routed guides differ from it (mean 643 ps); the misses were not
+analysed further here.
