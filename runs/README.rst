@@ -35,6 +35,8 @@ T10    top     global route (trial)     -4.1 (f)  -15.7 (f)   -88.8     5,773   
 T11    top     detailed placement       -1.6      -1.6        -89.6     n/a         n/a    13,605
 S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
 S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
+S08    slice   global route (trial)     see S08   see S08     not read  0           n/a    n/a
+S09    slice   global route             -19.2 (g) see S09     -230.3    0           n/a    9,306
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -53,3 +55,5 @@ scan_in[1], which the flow timed at 943 ps; function paths reach -0.9 ps.
 The trial route reads -241.4 ps (TNS -44,653 ps).
 (f) At placement; the trial route reads -432.1 ps (TNS -73,359 ps) on
 configuration paths from the CSR block to the middle block.
+(g) After the setup repair on the global route; placement read +72.5 ps.
+Hold is not repaired on the global route (S09).

@@ -12,13 +12,14 @@ hashes to one slice.
 ![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans, the slice with scan chains and its clock tree.
-The slice's global route with scan does not yet converge; routing, GDS and
-the `signoff` run of every check are the next work (section "Status").
+their designed floorplans with scan chains, and the slice is routed
+globally with its clock tree. Its detailed route, the top's clock tree and
+routing, GDS and the `signoff` run of every check are the next work
+(section "Status").
 
 ## Targets and results
 
-The function figures come from the RTL and bench of commit `8bcd7fb`, which the later commits leave unchanged. The
+The function figures come from the RTL and bench of commit `01bb4ce`, which the later commits leave unchanged. The
 layout figures come from the runs recorded in `runs/`, each made with the
 flow scripts committed with its record. Timing figures rest on the SRAMs'
 typical-only Liberty and are estimates.
@@ -31,13 +32,13 @@ typical-only Liberty and are estimates.
 | Mutants | at least 85% caught | 27 of 30, 19 of 20 in control | `make mutants` |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
-| Slice placed setup at SS, 943 ps | WNS at least -47 ps | +40.3 ps with scan (TNS 0) | `S07` |
+| Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan; -19.2 ps after global route and setup repair, hold -230.3 ps not yet repaired | `S09` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views | `T11` |
-| Slice global route | no overflow | 0 before scan (`S06`); with scan, 726 congested gcells after 143 rounds, stopped | `S06`, `S07` |
+| Slice global route | no overflow | 0 with scan after 17 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S09` |
 | Top trial global route | no overflow | 5,773 overflow with scan (CUGR), setup -432.1 ps on its wires without repair | `T10` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 29.7%, 59.3%, 30.2%, 0% of 1,120 tracks | `T10` |
 | Die | about 5:1, 53% | 717.93 x 129.60 um, 5.54:1, 52.4% | `T11` |
-| Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 54% with scan | `S07` |
+| Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55% after global route with scan | `S09` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
 | Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates); final netlists not run | `make power-ratios`, `T11` |
 | SLVT share, gated flops | at most 32%, at least 90% | slice 11.5% and 99.9%, engine 12.0% and 96.4%, on databases before scan | `make figures` |
@@ -63,10 +64,12 @@ Closed:
   (`make scan-shift`).
 
 Open (each with its figure in `signoff/pending`):
-- the slice with scan does not route: its global route kept 611 to 726
-  congested gcells in one strip north of the third bank through 143 rounds
-  and was stopped (`S07`), so its detailed route, GDS, abstract and views
-  from the routed slice, and its whole `signoff` run, are still to come;
+- the slice's detailed route, GDS, abstract and timing views from the
+  routed slice, and its whole `signoff` run: the slice now routes globally
+  with no overflow (`S08`, `S09`), but its detailed route had not ended
+  when these figures were taken, and its hold on the global route
+  (-230.3 ps, mostly on scan inputs) is left to a repair on the routed
+  database that does not exist yet;
 - the top's clock tree (slice clock pins from an early tap), routing and
   GDS; its trial route still overflows by 5,773 and reads -432.1 ps on its
   wires, led by configuration paths from the CSR block in the west strip
