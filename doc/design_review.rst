@@ -96,16 +96,18 @@ by its record under ``runs/``.
        by its own valid.
      - ``test=idle`` and ``test=quarter`` pass; power ratios
        (``make power-ratios``) on the synthesized netlists, without clock
-       trees or parasitics, at the 1,024-cycle interval: idle 20.2% against
-       15%, quarter load 43.4% against 40%; both fail, estimates, final
-       netlist not yet run
+       trees or parasitics, at the 1,024-cycle interval (run T11): idle
+       11.3% against 15%, quarter load 36.7% against 40%; both pass as
+       estimates, final netlists not yet run
    * - DR-09
      - A mirrored pair of sketch banks puts 534 nets into one pin channel
        that escapes north on M3 and M5 only.
      - high
      - Each bank's read-modify-write logic sits in its own pin channel, so
        only the old row and controls leave it.
-     - slice global route (run S05): no overflow
+     - slice global route (run S05): no overflow; with scan (run S09):
+       no overflow after 17 rounds, the pin channels' M3 at 59 to 67%
+       and 283 to 389 nets leaving each channel northwards
    * - DR-10
      - The stock tree clocks a slice's flops 85 ps after the top's, which
        breaks hold on near inputs and setup on far outputs.
@@ -119,9 +121,9 @@ by its record under ``runs/``.
      - medium
      - The top's own M6 adjustment of at most 0.3 and a slice abstract with
        the corridor open on M6.
-     - top trial global route (run T07, with CUGR): corridor use 30.3%,
-       62.1%, 33.7% and 0% over slices 0 to 3; 4,929 overflows remain,
-       4,142 of them in the top's own area; open
+     - top trial global route (run T10, with CUGR): corridor use 29.7%,
+       59.3%, 30.2% and 0% over slices 0 to 3; 5,773 overflows remain;
+       open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.
