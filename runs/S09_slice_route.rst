@@ -56,3 +56,12 @@ The worst hold misses are on scan inputs. The chains were stitched in
 bands of clock arrival on the tree builder's estimate, and the arrivals on
 the routed guides differ from it (mean 643 ps); the misses were not
 analysed further here.
+
+Layout
+======
+
+``runs/slice_placed.png`` shows the placed slice: the band over the fourth
+bank is empty, the second pair's rows and the return registers fill the
+north-east corner beside the return pins, and the flow table sits above
+its ways. It was drawn by ``flow/common/picture.tcl`` from
+``3_place.odb`` and reduced with ``convert -resize 50% -colors 16``.
