@@ -52,10 +52,15 @@ After the setup repair and three delay-buffer cuts (mean arrival
   worst slack min -230.3
   Design area 9306 um^2 55% utilization.
 
-The worst hold misses are on scan inputs. The chains were stitched in
-bands of clock arrival on the tree builder's estimate, and the arrivals on
-the routed guides differ from it (mean 643 ps); the misses were not
-analysed further here.
+The worst hold misses are on scan inputs. The same database timed at FF
+with placement parasitics and the tree builder's M5 wire model for the
+clock gives a worst hold of -31.7 ps (``reset_n`` on its scan input, 82 ps
+of skew from ``u_request.request_seq[7]``), where the global route's
+parasitics give -230.3 ps. The difference is the clock's routed wire,
+which the tree builder's model does not see; the chains were stitched in
+bands of arrival on that model. Bringing the routed clock's delay into
+the tree and the stitch is the next step, ahead of a hold repair on the
+routed database.
 
 Layout
 ======
