@@ -56,9 +56,11 @@ The worst hold misses are on scan inputs. The same database timed at FF
 with placement parasitics and the tree builder's M5 wire model for the
 clock gives a worst hold of -31.7 ps (``reset_n`` on its scan input, 82 ps
 of skew from ``u_request.request_seq[7]``), where the global route's
-parasitics give -230.3 ps. The difference is the clock's routed wire,
-which the tree builder's model does not see; the chains were stitched in
-bands of arrival on that model. Bringing the routed clock's delay into
+parasitics give -230.3 ps. The two differ only in their parasitics, and
+the failing paths are short, so the difference lies mostly in the clock's
+routed wire, which the tree builder's model does not see (not measured
+branch by branch here). The chains were stitched in bands of arrival on
+that model. Bringing the routed clock's delay into
 the tree and the stitch is the next step, ahead of a hold repair on the
 routed database.
 
