@@ -64,6 +64,15 @@ that model. Bringing the routed clock's delay into
 the tree and the stitch is the next step, ahead of a hold repair on the
 routed database.
 
+Scan
+====
+
+``make scan-shift`` on the global-route database (5_1_grt.odb, written
+out as Verilog, zero-delay) shifts two loads through all eight chains
+with their reported lengths (509 and 510), in 1,722 cycles::
+
+  PASS: all 8 chains of hla_slice shift two loads with the reported lengths
+
 Layout
 ======
 

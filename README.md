@@ -76,8 +76,8 @@ Open (each with its figure in `signoff/pending`):
   to the middle block (`T10`); it was placed against views of an earlier
   slice build, which have no timing on the slice's scan ports;
 - the scan shift simulation (`make scan-shift`) passes through the slice's
-  eight chains on its clock-tree netlist and the top's 16 on a placed
-  netlist, but not yet on final netlists;
+  eight chains on its global-route netlist (`S09`) and the top's 16 on a
+  placed netlist, but not yet on final netlists;
 - the power ratios pass on the synthesized netlists (idle 11.3%, quarter
   load 36.7%, `T11`), but the final netlists, with the top's clock tree,
   have not been run;
