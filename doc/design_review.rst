@@ -87,8 +87,8 @@ by its record under ``runs/``.
        driven from ``scan_en`` through buffers only and no control reaches
        a D or SI pin (passes, and fails on a register planted in the
        path); scan shift simulation (``make scan-shift``) through all
-       eight chains of the slice's clock-tree netlist and all 16 of the
-       top's placed netlist: passes; final netlists not yet run
+       eight chains of the slice's global-route netlist (run S09) and all
+       16 of the top's placed netlist: passes; final netlists not yet run
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high
