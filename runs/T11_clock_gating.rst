@@ -68,7 +68,9 @@ Die (um)                    718.31 x 129.60  717.93 x 129.60
 changed only the export queue's read count.
 
 The bench passes (17 of 17 items), the mutant check passes with the same
-four survivors, and coverage passes.
+four survivors, and coverage passes. ``make mbist-gates`` on the same two
+synthesized netlists passes (the memory BIST through the TAP, in traffic,
+with aborts and with ``trst_n`` during a run).
 
 Open
 ====
