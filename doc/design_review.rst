@@ -121,8 +121,8 @@ by its record under ``runs/``.
      - medium
      - The top's own M6 adjustment of at most 0.3 and a slice abstract with
        the corridor open on M6.
-     - top trial global route (run T10, with CUGR): corridor use 29.7%,
-       59.3%, 30.2% and 0% over slices 0 to 3; 5,773 overflows remain;
+     - top trial global route (run T11, with CUGR): corridor use 30.1%,
+       59.9%, 29.9% and 0% over slices 0 to 3; 5,121 overflows remain;
        open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other

@@ -32,7 +32,7 @@ T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929   
 T08    top     global route (trial)     -82.1 (e) -108.1 (e)  -87.4     4,272       n/a    13,602
 T09    top     detailed placement       -58.1     -256.8      -87.4     n/a         n/a    13,609
 T10    top     global route (trial)     -4.1 (f)  -15.7 (f)   -88.8     5,773       n/a    13,696
-T11    top     detailed placement       -1.6      -1.6        -89.6     n/a         n/a    13,605
+T11    top     global route (trial)     -1.6 (h)  -1.6 (h)    -89.6     5,121       n/a    13,605
 S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
 S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
 S08    slice   global route (trial)     see S08   see S08     not read  0           n/a    n/a
@@ -57,3 +57,5 @@ The trial route reads -241.4 ps (TNS -44,653 ps).
 configuration paths from the CSR block to the middle block.
 (g) After the setup repair on the global route; placement read +72.5 ps.
 Hold is not repaired on the global route (S09).
+(h) At placement; the trial route reads -307.7 ps (TNS -8,292 ps) on a
+counter's clock-gate enable.

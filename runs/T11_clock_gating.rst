@@ -80,4 +80,24 @@ Open
   several points of the idle ratio.
 - The bench's random ``ing_tdata`` between beats adds about 0.7 points
   at idle, which a quieter source in the power runs would remove.
-- The trial route was not run on this placement.
+- The configuration and counter-enable paths read -307.7 ps on the
+  trial route's wires (below).
+
+Trial route
+===========
+
+The trial route (CUGR) of this placement, without repair::
+
+  slow   setup WNS   -307.7 ps  TNS    -8291.5 ps  hold WNS     11.3 ps
+  fast   setup WNS     67.4 ps  TNS        0.0 ps  hold WNS    -89.5 ps
+  Startpoint: u_counters.amount_held[11]$_SDFFE_PN0P_ (core_clk)
+  Endpoint:   _63541_ (clock gating check)
+
+  slice          nets   tracks  use_%
+  u_slice0        337     1120   30.1
+  u_slice1        671     1120   59.9
+  u_slice2        335     1120   29.9
+  u_slice3          0     1120    0.0
+
+Overflow is 5,121 (4,613 in the top's own area), against 5,773 in T10,
+and the setup TNS on the trial wires fell from -73,359 ps to -8,292 ps.

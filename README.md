@@ -35,8 +35,8 @@ typical-only Liberty and are estimates.
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan; -19.2 ps after global route and setup repair, hold -230.3 ps not yet repaired | `S09` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views | `T11` |
 | Slice global route | no overflow | 0 with scan after 17 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S09` |
-| Top trial global route | no overflow | 5,773 overflow with scan (CUGR), setup -432.1 ps on its wires without repair | `T10` |
-| M6 corridor use over slices 0 to 3 | at most 63% | 29.7%, 59.3%, 30.2%, 0% of 1,120 tracks | `T10` |
+| Top trial global route | no overflow | 5,121 overflow with scan (CUGR), setup -307.7 ps on its wires without repair | `T11` |
+| M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
 | Die | about 5:1, 53% | 717.93 x 129.60 um, 5.54:1, 52.4% | `T11` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55% after global route with scan | `S09` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
@@ -71,10 +71,11 @@ Open (each with its figure in `signoff/pending`):
   (-230.3 ps, mostly on scan inputs) is left to a repair on the routed
   database that does not exist yet;
 - the top's clock tree (slice clock pins from an early tap), routing and
-  GDS; its trial route still overflows by 5,773 and reads -432.1 ps on its
-  wires, led by configuration paths from the CSR block in the west strip
-  to the middle block (`T10`); it was placed against views of an earlier
-  slice build, which have no timing on the slice's scan ports;
+  GDS; its trial route still overflows by 5,121 and reads -307.7 ps on its
+  wires (`T11`), with configuration paths from the CSR block in the west
+  strip to the middle block among the worst (`T10`); it was placed against
+  views of an earlier slice build, which have no timing on the slice's
+  scan ports;
 - the scan shift simulation (`make scan-shift`) passes through the slice's
   eight chains on its global-route netlist (`S09`) and the top's 16 on a
   placed netlist, but not yet on final netlists;
