@@ -64,6 +64,29 @@ that model. Bringing the routed clock's delay into
 the tree and the stitch is the next step, ahead of a hold repair on the
 routed database.
 
+Detailed route
+==============
+
+The detailed route started from this database with six threads and had
+not ended when this record was written. Its violations after each
+iteration, each taking 22 to 23 minutes::
+
+  iteration 0   15,319
+  iteration 1    4,344
+  iteration 2    4,160
+
+  after iteration 2   M1   M2   V2   M3   V3   M4   V4   M5   V5   M6
+  CutSpcTbl            0    0    0    0  166    0   97    0   15    0
+  EOL                  0  156    0  105    0   93    0   19    0    6
+  Metal Spacing       10   84    0  403    0  114    0   28    0    6
+  Short                0  215   27  349    5  260    6   38    1   12
+  eolKeepOut           0  732    0  338    0  527    0  102    0   21
+
+The count barely fell in the second iteration, so the route is not
+converging at this pace; where the markers lie was not yet read (the
+router writes its report at the end). No 5_route, 6_final or GDS exists
+yet.
+
 Scan
 ====
 

@@ -66,8 +66,9 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - the slice's detailed route, GDS, abstract and timing views from the
   routed slice, and its whole `signoff` run: the slice now routes globally
-  with no overflow (`S08`, `S09`), but its detailed route had not ended
-  when these figures were taken, and its hold on the global route
+  with no overflow (`S08`, `S09`), but its detailed route still had 4,160
+  violations after three iterations of 22 minutes each, and its hold on
+  the global route
   (-230.3 ps, mostly on scan inputs) is left to a repair on the routed
   database that does not exist yet;
 - the top's clock tree (slice clock pins from an early tap), routing and
