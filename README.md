@@ -68,9 +68,9 @@ Open (each with its figure in `signoff/pending`):
   routed slice, and its whole `signoff` run: the slice now routes globally
   with no overflow (`S08`, `S09`), but its detailed route still had 4,160
   violations after three iterations of 22 minutes each, and its hold on
-  the global route
-  (-230.3 ps, mostly on scan inputs) is left to a repair on the routed
-  database that does not exist yet;
+  the global route (-230.3 ps, mostly on scan inputs, from the routed
+  clock wire that the tree's wire model does not see) is left to a repair
+  on the routed database that does not exist yet;
 - the top's clock tree (slice clock pins from an early tap), routing and
   GDS; its trial route still overflows by 5,121 and reads -307.7 ps on its
   wires (`T11`), with configuration paths from the CSR block in the west
