@@ -6,6 +6,7 @@
 # known only now, so the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source flow/common/cts_relocate.tcl
 estimate_parasitics -placement
 source flow/common/cts_balance.tcl
 

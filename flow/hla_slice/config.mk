@@ -104,11 +104,8 @@ export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/grt_layers.tcl
 
-# The flow's own repair after global routing ran before the clock balance
-# of grt_post.tcl, on the tree as the builder had estimated it, and put
-# 1,100 hold buffers on 1,120 endpoints (worst -204.8 ps on a scan input),
-# after which the incremental route stopped with GRT-0232. Only the balance
-# and a setup repair run here; hold is repaired on the routed database.
+# The flow's own repair after global routing runs before the clock balance
+# of grt_post.tcl, so it is skipped and grt_post.tcl repairs setup and hold
+# once the tree's leaf buffers sit beside their loads (S10).
 export SKIP_INCREMENTAL_REPAIR  = 1
-export GRT_REPAIR_ARGS          = -setup
 export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl
