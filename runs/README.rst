@@ -37,6 +37,7 @@ S06    slice   global route             -1.8 (c)  see S06     see S06   0       
 S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
 S08    slice   global route (trial)     see S08   see S08     not read  0           n/a    n/a
 S09    slice   global route             -19.2 (g) see S09     -230.3    0           n/a    9,306
+S10    slice   global route             +1.9 (i)  see S10     -6.3      0           n/a    9,265
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -59,3 +60,7 @@ configuration paths from the CSR block to the middle block.
 Hold is not repaired on the global route (S09).
 (h) At placement; the trial route reads -307.7 ps (TNS -8,292 ps) on a
 counter's clock-gate enable.
+
+(i) After the setup and hold repair on the global route, with the
+tree's buffers moved beside their loads; the area is from before the
+hold repair there (593 endpoints, +0.6%).

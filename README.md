@@ -32,9 +32,9 @@ typical-only Liberty and are estimates.
 | Mutants | at least 85% caught | 27 of 30, 19 of 20 in control | `make mutants` |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
-| Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan; -19.2 ps after global route and setup repair, hold -230.3 ps not yet repaired | `S09` |
+| Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan (`S09`); after global route with the tree buffers beside their loads and setup and hold repair: setup +1.9 ps, hold -6.3 ps | `S10` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views | `T11` |
-| Slice global route | no overflow | 0 with scan after 17 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S09` |
+| Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
 | Top trial global route | no overflow | 5,121 overflow with scan (CUGR), setup -307.7 ps on its wires without repair | `T11` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
 | Die | about 5:1, 53% | 717.93 x 129.60 um, 5.54:1, 52.4% | `T11` |
@@ -65,12 +65,13 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - the slice's detailed route, GDS, abstract and timing views from the
-  routed slice, and its whole `signoff` run: the slice now routes globally
-  with no overflow (`S08`, `S09`), but its detailed route still had 4,160
-  violations after three iterations of 22 minutes each, and its hold on
-  the global route (-230.3 ps, mostly on scan inputs, from the routed
-  clock wire that the tree's wire model does not see) is left to a repair
-  on the routed database that does not exist yet;
+  routed slice, and its whole `signoff` run: the slice routes globally
+  with no overflow and with setup +1.9 ps and hold -6.3 ps on the global
+  route's parasitics (`S10`), after the tree's buffers were moved beside
+  their loads (S09 had read -230.3 ps of hold from leaf clock nets routed
+  round the SRAM row). Its detailed route still leaves violations in two
+  places, where cells pile against the band kept free over the last bank
+  and against the east edge of the first row region (`S10`);
 - the top's clock tree (slice clock pins from an early tap), routing and
   GDS; its trial route still overflows by 5,121 and reads -307.7 ps on its
   wires (`T11`), with configuration paths from the CSR block in the west
