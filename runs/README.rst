@@ -38,6 +38,7 @@ S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ende
 S08    slice   global route (trial)     see S08   see S08     not read  0           n/a    n/a
 S09    slice   global route             -19.2 (g) see S09     -230.3    0           n/a    9,306
 S10    slice   global route             +1.9 (i)  see S10     -6.3      0           n/a    9,265
+T12    top     clock tree               -143.1 (j) see T12     -168.5    not ended   n/a    see T12
 =====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -64,3 +65,7 @@ counter's clock-gate enable.
 (i) After the setup and hold repair on the global route, with the
 tree's buffers moved beside their loads; the area is from before the
 hold repair there (593 endpoints, +0.6%).
+
+(j) After the tree's own repair, on placement parasitics and the
+development slice views. The FastRoute global route was stopped in round
+16 with 14,055 overflow at round 10 (T12).

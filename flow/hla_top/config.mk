@@ -131,6 +131,30 @@ export SCAN_LOCKUP_CELL         = DLLx1_ASAP7_75t_L
 export SCAN_BLOCK_REPORT        = $(TOP_SLICE_SCAN_REPORT)
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The slices' port registers are clocked this long after the slice's clock
+# pin, in ps. Each figure is the median over the slice's 217 outputs of its
+# view's clock-to-output arc less the register-to-pin delay on the slice's
+# placed database. The views' own clock-tree spans (351 to 465 ps at slow,
+# 211 to 299 at fast) agree.
+export TOP_SLICE_INSERTION_SLOW = 404
+export TOP_SLICE_INSERTION_FAST = 242
+export TOP_SLICE_FEED_CELL      = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
+
+# Clocks whose registers meet core_clk's at the same mean latency.
+export TOP_RELATED_CLOCKS       = reg_clk
+
+# Tree and delay buffers over a slice must reach a channel, as repeaters
+# must in placement.
+export TOP_LEGALIZE_ARGS        = -max_displacement {1600 100}
+
+export PRE_CTS_TCL              = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL             = $(TOP_FLOW_DIR)/cts_post.tcl
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 
@@ -139,4 +163,29 @@ export MAX_ROUTING_LAYER        = M7
 export MIN_CLK_ROUTING_LAYER    = M4
 export TOP_M6_ADJUSTMENT        = 0.20
 export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/layers.tcl
-export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/grt_pre.tcl
+
+# The route stops after 30 rounds and keeps its overflow, so that the stage
+# always ends with a congestion report. Repair and the clock balance run in
+# POST_GLOBAL_ROUTE_TCL, and only on a route without overflow, since the
+# incremental routes behind them stop on any congestion (GRT-0232).
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 10 \
+                                  -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR  = 1
+export GRT_REPAIR_ARGS          = -setup
+export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+# The router stops after this many rounds and keeps its violations, so that
+# a dirty route still ends with a database and a report.
+export DETAILED_ROUTE_END_ITERATION = 8
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+TOP_SLICE_GDS                  ?= $(TOP_SLICE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS           = $(TOP_SLICE_GDS)

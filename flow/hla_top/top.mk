@@ -59,8 +59,23 @@ TOP_GRT_IN          = flow/hla_top/grt.tcl flow/hla_top/layers.tcl \
                       flow/hla_top/corridor.tcl flow/hla_top/summary.tcl \
                       flow/hla_top/images.tcl
 TOP_GRT_SET         = $(TOP_CONFIG) {Routing} flow/common/asap7.mk {Corners}
+TOP_CTS_IN          = $(TOP_SDC) flow/hla_top/cts_pre.tcl flow/hla_top/cts_post.tcl \
+                      flow/hla_top/legalize.tcl flow/hla_top/clock_report.tcl \
+                      flow/common/cts_pre.tcl flow/common/cts_relocate.tcl flow/common/cts_balance.tcl \
+                      flow/common/scan_stitch.tcl flow/common/supplies.tcl
+TOP_CTS_SET         = $(TOP_CONFIG) {{Clock tree}} flow/common/asap7.mk {Corners {Placement and repair} {Clock tree}}
+TOP_ROUTE_GRT_IN    = flow/hla_top/grt_pre.tcl flow/hla_top/grt_post.tcl flow/hla_top/layers.tcl \
+                      flow/hla_top/corridor.tcl flow/hla_top/congestion.tcl flow/hla_top/summary.tcl \
+                      flow/hla_top/legalize.tcl flow/hla_top/clock_report.tcl \
+                      flow/common/grt_post.tcl flow/common/cts_balance.tcl flow/common/supplies.tcl
+TOP_ROUTE_GRT_SET   = $(TOP_CONFIG) {{Clock tree} Routing} flow/common/asap7.mk {Corners {Placement and repair}}
+TOP_ROUTE_IN        = flow/common/supplies.tcl
+TOP_ROUTE_SET       = $(TOP_CONFIG) {{Detailed route}} flow/common/asap7.mk {Corners {Detailed route}}
+TOP_FINAL_IN        = flow/common/supplies.tcl
+TOP_FINAL_SET       = $(TOP_CONFIG) {Finishing} flow/common/asap7.mk {Corners Finishing}
 
 .PHONY: top-synth top-floorplan top-place top-grt top-check
+.PHONY: top-cts top-route-grt top-route top-final
 
 top-synth:
 	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name synth \
@@ -87,6 +102,29 @@ top-grt: top-place
 	  -inputs "$(TOP_GRT_IN)" -sections "$(TOP_GRT_SET)" -outputs $(TOP_RESULTS)/5_1_grt_trial.odb \
 	  -- sh -c '$(TOP_RUN)/grt.tcl RUN_LOG_NAME_STEM=5_1_grt_trial run && \
 	  $(TOP_PICTURES) RUN_LOG_NAME_STEM=5_pictures TOP_PICTURE_STAGE=5_1_grt_trial run'
+
+# The slices' clock pins and the SRAMs are taken off the tree before it is
+# built, and connected again after it (cts_pre.tcl, cts_post.tcl).
+top-cts: top-place
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name cts -after place \
+	  -inputs "$(TOP_CTS_IN)" -sections "$(TOP_CTS_SET)" -outputs $(TOP_RESULTS)/4_cts.odb \
+	  -- $(TOP_ORFS) do-cts
+
+top-route-grt: top-cts
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name route_grt -after cts \
+	  -inputs "$(TOP_ROUTE_GRT_IN)" -sections "$(TOP_ROUTE_GRT_SET)" -outputs $(TOP_RESULTS)/5_1_grt.odb \
+	  -- $(TOP_ORFS) do-5_1_grt
+
+top-route: top-route-grt
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name route -after route_grt \
+	  -inputs "$(TOP_ROUTE_IN)" -sections "$(TOP_ROUTE_SET)" -outputs $(TOP_RESULTS)/5_route.odb \
+	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name final -after route \
+	  -inputs "$(TOP_FINAL_IN)" -sections "$(TOP_FINAL_SET)" \
+	  -outputs "$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds" \
+	  -- $(TOP_ORFS) do-final do-gds
 
 # ==============================================================================
 # Checks

@@ -1,0 +1,318 @@
+# ------------------------------------------------------------------------------
+# cts_post.tcl: macro clocks, slice taps and repair
+# ------------------------------------------------------------------------------
+
+# The steps of flow/common/cts_post.tcl, with the macro clock pins that
+# cts_pre.tcl took off the tree connected again between the tree buffers'
+# move and the timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source flow/common/cts_relocate.tcl
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW_DIR)/clock_report.tcl
+source flow/common/cts_balance.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc root_net {clock} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set first [lindex [[$port getNet] getITerms] 0]
+  return [[[$first getInst] findITerm Y] getNet]
+}
+
+proc driver_inst {net} {
+  return [[$net getFirstOutput] getInst]
+}
+
+proc beside_pin {iterm} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set box   [[$iterm getInst] getBBox]
+  lassign [centre_of $iterm] x y
+  if {$x - [$box xMin] > [$box xMax] - $x} {
+    set x [expr {[$box xMax] + $units}]
+  } else {
+    set x [expr {[$box xMin] - 2 * $units}]
+  }
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+proc buffer_before {iterm cell location name} {
+  set net [$iterm getNet]
+  insert_buffer -net [$net getName] -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -buffer_cell $cell -location $location -buffer_name $name -net_name $name
+  return [driver_inst [$iterm getNet]]
+}
+
+proc centre_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ==============================================================================
+# SRAMs on the register tree
+# ==============================================================================
+
+# An SRAM clock pin takes 25 fF, as much as 25 flops, and hung on a leaf net
+# it was clocked up to 166 ps after the registers' mean. Each SRAM gets a
+# buffer beside its pins, driven from the ungated tree net that brings it
+# nearest to the mean at slow. The buffer and its pins' wire are counted as
+# 55 ps, and each um of wire to that net as 0.3 ps. At 25 ps the SRAMs came
+# out 17 to 52 ps late.
+proc ungated_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set srams {}
+set slices {}
+foreach item $::top_detached {
+  lassign $item clock inst mterm
+  if {[[$inst getMaster] getName] eq "hla_slice"} {
+    lappend slices $item
+  } else {
+    dict lappend srams [list $clock $inst] $mterm
+  }
+}
+
+set sram_cell $::env(TOP_SLICE_FEED_CELL)
+set sram_delay 55.0
+set means {}
+dict for {key mterms} $srams {
+  lassign $key clock inst
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set mean  [dict get $means $clock]
+  set first [$inst findITerm [lindex $mterms 0]]
+  lassign [centre_of $first] x y
+  set best ""
+  foreach net [ungated_nets [root_net $clock]] {
+    set driver [$net getFirstOutput]
+    lassign [centre_of [$driver getInst]] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units)}]
+    set pin     "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set score   [expr {abs([pin_latency $pin $clock slow] + $sram_delay - $mean) + 0.3 * $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  foreach mterm $mterms {
+    [$inst findITerm $mterm] connect $best
+  }
+  estimate_parasitics -placement
+  set pins [lmap mterm $mterms {get_pins "[$inst getName]/$mterm"}]
+  insert_buffer -net [$best getName] -load_pins $pins -buffer_cell $sram_cell \
+    -location [beside_pin $first] -buffer_name sram_clock -net_name sram_clock
+  puts [format "SRAM clock %s on %s, %.1f ps from the mean as estimated" [$inst getName] [$best getName] $best_score]
+}
+estimate_parasitics -placement
+
+# ==============================================================================
+# Slice taps
+# ==============================================================================
+
+# A slice's port registers are clocked its own insertion delay after its
+# clock pin (TOP_SLICE_INSERTION_*, from its timing views), so each slice
+# pin is fed from the root, ahead of the register tree. A buffer stands in
+# the channel beside each slice's pin, and a slice beyond another one is
+# fed through the buffer beside that slice's pin as a repeater.
+set feed_cell  $::env(TOP_SLICE_FEED_CELL)
+set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
+
+set clock   [lindex $slices 0 0]
+set root    [root_net $clock]
+lassign [centre_of [driver_inst $root]] root_x root_y
+set tree_loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+
+# The balance's cuts and these connections edit the database outside the
+# resizer, so parasitics are estimated again before insert_buffer, which
+# otherwise stops with EST-0104.
+set places {}
+foreach item $slices {
+  set iterm [[lindex $item 1] findITerm [lindex $item 2]]
+  $iterm connect $root
+  dict set places [[lindex $item 1] getName] [beside_pin $iterm]
+}
+estimate_parasitics -placement
+
+set feeds {}
+foreach item $slices {
+  lassign $item clock inst mterm
+  set name   [$inst getName]
+  set iterm  [$inst findITerm $mterm]
+  set buffer [buffer_before $iterm $feed_cell [dict get $places $name] ${name}_clock]
+  dict set feeds $name [list $iterm $buffer]
+
+  # repeaters beside the pins of slices on the way, nearest first
+  set x [lindex [dict get $places $name] 0]
+  set way {}
+  dict for {other place} $places {
+    set other_x [lindex $place 0]
+    if {$other ne $name && ($other_x - double($root_x) / $units) * ($x - $other_x) > 0} {
+      lappend way [list [expr {abs($x - $other_x)}] $place]
+    }
+  }
+  set load [$buffer findITerm A]
+  set count 0
+  foreach entry [lsort -real -index 0 $way] {
+    set load [[buffer_before $load $feed_cell [lindex $entry 1] ${name}_clock_repeater[incr count]] findITerm A]
+  }
+}
+estimate_parasitics -placement
+
+# Skew of each slice's port registers, the mean of the slow and the fast
+# corner's, so that the feed's wire, which scales less than the cells
+# between the corners, is split between them.
+proc slice_skews {feeds clock {means {}}} {
+  set skews {}
+  foreach corner {slow fast} {
+    if {![dict exists $means $corner]} {
+      dict set means $corner [mean_clock_arrival $clock $corner]
+    }
+    dict for {name feed} $feeds {
+      set iterm [lindex $feed 0]
+      set pin   "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set skew  [expr {[pin_latency $pin $clock $corner] + $::env(TOP_SLICE_INSERTION_[string toupper $corner]) \
+                       - [dict get $means $corner]}]
+      dict set skews $name [expr {([dict exists $skews $name] ? [dict get $skews $name] : 0.0) + $skew / 2}]
+    }
+  }
+  return $skews
+}
+
+# The register tree is delayed at its root until the latest slice's port
+# registers are no later than the top's registers' mean, and each earlier
+# slice then gets delay buffers before its own feed buffer, each while its
+# skew is over half a buffer's delay, which is measured as they go in.
+set step 15.0
+set delays 0
+set latest [tcl::mathfunc::max {*}[dict values [slice_skews $feeds $clock]]]
+while {$latest > $step / 2 && $delays < 60} {
+  lassign [centre_of [driver_inst $root]] x y
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  set pins [lmap iterm $tree_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -net [$root getName] -load_pins $pins -buffer_cell $delay_cell -location $location \
+    -buffer_name ${clock}_register_delay -net_name ${clock}_register_delay
+  set tree_loads [list [[driver_inst [[lindex $tree_loads 0] getNet]] findITerm A]]
+  incr delays
+  estimate_parasitics -placement
+  set after [tcl::mathfunc::max {*}[dict values [slice_skews $feeds $clock]]]
+  set step [expr {max(5.0, $latest - $after)}]
+  set latest $after
+}
+puts [format "Register tree of %s delayed by %d buffers, %.1f ps each" $clock $delays $step]
+
+set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
+dict for {name feed} $feeds {
+  lassign $feed iterm buffer
+  set pads 0
+  while {[set skew [dict get [slice_skews $feeds $clock $means] $name]] < -$step / 2 && $pads < 40} {
+    buffer_before [$buffer findITerm A] $delay_cell [dict get $places $name] ${name}_clock_delay
+    set buffer [driver_inst [[$buffer findITerm A] getNet]]
+    incr pads
+    estimate_parasitics -placement
+  }
+  puts [format "Slice %s: %d delay buffers, skew %.1f ps between the corners" $name $pads $skew]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ==============================================================================
+# Related clocks
+# ==============================================================================
+
+# reg_clk is timed with core_clk, whose registers sit about 400 ps deeper in
+# their tree, and the first repair after the tree met -399 ps on the CSR
+# read data. The root of each related tree is delayed until its registers'
+# mean, taken between the corners, meets core_clk's. The step of one buffer
+# is measured, the rest go in at once, and the count is then corrected.
+proc mean_gap {clock reference} {
+  set gap 0.0
+  foreach corner {slow fast} {
+    set gap [expr {$gap + ([mean_clock_arrival $reference $corner] - [mean_clock_arrival $clock $corner]) / 2}]
+  }
+  return $gap
+}
+
+proc delay_root {clock count cell} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set root  [root_net $clock]
+  for {set i 0} {$i < $count} {incr i} {
+    set pins {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [centre_of [driver_inst $root]] x y
+    insert_buffer -net [$root getName] -load_pins $pins -buffer_cell $cell \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
+  }
+  estimate_parasitics -placement
+}
+
+foreach related $::env(TOP_RELATED_CLOCKS) {
+  set gap [mean_gap $related $clock]
+  set count 0
+  if {$gap > $step / 2} {
+    delay_root $related 1 $delay_cell
+    set after [mean_gap $related $clock]
+    set related_step [expr {max(5.0, $gap - $after)}]
+    set gap $after
+    set count [expr {1 + max(0, round($gap / $related_step))}]
+    delay_root $related [expr {$count - 1}] $delay_cell
+    set gap [mean_gap $related $clock]
+    while {$gap > $related_step / 2 && $count < 80} {
+      delay_root $related 1 $delay_cell
+      incr count
+      set gap [mean_gap $related $clock]
+    }
+  }
+  puts [format "Clock %s delayed at its root by %d buffers, %.1f ps from %s between the corners" \
+    $related $count $gap $clock]
+}
+
+# ==============================================================================
+# Scan and repair
+# ==============================================================================
+
+set ::env(SCAN_ARRIVAL_BAND) 20
+source flow/common/scan_stitch.tcl
+unset ::env(SCAN_ARRIVAL_BAND)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/common/supplies.tcl
+
+write_clock_report $::env(REPORTS_DIR)/4_clock_skew.txt
