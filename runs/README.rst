@@ -14,32 +14,32 @@ global route; they rest on the SRAMs' typical-only Liberty and are
 estimates. Hold is at the FF corner. Each run has a record beside this
 table.
 
-=====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
-Run    Level   Stage reached            WNS (ps)  TNS (ps)    Hold      Overflow    DRC    Area (um2)
-=====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
-S01    slice   synthesis, HOPS 4 and 3  n/a       n/a         n/a       n/a         n/a    8,621
-S02    slice   detailed placement       -58.1     -58.1       not read  n/a         n/a    8,773
-S03    slice   detailed placement       -235.7    -333.7      not read  n/a         n/a    8,770
-S04    slice   detailed placement       0.0       0.0         not read  n/a         n/a    8,753
-S05    slice   global route             see S05   see S05     not read  0           n/a    8,753
-T01    top     detailed placement       -242.8    -288,934    not read  n/a         n/a    see T01
-T02    top     detailed placement       -16.2     -186.1      -5.6      n/a         n/a    see T02
-T03    top     global route (trial)     -118.7    -104,480    -5.3      139,793     n/a    see T02
-T04    top     detailed placement       -52.9     -1,757.2    -92.0     n/a         n/a    12,761
-T05    top     global route (trial)     -538.3    -90,914     -91.7     29,127      n/a    12,761
-T06    top     detailed placement       -351.2    -3,994.7    -94.1     12,096 (a)  n/a    12,849
-T07    top     global route (trial)     0.1 (b)   0.0 (b)     -93.4     4,929       n/a    12,772
-T08    top     global route (trial)     -82.1 (e) -108.1 (e)  -87.4     4,272       n/a    13,602
-T09    top     detailed placement       -58.1     -256.8      -87.4     n/a         n/a    13,609
-T10    top     global route (trial)     -4.1 (f)  -15.7 (f)   -88.8     5,773       n/a    13,696
-T11    top     global route (trial)     -1.6 (h)  -1.6 (h)    -89.6     5,121       n/a    13,605
-S06    slice   global route             -1.8 (c)  see S06     see S06   0           n/a    8,907
-S07    slice   global route (stopped)   +40.3 (d) 0.0 (d)     see S07   not ended   n/a    9,050
-S08    slice   global route (trial)     see S08   see S08     not read  0           n/a    n/a
-S09    slice   global route             -19.2 (g) see S09     -230.3    0           n/a    9,306
-S10    slice   global route             +1.9 (i)  see S10     -6.3      0           n/a    9,265
-T12    top     clock tree               -143.1 (j) see T12     -168.5    not ended   n/a    see T12
-=====  ======  =======================  ========  ==========  ========  ==========  =====  ==========
+=====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
+Run    Level   Stage reached            WNS (ps)     TNS (ps)    Hold      Overflow    DRC    Area (um2)
+=====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
+S01    slice   synthesis, HOPS 4 and 3  n/a          n/a         n/a       n/a         n/a    8,621
+S02    slice   detailed placement       -58.1        -58.1       not read  n/a         n/a    8,773
+S03    slice   detailed placement       -235.7       -333.7      not read  n/a         n/a    8,770
+S04    slice   detailed placement       0.0          0.0         not read  n/a         n/a    8,753
+S05    slice   global route             see S05      see S05     not read  0           n/a    8,753
+T01    top     detailed placement       -242.8       -288,934    not read  n/a         n/a    see T01
+T02    top     detailed placement       -16.2        -186.1      -5.6      n/a         n/a    see T02
+T03    top     global route (trial)     -118.7       -104,480    -5.3      139,793     n/a    see T02
+T04    top     detailed placement       -52.9        -1,757.2    -92.0     n/a         n/a    12,761
+T05    top     global route (trial)     -538.3       -90,914     -91.7     29,127      n/a    12,761
+T06    top     detailed placement       -351.2       -3,994.7    -94.1     12,096 (a)  n/a    12,849
+T07    top     global route (trial)     0.1 (b)      0.0 (b)     -93.4     4,929       n/a    12,772
+T08    top     global route (trial)     -82.1 (e)    -108.1 (e)  -87.4     4,272       n/a    13,602
+T09    top     detailed placement       -58.1        -256.8      -87.4     n/a         n/a    13,609
+T10    top     global route (trial)     -4.1 (f)     -15.7 (f)   -88.8     5,773       n/a    13,696
+T11    top     global route (trial)     -1.6 (h)     -1.6 (h)    -89.6     5,121       n/a    13,605
+S06    slice   global route             -1.8 (c)     see S06     see S06   0           n/a    8,907
+S07    slice   global route (stopped)   +40.3 (d)    0.0 (d)     see S07   not ended   n/a    9,050
+S08    slice   global route (trial)     see S08      see S08     not read  0           n/a    n/a
+S09    slice   global route             -19.2 (g)    see S09     -230.3    0           n/a    9,306
+S10    slice   global route             +1.9 (i)     see S10     -6.3      0           n/a    9,265
+T12    top     clock tree               -143.1       see T12     -168.5    not ended   n/a    see T12
+=====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
 slice's own SRAMs included; from T04 on the top's figure leaves out taps).
@@ -47,18 +47,25 @@ No run has reached detailed routing, so no DRC count exists yet. From T05
 on the top's overflow is CUGR's, summed over its gcell grid.
 
 (a) From a routing session without pin access, not the flow's trial.
+
 (b) At placement; the trial route reads -299.0 ps (TNS -17,444 ps).
+
 (c) The flow's own report after global route; on the route's parasitics
 the port registers sat 36 to 185 ps after the mean arrival (S06).
+
 (d) At placement, with scan; the global route was stopped after 143
 rounds with 726 congested gcells in one strip (S07).
+
 (e) At placement, with scan, on the shift paths from scan_in[0] and
 scan_in[1], which the flow timed at 943 ps; function paths reach -0.9 ps.
 The trial route reads -241.4 ps (TNS -44,653 ps).
+
 (f) At placement; the trial route reads -432.1 ps (TNS -73,359 ps) on
 configuration paths from the CSR block to the middle block.
+
 (g) After the setup repair on the global route; placement read +72.5 ps.
 Hold is not repaired on the global route (S09).
+
 (h) At placement; the trial route reads -307.7 ps (TNS -8,292 ps) on a
 counter's clock-gate enable.
 
@@ -66,6 +73,6 @@ counter's clock-gate enable.
 tree's buffers moved beside their loads; the area is from before the
 hold repair there (593 endpoints, +0.6%).
 
-(j) After the tree's own repair, on placement parasitics and the
+(j) T12: after the tree's own repair, on placement parasitics and the
 development slice views. The FastRoute global route was stopped in round
 16 with 14,055 overflow at round 10 (T12).
