@@ -77,3 +77,34 @@ into the flow table, and about 600 in the first row region (x = 30 to
 50 um, y = 90 to 110 um). The global route of S10 reads, in that strip,
 M2 at 54 to 94% and M3 at 77 to 90% of capacity, and the cells of the two
 row regions fill 74 to 81% of their area against 55% over the slice.
+
+The detailed route of S10 ran on 9 threads. Its violations after each
+round fell quickly to the fourth round and then by about 5% a round::
+
+  round        0       1      2      3      4      5      6      7      8
+  violations   15,570  4,937  4,496  2,577  2,059  1,876  1,743  1,675  1,590
+
+  after round 8   M2   V2   M3   V3   M4   V4   M5   V5   M6
+  CutSpcTbl        0    0    0   90    0   53    0    2    0
+  EOL             13    0   42    0   40    0   19    0    1
+  Metal Spacing   23    0  118    0   43    0   23    0    1
+  Short           85   14  177    4  162    3   52    7   10
+  eolKeepOut      72    0  133    0  247    0   84    0   24
+
+The marker report of round 5 (1,876 violations) has 1,322 of them in the
+strip y = 80 to 90 um from x = 90 to 130 um, most within 2 um of the
+corner of the band and the last bank (x = 97, y = 87 um), and 435 along
+the east edge of the first row region (x = 41 um). On the placement, the
+cells in 2-um bins beside the band's east edge fill 90 to 135% of the bin
+(cells are counted in the bin of their centre), and those beside the
+region's edge 80 to 117%. The global placer pulls each region's cells
+against the wall that faces their other ends, and the repair and hold
+buffers that follow land there too.
+
+At that pace the route would not have ended within the session, so it
+was stopped in round 9 and started again with the rounds capped at ten
+and without the antenna rounds after it (each would repeat the route
+on a dirty layout). A trial that held half of a 5.4-um strip beside each
+of the two walls with fixed decap cells did not help: at placement the
+cells piled against the strip's far side instead (up to 146% in the
+2-um bins at x = 104 um), and the trial was stopped before its tree.

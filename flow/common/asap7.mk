@@ -68,8 +68,13 @@ export CTS_CLUSTER_DIAMETER     = 20
 # Detailed route
 # ==============================================================================
 
-# Antenna diodes are added after routing, in a few rounds at most.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The slice's route fell from 15,570 to 1,590 violations in nine rounds and
+# then by about 5% a round, all of them where cells pile against the band
+# over the last bank (S10). The router stops after ten rounds and keeps
+# what is left, and the antenna rounds after it, each a further route of
+# the same length, are left out, so that a dirty route still ends.
+export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ==============================================================================
 # Finishing

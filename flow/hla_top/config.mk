@@ -165,12 +165,13 @@ export TOP_M6_ADJUSTMENT        = 0.20
 export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/layers.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/grt_pre.tcl
 
-# The route stops after 30 rounds and keeps its overflow, so that the stage
-# always ends with a congestion report. Repair and the clock balance run in
+# FastRoute halves M6 over the slices, whose abstract obstructs M5, and
+# overflowed by 14,055 in that corridor (T12), so the route is CUGR's, as
+# in the trial. It keeps its overflow, so that the stage always ends with
+# a congestion report. Repair and the clock balance run in
 # POST_GLOBAL_ROUTE_TCL, and only on a route without overflow, since the
 # incremental routes behind them stop on any congestion (GRT-0232).
-export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 10 \
-                                  -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS        = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR  = 1
 export GRT_REPAIR_ARGS          = -setup
 export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
