@@ -109,3 +109,18 @@ export PRE_GLOBAL_ROUTE_TCL     = flow/hla_slice/grt_layers.tcl
 # once the tree's leaf buffers sit beside their loads (S10).
 export SKIP_INCREMENTAL_REPAIR  = 1
 export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+# Timing is repaired once more on the extracted routed layout, and only the
+# nets of changed cells are routed again (flow/common/eco_hold.tcl).
+export PRE_FINAL_REPORT_TCL     = flow/common/eco_hold.tcl
+export ECO_HOLD_MARGIN          = $(HOLD_SLACK_MARGIN)
+export ECO_FILL_CELLS           = $(FILL_CELLS)
+
+# The routed slice keeps violations that further rounds barely reduce, so
+# the new nets get a few rounds only.
+export ECO_ROUTE_ITERATIONS     = 3
+export ECO_LAYERS_TCL           = flow/hla_slice/grt_layers.tcl
