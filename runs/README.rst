@@ -39,6 +39,7 @@ S08    slice   global route (trial)     see S08      see S08     not read  0    
 S09    slice   global route             -19.2 (g)    see S09     -230.3    0           n/a    9,306
 S10    slice   global route             +1.9 (i)     see S10     -6.3      0           n/a    9,265
 T12    top     clock tree               -143.1       see T12     -168.5    not ended   n/a    see T12
+T13    top     global route (CUGR)      not read     not read    not read  25,635 (k)  n/a    see T12
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -76,3 +77,6 @@ hold repair there (593 endpoints, +0.6%).
 (j) T12: after the tree's own repair, on placement parasitics and the
 development slice views. The FastRoute global route was stopped in round
 16 with 14,055 overflow at round 10 (T12).
+
+(k) T13: CUGR's total wire overflow with the tree; the stage stopped in
+the parasitic estimate after the route (RSZ-0074), so no timing was read.
