@@ -11,11 +11,12 @@ hashes to one slice.
 
 ![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans with scan chains, and the slice is routed
-globally with its clock tree. Its detailed route, the top's clock tree and
-routing, GDS and the `signoff` run of every check are the next work
-(section "Status").
+The design is **not signed off**. Both levels are synthesized and placed
+on their designed floorplans with scan chains. The slice has its clock
+tree and global route. Its first detailed route was stopped in round 9
+with 1,590 violations, and the route now ends after ten rounds (`S10`). The top has its clock tree, and its global route
+overflows (`T13`). GDS and the `signoff` run of every check are the next
+work (section "Status").
 
 ## Targets and results
 
@@ -34,8 +35,9 @@ typical-only Liberty and are estimates.
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan (`S09`); after global route with the tree buffers beside their loads and setup and hold repair: setup +1.9 ps, hold -6.3 ps | `S10` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views | `T11` |
+| Top after clock tree | 30 ps slice skew | slices 0 to 2 within 30 ps at SS and FF, slice 3 -46.6 ps at SS; setup -143.1 ps, hold -168.5 ps after repair | `T12` |
 | Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
-| Top trial global route | no overflow | 5,121 overflow with scan (CUGR), setup -307.7 ps on its wires without repair | `T11` |
+| Top global route | no overflow | trial without tree 5,121 (CUGR, `T11`); with the tree 25,635 (CUGR), setup and hold not read | `T13` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
 | Die | about 5:1, 53% | 717.93 x 129.60 um, 5.54:1, 52.4% | `T11` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55% after global route with scan | `S09` |
@@ -45,6 +47,10 @@ typical-only Liberty and are estimates.
 | Hold, IR drop, DRC, LVS | see the specification | not yet measured | |
 
 ## Status
+
+RTL freeze is declared at commit `01bb4ce`: the RTL and bench of that
+commit are the ones laid out, and a later RTL change needs a reason from
+a report, a review or a failing test.
 
 Closed:
 - specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
@@ -71,13 +77,19 @@ Open (each with its figure in `signoff/pending`):
   their loads (S09 had read -230.3 ps of hold from leaf clock nets routed
   round the SRAM row). Its detailed route still leaves violations in two
   places, where cells pile against the band kept free over the last bank
-  and against the east edge of the first row region (`S10`);
-- the top's clock tree (slice clock pins from an early tap), routing and
-  GDS; its trial route still overflows by 5,121 and reads -307.7 ps on its
-  wires (`T11`), with configuration paths from the CSR block in the west
-  strip to the middle block among the worst (`T10`); it was placed against
-  views of an earlier slice build, which have no timing on the slice's
-  scan ports;
+  and against the east edge of the first row region: 1,590 in round 8,
+  falling by about 5% a round, so the route is capped at ten rounds
+  (`S10`);
+- the top's routing, GDS and `signoff` run. Its clock tree is built
+  (`T12`): each slice is fed from the root through delay matched to the
+  slice's insertion delay (404 ps at SS, 242 ps at FF), and three slices
+  meet the 30 ps skew budget at both corners while slice 3 misses it at SS
+  by 16.6 ps; after the tree's repair setup reads -143.1 ps and hold
+  -168.5 ps. Its global route with the tree overflows by 25,635 on CUGR
+  (`T13`, 5,121 in the trial without a tree, `T11`), and FastRoute cannot
+  pass the corridor because it halves M6 over the slices' M5 obstruction
+  (`T12`). The top was placed against views of an earlier slice build,
+  which have no timing on the slice's scan ports;
 - the scan shift simulation (`make scan-shift`) passes through the slice's
   eight chains on its global-route netlist (`S09`) and the top's 16 on a
   placed netlist, but not yet on final netlists;
