@@ -107,14 +107,20 @@ by its record under ``runs/``.
        only the old row and controls leave it.
      - slice global route (run S05): no overflow; with scan (run S09):
        no overflow after 17 rounds, the pin channels' M3 at 59 to 67%
-       and 283 to 389 nets leaving each channel northwards
+       and 283 to 389 nets leaving each channel northwards; with the
+       tree's buffers beside their loads (run S10): no overflow after 15
+       rounds, M3 at 56 to 66%, 278 to 404 nets northwards; the channels
+       hold no cluster of the detailed route's violations (run S10)
    * - DR-10
      - The stock tree clocks a slice's flops 85 ps after the top's, which
        breaks hold on near inputs and setup on far outputs.
      - medium
      - A 30 ps skew budget, slice clock pins fed from an early tap, minimum
        input delays in the slice SDC, views without ``set_driving_cell``.
-     - flat timing across the levels: not yet run
+     - the top's tree (run T12), on placement parasitics and development
+       slice views: slices 0 to 2 within 30 ps at SS and FF, slice 3
+       -46.6 ps at SS (fails); flat timing across the levels: not yet run,
+       no routed top
    * - DR-11
      - At the stock layer adjustment the M6 corridor over a slice has fewer
        tracks than the 700 nets that cross it.
@@ -123,7 +129,8 @@ by its record under ``runs/``.
        the corridor open on M6.
      - top trial global route (run T11, with CUGR): corridor use 30.1%,
        59.9%, 29.9% and 0% over slices 0 to 3; 5,121 overflows remain;
-       open
+       with the tree (run T13) CUGR overflows by 25,635, and FastRoute
+       halves M6 above the slice's M5 obstruction (run T12); open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.
