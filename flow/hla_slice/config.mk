@@ -120,7 +120,8 @@ export PRE_FINAL_REPORT_TCL     = flow/common/eco_hold.tcl
 export ECO_HOLD_MARGIN          = $(HOLD_SLACK_MARGIN)
 export ECO_FILL_CELLS           = $(FILL_CELLS)
 
-# The routed slice keeps violations that further rounds barely reduce, so
-# the new nets get a few rounds only.
-export ECO_ROUTE_ITERATIONS     = 3
+# The routed slice keeps violations that further rounds barely reduce, and
+# each round of the router covers the whole slice again, so the new nets
+# get one round.
+export ECO_ROUTE_ITERATIONS     = 1
 export ECO_LAYERS_TCL           = flow/hla_slice/grt_layers.tcl
