@@ -127,9 +127,9 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `469877e` with an empty `HOME` it passed in 20 minutes on
-this 15-core machine (beside a detailed route), with the scan checks and their planted faults on the
-placed slice. `build/` may be a link to a cache
+clone of commit `d4a3fb0` with an empty `HOME` it passed in 63
+minutes on this 15-core machine, beside a detailed route on 14 threads,
+with the scan checks and their planted faults on the placed slice. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
