@@ -108,3 +108,21 @@ on a dirty layout). A trial that held half of a 5.4-um strip beside each
 of the two walls with fixed decap cells did not help: at placement the
 cells piled against the strip's far side instead (up to 146% in the
 2-um bins at x = 104 um), and the trial was stopped before its tree.
+
+The capped route (14 threads) repeated the first run's counts exactly,
+round for round, and read 1,556 violations after round 9. The router's
+round count is one more than the cap (rounds 0 to 10), so it started an
+eleventh round, which had not ended when this record was written::
+
+  round        0       1      2      3      4      5      6      7      8      9
+  violations   15,570  4,937  4,496  2,577  2,059  1,876  1,743  1,675  1,590  1,556
+
+  after round 9   M2   V2   M3   V3   M4   V4   M5   V5   M6
+  CutSpcTbl        0    0    0   85    0   54    0    2    0
+  EOL             13    0   43    0   42    0   18    0    1
+  Metal Spacing   27    0  124    0   42    0   22    0    1
+  Short           85   14  161    5  153    2   51    7   10
+  eolKeepOut      72    0  133    0  239    0   81    0   24
+
+Rounds 0 to 2 took 56 minutes beside the landing checks, and rounds 3 to
+9 took 10 to 21 minutes each.
