@@ -125,4 +125,4 @@ eleventh round, which had not ended when this record was written::
   eolKeepOut      72    0  133    0  239    0   81    0   24
 
 Rounds 0 to 2 took 56 minutes beside the landing checks, and rounds 3 to
-9 took 10 to 21 minutes each.
+9 took 13 to 21 minutes each.
