@@ -111,8 +111,10 @@ cells piled against the strip's far side instead (up to 146% in the
 
 The capped route (14 threads) repeated the first run's counts exactly,
 round for round, and read 1,556 violations after round 9. The router's
-round count is one more than the cap (rounds 0 to 10), so it started an
-eleventh round, which had not ended when this record was written::
+round count is one more than the cap (rounds 0 to 10), and the stage
+ended after round 10 with 1,356 violations in 223.5 minutes, writing
+5_route.odb. The final stage, GDS and views had not run when this record
+was written::
 
   round        0       1      2      3      4      5      6      7      8      9
   violations   15,570  4,937  4,496  2,577  2,059  1,876  1,743  1,675  1,590  1,556

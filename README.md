@@ -14,7 +14,7 @@ hashes to one slice.
 The design is **not signed off**. Both levels are synthesized and placed
 on their designed floorplans with scan chains. The slice has its clock
 tree and global route. Its detailed route is capped at rounds 0 to 10
-and read 1,556 violations after round 9 (`S10`), with no GDS yet. The top has its clock tree, and its global route
+and ended with 1,356 violations after round 10 (`S10`), with no GDS yet. The top has its clock tree, and its global route
 overflows (`T13`). GDS and the `signoff` run of every check are the next
 work (section "Status").
 
@@ -79,7 +79,7 @@ Open (each with its figure in `signoff/pending`):
   places, where cells pile against the band kept free over the last bank
   and against the east edge of the first row region: 1,590 in round 8,
   falling by about 5% a round, so the route is capped at rounds 0 to 10
-  (1,556 after round 9, `S10`);
+  (1,356 after round 10, `S10`);
 - the top's routing, GDS and `signoff` run. Its clock tree is built
   (`T12`): each slice is fed from the root through delay matched to the
   slice's insertion delay (404 ps at SS, 242 ps at FF), and three slices
