@@ -169,8 +169,9 @@ Slice ports
 The ports of ``hla_slice`` are listed below. Every input but ``scan_en``
 and ``test_mode`` is captured by a register at the slice edge, with no
 logic between pin and register, and every output comes from a register.
-``scan_en`` and ``test_mode`` reach the flops and gates through buffer
-trees.
+``scan_en`` reaches the flops and gates through a buffer tree.
+``test_mode`` has no load inside the slice, because the slice's reset
+arrives from the top's synchronizer, which applies the test bypass.
 
 =====================  ====  =====  ====================================================
 Port                   Dir   Width  Description

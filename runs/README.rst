@@ -40,11 +40,13 @@ S09    slice   global route             -19.2 (g)    see S09     -230.3    0    
 S10    slice   global route             +1.9 (i)     see S10     -6.3      0           n/a    9,265
 T12    top     clock tree               -143.1       see T12     -168.5    not ended   n/a    see T12
 T13    top     global route (CUGR)      not read     not read    not read  25,635 (k)  n/a    see T12
+S11    slice   final, sign-off          -35.4 (l)    -96.4       -8.5      n/a         1,278  9,278
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
 slice's own SRAMs included; from T04 on the top's figure leaves out taps).
-No run has reached detailed routing, so no DRC count exists yet. From T05
+S11 is the first run with a detailed route, and its DRC column is the
+router's violation count. From T05
 on the top's overflow is CUGR's, summed over its gcell grid.
 
 (a) From a routing session without pin access, not the flow's trial.
@@ -80,3 +82,7 @@ development slice views. The FastRoute global route was stopped in round
 
 (k) T13: CUGR's total wire overflow with the tree; the stage stopped in
 the parasitic estimate after the route (RSZ-0074), so no timing was read.
+
+(l) S11: sign-off's own extraction and timing of the routed slice, in
+every mode and corner; DRC is the router's count. The whole sign-off run
+failed (S11).

@@ -29,6 +29,30 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ==============================================================================
+# Views
+# ==============================================================================
+
+# The top reads the slice through these views (make slice-abstract).
+[[rebuilt]]
+committed = "views/hla_slice/hla_slice.lef"
+built     = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice.lef"
+
+[[rebuilt]]
+committed = "views/hla_slice/hla_slice_*.lib"
+built     = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_*.lib"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+# The slice's reset arrives registered from the top's synchronizer, which
+# applies the test bypass, so test_mode has no load inside the slice.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the reset bypass of test mode is applied at the top; the slice keeps the port for the common test interface"
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 

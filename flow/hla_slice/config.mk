@@ -114,14 +114,8 @@ export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl
 # Finishing
 # ==============================================================================
 
-# Timing is repaired once more on the extracted routed layout, and only the
-# nets of changed cells are routed again (flow/common/eco_hold.tcl).
-export PRE_FINAL_REPORT_TCL     = flow/common/eco_hold.tcl
-export ECO_HOLD_MARGIN          = $(HOLD_SLACK_MARGIN)
-export ECO_FILL_CELLS           = $(FILL_CELLS)
-
-# The routed slice keeps violations that further rounds barely reduce, and
-# each round of the router covers the whole slice again, so the new nets
-# get one round.
-export ECO_ROUTE_ITERATIONS     = 1
-export ECO_LAYERS_TCL           = flow/hla_slice/grt_layers.tcl
+# The final stage takes the routed slice as it is. A timing repair on the
+# extracted routed layout with an incremental route of the changed nets was
+# tried (runs/S11_slice_final.rst): the detailed router took guides for
+# every net and reported 390,621 violations 30% into its first round, so the
+# repair is not part of the stage.

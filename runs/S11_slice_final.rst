@@ -1,0 +1,109 @@
+======================================
+S11: Slice final stage and sign-off
+======================================
+
+S11 took the routed slice of S10 (detailed route capped at rounds 0 to 10,
+1,356 violations) through the final stage, the abstract and the timing
+views, and ran ``signoff run signoff/hla_slice.toml`` on it in every mode
+and corner. The stages are ``make slice-final`` and ``make
+slice-abstract``; the sign-off run used 8 threads.
+
+Repair on the routed database
+=============================
+
+The final stage was first run with a timing repair on the extracted routed
+layout ahead of the final report. The repair itself worked: setup went
+from -35.4 ps to +0.4 ps (8 cells resized, 7 of them to another threshold
+voltage) and hold from -16.3 ps to -12.1 ps (209 buffers, one scan input
+left). The incremental route of the changed nets did not::
+
+  Try 1  nets of changed cells and of every cell within 2 um    10,362 nets
+         round 0: 205,030 violations at 80% of the slice
+  Try 2  nets of changed cells only                                438 nets
+         round 0: 390,621 violations at 30% of the slice
+
+In both tries the global router wrote guides for every net (216,758, as
+many as the full route's 213,603), and the detailed router routed every
+net again over the wires that the database kept, so each net shorted to
+its own old route. Both tries were stopped. The final stage now takes the
+routed slice as it is, and the timing misses below stand.
+
+Final stage and views
+=====================
+
+The final stage took 4.0 minutes and the abstract stage 1.3 minutes. The
+views were written one corner a session from the extracted slice, from an
+SDC without a driving cell, and are committed under ``views/``. The port
+registers' clock latency on the routed slice gives the top its insertion
+figures, which replace those read from the development views:
+
+==========  =================  ===================  ==================
+Corner      Port registers     Median latency (ps)  Range (ps)
+==========  =================  ===================  ==================
+SS          1,266              363.6                336.2 to 416.8
+FF          1,266              200.6                177.2 to 232.5
+==========  =================  ===================  ==================
+
+Sign-off
+========
+
+The whole run ended ``SIGNOFF FAIL`` with 8 checks passed. The following
+table gives the main figures of the run:
+
+=============================  ======================  ====================
+Figure                         Result                  Bar
+=============================  ======================  ====================
+Setup slack, func SS           -35.4 ps, 6 endpoints   at least 0
+Hold slack, func FF            -8.5 ps, 52 endpoints   at least 0
+Setup slack, shift SS          +3,015.7 ps             at least 0
+Clock slew                     46.9 ps                 at most 60 ps
+Port skew                      44.4 ps                 5% of the period
+Clock latency, SS              380.3 ps                none
+IR drop                        3.45 mV (0.49%)         see limits
+Utilization                    55.4%                   see limits
+Router violations              1,278                   0
+Shorts (lvs)                   83                      0
+Deck violations (drc)          37                      0
+Slew over 320 ps, SS           503 pins, worst 520 ps  0
+Mutants                        24 of 30 (80%)          85%
+=============================  ======================  ====================
+
+Checks that passed or passed where the earlier list held them open:
+``design``, ``bench``, ``coverage``, ``exceptions``, ``constrained``,
+``sdc``, ``size``, ``lock``, and ``gatesim``, ``equiv``, ``rtl``,
+``crossings``, ``placement``, ``macros``, ``grid``, ``antenna``,
+``power``, ``ir``, ``corners``, ``parasitics`` and ``clocks``, whose rows
+the run reported as having nothing left to fail. ``structure`` failed only
+on ``test_mode``, which has no load in the slice; it is now listed under
+``[[allow]]`` with its reason, and ``rebuilt`` failed because no view was
+listed, which the committed views now are. Neither change has been run
+yet.
+
+The worst setup path runs from ``u_return_buffer.head_index[0]`` to
+``u_return_buffer.rsp_ret_data[167]``. The worst hold miss is the port
+``req_data[60]`` into ``u_request.edge_data[60]``. The slew misses, the
+shorts and the deck markers lie where cells pile against the band over the
+last bank and against the east edge of the first row region, as in S10::
+
+  fail rules/Cut_Short/V5: 7 ... net2030 and net2590 at 96.684 86.288 um
+  fail rule/M4.S.1: 8 of 'Min. vertical spacing between M4 : 24nm'
+       at (99.66, 88.54) in hla_slice ...
+  fail slew/func/SS: 503 pins over; worst g_bank[3].u_bank/_1210_/D
+       0.5201 ns (at most 0.32)
+
+Failed or unchecked
+===================
+
+- The slice is not signed off. Routing, DRC, LVS shorts, slew and the
+  timing misses all come from the capped route in the two piles, which
+  needs a floorplan change and a new route (about 3.7 hours on 14
+  threads).
+- Six mutants survive in the whole run (24 of 30), which the earlier
+  runs of the top's configuration did not show.
+- No repair on the routed database: the incremental detailed route
+  reroutes every net. Whether removing the guides of untouched nets would
+  keep the router to the changed ones was not tried.
+- The committed views and the ``[[allow]]`` entry were added after the
+  run.
+
+.. image:: slice_routed.png
