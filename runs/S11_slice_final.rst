@@ -23,10 +23,14 @@ left). The incremental route of the changed nets did not::
          round 0: 390,621 violations at 30% of the slice
 
 In both tries the global router wrote guides for every net (216,758, as
-many as the full route's 213,603), and the detailed router routed every
-net again over the wires that the database kept, so each net shorted to
-its own old route. Both tries were stopped. The final stage now takes the
-routed slice as it is, and the timing misses below stand.
+many as the full route's 213,603). A third try in a scratch session
+removed the guides of every untouched net (212,194), so that the router
+read 4,564 guides and assigned tracks to about 3,700 wires only, yet it
+still reported 387,155 violations 30% into round 0, against 1,356 left by
+the route. The violations therefore come from the wires that the database
+kept, as the router reads them back, and not from nets routed twice; the
+cause was not found. All three tries were stopped. The final stage now
+takes the routed slice as it is, and the timing misses below stand.
 
 Final stage and views
 =====================
@@ -91,6 +95,12 @@ last bank and against the east edge of the first row region, as in S10::
   fail slew/func/SS: 503 pins over; worst g_bank[3].u_bank/_1210_/D
        0.5201 ns (at most 0.32)
 
+The project's scan shift check (``make scan-shift``) ran on sign-off's
+final netlist of the slice and shifted two loads through all eight chains
+at their reported lengths (509 and 510 flops)::
+
+  PASS: all 8 chains of hla_slice shift two loads with the reported lengths
+
 Failed or unchecked
 ===================
 
@@ -100,9 +110,9 @@ Failed or unchecked
   threads).
 - Six mutants survive in the whole run (24 of 30), which the earlier
   runs of the top's configuration did not show.
-- No repair on the routed database: the incremental detailed route
-  reroutes every net. Whether removing the guides of untouched nets would
-  keep the router to the changed ones was not tried.
+- No repair on the routed database: the detailed router, started on the
+  routed slice, reports hundreds of thousands of violations against the
+  kept wires, with or without guides for the untouched nets.
 - The committed views and the ``[[allow]]`` entry were added after the
   run.
 
