@@ -463,6 +463,8 @@ tables, and reports done and a fail bit per SRAM in ``MBIST_STATUS``.
 Every engine makes one access a cycle, and March C- makes ten accesses
 per word, so the 256-word SRAMs keep a run busy for at least 2,560
 ``core_clk`` cycles (2.41 us) between the end of the drain and ``DONE``.
+A run makes one March C- pass, so ``DONE`` rises less than 5,120 cycles
+after the end of the drain.
 The SRAM contents are undefined after BIST.
 
 Flow-table clearing

@@ -49,7 +49,8 @@ module hla_tests_control;
 
   // The drain ends after the request and after the last export of the
   // records taken before the run, so a run may not finish sooner than the
-  // March C- cycles after the later of the two.
+  // March C- cycles after the later of the two. A run is one March C- pass
+  // and the clearing, so it must also end before a second pass could have.
   task automatic check_length(input string where, input real end_ns, input string seen);
     real start_ns;
     real cycles;
@@ -59,6 +60,10 @@ module hla_tests_control;
     $display("%s: %s %0.0f cycles after the drain could have ended", where, seen, cycles);
     if (cycles < real'(MARCH_CYCLES)) begin
       hla_tb.fail($sformatf("%s: %s %0.0f cycles after the later of REQ and the last export, within one March C- run",
+                            where, seen, cycles));
+    end
+    if (cycles >= real'(2 * MARCH_CYCLES)) begin
+      hla_tb.fail($sformatf("%s: %s %0.0f cycles after the later of REQ and the last export, past two March C- runs",
                             where, seen, cycles));
     end
   endtask

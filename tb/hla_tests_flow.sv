@@ -18,6 +18,15 @@ module hla_tests_flow;
     return make_record(key, sequence_number, hop_count, latencies, depths);
   endfunction
 
+  // Hops 0 to 3 in bins 4 to 7 at the reset BIN_SHIFT
+  function bit [511:0] upper_bins(input bit [103:0] key, input bit [31:0] sequence_number);
+    bit [31:0] latencies [4];
+    bit [23:0] depths [4];
+    latencies = '{32'd600, 32'd1500, 32'd3000, 32'd100000};
+    for (int h = 0; h < 4; h++) depths[h] = random_depth();
+    return make_record(key, sequence_number, 4, latencies, depths);
+  endfunction
+
   task automatic send(input bit [103:0] key, input bit [31:0] sequence_number, input int hop_count);
     hla_tb.u_traffic.send(random_record(key, sequence_number, hop_count), 0);
   endtask
@@ -131,10 +140,12 @@ module hla_tests_flow;
 
     soak();
 
-    // A bin counter saturates at 8,191
+    // Bin counters saturate at 8,191: bin 2 of every bank, then bins 4 to 7
     if (saturate > 0) begin
       flow = key_in(3, 3, 16'h0303);
       for (int i = 0; i < saturate; i++) hla_tb.u_traffic.send(with_latency(flow, i, 4, 32'd200), 0);
+      flow = key_in(2, 3, 16'h0203);
+      for (int i = 0; i < saturate; i++) hla_tb.u_traffic.send(upper_bins(flow, i), 0);
     end
 
     hla_tb.finish_test(1);
