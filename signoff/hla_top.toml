@@ -35,6 +35,15 @@ lef  = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice.lef"
 gds  = "build/flow/hla_slice/results/asap7/hla_slice/base/6_final.gds"
 lib  = { slow = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_slow.lib", fast = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_fast.lib" }
 
+# The slice's views, as the top reads them (make slice-abstract).
+[[rebuilt]]
+committed = "views/hla_slice/hla_slice.lef"
+built     = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice.lef"
+
+[[rebuilt]]
+committed = "views/hla_slice/hla_slice_*.lib"
+built     = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_*.lib"
+
 # ==============================================================================
 # Port budgets in shift
 # ==============================================================================
