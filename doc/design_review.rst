@@ -87,8 +87,9 @@ by its record under ``runs/``.
        driven from ``scan_en`` through buffers only and no control reaches
        a D or SI pin (passes, and fails on a register planted in the
        path); scan shift simulation (``make scan-shift``) through all
-       eight chains of the slice's global-route netlist (run S09) and all
-       16 of the top's placed netlist: passes; final netlists not yet run
+       eight chains of the slice's global-route netlist (run S09), of its
+       final netlist (run S11) and all 16 of the top's placed netlist:
+       passes; the top's final netlist is not yet run
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high
@@ -110,7 +111,9 @@ by its record under ``runs/``.
        and 283 to 389 nets leaving each channel northwards; with the
        tree's buffers beside their loads (run S10): no overflow after 15
        rounds, M3 at 56 to 66%, 278 to 404 nets northwards; the channels
-       hold no cluster of the detailed route's violations (run S10)
+       hold no cluster of the detailed route's violations (run S10), and
+       sign-off's routing, DRC and LVS markers of the routed slice lie in
+       the two piles outside them (run S11)
    * - DR-10
      - The stock tree clocks a slice's flops 85 ps after the top's, which
        breaks hold on near inputs and setup on far outputs.
