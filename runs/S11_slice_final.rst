@@ -116,4 +116,34 @@ Failed or unchecked
 - The committed views and the ``[[allow]]`` entry were added after the
   run.
 
+Placement study for the piles
+=============================
+
+A study on the placement of S10, judged at placement and global route
+only, found the cause of both piles in the density target. The row
+regions hold 36% (``rows_1``) and 41% (``rows_0``) of their area in cells,
+while the target is 0.62, so the global placer packs each region against
+one wall and stops with its 10% overflow on that wall. Legalization then
+drops 180 cells from the band's holder cells onto its east edge, and the
+repair, tree and hold buffers land in the same place. The following table
+compares the base with a target of 0.45, cell area in 2-um bins:
+
+=============================  ====================  ====================
+Figure                         Base                  Density 0.45
+=============================  ====================  ====================
+Band's east column, placement  82% mean, 94% max     67% mean, 88% max
+rows_0 edge, placement         78% mean, 87% max     64% mean, 83% max
+Bins over 80%, global route    250                   55
+Global route overflow          0 (15 rounds)         0 (10 rounds)
+Setup / hold after repair      +1.9 / -6.3 ps        +6.3 / +5.0 ps
+Cell area                      2,980.8 um2           3,027.7 um2
+=============================  ====================  ====================
+
+At 0.45 the timing-driven placement stopped with RSZ-2008 while buffering
+``scan_en`` (4,106 loads), as S08 had at 0.50, and the trial held that net
+untouched until global placement ended. The change is not in the flow yet:
+it needs the slice's scan checks on the new placement and a new detailed
+route (about 3.7 hours on 14 threads), and a few bins beside the band
+still read 92 to 97% after global route.
+
 .. image:: slice_routed.png
