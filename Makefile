@@ -8,9 +8,9 @@ export TMPDIR      ?= /tmp
 SIGNOFF             = signoff run
 SIGNOFF_THREADS    := 6
 
-.PHONY: all ci bench bench-slice mutants early early-slice early-top early-top-netlist
+.PHONY: all ci bench bench-slice mutants early early-slice early-top early-top-netlist signoff
 
-all: slice-place top-place
+all: slice-abstract top-final
 
 include flow/Makefile.flow
 include scripts/figures.mk
@@ -67,3 +67,24 @@ early: early-slice early-top
 # ==============================================================================
 
 ci: bench bench-slice mutants ci-slice early
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Both levels to GDS, the whole sign-off run of each, then the project's own
+# checks on the final netlists. Every step runs, and the target fails at the
+# end if any failed.
+SIGNOFF_STEPS = \
+  "$(SIGNOFF) signoff/hla_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/hla_slice" \
+  "$(SIGNOFF) signoff/hla_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/hla_top" \
+  "$(MAKE) scan-shift SCAN_LEVEL=hla_slice" \
+  "$(MAKE) scan-shift SCAN_LEVEL=hla_top" \
+  "$(MAKE) sim-checks" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) figures"
+
+signoff: slice-abstract top-final
+	failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; exit $$failed

@@ -122,8 +122,10 @@ by its record under ``runs/``.
        input delays in the slice SDC, views without ``set_driving_cell``.
      - the top's tree (run T12), on placement parasitics and development
        slice views: slices 0 to 2 within 30 ps at SS and FF, slice 3
-       -46.6 ps at SS (fails); flat timing across the levels: not yet run,
-       no routed top
+       -46.6 ps at SS (fails); on the routed slice's views (run T14) the
+       slices were balanced within 7.1 ps between the corners as estimated,
+       but the stage stopped in its hold repair, so no report was written;
+       flat timing across the levels: not yet run, no routed top
    * - DR-11
      - At the stock layer adjustment the M6 corridor over a slice has fewer
        tracks than the 700 nets that cross it.
@@ -132,8 +134,10 @@ by its record under ``runs/``.
        the corridor open on M6.
      - top trial global route (run T11, with CUGR): corridor use 30.1%,
        59.9%, 29.9% and 0% over slices 0 to 3; 5,121 overflows remain;
-       with the tree (run T13) CUGR overflows by 25,635, and FastRoute
-       halves M6 above the slice's M5 obstruction (run T12); open
+       with the tree (run T13) CUGR overflows by 25,635, 23,746 of it on
+       M4 in the middle block, where 10,948 hold buffers stand (run T14),
+       and FastRoute halves M6 above the slice's M5 obstruction (run T12);
+       the routed slice's abstract keeps the corridor open (run S11); open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.

@@ -41,6 +41,7 @@ S10    slice   global route             +1.9 (i)     see S10     -6.3      0    
 T12    top     clock tree               -143.1       see T12     -168.5    not ended   n/a    see T12
 T13    top     global route (CUGR)      not read     not read    not read  25,635 (k)  n/a    see T12
 S11    slice   final, sign-off          -35.4 (l)    -96.4       -8.5      n/a         1,278  9,278
+T14    top     clock tree (stopped)     -319.4 (m)   -34,286.8   -85.8     not run     n/a    see T14
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -86,3 +87,7 @@ the parasitic estimate after the route (RSZ-0074), so no timing was read.
 (l) S11: sign-off's own extraction and timing of the routed slice, in
 every mode and corner; DRC is the router's count. The whole sign-off run
 failed (S11).
+
+(m) T14: the repair after the tree, on placement parasitics and the
+routed slice's views; the hold repair stopped the stage with RSZ-0060
+after 10,698 buffers, so no database was written.

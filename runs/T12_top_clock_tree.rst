@@ -118,6 +118,9 @@ propagated. The repair took 29 minutes and ended with::
 
   setup  final  WNS  -143.1 ps  1,032 endpoints  u_export.row_held[206]/D
   hold   final  WNS  -168.5 ps  348 hold buffers  u_export.g_slice[3].held/SI
+
+The repair's last message gave 348 hold buffers, but the database holds
+10,948 (T14).
   RSZ-0062 Unable to repair all setup violations.
   RSZ-0064 Unable to repair all hold checks within margin.
 

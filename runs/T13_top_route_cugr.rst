@@ -33,7 +33,7 @@ What is known
 The tree adds about 2,000 clock nets, and its feeds to the slices and
 SRAMs cross the slices, where only M6 runs east and west. The relocation
 of T12 moved 1,834 tree buffers (16,314 um), and the tree's repair added
-348 hold buffers. Which of these
+348 hold buffers (its last message; the database holds 10,948, T14). Which of these
 takes the corridor's tracks was not measured. The top's own logic is
 about twice its estimate (39,152 cells against 17,000), which already
 gave the trial 4,613 of its overflow in the top's own area.

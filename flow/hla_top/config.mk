@@ -115,6 +115,12 @@ export PLACE_DENSITY_LB_ADDON   = 0.20
 # both global placements.
 export GLOBAL_PLACEMENT_ARGS    = -max_phi_coef 1.02
 
+# With the routed slice's views, the buffers that the timing-driven repair
+# kept in the placer's second timing round made it diverge (overflow 0.98
+# after 8,000 more iterations, T14). The repair inside global placement is
+# now only estimated, and the stage's own repair follows the placement.
+export GPL_KEEP_OVERFLOW        = 0
+
 # Repeaters on the long buses are first put on the wire's path over a slice.
 # The legalizer may move them up to 86 um (1,600 sites) to the nearest channel.
 export DETAIL_PLACEMENT_ARGS    = -max_displacement {1600 100}
@@ -135,12 +141,18 @@ export SCAN_BLOCK_REPORT        = $(TOP_SLICE_SCAN_REPORT)
 # ==============================================================================
 
 # The slices' port registers are clocked this long after the slice's clock
-# pin, in ps. Each figure is the median over the slice's 217 outputs of its
-# view's clock-to-output arc less the register-to-pin delay on the slice's
-# placed database. The views' own clock-tree spans (351 to 465 ps at slow,
-# 211 to 299 at fast) agree.
-export TOP_SLICE_INSERTION_SLOW = 404
-export TOP_SLICE_INSERTION_FAST = 242
+# pin, in ps: the median over the 1,266 registers next to the slice's ports
+# on the routed slice with its extracted parasitics, one corner a session
+# (S11; 336 to 417 ps at slow, 177 to 233 at fast).
+export TOP_SLICE_INSERTION_SLOW = 364
+export TOP_SLICE_INSERTION_FAST = 201
+
+# Clock-gate branches that are early against this percentile of the
+# registers' latency get delay cells ahead of their gate, in passes of
+# about one cell's delay (ps) each (flow/hla_top/cts_groups.tcl).
+export TOP_BRANCH_PERCENTILE    = 0.98
+export TOP_BRANCH_STEP          = 16
+export TOP_BRANCH_PASSES        = 3
 export TOP_SLICE_FEED_CELL      = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
 
@@ -181,8 +193,10 @@ export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
 # ==============================================================================
 
 # The router stops after this many rounds and keeps its violations, so that
-# a dirty route still ends with a database and a report.
-export DETAILED_ROUTE_END_ITERATION = 8
+# a dirty route still ends with a database and a report. The first pass of
+# the top is capped at rounds 0 to 3 (the slice's round took about 20
+# minutes on 14 threads).
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ==============================================================================
 # Finishing
@@ -190,3 +204,4 @@ export DETAILED_ROUTE_END_ITERATION = 8
 
 TOP_SLICE_GDS                  ?= $(TOP_SLICE_RESULTS)/6_final.gds
 export ADDITIONAL_GDS           = $(TOP_SLICE_GDS)
+export PRE_FINAL_REPORT_TCL     = $(TOP_FLOW_DIR)/final_pre.tcl

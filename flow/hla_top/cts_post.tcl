@@ -5,8 +5,15 @@
 # The steps of flow/common/cts_post.tcl, with the macro clock pins that
 # cts_pre.tcl took off the tree connected again between the tree buffers'
 # move and the timing repair.
+#
+# The SDC is read again only before the scan stitch and the repair: its port
+# delays take the register nearest the registers' mean as reference pin
+# (signoff's at_mean_arrival), and OpenSTA can't replace a delay with a
+# reference pin, so it is read once the branches, SRAMs and slices have their
+# final latency. Until then the flow's SDC, with plain clock references,
+# stands.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 source flow/common/cts_relocate.tcl
 estimate_parasitics -placement
 
@@ -51,6 +58,14 @@ proc centre_of {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# ==============================================================================
+# Clock-gate branches
+# ==============================================================================
+
+source $::env(TOP_FLOW_DIR)/cts_groups.tcl
+balance_branches core_clk $::env(TOP_CLOCK_DELAY_CELL) \
+  $::env(TOP_BRANCH_PERCENTILE) $::env(TOP_BRANCH_STEP) $::env(TOP_BRANCH_PASSES)
 
 # ==============================================================================
 # SRAMs on the register tree
@@ -303,6 +318,7 @@ foreach related $::env(TOP_RELATED_CLOCKS) {
 # Scan and repair
 # ==============================================================================
 
+read_sdc $::env(FLOW_SDC_FILE)
 set ::env(SCAN_ARRIVAL_BAND) 20
 source flow/common/scan_stitch.tcl
 unset ::env(SCAN_ARRIVAL_BAND)

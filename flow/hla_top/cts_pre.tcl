@@ -32,3 +32,6 @@ foreach clock [all_clocks] {
   }
 }
 puts "Macro clock pins held out of the tree: [llength $::top_detached]"
+
+# Clock gates whose registers lie in several regions get a copy in each.
+source $::env(TOP_FLOW_DIR)/cts_clone.tcl

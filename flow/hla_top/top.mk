@@ -38,6 +38,7 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                         TOP_SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
                         TOP_SLICE_DB=$(TOP_SLICE_DB) \
                         TOP_SLICE_SCAN_REPORT=$(TOP_SLICE_SCAN_REPORT)
+TOP_ROUTE_ORFS      = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(TOP_ORFS))
 TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
 TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
 
@@ -59,7 +60,7 @@ TOP_GRT_IN          = flow/hla_top/grt.tcl flow/hla_top/layers.tcl \
                       flow/hla_top/corridor.tcl flow/hla_top/summary.tcl \
                       flow/hla_top/images.tcl
 TOP_GRT_SET         = $(TOP_CONFIG) {Routing} flow/common/asap7.mk {Corners}
-TOP_CTS_IN          = $(TOP_SDC) flow/hla_top/cts_pre.tcl flow/hla_top/cts_post.tcl \
+TOP_CTS_IN          = $(TOP_SDC) flow/hla_top/cts_pre.tcl flow/hla_top/cts_clone.tcl flow/hla_top/cts_post.tcl flow/hla_top/cts_groups.tcl \
                       flow/hla_top/legalize.tcl flow/hla_top/clock_report.tcl \
                       flow/common/cts_pre.tcl flow/common/cts_relocate.tcl flow/common/cts_balance.tcl \
                       flow/common/scan_stitch.tcl flow/common/supplies.tcl
@@ -71,11 +72,16 @@ TOP_ROUTE_GRT_IN    = flow/hla_top/grt_pre.tcl flow/hla_top/grt_post.tcl flow/hl
 TOP_ROUTE_GRT_SET   = $(TOP_CONFIG) {{Clock tree} Routing} flow/common/asap7.mk {Corners {Placement and repair}}
 TOP_ROUTE_IN        = flow/common/supplies.tcl
 TOP_ROUTE_SET       = $(TOP_CONFIG) {{Detailed route}} flow/common/asap7.mk {Corners {Detailed route}}
-TOP_FINAL_IN        = flow/common/supplies.tcl
+TOP_FINAL_IN        = flow/common/supplies.tcl flow/hla_top/final_pre.tcl
 TOP_FINAL_SET       = $(TOP_CONFIG) {Finishing} flow/common/asap7.mk {Corners Finishing}
 
 .PHONY: top-synth top-floorplan top-place top-grt top-check
 .PHONY: top-cts top-route-grt top-route top-final
+
+# The top reads the routed slice's views unless another set is named.
+ifeq ($(TOP_SLICE_RESULTS),$(SLICE_RESULTS))
+top-synth: slice-abstract
+endif
 
 top-synth:
 	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name synth \
@@ -118,13 +124,13 @@ top-route-grt: top-cts
 top-route: top-route-grt
 	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name route -after route_grt \
 	  -inputs "$(TOP_ROUTE_IN)" -sections "$(TOP_ROUTE_SET)" -outputs $(TOP_RESULTS)/5_route.odb \
-	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name final -after route \
 	  -inputs "$(TOP_FINAL_IN)" -sections "$(TOP_FINAL_SET)" \
 	  -outputs "$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds" \
-	  -- $(TOP_ORFS) do-final do-gds
+	  -- $(TOP_ROUTE_ORFS) do-final do-gds
 
 # ==============================================================================
 # Checks
