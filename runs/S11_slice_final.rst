@@ -108,8 +108,12 @@ Failed or unchecked
   timing misses all come from the capped route in the two piles, which
   needs a floorplan change and a new route (about 3.7 hours on 14
   threads).
-- Six mutants survive in the whole run (24 of 30), which the earlier
-  runs of the top's configuration did not show.
+- Six mutants survived in the whole run (24 of 30). The bench then gained
+  two checks (a second flow that saturates bins 4 to 7, and a BIST run
+  that must end within one March C- pass), and a mutant run of the slice
+  afterwards caught 26 of 30 and 20 of 20 in control. The four left are
+  the request unit's reset copy stuck at 1 (two) and the root gate's
+  enable and test enable held open (power only).
 - No repair on the routed database: the detailed router, started on the
   routed slice, reports hundreds of thousands of violations against the
   kept wires, with or without guides for the untouched nets.

@@ -159,9 +159,15 @@ Failed or unchecked
 - The top has no clock tree database on the routed slice's views, and no
   global route, detailed route, GDS or sign-off run.
 - Balancing the branches on the mean of the corners leaves them apart at
-  FF, where hold is checked. The next tree should balance on the FF
-  latency with setup checked at SS, or need less padding, for instance by
-  giving the west strip's trunk over slices 0 and 1 faster repeaters.
+  FF. A scratch trial on T12's database (hold buffers removed, no gate
+  copies, slices and SRAMs not balanced again) padded the branches on
+  their FF latency instead: 1,779 delay cells brought the registers to
+  550 to 572 ps at FF (5th to 95th percentile), but spread them from 806
+  to 974 ps at SS, and 6,986 register-to-register endpoints still missed
+  hold at one corner or the other (worst -229.0 ps). Padding with cells
+  cannot match a branch that is mostly wire at both corners. The next
+  tree needs less padding, for instance a west strip trunk over slices 0
+  and 1 whose delay is mostly in repeaters.
 - Placement lost 279 ps of setup against T11 when its repair was taken
   out of global placement; the unbuffered scan output of slice 3 and the
   reset tree were not repaired.

@@ -21,7 +21,7 @@ violations in two piles of cells, 83 shorts, setup -35.4 ps and hold
 
 ## Targets and results
 
-The function figures come from the RTL and bench of commit `01bb4ce`, which the later commits leave unchanged. The
+The function figures come from the RTL of commit `01bb4ce`, which the later commits leave unchanged, and from the bench of commit `5e0c956`, which added two checks to it. The
 layout figures come from the runs recorded in `runs/`, each made with the
 flow scripts committed with its record. Timing figures rest on the SRAMs'
 typical-only Liberty and are estimates.
@@ -39,12 +39,12 @@ typical-only Liberty and are estimates.
 | Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | 46.9 ps, 44.4 ps (pass) | `S11` |
 | Slice routing, DRC, LVS (sign-off) | clean | 1,278 router violations, 37 deck violations, 83 shorts | `S11` |
 | Slice IR drop (sign-off) | see the limits | 3.45 mV, 0.49% (pass) | `S11` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views | `T11` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views (`T11`); -280.4 ps (TNS -82,265.6 ps) on the routed slice's views, with the repair taken out of global placement (`T14`) | `T11`, `T14` |
 | Top after clock tree | 30 ps slice skew | development views: slices 0 to 2 within 30 ps at SS and FF, slice 3 -46.6 ps at SS; setup -143.1 ps, hold -168.5 ps after repair with 10,948 hold buffers (`T12`); routed slice's views: slices within 7.1 ps as estimated, setup -319.4 ps, hold repair stopped with RSZ-0060 after 10,698 buffers (`T14`) | `T12`, `T14` |
 | Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
 | Top global route | no overflow | trial without tree 5,121 (CUGR, `T11`); with the tree 25,635 (CUGR), setup and hold not read | `T13` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
-| Die | about 5:1, 53% | 717.93 x 129.60 um, 5.54:1, 52.4% | `T11` |
+| Die | about 5:1, 53% | 735.80 x 129.60 um, 5.68:1, 53.1% on the routed slice's content (`T14`; 717.93 um and 52.4% in `T11`) | `T14` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55% after global route with scan | `S09` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
 | Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates); final netlists not run | `make power-ratios`, `T11` |
@@ -53,9 +53,10 @@ typical-only Liberty and are estimates.
 
 ## Status
 
-RTL freeze is declared at commit `01bb4ce`: the RTL and bench of that
-commit are the ones laid out, and a later RTL change needs a reason from
-a report, a review or a failing test.
+RTL freeze is declared at commit `01bb4ce`: the RTL of that commit is the
+one laid out, and a later RTL change needs a reason from a report, a
+review or a failing test. The bench has since gained two checks (commit
+`5e0c956`), which leave the RTL unchanged.
 
 Closed:
 - specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
