@@ -146,10 +146,21 @@ Cell area                      2,980.8 um2           3,027.7 um2
 At 0.45 the timing-driven placement stopped with RSZ-2008 while buffering
 ``scan_en`` (4,106 loads), as S08 had at 0.50, and the trial held that net
 untouched until global placement ended. A detailed route of the trial's
-global route, on 8 threads, read 11,589 and 2,335 violations after rounds
-0 and 1, against 15,570 and 4,937 for the base; it was still running when
-this record was written. The change is not in the flow yet: it needs the
-slice's scan checks on the new placement and a whole detailed route, and
-a few bins beside the band still read 92 to 97% after global route.
+global route, on 8 threads, converged far faster than the base's:
+
+=========  ===========  ==============
+Round      Base (S10)   Density 0.45
+=========  ===========  ==============
+0          15,570       11,589
+1          4,937        2,335
+2          4,496        1,935
+3          2,577        361
+4          2,059        203
+5          1,876        195
+=========  ===========  ==============
+
+It was still running when this record was written. The change is not in
+the flow yet: it needs the slice's scan checks on the new placement, a
+whole detailed route from the committed flow, and new views.
 
 .. image:: slice_routed.png
