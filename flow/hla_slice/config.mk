@@ -73,7 +73,16 @@ export MACRO_ROWS_HALO_Y        = $(SLICE_HALO_Y_UM)
 # Placement
 # ==============================================================================
 
-export PLACE_DENSITY            = 0.62
+# The row regions are 36 to 41% full. At a higher target the global placer
+# packs their cells against the region wall that faces their other ends, and
+# the repair, tree and hold buffers land there after it (S11).
+export PLACE_DENSITY            = 0.45
+
+# Timing-driven placement stops with RSZ-2008 while buffering the scan enable
+# net at this density, so the net is held until global placement ends and the
+# repair after it builds its tree.
+export SLICE_PLACE_UNTOUCHED_NETS = scan_en
+
 export SLICE_PIN_CLEARANCE_UM   = 2.16
 export PRE_IO_PLACEMENT_TCL     = flow/hla_slice/pins.tcl
 export SLICE_ROW_REGION_UM      = 32.4

@@ -293,3 +293,13 @@ dict for {pair group} $groups {
 }
 puts [format "Regions rows_*: %d row registers, %d output registers, %d cells of input logic, above %.2f um" \
   $members $outputs $cone_cells [expr {$band_top / double($units)}]]
+
+# ==============================================================================
+# Untouched nets
+# ==============================================================================
+
+# The hold is set before the port buffers are inserted, so that the port keeps
+# its net, and release_regions.tcl lifts it.
+foreach name $::env(SLICE_PLACE_UNTOUCHED_NETS) {
+  set_dont_touch [get_nets $name]
+}

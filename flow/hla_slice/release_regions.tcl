@@ -43,3 +43,11 @@ lassign $::slice_neck neck_low neck_bottom neck_high neck_top
 odb::dbBlockage_create $block $neck_low $neck_bottom $neck_high $neck_top
 puts [format "Band over the last bank: %d holder cells removed, %.2f to %.2f um kept free of cells" \
   $holders [expr {$neck_low / double($units)}] [expr {$neck_high / double($units)}]]
+
+# ==============================================================================
+# Untouched nets
+# ==============================================================================
+
+foreach name $::env(SLICE_PLACE_UNTOUCHED_NETS) {
+  unset_dont_touch [get_nets $name]
+}
