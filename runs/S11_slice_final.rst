@@ -157,10 +157,20 @@ Round      Base (S10)   Density 0.45
 3          2,577        361
 4          2,059        203
 5          1,876        195
+6          1,743        140
+7          1,675        126
+8          1,590        125
+9          1,556        101
+10         1,356        68
 =========  ===========  ==============
 
-It was still running when this record was written. The change is not in
-the flow yet: it needs the slice's scan checks on the new placement, a
-whole detailed route from the committed flow, and new views.
+The trial's route took 1 hour 59 minutes on 8 threads, against 3 hours
+43 minutes on 14 for the base.
+
+The flow takes the study's placement from commit ``92a4c25`` on (density
+0.45, ``scan_en`` held until global placement ends). The figures of this
+record and the committed views come from the earlier floorplan; the slice
+must be routed from the committed flow, its views written again and its
+sign-off run again.
 
 .. image:: slice_routed.png

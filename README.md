@@ -90,9 +90,11 @@ Open (each with its figure in `signoff/pending`):
   endpoints and hold -8.5 ps on 52. A placement study traced both piles to
   the density target (0.62 against regions 36 to 41% full); at 0.45 the
   global route's bins over 80% fall from 250 to 55 with setup +6.3 ps and
-  hold +5.0 ps, and a detailed route of that placement fell to 195
-  violations after round 5 against 1,876 (`S11`); it needs the scan
-  checks and a whole route from the committed flow before it enters it. A timing repair on
+  hold +5.0 ps, and a detailed route of that placement ended with 68
+  violations after round 10 against 1,356, in half the time (`S11`). The flow takes that
+  placement from commit `92a4c25` on, so the slice's figures and its
+  committed views above come from the earlier floorplan, and the slice
+  must be routed, its views written again and its sign-off run again; A timing repair on
   the routed database was dropped, because the detailed router started on
   the routed slice reports hundreds of thousands of violations against
   the kept wires;
@@ -145,7 +147,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `9df41cf` with an empty `HOME` it passed in 27
+clone of commit `92a4c25` with an empty `HOME` it passed in 27
 minutes on this 15-core machine, beside a detailed route on 8 threads,
 with the scan checks and their planted faults on the placed slice. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
