@@ -70,10 +70,12 @@ export CTS_CLUSTER_DIAMETER     = 20
 
 # The slice's route fell from 15,570 to 1,590 violations in nine rounds and
 # then by about 5% a round, all of them where cells pile against the band
-# over the last bank (S10). The router stops after ten rounds and keeps
-# what is left, and the antenna rounds after it, each a further route of
-# the same length, are left out, so that a dirty route still ends.
-export DETAILED_ROUTE_END_ITERATION = 10
+# over the last bank (S10). At a placement density of 0.45 the same route
+# fell to 68 after round 10, still falling by 10 to 30% a round (S11), so
+# the router gets up to thirty rounds. It keeps what is left after them, and
+# the antenna rounds after it, each a further route of the same length, are
+# left out, so that a dirty route still ends.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ==============================================================================
