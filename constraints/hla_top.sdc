@@ -80,6 +80,18 @@ if {$mode ne "shift"} {
   set_load 5.0 [get_ports ing_tready]
 }
 
+# Until the tree is built the clocks are ideal, while a slice's timing view
+# counts its own insertion delay into every arc from its clock pin, so at
+# placement each slice's outputs came 364 ps late against the top's
+# registers (T14: -280 ps on scan_out[8]). The tree feeds each slice that
+# much ahead of the top's registers, so the flow's ideal clock reaches the
+# slices' clock pins early by the slow corner's insertion until then. The
+# tree step takes this latency off again; sign-off never reads it.
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)
+    && [info exists ::env(TOP_SLICE_INSERTION_SLOW)]} {
+  set_clock_latency [expr {-$::env(TOP_SLICE_INSERTION_SLOW)}] [get_pins u_slice*/core_clk]
+}
+
 # Port delays count from the mean clock arrival at the registers once the
 # tree is built.
 source /opt/signoff/sdc.tcl
@@ -117,8 +129,19 @@ set_output_delay {*}$core_outside -min 0.0            $export_outputs
 set scan_budget [expr {0.6 * $core_period}]
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0.0          [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0          [get_ports scan_out*]
+
+# scan_out carries data only while shifting, when the tester samples it
+# with the shift budget. In func and mbist it carries none and no time
+# outside the top is claimed, so its path may take the whole cycle. With
+# 566 ps claimed there, the scan output of slice 3, 250 um from its port,
+# was the top's worst setup path after the tree's repair (-116.3 ps, T15).
+if {$mode in {func mbist}} {
+  set scan_out_budget 0.0
+} else {
+  set scan_out_budget $scan_budget
+}
+set_output_delay {*}$core_outside -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0              [get_ports scan_out*]
 
 # scan_en and test_mode switch only around shifting at 10 ns.
 set test_inputs [get_ports {scan_en test_mode}]
@@ -149,6 +172,14 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold  9  -from $scan_inputs -to [get_clocks core_clk]
   set_multicycle_path -setup 5  -from $scan_inputs -to [get_clocks reg_clk]
   set_multicycle_path -hold  4  -end -from $scan_inputs -to [get_clocks reg_clk]
+
+  # scan_out likewise, from the chains' last flops and the slices' scan
+  # outputs.
+  set scan_outputs [get_ports scan_out*]
+  set_output_delay {*}$core_outside -max $shift_budget $scan_outputs
+  set_output_delay {*}$core_outside -min 0.0           $scan_outputs
+  set_multicycle_path -setup 10 -to $scan_outputs
+  set_multicycle_path -hold  9  -to $scan_outputs
 }
 
 # ==============================================================================

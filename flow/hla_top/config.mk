@@ -115,11 +115,14 @@ export PLACE_DENSITY_LB_ADDON   = 0.20
 # both global placements.
 export GLOBAL_PLACEMENT_ARGS    = -max_phi_coef 1.02
 
-# With the routed slice's views, the buffers that the timing-driven repair
-# kept in the placer's second timing round made it diverge (overflow 0.98
-# after 8,000 more iterations, T14). The repair inside global placement is
-# now only estimated, and the stage's own repair follows the placement.
-export GPL_KEEP_OVERFLOW        = 0
+# The repair inside global placement keeps its buffers, as the stock flow
+# does. With the routed slice's views and ideal clocks everywhere, the
+# slices' outputs came 364 ps late, and the buffers kept in the placer's
+# second timing round made it diverge (overflow 0.98 after 8,000 more
+# iterations, T14). With the slices' clock pins early by their insertion
+# (constraints/hla_top.sdc) it diverged near the end and went back to its
+# snapshot at overflow 0.213, and placement ended at -18.1 ps against
+# -69.1 ps with that repair only estimated (T15).
 
 # Repeaters on the long buses are first put on the wire's path over a slice.
 # The legalizer may move them up to 86 um (1,600 sites) to the nearest channel.
@@ -132,7 +135,11 @@ export POST_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/place_repair.tcl
 # placement has no pins, so the export port's output stage lies in the
 # middle block there, and chains stitched on it held that stage 350 um
 # from its pins through the second placement.
-export PRE_RESIZE_TCL           = flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL           = $(TOP_FLOW_DIR)/place_resize_pre.tcl
+# After the stitch, each output port that switches gets a buffer at its pin
+# unless one already stands this close (um).
+export TOP_PORT_BUFFER_CELL     = BUFx4f_ASAP7_75t_R
+export TOP_PORT_BUFFER_REACH    = 20.0
 export SCAN_LOCKUP_CELL         = DLLx1_ASAP7_75t_L
 export SCAN_BLOCK_REPORT        = $(TOP_SLICE_SCAN_REPORT)
 
@@ -148,10 +155,13 @@ export TOP_SLICE_INSERTION_SLOW = 364
 export TOP_SLICE_INSERTION_FAST = 201
 
 # Clock-gate branches that are early against this percentile of the
-# registers' latency get delay cells ahead of their gate, in passes of
-# about one cell's delay (ps) each (flow/hla_top/cts_groups.tcl).
+# registers' latency get delay cells ahead of their gate, as many as bring
+# them nearest to it at both corners, with each cell's delay (ps) at the
+# slow and the fast corner: BUFx4_ASAP7_75t_L at 10 ps of input slew and
+# 2.9 fF, from the library (flow/hla_top/cts_groups.tcl).
 export TOP_BRANCH_PERCENTILE    = 0.98
-export TOP_BRANCH_STEP          = 16
+export TOP_BRANCH_STEP_SLOW     = 27
+export TOP_BRANCH_STEP_FAST     = 16
 export TOP_BRANCH_PASSES        = 3
 export TOP_SLICE_FEED_CELL      = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L

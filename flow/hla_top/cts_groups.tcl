@@ -9,14 +9,20 @@
 # cells ahead of its gate, or, for ungated registers, ahead of their pins on
 # the leaf net. Latency is the mean of the slow and the fast corner; the
 # delay cells are faster at FF than the wire-heavy branches they match, so
-# the branches stay apart at FF (T14). Sourced by cts_post.tcl before the
-# SDC is read again; uses centre_of and beside_pin from there.
+# the branches stayed apart at FF (T14), and the west strip, reached over
+# two slices, came out 100 ps early at SS and level at FF before any
+# padding. Each branch therefore gets the count of cells that brings it
+# nearest to the percentile at both corners at once: the larger of its two
+# errors, slow and fast, is made least, with a cell's delay at each corner
+# (TOP_BRANCH_STEP_SLOW, TOP_BRANCH_STEP_FAST) taken from the library.
+# Sourced by cts_post.tcl before the SDC is read again; uses centre_of and
+# beside_pin from there.
 
 source /opt/signoff/sdc.tcl
 
-# {key {{pin ps inst mterm} ...}}: for each branch ("gate NAME" or "leaf
-# NET"), its registers' clock pins, their latency in ps and their database
-# names.
+# {key {{pin ps inst mterm slow fast} ...}}: for each branch ("gate NAME"
+# or "leaf NET"), its registers' clock pins, their latency in ps (mean of
+# the corners), their database names and their latency at each corner.
 proc clock_branches {clock} {
   set block [ord::get_db_block]
   set all   [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -55,29 +61,52 @@ proc clock_branches {clock} {
     if {$key eq ""} {
       set key "leaf [$leaf getName]"
     }
-    dict lappend branches $key [list $name $ps [$inst getName] [[$iterm getMTerm] getName]]
+    foreach corner {slow fast} {
+      if {![dict exists $corners $corner]} {
+        error "cts_groups: no $corner latency at $name"
+      }
+    }
+    dict lappend branches $key [list $name $ps [$inst getName] [[$iterm getMTerm] getName] \
+      [expr {1e12 * [dict get $corners slow]}] [expr {1e12 * [dict get $corners fast]}]]
   }
   return $branches
 }
 
-# The latency at the given percentile of all registers, in ps.
-proc branch_percentile {branches fraction} {
+# The latency at the given percentile of all registers, in ps: the mean of
+# the corners (index 1), slow (4) or fast (5).
+proc branch_percentile {branches fraction {index 1}} {
   set times {}
   dict for {key members} $branches {
     foreach member $members {
-      lappend times [lindex $member 1]
+      lappend times [lindex $member $index]
     }
   }
   set times [lsort -real $times]
   return [lindex $times [expr {min([llength $times] - 1, int($fraction * [llength $times]))}]]
 }
 
-proc branch_mean {members} {
+proc branch_mean {members {index 1}} {
   set total 0.0
   foreach member $members {
-    set total [expr {$total + [lindex $member 1]}]
+    set total [expr {$total + [lindex $member $index]}]
   }
   return [expr {$total / [llength $members]}]
+}
+
+# The count of delay cells, at most 24, whose larger error against the two
+# corners' targets is least.
+proc branch_cells {slow fast target_slow target_fast step_slow step_fast} {
+  set best 0
+  set best_error [expr {max(abs($target_slow - $slow), abs($target_fast - $fast))}]
+  for {set count 1} {$count <= 24} {incr count} {
+    set error [expr {max(abs($target_slow - $slow - $count * $step_slow), \
+                         abs($target_fast - $fast - $count * $step_fast))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
 }
 
 # Puts count delay cells ahead of a branch: ahead of the gate's clock pin,
@@ -119,35 +148,51 @@ proc delay_branch {key members count cell} {
   return $count
 }
 
-# Each pass measures again and pads what is still early, against a target
-# taken again.
-proc balance_branches {clock cell fraction step passes} {
+# Each pass measures again and pads what is still early. The targets are
+# taken once, before the first pass: taken again at each pass they rose
+# with the padding's overshoot, by 30 ps at SS and 48 ps at FF in three
+# passes, and the whole tree with them.
+proc balance_branches {clock cell fraction step_slow step_fast passes} {
   set total 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
-    set branches [clock_branches $clock]
-    set target   [branch_percentile $branches $fraction]
+    set branches    [clock_branches $clock]
+    if {$pass == 1} {
+      set target_slow [branch_percentile $branches $fraction 4]
+      set target_fast [branch_percentile $branches $fraction 5]
+    }
     set added 0
-    set spread {}
+    set spread_slow {}
+    set spread_fast {}
     dict for {key members} $branches {
-      set mean  [branch_mean $members]
-      lappend spread $mean
-      set count [expr {min(24, int(round(($target - $mean) / $step)))}]
+      set slow [branch_mean $members 4]
+      set fast [branch_mean $members 5]
+      lappend spread_slow $slow
+      lappend spread_fast $fast
+      set count [branch_cells $slow $fast $target_slow $target_fast $step_slow $step_fast]
       if {$count > 0} {
         incr added [delay_branch $key $members $count $cell]
       }
     }
-    set spread [lsort -real $spread]
-    puts [format "Branches of %s, pass %d: %d branches from %.1f to %.1f ps, target %.1f ps, %d delay cells" \
-      $clock $pass [llength $spread] [lindex $spread 0] [lindex $spread end] $target $added]
+    set spread_slow [lsort -real $spread_slow]
+    set spread_fast [lsort -real $spread_fast]
+    puts [format "Branches of %s, pass %d: %d branches, slow %.1f to %.1f ps (target %.1f), fast %.1f to %.1f ps (target %.1f), %d delay cells" \
+      $clock $pass [llength $spread_slow] [lindex $spread_slow 0] [lindex $spread_slow end] $target_slow \
+      [lindex $spread_fast 0] [lindex $spread_fast end] $target_fast $added]
     incr total $added
+    if {$added == 0} {
+      break
+    }
   }
   estimate_parasitics -placement
   set branches [clock_branches $clock]
-  set spread [lsort -real [lmap {key members} $branches {branch_mean $members}]]
-  puts [format "Branches of %s after balance: %.1f to %.1f ps, %d delay cells" \
-    $clock [lindex $spread 0] [lindex $spread end] $total]
-  puts [format "Registers of %s after balance: 5%% at %.1f, 50%% at %.1f, 95%% at %.1f ps" $clock \
-    [branch_percentile $branches 0.05] [branch_percentile $branches 0.5] [branch_percentile $branches 0.95]]
+  foreach {corner index} {slow 4 fast 5} {
+    set spread [lsort -real [lmap {key members} $branches {branch_mean $members $index}]]
+    puts [format "Branches of %s after balance, %s: %.1f to %.1f ps; registers: 5%% at %.1f, 50%% at %.1f, 95%% at %.1f ps" \
+      $clock $corner [lindex $spread 0] [lindex $spread end] \
+      [branch_percentile $branches 0.05 $index] [branch_percentile $branches 0.5 $index] \
+      [branch_percentile $branches 0.95 $index]]
+  }
+  puts "Delay cells ahead of the branches of $clock: $total"
   return $total
 }

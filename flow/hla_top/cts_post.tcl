@@ -14,6 +14,9 @@
 # stands.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+# Placement read the slices' clock pins with an early ideal latency
+# (constraints/hla_top.sdc); the built tree supplies it from here on.
+unset_clock_latency [get_pins u_slice*/core_clk]
 source flow/common/cts_relocate.tcl
 estimate_parasitics -placement
 
@@ -65,7 +68,8 @@ proc centre_of {object} {
 
 source $::env(TOP_FLOW_DIR)/cts_groups.tcl
 balance_branches core_clk $::env(TOP_CLOCK_DELAY_CELL) \
-  $::env(TOP_BRANCH_PERCENTILE) $::env(TOP_BRANCH_STEP) $::env(TOP_BRANCH_PASSES)
+  $::env(TOP_BRANCH_PERCENTILE) $::env(TOP_BRANCH_STEP_SLOW) $::env(TOP_BRANCH_STEP_FAST) \
+  $::env(TOP_BRANCH_PASSES)
 
 # ==============================================================================
 # SRAMs on the register tree
@@ -244,14 +248,41 @@ while {$latest > $step / 2 && $delays < 60} {
 puts [format "Register tree of %s delayed by %d buffers, %.1f ps each" $clock $delays $step]
 
 set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
-dict for {name feed} $feeds {
-  lassign $feed iterm buffer
-  set pads 0
-  while {[set skew [dict get [slice_skews $feeds $clock $means] $name]] < -$step / 2 && $pads < 40} {
-    buffer_before [$buffer findITerm A] $delay_cell [dict get $places $name] ${name}_clock_delay
+# The first buffer's effect is measured, the count that it implies goes in
+# at once, and single buffers then close what is left, so that timing is
+# brought up to date a few times a slice rather than once a buffer.
+proc pad_slice {feeds clock means name count delay_cell place} {
+  set buffer [lindex [dict get $feeds $name] 1]
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_before [$buffer findITerm A] $delay_cell $place ${name}_clock_delay
     set buffer [driver_inst [[$buffer findITerm A] getNet]]
-    incr pads
-    estimate_parasitics -placement
+  }
+  estimate_parasitics -placement
+  dict set feeds $name [list [lindex [dict get $feeds $name] 0] $buffer]
+  return $feeds
+}
+
+dict for {name feed} $feeds {
+  set place [dict get $places $name]
+  set pads  0
+  set skew  [dict get [slice_skews $feeds $clock $means] $name]
+  if {$skew < -$step / 2} {
+    set feeds [pad_slice $feeds $clock $means $name 1 $delay_cell $place]
+    set pads  1
+    set after [dict get [slice_skews $feeds $clock $means] $name]
+    set per   [expr {max(5.0, $after - $skew)}]
+    set skew  $after
+    set more  [expr {max(0, min(40 - $pads, int(round(-$skew / $per)) - 1))}]
+    if {$more > 0} {
+      set feeds [pad_slice $feeds $clock $means $name $more $delay_cell $place]
+      incr pads $more
+      set skew [dict get [slice_skews $feeds $clock $means] $name]
+    }
+    while {$skew < -$per / 2 && $pads < 40} {
+      set feeds [pad_slice $feeds $clock $means $name 1 $delay_cell $place]
+      incr pads
+      set skew [dict get [slice_skews $feeds $clock $means] $name]
+    }
   }
   puts [format "Slice %s: %d delay buffers, skew %.1f ps between the corners" $name $pads $skew]
 }
@@ -324,7 +355,17 @@ source flow/common/scan_stitch.tcl
 unset ::env(SCAN_ARRIVAL_BAND)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, then hold. A hold repair that runs out of buffers (RSZ-0060,
+# T14) keeps those it put in and the stage goes on, so that the misses left
+# reach the route and sign-off as figures rather than stopping the flow.
+repair_timing_helper -setup
+# The platform's delay cells (HB*xp67) are barred with every other *xp*
+# cell. Hold repair alone may use them, since each adds more delay for its
+# area than the BUFx2 that T12 and T14 used, over 10,000 of them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[catch {repair_timing_helper -hold} message]} {
+  puts "Hold repair stopped early: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

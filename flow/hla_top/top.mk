@@ -38,7 +38,10 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                         TOP_SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
                         TOP_SLICE_DB=$(TOP_SLICE_DB) \
                         TOP_SLICE_SCAN_REPORT=$(TOP_SLICE_SCAN_REPORT)
-TOP_ROUTE_ORFS      = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(TOP_ORFS))
+# The top's router runs beside the slice's final stages and sign-off, so it
+# gets seven threads.
+TOP_ROUTE_THREADS  := 7
+TOP_ROUTE_ORFS      = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_ORFS))
 TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
 TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
 
@@ -54,7 +57,8 @@ TOP_FLOORPLAN_SET   = $(TOP_CONFIG) {Floorplan {Power grid}} flow/common/asap7.m
 TOP_PLACE_IN        = flow/hla_top/pins.tcl flow/hla_top/corridor.tcl \
                       flow/hla_top/place_repair.tcl flow/hla_top/summary.tcl \
                       flow/common/supplies.tcl flow/hla_top/images.tcl \
-                      flow/common/scan_stitch.tcl $(TOP_SLICE_SCAN_REPORT)
+                      flow/common/scan_stitch.tcl flow/hla_top/place_resize_pre.tcl \
+                      $(TOP_SLICE_SCAN_REPORT)
 TOP_PLACE_SET       = $(TOP_CONFIG) {Placement} flow/common/asap7.mk {Corners {Placement and repair}}
 TOP_GRT_IN          = flow/hla_top/grt.tcl flow/hla_top/layers.tcl \
                       flow/hla_top/corridor.tcl flow/hla_top/summary.tcl \
@@ -68,7 +72,7 @@ TOP_CTS_SET         = $(TOP_CONFIG) {{Clock tree}} flow/common/asap7.mk {Corners
 TOP_ROUTE_GRT_IN    = flow/hla_top/grt_pre.tcl flow/hla_top/grt_post.tcl flow/hla_top/layers.tcl \
                       flow/hla_top/corridor.tcl flow/hla_top/congestion.tcl flow/hla_top/summary.tcl \
                       flow/hla_top/legalize.tcl flow/hla_top/clock_report.tcl \
-                      flow/common/grt_post.tcl flow/common/cts_balance.tcl flow/common/supplies.tcl
+                      flow/common/supplies.tcl
 TOP_ROUTE_GRT_SET   = $(TOP_CONFIG) {{Clock tree} Routing} flow/common/asap7.mk {Corners {Placement and repair}}
 TOP_ROUTE_IN        = flow/common/supplies.tcl
 TOP_ROUTE_SET       = $(TOP_CONFIG) {{Detailed route}} flow/common/asap7.mk {Corners {Detailed route}}
