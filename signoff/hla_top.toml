@@ -33,7 +33,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "hla_slice"
 lef  = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice.lef"
 gds  = "build/flow/hla_slice/results/asap7/hla_slice/base/6_final.gds"
-lib  = { slow = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_slow.lib", fast = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_fast.lib" }
+lib  = { slow = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_slow.lib", fast = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_fast.lib", typical = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_typical.lib" }
 
 # The slice's views, as the top reads them (make slice-abstract).
 [[rebuilt]]

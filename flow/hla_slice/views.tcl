@@ -5,8 +5,16 @@
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output. VIEW_SDC keeps the driving cell out of the SDC,
 # so that the arcs hold no driver delay for the top to count twice.
+# The flow times SS and FF only. The typical view, which sign-off reads at
+# the top for its typical corner, takes the kit's TT libraries and the
+# SRAMs' own (typical) view.
 set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
