@@ -88,7 +88,7 @@ by its record under ``runs/``.
        a D or SI pin (passes, and fails on a register planted in the
        path); scan shift simulation (``make scan-shift``) through all
        eight chains of the slice's global-route netlist (run S09), of its
-       final netlist (run S11) and all 16 of the top's placed netlist:
+       final netlists (runs S11, S12) and all 16 of the top's placed netlist:
        passes; the top's final netlist is not yet run
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
@@ -113,7 +113,8 @@ by its record under ``runs/``.
        rounds, M3 at 56 to 66%, 278 to 404 nets northwards; the channels
        hold no cluster of the detailed route's violations (run S10), and
        sign-off's routing, DRC and LVS markers of the routed slice lie in
-       the two piles outside them (run S11)
+       the two piles outside them (run S11); routed at density 0.45 the
+       slice's route ends with 23 violations and 3 shorts (run S12)
    * - DR-10
      - The stock tree clocks a slice's flops 85 ps after the top's, which
        breaks hold on near inputs and setup on far outputs.
@@ -125,7 +126,11 @@ by its record under ``runs/``.
        -46.6 ps at SS (fails); on the routed slice's views (run T14) the
        slices were balanced within 7.1 ps between the corners as estimated,
        but the stage stopped in its hold repair, so no report was written;
-       flat timing across the levels: not yet run, no routed top
+       in run T15 the slices' port registers sat -8.3 to +21.6 ps from
+       the top's registers' mean at SS after the tree (pass), and on the
+       global route -42.8 to +17.1 ps at SS and -40.6 to +25.4 ps at FF,
+       slices 2 and 3 outside 30 ps (fails); flat timing across the
+       levels: not yet run, no routed top
    * - DR-11
      - At the stock layer adjustment the M6 corridor over a slice has fewer
        tracks than the 700 nets that cross it.
@@ -137,7 +142,12 @@ by its record under ``runs/``.
        with the tree (run T13) CUGR overflows by 25,635, 23,746 of it on
        M4 in the middle block, where 10,948 hold buffers stand (run T14),
        and FastRoute halves M6 above the slice's M5 obstruction (run T12);
-       the routed slice's abstract keeps the corridor open (run S11); open
+       the routed slice's abstract keeps the corridor open (runs S11,
+       S12); with the tree and 9,160 hold buffers from the delay cells
+       CUGR overflows by 5,110 (run T15), most of it in the channel between
+       slices 0 and 1 and in the middle block just above the key store,
+       where the nets turn into the M6 band; corridor use not measured;
+       open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.

@@ -173,4 +173,4 @@ record and the committed views come from the earlier floorplan; the slice
 must be routed from the committed flow, its views written again and its
 sign-off run again.
 
-.. image:: slice_routed.png
+.. image:: slice_routed_s11.png

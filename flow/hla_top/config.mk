@@ -206,9 +206,9 @@ export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # The router stops after this many rounds and keeps its violations, so that
 # a dirty route still ends with a database and a report. The first pass of
-# the top is capped at rounds 0 to 3 (the slice's round took about 20
-# minutes on 14 threads).
-export DETAILED_ROUTE_END_ITERATION = 3
+# the top routes round 0 only: on 7 threads beside the slice's sign-off,
+# its round 0 stood at 60% after 50 minutes with 8,482 violations (T15).
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ==============================================================================
 # Finishing

@@ -38,9 +38,9 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                         TOP_SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
                         TOP_SLICE_DB=$(TOP_SLICE_DB) \
                         TOP_SLICE_SCAN_REPORT=$(TOP_SLICE_SCAN_REPORT)
-# The top's router runs beside the slice's final stages and sign-off, so it
-# gets seven threads.
-TOP_ROUTE_THREADS  := 7
+# The top's router runs beside the slice's sign-off, so it gets ten
+# threads.
+TOP_ROUTE_THREADS  := 10
 TOP_ROUTE_ORFS      = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_ORFS))
 TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
 TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl

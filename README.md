@@ -11,13 +11,14 @@ hashes to one slice.
 
 ![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
-The design is **not signed off**. The slice is routed, has its GDS,
-abstract and timing views, and has had its first whole `signoff` run
-(`S11`), which fails on what its capped detailed route left: 1,278 router
-violations in two piles of cells, 83 shorts, setup -35.4 ps and hold
--8.5 ps. The top is rebuilt on those views with a new clock tree step
-(`T14`); it has no detailed route, GDS or `signoff` run yet (section
-"Status").
+The design is **not signed off**. The slice is routed at the lower
+placement density and has had its second whole `signoff` run (`S12`): 21
+checks pass and its DRC deck passes, and what is left is small: 23 router
+violations, 3 shorts, setup -10.2 ps, hold -2.9 ps, 214 pins over the
+slew limit, and six BIST status registers at its ports 88 ps early. The top
+was placed, given its clock tree and globally routed on the views of the
+slice's previous route (`T15`); it has no detailed route, GDS or
+`signoff` run yet (section "Status").
 
 ## Targets and results
 
@@ -35,17 +36,17 @@ typical-only Liberty and are estimates.
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan (`S09`); after global route with the tree buffers beside their loads and setup and hold repair: setup +1.9 ps, hold -6.3 ps | `S10` |
-| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -35.4 ps (6 endpoints, func SS), hold -8.5 ps (52 endpoints, FF), shift setup +3,015.7 ps | `S11` |
-| Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | 46.9 ps, 44.4 ps (pass) | `S11` |
-| Slice routing, DRC, LVS (sign-off) | clean | 1,278 router violations, 37 deck violations, 83 shorts | `S11` |
-| Slice IR drop (sign-off) | see the limits | 3.45 mV, 0.49% (pass) | `S11` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.6 ps with scan (TNS -1.6 ps), on a development copy of earlier slice views (`T11`); -280.4 ps (TNS -82,265.6 ps) on the routed slice's views, with the repair taken out of global placement (`T14`) | `T11`, `T14` |
-| Top after clock tree | 30 ps slice skew | development views: slices 0 to 2 within 30 ps at SS and FF, slice 3 -46.6 ps at SS; setup -143.1 ps, hold -168.5 ps after repair with 10,948 hold buffers (`T12`); routed slice's views: slices within 7.1 ps as estimated, setup -319.4 ps, hold repair stopped with RSZ-0060 after 10,698 buffers (`T14`) | `T12`, `T14` |
+| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -10.2 ps (4 endpoints, func and mbist SS), hold -2.9 ps (10 endpoints, FF), shift setup +2,243.9 ps (`S12`; `S11`: -35.4 and -8.5 ps) | `S12` |
+| Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | 60.067 ps (1 pin over), 88.3 ps (6 of 323 port registers over) (`S12`; `S11`: 46.9 and 44.4 ps) | `S12` |
+| Slice routing, DRC, LVS (sign-off) | clean | 23 router violations, deck passes, 3 shorts (`S12`; `S11`: 1,278, 37, 83) | `S12` |
+| Slice IR drop (sign-off) | see the limits | 2.81 mV, 0.40% (pass) | `S12` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -69.1 ps (TNS -3,224.2 ps) on the routed slice's views, with the slices' early ideal latency and port buffers (`T15`); -18.1 ps with the repair inside global placement kept (`T15` study, the flow's setting from then on); -280.4 ps in `T14` | `T15` |
+| Top after clock tree | 30 ps slice skew | registers 622 to 670 ps at SS and 368 to 410 ps at FF (5% to 95%), 797 delay cells; slices -8.3 to +21.6 ps at SS after the tree and -42.8 to +17.1 ps on the global route (slices 2 and 3 outside 30 ps); setup -116.3 ps after repair; 9,160 hold buffers, hold TNS -84.5 ns to -0.14 ns (`T15`) | `T15` |
 | Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
-| Top global route | no overflow | trial without tree 5,121 (CUGR, `T11`); with the tree 25,635 (CUGR), setup and hold not read | `T13` |
+| Top global route | no overflow | 5,110 (CUGR) with the tree and 9,160 hold buffers, setup -104.1 ps, hold -149.5 ps at SS and -110.3 ps at FF (`T15`); 25,635 in `T13` | `T15` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
 | Die | about 5:1, 53% | 735.80 x 129.60 um, 5.68:1, 53.1% on the routed slice's content (`T14`; 717.93 um and 52.4% in `T11`) | `T14` |
-| Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55% after global route with scan | `S09` |
+| Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55.6% routed (`S12`) | `S12` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
 | Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates); final netlists not run | `make power-ratios`, `T11` |
 | SLVT share, gated flops | at most 32%, at least 90% | slice 11.5% and 99.9%, engine 12.0% and 96.4%, on databases before scan | `make figures` |
@@ -70,9 +71,12 @@ Closed:
   flops with eight chains in the slice and 16 at the top, held by
   `scripts/check_scan.tcl`;
 - the slice's clock tree, routing, GDS, abstract with the M6 corridor
-  open and timing views written one corner a session (committed under
-  `views/`), and its first whole `signoff` run (`S11`, failing, see
-  below);
+  open and timing views written one corner a session (slow, fast and
+  typical, committed under `views/`), its insertion delay at its data
+  ports (`make slice-insertion`), and its whole `signoff` runs (`S11`,
+  `S12`, failing, see below);
+- the top's placement, clock tree and global route on the routed slice's
+  views (`T15`, see below);
 - the project's own scripts, each with a planted fault that it catches:
   flat timing (`make flat-timing`), layout figures and clock slew
   (`make figures`), four-state reset, memory BIST on netlists, power ratios
@@ -80,41 +84,38 @@ Closed:
   (`make scan-shift`).
 
 Open (each with its figure in `signoff/pending`):
-- the slice's sign-off. Its whole run (`S11`) passes 21 checks, among
-  them timing constraints, clocks (46.9 ps clock-pin slew, 44.4 ps port
-  skew), IR drop (0.49%), equivalence, gate-level simulation, crossings
-  and placement, and fails on what the capped detailed route (rounds 0 to
-  10) left where cells pile against the band over the last bank and the
-  east edge of the first row region: 1,278 router violations, 37 deck
-  violations, 83 shorts, 503 pins over the slew limit, setup -35.4 ps on 6
-  endpoints and hold -8.5 ps on 52. A placement study traced both piles to
-  the density target (0.62 against regions 36 to 41% full); at 0.45 the
-  global route's bins over 80% fall from 250 to 55 with setup +6.3 ps and
-  hold +5.0 ps, and a detailed route of that placement ended with 68
-  violations after round 10 against 1,356, in half the time (`S11`). The flow takes that
-  placement from commit `92a4c25` on, so the slice's figures and its
-  committed views above come from the earlier floorplan, and the slice
-  must be routed, its views written again and its sign-off run again; A timing repair on
-  the routed database was dropped, because the detailed router started on
-  the routed slice reports hundreds of thousands of violations against
-  the kept wires;
-- the top's clock tree, routing, GDS and `signoff` run. The top was
-  placed again on the routed slice's views (`T14`, setup -280.4 ps at
-  placement, against -1.6 ps in `T11`, after the repair inside global
-  placement was taken out to stop its divergence). Its hold is the
-  blocker: the tree's repair put in 10,948 hold buffers in `T12` (not 348
-  as first recorded), which overflowed the global route of `T13`, because
-  the builder leaves clock-gate branches 336 to 537 ps apart at FF. In
-  `T14` gates over two regions were copied and every branch padded to one
-  latency on the mean of SS and FF (586.5 to 606.3 ps), but the padding
-  cells are faster at FF than the west strip's wire, 9,897 endpoints
-  still missed hold, and the hold repair stopped the stage with RSZ-0060
-  after 10,698 buffers. The next tree balances on the FF latency or needs
-  less padding;
+- the slice's sign-off. Routed at placement density 0.45 (`S12`, 30 router
+  rounds, 3 h 49 min on 8 threads), its whole run passes 21 checks and the
+  DRC deck, and leaves: 23 router violations and 3 shorts, setup -10.2 ps
+  on 4 endpoints and hold -2.9 ps on 10, 214 pins over the 320 ps slew
+  limit, the BIST status registers at its ports 88 ps before the
+  registers' mean (port skew) and one clock pin at 60.067 ps of slew
+  against 60. Each needs an edit of the routed database and an incremental
+  route, which failed in `S11` (hundreds of thousands of violations in
+  the router's first round against the kept wires);
+- the slice's pins: the pin placer puts them anew for each placement, and
+  every pin moved between `S11` and `S12`, so a top is built on one
+  slice's views only; they should be fixed for the top;
+- the top's detailed route, GDS and `signoff` run. `T15` took it through
+  placement (-69.1 ps, and -18.1 ps with the repair inside global
+  placement kept, which the flow now does), the clock tree (9,160 hold
+  buffers from the platform's delay cells; the stage ends) and the global
+  route (5,110 of overflow, setup -104.1 ps, hold -149.5 ps at SS), on
+  the views of the slice's `S11` route. The overflow lies in the 8-um
+  channel between slices 0 and 1 and in the middle block above the key
+  store; slices 2 and 3 sit 40 ps early on the global route; clock-gate
+  enables carry the worst setup paths. The flow's own overflow check read
+  0 after that route in the stage, while the same check read 6,756 in a
+  scratch session right after the same router on the same database; the
+  cause is not traced, and the stage ran its repair as on a clean route;
+- the reset from the core reset synchronizer reaches the top's units over
+  a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
+  the four registers of `slice_reset` into one, which the RTL means to
+  place one toward each slice;
 - the project's own scripts on the top's final netlist (scan shift, power
   ratios, memory BIST, four-state reset, flat timing, figures); the scan
   shift passes through the slice's eight chains on its final netlist
-  (`S11`);
+  (`S12`);
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
 - four slice mutants survive: the request unit's reset copy stuck at 1
@@ -140,6 +141,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make slice-place`, `make top-place` | a level through placement |
 | `make slice-grt`, `make top-grt` | a level through global routing |
 | `make slice-final`, `make slice-abstract` | the slice routed, with GDS, abstract and timing views |
+| `make slice-insertion` | the routed slice's insertion delay at its data ports, at SS and FF |
 | `make top-cts`, `make top-route-grt`, `make top-final` | the top's clock tree, global route, and detailed route with GDS |
 | `make` | both levels to GDS, the slice's views first |
 | `make signoff` | both levels to GDS, the whole `signoff` run of each, then the project's own checks on the final netlists |
