@@ -131,3 +131,17 @@ The routed slice (``runs/slice_routed.png``, drawn by
 channels between them running north, the logic fills the band above them
 and the east side, and the ports stand on the east edge. S11's picture
 is ``runs/slice_routed_s11.png``.
+
+Router on the routed database
+=============================
+
+To narrow S11's failed incremental route, the router's round 0 was run
+on S12's routed database with no edit at all (scratch session, 4
+threads, the database's own guides, 208,570 of them). It assigned
+tracks again for every wire, then reported 0 violations at 20% of the
+slice, 84 at 30 to 50%, and 248 at the end of the round (the route had
+left 23), in about 25 minutes. The router therefore reads the kept
+wires back without the hundreds of thousands of violations of S11's
+tries; those came from the edits of the repair or the steps around them
+(fill removal, legalizing with the old cells locked, the incremental
+global route), which are to be taken one at a time next.

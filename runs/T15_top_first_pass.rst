@@ -176,5 +176,6 @@ stages (the SDC's scan outputs, the placement and tree settings) had
 moved on for the next run while T15 was under way; it was stopped in
 synthesis. The route and final stage of T15 were therefore run as the
 stage's own ORFS command, on the same database and with the same
-variables, without the stage keys: round 0 only
-(``DETAILED_ROUTE_END_ITERATION = 1``) on 10 threads.
+variables, without the stage keys: rounds 0 and 1
+(``DETAILED_ROUTE_END_ITERATION = 1``) on 10 threads. Round 0 ended
+after 50 minutes with 18,946 violations.

@@ -206,8 +206,9 @@ export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # The router stops after this many rounds and keeps its violations, so that
 # a dirty route still ends with a database and a report. The first pass of
-# the top routes round 0 only: on 7 threads beside the slice's sign-off,
-# its round 0 stood at 60% after 50 minutes with 8,482 violations (T15).
+# the top routes rounds 0 and 1 only: on 7 threads beside the slice's
+# sign-off its round 0 stood at 60% after 50 minutes with 8,482 violations,
+# and on 10 threads it ended after 50 minutes with 18,946 (T15).
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ==============================================================================
