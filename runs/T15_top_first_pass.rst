@@ -179,3 +179,16 @@ stage's own ORFS command, on the same database and with the same
 variables, without the stage keys: rounds 0 and 1
 (``DETAILED_ROUTE_END_ITERATION = 1``) on 10 threads. Round 0 ended
 after 50 minutes with 18,946 violations.
+
+Overflow check
+==============
+
+In a scratch session on T15's tree database the overflow report read
+6,756 right after CUGR's route and 0 after the incremental route pair
+that the stock global route step runs after it (its power recovery),
+and a second full route in the same session stopped with GRT-0076. The
+top's global route hook now wraps the route command and writes the
+report right after the first full route (``flow/hla_top/grt_pre.tcl``),
+and the stage's post step reads that figure and stops if it is missing;
+in the same scratch check the wrapped route kept 6,756 through the
+incremental pair. No stage has run with it yet.

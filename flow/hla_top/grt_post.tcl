@@ -8,7 +8,10 @@ source $::env(TOP_FLOW_DIR)/summary.tcl
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 
 set stem $::env(REPORTS_DIR)/5_1_grt
-set overflow [write_overflow_report $stem]
+if {![info exists ::top_route_overflow]} {
+  error "grt_post: no overflow report from the full route (grt_pre.tcl)"
+}
+set overflow $::top_route_overflow
 
 # Setup is repaired on the route's parasitics and the changes are routed
 # incrementally, which stops on any overflow. With overflow left, the route
