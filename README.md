@@ -105,9 +105,11 @@ Open (each with its figure in `signoff/pending`):
   channel between slices 0 and 1 and in the middle block above the key
   store; slices 2 and 3 sit 40 ps early on the global route; clock-gate
   enables carry the worst setup paths. The flow's own overflow check read
-  0 after that route in the stage, while the same check read 6,756 in a
-  scratch session right after the same router on the same database; the
-  cause is not traced, and the stage ran its repair as on a clean route;
+  0 in that stage, because the stock step's incremental route pair after
+  the route empties the gcell usage (6,756 right after the route, in a
+  scratch session); the check now reads it right after the full route,
+  which no stage has run yet. T15's detailed route (rounds 0 and 1, round
+  0 ending with 18,946 violations) was still running at this commit;
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
@@ -153,7 +155,7 @@ clone of commit `5fa383e` with an empty `HOME` it passed in 29
 minutes on this 15-core machine, beside the slice's sign-off run and the
 top's detailed route, with the scan checks and their planted faults on
 the placed slice; the later commits change records, documents and the
-top's route settings only. `build/` may be a link to a cache
+top's route steps only. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
