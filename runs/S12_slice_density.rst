@@ -145,3 +145,15 @@ wires back without the hundreds of thousands of violations of S11's
 tries; those came from the edits of the repair or the steps around them
 (fill removal, legalizing with the old cells locked, the incremental
 global route), which are to be taken one at a time next.
+
+A second scratch run took S11's steps around the repair without the
+repair itself: the incremental global route started, fill removed, every
+placed cell locked for legalizing (0 cells moved or flipped), the route
+ended (the same 208,570 guides), and the router's round 0: 0 violations
+at 20% of the slice and 72 at 30 to 40%, like the run with no edit; it
+was stopped there. Those steps are therefore not the cause either. Not
+yet tried: S11's choice of nets to route again took the nets of added,
+resized or moved cells only, so a net whose pins changed while its cells
+stayed (pins swapped on a gate, a buffer removed, a gate cloned, moves
+that the repair may make) kept wires that no longer match its pins. The
+next attempt compares each net's pins before and after the repair.
