@@ -157,3 +157,16 @@ resized or moved cells only, so a net whose pins changed while its cells
 stayed (pins swapped on a gate, a buffer removed, a gate cloned, moves
 that the repair may make) kept wires that no longer match its pins. The
 next attempt compares each net's pins before and after the repair.
+
+That attempt was then made in a scratch session
+(``build/.../scratch/eco2/eco_try.tcl``, not part of the flow): S12's
+routed database with sign-off's SS and FF parasitics read back (setup
+-10.2 ps, hold -3.5 ps, against sign-off's -10.2 and -2.9), setup and
+hold repair with a 5 ps hold margin (4 cells moved to another threshold
+voltage, 78 hold buffers), the new cells legalized with the others
+locked, and the wires removed from every net whose pins changed or whose
+cells were added, resized or moved (175 nets: 78 with changed pins, 78
+new, 19 of changed cells). The router's round 0 then read 0 violations
+at 20% of the slice, 318 at 30 to 50% and 674 at 60%, where S11's tries
+had hundreds of thousands; the run had not ended when this was written,
+and no later round, GDS or sign-off was run on it.
