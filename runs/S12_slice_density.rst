@@ -159,7 +159,7 @@ that the repair may make) kept wires that no longer match its pins. The
 next attempt compares each net's pins before and after the repair.
 
 That attempt was then made in a scratch session
-(``build/.../scratch/eco2/eco_try.tcl``, not part of the flow): S12's
+(a scratch script, not committed): S12's
 routed database with sign-off's SS and FF parasitics read back (setup
 -10.2 ps, hold -3.5 ps, against sign-off's -10.2 and -2.9), setup and
 hold repair with a 5 ps hold margin (4 cells moved to another threshold
