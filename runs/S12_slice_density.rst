@@ -167,6 +167,7 @@ voltage, 78 hold buffers), the new cells legalized with the others
 locked, and the wires removed from every net whose pins changed or whose
 cells were added, resized or moved (175 nets: 78 with changed pins, 78
 new, 19 of changed cells). The router's round 0 then read 0 violations
-at 20% of the slice, 318 at 30 to 50% and 674 at 60%, where S11's tries
-had hundreds of thousands; the run had not ended when this was written,
-and no later round, GDS or sign-off was run on it.
+at 20% of the slice, 318 at 30 to 50%, 674 at 60% and 1,023 at the end
+of the round (the route had left 23), where S11's tries had hundreds of
+thousands. The run was stopped in round 1; no later round, GDS or
+sign-off was run on it.
