@@ -178,7 +178,10 @@ synthesis. The route and final stage of T15 were therefore run as the
 stage's own ORFS command, on the same database and with the same
 variables, without the stage keys: rounds 0 and 1
 (``DETAILED_ROUTE_END_ITERATION = 1``) on 10 threads. Round 0 ended
-after 50 minutes with 18,946 violations.
+after 50 minutes with 18,946 violations and round 1, after 1 hour 20
+minutes more, with 3,567. The final stage (extraction, reports and the
+GDS with S11's slice merged) was running when this was written; no
+sign-off run of the top has been made.
 
 Overflow check
 ==============

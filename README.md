@@ -108,8 +108,9 @@ Open (each with its figure in `signoff/pending`):
   0 in that stage, because the stock step's incremental route pair after
   the route empties the gcell usage (6,756 right after the route, in a
   scratch session); the check now reads it right after the full route,
-  which no stage has run yet. T15's detailed route (rounds 0 and 1, round
-  0 ending with 18,946 violations) was still running at this commit;
+  which no stage has run yet. T15's detailed route (rounds 0 and 1) ended
+  with 3,567 router violations (18,946 after round 0); its final stage
+  was still running at this commit;
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
