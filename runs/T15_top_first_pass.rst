@@ -179,9 +179,22 @@ stage's own ORFS command, on the same database and with the same
 variables, without the stage keys: rounds 0 and 1
 (``DETAILED_ROUTE_END_ITERATION = 1``) on 10 threads. Round 0 ended
 after 50 minutes with 18,946 violations and round 1, after 1 hour 20
-minutes more, with 3,567. The final stage (extraction, reports and the
-GDS with S11's slice merged) was running when this was written; no
-sign-off run of the top has been made.
+minutes more, with 3,567. The final stage then extracted the top,
+reported and wrote the GDS with S11's slice merged (6_final.gds,
+117 MB); the flow's own final report reads setup -255.4 ps (TNS
+-62,766.2 ps) on its extraction, and a design area of 87,820 um2. The
+top's first sign-off run, with a copy of the configuration that names
+S11's slice files (on which T15 was built; the committed configuration
+names the slice of S12, whose pins stand elsewhere), was started as this
+was written and has no result in this record.
+
+.. image:: top_routed.png
+
+The routed top (``runs/top_routed.png``, drawn by
+``flow/common/picture.tcl`` from the final database, the slices shown as
+their abstracts): the nets to the west strip and the slices run on M6
+across slices 0 to 2, and the middle block and the channel between
+slices 0 and 1 are the densest parts.
 
 Overflow check
 ==============

@@ -16,9 +16,9 @@ placement density and has had its second whole `signoff` run (`S12`): 21
 checks pass and its DRC deck passes, and what is left is small: 23 router
 violations, 3 shorts, setup -10.2 ps, hold -2.9 ps, 214 pins over the
 slew limit, and six BIST status registers at its ports 88 ps early. The top
-was placed, given its clock tree and globally routed on the views of the
-slice's previous route (`T15`); it has no detailed route, GDS or
-`signoff` run yet (section "Status").
+was placed, given its clock tree, routed with two router rounds (3,567
+violations left) and written to GDS on the views of the slice's previous
+route (`T15`); it has no `signoff` result yet (section "Status").
 
 ## Targets and results
 
@@ -109,8 +109,9 @@ Open (each with its figure in `signoff/pending`):
   the route empties the gcell usage (6,756 right after the route, in a
   scratch session); the check now reads it right after the full route,
   which no stage has run yet. T15's detailed route (rounds 0 and 1) ended
-  with 3,567 router violations (18,946 after round 0); its final stage
-  was still running at this commit;
+  with 3,567 router violations (18,946 after round 0), and its final
+  stage wrote the top's first GDS (flow's report: setup -255.4 ps); its
+  first sign-off run had no result at this commit;
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
