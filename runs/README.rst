@@ -43,7 +43,7 @@ T13    top     global route (CUGR)      not read     not read    not read  25,63
 S11    slice   final, sign-off          -35.4 (l)    -96.4       -8.5      n/a         1,278  9,278
 T14    top     clock tree (stopped)     -319.4 (m)   -34,286.8   -85.8     not run     n/a    see T14
 S12    slice   final, sign-off          -10.2 (n)    -27.0       -2.9      0           23     9,368
-T15    top     global route             -104.1 (o)   -16,944.2   -110.3    5,110       n/a    see T15
+T15    top     final (GDS)              -104.1 (o)   -16,944.2   -110.3    5,110       3,567  see T15
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -100,4 +100,5 @@ count after 30 rounds (S12).
 
 (o) T15: after the setup repair on the global route, on the S11 slice's
 views; the top's tree took 9,160 hold buffers, and hold at SS reads
--149.5 ps. CUGR's wire overflow (T15).
+-149.5 ps. CUGR's wire overflow; DRC is the router's count after two
+rounds; the flow's final report reads -255.4 ps (T15).

@@ -75,8 +75,9 @@ Closed:
   typical, committed under `views/`), its insertion delay at its data
   ports (`make slice-insertion`), and its whole `signoff` runs (`S11`,
   `S12`, failing, see below);
-- the top's placement, clock tree and global route on the routed slice's
-  views (`T15`, see below);
+- the top's placement, clock tree, global route, a detailed route of two
+  rounds and its first GDS, on the routed slice's views (`T15`, see
+  below);
 - the project's own scripts, each with a planted fault that it catches:
   flat timing (`make flat-timing`), layout figures and clock slew
   (`make figures`), four-state reset, memory BIST on netlists, power ratios
