@@ -120,7 +120,7 @@ proc delay_branch {key members count cell} {
     set place [beside_pin $iterm]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins "$name/CLK"] \
-        -buffer_cell $cell -location $place -buffer_name branch_delay -net_name branch_delay
+        -buffer_cell $cell -location $place -buffer_name branch_delay -net_name branch_delay_net
     }
     return $count
   } else {
@@ -134,14 +134,14 @@ proc delay_branch {key members count cell} {
     set units [$block getDbUnitsPerMicron]
     set place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     insert_buffer -net $name -load_pins $pins -buffer_cell $cell -location $place \
-      -buffer_name branch_delay -net_name branch_delay
+      -buffer_name branch_delay -net_name branch_delay_net
     lassign [lindex $members 0] - - reg_name reg_pin
     set net   [[[$block findInst $reg_name] findITerm $reg_pin] getNet]
     set input [[[$net getFirstOutput] getInst] findITerm A]
     for {set i 1} {$i < $count} {incr i} {
       insert_buffer -net [[$input getNet] getName] \
         -load_pins [get_pins "[[$input getInst] getName]/A"] \
-        -buffer_cell $cell -location $place -buffer_name branch_delay -net_name branch_delay
+        -buffer_cell $cell -location $place -buffer_name branch_delay -net_name branch_delay_net
       set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
     }
   }

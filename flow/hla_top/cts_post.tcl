@@ -50,10 +50,14 @@ proc beside_pin {iterm} {
   return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 
+# insert_buffer numbers the names it is given, so a buffer and a net given
+# one name can come out with the same one, which a Verilog netlist cannot
+# hold (T15's final netlist: branch_delay24841 drove its own name's net,
+# and Yosys stopped reading it in sign-off). Nets get a suffix of their own.
 proc buffer_before {iterm cell location name} {
   set net [$iterm getNet]
   insert_buffer -net [$net getName] -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-    -buffer_cell $cell -location $location -buffer_name $name -net_name $name
+    -buffer_cell $cell -location $location -buffer_name $name -net_name ${name}_net
   return [driver_inst [$iterm getNet]]
 }
 
@@ -142,7 +146,7 @@ dict for {key mterms} $srams {
   estimate_parasitics -placement
   set pins [lmap mterm $mterms {get_pins "[$inst getName]/$mterm"}]
   insert_buffer -net [$best getName] -load_pins $pins -buffer_cell $sram_cell \
-    -location [beside_pin $first] -buffer_name sram_clock -net_name sram_clock
+    -location [beside_pin $first] -buffer_name sram_clock -net_name sram_clock_net
   puts [format "SRAM clock %s on %s, %.1f ps from the mean as estimated" [$inst getName] [$best getName] $best_score]
 }
 estimate_parasitics -placement
@@ -237,7 +241,7 @@ while {$latest > $step / 2 && $delays < 60} {
   set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
   set pins [lmap iterm $tree_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   insert_buffer -net [$root getName] -load_pins $pins -buffer_cell $delay_cell -location $location \
-    -buffer_name ${clock}_register_delay -net_name ${clock}_register_delay
+    -buffer_name ${clock}_register_delay -net_name ${clock}_register_delay_net
   set tree_loads [list [[driver_inst [[lindex $tree_loads 0] getNet]] findITerm A]]
   incr delays
   estimate_parasitics -placement
@@ -319,7 +323,7 @@ proc delay_root {clock count cell} {
     lassign [centre_of [driver_inst $root]] x y
     insert_buffer -net [$root getName] -load_pins $pins -buffer_cell $cell \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
+      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net
   }
   estimate_parasitics -placement
 }
