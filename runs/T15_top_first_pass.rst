@@ -208,3 +208,14 @@ report right after the first full route (``flow/hla_top/grt_pre.tcl``),
 and the stage's post step reads that figure and stops if it is missing;
 in the same scratch check the wrapped route kept 6,756 through the
 incremental pair. No stage has run with it yet.
+
+Sign-off run (first results)
+============================
+
+The first checks of the top's sign-off run failed on T15's final
+netlist: Yosys stopped reading it (``ir``: "Cannot add cell
+`\branch_delay...`"), because ``insert_buffer``, given one name for a
+buffer and its net, numbered both and gave buffer ``branch_delay24841``
+the name of the net that drives it, which a Verilog netlist cannot hold.
+Every check that reads the final netlist is hit. The tree step now names
+the nets apart (commit ``8c5337c``); T15's database keeps the clash.

@@ -112,7 +112,9 @@ Open (each with its figure in `signoff/pending`):
   which no stage has run yet. T15's detailed route (rounds 0 and 1) ended
   with 3,567 router violations (18,946 after round 0), and its final
   stage wrote the top's first GDS (flow's report: setup -255.4 ps); its
-  first sign-off run had no result at this commit;
+  first sign-off run found a buffer and a net of one name in the final
+  netlist, which stops every check that reads it (the tree step now names
+  them apart, not yet run), and had no other result at this commit;
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
