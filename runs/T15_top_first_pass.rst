@@ -219,3 +219,21 @@ buffer and its net, numbered both and gave buffer ``branch_delay24841``
 the name of the net that drives it, which a Verilog netlist cannot hold.
 Every check that reads the final netlist is hit. The tree step now names
 the nets apart (commit ``8c5337c``); T15's database keeps the clash.
+
+The run's results when this was written (``--only`` every check but
+``drc``, which ran in a run of its own, 8 and 4 threads; neither had
+ended)::
+
+  PASS   lock, rebuilt, placement, size, design, grid, corners, coverage,
+         bench, macros
+  ERROR  rtl, structure, crossings, equiv, power, ir, gatesim (the netlist)
+  FAIL   parasitics  830 of 57,287 loaded nets without parasitics
+                     (branch_delay24841 and others)
+  FAIL   electrical  1,459 pins over the slew limit at SS, worst 1.331 ns
+                     at _63543__region0/SE (a copied clock gate's test
+                     enable); 15 over the capacitance limit
+  FAIL   slack       func SS setup -344.1 ps (scan_in[0] to
+                     u_csr.csr_bvalid/SI, 1,327 endpoints), hold
+                     -109.8 ps (197); TT setup -291.7 ps (8), hold
+                     -116.0 ps (223)
+  FAIL   lvs         108 shorts (the router's leftovers)

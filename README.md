@@ -114,7 +114,9 @@ Open (each with its figure in `signoff/pending`):
   stage wrote the top's first GDS (flow's report: setup -255.4 ps); its
   first sign-off run found a buffer and a net of one name in the final
   netlist, which stops every check that reads it (the tree step now names
-  them apart, not yet run), and had no other result at this commit;
+  them apart, not yet run); among its first results setup -344.1 ps
+  and hold -109.8 ps at SS, 1,459 pins over the slew limit (the copied
+  clock gates' test enables unbuffered) and 108 shorts (`T15`);
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
