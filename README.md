@@ -18,7 +18,9 @@ violations, 3 shorts, setup -10.2 ps, hold -2.9 ps, 214 pins over the
 slew limit, and six BIST status registers at its ports 88 ps early. The top
 was placed, given its clock tree, routed with two router rounds (3,567
 violations left) and written to GDS on the views of the slice's previous
-route (`T15`); it has no `signoff` result yet (section "Status").
+route (`T15`); its first `signoff` run, partial, fails on timing
+(setup -344.1 ps, hold -109.8 ps), slew, 108 shorts and a netlist that
+Yosys cannot read (section "Status").
 
 ## Targets and results
 
