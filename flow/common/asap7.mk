@@ -71,11 +71,13 @@ export CTS_CLUSTER_DIAMETER     = 20
 # The slice's route fell from 15,570 to 1,590 violations in nine rounds and
 # then by about 5% a round, all of them where cells pile against the band
 # over the last bank (S10). At a placement density of 0.45 the same route
-# fell to 68 after round 10, still falling by 10 to 30% a round (S11), so
-# the router gets up to thirty rounds. It keeps what is left after them, and
+# fell to 68 after round 10, still falling by 10 to 30% a round (S11). With
+# thirty rounds (S12) the count stood at 23 after round 15 and between 22
+# and 50 in the 14 rounds after it, and the last 19 rounds took 1 hour 51
+# minutes: the router stops after round 15 (rounds 0 to 15). It keeps what is left after them, and
 # the antenna rounds after it, each a further route of the same length, are
 # left out, so that a dirty route still ends.
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ==============================================================================
