@@ -127,8 +127,18 @@ set_output_delay {*}$core_outside -min 0.0            $export_outputs
 # ==============================================================================
 
 set scan_budget [expr {0.6 * $core_period}]
-set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0.0          [get_ports scan_in*]
+
+# scan_in, likewise, reaches only SI pins, which take no data in func and
+# mbist (scan_en held low); the SI pins' setup checks stand there all the
+# same, and with 566 ps claimed outside, scan_in[0] to its chain's first
+# flop was func's worst setup path at SS in T15's sign-off (-344.1 ps).
+if {$mode in {func mbist}} {
+  set scan_in_budget 0.0
+} else {
+  set scan_in_budget $scan_budget
+}
+set_input_delay  {*}$core_outside -max $scan_in_budget [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0.0             [get_ports scan_in*]
 
 # scan_out carries data only while shifting, when the tester samples it
 # with the shift budget. In func and mbist it carries none and no time
