@@ -124,6 +124,12 @@ export GLOBAL_PLACEMENT_ARGS    = -max_phi_coef 1.02
 # snapshot at overflow 0.213, and placement ended at -18.1 ps against
 # -69.1 ps with that repair only estimated (T15).
 
+# Slew and capacitance are repaired with a fifth in hand, since the
+# estimates before routing read short of the extracted route: T15's
+# sign-off found 1,459 pins over the slew limit and 15 over capacitance.
+export SLEW_MARGIN              = 20
+export CAP_MARGIN               = 20
+
 # Repeaters on the long buses are first put on the wire's path over a slice.
 # The legalizer may move them up to 86 um (1,600 sites) to the nearest channel.
 export DETAIL_PLACEMENT_ARGS    = -max_displacement {1600 100}

@@ -359,6 +359,13 @@ source flow/common/scan_stitch.tcl
 unset ::env(SCAN_ARRIVAL_BAND)
 estimate_parasitics -placement
 
+# Slew and capacitance first. The clock-gate copies (cts_clone.tcl) share
+# their originals' enable and test-enable nets, which then run across the
+# slices unbuffered: T15's sign-off read 1.331 ns of slew at a copy's test
+# enable (_63543__region0/SE) and 1,459 pins over the limit, since nothing
+# after the tree repaired the nets' slew.
+repair_design_helper
+
 # Setup first, then hold. A hold repair that runs out of buffers (RSZ-0060,
 # T14) keeps those it put in and the stage goes on, so that the misses left
 # reach the route and sign-off as figures rather than stopping the flow.
