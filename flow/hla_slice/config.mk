@@ -120,11 +120,32 @@ export SKIP_INCREMENTAL_REPAIR  = 1
 export POST_GLOBAL_ROUTE_TCL    = flow/hla_slice/after_grt.tcl
 
 # ==============================================================================
+# ECO
+# ==============================================================================
+
+# The routed slice is repaired on its own extraction (flow/hla_slice/eco.tcl).
+# S11's repair routed again only the nets of added, resized and moved cells,
+# and the router reported 390,621 violations 30% into its first round; a
+# study on S12's routed slice that also routed again every net whose pins
+# changed (swapped pins, removed buffers) ended that round with 1,023.
+#
+# Port registers clocked more than the band before the port registers'
+# mean at SS get a clock buffer at a time before their clock pin (S12: the
+# six BIST status registers 88.3 ps early, against 5% of the period).
+export SLICE_ECO_PORT_BAND      = 15
+export SLICE_ECO_CLOCK_BUFFER   = BUFx4_ASAP7_75t_L
+# The flow's extraction read setup 10 ps and hold 3.5 ps off sign-off's in
+# that study, so setup and hold are repaired with margins of their own, and
+# slew and capacitance with a fifth in hand.
+export SLICE_ECO_SETUP_MARGIN   = 10
+export SLICE_ECO_HOLD_MARGIN    = 8
+export SLICE_ECO_SLEW_MARGIN    = 20
+export SLICE_ECO_CAP_MARGIN     = 20
+export SLICE_ECO_ROUTE_END_ITERATION = 15
+
+# ==============================================================================
 # Finishing
 # ==============================================================================
 
-# The final stage takes the routed slice as it is. A timing repair on the
-# extracted routed layout with an incremental route of the changed nets was
-# tried (runs/S11_slice_final.rst): the detailed router took guides for
-# every net and reported 390,621 violations 30% into its first round, so the
-# repair is not part of the stage.
+# The final stage reads the repaired slice (6_1_fill.odb from the ECO
+# stage) and extracts, reports and writes the GDS.

@@ -23,56 +23,10 @@ source /opt/signoff/sdc.tcl
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set block [ord::get_db_block]
 
-proc is_flop {inst} {
-  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
-}
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-set registers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [string match *clk* [$bterm getName]]
-      || [$bterm getName] in {scan_en test_mode}} {
-    continue
-  }
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    for {set depth 0} {$depth < 12} {incr depth} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      if {[is_flop $inst]} {
-        dict set registers [$inst getName] 1
-        break
-      }
-      if {![is_repeater $inst]} {
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  } else {
-    set nets [list $net]
-    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach current $nets {
-        foreach iterm [$current getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[is_flop $inst]} {
-            dict set registers [$inst getName] 1
-          } elseif {[is_repeater $inst]} {
-            lappend next [[$inst findITerm Y] getNet]
-          }
-        }
-      }
-      set nets $next
-    }
-  }
+source flow/hla_slice/port_registers.tcl
+set registers [dict create]
+foreach name [port_registers $block] {
+  dict set registers $name 1
 }
 
 set times {}
