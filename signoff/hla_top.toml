@@ -6,6 +6,10 @@ include        = "signoff/hla_top.limits.toml"
 design         = "designs/hla_top.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
+# The top holds about 113,000 instances and a 117 MB GDS: every tool gets
+# three times its time-out.
+patience       = 3
+
 [files]
 synth = "build/flow/hla_top/results/asap7/hla_top/base/1_2_yosys.v"
 odb   = "build/flow/hla_top/results/asap7/hla_top/base/6_final.odb"
