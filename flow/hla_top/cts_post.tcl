@@ -18,6 +18,46 @@ set_propagated_clock [all_clocks]
 # (constraints/hla_top.sdc); the built tree supplies it from here on.
 unset_clock_latency [get_pins u_slice*/core_clk]
 source flow/common/cts_relocate.tcl
+
+# The relocation moves each gated tree's first buffer to the median of its
+# loads, away from its clock gate, and the gate (ICGx1) then drives the
+# wire between them: on T16's global route 73 of 169 gates had over 60 ps
+# of slew at their output at SS (494.9 ps at _63479_, 69 um from its
+# buffer), and that branch came 280 ps late. A gate whose output drives
+# one tree buffer gets that buffer back beside it, so that the buffer
+# drives the wire. The legalizer places it at the end of the step.
+proc gate_buffers_back {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![tree_buffer $buffer]} {
+      continue
+    }
+    set gate [$inst getBBox]
+    $buffer setLocation [$gate xMax] [$gate yMin]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Clock gates with their tree's first buffer moved back beside them: $moved"
+}
+gate_buffers_back
 estimate_parasitics -placement
 
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
