@@ -42,8 +42,8 @@ proc eco_extract {tag} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
