@@ -142,6 +142,10 @@ export SLICE_ECO_HOLD_MARGIN    = 8
 export SLICE_ECO_SLEW_MARGIN    = 20
 export SLICE_ECO_CAP_MARGIN     = 20
 export SLICE_ECO_ROUTE_END_ITERATION = 15
+# With only the changed nets' wires taken off, the router's first round
+# counted 815,937 violations at 90% (S13), so every signal net is routed
+# again.
+export SLICE_ECO_ROUTE_ALL      = 1
 
 # ==============================================================================
 # Finishing
