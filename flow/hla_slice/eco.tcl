@@ -215,13 +215,19 @@ check_placement -verbose
 # Route again every net whose pins changed
 # ==============================================================================
 
+# With only the changed nets' wires taken off, the router's first round on
+# S13's routed slice counted 815,937 violations at 90% of the round (the
+# unchanged nets' kept wires against the new guides), as S11's had. With
+# SLICE_ECO_ROUTE_ALL set, every signal net loses its wires and the router
+# starts from the new global route, as in the route stage.
+set route_all [expr {[env_var_exists_and_non_empty SLICE_ECO_ROUTE_ALL] && $::env(SLICE_ECO_ROUTE_ALL)}]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]}]
+  set touched [expr {$route_all || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_key $net]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -246,6 +252,9 @@ if {$rerouted == 0 && [dict size $changed] == 0} {
 }
 
 global_route -end_incremental
+# New cells' supply pins are joined before the router reads the design.
+global_connect
+
 # The router's settings are the flow's (detail_route.tcl), with rounds of
 # their own.
 set route_args {}
