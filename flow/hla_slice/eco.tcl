@@ -91,8 +91,13 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_key $net]
 }
 
+# Every signal net is routed again when SLICE_ECO_ROUTE_ALL is set (see
+# below); otherwise the global route is taken incrementally.
+set route_all [expr {[env_var_exists_and_non_empty SLICE_ECO_ROUTE_ALL] && $::env(SLICE_ECO_ROUTE_ALL)}]
 remove_fillers
-global_route -start_incremental
+if {!$route_all} {
+  global_route -start_incremental
+}
 
 # insert_buffer legalizes each new buffer with the detailed placer, which
 # must be set up first (an uninitialized one stopped the run with a
@@ -218,9 +223,9 @@ check_placement -verbose
 # With only the changed nets' wires taken off, the router's first round on
 # S13's routed slice counted 815,937 violations at 90% of the round (the
 # unchanged nets' kept wires against the new guides), as S11's had. With
-# SLICE_ECO_ROUTE_ALL set, every signal net loses its wires and the router
-# starts from the new global route, as in the route stage.
-set route_all [expr {[env_var_exists_and_non_empty SLICE_ECO_ROUTE_ALL] && $::env(SLICE_ECO_ROUTE_ALL)}]
+# SLICE_ECO_ROUTE_ALL set, every signal net loses its wires and is routed
+# globally and in detail anew, as in the route stages (the incremental
+# global route stopped on congestion, GRT-0232, with every net to route).
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -251,7 +256,17 @@ if {$rerouted == 0 && [dict size $changed] == 0} {
   puts "ECO: nothing changed"
 }
 
-global_route -end_incremental
+if {$route_all} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental
+}
 # New cells' supply pins are joined before the router reads the design.
 global_connect
 
