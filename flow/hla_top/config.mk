@@ -198,9 +198,8 @@ export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/grt_pre.tcl
 # FastRoute halves M6 over the slices, whose abstract obstructs M5, and
 # overflowed by 14,055 in that corridor (T12), so the route is CUGR's, as
 # in the trial. It keeps its overflow, so that the stage always ends with
-# a congestion report. Repair and the clock balance run in
-# POST_GLOBAL_ROUTE_TCL, and only on a route without overflow, since the
-# incremental routes behind them stop on any congestion (GRT-0232).
+# a congestion report. The setup repair runs in POST_GLOBAL_ROUTE_TCL,
+# on a route with overflow too (grt_post.tcl).
 export GLOBAL_ROUTE_ARGS        = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR  = 1
 export GRT_REPAIR_ARGS          = -setup

@@ -14,29 +14,38 @@ if {![info exists ::top_route_overflow]} {
 set overflow $::top_route_overflow
 
 # Setup is repaired on the route's parasitics and the changes are routed
-# incrementally, which stops on any overflow. With overflow left, the route
-# is only timed. The shared step (flow/common/grt_post.tcl) also cuts the
+# incrementally. The shared step (flow/common/grt_post.tcl) also cuts the
 # tree builder's delay chains back to the routed mean. At the top the
 # registers' mean at SS fell from 698.5 ps after the tree to 614.6 ps on
 # the route, most of it where two buffers were cut ahead of 7,258
 # registers, while the slices' feeds stayed as padded, so their port
 # registers came 73 to 126 ps late (T15). The top's branches and feeds are
 # balanced in the tree step (cts_post.tcl), so nothing is cut here.
-if {$overflow == 0} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC_FILE)
-  estimate_parasitics -global_routing
-  repair_timing_helper {*}[env_var_or_empty GRT_REPAIR_ARGS]
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-} else {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC_FILE)
-  estimate_parasitics -global_routing
-  puts "Global route keeps $overflow of overflow: no repair"
+#
+# The repair runs on a route with overflow too. The incremental route
+# after it reads the gcell usage that the stock step's own incremental
+# pair (its power recovery) has left, which holds no congestion after
+# CUGR's route, so it does not stop (GRT-0232): T15's stage ran it on a
+# route with 5,110 of overflow and ended at -104.1 ps, T16's, which
+# skipped it there, at -341.1 ps. The overflow stays for the detailed
+# router, and the report above keeps its figure.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -global_routing
+if {$overflow > 0} {
+  puts "Global route keeps $overflow of overflow; setup repaired all the same"
 }
+# On a congested route a net can lack a complete global route, and the
+# repair stops there (RSZ-0074 on hop_bins[0] in T18's study, after it had
+# taken setup from -332.9 to -79.0 ps): what it changed until then is
+# kept, and the stage goes on.
+if {[catch {repair_timing_helper {*}[env_var_or_empty GRT_REPAIR_ARGS]} message]} {
+  puts "Setup repair stopped early: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 source flow/common/supplies.tcl
 

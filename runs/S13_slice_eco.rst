@@ -1,0 +1,75 @@
+===========================================
+S13: Slice rebuilt, with a routed-slice ECO
+===========================================
+
+S13 rebuilt the slice from synthesis on a machine whose build folder
+was empty, with the committed flow of commit ``fabc42f``: S12's flow
+with the detailed router stopping after round 15 (rounds 0 to 15)
+instead of 29. It then added an ECO stage between the route and
+the final stage (``flow/hla_slice/eco.tcl``, ``make slice-eco``). The
+stages are ``make slice-abstract``; the route on 8 threads, the other
+stages on 6, beside the top's T16 and T17.
+
+Route
+=====
+
+==========  =======  ====================================================
+Stage       Minutes  Result
+==========  =======  ====================================================
+synth       0.9
+floorplan   1.2
+place       3.9      as in S12
+cts         2.5
+grt         4.3      as in S12: after the repair setup +6.3 ps, hold
+                     +5.0 ps (flow's figures)
+route       83.6     23 router violations after round 15
+final       2.5      GDS, extraction (S13 before the ECO)
+abstract    1.1      LEF equal to the committed one (S12's), views
+==========  =======  ====================================================
+
+The router's count after each round matched S12's, where it was read
+(round 0: 11,589; round 7: 126; round 15: 23). Stopping after round 15
+saved about 2 hours 30 minutes against S12's 233.3 minutes for the same
+count.
+
+ECO
+===
+
+The stage reads the routed slice, extracts it with the flow's rules
+(one extraction, read for each corner), and on that:
+
+1. port registers clocked more than 15 ps before the port registers'
+   mean at SS get BUFx4 clock buffers before their clock pin, one at a
+   time, until they are within the band;
+2. ``repair_design`` with a fifth of slew and capacitance in hand;
+3. ``repair_timing -setup`` with 10 ps of margin and ``-hold`` with 8 ps;
+4. the new and changed cells are legalized with every other cell locked;
+5. nets are routed again, fillers put back, supplies joined, and the
+   result written as ``6_1_fill.odb``, from which the final stage
+   extracts, reports and writes the GDS.
+
+On S13's routed slice the flow's extraction read, before the ECO, setup
+-10.2 ps (TNS -27.0 ps), hold -1.7 ps and 231 pins over the slew limit
+(S12's sign-off run: -10.2 ps, -2.9 ps, 214). The edits: 17 clock buffers
+before 8 port registers (the six BIST status registers 2 or 3 each, from
+up to about 40 ps early to within 7 ps of the mean of 376.6 ps), 16 nets
+given buffers for slew, 5 cells swapped to a faster threshold for setup,
+and 257 hold buffers: 315 cells new or changed, 615 nets whose pins
+changed or moved.
+
+Routing the changed nets only
+-----------------------------
+
+The first run took the wires off those 615 nets, routed globally in the
+incremental mode and ran the detailed router on the whole slice. Its
+first round counted 362,851 violations at 30% of the round, 580,652 at
+60% and 815,937 at 90%, as S11's attempt had, and was stopped. A second
+run that took every net's wires off stopped in the incremental global
+route (GRT-0232, congestion), which has no rounds to spread it.
+
+Routing every net again
+-----------------------
+
+The stage now (``SLICE_ECO_ROUTE_ALL = 1``) takes the wires off every
+signal net, routes globally with the route stage's settings and routes
+in detail from that, as the route stages do, with up to 16 rounds.
