@@ -288,8 +288,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-eco_extract after
-eco_figures after
-
+# The database is written before the extraction, which drops the router's
+# patches: S13's first ECO wrote it after, and sign-off then found 9,757
+# minimum-area and 6,395 via-enclosure faults that the router had patched.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+eco_extract after
+eco_figures after
