@@ -59,6 +59,13 @@ foreach bterm [$block getBTerms] {
   set name   [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $master port_buffer_$name]
   set output [odb::dbNet_create $block port_net_$name]
+  # A net named as its port is the port itself in a Verilog netlist: kept
+  # on the buffer's input under that name, it gave the port two drivers and
+  # a loop through the buffer (T17's final netlist: tdo, exp_tlast and 19
+  # more, which stopped sign-off's gate-level bench).
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename port_core_$name
+  }
   $bterm disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
