@@ -44,6 +44,10 @@ S11    slice   final, sign-off          -35.4 (l)    -96.4       -8.5      n/a  
 T14    top     clock tree (stopped)     -319.4 (m)   -34,286.8   -85.8     not run     n/a    see T14
 S12    slice   final, sign-off          -10.2 (n)    -27.0       -2.9      0           23     9,368
 T15    top     final (GDS)              -104.1 (o)   -16,944.2   -110.3    5,110       3,567  see T15
+S13    slice   route, ECO, final        see S13 (p)  see S13     see S13   0           23     see S13
+T16    top     route (final stopped)    -341.1 (q)   -31,861.9   -64.5     5,521       1,547  87,221
+T17    top     final, sign-off          -414.6 (r)   -81,377.4   -90.5     5,320       1,511  87,249
+T18    top     global route (study)     -79.4 (s)    -20,447.6   -45.3     5,320       n/a    n/a
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -102,3 +106,20 @@ count after 30 rounds (S12).
 views; the top's tree took 9,160 hold buffers, and hold at SS reads
 -149.5 ps. CUGR's wire overflow; DRC is the router's count after two
 rounds; the flow's final report reads -255.4 ps (T15).
+
+(p) S13: the slice rebuilt with the router stopping after round 15 (23
+violations, as S12 after 30 rounds); its routed-database ECO and the
+sign-off runs are in the record.
+
+(q) T16: the top rebuilt from synthesis on the committed views; figures
+of the global route without repair (its check then skipped it on
+overflow); DRC is the router's count after two rounds; the final stage
+stopped at the GDS merge, and the flow's final report read -459.0 ps.
+
+(r) T17: T16's placement with the clock gates' first tree buffers beside
+them; WNS and TNS are the flow's final report, hold sign-off's at FF
+(func); overflow CUGR's; DRC the router's count after two rounds
+(sign-off's own check: 1,330).
+
+(s) T18: T17's tree with the setup repair run on the congested route; not
+routed in detail.

@@ -65,3 +65,75 @@ Detailed route
 
 T17's rounds 0 and 1 on 10 threads took 67.0 minutes: 16,331 and 1,511
 router violations (T16: 16,137 and 1,547).
+
+Final stage and sign-off
+========================
+
+The final stage (``do-final do-gds`` on 10 threads) merged the slice's
+GDS of S13's first ECO run (see S13) and read setup -414.6 ps (TNS
+-81,377.4 ps) on its own extraction, a design area of 87,249 um2 and a
+worst drop of 17.7 mV on VDD and 20.4 mV on VSS. The picture
+``runs/top_routed.png`` was drawn from the final database by
+``flow/common/picture.tcl`` and scaled to 2,400 pixels with ImageMagick.
+
+``signoff run`` with a copy of ``signoff/hla_top.toml`` that names T17's
+``6_final.odb`` and ``6_final.gds`` (8 threads; the slice's files are
+those that the committed configuration names) is the top's first whole
+run on a readable netlist. The copy lies outside ``signoff/``, so the run
+did not read ``signoff/pending`` and reports its misses as failures.
+
+::
+
+  PASS   lock, rebuilt, placement, size, design, grid, parasitics,
+         corners, coverage, bench, macros, exceptions, constrained, power,
+         mutants, goals
+  FAIL   structure   one lockup latch, two constant outputs and 18 unread
+                     inputs not listed under [[allow]]; 5 combinational
+                     loops and 5 nets with two drivers (exp_tlast, tdo,
+                     csr_rdata[22], [25], [28])
+  FAIL   equiv, rtl  21 of 317 outputs and 11,553 of 11,627 registers'
+                     next states differ, with the loops; the slices'
+                     scan inputs differ (no [[inserted]] entry at the top)
+  ERROR  gatesim     the bench does not build on the final netlist
+                     ("Wire inputs its own output": the same loops)
+  FAIL   crossings   61 crossings without a [[crossing]] entry in func
+                     and mbist (rst_n to u_reg_reset, trst_n to u_tap,
+                     mbist_aborted to the TAP's synchronizer, ...)
+  FAIL   electrical  735 pins over the slew limit at SS (worst 1.152 ns at
+                     u_export.g_slice[0].arrival[122]/D), one over
+                     capacitance (23.15 fF against 23.04)
+  FAIL   slack       func and mbist: setup -414.6 ps at SS (u_csr to
+                     u_distributor.entries, 1,840 endpoints), -204.8 ps at
+                     TT, -79.9 ps at FF (a clock gate's enable); hold
+                     -66.3 ps at SS (scan_in[5] to a chain's first SI),
+                     -76.6 ps at TT and -90.5 ps at FF (exp_tready to
+                     u_export.ready_seen, 315 endpoints); shift passes
+  FAIL   clocks      clock-pin slew 63.3 ps at TT (35 pins); port skew
+                     84.0 ps at SS (slice_idle[3], 3 of 534 port
+                     registers), 56.1 ps at FF (37)
+  FAIL   sdc         no [[timing.port]] for scan_in and scan_out in any
+                     mode
+  FAIL   ir          VSS 2.99% (20.9 mV at an export register file)
+                     against 1.9%; VDD passes
+  FAIL   routing     1,330 violations (443 end-of-line keep-out, 379
+                     shorts, 328 metal spacing, ...)
+  FAIL   lvs         34 shorts, and the loops above
+  FAIL   drc         16 rules on 195 of the die's 975 windows: V1.M2.EN.2
+                     2,090, M3.S.6 175, M2.S.6 45, M4.S.2 36, V4 15, V5 12,
+                     M4.S.1 12, M4.AUX.3 12, V6 10 and 7 more, most of them
+                     in the middle block (x 300 to 430 um)
+  FAIL   levels      the slice's GDS has no whole run of its own that passes
+  ERROR  record      no row in runs/signoff.csv (written by a passing run)
+
+The run ended ``SIGNOFF FAIL`` with 16 checks passed (``goals`` among
+them) after 36 minutes.
+
+Cause of the loops: the placement step that buffers each output port at
+its pin (``flow/hla_top/place_resize_pre.tcl``) left the port's former
+net on the buffer's input under the port's own name, and a Verilog
+netlist reads that name as the port: ``tdo`` was driven by the TAP's
+register and by ``assign tdo = port_net_tdo``, whose buffer reads
+``tdo``. The step now renames that net (a scratch rename on T17's final
+database wrote ``.A(port_core_tdo)`` and no second driver); it takes a
+new placement. The sign-off configuration now has the scan ports'
+budgets and the [[inserted]] scan entry at the top (not yet run).

@@ -49,6 +49,35 @@ committed = "views/hla_slice/hla_slice_*.lib"
 built     = "build/flow/hla_slice/results/asap7/hla_slice/base/hla_slice_*.lib"
 
 # ==============================================================================
+# Structure
+# ==============================================================================
+
+# The CSR port's writable fields all lie in bits 0 to 15 ("Bits not listed
+# read 0 and ignore writes", interface, CSR registers), so the upper write
+# data and its byte strobes have no load.
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
+          "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]",
+          "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+          "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
+          "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "no writable CSR field lies above bit 15, so these bits are never read"
+
+# Responses are OKAY (0) or SLVERR (2) only (interface, CSR port).
+[[allow]]
+what   = "constant_output"
+names  = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the CSR port answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# The chain that holds reg_clk and core_clk flops crosses between them
+# through a lockup latch, which the stitch adds (flow/common/scan_stitch.tcl).
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch between the reg_clk and core_clk parts of a scan chain"
+
+# ==============================================================================
 # Port budgets in shift
 # ==============================================================================
 
@@ -71,6 +100,42 @@ name       = "csr_*"
 modes      = ["shift"]
 input_ns   = [0.0, 0.750]
 output_ns  = [0.0, 0.750]
+
+# The scan ports carry data only while shifting: in func and mbist the
+# SDC claims no time outside the top for them, in shift 60% of the 10 ns
+# shift cycle (constraints/hla_top.sdc).
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func", "mbist"]
+input_ns   = [0.0, 0.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func", "mbist"]
+output_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
+input_ns   = [0.0, 6.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["shift"]
+output_ns  = [0.0, 6.0]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+# Scan flops and their chains are added in layout, and the top links the
+# slices' chains to its own ports. The functional compare holds the shift
+# enable low, and the chain ports are rewired there.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis, and the slices' chains are linked at the top"
 
 # ==============================================================================
 # Modes

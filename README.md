@@ -11,16 +11,18 @@ hashes to one slice.
 
 ![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
-The design is **not signed off**. The slice is routed at the lower
-placement density and has had its second whole `signoff` run (`S12`): 21
-checks pass and its DRC deck passes, and what is left is small: 23 router
-violations, 3 shorts, setup -10.2 ps, hold -2.9 ps, 214 pins over the
-slew limit, and six BIST status registers at its ports 88 ps early. The top
-was placed, given its clock tree, routed with two router rounds (3,567
-violations left) and written to GDS on the views of the slice's previous
-route (`T15`); its first `signoff` run, partial, fails on timing
-(setup -344.1 ps, hold -109.8 ps), slew, 108 shorts and a netlist that
-Yosys cannot read (section "Status").
+The design is **not signed off**. On this machine both levels were
+rebuilt from the committed flow (`S13`, `T16`, `T17`). The slice is routed
+(23 router violations, as in `S12`) and has a new ECO stage that repairs
+the routed slice on its own extraction and routes it again; the top has its
+first whole `signoff` run on a readable final netlist (`T17`): 16 checks
+pass, among them power, parasitics, corners, macros, grid, placement and
+mutants, and it fails on timing (setup -414.6 ps at SS, hold -90.5 ps at
+FF), slew (735 pins), clocks, IR drop on VSS (2.99% against 1.9%),
+routing and LVS (34 shorts) after two router rounds, scan-port budgets
+missing from the sign-off configuration, unlisted crossings, and a port
+net that the final netlist drives twice (fixed in the flow since, not yet
+run). Section "Status" lists what is closed and open.
 
 ## Targets and results
 
@@ -42,17 +44,19 @@ typical-only Liberty and are estimates.
 | Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | 60.067 ps (1 pin over), 88.3 ps (6 of 323 port registers over) (`S12`; `S11`: 46.9 and 44.4 ps) | `S12` |
 | Slice routing, DRC, LVS (sign-off) | clean | 23 router violations, deck passes, 3 shorts (`S12`; `S11`: 1,278, 37, 83) | `S12` |
 | Slice IR drop (sign-off) | see the limits | 2.81 mV, 0.40% (pass) | `S12` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -69.1 ps (TNS -3,224.2 ps) on the routed slice's views, with the slices' early ideal latency and port buffers (`T15`); -18.1 ps with the repair inside global placement kept (`T15` study, the flow's setting from then on); -280.4 ps in `T14` | `T15` |
-| Top after clock tree | 30 ps slice skew | registers 622 to 670 ps at SS and 368 to 410 ps at FF (5% to 95%), 797 delay cells; slices -8.3 to +21.6 ps at SS after the tree and -42.8 to +17.1 ps on the global route (slices 2 and 3 outside 30 ps); setup -116.3 ps after repair; 9,160 hold buffers, hold TNS -84.5 ns to -0.14 ns (`T15`) | `T15` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.7 ps (TNS -5.4 ps) with the repair inside global placement kept (`T16`); -69.1 ps in `T15` | `T16` |
+| Top after clock tree | 30 ps slice skew | registers 648.7 to 688.2 ps at SS and 391.6 to 437.4 ps at FF (5% to 95%), 789 delay cells; setup -16.3 ps after repair, hold -68.0 ps after 67 hold buffers (`T17`; `T16`: -37.3 and -75.3 ps); slices +67.0, +10.4, +12.2, -9.1 ps at SS on the global route (slice 0 outside 30 ps) | `T17` |
 | Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
-| Top global route | no overflow | 5,110 (CUGR) with the tree and 9,160 hold buffers, setup -104.1 ps, hold -149.5 ps at SS and -110.3 ps at FF (`T15`); 25,635 in `T13` | `T15` |
+| Top global route | no overflow | 5,320 (CUGR); setup -332.9 ps without repair (`T17`), -79.4 ps with the repair on the congested route (`T18` study); hold -71.7 ps at SS, -45.3 ps at FF (`T17`; `T16`: -138.4 ps, the clock gates driving their trees' wires) | `T17`, `T18` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
 | Die | about 5:1, 53% | 735.80 x 129.60 um, 5.68:1, 53.1% on the routed slice's content (`T14`; 717.93 um and 52.4% in `T11`) | `T14` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55.6% routed (`S12`) | `S12` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
 | Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates); final netlists not run | `make power-ratios`, `T11` |
 | SLVT share, gated flops | at most 32%, at least 90% | slice 11.5% and 99.9%, engine 12.0% and 96.4%, on databases before scan | `make figures` |
-| Top hold, IR drop, DRC, LVS | see the specification | not yet measured: no routed top | |
+| Top routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -414.6 ps at SS (1,840 endpoints), -204.8 ps at TT, -79.9 ps at FF; hold -66.3 ps at SS, -76.6 ps at TT, -90.5 ps at FF (315 endpoints) in func and mbist | `T17` |
+| Top routing, LVS, IR drop (sign-off) | clean; see the limits | 1,330 violations in sign-off's check after two router rounds, 34 shorts; IR drop on VSS 2.99% against 1.9% (20.9 mV at an export register file) | `T17` |
+| Top clocks, slew (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | clock-pin slew 63.3 ps at TT (35 pins over); port skew 84.0 ps at SS (3 of 534 port registers over), 56.1 ps at FF (37 over); 735 pins over the slew limit at SS | `T17` |
 
 ## Status
 
@@ -78,8 +82,7 @@ Closed:
   ports (`make slice-insertion`), and its whole `signoff` runs (`S11`,
   `S12`, failing, see below);
 - the top's placement, clock tree, global route, a detailed route of two
-  rounds and its first GDS, on the routed slice's views (`T15`, see
-  below);
+  rounds, GDS and its first whole `signoff` run (`T17`, see below);
 - the project's own scripts, each with a planted fault that it catches:
   flat timing (`make flat-timing`), layout figures and clock slew
   (`make figures`), four-state reset, memory BIST on netlists, power ratios
@@ -87,38 +90,36 @@ Closed:
   (`make scan-shift`).
 
 Open (each with its figure in `signoff/pending`):
-- the slice's sign-off. Routed at placement density 0.45 (`S12`, 30 router
-  rounds, 3 h 49 min on 8 threads), its whole run passes 21 checks and the
-  DRC deck, and leaves: 23 router violations and 3 shorts, setup -10.2 ps
-  on 4 endpoints and hold -2.9 ps on 10, 214 pins over the 320 ps slew
-  limit, the BIST status registers at its ports 88 ps before the
-  registers' mean (port skew) and one clock pin at 60.067 ps of slew
-  against 60. Each needs an edit of the routed database and an incremental
-  route, which failed in `S11` (hundreds of thousands of violations in
-  the router's first round against the kept wires);
-- the slice's pins: the pin placer puts them anew for each placement, and
-  every pin moved between `S11` and `S12`, so a top is built on one
-  slice's views only; they should be fixed for the top;
-- the top's detailed route, GDS and `signoff` run. `T15` took it through
-  placement (-69.1 ps, and -18.1 ps with the repair inside global
-  placement kept, which the flow now does), the clock tree (9,160 hold
-  buffers from the platform's delay cells; the stage ends) and the global
-  route (5,110 of overflow, setup -104.1 ps, hold -149.5 ps at SS), on
-  the views of the slice's `S11` route. The overflow lies in the 8-um
-  channel between slices 0 and 1 and in the middle block above the key
-  store; slices 2 and 3 sit 40 ps early on the global route; clock-gate
-  enables carry the worst setup paths. The flow's own overflow check read
-  0 in that stage, because the stock step's incremental route pair after
-  the route empties the gcell usage (6,756 right after the route, in a
-  scratch session); the check now reads it right after the full route,
-  which no stage has run yet. T15's detailed route (rounds 0 and 1) ended
-  with 3,567 router violations (18,946 after round 0), and its final
-  stage wrote the top's first GDS (flow's report: setup -255.4 ps); its
-  first sign-off run found a buffer and a net of one name in the final
-  netlist, which stops every check that reads it (the tree step now names
-  them apart, not yet run); among its first results setup -344.1 ps
-  and hold -109.8 ps at SS, 1,459 pins over the slew limit (the copied
-  clock gates' test enables unbuffered) and 108 shorts (`T15`);
+- the slice's sign-off. `S13` rebuilt it (23 router violations after
+  16 rounds, as `S12` after 30, in 84 minutes instead of 233) and added an
+  ECO stage on the routed slice (`make slice-eco`, `flow/hla_slice/eco.tcl`):
+  clock buffers before the port registers that come early (the BIST status
+  registers), slew, setup and hold repair on the routed slice's own
+  extraction, and a new route. Routing only the changed nets again gave
+  815,937 violations in the router's first round (as in `S11`), so every net
+  is routed again from a new global route; that route ended with 142
+  violations, and sign-off then found the router's patches missing from the
+  database (written after the extraction, which drops them): the stage now
+  writes it first, and was run again (`S13`'s record has the figures);
+- the slice's pins: the pin placer puts them anew for each placement
+  (every pin moved between `S11` and `S12`); `S13` repeated `S12`'s
+  placement and its LEF is unchanged, but the pins should be fixed for the
+  top;
+- the top's sign-off (`T17`, whole run, 16 checks pass): setup -414.6 ps
+  at SS and hold -90.5 ps at FF in func and mbist (shift passes), 735 pins
+  over the slew limit, clock-pin slew 63.3 ps at TT and port skew 84.0 ps,
+  IR drop on VSS 2.99% against 1.9%, 1,330 routing violations and 34
+  shorts after two router rounds on a global route with 5,320 of overflow
+  (channel between slices 0 and 1, middle block above the key store), 16
+  DRC rules, 61 unlisted crossings, and five output ports that the final
+  netlist drives twice through their port buffers, which stops the
+  equivalence checks and the gate-level bench. Fixed in the flow since and
+  not yet run on a whole top: the port buffers' nets (placement), the
+  setup repair on the congested global route (`T18` study: -332.9 to
+  -79.4 ps at the route), the scan ports' budgets and scan entry and the
+  [[allow]] entries in the sign-off configuration; `T17`'s clock-gate
+  buffers halved the hold misses at the global route. Slice 0's feed came
+  67 ps late on `T17`'s global route;
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
@@ -151,6 +152,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make slice-place`, `make top-place` | a level through placement |
 | `make slice-grt`, `make top-grt` | a level through global routing |
+| `make slice-eco` | the routed slice repaired on its own extraction (port-register clocks, slew, setup, hold) and routed again |
 | `make slice-final`, `make slice-abstract` | the slice routed, with GDS, abstract and timing views |
 | `make slice-insertion` | the routed slice's insertion delay at its data ports, at SS and FF |
 | `make top-cts`, `make top-route-grt`, `make top-final` | the top's clock tree, global route, and detailed route with GDS |
