@@ -132,8 +132,10 @@ set scan_budget [expr {0.6 * $core_period}]
 # mbist (scan_en held low); the SI pins' setup checks stand there all the
 # same, and with 566 ps claimed outside, scan_in[0] to its chain's first
 # flop was func's worst setup path at SS in T15's sign-off (-344.1 ps).
+# Sign-off wants every port to claim some time outside (T17's sdc check
+# failed the zero budgets), so a tenth of the period is claimed.
 if {$mode in {func mbist}} {
-  set scan_in_budget 0.0
+  set scan_in_budget [expr {0.1 * $core_period}]
 } else {
   set scan_in_budget $scan_budget
 }
@@ -141,12 +143,13 @@ set_input_delay  {*}$core_outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0.0             [get_ports scan_in*]
 
 # scan_out carries data only while shifting, when the tester samples it
-# with the shift budget. In func and mbist it carries none and no time
-# outside the top is claimed, so its path may take the whole cycle. With
-# 566 ps claimed there, the scan output of slice 3, 250 um from its port,
-# was the top's worst setup path after the tree's repair (-116.3 ps, T15).
+# with the shift budget. In func and mbist it carries none, so only a
+# tenth of the period is claimed outside the top (see scan_in), and its
+# path may take nearly the whole cycle. With 566 ps claimed there, the
+# scan output of slice 3, 250 um from its port, was the top's worst setup
+# path after the tree's repair (-116.3 ps, T15).
 if {$mode in {func mbist}} {
-  set scan_out_budget 0.0
+  set scan_out_budget [expr {0.1 * $core_period}]
 } else {
   set scan_out_budget $scan_budget
 }

@@ -129,8 +129,12 @@ by its record under ``runs/``.
        in run T15 the slices' port registers sat -8.3 to +21.6 ps from
        the top's registers' mean at SS after the tree (pass), and on the
        global route -42.8 to +17.1 ps at SS and -40.6 to +25.4 ps at FF,
-       slices 2 and 3 outside 30 ps (fails); flat timing across the
-       levels: not yet run, no routed top
+       slices 2 and 3 outside 30 ps (fails); in run T17 (the clock gates'
+       first buffers beside them) the slices sat +67.0, +10.4, +12.2 and
+       -9.1 ps from the registers' mean at SS on the global route and
+       +52.6, -6.4, -23.1 and -25.3 ps at FF: slice 0 outside 30 ps
+       (fails); flat timing across the levels on T17's final netlists:
+       see runs/T17_top_gate_buffers.rst
    * - DR-11
      - At the stock layer adjustment the M6 corridor over a slice has fewer
        tracks than the 700 nets that cross it.
@@ -147,7 +151,10 @@ by its record under ``runs/``.
        CUGR overflows by 5,110 (run T15), most of it in the channel between
        slices 0 and 1 and in the middle block just above the key store,
        where the nets turn into the M6 band; corridor use not measured;
-       open
+       the rebuilt top (runs T16, T17) overflows by 5,521 and 5,320, 5,191
+       of T16's outside the slices (M4 3,165, M6 1,775), and T17's two
+       router rounds leave 1,511 violations, which sign-off counts as
+       1,330 (run T17); open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.

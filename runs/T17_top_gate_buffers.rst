@@ -137,3 +137,37 @@ register and by ``assign tdo = port_net_tdo``, whose buffer reads
 database wrote ``.A(port_core_tdo)`` and no second driver); it takes a
 new placement. The sign-off configuration now has the scan ports'
 budgets and the [[inserted]] scan entry at the top (not yet run).
+
+Configuration after the run
+===========================
+
+With T17's final netlist, partial runs of a configuration copy took the
+new entries: ``--only structure,sdc`` passed the [[allow]] items (the
+loops and the twice-driven nets stay) and failed the scan ports' zero
+budgets in func and mbist ("max above 0"), so the SDC now claims a tenth
+of the period outside the top for them and the configuration states it;
+``--only crossings`` passed all 8 items with the four [[crossing]]
+entries (the TAP's reset is listed as ``other``, not verified). The
+early run of the landing checks passes with the new SDC and
+configuration.
+
+The project's own scripts on T17
+================================
+
+Run on T17's final database, with the slice of S13's first ECO run
+(whose GDS T17 merged) and each level's sign-off files:
+
+- ``make flat-timing`` (SS and FF, three modes each): every session
+  stopped with "19 loaded drivers without parasitics, first
+  output1103/Y", at the twice-driven port nets; no flat figure.
+- ``make figures``: utilization of the slice 55.8%, of the top's own
+  rows 91.2%, of the die 55.1%; SLVT share 15.1% (slice), 7.5% (top's own
+  cells) and 12.0% over the engine (at most 32%, pass); gated flops 99.8%
+  (slice), 97.6% (top) and 98.9% over the engine (at least 90%, pass).
+  Clock-pin slew, which the SDC does not limit: the slice's core_clk
+  106.1 ps at SS and 88.9 ps at FF; the top's core_clk 369.5 ps at SS and
+  351.4 ps at FF at ``u_slice0_clock_delay14972/A``, a delay buffer of
+  slice 0's feed (the likely cause of slice 0's late feed), reg_clk 82.6
+  and 50.9 ps, tck 241.5 and 229.3 ps.
+- ``make scan-shift SCAN_LEVEL=hla_top``: built in 18 s; its simulation
+  had not ended when this was written.

@@ -78,6 +78,41 @@ names  = ["scan_lockup_0"]
 reason = "lockup latch between the reg_clk and core_clk parts of a scan chain"
 
 # ==============================================================================
+# Crossings
+# ==============================================================================
+
+# The BIST's status levels (core_clk) enter the TAP's two-flop
+# synchronizers, and the TAP's MBIST request (tck) enters the engine's.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.mbist_aborted", "u_mbist.mbist_busy", "u_mbist.mbist_done", "u_tap.mbist_req"]
+reason = "BIST status levels into the TAP's synchronizers, and the TAP's request into the engine's (specification, test access)"
+
+# rst_n is asynchronous and enters a reset synchronizer in each domain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_reg_reset.stage1"]
+reason = "asynchronous reset into the core_clk and reg_clk reset synchronizers"
+
+# trst_n resets the TAP at assertion and at release (specification, test
+# access: tms is high while trst_n is released).
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.instruction", "u_tap.mbist_req", "u_tap.state", "u_tap.tdo"]
+reason = "the TAP's own asynchronous reset; tms is high while it is released, so a release near a tck edge leaves the TAP in Test-Logic-Reset either way"
+
+# The TAP captures the BIST's results only ANDed with the run's done flag
+# through its synchronizer (status_capture in rtl/top/hla_tap.sv); the
+# results are held once the run is done.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.mbist_fail", "u_mbist.mbist_pass"]
+to     = ["u_tap.dr_shift"]
+reason = "held results, captured only with the synchronized done flag of the same run"
+
+# ==============================================================================
 # Port budgets in shift
 # ==============================================================================
 
@@ -102,17 +137,17 @@ input_ns   = [0.0, 0.750]
 output_ns  = [0.0, 0.750]
 
 # The scan ports carry data only while shifting: in func and mbist the
-# SDC claims no time outside the top for them, in shift 60% of the 10 ns
-# shift cycle (constraints/hla_top.sdc).
+# SDC claims a tenth of the period outside the top for them, in shift 60%
+# of the 10 ns shift cycle (constraints/hla_top.sdc).
 [[timing.port]]
 name       = "scan_in*"
 modes      = ["func", "mbist"]
-input_ns   = [0.0, 0.0]
+input_ns   = [0.0, 0.0943]
 
 [[timing.port]]
 name       = "scan_out*"
 modes      = ["func", "mbist"]
-output_ns  = [0.0, 0.0]
+output_ns  = [0.0, 0.0943]
 
 [[timing.port]]
 name       = "scan_in*"
