@@ -162,11 +162,11 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `5fa383e` with an empty `HOME` it passed in 29
-minutes on this 15-core machine, beside the slice's sign-off run and the
-top's detailed route, with the scan checks and their planted faults on
-the placed slice; the later commits change records, documents and the
-top's route steps only. `build/` may be a link to a cache
+clone of commit `5c824ff` with an empty `HOME` it passed in under 30
+minutes on this 15-core machine, beside the slice's ECO and the top's
+sign-off run. The later commits change the top's SDC and sign-off
+configuration (the landing checks' early run and design check of the top
+pass with them in that clone), records and documents. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
