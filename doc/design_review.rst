@@ -88,8 +88,8 @@ by its record under ``runs/``.
        a D or SI pin (passes, and fails on a register planted in the
        path); scan shift simulation (``make scan-shift``) through all
        eight chains of the slice's global-route netlist (run S09), of its
-       final netlists (runs S11, S12) and all 16 of the top's placed netlist:
-       passes; the top's final netlist is not yet run
+       final netlists (runs S11, S12), all 16 of the top's placed netlist
+       and all 16 of the top's final netlist (run T17): passes
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high

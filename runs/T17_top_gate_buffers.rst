@@ -169,5 +169,7 @@ Run on T17's final database, with the slice of S13's first ECO run
   351.4 ps at FF at ``u_slice0_clock_delay14972/A``, a delay buffer of
   slice 0's feed (the likely cause of slice 0's late feed), reg_clk 82.6
   and 50.9 ps, tck 241.5 and 229.3 ps.
-- ``make scan-shift SCAN_LEVEL=hla_top``: built in 18 s; its simulation
-  had not ended when this was written.
+- ``make scan-shift SCAN_LEVEL=hla_top`` (Icarus, the top's final
+  netlist with the slices' final netlists inside): all 16 chains (1,740
+  and 1,742 flops) shift two loads with the reported lengths (pass);
+  built in 18 s, 5,418 shift cycles in 27 minutes.

@@ -124,10 +124,11 @@ Open (each with its figure in `signoff/pending`):
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
   place one toward each slice;
-- the project's own scripts on the top's final netlist (scan shift, power
-  ratios, memory BIST, four-state reset, flat timing, figures); the scan
-  shift passes through the slice's eight chains on its final netlist
-  (`S12`);
+- the project's own scripts on the final netlists: on `T17` the scan
+  shift passes through all 16 chains of the top's final netlist, the
+  figures pass their SLVT and gated-flop bars, and flat timing stops on the
+  twice-driven port nets; power ratios, memory BIST and the four-state
+  reset are not yet run on final netlists;
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
 - four slice mutants survive: the request unit's reset copy stuck at 1
