@@ -73,3 +73,41 @@ Routing every net again
 The stage now (``SLICE_ECO_ROUTE_ALL = 1``) takes the wires off every
 signal net, routes globally with the route stage's settings and routes
 in detail from that, as the route stages do, with up to 16 rounds.
+The first run of that stage (16 rounds, 6 threads, beside the top's
+router): the router's count fell from 11,704 after round 0 to 248 after
+round 5 and 142 after round 15 (the route stage's own route: 23). The
+flow's extraction then read setup -1.6 ps (TNS -2.9 ps), hold -7.5 ps and
+7 pins over the slew limit.
+
+Its whole sign-off run (``signoff run signoff/hla_slice.toml -j 6``, 15
+minutes) ended ``SIGNOFF FAIL`` with 21 checks passed:
+
+========================  ===============================  =================================
+Check                     S12                              S13, first ECO run
+========================  ===============================  =================================
+clocks                    port skew 88.3 ps, one clock     passes (the pending row, now
+                          pin at 60.067 ps                 stale, failed it)
+slack                     setup -10.2 ps (4), hold         setup -1.6 ps at SS (2), hold
+                          -2.9 ps (10)                     -7.5 ps at FF (6, the BIST status
+                                                           registers' scan inputs)
+electrical                214 pins over at SS              7 pins over at FF (worst 324.9 ps)
+routing                   23                               about 12,700 (9,757 minimum area,
+                                                           2,693 corner spacing, ...)
+drc (deck)                passes                           fails: V1.M2.EN.2 6,395, M3.S.6
+                                                           635, M2.S.6 147, V1.S.3 5
+lvs                       3 shorts                         19 shorts, 4 wires missing from
+                                                           the GDS
+========================  ===============================  =================================
+
+Sign-off's note named the cause: "no wire has a patch: extract_parasitics
+drops them, so write the database and the DEF before it". The stage had
+extracted the repaired slice for its figures before writing
+``6_1_fill.odb``, so the router's minimum-area patches were lost. It now
+writes the database first (commit ``988e7cf``), and ran again from the
+same routed slice. Its hold misses come from the clock buffers of the
+BIST status registers: the registers clock later, and the hold repair,
+made before the new route, left 7.5 ps on the paths into their scan
+inputs.
+
+The top's T17 merged this run's GDS, and its flat timing, figures and
+scan shift used this run's netlist.
