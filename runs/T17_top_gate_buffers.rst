@@ -173,3 +173,11 @@ Run on T17's final database, with the slice of S13's first ECO run
   netlist with the slices' final netlists inside): all 16 chains (1,740
   and 1,742 flops) shift two loads with the reported lengths (pass);
   built in 18 s, 5,418 shift cycles in 27 minutes.
+- ``make reset-x`` (the four-state reset check, Icarus): passes on the
+  RTL; on the final netlists ``exp_tlast`` and ``tdo`` stay unknown in all
+  401 samples after reset (fails), the two of the twice-driven port nets
+  that the check watches.
+- ``make sram-enables``: passes (no SRAM enabled without an access in the
+  workload, quarter-load and idle runs).
+- ``make mbist-gates``: memory BIST passes on the final netlists of both
+  levels (26 minutes).

@@ -126,9 +126,10 @@ Open (each with its figure in `signoff/pending`):
   place one toward each slice;
 - the project's own scripts on the final netlists: on `T17` the scan
   shift passes through all 16 chains of the top's final netlist, the
-  figures pass their SLVT and gated-flop bars, and flat timing stops on the
-  twice-driven port nets; power ratios, memory BIST and the four-state
-  reset are not yet run on final netlists;
+  figures pass their SLVT and gated-flop bars, memory BIST and the SRAM
+  enables pass, and flat timing and the four-state reset fail on the
+  twice-driven port nets (`exp_tlast` and `tdo` stay unknown); power
+  ratios on the final netlists were run after these;
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
 - four slice mutants survive: the request unit's reset copy stuck at 1
