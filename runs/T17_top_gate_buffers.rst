@@ -181,3 +181,13 @@ Run on T17's final database, with the slice of S13's first ECO run
   workload, quarter-load and idle runs).
 - ``make mbist-gates``: memory BIST passes on the final netlists of both
   levels (26 minutes).
+- ``make power-ratios``: the workload run read 3.0e32 mW of
+  standard-cell power (quarter load 6.7e31 mW, idle 5.0 mW), so idle came
+  out at 0.0% and quarter load at 21.9% of full load, and the script
+  passed. Such a reading is no measurement of this engine (the
+  oscillating port nets are the likely cause), and a pass on it was a
+  defect of the script: it now fails any run whose standard-cell power is
+  not positive or whose total reaches 10 W, and on T17's netlists it
+  fails with "workload: standard-cell power 3.0358990000000003e+32 mW ...
+  not a reading of this engine". No power ratio of a final netlist
+  stands yet.

@@ -148,6 +148,14 @@ foreach run $runs {
   set cells($run) [expr {$total - $sram}]
   puts [format "%-8s %d pins from SAIF, %d propagated; total %.3f mW, %d SRAMs %.3f mW, standard cells %.3f mW" \
           $run $annotated $unannotated [expr {$total * 1e3}] $srams [expr {$sram * 1e3}] [expr {$cells($run) * 1e3}]]
+
+  # Activity from a netlist whose nets oscillate reads absurd power, whose
+  # ratios can pass: on T17's final netlist, where two port nets were
+  # driven twice through a loop, the workload run read 3.0e32 mW and idle
+  # came out at 0.0% of it. No run of this engine comes near 10 W.
+  if {!($cells($run) > 0.0 && $total < 10.0)} {
+    fail "$run: standard-cell power [expr {$cells($run) * 1e3}] mW, total [expr {$total * 1e3}] mW: not a reading of this engine (at most 10 W)"
+  }
 }
 
 # ==============================================================================

@@ -128,8 +128,9 @@ Open (each with its figure in `signoff/pending`):
   shift passes through all 16 chains of the top's final netlist, the
   figures pass their SLVT and gated-flop bars, memory BIST and the SRAM
   enables pass, and flat timing and the four-state reset fail on the
-  twice-driven port nets (`exp_tlast` and `tdo` stay unknown); power
-  ratios on the final netlists were run after these;
+  twice-driven port nets (`exp_tlast` and `tdo` stay unknown); the power
+  ratios read an absurd 3.0e32 mW at full load there, which the script had
+  passed and now fails, so no ratio of a final netlist stands;
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
 - four slice mutants survive: the request unit's reset copy stuck at 1
