@@ -52,8 +52,8 @@ typical-only Liberty and are estimates.
 | Die | about 5:1, 53% | 735.80 x 129.60 um, 5.68:1, 53.1% on the routed slice's content (`T14`; 717.93 um and 52.4% in `T11`) | `T14` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55.6% routed (`S12`) | `S12` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known, RTL only | `make reset-x` |
-| Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates); final netlists not run | `make power-ratios`, `T11` |
-| SLVT share, gated flops | at most 32%, at least 90% | slice 11.5% and 99.9%, engine 12.0% and 96.4%, on databases before scan | `make figures` |
+| Power ratios | idle 15%, quarter load 40% of full load | 11.3% and 36.7% on synthesized netlists without trees (estimates, `T11`); on `T17`'s final netlists the activity reads 3.0e32 mW at full load, which the script fails: no valid figure | `make power-ratios`, `T11`, `T17` |
+| SLVT share, gated flops | at most 32%, at least 90% | engine 12.0% and 98.9% on the final databases (slice 15.1% and 99.8%, top's own cells 7.5% and 97.6%) | `make figures` on `T17` |
 | Top routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -414.6 ps at SS (1,840 endpoints), -204.8 ps at TT, -79.9 ps at FF; hold -66.3 ps at SS, -76.6 ps at TT, -90.5 ps at FF (315 endpoints) in func and mbist | `T17` |
 | Top routing, LVS, IR drop (sign-off) | clean; see the limits | 1,330 violations in sign-off's check after two router rounds, 34 shorts; IR drop on VSS 2.99% against 1.9% (20.9 mV at an export register file) | `T17` |
 | Top clocks, slew (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | clock-pin slew 63.3 ps at TT (35 pins over); port skew 84.0 ps at SS (3 of 534 port registers over), 56.1 ps at FF (37 over); 735 pins over the slew limit at SS | `T17` |
