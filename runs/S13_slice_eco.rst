@@ -111,3 +111,7 @@ inputs.
 
 The top's T17 merged this run's GDS, and its flat timing, figures and
 scan shift used this run's netlist.
+
+The scan shift (``make scan-shift``, Icarus) on the final netlist of the
+second ECO run passes through all 8 chains (509 and 510 flops), with
+the ECO's hold buffers on the scan paths.
