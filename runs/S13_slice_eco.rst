@@ -115,3 +115,39 @@ scan shift used this run's netlist.
 The scan shift (``make scan-shift``, Icarus) on the final netlist of the
 second ECO run passes through all 8 chains (509 and 510 flops), with
 the ECO's hold buffers on the scan paths.
+
+Second ECO run and sign-off
+===========================
+
+The stage, run again with the database written before the extraction,
+repeated the first run on the same thread count: the same edits, the
+router's count 11,704 after round 0 and 142 after round 15, the same
+flow figures (setup -1.6 ps, hold -7.5 ps, 7 slew pins), and views equal
+to the first run's. Its whole sign-off run (8 threads, 12 minutes) ended
+``SIGNOFF FAIL`` with 23 checks passed:
+
+=============  ==================================================
+Check          S13 after the ECO
+=============  ==================================================
+drc (deck)     passes (first run: 4 rules)
+clocks         passes but for the stale pending row, removed since
+               (S12: port skew 88.3 ps, clock-pin slew 60.067 ps)
+ir, power      pass
+slack          setup -1.6 ps at SS (2 endpoints,
+               u_return_buffer.rsp_ret_data); hold -7.5 ps at FF (6)
+               and -1.8 ps at TT (1), the BIST status registers' scan
+               inputs
+electrical     7 pins over the slew limit at FF (worst 324.9 ps at
+               place1914/A)
+routing        142 (52 end-of-line keep-out, 51 shorts, 15 metal
+               spacing, 12 end-of-line spacing, ...), in one pile at
+               x 95 to 98 um, y 85 to 88 um and a few elsewhere
+lvs            19 shorts at those leftovers
+=============  ==================================================
+
+Against S12 the ECO cleared the port skew, the clock-pin slew, the 214
+slew pins at SS and most of the setup miss, and it cost hold at the BIST
+status registers and 119 more router violations than the route stage
+leaves; the slice's views did not change their pins. The hold misses
+want a hold repair after the new route (a second pass of the stage on
+its own result), and the route more rounds or a less crowded pile.
