@@ -13,8 +13,11 @@ hashes to one slice.
 
 The design is **not signed off**. On this machine both levels were
 rebuilt from the committed flow (`S13`, `T16`, `T17`). The slice is routed
-(23 router violations, as in `S12`) and has a new ECO stage that repairs
-the routed slice on its own extraction and routes it again; the top has its
+and repaired by a new ECO stage on its own extraction, then routed again:
+its whole `signoff` run passes 23 checks, the DRC deck and the clocks
+among them, and leaves 142 router violations with 19 shorts, setup
+-1.6 ps, hold -7.5 ps at the BIST status registers and 7 pins over the
+slew limit. The top has its
 first whole `signoff` run on a readable final netlist (`T17`): 16 checks
 pass, among them power, parasitics, corners, macros, grid, placement and
 mutants, and it fails on timing (setup -414.6 ps at SS, hold -90.5 ps at
@@ -40,10 +43,10 @@ typical-only Liberty and are estimates.
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan (`S09`); after global route with the tree buffers beside their loads and setup and hold repair: setup +1.9 ps, hold -6.3 ps | `S10` |
-| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -10.2 ps (4 endpoints, func and mbist SS), hold -2.9 ps (10 endpoints, FF), shift setup +2,243.9 ps (`S12`; `S11`: -35.4 and -8.5 ps) | `S12` |
-| Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | 60.067 ps (1 pin over), 88.3 ps (6 of 323 port registers over) (`S12`; `S11`: 46.9 and 44.4 ps) | `S12` |
-| Slice routing, DRC, LVS (sign-off) | clean | 23 router violations, deck passes, 3 shorts (`S12`; `S11`: 1,278, 37, 83) | `S12` |
-| Slice IR drop (sign-off) | see the limits | 2.81 mV, 0.40% (pass) | `S12` |
+| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -1.6 ps at SS (2 endpoints, func and mbist), hold -7.5 ps at FF (6) and -1.8 ps at TT (1) at the BIST status registers' scan inputs; shift passes (`S13` after its ECO; `S12`: -10.2 and -2.9 ps) | `S13` |
+| Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | pass (`S13` after its ECO; `S12`: 60.067 ps and 88.3 ps) | `S13` |
+| Slice routing, DRC, LVS (sign-off) | clean | 142 violations, deck passes, 19 shorts (`S13` after its ECO's new route; the route stage alone leaves 23, as `S12`) | `S13` |
+| Slice IR drop (sign-off) | see the limits | pass (`S13`; `S12`: 2.81 mV, 0.40%) | `S13` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.7 ps (TNS -5.4 ps) with the repair inside global placement kept (`T16`); -69.1 ps in `T15` | `T16` |
 | Top after clock tree | 30 ps slice skew | registers 648.7 to 688.2 ps at SS and 391.6 to 437.4 ps at FF (5% to 95%), 789 delay cells; setup -16.3 ps after repair, hold -68.0 ps after 67 hold buffers (`T17`; `T16`: -37.3 and -75.3 ps); slices +67.0, +10.4, +12.2, -9.1 ps at SS on the global route (slice 0 outside 30 ps) | `T17` |
 | Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
@@ -97,10 +100,12 @@ Open (each with its figure in `signoff/pending`):
   registers), slew, setup and hold repair on the routed slice's own
   extraction, and a new route. Routing only the changed nets again gave
   815,937 violations in the router's first round (as in `S11`), so every net
-  is routed again from a new global route; that route ended with 142
-  violations, and sign-off then found the router's patches missing from the
-  database (written after the extraction, which drops them): the stage now
-  writes it first, and was run again (`S13`'s record has the figures);
+  is routed again from a new global route. After it the whole run passes 23
+  checks (the DRC deck, clocks, IR drop among them) and leaves 142 router
+  violations (19 shorts) in one pile, setup -1.6 ps on 2 endpoints, hold
+  -7.5 ps at FF where the BIST status registers now clock later, and 7 pins
+  over the slew limit at FF. A hold repair after the new route and more
+  router rounds are next;
 - the slice's pins: the pin placer puts them anew for each placement
   (every pin moved between `S11` and `S12`); `S13` repeated `S12`'s
   placement and its LEF is unchanged, but the pins should be fixed for the
