@@ -151,3 +151,9 @@ status registers and 119 more router violations than the route stage
 leaves; the slice's views did not change their pins. The hold misses
 want a hold repair after the new route (a second pass of the stage on
 its own result), and the route more rounds or a less crowded pile.
+
+.. image:: slice_routed.png
+
+The slice after its ECO (``runs/slice_routed.png``, drawn by
+``flow/common/picture.tcl`` from the final database and scaled to 1,000
+pixels with ImageMagick; S12's picture is replaced).
