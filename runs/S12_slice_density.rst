@@ -130,7 +130,8 @@ The routed slice (``runs/slice_routed.png``, drawn by
 717 pixels wide): the SRAMs stand in the lower part with their pin
 channels between them running north, the logic fills the band above them
 and the east side, and the ports stand on the east edge. S11's picture
-is ``runs/slice_routed_s11.png``.
+is ``runs/slice_routed_s11.png``. S13 replaced the file with its own
+picture; S12's is the file of commit ``b1b9076``.
 
 Router on the routed database
 =============================
