@@ -99,7 +99,9 @@ by its record under ``runs/``.
        (``make power-ratios``) on the synthesized netlists, without clock
        trees or parasitics, at the 1,024-cycle interval (run T11): idle
        11.3% against 15%, quarter load 36.7% against 40%; both pass as
-       estimates, final netlists not yet run
+       estimates; on the final netlists of run T17 the activity read
+       3.0e32 mW at full load (the twice-driven port nets), which the
+       script now fails: no valid ratio of a final netlist yet
    * - DR-09
      - A mirrored pair of sketch banks puts 534 nets into one pin channel
        that escapes north on M3 and M5 only.
