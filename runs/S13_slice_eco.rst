@@ -130,8 +130,9 @@ to the first run's. Its whole sign-off run (8 threads, 12 minutes) ended
 Check          S13 after the ECO
 =============  ==================================================
 drc (deck)     passes (first run: 4 rules)
-clocks         passes but for the stale pending row, removed since
-               (S12: port skew 88.3 ps, clock-pin slew 60.067 ps)
+clocks         every item passes; the check failed only on the
+               stale pending row, removed since (S12: port skew
+               88.3 ps, clock-pin slew 60.067 ps)
 ir, power      pass
 slack          setup -1.6 ps at SS (2 endpoints,
                u_return_buffer.rsp_ret_data); hold -7.5 ps at FF (6)

@@ -14,11 +14,12 @@ hashes to one slice.
 The design is **not signed off**. On this machine both levels were
 rebuilt from the committed flow (`S13`, `T16`, `T17`). The slice is routed
 and repaired by a new ECO stage on its own extraction, then routed again:
-its whole `signoff` run passes 23 checks, the DRC deck and the clocks
-among them, and leaves 142 router violations with 19 shorts, setup
--1.6 ps, hold -7.5 ps at the BIST status registers and 7 pins over the
-slew limit. The top has its
-first whole `signoff` run on a readable final netlist (`T17`): 16 checks
+its whole `signoff` run passes 23 checks, the DRC deck among them; its
+clocks now meet their limits, and that check failed only on a pending row
+that the run no longer needed (removed since). It leaves 142 router
+violations with 19 shorts, setup -1.6 ps, hold -7.5 ps at the BIST status
+registers and 7 pins over the slew limit. The top has its first whole
+`signoff` run on a readable final netlist (`T17`): 16 checks
 pass, among them power, parasitics, corners, macros, grid, placement and
 mutants, and it fails on timing (setup -414.6 ps at SS, hold -90.5 ps at
 FF), slew (735 pins), clocks, IR drop on VSS (2.99% against 1.9%),
