@@ -45,7 +45,7 @@ typical-only Liberty and are estimates.
 | Top's own cells | about 17,000 | 39,152 synthesized | `T01` |
 | Slice placed setup at SS, 943 ps | WNS at least -47 ps | +72.5 ps with scan (`S09`); after global route with the tree buffers beside their loads and setup and hold repair: setup +1.9 ps, hold -6.3 ps | `S10` |
 | Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -1.6 ps at SS (2 endpoints, func and mbist), hold -7.5 ps at FF (6) and -1.8 ps at TT (1) at the BIST status registers' scan inputs; shift passes (`S13` after its ECO; `S12`: -10.2 and -2.9 ps) | `S13` |
-| Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | pass (`S13` after its ECO; `S12`: 60.067 ps and 88.3 ps) | `S13` |
+| Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | every item met; the check failed only on a stale pending row, removed since (`S13` after its ECO; `S12`: 60.067 ps and 88.3 ps) | `S13` |
 | Slice routing, DRC, LVS (sign-off) | clean | 142 violations, deck passes, 19 shorts (`S13` after its ECO's new route; the route stage alone leaves 23, as `S12`) | `S13` |
 | Slice IR drop (sign-off) | see the limits | pass (`S13`; `S12`: 2.81 mV, 0.40%) | `S13` |
 | Top placed setup at SS, 943 ps | WNS at least -47 ps | -1.7 ps (TNS -5.4 ps) with the repair inside global placement kept (`T16`); -69.1 ps in `T15` | `T16` |
