@@ -171,11 +171,9 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `5c824ff` with an empty `HOME` it passed in under 30
-minutes on this 15-core machine, beside the slice's ECO and the top's
-sign-off run. The later commits change the top's SDC and sign-off
-configuration (the landing checks' early run and design check of the top
-pass with them in that clone), records and documents. `build/` may be a link to a cache
+clone of commit `3629294` with an empty `HOME` it passed in 24 minutes
+on this 15-core machine, with nothing else running; the later commits
+change documents only. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
