@@ -69,6 +69,9 @@ figures-liberty:
 # fails at the end if any failed. Before the top's tree is built, its
 # clocks can be taken as ideal with FLAT_IDEAL_CLOCKS=1.
 FLAT_IDEAL_CLOCKS   ?= 0
+# The slices' port registers against the top's registers (design review
+# DR-10), in ps.
+FLAT_PORT_SKEW_MAX  ?= 30
 
 flat-timing: figures-liberty
 	failed=0; for corner in $(FIGURES_CORNERS); do for mode in $(FIGURES_MODES); do \
@@ -79,8 +82,9 @@ flat-timing: figures-liberty
 	    FLAT_TOP_SPEF=$(TOP_PARASITICS)/$$corner.spef \
 	    FLAT_SLICE_SPEF=$(SLICE_PARASITICS)/$$corner.spef \
 	    FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+	    FLAT_PORT_SKEW_MAX=$(FLAT_PORT_SKEW_MAX) \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	  grep -E "^(SS|FF) |^FAIL|^Error" $$log || { echo "FAIL: $$log has no result"; failed=1; }; \
+	  grep -E "^(SS|FF) |^port skew |^FAIL|^Error" $$log || { echo "FAIL: $$log has no result"; failed=1; }; \
 	done; done; exit $$failed
 
 # ==============================================================================

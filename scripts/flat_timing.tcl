@@ -97,12 +97,138 @@ if {!$ideal} {
 }
 
 # ==============================================================================
+# Port skew across the levels
+# ==============================================================================
+
+# The slices' port registers against the top's own registers on core_clk
+# (design review DR-10: within FLAT_PORT_SKEW_MAX ps of their mean). A
+# slice's port registers are those reached from one of its data inputs
+# through buffers and inverters, or driving one of its outputs through
+# them; scan_en, test_mode and the clock ports reach every flop and are
+# left out. Latencies are midway between early and late, as the port
+# budgets count them (the SDC's helper). With ideal clocks there is no
+# skew to measure.
+proc is_repeater_pin {pin} {
+  return [regexp {^(BUF|INV|HB)} [get_property [$pin instance] ref_name]]
+}
+proc pin_instance {pin} {
+  return [get_full_name [$pin instance]]
+}
+# The leaf pins on a net, less hierarchical ones.
+proc leaf_pins {net direction} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq $direction && ![get_property [$pin instance] is_hierarchical]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+proc slice_port_registers {slice registers} {
+  set found [dict create]
+  foreach hpin [get_pins $slice/*] {
+    set port [string range [get_full_name $hpin] [string length $slice/] end]
+    if {[string match *clk* $port] || $port in {scan_en test_mode}} {
+      continue
+    }
+    set net [sta::find_net $slice/$port]
+    if {$net in {"" NULL}} {
+      error "flat_timing: no net inside $slice for its pin $port"
+    }
+    if {[get_property $hpin direction] eq "output"} {
+      foreach pin [leaf_pins $net output] {
+        for {set depth 0} {$depth < 12} {incr depth} {
+          set inst [pin_instance $pin]
+          if {[dict exists $registers $inst]} {
+            dict set found $inst 1
+            break
+          }
+          if {![is_repeater_pin $pin]} {
+            break
+          }
+          set input [sta::find_pin $inst/A]
+          if {$input in {"" NULL} || [$input net] in {"" NULL}} {
+            break
+          }
+          set upstream [leaf_pins [$input net] output]
+          if {[llength $upstream] != 1} {
+            break
+          }
+          set pin [lindex $upstream 0]
+        }
+      }
+    } else {
+      set loads [leaf_pins $net input]
+      for {set depth 0} {$depth < 12 && [llength $loads]} {incr depth} {
+        set next {}
+        foreach pin $loads {
+          set inst [pin_instance $pin]
+          if {[dict exists $registers $inst]} {
+            dict set found $inst 1
+          } elseif {[is_repeater_pin $pin]} {
+            set output [sta::find_pin $inst/Y]
+            if {$output ni {"" NULL} && [$output net] ni {"" NULL}} {
+              lappend next {*}[leaf_pins [$output net] input]
+            }
+          }
+        }
+        set loads $next
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set skew_failed 0
+if {!$ideal} {
+  set skew_max [setting FLAT_PORT_SKEW_MAX]
+  set latencies [dict get [::clock_arrival::latencies] core_clk]
+  set registers [dict create]
+  set top_times {}
+  dict for {pin corners} $latencies {
+    set inst [pin_instance $pin]
+    set time [expr {1e12 * [lindex [dict values $corners] 0]}]
+    dict set registers $inst $time
+    set ref [get_property [$pin instance] ref_name]
+    if {![string match u_slice*/* $inst] && ![regexp {^(fakeram|fakeregfile)} $ref]} {
+      lappend top_times $time
+    }
+  }
+  if {![llength $top_times]} {
+    error "flat_timing: no register of the top's own on core_clk"
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  puts [format "port skew %-3s %-6s top registers %6d mean %7.1f ps" $corner $mode [llength $top_times] $top_mean]
+  foreach slice $slices {
+    set times {}
+    foreach inst [slice_port_registers $slice $registers] {
+      lappend times [dict get $registers $inst]
+    }
+    if {![llength $times]} {
+      error "flat_timing: no port register found in $slice"
+    }
+    set times  [lsort -real $times]
+    set mean   [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set offset [expr {$mean - $top_mean}]
+    set early  [expr {[lindex $times 0] - $top_mean}]
+    set late   [expr {[lindex $times end] - $top_mean}]
+    set verdict pass
+    if {abs($offset) > $skew_max} {
+      set verdict FAIL
+      set skew_failed 1
+    }
+    puts [format "port skew %-3s %-6s %-8s registers %6d mean %+7.1f ps (%+7.1f to %+7.1f) bar %.1f %s" \
+      $corner $mode $slice [llength $times] $offset $early $late $skew_max $verdict]
+  }
+}
+
+# ==============================================================================
 # Slack
 # ==============================================================================
 
 # An unconstrained design reports no slack at all, which counts as missing.
 set line [format "%-3s %-6s %-10s" $corner $mode [expr {$ideal ? "ideal" : "propagated"}]]
-set failed 0
+set failed $skew_failed
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
@@ -119,6 +245,6 @@ puts $line
 if {$failed} {
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
-  puts "FAIL: negative slack at $corner in $mode"
+  puts "FAIL: negative slack or port skew over its bar at $corner in $mode"
   exit 1
 }

@@ -37,7 +37,15 @@ expect flat_lost_net "loaded drivers without parasitics" \
   env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
   FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
   FLAT_TOP_SPEF="$TOP_PARASITICS/SS.spef" FLAT_SLICE_SPEF="$work/slice_lost_net.spef" \
-  FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS="$FLAT_IDEAL_CLOCKS" \
+  FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS="$FLAT_IDEAL_CLOCKS" FLAT_PORT_SKEW_MAX=30 \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# a port skew bar of 1 ps, which no slice's port registers meet
+expect flat_port_skew "bar 1.0 FAIL" \
+  env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
+  FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
+  FLAT_TOP_SPEF="$TOP_PARASITICS/SS.spef" FLAT_SLICE_SPEF="$SLICE_PARASITICS/SS.spef" \
+  FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS=0 FLAT_PORT_SKEW_MAX=1 \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # ==============================================================================
