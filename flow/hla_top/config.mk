@@ -202,14 +202,23 @@ export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/grt_pre.tcl
 # on a route with overflow too (grt_post.tcl).
 export GLOBAL_ROUTE_ARGS        = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR  = 1
-# Hold only. On T19's route the setup repair stopped in its own
-# incremental route (GRT-0265, a diagonal segment on net _23671_), and
-# every later repair and the stage's incremental route stopped on that
-# net too; a second full route in the session doubled the usage. The
-# hold repair alone took T19's hold from -20.1 to +7.9 ps at SS and from
-# -53.5 to +4.0 ps at FF with 1,621 buffers. On T17's tree the setup
-# repair had taken SS from -332.9 to -47.6 ps (T19's study).
-export GRT_REPAIR_ARGS          = -hold
+# Setup, then hold. On T19's route the setup repair stopped in the
+# router's check of a merged route (GRT-0265, a zero-length segment that
+# CUGR left on net _23671_) when it removed a buffer; buffer removal is
+# skipped on the route (grt_post.tcl), which ran the repair through on the
+# same database in a fresh session (setup -347.1 ps before). Hold gets a
+# margin of its own: T19's hold at FF fell from +4.0 ps on the route to
+# -9.3 ps at sign-off (exp_tready into u_export.ready_seen).
+export GRT_REPAIR_ARGS          = -setup -hold
+export GRT_REPAIR_OPTIONS       = -skip_buffer_removal
+export TOP_GRT_HOLD_MARGIN      = 15
+# Endpoints that the hold repair leaves below that margin get up to four
+# delay cells, one a round, while their setup slack at SS exceeds the guard
+# (ps); the cell is the one that the tree step's hold repair picks
+# (grt_hold.tcl).
+export TOP_HOLD_CHAIN_CELL      = HB4xp67_ASAP7_75t_R
+export TOP_HOLD_CHAIN_GUARD     = 120
+export TOP_HOLD_CHAIN_ROUNDS    = 4
 export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # ==============================================================================
@@ -217,11 +226,12 @@ export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
 # ==============================================================================
 
 # The router stops after this many rounds and keeps its violations, so that
-# a dirty route still ends with a database and a report. The first pass of
-# the top routes rounds 0 and 1 only: on 7 threads beside the slice's
-# sign-off its round 0 stood at 60% after 50 minutes with 8,482 violations,
-# and on 10 threads it ended after 50 minutes with 18,946 (T15).
-export DETAILED_ROUTE_END_ITERATION = 1
+# a dirty route still ends with a database and a report. The top routes
+# rounds 0 to 2: on 7 threads beside the slice's sign-off its round 0 stood
+# at 60% after 50 minutes with 8,482 violations, and on 10 threads it ended
+# after 50 minutes with 18,946 (T15); T19's rounds 0 and 1 took 31.7 and
+# 37.9 minutes on 10 threads and left 16,472 and 1,746 violations.
+export DETAILED_ROUTE_END_ITERATION = 2
 
 # ==============================================================================
 # Finishing

@@ -46,22 +46,44 @@ if {$overflow > 0} {
 # taken setup from -332.9 to -79.0 ps): what it changed until then is
 # kept, and the repair runs once more without buffering, which builds
 # those trees (T19's study: -47.6 ps). Setup and hold are repaired in
-# calls of their own.
+# calls of their own, each with GRT_REPAIR_OPTIONS, and hold with its own
+# margin (TOP_GRT_HOLD_MARGIN, ps).
+#
+# CUGR leaves zero-length segments in some routes (113 nets on T19's
+# route). Removing a buffer merges its two nets' routes, and the router's
+# connectivity check of the merged route stops on such a segment
+# (GRT-0265, "not a horizontal/vertical line or via", T19's first run on
+# _23671_, the same segment again on a fresh session from the database).
+# With buffer removal skipped (-skip_buffer_removal in
+# GRT_REPAIR_OPTIONS) no routes are merged.
+set options [env_var_or_empty GRT_REPAIR_OPTIONS]
 foreach repair [env_var_or_empty GRT_REPAIR_ARGS] {
-  if {![catch {repair_timing_helper $repair} message]} {
-    continue
+  set saved_margin [env_var_or_empty HOLD_SLACK_MARGIN]
+  if {$repair eq "-hold" && [env_var_exists_and_non_empty TOP_GRT_HOLD_MARGIN]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
   }
-  puts "Repair $repair stopped early: $message"
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  if {[catch {repair_timing_helper $repair -skip_buffering} message]} {
-    puts "Repair $repair without buffering stopped early: $message"
+  if {[catch {repair_timing_helper $repair {*}$options} message]} {
+    puts "Repair $repair stopped early: $message"
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    if {[catch {repair_timing_helper $repair {*}$options -skip_buffering} message]} {
+      puts "Repair $repair without buffering stopped early: $message"
+    }
   }
+  set ::env(HOLD_SLACK_MARGIN) $saved_margin
 }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# What the hold repair leaves below its margin gets delay cells
+# (grt_hold.tcl).
+if {[env_var_exists_and_non_empty TOP_HOLD_CHAIN_CELL]} {
+  source $::env(TOP_FLOW_DIR)/grt_hold.tcl
+  hold_chains $::env(TOP_HOLD_CHAIN_CELL) $::env(TOP_GRT_HOLD_MARGIN) \
+    $::env(TOP_HOLD_CHAIN_GUARD) $::env(TOP_HOLD_CHAIN_ROUNDS)
+}
 
 source flow/common/supplies.tcl
 

@@ -38,9 +38,9 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                         TOP_SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
                         TOP_SLICE_DB=$(TOP_SLICE_DB) \
                         TOP_SLICE_SCAN_REPORT=$(TOP_SLICE_SCAN_REPORT)
-# The top's router runs beside the slice's sign-off, so it gets ten
-# threads.
-TOP_ROUTE_THREADS  := 10
+# The top's router gets twelve threads, which leaves three for the slice's
+# sign-off or the project's own checks beside it.
+TOP_ROUTE_THREADS  := 12
 TOP_ROUTE_ORFS      = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_ORFS))
 TOP_RUN             = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top
 TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
@@ -69,7 +69,8 @@ TOP_CTS_IN          = $(TOP_SDC) flow/hla_top/cts_pre.tcl flow/hla_top/cts_clone
                       flow/common/cts_pre.tcl flow/common/cts_relocate.tcl flow/common/cts_balance.tcl \
                       flow/common/scan_stitch.tcl flow/common/supplies.tcl
 TOP_CTS_SET         = $(TOP_CONFIG) {{Clock tree}} flow/common/asap7.mk {Corners {Placement and repair} {Clock tree}}
-TOP_ROUTE_GRT_IN    = flow/hla_top/grt_pre.tcl flow/hla_top/grt_post.tcl flow/hla_top/grt_feeds.tcl flow/hla_top/layers.tcl \
+TOP_ROUTE_GRT_IN    = flow/hla_top/grt_pre.tcl flow/hla_top/grt_post.tcl flow/hla_top/grt_feeds.tcl \
+                      flow/hla_top/grt_hold.tcl flow/hla_top/layers.tcl \
                       flow/hla_top/corridor.tcl flow/hla_top/congestion.tcl flow/hla_top/summary.tcl \
                       flow/hla_top/legalize.tcl flow/hla_top/clock_report.tcl \
                       flow/common/supplies.tcl
