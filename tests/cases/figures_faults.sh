@@ -29,10 +29,20 @@ expect() {
 # Flat timing
 # ==============================================================================
 
-# a slice SPEF that lost the parasitics of one internal net
-awk '!done && /^\*D_NET _/ {skip = 1}
-     skip && /^\*END/ {skip = 0; done = 1; next}
-     !skip' "$SLICE_PARASITICS/SS.spef" > "$work/slice_lost_net.spef"
+# a slice SPEF that lost the parasitics of one internal net: the first net
+# with an instance pin as a load (sign-off's SPEF names nets by a name map,
+# *D_NET *1, so the net is picked by its connections, not its name)
+awk 'function flush() { if (block != "" && (done || !loaded)) printf "%s", block;
+                         else if (block != "") done = 1; block = ""; loaded = 0 }
+     /^\*D_NET/ { flush(); inside = 1 }
+     inside { block = block $0 "\n"; if ($1 == "*I" && $3 == "I") loaded = 1
+              if ($1 == "*END") { flush(); inside = 0 }; next }
+     { print }
+     END { flush() }' "$SLICE_PARASITICS/SS.spef" > "$work/slice_lost_net.spef"
+if cmp -s "$SLICE_PARASITICS/SS.spef" "$work/slice_lost_net.spef"; then
+  echo "flat_lost_net          MISSED (no net was removed from the SPEF)"
+  missed=$((missed + 1))
+fi
 expect flat_lost_net "loaded drivers without parasitics" \
   env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
   FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
