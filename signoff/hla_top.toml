@@ -167,10 +167,10 @@ output_ns  = [0.0, 6.0]
 # slices' chains to its own ports. The functional compare holds the shift
 # enable low, and the chain ports are rewired there.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added after synthesis, and the slices' chains are linked at the top"
+reason = "scan flops and chains are added after synthesis, and the slices' chains are linked at the top: the slices' scan inputs, which the stitching rewires, are held at 0 as in functional mode"
 
 # ==============================================================================
 # Modes
