@@ -124,6 +124,7 @@ set ::env(POWER_LIBERTY)  $liberty
 set ::env(POWER_NETLISTS) [list $top $slice]
 set ::env(POWER_CLOCKS)   $clocks
 set ::env(POWER_SAIFS)    $saifs
+set ::env(POWER_REPORT_DIR) $folder/power
 set seconds [timed_run $folder/power/openroad.log openroad -no_init -no_splash -exit scripts/sim/power_activity.tcl]
 puts [format "%-36s %8.1f s" "openroad power" $seconds]
 set report [read_log $folder/power/openroad.log]
@@ -153,6 +154,18 @@ foreach run $runs {
   # ratios can pass: on T17's final netlist, where two port nets were
   # driven twice through a loop, the workload run read 3.0e32 mW and idle
   # came out at 0.0% of it. No run of this engine comes near 10 W.
+  # The breakdown by level and kind of cell must add up to the same
+  # standard-cell power.
+  set parts [regexp -all -inline -line "^BREAKDOWN $run .*\$" $section]
+  set sum 0.0
+  foreach line $parts {
+    puts $line
+    set sum [expr {$sum + [lindex $line 4]}]
+  }
+  if {![llength $parts] || abs($sum - 1e3 * $cells($run)) > 0.01 * 1e3 * $cells($run)} {
+    fail [format "%s: the breakdown adds up to %.3f mW, not the standard cells' %.3f mW" $run $sum [expr {1e3 * $cells($run)}]]
+  }
+
   if {!($cells($run) > 0.0 && $total < 10.0)} {
     fail "$run: standard-cell power [expr {$cells($run) * 1e3}] mW, total [expr {$total * 1e3}] mW: not a reading of this engine (at most 10 W)"
   }
