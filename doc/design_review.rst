@@ -58,8 +58,8 @@ by its record under ``runs/``.
      - ``test=resets``, ``test=mbist``: pass; four-state reset simulation
        (``make reset-x``) on the RTL: passes, 11 control outputs known in
        every sample after a 16-cycle reset (it first found ``exp_tlast``
-       unknown, which is now reset); on the final netlists of run T19:
-       passes, 11 of 11 known
+       unknown, which is now reset); on the final netlists of runs T19
+       and T20: passes, 11 of 11 known
    * - DR-05
      - After power-up or BIST the flow table holds random valid entries and
        the first records export phantom flows.
@@ -69,7 +69,7 @@ by its record under ``runs/``.
      - ``test=resets``, ``test=mbist``, ``test=mbist_fault``: pass; memory
        BIST on netlists of an earlier build (synthesized top, placed
        slice, before scan; ``make mbist-gates``, Verilator) passes; on the
-       final netlists of both levels (runs T17 and T19): passes
+       final netlists of both levels (runs T17, T19 and T20): passes
    * - DR-06
      - A ``reg_clk`` divided inside the engine is invisible to the AXI4-Lite
        master, which could launch on the wrong ``core_clk`` edge.
@@ -90,7 +90,7 @@ by its record under ``runs/``.
        path); scan shift simulation (``make scan-shift``) through all
        eight chains of the slice's global-route netlist (run S09), of its
        final netlists (runs S11, S12), all 16 of the top's placed netlist
-       and all 16 of the top's final netlist (runs T17, T19): passes
+       and all 16 of the top's final netlist (runs T17, T19, T20): passes
    * - DR-08
      - A sweeper using every idle slot keeps every root gate open at idle.
      - high
@@ -103,7 +103,12 @@ by its record under ``runs/``.
        estimates; on the final netlists of run T17 the activity read
        3.0e32 mW at full load (the twice-driven port nets), which the
        script now fails; on those of run T19, with clock trees and
-       parasitics: idle 30.9% and quarter load 49.7% (fails)
+       parasitics: idle 30.9% and quarter load 49.7% (fails); on those of
+       run T20: idle 31.0% and quarter load 49.8% (fails), where the
+       top's clock delay cells ahead of the clock gates draw 3.0 mW of the
+       4.784 mW idle standard-cell power; the sweeper keeps the gates
+       closed (the slices' clock buffers draw 0.022 mW at idle), so the
+       miss lies in the top's tree, not in the mitigation
    * - DR-09
      - A mirrored pair of sketch banks puts 534 nets into one pin channel
        that escapes north on M3 and M5 only.
@@ -141,7 +146,11 @@ by its record under ``runs/``.
        parasitics, by cutting or adding delay buffers: the slices sat
        +10.8, +7.1, +19.0 and +20.5 ps from the mean at SS and +10.3,
        -1.7, -34.7 and -23.6 ps at FF (slice 2 outside 30 ps at FF);
-       flat timing across the levels: see runs/T19_top_feeds_hold.rst
+       in run T20 (the same tree and feeds) flat timing across the levels
+       (``make flat-timing``, the slices' port registers against the
+       top's registers on the final netlists) reads +36.5, +20.4, +30.0
+       and +77.2 ps at SS and +35.2, +11.7, -22.0 and +27.7 ps at FF:
+       slices 0 and 3 outside 30 ps (fails)
    * - DR-11
      - At the stock layer adjustment the M6 corridor over a slice has fewer
        tracks than the 700 nets that cross it.
@@ -162,7 +171,7 @@ by its record under ``runs/``.
        of T16's outside the slices (M4 3,165, M6 1,775), and T17's two
        router rounds leave 1,511 violations, which sign-off counts as
        1,330 (run T17); T19's placement overflows by 6,041 (run T19);
-       open
+       three router rounds on it leave 1,506 violations (run T20); open
    * - DR-12
      - Counters on ``reg_clk`` miss one-cycle events on the other
        ``core_clk`` edge.

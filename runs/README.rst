@@ -49,6 +49,7 @@ T16    top     route (final stopped)    -341.1 (q)   -31,861.9   -64.5     5,521
 T17    top     final, sign-off          -414.6 (r)   -81,377.4   -90.5     5,320       1,511  87,249
 T18    top     global route (study)     -79.4 (s)    -20,447.6   -45.3     5,320       n/a    n/a
 T19    top     final, sign-off          -431.7 (t)   -89,385.5   -9.3      6,041       1,746  87,362
+T20    top     final, sign-off          -165.4 (u)   -32,082.3   -6.4      6,041       1,506  87,636
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -131,3 +132,9 @@ stopped on GRT-0265 and is off); WNS and TNS are the flow's final report,
 hold sign-off's at FF; overflow CUGR's; DRC the router's count after two
 rounds (sign-off's own check: 1,495). Its study on T17's tree reached
 -47.6 ps at the global route with the setup repair.
+
+(u) T20: T19's placement and tree, routed again with the setup repair on
+the global route (buffer removal skipped after GRT-0265), hold repaired at
+a 15 ps margin with delay cells after it, and three router rounds; WNS
+and TNS are the flow's final report, hold sign-off's at FF; overflow
+CUGR's; DRC the router's count after three rounds.

@@ -12,21 +12,22 @@ hashes to one slice.
 ![placed top: the export queue's register files and output stage in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_placed.png)
 
 The design is **not signed off**. On this machine both levels were
-rebuilt from the committed flow (`S13`, `T19`). The slice is routed and
+rebuilt from the committed flow (`S13`, `T20`). The slice is routed and
 repaired by an ECO stage on its own extraction, then routed again: its
 whole `signoff` run passes 23 checks, the DRC deck and clocks among them,
 and leaves 142 router violations with 19 shorts, setup -1.6 ps, hold
 -7.5 ps at the BIST status registers and 7 pins over the slew limit. The
-top's latest whole `signoff` run (`T19`) passes structure, crossings,
-IR drop, SDC and the gate-level bench. It fails on setup (-431.7 ps at
-SS, with the setup repair on the global route off after a fault of the
-global router), hold (-9.3 ps at FF on 17 endpoints), slew (643 pins),
-port skew and clock-pin slew, routing (1,495 violations after two router
-rounds on a global route with 6,041 of overflow), LVS (39 shorts), DRC
-and the equivalence checks at the slices' scan inputs. Its final
-netlists pass the project's own scan shift, reset, memory BIST and SRAM
-enable checks. Section "Status" lists
-what is closed and open.
+top's latest whole `signoff` run (`T20`) passes structure, crossings,
+IR drop, SDC, the gate-level bench and now both equivalence checks. It
+fails on setup (-165.4 ps at SS on 1,228 endpoints, -12.7 ps at TT on
+one; `T19`: -431.7 ps), hold (-6.4 ps at FF on one endpoint), slew (615
+pins), port skew and clock-pin slew, routing (1,506 router violations
+after three rounds on a global route with 6,041 of overflow), LVS (66
+shorts) and DRC. Its final netlists pass the project's own scan shift,
+reset, memory BIST and SRAM enable checks; the power ratios miss their
+limits (idle 31.0%, quarter load 49.8%), since the top's clock delay
+cells ahead of the clock gates draw 3.0 mW in every run. Section
+"Status" lists what is closed and open.
 
 ## Targets and results
 
@@ -48,19 +49,27 @@ typical-only Liberty and are estimates.
 | Slice clocks (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | every item met; the check failed only on a stale pending row, removed since (`S13` after its ECO; `S12`: 60.067 ps and 88.3 ps) | `S13` |
 | Slice routing, DRC, LVS (sign-off) | clean | 142 violations, deck passes, 19 shorts (`S13` after its ECO's new route; the route stage alone leaves 23, as `S12`) | `S13` |
 | Slice IR drop (sign-off) | see the limits | pass (`S13`; `S12`: 2.81 mV, 0.40%) | `S13` |
-| Top placed setup at SS, 943 ps | WNS at least -47 ps | -18.9 ps (TNS -434.0 ps) (`T19`; `T16`: -1.7 ps) | `T19` |
-| Top after clock tree | 30 ps slice skew | registers 626.4 to 666.4 ps at SS (5% to 95%), 697 delay cells; setup -14.4 ps, hold -82.0 ps after the tree's repair; on the global route, with the feeds set again there, the slices sit +10.8, +7.1, +19.0, +20.5 ps from the registers' mean at SS and +10.3, -1.7, -34.7, -23.6 ps at FF (slice 2 outside 30 ps at FF) | `T19` |
+| Top placed setup at SS, 943 ps | WNS at least -47 ps | -18.9 ps (TNS -434.0 ps) (`T19`, whose placement `T20` keeps; `T16`: -1.7 ps) | `T19` |
+| Top after clock tree | 30 ps slice skew | registers 626.4 to 666.4 ps at SS (5% to 95%), 697 delay cells; setup -14.4 ps, hold -82.0 ps after the tree's repair (`T19`, kept by `T20`); on the global route, with the feeds set again there, the slices sit +10.6, +7.0, +18.9, +20.4 ps from the registers' mean at SS and +10.2, -1.8, -34.8, -23.7 ps at FF (slice 2 outside 30 ps at FF); on the final netlists, flat, the slices' port registers sit +36.5, +20.4, +30.0, +77.2 ps from the top's registers at SS and +35.2, +11.7, -22.0, +27.7 ps at FF (slices 0 and 3 outside) | `T20`; `make flat-timing` |
 | Slice global route | no overflow | 0 with scan after 15 rounds, on the floorplan that keeps the band over the last bank free (`S08`) | `S10` |
-| Top global route | no overflow | 6,041 (CUGR); setup -347.1 ps (no setup repair, see `T19`), hold +7.9 ps at SS and +4.0 ps at FF after 1,621 hold buffers; on `T17`'s tree the setup repair reached -47.6 ps (`T19` study) | `T19` |
+| Top global route | no overflow | 6,041 (CUGR); after setup repair (buffer removal skipped), hold repair at a 15 ps margin and 79 delay cells: setup -54.7 ps (TNS -1,533.0 ps; `T19` without setup repair: -347.1 ps), hold +15.1 ps at SS and -9.8 ps at FF (one endpoint, `u_export.ready_seen`) | `T20` |
 | M6 corridor use over slices 0 to 3 | at most 63% | 30.1%, 59.9%, 29.9%, 0% of 1,120 tracks | `T11` |
 | Die | about 5:1, 53% | 735.80 x 129.60 um, 5.68:1, 53.1% on the routed slice's content (`T14`; 717.93 um and 52.4% in `T11`) | `T14` |
 | Slice outline | 133 to 142 um wide, near 55% | 139.32 x 129.06 um, 55.6% routed (`S12`) | `S12` |
-| Four-state reset | no control output unknown after reset | 11 of 11 known on the RTL and on the final netlists | `make reset-x` on `T19` |
-| Power ratios | idle 15%, quarter load 40% of full load | on `T19`'s final netlists, at the 1,024-cycle sweeper interval: idle 30.9% and quarter load 49.7% (standard cells 4.696, 7.565 and 15.221 mW), both over; 11.3% and 36.7% on synthesized netlists without trees (estimates, `T11`) | `make power-ratios` on `T19` |
-| SLVT share, gated flops | at most 32%, at least 90% | engine 12.0% and 98.9% on the final databases (slice 15.1% and 99.8%, top's own cells 7.5% and 97.6%) | `make figures` on `T19` |
-| Top routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -431.7 ps at SS (1,643 endpoints), -166.3 ps at TT, -82.0 ps at FF in func and mbist; hold passes at SS and TT and reads -9.3 ps at FF (17 endpoints, `exp_tready`, every mode); shift setup passes; flat across the levels: setup -431.7 ps at SS, hold -4.2 ps at SS and -7.5 ps at FF (`T17`: setup -414.6 ps, hold -90.5 ps) | `T19` |
-| Top routing, DRC, LVS, IR drop (sign-off) | clean; see the limits | 1,495 violations in sign-off's check after two router rounds, 13 DRC rules on 195 of 975 windows, 39 shorts; IR drop passes on both rails (`T17`: VSS 2.99% against 1.9%) | `T19` |
-| Top clocks, slew (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | clock-pin slew 69.9 ps at TT (38 pins over); port skew 99.9 ps at SS (278 of 534 port registers over, the export's output registers early) and 51.8 ps at TT (2); 643 pins over the slew limit at SS | `T19` |
+| Four-state reset | no control output unknown after reset | 11 of 11 known on the RTL and on the final netlists | `make reset-x` on `T20` |
+| Power ratios | idle 15%, quarter load 40% of full load | on `T20`'s final netlists, at the 1,024-cycle sweeper interval: idle 31.0% and quarter load 49.8% (standard cells 4.784, 7.681 and 15.430 mW), both over; the top's clock delay cells, ahead of the clock gates, draw 2.997, 2.998 and 3.000 mW of those; 11.3% and 36.7% on synthesized netlists without trees (estimates, `T11`) | `make power-ratios` on `T20` |
+| SLVT share, gated flops | at most 32%, at least 90% | engine 12.3% and 98.9% on the final databases (slice 15.1% and 99.8%, top's own cells 8.5% and 97.6%) | `make figures` on `T20` |
+| Top routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -165.4 ps at SS (1,228 endpoints) and -12.7 ps at TT (one) in func and mbist, passes at FF; hold passes at SS and TT and reads -6.4 ps at FF (one endpoint, `exp_tready`, every mode); output hold -2.4 ps at SS (`exp_tdata[57]`); shift setup passes (`T19`: setup -431.7 ps at SS, -166.3 ps at TT, -82.0 ps at FF, hold -9.3 ps); flat across the levels: setup -165.4 ps at SS and +73.5 ps at FF, hold -29.3 ps at SS (`exp_tdata[57]`, see Status) and -7.5 ps at FF (the slice's) | `T20` |
+| Top routing, DRC, LVS, IR drop (sign-off) | clean; see the limits | 1,506 router violations after three rounds, 32 of sign-off's routing rule items fail; DRC see `T20`; 66 shorts; IR drop passes on both rails (`T19`: 1,746 after two rounds, 13 DRC rules, 39 shorts) | `T20` |
+| Top clocks, slew (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | clock-pin slew 69.2 ps at TT (38 pins over); port skew 118.9 ps at SS (320 of 534 port registers over, the export's output registers early) and 67.9 ps at TT (2); 615 pins over the slew limit at SS | `T20` |
+
+Runs and commits: each record in `runs/` names the flow it ran with;
+the commits that added the records are S01 and T01 `bbd2db3`, S08
+`9fdef66`, S09 `d7b54e9`, S10 `d5b9d5d`, T11 `a7f4788`, T14 `9df41cf`,
+S12 `684ffbc`, S13 `4731573` (flow of `fabc42f`, ECO stage `988e7cf`),
+T19 `31a332c` (flow of `4f708dd` and `7051a3f`) and T20 the commit that
+added `runs/T20_top_grt_setup.rst` (flow of `578c3f0`, sign-off
+configuration of `2d1a7aa`, power breakdown of `757ff05`).
 
 ## Status
 
@@ -85,14 +94,21 @@ Closed:
   typical, committed under `views/`), its insertion delay at its data
   ports (`make slice-insertion`), and its whole `signoff` runs (`S11`,
   `S12`, failing, see below);
-- the top's placement, clock tree, global route, a detailed route of two
-  rounds, GDS and whole `signoff` runs (`T17`, `T19`, failing, see
-  below);
+- the top's placement, clock tree, global route with setup and hold
+  repair, a detailed route of three rounds, GDS and whole `signoff` runs
+  (`T17`, `T19`, `T20`, failing, see below);
+- the top's equivalence with its synthesized netlist and with the RTL
+  (`T20`: equiv 6 of 6, rtl 7 of 7; 25 hash compare points rest on
+  random cycles): the slices' scan inputs, which the chain stitching
+  rewires in layout, are held at 0 under [[inserted]], as in functional
+  mode;
 - the project's own scripts, each with a planted fault that it catches:
   flat timing (`make flat-timing`), layout figures and clock slew
   (`make figures`), four-state reset, memory BIST on netlists, power ratios
   and SRAM enables (`make sim-checks`), and scan shift through every chain
-  (`make scan-shift`).
+  (`make scan-shift`); flat timing also writes the port skew across the
+  levels (DR-10), and the power ratios the standard-cell power by level
+  and kind of cell.
 
 Open (each with its figure in `signoff/pending`):
 - the slice's sign-off. `S13` rebuilt it (23 router violations after
@@ -112,43 +128,53 @@ Open (each with its figure in `signoff/pending`):
   (every pin moved between `S11` and `S12`); `S13` repeated `S12`'s
   placement and its LEF is unchanged, but the pins should be fixed for the
   top;
-- the top's sign-off (`T19`, whole run). `T19` rebuilt the top with M7
-  supply straps every 5.4 um (IR drop now passes), the port buffers' nets
-  renamed (the loops and twice-driven ports of `T17` are gone, so
-  structure and the gate-level bench pass), the slices' feeds set again on
-  the global route and a hold repair there (hold from -90.5 to -9.3 ps at
-  FF). It fails on setup (-431.7 ps at SS, 1,643 endpoints): the setup
-  repair on the global route stopped inside its own incremental route
-  (GRT-0265, a diagonal segment on one net) and every later step stopped
-  on that net, so it is off; on `T17`'s tree it had reached -47.6 ps. It
-  also fails on hold at `exp_tready` (-9.3 ps at FF), 643 pins over the
-  slew limit, port skew 99.9 ps at SS (the export's output registers
-  100 ps early), clock-pin slew 69.9 ps at TT, 1,495 routing violations
-  and 39 shorts after two router rounds on a global route with 6,041 of
-  overflow (channel between slices 0 and 1, middle block above the key
-  store), DRC, and the equivalence checks at the slices' scan inputs,
-  which the chain stitching rewires in layout and which the
-  configuration's scan entry cannot name (it takes the top's own ports);
-  against the RTL 37 registers of the top's BIST status have no partner
-  in the final netlist. `T19`'s tree padded slice 2's feed 118 ps too
-  late at SS (its first buffer is measured before legalization), which
-  the global route step then corrected;
+- the top's sign-off (`T20`, whole run). `T20` reran the top from its
+  global route on `T19`'s placement and tree. `T19`'s setup repair there
+  had stopped (GRT-0265): CUGR leaves zero-length segments in some routes
+  (122 on 113 nets), and the router's check of a merged route, which
+  removing a buffer makes, stops on them. With buffer removal skipped the
+  repair runs through: setup on the route -54.7 ps, at sign-off
+  -165.4 ps at SS on 1,228 endpoints and -12.7 ps at TT on one (the top's
+  BIST select into an export register file's write data, over long wires
+  across slices 0 and 1), FF passes. Hold: -6.4 ps at FF on one endpoint
+  (`exp_tready` into `u_export.ready_seen`, whose clock comes late at FF:
+  the new delay cell step stopped at its setup guard), and output hold
+  -2.4 ps at SS (`exp_tdata[57]`). Also failing: 615 pins over the slew
+  limit, port skew 118.9 ps at SS (the export's output registers come
+  early at SS and not at FF, a corner mismatch of their branch), clock-pin
+  slew 69.2 ps at TT, 1,506 router violations and 66 shorts (one joins
+  VDD and VSS) after three rounds on a global route with 6,041 of overflow
+  (channel between slices 0 and 1, middle block above the key store), and
+  DRC. The slices' feeds, set on the global route to within 21 ps of the
+  registers' mean at SS, came 20 to 77 ps late on the final extraction
+  (slices 0 and 3 outside 30 ps); a feed trim on the routed database is
+  next, with a repair on the top's own extraction;
 - the reset from the core reset synchronizer reaches the top's units over
   a chain of buffers (-69.1 ps at `T15`'s placement), and synthesis merges
   the four registers of `slice_reset` into one, which the RTL means to
   place one toward each slice;
-- the project's own scripts on `T19`'s final netlists: scan shift through
+- the project's own scripts on `T20`'s final netlists: scan shift through
   all 16 chains, the four-state reset (11 of 11 outputs known), memory
   BIST and the SRAM enables pass, and the figures pass their SLVT and
-  gated-flop bars; flat timing runs across the levels and fails as
-  sign-off does (setup -431.7 ps at SS, hold -7.5 ps at FF); the power
-  ratios miss both limits on the final netlists: idle 30.9% against 15%
-  and quarter load 49.7% against 40% of full load's standard-cell power
-  (4.696, 7.565 and 15.221 mW), where the synthesized netlists without
-  clock trees read 11.3% and 36.7% (a first run stopped at a slice net
-  name, since the simulation checks read sign-off's Verilog of the slice,
-  fixed in `scripts/sim/sim.mk`); the top's clock slew, which the SDC does not limit,
-  reaches 363.6 ps at SS at the input of slice 1's feed;
+  gated-flop bars; flat timing runs across the levels and fails (setup
+  -165.4 ps at SS; hold -29.3 ps at SS at the output `exp_tdata[57]`,
+  where sign-off reads -2.4 ps, since in one flat netlist the SDC's port
+  budgets count from the mean of every register, the slices' included
+  (735.0 ps at SS against the top's own 704.4 ps, a scratch run of the
+  script);
+  hold -7.5 ps at FF, the slice's own), and the slices' port skew misses
+  30 ps for slices 0 and 3; the power ratios miss both limits: idle 31.0%
+  against 15% and quarter load 49.8% against 40% of full load's
+  standard-cell power (4.784, 7.681 and 15.430 mW). The breakdown shows
+  the cause: the top's clock delay cells (the tree builder's delay
+  buffers and the branch delay cells that `flow/hla_top/cts_post.tcl`
+  puts ahead of the clock gates) draw 3.0 mW in every run, 63% of the
+  idle figure, and no gate stops them. Bringing the idle ratio to 15%
+  needs about 2.9 mW of them gone, so the top's latency must come from
+  fewer, shared cells or from behind the gates; the synthesized netlists
+  without clock trees read 11.3% and 36.7%. The top's clock slew, which
+  the SDC does not limit, reaches 369.6 ps at SS at the input of slice
+  1's feed;
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
 - mutants that survive (slice 26 of 30 and top 27 of 30 caught, both
