@@ -197,3 +197,42 @@ files (T20's sign-off folder for the top):
   removing any net, since sign-off's SPEF now names nets by a name map
   (``*D_NET *1``); it now picks the first net with a load by its
   connections, and it is caught again.
+  FAIL   drc         12 rules with 173 markers on 195 of the die's 975
+                     windows: M4.S.2 48, M4.AUX.3 24, V4.S.1-2-3 24,
+                     M6.AUX.3 18, M5.S.2 16, M4.S.1 14 and 6 more, most in
+                     the middle block (x 400 to 420 um) and the channel
+                     between slices 0 and 1 (x 159 to 162 um); the seven
+                     V6.S.1-2-3 markers lie beside a signal via that the
+                     routing check also flags against VDD (T19: 13 rules)
+  FAIL   levels      the slice's GDS has no whole run of its own that passes
+  ERROR  record      no row in runs/signoff.csv (written by a passing run)
+
+Also passed: mutants (2 of 2) and goals. IR drop: VDD 1.60% (11.2 mV)
+and VSS 1.21% (8.5 mV) at u_export.g_rf[2], against 1.9%. The run ended
+``SIGNOFF FAIL`` with 23 checks passed after 57 minutes; against T19,
+equiv and rtl now pass (T19 failed them at the slices' scan inputs).
+
+What T20 leaves
+===============
+
+- Setup: the long wires from the middle block across slices 0 and 1 to
+  the west strip (the BIST select's write-data paths into the register
+  files) lose 110.7 ps from the route's estimate to the extraction. A
+  repair on the top's own extraction with a new route is next, as the
+  slice's ECO stage does.
+- The slices' feeds: set on the global route to within 21 ps of the
+  registers' mean at SS, they came 20 to 77 ps late on the final netlists
+  (slice 3 most); a trim of the feed chains on the routed database is
+  next.
+- The export's output registers come 118.9 ps early at SS and within the
+  bar at FF: their branch has the corner behaviour of wire, the mean's
+  that of delay cells, so a count of delay cells cannot meet both
+  corners; ``ready_seen``'s hold at FF (-6.4 ps) and ``exp_tdata[57]``'s
+  output hold at SS (-2.4 ps) sit on the same branch.
+- Clock power: a scratch count on T20's final database found 900 clock
+  delay cells in the top's core_clk tree (11,518 sinks): 40 of them drive
+  1,000 sinks or more, 410 from 100 to 999, 450 fewer than 100; a sink's
+  path from the port holds 3 to 25 of them (median 16, 10% of sinks 7 or
+  fewer). Delay shared by many branches, moved ahead of their split, and
+  delay cells with less power per picosecond are the two ways to the
+  2.9 mW that the idle limit needs; both change the tree step.

@@ -60,7 +60,7 @@ typical-only Liberty and are estimates.
 | Power ratios | idle 15%, quarter load 40% of full load | on `T20`'s final netlists, at the 1,024-cycle sweeper interval: idle 31.0% and quarter load 49.8% (standard cells 4.784, 7.681 and 15.430 mW), both over; the top's clock delay cells, ahead of the clock gates, draw 2.997, 2.998 and 3.000 mW of those; 11.3% and 36.7% on synthesized netlists without trees (estimates, `T11`) | `make power-ratios` on `T20` |
 | SLVT share, gated flops | at most 32%, at least 90% | engine 12.3% and 98.9% on the final databases (slice 15.1% and 99.8%, top's own cells 8.5% and 97.6%) | `make figures` on `T20` |
 | Top routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup -165.4 ps at SS (1,228 endpoints) and -12.7 ps at TT (one) in func and mbist, passes at FF; hold passes at SS and TT and reads -6.4 ps at FF (one endpoint, `exp_tready`, every mode); output hold -2.4 ps at SS (`exp_tdata[57]`); shift setup passes (`T19`: setup -431.7 ps at SS, -166.3 ps at TT, -82.0 ps at FF, hold -9.3 ps); flat across the levels: setup -165.4 ps at SS and +73.5 ps at FF, hold -29.3 ps at SS (`exp_tdata[57]`, see Status) and -7.5 ps at FF (the slice's) | `T20` |
-| Top routing, DRC, LVS, IR drop (sign-off) | clean; see the limits | 1,506 router violations after three rounds, 32 of sign-off's routing rule items fail; DRC see `T20`; 66 shorts; IR drop passes on both rails (`T19`: 1,746 after two rounds, 13 DRC rules, 39 shorts) | `T20` |
+| Top routing, DRC, LVS, IR drop (sign-off) | clean; see the limits | 1,506 router violations after three rounds, 32 of sign-off's routing rule items fail; DRC: 12 rules with 173 markers on 195 of 975 windows; 66 shorts; IR drop passes, VDD 1.60% (11.2 mV) and VSS 1.21% (8.5 mV) against 1.9% (`T19`: 1,746 after two rounds, 13 DRC rules, 39 shorts) | `T20` |
 | Top clocks, slew (sign-off) | clock-pin slew at most 60 ps, port skew 5% of the period | clock-pin slew 69.2 ps at TT (38 pins over); port skew 118.9 ps at SS (320 of 534 port registers over, the export's output registers early) and 67.9 ps at TT (2); 615 pins over the slew limit at SS | `T20` |
 
 Runs and commits: each record in `runs/` names the flow it ran with;
@@ -215,9 +215,8 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `31a332c` with an empty `HOME` it passed in 20 minutes
-on this 15-core machine; the later commits change the simulation checks'
-make variables, which the landing checks do not run, and documents. `build/` may be a link to a cache
+clone of commit `c3f9557` with an empty `HOME` it passed in 17 minutes
+on this 15-core machine; the later commits change documents only. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
