@@ -192,6 +192,10 @@ files (T20's sign-off folder for the top):
   engine (pass); clock slew, which the SDC does not limit: the top's
   core_clk 369.6 ps at SS and 358.4 ps at FF at
   ``u_slice1_clock_delay14891/A``, reg_clk 81.9 ps, tck 257.0 ps.
+- ``make sim-faults SIM_FAULTS=breakdown_gap`` on a copy of T20's
+  simulation folder: a copy of the power script that leaves the hold
+  buffers out of the breakdown is caught ("the breakdown adds up to"),
+  in 1,801.8 s with the gate-level bench built again.
 - ``make figures-faults`` on T19's files: every planted fault caught,
   the new port-skew bar of 1 ps among them. The lost-net case had stopped
   removing any net, since sign-off's SPEF now names nets by a name map

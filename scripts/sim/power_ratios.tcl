@@ -125,7 +125,10 @@ set ::env(POWER_NETLISTS) [list $top $slice]
 set ::env(POWER_CLOCKS)   $clocks
 set ::env(POWER_SAIFS)    $saifs
 set ::env(POWER_REPORT_DIR) $folder/power
-set seconds [timed_run $folder/power/openroad.log openroad -no_init -no_splash -exit scripts/sim/power_activity.tcl]
+# POWER_SCRIPT lets a planted fault run a changed copy of the power script.
+set power_script [setting POWER_SCRIPT scripts/sim/power_activity.tcl]
+need_files $power_script
+set seconds [timed_run $folder/power/openroad.log openroad -no_init -no_splash -exit $power_script]
 puts [format "%-36s %8.1f s" "openroad power" $seconds]
 set report [read_log $folder/power/openroad.log]
 

@@ -8,7 +8,7 @@
 source scripts/sim/sim_common.tcl
 
 set folder  [setting SIM_BUILD build/sim]/faults
-set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit stuck_bit scan_bypass}]
+set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap stuck_bit scan_bypass}]
 set missed  0
 file mkdir $folder
 
@@ -78,6 +78,22 @@ if {"idle_limit" in $faults} {
   puts -nonewline $channel $spec
   close $channel
   check_copy idle_limit scripts/sim/power_ratios.tcl "over its limit" [list SPEC $folder/spec.rst]
+}
+
+# a power breakdown that leaves out the hold buffers, so that its parts
+# no longer add up to the standard cells' power
+if {"breakdown_gap" in $faults} {
+  set text [read_log scripts/sim/power_activity.tcl]
+  set line {    puts [format "BREAKDOWN }
+  if {[string first $line $text] < 0} {
+    fail "breakdown_gap: the breakdown's output line is not in power_activity.tcl"
+  }
+  set text [string map [list $line "    if {\[lindex \$key 1\] eq \"hold_buffer\"} continue\n$line"] $text]
+  set channel [open $folder/power_activity_gap.tcl w]
+  puts -nonewline $channel $text
+  close $channel
+  check_copy breakdown_gap scripts/sim/power_ratios.tcl "the breakdown adds up to" \
+    [list POWER_SCRIPT $folder/power_activity_gap.tcl]
 }
 
 # bit 0 of one flow-table SRAM model reads 1 whatever was written

@@ -108,7 +108,8 @@ Closed:
   and SRAM enables (`make sim-checks`), and scan shift through every chain
   (`make scan-shift`); flat timing also writes the port skew across the
   levels (DR-10), and the power ratios the standard-cell power by level
-  and kind of cell.
+  and kind of cell, which must add up to the total (a planted gap is
+  caught, `make sim-faults`).
 
 Open (each with its figure in `signoff/pending`):
 - the slice's sign-off. `S13` rebuilt it (23 router violations after
@@ -175,6 +176,11 @@ Open (each with its figure in `signoff/pending`):
   without clock trees read 11.3% and 36.7%. The top's clock slew, which
   the SDC does not limit, reaches 369.6 ps at SS at the input of slice
   1's feed;
+- a weakness of the power check seen in scratch runs: with the SRAMs'
+  Liberty read before the cells', OpenROAD read 0.054 mW of clock power
+  at idle on `T19`'s netlists instead of 3.667 mW; the check reads the
+  cells' Liberty first, and its breakdown must add up to its total, but
+  no test plants the other order;
 - the top's own logic is about twice its estimate (39,152 cells against
   17,000), mostly the export merger's key lists and beat buffers;
 - mutants that survive (slice 26 of 30 and top 27 of 30 caught, both
