@@ -25,9 +25,10 @@ route database, each in a fresh session that read the route's guides:
   a via as a segment; it runs on a net whose route is merged with
   another's, which the repair does when it removes a buffer.
 - Reading the segments back with those made vias stopped with GRT-0263
-  (a pin not covered) on nets that had not been changed, since routes
-  rebuilt from guides miss some pins (EST-0026 on 84 pins), so that way
-  was left.
+  (a pin not covered): on an unchanged net when every route was read
+  back, and on a changed one whose pin no segment had reached before
+  either when only the changed nets were; routes rebuilt from guides miss
+  some pins (EST-0026 on 84 pins), so that way was left.
 - The setup repair with ``-skip_buffer_removal`` ran through: setup at
   SS from -347.1 to -118.6 ps (TNS -602.1 ps) in 248 s; the hold repair
   after it (margin 5 ps) inserted 58 buffers and left
@@ -57,8 +58,8 @@ Flow changes
 Global route
 ============
 
-The stage took 40.8 minutes, 31.7 of them in the repairs (setup 610 s,
-hold 1,029 s). CUGR's overflow is T19's (6,041), and the feeds step made
+The stage took 40.8 minutes, 31.7 of them in grt_post.tcl (setup repair 610 s,
+hold repair 1,029 s). CUGR's overflow is T19's (6,041), and the feeds step made
 the same edits (slices at +10.5, +2.7, -7.9, -1.6 ps after it).
 
 ::

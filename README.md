@@ -221,7 +221,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `c3f9557` with an empty `HOME` it passed in 17 minutes
+clone of commit `73f083a` with an empty `HOME` it passed in 18 minutes
 on this 15-core machine; the later commits change documents only. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
