@@ -106,7 +106,7 @@ if {!$ideal} {
 # through buffers and inverters, or driving one of its outputs through
 # them; scan_en, test_mode and the clock ports reach every flop and are
 # left out. Latencies are midway between early and late, as the port
-# budgets count them (the SDC's helper). With ideal clocks there is no
+# budgets count them (the clock-arrival procedures that the SDC sources). With ideal clocks there is no
 # skew to measure.
 proc is_repeater_pin {pin} {
   return [regexp {^(BUF|INV|HB)} [get_property [$pin instance] ref_name]]
