@@ -222,7 +222,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
 clone of commit `73f083a` with an empty `HOME` it passed in 18 minutes
-on this 15-core machine; the later commits change documents only. `build/` may be a link to a cache
+on this 15-core machine; the later commits change documents and one script comment. `build/` may be a link to a cache
 folder; every stage reruns when the content of its inputs changes.
 
 ## Layout of the repository
