@@ -82,9 +82,10 @@ flat-timing: figures-liberty
 	    FLAT_TOP_SPEF=$(TOP_PARASITICS)/$$corner.spef \
 	    FLAT_SLICE_SPEF=$(SLICE_PARASITICS)/$$corner.spef \
 	    FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+	    FLAT_SIGNOFF_SDC=$(TOP_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
 	    FLAT_PORT_SKEW_MAX=$(FLAT_PORT_SKEW_MAX) \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	  grep -E "^(SS|FF) |^port skew |^FAIL|^Error" $$log || { echo "FAIL: $$log has no result"; failed=1; }; \
+	  grep -E "^(SS|FF) |^port (skew|reference) |^FAIL|^Error" $$log || { echo "FAIL: $$log has no result"; failed=1; }; \
 	done; done; exit $$failed
 
 # ==============================================================================
@@ -118,6 +119,7 @@ figures: figures-liberty
 
 # Each script must fail on a bad input.
 figures-faults: figures-liberty
-	env FIGURES_WORK=$(FIGURES_WORK) SLICE_DB=$(SLICE_DB) SLICE_NETLIST=$(SLICE_NETLIST) \
-	  TOP_NETLIST=$(TOP_NETLIST) SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
+	env FIGURES_WORK=$(FIGURES_WORK) SLICE_DB=$(SLICE_DB) \
+	  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	  SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
 	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) bash tests/cases/figures_faults.sh

@@ -84,6 +84,47 @@ if {[llength $missing]} {
 # Constraints
 # ==============================================================================
 
+# The top's own registers: neither inside a slice nor an SRAM, which are
+# macros when sign-off times the top.
+proc top_register {pin} {
+  set inst [$pin instance]
+  set name [get_full_name $inst]
+  foreach slice $::slices {
+    if {[string match $slice/* $name]} {
+      return 0
+    }
+  }
+  return [expr {![get_property [get_lib_cells -of_objects $inst] is_memory]}]
+}
+
+# The clock-arrival procedures that the SDC sources count the port budgets
+# from every register that they find, which in a flat netlist includes the
+# slices' registers and the SRAMs (735.0 ps against 704.4 ps at SS on T20).
+# Once the SDC has sourced them, their register list is cut to the top's
+# own, so that the budgets count from sign-off's top-level reference. The
+# whole list stays at hand for the port skew below.
+proc top_registers_only {command code result operation} {
+  if {$code != 0 || [file tail [lindex $command end]] ne "sdc.tcl"
+      || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        if {[::top_register $pin]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+
 # Port delays then count from the registers' mean arrival on the built
 # trees, as at sign-off. A level without its tree yet can be timed with
 # ideal clocks (FLAT_IDEAL_CLOCKS=1), which holds for the slices too.
@@ -91,9 +132,62 @@ set ideal [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLO
 if {!$ideal} {
   set clock_tree_built 1
 }
+trace add execution source leave top_registers_only
 read_sdc [readable [setting FLAT_SDC]]
+trace remove execution source leave top_registers_only
+if {[info commands ::clock_arrival::every_latency] eq ""} {
+  error "flat_timing: the SDC sourced no clock-arrival procedures, so its port budgets have no known reference"
+}
 if {!$ideal} {
   set_propagated_clock [all_clocks]
+}
+
+# The register that each clock's port delays refer to, against the mean of
+# the top's own registers and against the reference in the constraints as
+# sign-off read them at the top (FLAT_SIGNOFF_SDC), where one is given.
+set signoff_references [dict create]
+if {[info exists ::env(FLAT_SIGNOFF_SDC)] && $::env(FLAT_SIGNOFF_SDC) ne ""} {
+  set file [open [readable $::env(FLAT_SIGNOFF_SDC)]]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set signoff_references $clock $pin 1
+    }
+  }
+  close $file
+  if {![dict size $signoff_references]} {
+    error "flat_timing: $::env(FLAT_SIGNOFF_SDC) has no port delay with a reference pin"
+  }
+}
+set reference_failed 0
+if {!$ideal} {
+  set every [::clock_arrival::every_latency]
+  foreach clock {core_clk reg_clk tck} {
+    set reference [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $reference] != 1} {
+      error "flat_timing: [llength $reference] reference registers for $clock's port delays"
+    }
+    set pin $::clock_arrival::chosen([lindex $reference 0])
+    if {![top_register $pin]} {
+      error "flat_timing: $clock's port delays refer to [get_full_name $pin], not a register of the top's own"
+    }
+    if {[dict size $signoff_references]} {
+      set expected [expr {[dict exists $signoff_references $clock] ? [dict keys [dict get $signoff_references $clock]] : {}}]
+      if {$expected ne [list [get_full_name $pin]]} {
+        puts "port reference $corner $mode $clock: [get_full_name $pin] here, sign-off's top refers to [expr {[llength $expected] ? [join $expected {, }] : {none}}] FAIL"
+        set reference_failed 1
+      }
+    }
+    set times {}
+    dict for {register corners} [dict get $every $clock] {
+      if {[top_register $register]} {
+        lappend times [expr {1e12 * [lindex [dict values $corners] 0]}]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set time [expr {1e12 * [lindex [dict values [dict get $every $clock $pin]] 0]}]
+    puts [format "port reference %-3s %-6s %-8s %-44s %7.1f ps, top registers %6d mean %7.1f ps" \
+      $corner $mode $clock [get_full_name $pin] $time [llength $times] $mean]
+  }
 }
 
 # ==============================================================================
@@ -182,15 +276,14 @@ proc slice_port_registers {slice registers} {
 set skew_failed 0
 if {!$ideal} {
   set skew_max [setting FLAT_PORT_SKEW_MAX]
-  set latencies [dict get [::clock_arrival::latencies] core_clk]
+  set latencies [dict get $every core_clk]
   set registers [dict create]
   set top_times {}
   dict for {pin corners} $latencies {
     set inst [pin_instance $pin]
     set time [expr {1e12 * [lindex [dict values $corners] 0]}]
     dict set registers $inst $time
-    set ref [get_property [$pin instance] ref_name]
-    if {![string match u_slice*/* $inst] && ![regexp {^(fakeram|fakeregfile)} $ref]} {
+    if {[top_register $pin]} {
       lappend top_times $time
     }
   }
@@ -228,7 +321,7 @@ if {!$ideal} {
 
 # An unconstrained design reports no slack at all, which counts as missing.
 set line [format "%-3s %-6s %-10s" $corner $mode [expr {$ideal ? "ideal" : "propagated"}]]
-set failed $skew_failed
+set failed [expr {$skew_failed || $reference_failed}]
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
@@ -245,6 +338,6 @@ puts $line
 if {$failed} {
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
-  puts "FAIL: negative slack or port skew over its bar at $corner in $mode"
+  puts "FAIL: negative slack, port skew over its bar or a port reference unlike sign-off's at $corner in $mode"
   exit 1
 }

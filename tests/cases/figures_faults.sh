@@ -58,6 +58,42 @@ expect flat_port_skew "bar 1.0 FAIL" \
   FLAT_SDC=constraints/hla_top.sdc FLAT_IDEAL_CLOCKS=0 FLAT_PORT_SKEW_MAX=1 \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# a copy of the top's SDC whose port delays name the clock alone, without
+# the clock-arrival procedures, so that no reference can be checked
+sed 's|^source /opt/signoff/sdc.tcl$|proc at_mean_arrival {clock} { return [list -clock $clock] }|' \
+  constraints/hla_top.sdc > "$work/top_no_arrival.sdc"
+if cmp -s constraints/hla_top.sdc "$work/top_no_arrival.sdc"; then
+  echo "flat_no_arrival        MISSED (the SDC copy is unchanged)"
+  missed=$((missed + 1))
+fi
+expect flat_no_arrival "sourced no clock-arrival procedures" \
+  env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
+  FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
+  FLAT_TOP_SPEF="$TOP_PARASITICS/SS.spef" FLAT_SLICE_SPEF="$SLICE_PARASITICS/SS.spef" \
+  FLAT_SDC="$work/top_no_arrival.sdc" FLAT_IDEAL_CLOCKS=0 FLAT_PORT_SKEW_MAX=1000 \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# sign-off's constraints as read at the top, with core_clk's reference moved
+# to another register, as a flat run counting from every register would pick
+signoff_sdc=$TOP_SIGNOFF/timing/func/SS/effective.sdc
+reference=$(grep -o -m1 -- '-clock \[get_clocks {core_clk}\].*-reference_pin \[get_pins {[^}]*}\]' "$signoff_sdc" \
+  | sed 's/.*get_pins {\([^}]*\)}.*/\1/')
+other=$(grep -o -m1 -- '-reference_pin \[get_pins {[^}]*}\]' "$signoff_sdc" | grep -v -F -- "$reference" \
+  | sed 's/.*get_pins {\([^}]*\)}.*/\1/')
+if [ -z "$reference" ] || [ -z "$other" ]; then
+  echo "flat_reference         MISSED (no reference pins in $signoff_sdc)"
+  missed=$((missed + 1))
+else
+  sed "s|{$reference}|{$other}|g" "$signoff_sdc" > "$work/moved_reference.sdc"
+  expect flat_reference "sign-off's top refers to $other" \
+    env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
+    FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
+    FLAT_TOP_SPEF="$TOP_PARASITICS/SS.spef" FLAT_SLICE_SPEF="$SLICE_PARASITICS/SS.spef" \
+    FLAT_SDC=constraints/hla_top.sdc FLAT_SIGNOFF_SDC="$work/moved_reference.sdc" \
+    FLAT_IDEAL_CLOCKS=0 FLAT_PORT_SKEW_MAX=1000 \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+fi
+
 # ==============================================================================
 # Layout figures
 # ==============================================================================
