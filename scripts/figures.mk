@@ -24,6 +24,14 @@ TOP_DB              ?= $(TOP_RESULTS)/6_final.odb
 FIGURES_SLVT_MAX    ?= 0.32
 FIGURES_GATED_MIN   ?= 0.90
 
+# Utilization bars, low and high, around the planned outline: the slice
+# over its core (near 58%), the top's own content over the die less the
+# slice footprints (near 50%), and the whole engine over the die (the
+# limits' outline goal, 51% to 55%).
+FIGURES_SLICE_UTILIZATION ?= 0.55 0.61
+FIGURES_TOP_UTILIZATION   ?= 0.47 0.53
+FIGURES_DIE_UTILIZATION   ?= 0.51 0.55
+
 FIGURES_SRAM_LIBS    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
@@ -98,11 +106,13 @@ figures: figures-liberty
 	mkdir -p $(FIGURES_WORK)
 	failed=0; \
 	env FIGURES_DB=$(SLICE_DB) FIGURES_SLVT_MAX=$(FIGURES_SLVT_MAX) FIGURES_GATED_MIN=$(FIGURES_GATED_MIN) \
+	  FIGURES_UTILIZATION="$(FIGURES_SLICE_UTILIZATION)" \
 	  $(FIGURES_OPENROAD) scripts/figures.tcl > $(FIGURES_WORK)/figures_slice.log 2>&1 || failed=1; \
 	env FIGURES_DB=$(TOP_DB) FIGURES_BLOCK_DBS=$(SLICE_DB) \
 	  FIGURES_SLVT_MAX=$(FIGURES_SLVT_MAX) FIGURES_GATED_MIN=$(FIGURES_GATED_MIN) \
+	  FIGURES_UTILIZATION="$(FIGURES_TOP_UTILIZATION)" FIGURES_DIE_UTILIZATION="$(FIGURES_DIE_UTILIZATION)" \
 	  $(FIGURES_OPENROAD) scripts/figures.tcl > $(FIGURES_WORK)/figures_top.log 2>&1 || failed=1; \
-	grep -h -E "^(figure|utilization|die|SLVT|gated) |^FAIL|^Error" \
+	grep -h -E "^(figure|utilization|die|core|footprint|SLVT|gated) |^FAIL|^Error" \
 	  $(FIGURES_WORK)/figures_slice.log $(FIGURES_WORK)/figures_top.log; \
 	for corner in $(FIGURES_CORNERS); do for mode in $(FIGURES_MODES); do \
 	  libs="$$(cat $(FIGURES_WORK)/liberty/$$corner.list)"; \
@@ -119,7 +129,8 @@ figures: figures-liberty
 
 # Each script must fail on a bad input.
 figures-faults: figures-liberty
-	env FIGURES_WORK=$(FIGURES_WORK) SLICE_DB=$(SLICE_DB) \
+	env FIGURES_WORK=$(FIGURES_WORK) SLICE_DB=$(SLICE_DB) TOP_DB=$(TOP_DB) \
 	  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TOP_SIGNOFF=$(TOP_SIGNOFF) \
 	  SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) \
-	  FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) bash tests/cases/figures_faults.sh
+	  FIGURES_DIE_UTILIZATION="$(FIGURES_DIE_UTILIZATION)" FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+	  bash tests/cases/figures_faults.sh

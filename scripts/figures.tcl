@@ -4,8 +4,10 @@
 
 # Run in openroad on a level's database. FIGURES_DB names it, and
 # FIGURES_BLOCK_DBS the databases of the hardened blocks placed in it, whose
-# content counts into the die. The bars come in FIGURES_SLVT_MAX and
-# FIGURES_GATED_MIN, as fractions.
+# content counts into the die. The bars come as fractions in
+# FIGURES_SLVT_MAX, FIGURES_GATED_MIN and, as low and high pairs,
+# FIGURES_UTILIZATION for the level's own area and FIGURES_DIE_UTILIZATION
+# for a level with blocks.
 proc setting {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "figures: $name is not set"
@@ -21,8 +23,8 @@ proc readable {path} {
 }
 
 set failures 0
-proc row {figure level value {bar -} {verdict -}} {
-  puts [format "%-20s %-10s %10s  %-10s %s" $figure $level $value $bar $verdict]
+proc row {figure level value {bar -} {verdict -} {basis ""}} {
+  puts [string trimright [format "%-21s %-10s %10s  %-16s %-7s %s" $figure $level $value $bar $verdict $basis]]
   if {$verdict eq "FAIL"} {
     incr ::failures
   }
@@ -141,6 +143,8 @@ if {[info exists ::env(FIGURES_BLOCK_DBS)]} {
 }
 set total $own
 set die_content [dict get $own area]
+set footprints 0.0
+set placed {}
 foreach name [dict keys $blocks] {
   set master [[ord::get_db] findMaster $name]
   set copies [llength [lsearch -all [dict get $own masters] $name]]
@@ -149,6 +153,8 @@ foreach name [dict keys $blocks] {
   }
   set inner [dict get $blocks $name]
   set footprint [expr {double([$master getWidth]) * [$master getHeight]}]
+  set footprints [expr {$footprints + $copies * $footprint}]
+  lappend placed "$copies $name"
   set die_content [expr {$die_content + $copies * ([dict get $inner area] - $footprint)}]
   foreach count {cells slvt flops gated} {
     dict incr total $count [expr {$copies * [dict get $inner $count]}]
@@ -171,10 +177,43 @@ proc judged {share bar above} {
   return [expr {$share <= $bar ? "pass" : "FAIL"}]
 }
 
-row figure level value bar verdict
-row utilization $level [percent [expr {[dict get $own area] / $core_area}]]
+proc within {share bounds} {
+  lassign $bounds low high
+  return [expr {$share >= $low && $share <= $high ? "pass" : "FAIL"}]
+}
+proc bounds {name} {
+  set bounds [setting $name]
+  if {[llength $bounds] != 2 || ![string is double -strict [lindex $bounds 0]]
+      || ![string is double -strict [lindex $bounds 1]] || [lindex $bounds 0] > [lindex $bounds 1]} {
+    error "figures: $name is '$bounds', not a low and a high fraction"
+  }
+  return $bounds
+}
+proc span {bounds} {
+  return "[percent [lindex $bounds 0]] to [percent [lindex $bounds 1]]"
+}
+
+# A level with blocks is judged on its own content over the die less the
+# blocks' footprints (channels included) and on the whole content over the
+# die; its core figure counts the footprints and stands for reference. A
+# level without blocks is judged over its core.
+set own_bounds [bounds FIGURES_UTILIZATION]
+row figure level value bar verdict basis
 if {[dict size $blocks]} {
-  row "die utilization" $level [percent [expr {$die_content / $die_area}]]
+  set die_bounds [bounds FIGURES_DIE_UTILIZATION]
+  set share [expr {([dict get $own area] - $footprints) / ($die_area - $footprints)}]
+  row utilization $level [percent $share] [span $own_bounds] [within $share $own_bounds] \
+    "own content over the die less [join $placed {, }]"
+  set share [expr {$die_content / $die_area}]
+  row "die utilization" $level [percent $share] [span $die_bounds] [within $share $die_bounds] \
+    "whole content over the die"
+  row "core utilization" $level [percent [expr {[dict get $own area] / $core_area}]] - - \
+    "own content and footprints over the core"
+} else {
+  set share [expr {[dict get $own area] / $core_area}]
+  row utilization $level [percent $share] [span $own_bounds] [within $share $own_bounds] "over the core"
+  row "footprint utilization" $level [percent [expr {[dict get $own area] / $die_area}]] - - \
+    "over the die"
 }
 
 foreach {figure count base bar above} [list     "SLVT share"  slvt  cells $slvt_max  0 \

@@ -11,6 +11,18 @@ mkdir -p "$work"
 openroad_run="openroad -no_init -no_splash -threads 1 -exit"
 missed=0
 
+# A control run on good input must pass, or the faults prove nothing.
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "$(printf '%-22s' "$name") passed (control)"
+  else
+    echo "$(printf '%-22s' "$name") MISSED (control failed)"
+    missed=$((missed + 1))
+  fi
+}
+
 expect() {
   local name=$1 message=$2
   shift 2
@@ -98,14 +110,42 @@ fi
 # Layout figures
 # ==============================================================================
 
+figures_env=(FIGURES_SLVT_MAX=0.32 FIGURES_GATED_MIN=0.90)
+
 # an SLVT bar that the slice cannot meet
 expect figures_bar "miss their bars" \
-  env FIGURES_DB="$SLICE_DB" FIGURES_SLVT_MAX=0.05 FIGURES_GATED_MIN=0.90 \
+  env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_SLVT_MAX=0.05 FIGURES_UTILIZATION="0 1" \
   $openroad_run scripts/figures.tcl
 
 # a block database whose block the level does not place
 expect figures_block "is not placed" \
-  env FIGURES_DB="$SLICE_DB" FIGURES_BLOCK_DBS="$SLICE_DB" FIGURES_SLVT_MAX=0.32 FIGURES_GATED_MIN=0.90 \
+  env FIGURES_DB="$SLICE_DB" FIGURES_BLOCK_DBS="$SLICE_DB" "${figures_env[@]}" \
+  FIGURES_UTILIZATION="0 1" FIGURES_DIE_UTILIZATION="0 1" \
+  $openroad_run scripts/figures.tcl
+
+# a slice utilization bar above what the slice reaches
+expect figures_slice_util "^utilization  *hla_slice .* FAIL" \
+  env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_UTILIZATION="0.90 0.95" \
+  $openroad_run scripts/figures.tcl
+
+# the top's own utilization and the die's under the make's bars, which the
+# T20 outline misses, then bars that its figures meet
+expect figures_top_util "^utilization  *hla_top .* FAIL" \
+  env FIGURES_DB="$TOP_DB" FIGURES_BLOCK_DBS="$SLICE_DB" "${figures_env[@]}" \
+  FIGURES_UTILIZATION="0.10 0.20" FIGURES_DIE_UTILIZATION="$FIGURES_DIE_UTILIZATION" \
+  $openroad_run scripts/figures.tcl
+expect figures_die_util "^die utilization  *hla_top .* FAIL" \
+  env FIGURES_DB="$TOP_DB" FIGURES_BLOCK_DBS="$SLICE_DB" "${figures_env[@]}" \
+  FIGURES_UTILIZATION="0 1" FIGURES_DIE_UTILIZATION="0.10 0.20" \
+  $openroad_run scripts/figures.tcl
+expect_pass figures_util_control \
+  env FIGURES_DB="$TOP_DB" FIGURES_BLOCK_DBS="$SLICE_DB" "${figures_env[@]}" \
+  FIGURES_UTILIZATION="0 1" FIGURES_DIE_UTILIZATION="0 1" \
+  $openroad_run scripts/figures.tcl
+
+# a bar that is not a pair of fractions
+expect figures_util_bar "not a low and a high fraction" \
+  env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_UTILIZATION="0.58" \
   $openroad_run scripts/figures.tcl
 
 # a clock slew limit of 10 ps
