@@ -8,6 +8,7 @@
 FIGURES_WORK        ?= build/figures
 FIGURES_MODES       ?= func mbist shift
 FIGURES_CORNERS     ?= SS FF
+FIGURES_SLEW_CORNERS ?= SS FF TT
 
 # signoff's own netlists and parasitics of each level's last whole run
 SLICE_SIGNOFF       ?= build/signoff/hla_slice
@@ -32,13 +33,20 @@ FIGURES_SLICE_UTILIZATION ?= 0.55 0.61
 FIGURES_TOP_UTILIZATION   ?= 0.47 0.53
 FIGURES_DIE_UTILIZATION   ?= 0.51 0.55
 
+# Slew bar at every pin of each clock tree, in ps, at every corner and mode.
+# The implementation plan derives the value.
+FIGURES_CLOCK_SLEW_MAX_PS ?= 60
+FIGURES_SLEW_WORST_PINS   ?= 3
+
 FIGURES_SRAM_LIBS    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 FIGURES_LIB_LIST_SS  = WC_NLDM_LIB_FILES
 FIGURES_LIB_LIST_FF  = BC_NLDM_LIB_FILES
+FIGURES_LIB_LIST_TT  = TC_NLDM_LIB_FILES
 FIGURES_SLICE_VIEW_SS = $(TOP_SLICE_LIB_SLOW)
 FIGURES_SLICE_VIEW_FF = $(TOP_SLICE_LIB_FAST)
+FIGURES_SLICE_VIEW_TT = $(TOP_SLICE_RESULTS)/hla_slice_typical.lib
 
 FIGURES_OPENROAD     = openroad -no_init -no_splash -threads 1 -exit
 
@@ -53,8 +61,11 @@ FIGURES_OPENROAD     = openroad -no_init -no_splash -threads 1 -exit
 # its registers untimed. Run-time copies of the SEQ libraries drop it.
 figures-liberty:
 	mkdir -p $(FIGURES_WORK)/liberty
-	set -e; for corner in $(FIGURES_CORNERS); do \
-	  list=$$( [ $$corner = SS ] && echo $(FIGURES_LIB_LIST_SS) || echo $(FIGURES_LIB_LIST_FF) ); \
+	set -e; for corner in $(sort $(FIGURES_CORNERS) $(FIGURES_SLEW_CORNERS)); do \
+	  case $$corner in \
+	    SS) list=$(FIGURES_LIB_LIST_SS) ;; FF) list=$(FIGURES_LIB_LIST_FF) ;; TT) list=$(FIGURES_LIB_LIST_TT) ;; \
+	    *) echo "FAIL: no Liberty list for corner $$corner"; exit 1 ;; \
+	  esac; \
 	  libs=$$($(SLICE_ORFS) print-$$list | cut -d: -f2-); \
 	  [ -n "$$libs" ] || { echo "FAIL: no $$list from the platform"; exit 1; }; \
 	  : > $(FIGURES_WORK)/liberty/$$corner.list; \
@@ -114,17 +125,23 @@ figures: figures-liberty
 	  $(FIGURES_OPENROAD) scripts/figures.tcl > $(FIGURES_WORK)/figures_top.log 2>&1 || failed=1; \
 	grep -h -E "^(figure|utilization|die|core|footprint|SLVT|gated) |^FAIL|^Error" \
 	  $(FIGURES_WORK)/figures_slice.log $(FIGURES_WORK)/figures_top.log; \
-	for corner in $(FIGURES_CORNERS); do for mode in $(FIGURES_MODES); do \
+	for corner in $(FIGURES_SLEW_CORNERS); do for mode in $(FIGURES_MODES); do \
 	  libs="$$(cat $(FIGURES_WORK)/liberty/$$corner.list)"; \
-	  view=$$( [ $$corner = SS ] && echo $(FIGURES_SLICE_VIEW_SS) || echo $(FIGURES_SLICE_VIEW_FF) ); \
-	  env SLEW_CORNER=$$corner SIGNOFF_MODE=$$mode SLEW_LIBS="$$libs" SLEW_DB=$(SLICE_DB) \
-	    SLEW_SPEF=$(SLICE_PARASITICS)/$$corner.spef SLEW_SDC=constraints/hla_slice.sdc \
-	    $(FIGURES_OPENROAD) scripts/clock_slew.tcl > $(FIGURES_WORK)/slew_slice_$${corner}_$${mode}.log 2>&1 || failed=1; \
-	  env SLEW_CORNER=$$corner SIGNOFF_MODE=$$mode SLEW_LIBS="$$libs $$view" SLEW_DB=$(TOP_DB) \
-	    SLEW_SPEF=$(TOP_PARASITICS)/$$corner.spef SLEW_SDC=constraints/hla_top.sdc \
-	    $(FIGURES_OPENROAD) scripts/clock_slew.tcl > $(FIGURES_WORK)/slew_top_$${corner}_$${mode}.log 2>&1 || failed=1; \
-	  grep -h -E "^clock slew |^FAIL|^Error" $(FIGURES_WORK)/slew_slice_$${corner}_$${mode}.log \
-	    $(FIGURES_WORK)/slew_top_$${corner}_$${mode}.log || failed=1; \
+	  view=$$(case $$corner in SS) echo $(FIGURES_SLICE_VIEW_SS) ;; FF) echo $(FIGURES_SLICE_VIEW_FF) ;; \
+	                            TT) echo $(FIGURES_SLICE_VIEW_TT) ;; esac); \
+	  for level in slice top; do \
+	    if [ $$level = slice ]; then \
+	      db=$(SLICE_DB) spef=$(SLICE_PARASITICS)/$$corner.spef sdc=constraints/hla_slice.sdc levellibs="$$libs"; \
+	    else \
+	      db=$(TOP_DB) spef=$(TOP_PARASITICS)/$$corner.spef sdc=constraints/hla_top.sdc levellibs="$$libs $$view"; \
+	    fi; \
+	    log=$(FIGURES_WORK)/slew_$${level}_$${corner}_$${mode}.log; \
+	    env SLEW_CORNER=$$corner SIGNOFF_MODE=$$mode SLEW_LIBS="$$levellibs" SLEW_DB=$$db \
+	      SLEW_SPEF=$$spef SLEW_SDC=$$sdc SLEW_MAX_PS=$(FIGURES_CLOCK_SLEW_MAX_PS) \
+	      SLEW_WORST_PINS=$(FIGURES_SLEW_WORST_PINS) \
+	      $(FIGURES_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^clock slew |^slew pin |^FAIL|^Error" $$log || { echo "FAIL: $$log has no result"; failed=1; }; \
+	  done; \
 	done; done; exit $$failed
 
 # Each script must fail on a bad input.

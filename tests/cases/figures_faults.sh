@@ -148,11 +148,88 @@ expect figures_util_bar "not a low and a high fraction" \
   env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_UTILIZATION="0.58" \
   $openroad_run scripts/figures.tcl
 
-# a clock slew limit of 10 ps
-expect clock_slew_limit "over the SDC's limit" \
+# ==============================================================================
+# Clock slew
+# ==============================================================================
+
+slew_run() {
   env SLEW_CORNER=SS SIGNOFF_MODE=func SLEW_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
-  SLEW_DB="$SLICE_DB" SLEW_SPEF="$SLICE_PARASITICS/SS.spef" SLEW_SDC=tests/cases/clock_slew_limit.sdc \
-  $openroad_run scripts/clock_slew.tcl
+    SLEW_SDC=constraints/hla_slice.sdc SLEW_WORST_PINS=3 "$@" \
+    $openroad_run scripts/clock_slew.tcl
+}
+
+# The slice's worst clock slew on good input, read with a bar that it
+# meets, sets the bar of the planted faults.
+expect_pass clock_slew_control slew_run SLEW_DB="$SLICE_DB" SLEW_SPEF="$SLICE_PARASITICS/SS.spef" SLEW_MAX_PS=1000
+worst=$(awk '$1 == "clock" && $2 == "slew" && $9 == "worst" { if ($10 > w) w = $10 } END { print w + 0 }' \
+  "$work/clock_slew_control.log")
+if [ "$worst" = 0 ]; then
+  echo "clock_slew_control     MISSED (no worst slew in its log)"
+  missed=$((missed + 1))
+  worst=100
+fi
+bar=$(awk -v w="$worst" 'BEGIN { printf "%.1f", w + 10 }')
+under=$(awk -v w="$worst" 'BEGIN { printf "%.1f", w - 1 }')
+over_bar() {
+  printf 'bar %5.1f ps (%s)  over  *[1-9][0-9]*  FAIL' "$1" "$2"
+}
+
+# a bar 1 ps under the measured worst
+expect clock_slew_bar "$(over_bar "$under" make)" \
+  slew_run SLEW_DB="$SLICE_DB" SLEW_SPEF="$SLICE_PARASITICS/SS.spef" SLEW_MAX_PS="$under"
+
+# the slice's most loaded clock buffer swapped for the weak hold buffer
+# HB1xp67, against a bar 10 ps over the good input's worst
+cat > "$work/weak_clock_buffer.tcl" <<'TCL'
+read_db $::env(FAULT_DB)
+set chosen ""
+set most 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [llength [[$output getNet] getITerms]]
+  if {$loads > $most} {
+    set most $loads
+    set chosen $inst
+  }
+}
+if {$chosen eq ""} {
+  error "weak_clock_buffer: no clock buffer found"
+}
+$chosen swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+puts "weak_clock_buffer: [$chosen getName] swapped for HB1xp67_ASAP7_75t_R, [expr {$most - 1}] loads"
+write_db $::env(FAULT_OUT)
+TCL
+if ! env FAULT_DB="$SLICE_DB" FAULT_OUT="$work/weak_clock_buffer.odb" \
+     $openroad_run "$work/weak_clock_buffer.tcl" > "$work/weak_clock_buffer_edit.log" 2>&1; then
+  echo "clock_slew_weak_buffer MISSED (the database edit failed)"
+  missed=$((missed + 1))
+fi
+expect clock_slew_weak_buffer "$(over_bar "$bar" make)" \
+  slew_run SLEW_DB="$work/weak_clock_buffer.odb" SLEW_SPEF="$SLICE_PARASITICS/SS.spef" SLEW_MAX_PS="$bar"
+
+# an SDC that sets a clock slew limit of 10 ps, under the make's bar
+expect clock_slew_limit "$(over_bar 10 SDC)" \
+  slew_run SLEW_DB="$SLICE_DB" SLEW_SPEF="$SLICE_PARASITICS/SS.spef" SLEW_MAX_PS=1000 \
+  SLEW_SDC=tests/cases/clock_slew_limit.sdc
+
+# a slice SPEF that lost the parasitics of one clock net: the first net with
+# a clock pin as a load
+awk 'function flush() { if (block != "" && (done || !loaded)) printf "%s", block;
+                         else if (block != "") done = 1; block = ""; loaded = 0 }
+     /^\*D_NET/ { flush(); inside = 1 }
+     inside { block = block $0 "\n"; if ($1 == "*I" && $2 ~ /:CLK$/ && $3 == "I") loaded = 1
+              if ($1 == "*END") { flush(); inside = 0 }; next }
+     { print }
+     END { flush() }' "$SLICE_PARASITICS/SS.spef" > "$work/slice_lost_clock_net.spef"
+if cmp -s "$SLICE_PARASITICS/SS.spef" "$work/slice_lost_clock_net.spef"; then
+  echo "clock_slew_lost_net    MISSED (no clock net was removed from the SPEF)"
+  missed=$((missed + 1))
+fi
+expect clock_slew_lost_net "clock tree nets without parasitics" \
+  slew_run SLEW_DB="$SLICE_DB" SLEW_SPEF="$work/slice_lost_clock_net.spef" SLEW_MAX_PS=1000
 
 # ==============================================================================
 # Verdict
