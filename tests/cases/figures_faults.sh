@@ -11,6 +11,11 @@ mkdir -p "$work"
 openroad_run="openroad -no_init -no_splash -threads 1 -exit"
 missed=0
 
+# A name as a basic regular expression that matches only itself.
+literal() {
+  printf '%s' "$1" | sed 's/[][\.*^$]/\\&/g'
+}
+
 # A control run on good input must pass, or the faults prove nothing.
 expect_pass() {
   local name=$1
@@ -96,8 +101,14 @@ if [ -z "$reference" ] || [ -z "$other" ]; then
   echo "flat_reference         MISSED (no reference pins in $signoff_sdc)"
   missed=$((missed + 1))
 else
-  sed "s|{$reference}|{$other}|g" "$signoff_sdc" > "$work/moved_reference.sdc"
-  expect flat_reference "sign-off's top refers to $other" \
+  pattern=$(literal "$reference" | sed 's/|/\\|/g')
+  replacement=$(printf '%s' "$other" | sed 's/[\&|]/\\&/g')
+  sed "s|{$pattern}|{$replacement}|g" "$signoff_sdc" > "$work/moved_reference.sdc"
+  if ! grep -q -F -- "{$reference}" "$signoff_sdc" || grep -q -F -- "{$reference}" "$work/moved_reference.sdc"; then
+    echo "flat_reference         MISSED (the reference was not moved in the SDC copy)"
+    missed=$((missed + 1))
+  fi
+  expect flat_reference "$(literal "sign-off's top refers to $other")" \
     env FLAT_CORNER=SS SIGNOFF_MODE=func FLAT_LIBS="$(cat "$FIGURES_WORK/liberty/SS.list")" \
     FLAT_TOP_NETLIST="$TOP_NETLIST" FLAT_SLICE_NETLIST="$SLICE_NETLIST" \
     FLAT_TOP_SPEF="$TOP_PARASITICS/SS.spef" FLAT_SLICE_SPEF="$SLICE_PARASITICS/SS.spef" \
