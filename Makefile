@@ -88,3 +88,5 @@ signoff: slice-abstract top-final
 	failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
+
+include scripts/views.mk
