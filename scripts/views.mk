@@ -69,6 +69,7 @@ ifeq ($(TOP_RESULTS),$(TOP_WORK)/results/asap7/hla_top/$(TOP_VARIANT))
 endif
 
 views:
+	@[ -n "$(VIEWS_PYTHON)" ] || { echo "FAIL: PYTHON_EXE (a Python with the klayout module) is not set"; exit 1; }
 	$(MAKE) views-flow
 	$(MAKE) -j$(VIEWS_JOBS) views-build
 	$(MAKE) views-check

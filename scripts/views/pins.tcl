@@ -74,5 +74,52 @@ foreach row [lsort -index 1 -real [lsort -index 0 $rows]] {
 dict for {key count} $totals {
   puts $output "total $key $count"
 }
+
+# ==============================================================================
+# Interfaces
+# ==============================================================================
+
+# Ports by the interface that the specification groups them in, with the
+# span that the interface's pins take along their edge.
+set interfaces {
+  {ing_*}                      {AXI4-Stream ingress}
+  {exp_*}                      {AXI4-Stream export}
+  {csr_* reg_clk}              {AXI4-Lite}
+  {tck tms tdi tdo trst_n}     {TAP}
+  {scan_* test_mode}           {scan}
+  {core_clk rst_n}             {clock and reset}
+}
+set summary {}
+foreach row $rows {
+  lassign $row edge low high layer bus direction count
+  set group ""
+  foreach {patterns name} $interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $bus]} {
+        set group $name
+      }
+    }
+  }
+  if {$group eq ""} {
+    error "pins.tcl: $bus belongs to no interface"
+  }
+  set key [list $group $edge $layer]
+  if {![dict exists $summary $key]} {
+    dict set summary $key [list 0 0 $low $high]
+  }
+  lassign [dict get $summary $key] inputs outputs from to
+  if {$direction eq "input"} {
+    incr inputs $count
+  } else {
+    incr outputs $count
+  }
+  dict set summary $key [list $inputs $outputs [expr {min($from, $low)}] [expr {max($to, $high)}]]
+}
+puts $output [format "%-22s %-6s %-4s %6s %7s %10s %10s" interface edge layer inputs outputs from_um to_um]
+dict for {key values} $summary {
+  lassign $key group edge layer
+  lassign $values inputs outputs from to
+  puts $output [format "%-22s %-6s %-4s %6d %7d %10.3f %10.3f" $group $edge $layer $inputs $outputs $from $to]
+}
 close $output
 puts "pins.tcl: [llength $rows] buses on [dict size $totals] edge and layer pairs"
