@@ -391,8 +391,9 @@ Views
 ``make views`` writes the views below into ``build/views/`` from the
 final databases of both levels and from sign-off's extraction of each
 level, checks each one against its level, and lists every file with its
-size and SHA-256 in ``build/views/MANIFEST.txt``. The sizes are those of
-T20 and S13.
+size and SHA-256 in ``build/views/MANIFEST.txt``. It needs sign-off's
+extraction, so ``make signoff`` writes the views as its last step. The
+sizes are those of T20 and S13.
 
 =========================  ===========  ================================================
 File                       Bytes        Content
@@ -409,9 +410,10 @@ File                       Bytes        Content
 ``hla_slice.*``                         the slice's own views, as the top reads them
 =========================  ===========  ================================================
 
-The GDS is the flow's own merged file, copied after the check, which finds
-every reference to ``hla_slice`` filled and the slice's cell equal to the
-slice's own GDS. The SRAM macros are empty cells, because the kit's
+The GDS is the flow's own merged file, copied. Its check finds every
+reference to ``hla_slice`` filled and the slice's cell equal to the
+slice's own GDS, and a file without the slice's layout would be merged
+from the slice's GDS instead. The SRAM macros are empty cells, because the kit's
 macros have no layout. The slice's files are its abstract from the flow
 (the M6 corridor open), its views at SS, TT and FF, its netlist, SPEF and
 mode constraints, written in the same way.

@@ -248,8 +248,8 @@ views-check:
 	    --reference TT=$(VIEWS_KIT_SEQ_TT) --reference FF=$(VIEWS_KIT_SEQ_FF) \
 	    --clocks $$clocks --supplies VDD VSS --netlist $(VIEWS_DIR)/$$level.v || failed=1; \
 	  for corner in $(VIEWS_CORNERS); do \
-	    $(VIEWS_STEP) check_spef_$${level}_$$corner grep -q "^\*DESIGN \"$$level\"" \
-	      $(VIEWS_DIR)/$${level}_$$corner.spef || failed=1; \
+	    $(VIEWS_STEP) check_spef_$${level}_$$corner $(VIEWS_CHECK) spef \
+	      --spef $(VIEWS_DIR)/$${level}_$$corner.spef --design $$level || failed=1; \
 	  done; \
 	done; \
 	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES), \
@@ -262,7 +262,7 @@ views-check:
 # Each check must fail on a bad input.
 views-faults:
 	env VIEWS_DIR=$(VIEWS_DIR) VIEWS_PYTHON=$(VIEWS_PYTHON) SLICE_RESULTS=$(SLICE_RESULTS) \
-	  TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) \
+	  SLICE_SIGNOFF=$(SLICE_SIGNOFF) \
 	  VIEWS_LIB_LIST_SS=$(VIEWS_WORK)/liberty/SS.list VIEWS_LIBS_SLICE_SS="$(call views_libs,hla_slice,SS)" \
 	  VIEWS_KIT_SEQ_SS=$(VIEWS_KIT_SEQ_SS) VIEWS_KIT_SEQ_FF=$(VIEWS_KIT_SEQ_FF) \
 	  bash scripts/views/faults.sh

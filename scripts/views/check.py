@@ -318,6 +318,21 @@ def check_sdc(options):
 
 
 # ==============================================================================
+# Parasitics
+# ==============================================================================
+
+def check_spef(options):
+    with open(options.spef) as stream:
+        header = "".join(stream.readline() for _ in range(20))
+    design = re.search(r'^\*DESIGN\s+"([^"]+)"', header, re.M)
+    if not design or design.group(1) != options.design:
+        fail(f"{options.spef} is of design {design.group(1) if design else 'none'}, expected {options.design}")
+    else:
+        print(f"spef: {options.spef} is of {options.design}")
+    finish("spef")
+
+
+# ==============================================================================
 # Manifest
 # ==============================================================================
 
@@ -384,6 +399,10 @@ def main():
     sdc.add_argument("--limits", required=True)
     sdc.add_argument("--case", nargs="*", default=[], help="PORT=VALUE")
 
+    spef = commands.add_parser("spef")
+    spef.add_argument("--spef", required=True)
+    spef.add_argument("--design", required=True)
+
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--root", required=True)
     manifest.add_argument("--output", required=True)
@@ -391,7 +410,8 @@ def main():
     manifest.add_argument("--expect", nargs="+", required=True)
 
     options = parser.parse_args()
-    {"lef": check_lef, "liberty": check_liberty, "sdc": check_sdc, "manifest": check_manifest}[options.command](options)
+    {"lef": check_lef, "liberty": check_liberty, "sdc": check_sdc, "spef": check_spef,
+     "manifest": check_manifest}[options.command](options)
 
 
 if __name__ == "__main__":

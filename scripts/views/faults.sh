@@ -59,6 +59,12 @@ awk '{ print } $1 == "OBS" { print "    LAYER M4 ;"; print "      RECT 0 0 741.0
   "$views/hla_top.lef" > "$work/covered.lef"
 expect lef_covered_pin "an obstruction on M4 covers pin" $check lef --lef "$work/covered.lef" $top_lef
 
+# a supply layer that the technology lacks
+expect abstract_layer "no layer M10 or M7 in the technology" \
+  env VIEWS_DB="$SLICE_RESULTS/6_final.odb" VIEWS_OUTPUT="$work/abstract.lef" \
+  VIEWS_SUPPLY_LAYER=M10 VIEWS_TOP_LAYER=M7 \
+  openroad -no_init -no_splash -threads 1 -exit scripts/views/abstract.tcl
+
 # a port of the netlist without its pin
 awk '/^  PIN tdo$/ { skip = 1 } !skip { print } /^  END tdo$/ { skip = 0 }' \
   "$views/hla_top.lef" > "$work/lost_pin.lef"
@@ -141,9 +147,25 @@ expect liberty_driver "the constraints still drive an input" \
   VIEWS_MODE=flow VIEWS_SDC="$work/driver.sdc" VIEWS_VIEW_SDC="$work/driver_view.sdc" \
   openroad -no_init -no_splash -threads 1 -exit scripts/views/liberty.tcl
 
+# the slice's database under the top's name
+expect liberty_wrong_database "the database holds hla_slice, not hla_top" \
+  env VIEWS_LEVEL=hla_top VIEWS_CORNER=SS VIEWS_OUTPUT="$work/wrong_database.lib" \
+  VIEWS_LIB_LIST="$VIEWS_LIB_LIST_SS" VIEWS_LIBS="$VIEWS_LIBS_SLICE_SS" \
+  VIEWS_DB="$SLICE_RESULTS/6_final.odb" VIEWS_SPEF="$SLICE_SIGNOFF/parasitics/SS.spef" \
+  VIEWS_MODE=flow VIEWS_SDC=constraints/hla_slice.sdc VIEWS_VIEW_SDC="$work/wrong_database.sdc" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/views/liberty.tcl
+
 # ==============================================================================
 # Mode constraints
 # ==============================================================================
+
+# the slice's database under the top's name
+expect sdc_wrong_database "the database holds hla_slice, not hla_top" \
+  env VIEWS_LEVEL=hla_top VIEWS_MODE=func VIEWS_CORNERS=SS VIEWS_OUTPUT="$work/wrong_database_func.sdc" \
+  VIEWS_LIB_LIST_SS="$VIEWS_LIB_LIST_SS" VIEWS_LIBS_SS="$VIEWS_LIBS_SLICE_SS" \
+  VIEWS_DB="$SLICE_RESULTS/6_final.odb" VIEWS_SPEF_SS="$SLICE_SIGNOFF/parasitics/SS.spef" \
+  VIEWS_SDC=constraints/hla_slice.sdc \
+  openroad -no_init -no_splash -threads 1 -exit scripts/views/sdc.tcl
 
 # the top's shift constraints taken for func
 expect sdc_wrong_mode "has period 10000" \
@@ -160,8 +182,17 @@ expect sdc_no_units "declares no time unit" \
   --case scan_en=0 test_mode=0
 
 # ==============================================================================
-# Netlist and manifest
+# Pins, parasitics, netlist and manifest
 # ==============================================================================
+
+# the slice's pins, which belong to no interface of the top
+expect pins_interface "belongs to no interface" \
+  env VIEWS_DB="$SLICE_RESULTS/6_final.odb" VIEWS_OUTPUT="$work/pins.txt" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/views/pins.tcl
+
+# the slice's extraction taken for the top's
+expect spef_other_design "is of design hla_slice, expected hla_top" \
+  $check spef --spef "$views/hla_slice_SS.spef" --design hla_top
 
 # the top's netlist against the slice's sign-off
 expect netlist_other_run "differ" cmp "$views/hla_top.v" "$SLICE_SIGNOFF/layout/final.v"
