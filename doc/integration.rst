@@ -431,7 +431,9 @@ arcs beside the functional ones. They set no driving cell, so no arc
 counts a driver that the chip counts again, and the clocks are
 propagated, so every arc holds the insertion delay of section 3. The arcs
 carry no on-chip derate, so the chip applies its own. The engine was
-signed off with 5% on cells and nets and 10% on the SRAMs.
+signed off with 5% on cells and nets and 10% on the SRAMs. The slice's
+views written so equal the flow's own, which the top's flow and sign-off
+read, but for the library's name (S13).
 
 Every arc of the views starts or ends at a port register, so none passes
 through an SRAM. The engine's internal timing does, and its slack figures
