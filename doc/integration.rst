@@ -435,8 +435,9 @@ signed off with 5% on cells and nets and 10% on the SRAMs. The slice's
 views written so equal the flow's own, which the top's flow and sign-off
 read, but for the library's name (S13).
 
-Every arc of the views starts or ends at a port register, so none passes
-through an SRAM. The engine's internal timing does, and its slack figures
+No arc of the views passes through an SRAM, since every port is captured
+or driven by a register, or reaches its flops through a buffer tree. The
+engine's internal timing does pass through them, and its slack figures
 rest on the SRAMs' typical-only Liberty, used at every corner with the
 10% derate, so they are estimates. The views list ``VDD`` and ``VSS`` as
 input pins without arcs, as write_timing_model writes them.

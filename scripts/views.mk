@@ -58,7 +58,7 @@ VIEWS_FILES = hla_top.gds \
                 $(foreach corner,$(VIEWS_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
                 $(foreach mode,$(VIEWS_MODES),$(level)_$(mode).sdc))
 
-# The flow's own results are brought up to date first; a folder given on the
+# The flow's own results are brought up to date first. A folder given on the
 # command line is taken as it is.
 views-flow:
 ifeq ($(SLICE_RESULTS),$(SLICE_WORK)/results/asap7/hla_slice/$(SLICE_VARIANT))
