@@ -79,9 +79,10 @@ if {$utilization < $low || $utilization > $high} {
 # Macros and keep-outs
 # ==============================================================================
 
-# Every SRAM sits on the south edge of the core, R0 or MY. Its pin edge (west
-# in R0, east in MY) faces a channel, and two macros closer than a channel
-# turn their backs to each other.
+# Every SRAM sits on the south edge of the core, R0 or MY, or stands on one
+# that does, in the same column and orientation, clear of its keep-out. Its
+# pin edge (west in R0, east in MY) faces a channel, and two macros closer
+# than a channel turn their backs to each other.
 set site  [[[lindex [$block getRows] 0] getSite] getWidth]
 set pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 set channel [expr {round($::env(CHECK_CHANNEL_MIN) * $units)}]
@@ -94,7 +95,21 @@ foreach inst $macros {
     fail "macro $name is $orientation, not R0 or MY"
   }
   if {[$box yMin] != [$core yMin]} {
-    fail "macro $name is not on the south edge of the core"
+    set base ""
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box yMin] == [$core yMin] &&
+          [$other_box xMin] == [$box xMin] && [$other_box xMax] == [$box xMax]} {
+        set base $other
+      }
+    }
+    if {$base eq ""} {
+      fail "macro $name is neither on the south edge of the core nor on a macro there"
+    } elseif {[$base getOrient] ne $orientation} {
+      fail "macro $name is $orientation on [$base getName], which is [$base getOrient]"
+    } elseif {[$box yMin] - [[$base getBBox] yMax] < 2 * round($::env(MACRO_ROWS_HALO_Y) * $units)} {
+      fail "macro $name stands within the keep-out of [$base getName]"
+    }
   }
   if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $pitch} {
     fail "macro $name is off the placement grid"
@@ -235,10 +250,14 @@ foreach bterm [$block getBTerms] {
 
 # The M6 corridor over the SRAM row is closed to the block's own signals:
 # obstructions and supply straps together cover the band across the die.
+# The row is the macros on the core's south edge.
 set corridor [$tech findLayer $::env(CHECK_CORRIDOR_LAYER)]
 set band_low  [$die yMax]
 set band_high [$die yMin]
 foreach inst $macros {
+  if {[[$inst getBBox] yMin] != [$core yMin]} {
+    continue
+  }
   set band_low  [expr {min($band_low,  [[$inst getBBox] yMin])}]
   set band_high [expr {max($band_high, [[$inst getBBox] yMax])}]
 }

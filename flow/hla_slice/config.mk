@@ -34,17 +34,18 @@ export SYNTH_KEEP_MODULES      ?= hla_sketch_bank* hla_reset_copy*
 # Floorplan
 # ==============================================================================
 
-# The outline, macro row, pins and corridor are derived in the hook scripts
-# from the synthesized area and the macros found in the netlist.
-export SLICE_HEIGHT_UM          = 129.06
-export SLICE_UTILIZATION        = 0.55
+# The outline, macro columns, pins and corridor are derived in the hook
+# scripts from the synthesized area and the macros found in the netlist.
+export SLICE_HEIGHT_UM          = 140.40
+export SLICE_UTILIZATION        = 0.58
 export SLICE_MARGIN_UM          = 2.16
 
-# Pin channel of each mirrored pair, west to east. A sketch pair's channel
-# carries 534 SRAM pins and the banks' own logic, and about 320 nets leave
-# it northwards on M3 and M5. The flow-table pair's channel opens into the
-# logic above its short macros.
-export SLICE_CHANNELS_UM        = 12.96 12.96 8.64
+# Pin channel of each mirrored pair of columns, west to east. The west
+# channel carries the pins of two sketch banks and of the two flow-table
+# ways stacked on them (934 SRAM pins); the east one those of two sketch
+# banks (534).
+export SLICE_CHANNELS_UM        = 14.04 12.96
+export SLICE_STACK_STEP_UM      = 2.16
 
 export PRE_FLOORPLAN_TCL        = flow/hla_slice/outline.tcl
 export MACRO_PLACEMENT_TCL      = flow/hla_slice/macros.tcl
@@ -84,15 +85,19 @@ export PLACE_DENSITY            = 0.45
 export SLICE_PLACE_UNTOUCHED_NETS = scan_en
 
 export SLICE_PIN_CLEARANCE_UM   = 2.16
+export SLICE_PIN_MIN_TRACKS     = 2
+export SLICE_PIN_MAX_TRACKS     = 4
+export SLICE_PIN_DEPTH_UM       = 0.084
+export SLICE_PIN_ORDER          = rsp_ret_* rsp_* core_clk req_* cfg_* bist_* wake rst_n test_mode scan_*
 export PRE_IO_PLACEMENT_TCL     = flow/hla_slice/pins.tcl
-export SLICE_ROW_REGION_UM      = 32.4
-export SLICE_ROW_CELLS          = u_return_buffer.entry_rows:128 \
-                                  u_flow_table.bank_bins:3 \
-                                  u_flow_table.bank_depths:24 \
-                                  u_flow_table.bank_hops:1
-export SLICE_ROW_OUTPUTS        = u_return_buffer.rsp_ret_data
-export SLICE_NECK_HOLDER        = DECAPx10_ASAP7_75t_R
-export SLICE_ROW_CONES          = u_bist.bist_fail:1:2
+export SLICE_ROW_FILL           = 0.45
+# The banks' row consumers (return buffer rows, flow-table bank registers)
+# are placed freely: regions for them drew columns of congestion at their
+# walls with the ways stacked (S14a, S14b). regions.tcl takes the buses in
+# the form u_return_buffer.entry_rows:128 (bits per bank) when listed.
+export SLICE_ROW_CELLS          =
+export SLICE_ROW_OUTPUTS        =
+export SLICE_ROW_CONES          =
 export SLICE_CONE_DEPTH         = 12
 export SLICE_RETURN_PINS        = rsp_ret_*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl

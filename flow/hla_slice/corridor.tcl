@@ -11,10 +11,13 @@ set tech  [ord::get_db_tech]
 set layer [$tech findLayer M6]
 set die   [$block getDieArea]
 
+# The band spans the macros that stand on the core's south edge, and the
+# ways stacked on them keep the slice's own M6 above it.
+set core      [$block getCoreArea]
 set band_low  [$die yMax]
 set band_high [$die yMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
     set band_low  [expr {min($band_low,  [[$inst getBBox] yMin])}]
     set band_high [expr {max($band_high, [[$inst getBBox] yMax])}]
   }

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # The strip fixes the height, so the width follows from the content at the
-# planned utilization. It never drops below the macro row with its channels.
+# planned utilization. It never drops below the macro columns with their
+# channels.
 
 set block     [ord::get_db_block]
 foreach lib [[ord::get_db] getLibs] {
@@ -19,15 +20,17 @@ set row_um    [expr {[$site getHeight] / double($units)}]
 set cell_um2  0.0
 set macro_um2 0.0
 set row_width 0.0
-set macros    0
+set columns   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width  [expr {[$master getWidth] / double($units)}]
   set area   [expr {$width * [$master getHeight] / double($units)}]
   if {[$master isBlock]} {
     set macro_um2 [expr {$macro_um2 + $area}]
-    set row_width [expr {$row_width + ceil($width / $site_um) * $site_um}]
-    incr macros
+    if {[$master getName] eq "fakeram_256x128"} {
+      set row_width [expr {$row_width + ceil($width / $site_um) * $site_um}]
+      incr columns
+    }
   } else {
     set cell_um2 [expr {$cell_um2 + $area}]
   }
@@ -40,7 +43,7 @@ foreach inst [$block getInsts] {
 set margin      $::env(SLICE_MARGIN_UM)
 set die_height  $::env(SLICE_HEIGHT_UM)
 set core_height [expr {$die_height - 2 * $margin}]
-set channels    [expr {($macros + 1) / 2}]
+set channels    [expr {($columns + 1) / 2}]
 if {[llength $::env(SLICE_CHANNELS_UM)] != $channels} {
   error "outline.tcl: $channels channels, but SLICE_CHANNELS_UM gives [llength $::env(SLICE_CHANNELS_UM)]"
 }
@@ -55,8 +58,8 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Slice outline: cells %.1f um2, macros %.1f um2 (%d)" $cell_um2 $macro_um2 $macros]
-puts [format "Slice outline: width %.2f um from area, %.2f um from the macro row" $area_width $row_min]
+puts [format "Slice outline: cells %.1f um2, macros %.1f um2 in %d columns" $cell_um2 $macro_um2 $columns]
+puts [format "Slice outline: width %.2f um from area, %.2f um from the macro columns" $area_width $row_min]
 puts [format "Slice outline: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \
   [expr {100.0 * ($cell_um2 + $macro_um2) / ($core_width * $core_height)}]]

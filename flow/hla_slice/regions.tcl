@@ -81,19 +81,33 @@ foreach bank $banks {
 }
 
 # ==============================================================================
+# Untouched nets
+# ==============================================================================
+
+# The hold is set before the port buffers are inserted, so that the port keeps
+# its net, and release_regions.tcl lifts it.
+foreach name $::env(SLICE_PLACE_UNTOUCHED_NETS) {
+  set_dont_touch [get_nets $name]
+}
+
+# ==============================================================================
 # Row consumers
 # ==============================================================================
 
 # A bank's old row also feeds its part of the return buffer and its BIST
 # check, and the bank's bin and depth registers feed its channel. Those cells
-# sit north of the SRAM row, near the channel of their pair, so that each
-# row leaves its channel upwards. The 84-um macros let no horizontal wire
-# cross the row below that.
-set band_top [$core yMin]
-foreach macro $macros {
-  set band_top [expr {max($band_top, [[$macro getBBox] yMax])}]
+# sit north of the macro columns of their pair, over its channel, so that
+# each row leaves its channel upwards. The macros let no horizontal wire
+# cross the columns below that.
+set halo_y [expr {round($::env(SLICE_HALO_Y_UM) * $units)}]
+
+# With the ways stacked, walls of these regions drew columns of congestion
+# in the global route wherever they stood (S14a, S14b), so they are left
+# out when SLICE_ROW_CELLS is empty.
+if {[string trim $::env(SLICE_ROW_CELLS)] eq ""} {
+  puts "Regions rows_*: none"
+  return
 }
-set band_top [expr {$band_top + round($::env(SLICE_HALO_Y_UM) * $units)}]
 
 # pair of each bank in bank order, and the channel centre of each pair
 set pair_of {}
@@ -108,46 +122,20 @@ set centres [dict map {pair pin_edges} $edges {
   expr {[tcl::mathop::+ {*}$pin_edges] / [llength $pin_edges]}
 }]
 
-# The band over the easternmost sketch bank is the only way between the
-# west half of the slice and the logic above the flow-table ways, and
-# release_regions.tcl keeps cells out of it after global placement. With
-# return buffer rows packed there, the global route kept 600 to 700
-# congested gcells in that strip (S07).
-set neck_low  [$core xMax]
-set neck_high [$core xMin]
-foreach bank $banks {
-  if {[[$bank getBBox] xMin] > $neck_high} {
-    set neck_low  [expr {[[$bank getBBox] xMin] - $halo}]
-    set neck_high [expr {[[$bank getBBox] xMax] + $halo}]
+# top of the macro columns under each pair's channel
+set tops {}
+dict for {pair pin_edges} $edges {
+  set top [$core yMin]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach edge $pin_edges {
+      if {[$box xMin] <= $edge && $edge <= [$box xMax]} {
+        set top [expr {max($top, [$box yMax])}]
+      }
+    }
   }
+  dict set tops $pair [expr {$top + $halo_y}]
 }
-set ::slice_neck [list $neck_low $band_top $neck_high [$core yMax]]
-
-# The global placer counts a blockage's area against every region, so the
-# band is held during global placement by fixed decap cells instead, which
-# release_regions.tcl replaces with a blockage.
-set holder [[ord::get_db] findMaster $::env(SLICE_NECK_HOLDER)]
-if {$holder eq "NULL"} {
-  error "regions.tcl: no master $::env(SLICE_NECK_HOLDER)"
-}
-set holders 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $band_top || [$box yMax] > [$core yMax]} {
-    continue
-  }
-  set step [$holder getWidth]
-  set site [[$row getSite] getWidth]
-  set x [expr {[$box xMin] + ($neck_low - [$box xMin] + $site - 1) / $site * $site}]
-  for {} {$x + $step <= $neck_high} {incr x $step} {
-    set inst [odb::dbInst_create $block $holder neck_holder_$holders]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    incr holders
-  }
-}
-puts "Band over the last bank: $holders holder cells during global placement"
 
 set pairs [llength [lsort -unique [dict values $pair_of]]]
 set groups {}
@@ -263,43 +251,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The last pair's rows sit in the band east of the one over its east bank,
-# beside the return pins, so that only that pair's old rows and the other
-# pairs' selected rows cross. The other pairs' regions lie over their
-# channels, west of that band. The global placer keeps every other cell out
-# of a region, so the regions are sized for their own cells. Packed into
-# the band over the last bank, the rows filled it to 80% (S07), and with
-# their selection logic legalized to its east side, 1,588 row bits crossed
-# it.
-set width [expr {round($::env(SLICE_ROW_REGION_UM) * $units)}]
+# Each region is sized for its own cells at SLICE_ROW_FILL. The global
+# placer keeps every other cell out of a region and packs a full one against
+# its walls, so the fill trades the room left outside (at 0.35 the other
+# cells no longer fit, GPL-0301) against those walls. The last pair's rows end at the core's east edge, beside the
+# return pins, so that only that pair's old rows and the other pairs'
+# selected rows cross. The other pairs' regions are centred on their
+# channels. At 62% full, the first pair's region above the stacked ways
+# drew three walls of congestion in the global route (S14a).
 dict for {pair group} $groups {
-  if {$pair == $pairs - 1} {
-    set box [list $neck_high $band_top [$core xMax] [$core yMax]]
-  } else {
-    set centre [dict get $centres $pair]
-    set x_high [expr {min($neck_low, $centre + $width / 2)}]
-    set x_low  [expr {max([$core xMin], $x_high - $width)}]
-    set box [list $x_low $band_top $x_high [$core yMax]]
-  }
-  odb::dbBox_create [$group getRegion] {*}$box
   set area 0
   foreach inst [$group getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
+  set bottom [dict get $tops $pair]
+  set width  [expr {round($area / $::env(SLICE_ROW_FILL) / ([$core yMax] - $bottom))}]
+  set centre [dict get $centres $pair]
+  if {$pair == $pairs - 1} {
+    set x_high [$core xMax]
+    set x_low  [expr {max([$core xMin], $x_high - $width)}]
+  } else {
+    set x_low  [expr {max([$core xMin], $centre - $width / 2)}]
+    set x_high [expr {min([$core xMax], $x_low + $width)}]
+  }
+  set box [list $x_low $bottom $x_high [$core yMax]]
+  odb::dbBox_create [$group getRegion] {*}$box
   puts [format "Region rows_%d: %.2f to %.2f um, %d cells of %.1f um2" $pair \
     [expr {[lindex $box 0] / double($units)}] [expr {[lindex $box 2] / double($units)}] \
     [llength [$group getInsts]] [expr {$area / $units / $units}]]
 }
-puts [format "Regions rows_*: %d row registers, %d output registers, %d cells of input logic, above %.2f um" \
-  $members $outputs $cone_cells [expr {$band_top / double($units)}]]
-
-# ==============================================================================
-# Untouched nets
-# ==============================================================================
-
-# The hold is set before the port buffers are inserted, so that the port keeps
-# its net, and release_regions.tcl lifts it.
-foreach name $::env(SLICE_PLACE_UNTOUCHED_NETS) {
-  set_dont_touch [get_nets $name]
-}
+puts [format "Regions rows_*: %d row registers, %d output registers, %d cells of input logic" \
+  $members $outputs $cone_cells]

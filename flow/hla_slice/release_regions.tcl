@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# release_regions.tcl: regions end, the band over the last bank closes
+# release_regions.tcl: placement regions end after global placement
 # ------------------------------------------------------------------------------
 
 # The regions only steer global placement. Repair and clock buffers join no
@@ -18,31 +18,6 @@ foreach region [$block getRegions] {
   incr released
 }
 puts "Channel regions: $released released after global placement"
-
-# ==============================================================================
-# Band over the last bank
-# ==============================================================================
-
-# The holder cells of global placement give way to a blockage, which later
-# buffers respect too.
-if {![info exists ::slice_neck]} {
-  error "release_regions.tcl: regions.tcl did not run in this session"
-}
-set holders 0
-foreach inst [$block getInsts] {
-  if {[string match neck_holder_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr holders
-  }
-}
-if {$holders == 0} {
-  error "release_regions.tcl: no holder cell found over the last bank"
-}
-set units [$block getDbUnitsPerMicron]
-lassign $::slice_neck neck_low neck_bottom neck_high neck_top
-odb::dbBlockage_create $block $neck_low $neck_bottom $neck_high $neck_top
-puts [format "Band over the last bank: %d holder cells removed, %.2f to %.2f um kept free of cells" \
-  $holders [expr {$neck_low / double($units)}] [expr {$neck_high / double($units)}]]
 
 # ==============================================================================
 # Untouched nets

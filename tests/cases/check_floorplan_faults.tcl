@@ -94,6 +94,33 @@ $moved setLocation [expr {[$macro xMax] + $units / 10}] [expr {[$macro yMin] + 2
 check_copy keep_out "keep-out"
 $moved setLocation {*}$location
 
+# a stacked SRAM lowered onto the one below, and shifted off its column
+set stacked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [[$block getCoreArea] yMin]} {
+    set stacked $inst
+    break
+  }
+}
+if {$stacked ne ""} {
+  set location [$stacked getLocation]
+  set base [[$block getCoreArea] yMin]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] == [[$block getCoreArea] yMin] &&
+        [$box xMin] == [[$stacked getBBox] xMin]} {
+      set base [$box yMax]
+    }
+  }
+  $stacked setPlacementStatus PLACED
+  $stacked setLocation [lindex $location 0] $base
+  check_copy stack_halo "within the keep-out"
+  $stacked setLocation [expr {[lindex $location 0] + [[[lindex [$block getRows] 0] getSite] getWidth]}] [lindex $location 1]
+  check_copy stack_column "neither on the south edge"
+  $stacked setLocation {*}$location
+  $stacked setPlacementStatus FIRM
+}
+
 # a scan flop of another kind than the chains use
 set flop {}
 foreach inst [$block getInsts] {

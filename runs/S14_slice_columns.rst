@@ -1,0 +1,79 @@
+==================================================
+S14: Slice with stacked SRAM columns, 140.40 um high
+==================================================
+
+S14 rebuilds the slice on the revised outline. Each flow-table way
+(``fakeram7_128x64``) stands on the sketch bank of the same column, so the
+six SRAMs form four columns with two shared pin channels, and the width
+follows the content at 58% instead of the six-macro row. The stacked pair
+takes the west channel, and the east column is a single sketch bank, so
+that the east edge keeps a band above the macros for the 332 signal pins.
+The pins are placed by ``flow/hla_slice/pins.tcl`` in a fixed order, so the
+abstract changes only when that script does. Synthesis was kept from S13,
+since its inputs had not changed.
+
+Outline
+=======
+
+The floorplan stage reports:
+
+::
+
+  Slice outline: cells 2382.8 um2, macros 6340.2 um2 in 4 columns
+  Slice outline: width 110.52 um from area, 93.96 um from the macro columns
+  Slice outline: die 114.86 x 140.40 um, core 110.54 x 136.08 um, utilization 58.0%
+  SRAM columns: 4 banks, 2 ways stacked, channels of 22.302 21.222 um
+  M6 corridor: 2.16 to 86.16 um, 33 obstructions between straps
+  Slice pins: 332 on M4 from 90.540 to 138.240 um, 3 tracks apart
+
+The table compares the outline with S13's.
+
+====================  =====================  =====================
+Item                  S13                    S14
+====================  =====================  =====================
+die                   139.32 x 129.06 um     114.86 x 140.40 um
+core utilization      51.9% (floorplan)      58.0% (floorplan)
+placed utilization    55.6% (routed)         60.5% (placed, CI check)
+SRAM arrangement      row of six, 3 channels four columns, 2 channels
+pin span              82.9 um, pin placer    47.7 um, fixed order
+====================  =====================  =====================
+
+Global route
+============
+
+The first three placements kept the row-consumer regions of S13 (return
+buffer rows and the flow-table bank registers, grouped by pair of banks
+north of the macros). Each left overflow after the router's 30 rounds,
+always in one gcell column at a region wall:
+
+=====  =============================================  ========  =============
+Try    Row regions                                    Overflow  Column (um)
+=====  =============================================  ========  =============
+a      32.4 um wide over each channel (62% full)      8         69.5
+b      sized at 35% fill                              n/a       GPL-0301
+c      sized at 45% fill                              12        52.4
+d      none (bank regions in the channels only)       0         n/a
+=====  =============================================  ========  =============
+
+In (a) and (c) the congestion report names gcells such as::
+
+  comment: capacity:22 usage:23 overflow:1
+  bbox = (52.4400, 123.1200) - (53.0100, 123.6900) on Layer -
+
+The global placer packs a region's cells against the wall that faces the
+rest of their nets, and with the ways stacked the row consumers' other
+ends lie on both sides, so every wall became a column of full gcells
+(``runs/slice_grt_congestion_s14a.png``). In (b) the regions left too
+little room for the other cells (``GPL-0301 Utilization 109.053 %
+exceeds 100%``). Without the row regions the global route of (d) ended
+with no overflow in 4.5 minutes (M6 at 33%, 19.8% of all resources), and
+its congestion map (``runs/slice_grt_congestion.png``) is even over the
+north band. Placed setup was +93.1 ps; after the global route's repair,
+setup +12.9 ps and hold +5.0 ps on the flow's estimate.
+
+Not checked here
+================
+
+The scan-chain comparison of the CI check was not read on this build,
+since the tree stage writes the chain report again after placement; CI
+runs the check on a placement alone.
