@@ -36,63 +36,93 @@ Outline
 =======
 
 Utilization counts standard cells, taps and macros over the core. The
-outline is derived in the floorplan scripts from the synthesized content
-of each level, so that it follows the RTL.
+outline is derived in the floorplan scripts from the measured content of
+each level, so that it follows the RTL. The first full pass (T20) put the
+slice's width at its six-macro row (139.32 um) and left the top's own rows
+at 91.6% after routing, which no repair could route. The outline below
+replaces it.
 
-The slice height is fixed by the strip at 129.06 um (a whole number of
-rows plus margins), and its width follows from its content at 55%, but
-never less than the macro row with its three pin channels:
+The die is the engine's content over 0.53. At RTL freeze the routed
+content was 53,185 um2, so the die is about 100,000 um2, and at about 5:1
+the strip is near 141 um high. The slice height is the strip's core, a
+whole number of rows (504 of 0.27 um) plus a margin of 2.16 um at each
+edge, 140.40 um. The top's die adds one row at each edge, 140.94 um.
+
+Each flow-table way stands on the sketch bank of the same column, pins on
+the same side, so the six SRAMs make four columns with two shared pin
+channels. The slice's width then follows from its content at 58%, and the
+columns with their channels (93.96 um) no longer bind (run S14):
 
 ====================================  ==================
-Item                                  Slice
+Item                                  Slice (S14)
 ====================================  ==================
-standard cells (synthesized)          2,393 um2
+standard cells (synthesized)          2,383 um2
 SRAMs (4 x 256x128, 2 x 128x64)       6,340 um2
-width from area at 55%                127.3 um
-width from the macro row and channels 135.0 um (binding)
-die                                   139.32 x 129.06 um
-core utilization                      51.9%
+width from area at 58%                110.52 um
+width from the columns and channels   93.96 um
+die                                   114.86 x 140.40 um
+core utilization                      58.0% (60.5% placed)
+pin channels, west and east           22.30 and 21.22 um
 ====================================  ==================
 
-The macro row sets the width, so the slice sits a little below its
-planned 55%. The die is the whole content over 0.53, figured from the
-synthesized content; after placement and repair (run T02) it reads:
+The east column is a single sketch bank, so the east edge has a band of
+52 um above the macros for the slice's 332 signal pins, which take 47.7 um
+at three M4 tracks apart (``flow/hla_slice/pins.tcl``, in a fixed order).
+A way stacked on the east bank would have left 26.4 um, under the 31.9 um
+that the pins need at two tracks.
+
+The top's die follows from the synthesized top, its SRAMs and four placed
+slices at 51%. T20 measured this content 6% under the routed content
+(49,938 against 53,185 um2), so the routed die sits near 54%. The top's
+own area is what the four slice footprints leave, and at T20's routed own
+content (15,725 um2) it comes near 47%. The west strip and the channels
+are set from T20's placed content, and the middle block takes the rest
+(``flow/hla_top/size.tcl``, trial placement of the revised top):
 
 ====================================  ==================
 Item                                  Die
 ====================================  ==================
-one slice's content (placed)          8,752 um2
-top's own cells, taps and SRAMs      12,971 um2
-die                                   690.39 x 129.60 um
-aspect ratio                          5.33
-die utilization                       53.6%
-top's own utilization                 73.9%
+top's cells (synthesized)             6,815 um2
+top's SRAMs                           6,554 um2
+one slice's content (placed)          9,128 um2
+whole content                         49,882 um2
+die                                   694.01 x 140.94 um
+die area                              97,814 um2 (goal 96,700 to 104,300)
+aspect ratio                          4.92 (goal 4.5 to 5.5)
+west strip                            20.0 um and the queue column
+channels                              10.0 um, four
+middle block                          166.04 um
+top's own utilization (floorplan)     40.1%
 ====================================  ==================
 
-The top's own figure (the die less the slice footprints, channels
-included) is above the planned 49% because its logic is twice the
-estimate.
+The west strip held 1,881 um2 at T20's placement, queue included, so its
+28.4 um place it at 47%. The middle block held 11,706 um2 with the key
+store, which its 166 um place at 50%.
 
 Placement along the strip
 =========================
 
-From west to east the strip holds a 6-um west strip, slice 0, slice 1,
-the middle block, slice 2 and slice 3, with 8-um channels between them.
-Slices 0 and 1 are placed R0 and slices 2 and 3 MY, so that every
-slice's signal pins, on its east edge, face the middle block.
+From west to east the strip holds the west strip, slice 0, slice 1, the
+middle block, slice 2 and slice 3, with 10-um channels between them.
+Slices 0 and 1 are placed R0 and slices 2 and 3 MY, so that every slice's
+signal pins, on its east edge, face the middle block.
 
-Inside the slice the six SRAMs form a row along the south edge, mirrored
-in pairs so that each pair's pin edges face a shared channel. Each sketch
-bank's read-modify-write logic is held in its own pin channel by a
-placement region, so that only the old row and a few controls leave the
-channel. The flow-table pair's channel opens into the logic above its
-short macros. Logic and pins lie in the northern part.
+Inside the slice the four SRAM columns stand on the south edge, mirrored
+in pairs so that each pair's pin edges face a shared channel, and the
+backs of the two pairs touch. Each sketch bank's read-modify-write logic
+is held in its own half of the pin channel by a placement region, so that
+only the old row and a few controls leave the channel. The other logic,
+the flow table's among it, lies in the band above the columns, and the
+pins lie in the band's east part. The flow table is read about 100 um
+from the request registers, and that wire is carried by the stage ahead
+of its read (placed setup +93.1 ps, S14).
 
 The middle block holds the ingress and front end to the north, under the
-``ing_`` pins, and the key-store row of four ``fakeram_256x128`` and the
-four ``fakeregfile_64x64`` to the south. ``exp_``, ``csr_``, ``reg_clk``
-and the TAP pins are on the west edge; ``core_clk``, ``rst_n`` and the
-scan ports on the north edge.
+``ing_`` pins, and the key-store row of four ``fakeram_256x128`` to the
+south. The four ``fakeregfile_64x64`` of the export queue stand in a
+column in the west strip, against slice 0. ``exp_``, ``csr_``,
+``reg_clk`` and the TAP pins are on the west edge; ``core_clk``,
+``rst_n`` and the scan ports on the north edge.
 
 Routing over the slices
 =======================

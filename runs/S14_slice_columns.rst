@@ -1,6 +1,6 @@
-==================================================
+====================================================
 S14: Slice with stacked SRAM columns, 140.40 um high
-==================================================
+====================================================
 
 S14 rebuilds the slice on the revised outline. Each flow-table way
 (``fakeram7_128x64``) stands on the sketch bank of the same column, so the
@@ -28,15 +28,15 @@ The floorplan stage reports:
 
 The table compares the outline with S13's.
 
-====================  =====================  =====================
-Item                  S13                    S14
-====================  =====================  =====================
-die                   139.32 x 129.06 um     114.86 x 140.40 um
-core utilization      51.9% (floorplan)      58.0% (floorplan)
-placed utilization    55.6% (routed)         60.5% (placed, CI check)
-SRAM arrangement      row of six, 3 channels four columns, 2 channels
-pin span              82.9 um, pin placer    47.7 um, fixed order
-====================  =====================  =====================
+====================  ========================  ========================
+Item                  S13                       S14
+====================  ========================  ========================
+die                   139.32 x 129.06 um        114.86 x 140.40 um
+core utilization      51.9% (floorplan)         58.0% (floorplan)
+placed utilization    55.6% (routed)            60.5% (placed, CI check)
+SRAM arrangement      row of six, 3 channels    four columns, 2 channels
+pin span              82.9 um, pin placer       47.7 um, fixed order
+====================  ========================  ========================
 
 Global route
 ============

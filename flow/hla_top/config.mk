@@ -52,12 +52,12 @@ export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SL
 # ==============================================================================
 
 # The die follows from the whole engine's content at the planned
-# utilization. The slice's content is read from its placed database. The
-# west strip holds the export queue and the export port's output stage,
-# so it is about 16 um longer than planned. The die takes that up at 52%
-# rather than the middle block, whose width the key store's pin channels
-# set.
-export TOP_UTILIZATION          = 0.52
+# utilization. The slice's content is read from its placed database, the
+# top's from its synthesized netlist, which T20 measured 6% under its routed
+# content (49,938 against 53,185 um2). At 51% of this measure the die is
+# about 97,800 um2, so that the routed engine sits near 54% and the top's
+# own routed content (T20: 15,725 um2) near 47% of the die less the slices.
+export TOP_UTILIZATION          = 0.51
 
 # The core spans the die's width and all but one row at the north and
 # south edges, so that no supply rail sticks out of the die. The slices fill
@@ -67,9 +67,12 @@ override export MAKE_TRACKS     = $(TOP_FLOW_DIR)/tracks.tcl
 
 # The west strip is the export port's logic beside the die's edge (this
 # width) and the export queue's column against slice 0. The logic holds the
-# queue's output stage (about 780 flops), the counters and the registers.
-export TOP_WEST_STRIP           = 14.0
-export TOP_CHANNEL_WIDTH        = 8.0
+# queue's output stage (about 780 flops), the counters and the registers,
+# 1,881 um2 with the queue at T20's placement, which this width and the
+# column place at 47%. The channels take the repeaters and the slices'
+# clock feeds.
+export TOP_WEST_STRIP           = 20.0
+export TOP_CHANNEL_WIDTH        = 10.0
 export TOP_PIN_CHANNEL_MIN      = 8.0
 export TOP_SLICE_DB            ?= $(TOP_SLICE_RESULTS)/3_place.odb
 
