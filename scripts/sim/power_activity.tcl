@@ -23,63 +23,197 @@ foreach {name period} $::env(POWER_CLOCKS) {
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
 puts "SRAMS [llength $srams]"
 
-# Standard-cell power by level and by kind of cell, from the instances'
-# names: the clock's delay cells (the tree builder's delaybuf_*, the top's
-# branch_delay* ahead of clock gates, the slice feeds' *_clock_delay* and
-# the SRAM clock buffers sram_clock*), the other clock buffers (clkbuf*,
-# clkload*), hold buffers (hold*) and the rest (logic, flops, clock gates).
-# The SRAMs are left out, as in the ratios.
-proc power_class {name} {
-  regsub {^u_slice[0-9]+/} $name {} leaf
-  foreach {pattern class} {
-    delaybuf_* clock_delay branch_delay* clock_delay *_clock_delay* clock_delay sram_clock* clock_delay
-    clkbuf* clock_buffer clkload* clock_buffer hold* hold_buffer
-  } {
-    if {[string match $pattern $leaf]} {
-      return $class
+# ==============================================================================
+# Clock network
+# ==============================================================================
+
+# The clock is traced from every clock port through the tree's buffers,
+# inverters and clock gates to the register and SRAM clock pins. A cell
+# reached through no clock gate is clocked in every cycle; what lies past
+# a gate's output is the gated network. The ungated pass runs first, so a
+# cell reached both ways counts as ungated. A gate whose enable or test
+# enable is tied high passes every edge, so it is traced as a buffer.
+set network [dict create]
+set sram_feeds [dict create]
+set held_open 0
+proc tied_high {inst} {
+  foreach port {ENA SE} {
+    set pin [$inst find_pin $port]
+    if {$pin eq "NULL"} {
+      continue
     }
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_leaf] && [$other is_driver] && [string match TIEHI* [get_property [$other instance] ref_name]]} {
+        $pins finish
+        return 1
+      }
+    }
+    $pins finish
   }
-  return other
+  return 0
 }
-proc power_breakdown {run srams} {
-  set skip [dict create]
-  foreach sram $srams {
-    dict set skip [get_full_name $sram] 1
-  }
-  set path $::env(POWER_REPORT_DIR)/$run.instances.rpt
-  report_power -instances [get_cells -hierarchical *] -digits 9 > $path
-  set channel [open $path r]
-  set report [read $channel]
-  close $channel
-  set sums [dict create]
-  set rows 0
-  foreach line [split $report "\n"] {
-    if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]]} {
-      continue
+
+proc trace_clock {drivers gated} {
+  global network sram_feeds
+  set gate_outputs {}
+  while {[llength $drivers]} {
+    set next {}
+    foreach driver $drivers {
+      set loads [$driver connected_pin_iterator]
+      while {[$loads has_next]} {
+        set pin [$loads next]
+        if {![$pin is_leaf] || ![$pin is_load]} {
+          continue
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {[dict exists $network $name]} {
+          continue
+        }
+        set cell [get_property $inst ref_name]
+        if {[string match fake* $cell]} {
+          dict set network $name [list $gated sram]
+          if {![$driver is_top_level_port]} {
+            dict set sram_feeds [get_full_name [$driver instance]] 1
+          }
+          continue
+        }
+        if {[get_property $pin is_register_clock]} {
+          dict set network $name [list $gated register]
+          continue
+        }
+        set kind tree
+        set gates 0
+        if {[string match ICG* $cell]} {
+          set kind clock_gate
+          set gates [expr {![tied_high $inst]}]
+          if {!$gates} {
+            incr ::held_open
+          }
+        }
+        dict set network $name [list $gated $kind]
+        set pins [$inst pin_iterator]
+        while {[$pins has_next]} {
+          set output [$pins next]
+          if {[get_property $output direction] ne "output" || ![llength [get_property $output clocks]]} {
+            continue
+          }
+          if {$gates && !$gated} {
+            lappend gate_outputs $output
+          } else {
+            lappend next $output
+          }
+        }
+        $pins finish
+      }
+      $loads finish
     }
-    set name [lindex $line 4]
-    incr rows
-    if {[dict exists $skip $name]} {
-      continue
+    set drivers $next
+  }
+  return $gate_outputs
+}
+
+set ports {}
+foreach {name period} $::env(POWER_CLOCKS) {
+  lappend ports [sta::get_port_pin [get_ports $name]]
+}
+trace_clock [trace_clock $ports 0] 1
+puts "CLOCK GATES HELD OPEN $held_open"
+
+# ==============================================================================
+# Contributors
+# ==============================================================================
+
+# Every standard cell is given a level, a contributor and a kind. Its
+# dynamic power goes to the contributor, its leakage to its threshold
+# voltage. The top's netlist is flat, so the sweeper and the counters are
+# known by their registers' names only; their logic counts as other, and
+# their ungated registers as the ungated clock.
+set cells {}
+foreach inst [get_cells -hierarchical *] {
+  set cell [get_property $inst ref_name]
+  if {[string match fake* $cell]} {
+    continue
+  }
+  set name [get_full_name $inst]
+  set level [expr {[regexp {^u_slice[0-9]+/(.*)$} $name all leaf] ? "slices" : "top"}]
+  if {$level eq "top"} {
+    set leaf $name
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $cell all threshold]} {
+    error "power_activity: no threshold voltage in the cell name $cell of $name"
+  }
+
+  set kind [expr {[regexp {^(input|output)[0-9]+$} $leaf] ? "port_buffer" : "logic"}]
+  if {[string match hold* $leaf]} {
+    set contributor hold_buffer
+    set kind hold_buffer
+  } elseif {$level eq "top" && [string match u_sweeper.* $leaf]} {
+    set contributor sweeper
+  } elseif {$level eq "top" && [string match u_counters.* $leaf]} {
+    set contributor counters
+  } else {
+    set contributor other
+  }
+  if {[dict exists $network $name]} {
+    lassign [dict get $network $name] gated kind
+    if {$kind eq "tree" && [dict exists $sram_feeds $name]} {
+      set kind sram_clock
+    } elseif {$kind eq "tree"} {
+      set kind [expr {[string match *delay* $leaf] ? "clock_delay" : "clock_buffer"}]
     }
-    set level [expr {[string match u_slice*/* $name] ? "slices" : "top"}]
-    set key [list $level [power_class $name]]
-    dict set sums $key [expr {([dict exists $sums $key] ? [lindex [dict get $sums $key] 0] : 0.0) \
-      + [lindex $line 3]}]
+    if {!$gated && $kind eq "register" && $contributor in {sweeper counters}} {
+      set kind ${contributor}_register
+    }
+    if {!$gated} {
+      set contributor ungated_clock
+    } elseif {$kind ne "register"} {
+      set contributor gated_clock
+    }
   }
-  if {$rows == 0} {
-    error "power_activity: no instance rows in the power report of $run"
-  }
-  foreach key [lsort [dict keys $sums]] {
-    puts [format "BREAKDOWN %-8s %-7s %-13s %9.3f mW" $run {*}$key [expr {1e3 * [dict get $sums $key]}]]
+  lappend cells [list $inst $level $contributor $kind $threshold]
+}
+
+# ==============================================================================
+# Runs
+# ==============================================================================
+
+proc accumulate {name key value} {
+  upvar $name sums
+  if {[dict exists $sums $key]} {
+    lassign [dict get $sums $key] power count
+    dict set sums $key [list [expr {$power + $value}] [expr {$count + 1}]]
+  } else {
+    dict set sums $key [list $value 1]
   }
 }
 
+set scene [sta::cmd_scene]
 foreach {run saif} $::env(POWER_SAIFS) {
   read_saif -scope hla_tb/dut $saif
   puts "RUN $run"
   report_activity_annotation
   report_power -digits 6
-  power_breakdown $run $srams
+
+  set parts [dict create]
+  set kinds [dict create]
+  foreach entry $cells {
+    lassign $entry inst level contributor kind threshold
+    lassign [sta::instance_power $inst $scene] internal switching leakage
+    accumulate parts [list $level $contributor] [expr {$internal + $switching}]
+    accumulate parts [list $level leakage_$threshold] $leakage
+    accumulate kinds [list $level $contributor $kind] [expr {$internal + $switching}]
+  }
+  foreach key [lsort [dict keys $parts]] {
+    lassign $key level contributor
+    lassign [dict get $parts $key] power count
+    puts [format "BREAKDOWN %-8s %-7s %-14s %10.4f mW %6d cells" $run $level $contributor [expr {1e3 * $power}] $count]
+  }
+  foreach key [lsort [dict keys $kinds]] {
+    lassign [dict get $kinds $key] power count
+    puts [format "KIND %-8s %-7s %-14s %-17s %10.4f mW %6d cells" $run {*}$key [expr {1e3 * $power}] $count]
+  }
   puts "END $run"
 }

@@ -23,6 +23,36 @@ reset-x:
 mbist-gates:
 	$(SIM_CHECK) scripts/sim/mbist_gates.tcl
 
+# Budgets in mW by level and contributor. Every contributor of the idle run
+# has one; the quarter-load run budgets those that follow the load.
+POWER_BUDGET_IDLE ?= \
+  top     ungated_clock  0.598 \
+  top     gated_clock    0.015 \
+  top     hold_buffer    0.225 \
+  top     sweeper        0.001 \
+  top     counters       0.001 \
+  top     other          0.198 \
+  top     leakage_L      0.059 \
+  top     leakage_R      0.005 \
+  top     leakage_SL     0.097 \
+  slices  ungated_clock  0.079 \
+  slices  gated_clock    0.023 \
+  slices  hold_buffer    0.001 \
+  slices  other          0.010 \
+  slices  leakage_L      0.075 \
+  slices  leakage_R      0.007 \
+  slices  leakage_SL     0.177
+POWER_BUDGET_QUARTER ?= \
+  top     gated_clock    0.485 \
+  top     hold_buffer    0.279 \
+  top     sweeper        0.001 \
+  top     counters       0.015 \
+  top     other          1.490 \
+  slices  gated_clock    0.764 \
+  slices  hold_buffer    0.034 \
+  slices  other          0.640
+export POWER_BUDGET_IDLE POWER_BUDGET_QUARTER
+
 power-ratios:
 	$(SIM_CHECK) scripts/sim/power_ratios.tcl
 
