@@ -8,7 +8,7 @@
 source scripts/sim/sim_common.tcl
 
 set folder  [setting SIM_BUILD build/sim]/faults
-set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap stuck_bit scan_bypass}]
+set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap budget_over contributor_gap stuck_bit scan_bypass}]
 set missed  0
 file mkdir $folder
 
@@ -94,6 +94,40 @@ if {"breakdown_gap" in $faults} {
   close $channel
   check_copy breakdown_gap scripts/sim/power_ratios.tcl "the breakdown adds up to" \
     [list POWER_SCRIPT $folder/power_activity_gap.tcl]
+}
+
+# an idle budget for the top's other cells that no netlist meets, the
+# other budgets as set
+if {"budget_over" in $faults} {
+  set budgets {}
+  set found 0
+  foreach {level contributor budget} [setting POWER_BUDGET_IDLE] {
+    if {$level eq "top" && $contributor eq "other"} {
+      set budget 0.001
+      set found 1
+    }
+    lappend budgets $level $contributor $budget
+  }
+  if {!$found} {
+    fail "budget_over: POWER_BUDGET_IDLE has no budget for top other"
+  }
+  check_copy budget_over scripts/sim/power_ratios.tcl "MISSED: idle top other" [list POWER_BUDGET_IDLE $budgets]
+}
+
+# the counters' registers counted as other cells, so that the breakdown
+# still adds up but has no counters for their budget
+if {"contributor_gap" in $faults} {
+  set text [read_log scripts/sim/power_activity.tcl]
+  set match {[string match u_counters.* $leaf]}
+  if {[string first $match $text] < 0} {
+    fail "contributor_gap: the counters' name pattern is not in power_activity.tcl"
+  }
+  set text [string map [list $match 0] $text]
+  set channel [open $folder/power_activity_counters.tcl w]
+  puts -nonewline $channel $text
+  close $channel
+  check_copy contributor_gap scripts/sim/power_ratios.tcl "which the breakdown does not have" \
+    [list POWER_SCRIPT $folder/power_activity_counters.tcl]
 }
 
 # bit 0 of one flow-table SRAM model reads 1 whatever was written
