@@ -119,6 +119,166 @@ times full-load power is 2.4% at the full-load workload. It is shared as
 measured from the bumps. SRAM power is taken as 2.0 mW per 256x128 and
 1.0 mW per other macro.
 
+Power budget
+============
+
+The idle and quarter-load runs may draw at most 15% and 40% of the
+full-load run's standard-cell power (the specification, section Clock
+gating and power). The power ratios check (``make power-ratios``) also
+splits each run's standard-cell power by level, the top's own cells and
+the four slices together, into the contributors below, and holds each
+contributor to a budget. A cell's dynamic power goes to the first
+contributor in the table that it matches, and its leakage to its
+threshold voltage.
+
+==================  ======================================================
+Contributor         Cells
+==================  ======================================================
+``ungated_clock``   clock buffers, clock gates and registers that a clock
+                    port reaches through no clock gate
+``gated_clock``     clock buffers and clock gates behind a clock gate
+``hold_buffer``     hold buffers (``hold*``)
+``sweeper``         the top's ``u_sweeper`` registers
+``counters``        the top's ``u_counters`` registers
+``other``           all other cells (logic, port buffers, gated registers)
+``leakage_L``       leakage of every LVT cell, and likewise ``leakage_R``
+                    for RVT and ``leakage_SL`` for SLVT
+==================  ======================================================
+
+A clock gate whose enable or test enable is tied high passes every edge
+and is traced as a buffer. The sweeper's and the counters' logic counts
+as other cells, because the top's netlist is flat and only their
+registers keep their names. Power is read at the typical corner (0.7 V,
+25 C) on pin capacitance alone, with every pin's activity from the
+netlist bench's SAIF. Standard-cell power is the sum of OpenSTA's
+sequential, combinational and clock rows, because its total row is
+summed in single precision with the SRAMs in it and read 0.021 mW low on
+T20's quarter-load run.
+
+On T20's final netlists the check (commit ``49625e5``, sweeper interval
+1,024 cycles) reads the figures below, in mW. The standard cells draw
+15.4263 mW at full load, 7.7015 mW at quarter load (49.9%) and 4.7855 mW
+idle (31.0%), and each column adds up to its total within the rounding
+of its rows.
+
+======  =================  ========  ========  ========
+Level   Contributor        Full      Quarter   Idle
+======  =================  ========  ========  ========
+top     ``ungated_clock``    3.7039    3.6556    3.6366
+top     ``gated_clock``      1.0552    0.2648    0.0026
+top     ``hold_buffer``      0.4672    0.2726    0.2044
+top     ``sweeper``          0.0003    0.0002    0.0002
+top     ``counters``         0.0418    0.0147    0.0000
+top     ``other``            5.1946    1.4600    0.1794
+top     ``leakage_L``        0.0515    0.0525    0.0533
+top     ``leakage_R``        0.0031    0.0035    0.0041
+top     ``leakage_SL``       0.0703    0.0828    0.0880
+slices  ``ungated_clock``    0.3605    0.3574    0.3550
+slices  ``gated_clock``      1.8487    0.6666    0.0174
+slices  ``hold_buffer``      0.1269    0.0331    0.0003
+slices  ``other``            2.2963    0.6267    0.0090
+slices  ``leakage_L``        0.0648    0.0655    0.0680
+slices  ``leakage_R``        0.0051    0.0052    0.0061
+slices  ``leakage_SL``       0.1366    0.1401    0.1609
+======  =================  ========  ========  ========
+
+The ungated clocks draw 3.9916 mW of the idle run's 4.7855 mW. The check
+gives their make-up by kind of cell, in mW, as follows. The delay cells
+are the tree builder's delay buffers, the top's branch delay cells and
+the slice feeds' delay cells. The top's ungated registers include 30 of
+the sweeper's and 19 of the counters'.
+
+======  ===================  =====  ========  ========  ========
+Level   Kind                 Cells  Full      Quarter   Idle
+======  ===================  =====  ========  ========  ========
+top     clock delay cells      912    2.8239    2.8239    2.8239
+top     SRAM clock buffers       8    0.2045    0.2045    0.2045
+top     other clock buffers     22    0.2068    0.2068    0.2068
+top     clock gates            169    0.0980    0.0755    0.0647
+top     registers              275    0.3707    0.3449    0.3367
+slices  clock delay cells       60    0.2836    0.2836    0.2836
+slices  clock buffers            4    0.0318    0.0318    0.0318
+slices  root clock gates         4    0.0070    0.0041    0.0017
+slices  registers               28    0.0381    0.0379    0.0379
+======  ===================  =====  ========  ========  ========
+
+Most of the top's other power at idle is in its port buffers (0.0951 mW),
+because the idle run keeps ``ing_tdata`` toggling while ``ing_tvalid`` is
+low.
+
+The budgets are targets for the next netlists, which T20's miss. They
+assume the revision of the clock structure and nothing else. The top's
+clock delay cells go, since its branches are equal by construction. Region
+clock gates ahead of the top's clock gates also stop its SRAM clock
+buffers and the clock pins of its clock gates. The slice's clock delay
+cells move from ahead of its root gate to behind it. A slice's root gate
+is open about 75% of the time at full load, 29% at quarter load and 1%
+idle (the specification, section Clock gating and power). A region gate
+that serves the whole engine sees at quarter load a record every 8
+cycles, as a root gate does at full load, so it is taken as open 75% of
+the time at quarter load, always at full load, and 4% idle, when the
+sweeper opens it for each of the four slices. Every other figure is
+T20's for the same run.
+
+At full load the next netlists then draw 12.5315 mW (15.4263 - 2.8239 -
+0.25 x 0.2836), which puts the limits at 1.8797 mW idle and 5.0126 mW at
+quarter load. The top's ungated clock loses its delay cells, SRAM clock
+buffers and clock gates, and its gated clock gains the buffers and gates
+while the region gates are open. The slices' ungated clock loses its
+delay cells, and their gated clock gains them while the root gates are
+open. These four projections are reckoned as follows, in mW.
+
+========================  =================================  =================================
+Contributor               Idle projection                    Quarter projection
+========================  =================================  =================================
+top ``ungated_clock``     3.6366 - 2.8239 - 0.2045 - 0.0647  3.6556 - 2.8239 - 0.2045 - 0.0755
+top ``gated_clock``       0.0026 + 0.04 x (0.2045 + 0.0647)  0.2648 + 0.75 x (0.2045 + 0.0755)
+slices ``ungated_clock``  0.3550 - 0.2836                    0.3574 - 0.2836
+slices ``gated_clock``    0.0174 + 0.01 x 0.2836             0.6666 + 0.29 x 0.2836
+========================  =================================  =================================
+
+The next netlists would then draw 1.4222 mW idle (11.3% of full load) and
+4.6060 mW at quarter load (36.8%). Each idle budget is its projection
+plus 10%, and each quarter-load budget its projection plus 2%, both
+rounded up to the microwatt and never under 1 uW. The ungated clocks and
+the leakage, which do not follow the load, are budgeted idle only. The
+quarter-load allowance is the smaller one because the revision takes out
+always-running power alone, which leaves that run 3.2 points under its
+limit against the idle run's 3.7. The budgets are as follows, in mW, and
+``POWER_BUDGET_IDLE`` and ``POWER_BUDGET_QUARTER`` in
+``scripts/sim/sim.mk`` pass them to the check.
+
+======  =================  ==========  ======  ==========  =======
+Level   Contributor        Idle        Idle    Quarter     Quarter
+                           projection  budget  projection  budget
+======  =================  ==========  ======  ==========  =======
+top     ``ungated_clock``      0.5435   0.598      0.5517
+top     ``gated_clock``        0.0134   0.015      0.4748    0.485
+top     ``hold_buffer``        0.2044   0.225      0.2726    0.279
+top     ``sweeper``            0.0002   0.001      0.0002    0.001
+top     ``counters``           0.0000   0.001      0.0147    0.015
+top     ``other``              0.1794   0.198      1.4600    1.490
+top     ``leakage_L``          0.0533   0.059      0.0525
+top     ``leakage_R``          0.0041   0.005      0.0035
+top     ``leakage_SL``         0.0880   0.097      0.0828
+slices  ``ungated_clock``      0.0714   0.079      0.0738
+slices  ``gated_clock``        0.0202   0.023      0.7488    0.764
+slices  ``hold_buffer``        0.0003   0.001      0.0331    0.034
+slices  ``other``              0.0090   0.010      0.6267    0.640
+slices  ``leakage_L``          0.0680   0.075      0.0655
+slices  ``leakage_R``          0.0061   0.007      0.0052
+slices  ``leakage_SL``         0.1609   0.177      0.1401
+======  =================  ==========  ======  ==========  =======
+
+With every contributor at its budget, the idle run reads 1.571 mW (12.5%
+of full load, 0.309 mW under its limit) and the quarter-load run
+4.805 mW (38.3%, 0.208 mW under), its ungated clocks and leakage taken at
+their idle budgets. The always-running part, the ungated clocks and the
+leakage, is then 1.097 mW, or 8.8% of full load, within the 10% that the
+specification leaves it. Delay kept on the top's trunk counts under its
+ungated clock, whose budget leaves 0.0545 mW over the projection, about 17
+of T20's delay cells at their mean of 3.10 uW (2.8239 mW over 912 cells).
+
 Timing across the levels
 ========================
 
