@@ -467,6 +467,14 @@ A run makes one March C- pass, so ``DONE`` rises less than 5,120 cycles
 after the end of the drain.
 The SRAM contents are undefined after BIST.
 
+The export queue lies in the west strip, two slices away from the top's
+engine. Its select, enables, address, data and compare controls are
+therefore registered beside its register files, and every export queue
+access reaches the files one cycle after the engine issues it. Its compare
+flags are folded into the fail bits one cycle after the key store's. The
+queue's last read comes 192 accesses before the key store's, so the extra
+cycle leaves the run's length unchanged.
+
 Flow-table clearing
 -------------------
 

@@ -402,6 +402,44 @@ module hla_export
     end
   end
 
+  // BIST port registers
+  // The BIST engine lies in the middle block, two slices away, so its select,
+  // enables, address, data and compare controls are registered here beside
+  // the register files. The long wires then end at flops and not at the
+  // macros' pins, and the engine allows for the extra cycle.
+  logic        test_select;
+  logic [3:0]  test_write;
+  logic [3:0]  test_read;
+  logic        test_check;
+  logic [5:0]  test_addr;
+  logic [63:0] test_wdata;
+  logic        test_expect;
+  logic        test_load;
+
+  assign test_load = bist_active | test_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_select <= 1'b0;
+      test_write  <= '0;
+      test_read   <= '0;
+      test_check  <= 1'b0;
+    end else if (test_load) begin
+      test_select <= bist_active;
+      test_write  <= eq_write;
+      test_read   <= eq_read;
+      test_check  <= eq_check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_load) begin
+      test_addr   <= eq_addr;
+      test_wdata  <= eq_wdata;
+      test_expect <= bist_expect;
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_rf
     logic        rf_write;
     logic        rf_read;
@@ -410,11 +448,11 @@ module hla_export
     logic [63:0] rf_wdata;
 
     // BIST port mux
-    assign rf_write      = bist_active ? eq_write[i] : row_write;
-    assign rf_read       = bist_active ? eq_read[i]  : read;
-    assign rf_write_addr = bist_active ? eq_addr     : row_index;
-    assign rf_read_addr  = bist_active ? eq_addr     : read_index;
-    assign rf_wdata      = bist_active ? eq_wdata    : row_held[i*64 +: 64];
+    assign rf_write      = test_select ? test_write[i] : row_write;
+    assign rf_read       = test_select ? test_read[i]  : read;
+    assign rf_write_addr = test_select ? test_addr     : row_index;
+    assign rf_read_addr  = test_select ? test_addr     : read_index;
+    assign rf_wdata      = test_select ? test_wdata    : row_held[i*64 +: 64];
 
     hla_rf_64x64 u_rf (
       .clk       (clk),
@@ -430,9 +468,9 @@ module hla_export
     logic [3:0] bist_flags;
 
     always_ff @(posedge clk) begin
-      if (eq_check) begin
+      if (test_check) begin
         for (int c = 0; c < 4; c++) begin
-          bist_flags[c] <= |(rdata[i*64 + c*16 +: 16] ^ {16{bist_expect}});
+          bist_flags[c] <= |(rdata[i*64 + c*16 +: 16] ^ {16{test_expect}});
         end
       end
     end

@@ -77,8 +77,12 @@ module hla_top
   );
 
   // one register per slice, placed toward its slice
-  always_ff @(posedge core_clk) begin
-    slice_reset <= {SLICES{core_rst_n}};
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    hla_slice_reset u_register (
+      .clk      (core_clk),
+      .rst_n_in (core_rst_n),
+      .rst_n_out(slice_reset[s])
+    );
   end
 
   // ---------------------------------------------------------------------------

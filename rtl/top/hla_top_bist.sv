@@ -143,6 +143,10 @@ module hla_top_bist (
   // which is the second cycle after the access registers load. In that
   // cycle the key store and the export queue register partial flags next to
   // their SRAMs, and the flags are folded into the fail bits one cycle later.
+  // The export queue's accesses and compare controls pass through a register
+  // stage beside its register files, so its flags come one cycle after the
+  // key store's and are folded one cycle later.
+  logic eq_late;
   logic eq_fold;
 
   always_ff @(posedge core_clk) begin
@@ -150,12 +154,14 @@ module hla_top_bist (
       ks_check <= 1'b0;
       eq_check <= 1'b0;
       ks_fold  <= 1'b0;
+      eq_late  <= 1'b0;
       eq_fold  <= 1'b0;
     end else begin
       ks_check <= running && !write;
       eq_check <= eq_read_q;
       ks_fold  <= ks_check;
-      eq_fold  <= eq_check;
+      eq_late  <= eq_check;
+      eq_fold  <= eq_late;
     end
   end
 
@@ -182,7 +188,9 @@ module hla_top_bist (
   end
 
   // The last read of the run is folded in the one cycle where a fold is
-  // pending while no access and no compare runs.
+  // pending while no access and no compare runs. The export queue's last
+  // read comes 192 accesses before the key store's, at the end of the final
+  // element, so its late folds are over by then.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       done <= 1'b0;
