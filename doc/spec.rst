@@ -393,6 +393,9 @@ reset synchronizers so that the scan chains control every reset.
 Clock gating and power
 ======================
 
+Slice root gates
+----------------
+
 Every slice has a root clock gate right after its clock pin. Its enable
 is the OR of the registered ``wake``, the slice's reset, BIST active and
 the slice's own busy flag (a request, pipeline stage, return-buffer entry
@@ -403,8 +406,116 @@ pipeline register is loaded only with its stage's valid, through clock
 gates that synthesis infers, so that flop clock power follows the record
 rate. At least 90% of the flops are behind clock gates.
 
+While a slice receives no record and exports nothing, its root gate opens
+only for the sweep operations that it receives, and for at most 12 cycles
+for each of them: the two-cycle lead, the two request beats, the seven
+pipeline stages and the idle flag.
+
+Top region gates
+----------------
+
+The top's registers on ``core_clk`` are clocked through two levels of
+gates. The first level has one gate for each region of the floorplan,
+after the clock's trunk, and the second one gate for each register group.
+A group with an enable condition takes the gate that synthesis infers for
+it. A group without one, and a single register with an enable of its own,
+which synthesis leaves ungated, sits behind an explicit gate whose enable
+is held high. Every register of the top on ``core_clk`` therefore has
+exactly one region gate and one group gate ahead of it, so every branch of
+the top's clock tree holds the same cells. The slices' clock pins take
+``core_clk`` itself, since each slice gates its own clock. Every gate is an
+integrated clock gate whose test enable is ``scan_en``, as at the slice's
+root.
+
+The region gates are listed below. Each gate also stays open for one
+cycle after the last condition that opened it, so that registers loaded
+from the last change settle.
+
+==========================  ============  ===========================================
+Gate                        Region        Open while
+==========================  ============  ===========================================
+``u_middle_gate``           middle block  reset or the flow-table clearing runs, a
+                                          beat is in the ingress port registers, a
+                                          record, sweep or flush operation, decision,
+                                          key, return or export row is in flight
+                                          there, a slice holds a credit or is not
+                                          idle, a register access is under way, a
+                                          record is still leaving the export port, or
+                                          memory BIST runs or changes state
+``u_west_gate``             west strip    reset, rows wait in the export queue, beats
+                                          are in the output stage or on the port, the
+                                          BIST register stage is active, or the middle
+                                          block's lead is up
+``u_steady_gate``           middle block  always (enable held high)
+``u_west_steady_gate``      west strip    always (enable held high)
+==========================  ============  ===========================================
+
+The middle block holds ingress, the hash, the latency stages, the
+distributor, the key store, the sweeper, the counters, the export merger
+with the queue's write side, the BIST controller and the slice reset and
+status registers. The west strip holds the export queue's register files
+and read side, the output stage, the records-sent flags and the BIST
+register stage.
+
+A region's gate opens early enough that no beat, request or register
+access is lost. The ingress port registers run on the steady clock, so a
+beat is always taken, and a valid beat opens the middle block for the
+cycle in which it is framed. A register access opens the middle block
+from its address or data handshake on, through a register on the steady
+clock that samples the register file's busy flag (``csr_arready`` low),
+so the toggles and settings that the access changes are seen in the cycle
+after they change. A TAP request enters its synchronizer on the steady
+clock and opens the block once it moves the BIST controller's state. The
+slices answer only requests that the top has sent, and the block stays
+open while a credit is out and until every slice reports idle. Between
+the two regions each lead is registered on both sides, with only wire
+between: the middle block raises the west strip's lead two cycles ahead
+of a row write and with the BIST drain, and the west strip's busy flag
+reaches the middle block two cycles ahead of the last count of a record
+that leaves the port.
+
+Always-running registers
+------------------------
+
+The registers that must see every ``core_clk`` edge are listed below.
+They sit behind the steady gates, and each group behind its own gate held
+open. No other register of the top on ``core_clk`` runs while its region
+rests. The TAP runs on ``tck`` and the register file on ``reg_clk``, and
+neither is behind a region gate.
+
+==================================  =====  =========================================
+Register                            Flops  Reason
+==================================  =====  =========================================
+``core_clk`` reset synchronizer     2      samples ``rst_n``
+BIST request synchronizer           2      samples the TAP's request on ``tck``
+sweep interval timer                16     paces the sweeper while all else rests
+ingress valid, last and ready       3      take a beat whenever ``ing_tready`` is
+                                           high
+register access flag                1      opens the middle block for a register
+                                           access
+west strip busy, as seen in the     1      opens the middle block while a record
+middle block                               leaves the export port
+middle block lead, as seen in the   1      opens the west strip ahead of a row
+west strip                                 write or of BIST
+==================================  =====  =========================================
+
+The ingress data register (256 flops) is also on the steady clock, behind
+a group gate opened by ``ing_tvalid``, so its clock pins toggle only with
+a beat.
+
+SRAM clocks
+-----------
+
 No SRAM has its enable asserted in a cycle without an access. A hit reads
-only the banks of the hops that the record carries.
+only the banks of the hops that the record carries. Each SRAM of the top
+also takes its clock through a gate of its own, behind its region's gate:
+a key store SRAM's is opened by its chip select, an export queue register
+file's by its write or read enable. A macro's clock pin so toggles only in
+a cycle with an access. Read data are captured in the cycle after the
+read, as before.
+
+Power budget
+------------
 
 With uniform hashing a slice gets a record every 8 cycles at full load and
 every 32 at quarter load. A record keeps the root gate open about 11
@@ -413,8 +524,9 @@ time at full load and 29% at quarter load, a ratio of 0.39 for the
 root-gated trees. The per-stage gates bring the flops' share down to the
 record rate (0.25), and the sweeper at its reset interval of 1,024 cycles
 opens each gate about 1% of the time at idle. The always-on part (the
-top's trunk to the slices, the ungated port registers, leakage) must stay
-under about 10% of full-load power for the idle target of 15%.
+top's trunk to the slices and to its region gates, the always-running
+registers, leakage) must stay under about 10% of full-load power for the
+idle target of 15%.
 
 Standard-cell power, the SRAM macros left out, is limited against the
 full-load run (``test=workload``) at the typical corner, each run over its

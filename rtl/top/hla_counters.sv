@@ -7,6 +7,7 @@ module hla_counters
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    record,
   input  logic                    discard,
@@ -22,10 +23,21 @@ module hla_counters
   output logic [31:0]             cnt_ageouts,
   output logic [31:0]             cnt_flushed,
   output logic [31:0]             cnt_exports,
-  output logic [31:0]             cnt_discards
+  output logic [31:0]             cnt_discards,
+  output logic                    wake
 );
 
   localparam int EVENTS = 8;
+
+  // Group gate of the registers without an enable
+  logic group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Event amounts
@@ -60,7 +72,7 @@ module hla_counters
 
   assign copy = toggle_seen ^ toggle_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       toggle_last <= 1'b0;
@@ -90,9 +102,10 @@ module hla_counters
   // with its carry still owed, so that all parts give the count of one
   // cycle. The low part is four bits wide, so that any run of a few
   // records exercises the carry and the late copy.
-  logic copy_high;
+  logic                    copy_high;
+  logic [EVENTS-1:0]       carrying;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       copy_high <= 1'b0;
     end else begin
@@ -114,25 +127,33 @@ module hla_counters
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        low          <= '0;
-        low_carry    <= 1'b0;
-        middle       <= '0;
-        middle_carry <= 1'b0;
-        top          <= '0;
+        low    <= '0;
+        middle <= '0;
+        top    <= '0;
       end else begin
         if (amount_held[e] != '0) begin
           low <= low_sum[3:0];
         end
-        low_carry <= (amount_held[e] != '0) & low_sum[4];
         if (low_carry) begin
           middle <= middle + 1'b1;
         end
-        middle_carry <= low_carry & (&middle);
         if (middle_carry) begin
           top <= top + 1'b1;
         end
       end
     end
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        low_carry    <= 1'b0;
+        middle_carry <= 1'b0;
+      end else begin
+        low_carry    <= (amount_held[e] != '0) & low_sum[4];
+        middle_carry <= low_carry & (&middle);
+      end
+    end
+
+    assign carrying[e] = low_carry | middle_carry;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -161,5 +182,9 @@ module hla_counters
   assign cnt_flushed   = snapshot[5];
   assign cnt_exports   = snapshot[6];
   assign cnt_discards  = snapshot[7];
+
+  // Amounts and carries still to add, and a snapshot under way. The events
+  // themselves open the clock through the units that raise them.
+  assign wake = amount_held != '0 | carrying != '0 | copy | copy_high;
 
 endmodule

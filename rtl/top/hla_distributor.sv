@@ -7,6 +7,7 @@ module hla_distributor
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               record_valid,
   input  logic                               staged_valid,
@@ -38,13 +39,24 @@ module hla_distributor
   output logic [SLICES-1:0]                  credit_pair,
   output logic [SLICES-1:0]                  credit_full,
   output logic [4:0]                         credit_used,
-  output logic                               idle
+  output logic                               idle,
+  output logic                               wake_any
 );
 
   localparam int HOP_W     = BIN_W + DEPTH_W;
   localparam int FIRST_W   = REQ_W - 2;
   localparam int SECOND_W  = 3 * HOP_W;
   localparam int CREDITS   = RETURN_SLOTS;
+
+  // Group gate of the registers without an enable
+  logic group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
 
   typedef struct packed {
     logic [1:0]          slice;
@@ -100,7 +112,7 @@ module hla_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       count <= '0;
       head  <= 1'b0;
@@ -124,7 +136,7 @@ module hla_distributor
   logic [SLICES-1:0][1:0] cost;
 
   // port registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     credit_in <= rsp_credit;
   end
 
@@ -210,7 +222,7 @@ module hla_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       record_busy <= 1'b0;
       sweep_busy  <= 1'b0;
@@ -251,7 +263,7 @@ module hla_distributor
     assign sweep_second[s] = sweep_busy & sweep_busy_slice == 2'(s);
     assign last_next[s]    = (record_busy & record_slice == 2'(s)) | sweep_second[s];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         req_valid[s] <= 1'b0;
         req_last[s]  <= 1'b0;
@@ -291,20 +303,29 @@ module hla_distributor
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         trail[s] <= '0;
-        wake[s]  <= 1'b0;
-      end else begin
-        if (trail_change) begin
-          if (last_next[s]) begin
-            trail[s] <= 3'(TRAIL);
-          end else if (trail[s] != '0) begin
-            trail[s] <= trail[s] - 1'b1;
-          end
+      end else if (trail_change) begin
+        if (last_next[s]) begin
+          trail[s] <= 3'(TRAIL);
+        end else if (trail[s] != '0) begin
+          trail[s] <= trail[s] - 1'b1;
         end
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        wake[s] <= 1'b0;
+      end else begin
         wake[s] <= wake_next[s];
       end
     end
   end
 
   assign idle = count == '0 & ~record_busy & ~sweep_busy & ~staged_valid;
+
+  // Records queued or in flight, credits out or on their way back, and a
+  // wake still up or trailing
+  assign wake_any = ~idle | credit_full != '1 | credit_in != '0 | wake != '0 | trail != '0
+                  | req_valid != '0;
 
 endmodule

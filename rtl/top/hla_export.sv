@@ -6,7 +6,10 @@ module hla_export
   import hla_pkg::*;
 (
   input  logic                               clk,
+  input  logic                               west_clk,
+  input  logic                               west_steady_clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic [SLICES-1:0]                  dec_export,
   input  logic [SLICES-1:0]                  old_valid,
@@ -38,7 +41,12 @@ module hla_export
 
   output logic                               export_sent,
   output logic                               flush_sent,
-  output logic                               idle
+  output logic                               idle,
+
+  input  logic                               bist_busy,
+  output logic                               wake,
+  output logic                               west_wake,
+  output logic                               west_busy
 );
 
   localparam int SKID     = 3;
@@ -61,6 +69,24 @@ module hla_export
     return (index == 3'(LIST - 2)) ? '0 : index + 1'b1;
   endfunction
 
+  // Group gates of the registers without an enable
+  logic group_clk;
+  logic west_group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  hla_icg u_west_group_gate (
+    .clk        (west_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (west_group_clk)
+  );
+
   // merger side of each slice
   logic                              locked;
   logic [SLICES-1:0]                 head_valid;
@@ -70,6 +96,8 @@ module hla_export
   listed_t [SLICES-1:0]              list_head;
   logic [SLICES-1:0][2:0]            stored;
   logic [SLICES-1:0]                 slice_idle;
+  logic [SLICES-1:0]                 slice_wake;
+  logic [SLICES-1:0]                 slice_listed;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
@@ -82,10 +110,9 @@ module hla_export
     logic       held;
     logic [2:0] returns;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       arrived <= rsp_ret_valid[s];
     end
-
 
     // -------------------------------------------------------------------------
     // Beat buffer behind the port register
@@ -129,7 +156,7 @@ module hla_export
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         count <= '0;
         held  <= 1'b0;
@@ -188,7 +215,7 @@ module hla_export
     assign returns_next = returns + 3'(dec_export[s]) - 3'(arrived & arrival.last);
     assign ready_next   = returns_next != '0 & (4'(count_next) + 4'(held_next) + 4'(open)) < 4'(SKID + 1);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         window[WINDOW-1:1] <= '0;
         rsp_ret_ready[s]   <= 1'b0;
@@ -225,7 +252,7 @@ module hla_export
     // merger stays locked on the record for at least two more cycles, so it
     // never reads a head that is about to move, and the list's flops are
     // enabled from a register rather than from the merger's decision.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         list_pop <= 1'b0;
       end else begin
@@ -256,7 +283,6 @@ module hla_export
       if (!rst_n) begin
         list_write <= '0;
         list_read  <= '0;
-        list_count <= '0;
       end else begin
         if (old_valid[s] & ~to_head) begin
           list_write <= ring_next(list_write);
@@ -264,6 +290,13 @@ module hla_export
         if (from_ring) begin
           list_read <= ring_next(list_read);
         end
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        list_count <= '0;
+      end else begin
         list_count <= list_count + 3'(old_valid[s]) - 3'(list_pop);
       end
     end
@@ -272,6 +305,13 @@ module hla_export
     assign list_head[s] = head;
 
     assign slice_idle[s] = ~waiting & count == '0 & list_count == '0;
+
+    // Anything here that can still change: a beat in the port register or
+    // the buffer, a return owed, a ready cycle whose beat may come, a key
+    // listed or leaving
+    assign slice_wake[s]   = waiting | count != '0 | returns != '0 | window[WINDOW-1:1] != '0
+                           | rsp_ret_ready[s] | list_count != '0 | list_pop;
+    assign slice_listed[s] = list_count != '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -331,15 +371,21 @@ module hla_export
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      locked <= 1'b0;
       rotate <= '0;
-    end else begin
-      if (start) begin
-        locked <= 1'b1;
-        rotate <= chosen + 1'b1;
-      end else if (write & beat.last) begin
-        locked <= 1'b0;
-      end
+    end else if (start) begin
+      rotate <= chosen + 1'b1;
+    end
+  end
+
+  // Single flops with an enable of their own get no gate of their own in
+  // synthesis, so they take the group gate of the registers without one.
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else if (start) begin
+      locked <= 1'b1;
+    end else if (write & beat.last) begin
+      locked <= 1'b0;
     end
   end
 
@@ -387,7 +433,7 @@ module hla_export
   // short by one row for that cycle.
   logic         read_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       row_write <= 1'b0;
     end else begin
@@ -418,7 +464,7 @@ module hla_export
 
   assign test_load = bist_active | test_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_clk) begin
     if (!rst_n) begin
       test_select <= 1'b0;
       test_write  <= '0;
@@ -432,7 +478,7 @@ module hla_export
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_clk) begin
     if (test_load) begin
       test_addr   <= eq_addr;
       test_wdata  <= eq_wdata;
@@ -454,8 +500,18 @@ module hla_export
     assign rf_read_addr  = test_select ? test_addr     : read_index;
     assign rf_wdata      = test_select ? test_wdata    : row_held[i*64 +: 64];
 
+    // register file clock, opened by its accesses
+    logic rf_clk;
+
+    hla_icg u_rf_gate (
+      .clk        (west_clk),
+      .enable     (rf_write | rf_read),
+      .test_enable(scan_en),
+      .gated_clk  (rf_clk)
+    );
+
     hla_rf_64x64 u_rf (
-      .clk       (clk),
+      .clk       (rf_clk),
       .write     (rf_write),
       .write_addr(rf_write_addr),
       .wdata     (rf_wdata),
@@ -467,7 +523,7 @@ module hla_export
     // BIST compare, first OR level beside the register file
     logic [3:0] bist_flags;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge west_clk) begin
       if (test_check) begin
         for (int c = 0; c < 4; c++) begin
           bist_flags[c] <= |(rdata[i*64 + c*16 +: 16] ^ {16{test_expect}});
@@ -481,24 +537,36 @@ module hla_export
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index  <= '0;
       used        <= '0;
-      filled      <= '0;
-      read_seen   <= 1'b0;
     end else begin
       if (write) begin
         write_index <= write_index + 1'b1;
       end
-      if (read) begin
-        read_index <= read_index + 1'b1;
-      end
-      read_seen <= read;
       if (write ^ read_seen) begin
         used <= used + 7'(write) - 7'(read_seen);
+      end
+    end
+  end
+
+  always_ff @(posedge west_clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      filled     <= '0;
+    end else begin
+      if (read) begin
+        read_index <= read_index + 1'b1;
       end
       if (row_write ^ read) begin
         filled <= filled + 7'(row_write) - 7'(read);
       end
+    end
+  end
+
+  always_ff @(posedge west_group_clk) begin
+    if (!rst_n) begin
+      read_seen <= 1'b0;
+    end else begin
+      read_seen <= read;
     end
   end
 
@@ -534,19 +602,23 @@ module hla_export
 
   assign read = filled != '0 & (3'(port_valid) + 3'(skid_count) + 3'(fetched)) <= 3'd2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_clk) begin
     if (!rst_n) begin
       read_beat <= '0;
-      fetched   <= 1'b0;
+    end else if (read) begin
+      read_beat <= (read_beat == 2'd2) ? '0 : read_beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge west_group_clk) begin
+    if (!rst_n) begin
+      fetched <= 1'b0;
     end else begin
-      if (read) begin
-        read_beat <= (read_beat == 2'd2) ? '0 : read_beat + 1'b1;
-      end
       fetched <= read;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_clk) begin
     if (read) begin
       fetched_first <= read_beat == 2'd0;
       fetched_last  <= read_beat == 2'd2;
@@ -560,19 +632,23 @@ module hla_export
   assign skid_kept = skid_count - 2'(from_skid);
   assign skid_push = fetched & ~(port_free & skid_count == '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_group_clk) begin
     if (!rst_n) begin
       skid_count <= '0;
-      port_valid <= 1'b0;
     end else begin
       skid_count <= skid_kept + 2'(skid_push);
-      if (port_free) begin
-        port_valid <= skid_count != '0 | fetched;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_group_clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else if (port_free) begin
+      port_valid <= skid_count != '0 | fetched;
+    end
+  end
+
+  always_ff @(posedge west_clk) begin
     if (skid_push & skid_kept == 2'd0 | from_skid & skid_count == 2'd2) begin
       skid[0] <= (skid_count == 2'd2) ? skid[1] : fetched_row;
     end
@@ -582,13 +658,25 @@ module hla_export
   end
 
   // Only the last flag is reset, so that no control output of the engine is
-  // unknown after reset; the data stay unreset.
-  always_ff @(posedge clk) begin
-    if (port_free & (skid_count != '0 | fetched)) begin
-      {port_first, exp_tlast, exp_tdata} <= (skid_count != '0) ? skid[0] : fetched_row;
+  // unknown after reset; the data stay unreset. With its reset the flag has
+  // an enable of its own, so it takes the strip's group gate.
+  out_t port_next;
+  logic port_load;
+
+  assign port_next = (skid_count != '0) ? skid[0] : fetched_row;
+  assign port_load = port_free & (skid_count != '0 | fetched);
+
+  always_ff @(posedge west_clk) begin
+    if (port_load) begin
+      {port_first, exp_tdata} <= {port_next.first, port_next.data};
     end
+  end
+
+  always_ff @(posedge west_group_clk) begin
     if (!rst_n) begin
       exp_tlast <= 1'b0;
+    end else if (port_load) begin
+      exp_tlast <= port_next.last;
     end
   end
 
@@ -608,19 +696,25 @@ module hla_export
   logic moved;
   logic flush_record;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_group_clk) begin
     if (!rst_n) begin
-      shown_valid  <= 1'b0;
-      flush_record <= 1'b0;
+      shown_valid <= 1'b0;
     end else begin
       shown_valid <= port_valid;
-      if (moved & shown_first) begin
-        flush_record <= shown_flush;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_group_clk) begin
+    if (!rst_n) begin
+      flush_record <= 1'b0;
+    end else if (moved & shown_first) begin
+      flush_record <= shown_flush;
+    end
+  end
+
+  // The collector's ready matters here only in the cycle after a valid beat,
+  // so its register may rest with the strip's clock.
+  always_ff @(posedge west_group_clk) begin
     ready_seen  <= exp_tready;
     shown_first <= port_first;
     shown_last  <= exp_tlast;
@@ -646,7 +740,7 @@ module hla_export
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       sweep_room <= 1'b0;
     end else begin
@@ -655,5 +749,61 @@ module hla_export
   end
 
   assign idle = &slice_idle & ~locked & used == '0 & ~fetched & skid_count == '0 & ~port_valid;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate enables
+  // ---------------------------------------------------------------------------
+
+  // The merger's side in the middle block runs while a return, a key, a
+  // record or a row is on its way there.
+  logic west_lead;
+
+  assign wake = slice_wake != '0 | locked | used != '0 | row_write | west_lead;
+
+  // The west strip must run in the cycle in which a row reaches its register
+  // files and through memory BIST. A row is written two cycles after a key
+  // is listed or read, or while a record is locked, and BIST opens with its
+  // drain, at least two cycles ahead of the first access. The lead is
+  // registered on both sides, so that only wire lies between the blocks.
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
+      west_lead <= 1'b0;
+    end else begin
+      west_lead <= slice_listed != '0 | old_valid != '0 | locked | bist_busy;
+    end
+  end
+
+  logic west_awake;
+  logic west_steady_group_clk;
+
+  hla_icg u_west_steady_group_gate (
+    .clk        (west_steady_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (west_steady_group_clk)
+  );
+
+  always_ff @(posedge west_steady_group_clk) begin
+    west_awake <= west_lead;
+  end
+
+  // The strip's own work: rows in the queue, beats in the output stage or on
+  // the port, the BIST stage. west_busy repeats it one cycle late, which
+  // keeps the strip's clock for the cycle in which the last of it settles
+  // and tells the middle block about the records still leaving the port.
+  logic west_active;
+
+  assign west_active = filled != '0 | fetched | skid_count != '0 | port_valid | shown_valid | read_seen
+                     | test_select | test_check;
+
+  always_ff @(posedge west_group_clk) begin
+    if (!rst_n) begin
+      west_busy <= 1'b1;
+    end else begin
+      west_busy <= west_active;
+    end
+  end
+
+  assign west_wake = ~rst_n | west_awake | west_busy | west_active;
 
 endmodule

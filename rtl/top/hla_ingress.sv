@@ -4,7 +4,9 @@
 
 module hla_ingress (
   input  logic         clk,
+  input  logic         steady_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [255:0] ing_tdata,
   input  logic         ing_tvalid,
@@ -21,8 +23,28 @@ module hla_ingress (
   output logic [255:144] first_hops,
   output logic         record_valid,
   output logic         discard,
-  output logic         idle
+  output logic         idle,
+  output logic         wake
 );
+
+  // Group gate of the registers without an enable
+  logic group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  logic steady_group_clk;
+
+  hla_icg u_steady_group_gate (
+    .clk        (steady_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (steady_group_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -34,14 +56,16 @@ module hla_ingress (
   logic [255:0] beat;
 
   // Pins go straight into flops. ready_seen is low through reset because
-  // ing_tready is.
-  always_ff @(posedge clk) begin
+  // ing_tready is. The port registers run on the steady clock, so that a
+  // beat is taken while the block's own clock rests, and a valid beat opens
+  // that clock for the cycle in which it is framed.
+  always_ff @(posedge steady_group_clk) begin
     beat_valid <= ing_tvalid;
     beat_last  <= ing_tlast;
     ready_seen <= ing_tready;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge steady_clk) begin
     if (ing_tvalid) begin
       beat <= ing_tdata;
     end
@@ -65,11 +89,13 @@ module hla_ingress (
 
   assign have_first_next = accepted ? ~beat_last : have_first;
 
-  always_ff @(posedge clk) begin
+  // A single flop with an enable of its own gets no gate of its own in
+  // synthesis, so it takes the group gate of the registers without one.
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       have_first <= 1'b0;
-    end else begin
-      have_first <= have_first_next;
+    end else if (accepted) begin
+      have_first <= ~beat_last;
     end
   end
 
@@ -102,7 +128,7 @@ module hla_ingress (
 
   assign ready_next = init_done & room & hold_open;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       ing_tready <= 1'b0;
     end else begin
@@ -111,5 +137,6 @@ module hla_ingress (
   end
 
   assign idle = ~have_first & ~accepted & ~ing_tready;
+  assign wake = beat_valid;
 
 endmodule

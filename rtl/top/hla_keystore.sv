@@ -7,6 +7,7 @@ module hla_keystore
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               key_push,
   input  logic [1:0]                         key_slice,
@@ -36,7 +37,8 @@ module hla_keystore
   input  logic                               bist_expect,
   output logic [SLICES-1:0]                  ks_mismatch,
 
-  output logic                               idle
+  output logic                               idle,
+  output logic                               wake
 );
 
   localparam int DEPTH   = 3;
@@ -44,6 +46,16 @@ module hla_keystore
   localparam int CHECKS  = ROW_W / CHECK_W;
 
   logic [SLICES-1:0] slice_idle;
+
+  // Group gate of the registers without an enable
+  logic group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
 
@@ -53,7 +65,7 @@ module hla_keystore
 
     logic [SLOT_W-1:0] dec_slot;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       dec_valid[s] <= rsp_dec_valid[s];
     end
 
@@ -91,7 +103,6 @@ module hla_keystore
       if (!rst_n) begin
         write_index <= '0;
         read_index  <= '0;
-        key_count   <= '0;
       end else begin
         if (push) begin
           write_index <= write_next;
@@ -99,7 +110,14 @@ module hla_keystore
         if (pop) begin
           read_index <= read_next;
         end
-        key_count   <= key_count + 2'(push) - 2'(pop);
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        key_count <= '0;
+      end else begin
+        key_count <= key_count + 2'(push) - 2'(pop);
       end
     end
 
@@ -134,7 +152,7 @@ module hla_keystore
 
     assign pop = (dec_valid[s] & dec_kind[s] == DEC_HIT) | insert | write_pending;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         write_pending <= 1'b0;
         read_pending  <= 1'b0;
@@ -158,8 +176,18 @@ module hla_keystore
     assign addr   = bist_active ? ks_addr      : write_pending ? old_slot[s] : dec_slot;
     assign wdata  = bist_active ? ks_wdata     : ROW_W'(pending[read_index]);
 
+    // SRAM clock, opened by its accesses
+    logic sram_clk;
+
+    hla_icg u_sram_gate (
+      .clk        (clk),
+      .enable     (enable),
+      .test_enable(scan_en),
+      .gated_clk  (sram_clk)
+    );
+
     hla_sram_256x128 u_sram (
-      .clk   (clk),
+      .clk   (sram_clk),
       .enable(enable),
       .write (write),
       .addr  (addr),
@@ -191,5 +219,6 @@ module hla_keystore
   end
 
   assign idle = &slice_idle;
+  assign wake = ~idle;
 
 endmodule

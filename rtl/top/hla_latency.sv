@@ -7,6 +7,7 @@ module hla_latency
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     record_valid,
   input  logic [239:0]             beat_data,
@@ -20,6 +21,16 @@ module hla_latency
 
   localparam int HOP_STRIDE = 88;
 
+  // Group gate of the registers without an enable
+  logic group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Stage 1: egress minus ingress
   // ---------------------------------------------------------------------------
@@ -31,7 +42,7 @@ module hla_latency
 
   logic [HOPS-1:0][31:0] latency;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin

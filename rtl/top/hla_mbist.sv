@@ -4,7 +4,9 @@
 
 module hla_mbist (
   input  logic         core_clk,
+  input  logic         steady_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         mbist_req_async,
   output logic         mbist_done,
@@ -35,7 +37,9 @@ module hla_mbist (
   output logic         eq_check,
   output logic         bist_expect,
   input  logic [3:0]   ks_mismatch,
-  input  logic [3:0]   eq_mismatch
+  input  logic [3:0]   eq_mismatch,
+
+  output logic         wake
 );
 
   typedef enum logic [2:0] {
@@ -47,12 +51,32 @@ module hla_mbist (
     DONE     = 3'd5
   } mbist_state_t;
 
+  // Group gates of the registers without an enable
+  logic group_clk;
+  logic steady_group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (core_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  hla_icg u_steady_group_gate (
+    .clk        (steady_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (steady_group_clk)
+  );
+
   // The request synchronizer has no reset, so that it still shows a request
-  // held through rst_n when the controller leaves reset.
+  // held through rst_n when the controller leaves reset. It samples on the
+  // steady clock, and a change of the request opens the controller's clock
+  // through the state that it moves.
   logic request;
 
   hla_sync u_request_sync (
-    .clk   (core_clk),
+    .clk   (steady_group_clk),
     .rst_n (1'b1),
     .d     (mbist_req_async),
     .q     (request)
@@ -62,7 +86,7 @@ module hla_mbist (
   logic [3:0] slice_done;
   logic [3:0] slice_cleared;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       slice_done    <= 4'd0;
       slice_cleared <= 4'd0;
@@ -80,6 +104,7 @@ module hla_mbist (
   hla_top_bist u_top_bist (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (start),
     .done        (top_done),
     .fail        (top_fail),
@@ -118,7 +143,7 @@ module hla_mbist (
 
   // A request still high when rst_n ends is reported as aborted until it
   // has been seen low, and is never taken as a new run.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       state         <= WAIT_LOW;
       mbist_aborted <= 1'b0;
@@ -137,6 +162,9 @@ module hla_mbist (
   assign mbist_hold       = mbist_busy;
   assign slice_bist_start = {4{start}};
 
+  // A run from the drain to the clearing, and every change of state
+  assign wake = mbist_busy | start | state_d != state;
+
   // result
   always_ff @(posedge core_clk) begin
     if (state == TEST && state_d == CLEAR) begin
@@ -144,7 +172,9 @@ module hla_mbist (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Single flops with an enable of their own get no gate of their own in
+  // synthesis, so they take the group gate of the registers without one.
+  always_ff @(posedge group_clk) begin
     if (state == CLEAR && state_d == DONE) begin
       mbist_pass <= mbist_fail == 32'd0;
     end

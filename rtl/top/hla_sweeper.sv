@@ -6,7 +6,9 @@ module hla_sweeper
   import hla_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         steady_clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         hold,
   input  logic [15:0]                  cfg_sweep_interval,
@@ -31,15 +33,36 @@ module hla_sweeper
 
   output logic                         flush_busy,
   output logic                         flush_done,
-  output logic                         idle
+  output logic                         idle,
+  output logic                         wake
 );
+
+  // Group gates of the registers without an enable
+  logic group_clk;
+  logic steady_group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  hla_icg u_steady_group_gate (
+    .clk        (steady_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (steady_group_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Interval timer
   // ---------------------------------------------------------------------------
 
   // The first operations fall one interval after reset or after the
-  // interval leaves 0, and an interval of 0 drops every pending one.
+  // interval leaves 0, and an interval of 0 drops every pending one. The
+  // timer counts on the steady clock, since it paces the sweeper while
+  // everything else rests.
   logic [15:0]       timer;
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0] swept;
@@ -49,18 +72,22 @@ module hla_sweeper
   assign stopped = cfg_sweep_interval == '0;
   assign expired = ~stopped & timer == 16'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge steady_group_clk) begin
     if (!rst_n) begin
-      timer   <= '0;
+      timer <= '0;
+    end else if (stopped) begin
+      timer <= '0;
+    end else if (timer <= 16'd1) begin
+      timer <= cfg_sweep_interval;
+    end else begin
+      timer <= timer - 1'b1;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
       pending <= '0;
     end else begin
-      if (stopped) begin
-        timer <= '0;
-      end else if (timer <= 16'd1) begin
-        timer <= cfg_sweep_interval;
-      end else begin
-        timer <= timer - 1'b1;
-      end
       pending <= stopped ? '0 : expired ? '1 : pending & ~swept;
     end
   end
@@ -82,18 +109,22 @@ module hla_sweeper
 
   // The toggle comes from a reg_clk register. Both clocks are related, so a
   // plain register samples it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       toggle_last <= 1'b0;
-      flush_busy  <= 1'b0;
-      flush_set   <= '0;
-      remaining   <= '0;
     end else begin
       toggle_seen <= flush_toggle;
       toggle_last <= toggle_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_set   <= '0;
+      remaining   <= '0;
+    end else begin
       if (flush_start) begin
-        flush_busy <= 1'b1;
         flush_set  <= '0;
         remaining  <= '1;
       end else if (flushed != '0) begin
@@ -102,11 +133,20 @@ module hla_sweeper
         end else begin
           remaining <= '1;
           flush_set <= flush_set + 1'b1;
-          if (flush_set == SET_W'(SETS - 1)) begin
-            flush_busy <= 1'b0;
-          end
         end
       end
+    end
+  end
+
+  // Single flops with an enable of their own get no gate of their own in
+  // synthesis, so they take the group gate of the registers without one.
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
+      flush_busy <= 1'b0;
+    end else if (flush_start) begin
+      flush_busy <= 1'b1;
+    end else if (flushed != '0 & remaining_next == '0 & flush_set == SET_W'(SETS - 1)) begin
+      flush_busy <= 1'b0;
     end
   end
 
@@ -147,19 +187,25 @@ module hla_sweeper
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_armed <= 1'b0;
-      lead        <= '0;
-      rotate      <= '0;
+      lead   <= '0;
+      rotate <= '0;
     end else begin
       if (arm) begin
-        sweep_armed <= 1'b1;
-        lead        <= '0;
-        rotate      <= chosen + 1'b1;
-      end else if (sweep_taken | drop) begin
-        sweep_armed <= 1'b0;
-      end else if (lead != 2'd2) begin
+        lead   <= '0;
+        rotate <= chosen + 1'b1;
+      end else if (~(sweep_taken | drop) & lead != 2'd2) begin
         lead <= lead + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
+      sweep_armed <= 1'b0;
+    end else if (arm) begin
+      sweep_armed <= 1'b1;
+    end else if (sweep_taken | drop) begin
+      sweep_armed <= 1'b0;
     end
   end
 
@@ -211,17 +257,21 @@ module hla_sweeper
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        ahead[s] <= '0;
+      end else if (last_op) begin
+        ahead[s] <= undecided[s] - 2'(record_decided[s]);
+      end else if (waiting[s] & ~credit_full[s] & record_decided[s] & ahead[s] != '0) begin
+        ahead[s] <= ahead[s] - 1'b1;
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
         waiting[s] <= 1'b0;
-        ahead[s]   <= '0;
       end else if (last_op) begin
         waiting[s] <= 1'b1;
-        ahead[s]   <= undecided[s] - 2'(record_decided[s]);
-      end else if (waiting[s]) begin
-        if (credit_full[s] | (record_decided[s] & ahead[s] == '0)) begin
-          waiting[s] <= 1'b0;
-        end else if (record_decided[s]) begin
-          ahead[s] <= ahead[s] - 1'b1;
-        end
+      end else if (waiting[s] & (credit_full[s] | (record_decided[s] & ahead[s] == '0))) begin
+        waiting[s] <= 1'b0;
       end
     end
   end
@@ -236,22 +286,39 @@ module hla_sweeper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_owed <= '0;
-      tracking   <= 1'b0;
+    end else if ((flush_decisions != '0) | flush_sent) begin
+      flush_owed <= flush_owed + FLUSH_COUNT_W'(flush_decisions) - FLUSH_COUNT_W'(flush_sent);
+    end
+  end
+
+  logic flush_end;
+
+  assign flush_end = tracking & ~flush_busy & waiting == '0 & flush_owed == '0;
+
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+    end else if (flush_start) begin
+      tracking <= 1'b1;
+    end else if (flush_end) begin
+      tracking <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!rst_n) begin
       flush_done <= 1'b0;
-    end else begin
-      if ((flush_decisions != '0) | flush_sent) begin
-        flush_owed <= flush_owed + FLUSH_COUNT_W'(flush_decisions) - FLUSH_COUNT_W'(flush_sent);
-      end
-      if (flush_start) begin
-        tracking   <= 1'b1;
-        flush_done <= 1'b0;
-      end else if (tracking & ~flush_busy & waiting == '0 & flush_owed == '0) begin
-        tracking   <= 1'b0;
-        flush_done <= 1'b1;
-      end
+    end else if (flush_start) begin
+      flush_done <= 1'b0;
+    end else if (flush_end) begin
+      flush_done <= 1'b1;
     end
   end
 
   assign idle = ~sweep_armed;
+
+  // Operations due, armed or flushing, and a flush still being followed
+  assign wake = expired | pending != '0 | sweep_armed | flush_start | flush_busy | tracking
+              | waiting != '0 | flush_owed != '0;
 
 endmodule

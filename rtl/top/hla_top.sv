@@ -55,6 +55,68 @@ module hla_top
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  // One gate for each region of the top ahead of its group gates. The middle
+  // block's and the west strip's clocks rest while nothing is in flight
+  // there. A steady gate in each, held open, clocks the few registers that
+  // must see every edge, so that every register has one region gate and one
+  // group gate ahead of it. The slices' clock pins take core_clk itself.
+  logic middle_clk;
+  logic west_clk;
+  logic steady_clk;
+  logic west_steady_clk;
+  logic middle_wake;
+  logic west_wake;
+
+  hla_icg u_middle_gate (
+    .clk        (core_clk),
+    .enable     (middle_wake),
+    .test_enable(scan_en),
+    .gated_clk  (middle_clk)
+  );
+
+  hla_icg u_west_gate (
+    .clk        (core_clk),
+    .enable     (west_wake),
+    .test_enable(scan_en),
+    .gated_clk  (west_clk)
+  );
+
+  hla_icg u_steady_gate (
+    .clk        (core_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (steady_clk)
+  );
+
+  hla_icg u_west_steady_gate (
+    .clk        (core_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (west_steady_clk)
+  );
+
+  // Group gates of the top's own registers without an enable
+  logic group_clk;
+  logic steady_group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (middle_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  hla_icg u_steady_group_gate (
+    .clk        (steady_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (steady_group_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 
@@ -63,7 +125,7 @@ module hla_top
   logic [SLICES-1:0] slice_reset;
 
   hla_reset_sync u_core_reset (
-    .clk      (core_clk),
+    .clk      (steady_group_clk),
     .rst_n_in (rst_n),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n)
@@ -79,7 +141,8 @@ module hla_top
   // one register per slice, placed toward its slice
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
     hla_slice_reset u_register (
-      .clk      (core_clk),
+      .clk      (middle_clk),
+      .scan_en  (scan_en),
       .rst_n_in (core_rst_n),
       .rst_n_out(slice_reset[s])
     );
@@ -120,7 +183,7 @@ module hla_top
   logic [SLICES-1:0] slice_ready;
   logic              init_done;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     slice_idle  <= rsp_idle;
     slice_ready <= rsp_init_done;
   end
@@ -145,10 +208,13 @@ module hla_top
   logic                    staged_valid;
   logic [HOPS*BIN_W-1:0]   hop_bins;
   logic [HOPS*DEPTH_W-1:0] hop_depths;
+  logic                    ingress_wake;
 
   hla_ingress u_ingress (
-    .clk         (core_clk),
+    .clk         (middle_clk),
+    .steady_clk  (steady_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .ing_tdata   (ing_tdata),
     .ing_tvalid  (ing_tvalid),
     .ing_tlast   (ing_tlast),
@@ -162,20 +228,22 @@ module hla_top
     .first_hops  (first_hops),
     .record_valid(record_valid),
     .discard     (discard),
-    .idle        (ingress_idle)
+    .idle        (ingress_idle),
+    .wake        (ingress_wake)
   );
 
   // the key lies in beat 0, so the hash is ready with the held first beat
   hla_hash u_hash (
-    .clk (core_clk),
+    .clk (middle_clk),
     .load(first_load),
     .key (beat_data[KEY_W-1:0]),
     .hash(hash)
   );
 
   hla_latency u_latency (
-    .clk          (core_clk),
+    .clk          (middle_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .record_valid (record_valid),
     .beat_data    (beat_data),
     .first_hops   (first_hops),
@@ -215,10 +283,13 @@ module hla_top
   logic [SLICES-1:0][2:0]  dec_kind;
   logic [SLICES-1:0]       dec_export;
   logic [SLICES-1:0][1:0]  undecided;
+  logic                    distributor_wake;
+  logic                    sweeper_wake;
 
   hla_distributor u_distributor (
-    .clk           (core_clk),
+    .clk           (middle_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .record_valid  (record_valid),
     .staged_valid  (staged_valid),
     .first_head    (first_head),
@@ -245,12 +316,15 @@ module hla_top
     .credit_pair   (credit_pair),
     .credit_full   (credit_full),
     .credit_used   (credit_used),
-    .idle          (distributor_idle)
+    .idle          (distributor_idle),
+    .wake_any      (distributor_wake)
   );
 
   hla_sweeper u_sweeper (
-    .clk               (core_clk),
+    .clk               (middle_clk),
+    .steady_clk        (steady_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .hold              (~init_done | mbist_hold),
     .cfg_sweep_interval(cfg_sweep_interval),
     .flush_toggle      (flush_toggle),
@@ -270,7 +344,8 @@ module hla_top
     .flush_sent        (flush_sent),
     .flush_busy        (flush_busy),
     .flush_done        (flush_done),
-    .idle              (sweeper_idle)
+    .idle              (sweeper_idle),
+    .wake              (sweeper_wake)
   );
 
   // ---------------------------------------------------------------------------
@@ -298,10 +373,15 @@ module hla_top
   logic                          keystore_idle;
   logic                          export_sent;
   logic                          export_idle;
+  logic                          keystore_wake;
+  logic                          export_wake;
+  logic                          west_busy;
+  logic                          mbist_busy;
 
   hla_keystore u_keystore (
-    .clk          (core_clk),
+    .clk          (middle_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .key_push     (key_push),
     .key_slice    (key_slice),
     .key          (key),
@@ -326,12 +406,16 @@ module hla_top
     .ks_check     (ks_check),
     .bist_expect  (bist_expect),
     .ks_mismatch  (ks_mismatch),
-    .idle         (keystore_idle)
+    .idle         (keystore_idle),
+    .wake         (keystore_wake)
   );
 
   hla_export u_export (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .clk            (middle_clk),
+    .west_clk       (west_clk),
+    .west_steady_clk(west_steady_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .dec_export   (dec_export),
     .old_valid    (old_valid),
     .old_key      (old_key),
@@ -357,7 +441,11 @@ module hla_top
     .eq_mismatch  (eq_mismatch),
     .export_sent  (export_sent),
     .flush_sent   (flush_sent),
-    .idle         (export_idle)
+    .idle         (export_idle),
+    .bist_busy    (mbist_busy),
+    .wake         (export_wake),
+    .west_wake    (west_wake),
+    .west_busy    (west_busy)
   );
 
   // ---------------------------------------------------------------------------
@@ -373,11 +461,12 @@ module hla_top
   logic [31:0] cnt_flushed;
   logic [31:0] cnt_exports;
   logic [31:0] cnt_discards;
-  logic        mbist_busy;
+  logic        counters_wake;
 
   hla_counters u_counters (
-    .clk            (core_clk),
+    .clk            (middle_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .record         (record_valid),
     .discard        (discard),
     .export_sent    (export_sent),
@@ -391,7 +480,8 @@ module hla_top
     .cnt_ageouts    (cnt_ageouts),
     .cnt_flushed    (cnt_flushed),
     .cnt_exports    (cnt_exports),
-    .cnt_discards   (cnt_discards)
+    .cnt_discards   (cnt_discards),
+    .wake           (counters_wake)
   );
 
   hla_csr u_csr (
@@ -443,6 +533,7 @@ module hla_top
   logic        mbist_aborted;
   logic [31:0] mbist_fail;
   logic        engine_idle;
+  logic        mbist_wake;
 
   hla_tap u_tap (
     .tck          (tck),
@@ -460,7 +551,7 @@ module hla_top
 
   // BIST may start only with the ingress and sweeper held and every
   // pipeline, buffer, credit and queue back at rest.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!core_rst_n) begin
       engine_idle <= 1'b0;
     end else begin
@@ -470,8 +561,10 @@ module hla_top
   end
 
   hla_mbist u_mbist (
-    .core_clk        (core_clk),
+    .core_clk        (middle_clk),
+    .steady_clk      (steady_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .mbist_req_async (mbist_req),
     .mbist_done      (mbist_done),
     .mbist_pass      (mbist_pass),
@@ -497,8 +590,42 @@ module hla_top
     .eq_check        (eq_check),
     .bist_expect     (bist_expect),
     .ks_mismatch     (ks_mismatch),
-    .eq_mismatch     (eq_mismatch)
+    .eq_mismatch     (eq_mismatch),
+    .wake            (mbist_wake)
   );
+
+  // ---------------------------------------------------------------------------
+  // Region gate enables
+  // ---------------------------------------------------------------------------
+
+  // Outside events reach the middle block through registers on the steady
+  // clock: a beat at the ingress port (its port registers), a register
+  // access (the register file's busy flag, taken from its read-address
+  // ready), a record still leaving the export port (the west strip's busy
+  // flag, which leads its last count by two cycles) and a BIST request (its
+  // synchronizer). The slices answer only requests that the top has sent,
+  // while their credits are out, and their busy, idle and clearing flags
+  // are followed until they settle.
+  logic csr_access;
+  logic west_seen;
+  logic middle_active;
+  logic middle_trail;
+
+  always_ff @(posedge steady_group_clk) begin
+    csr_access <= ~csr_arready;
+    west_seen  <= west_busy;
+  end
+
+  assign middle_active = ~core_rst_n | ~init_done | csr_access | west_seen | ~&slice_idle
+                       | ingress_wake | staged_valid | distributor_wake | sweeper_wake
+                       | keystore_wake | export_wake | counters_wake | mbist_wake;
+
+  // one more edge after the last activity, for the registers that follow it
+  always_ff @(posedge group_clk) begin
+    middle_trail <= middle_active;
+  end
+
+  assign middle_wake = middle_active | middle_trail;
 
   // ---------------------------------------------------------------------------
   // Slices

@@ -5,6 +5,7 @@
 module hla_top_bist (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   output logic         done,
@@ -34,6 +35,16 @@ module hla_top_bist (
   localparam logic [2:0] ELEMENT_DOWN_R0_W1 = 3'd3;
   localparam logic [2:0] ELEMENT_DOWN_R1_W0 = 3'd4;
   localparam logic [2:0] ELEMENT_R0         = 3'd5;
+
+  // Group gate of the registers without an enable
+  logic group_clk;
+
+  hla_icg u_group_gate (
+    .clk        (core_clk),
+    .enable     (1'b1),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
 
   logic       running;
   logic [2:0] element;
@@ -118,7 +129,7 @@ module hla_top_bist (
   end
 
   // access registers
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       running    <= 1'b0;
       eq_write_q <= 1'b0;
@@ -135,7 +146,14 @@ module hla_top_bist (
       element <= element_d;
       address <= address_d;
       write   <= write_d;
-      value   <= value_d;
+    end
+  end
+
+  // Single flops with an enable of their own get no gate of their own in
+  // synthesis, so they take the group gate of the registers without one.
+  always_ff @(posedge group_clk) begin
+    if (running_d) begin
+      value <= value_d;
     end
   end
 
@@ -149,7 +167,7 @@ module hla_top_bist (
   logic eq_late;
   logic eq_fold;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       ks_check <= 1'b0;
       eq_check <= 1'b0;
@@ -165,14 +183,14 @@ module hla_top_bist (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (running && !write) begin
       bist_expect <= value;
     end
   end
 
   // fail bits and completion
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (launch) begin
       fail <= 8'd0;
     end else begin
@@ -191,7 +209,7 @@ module hla_top_bist (
   // pending while no access and no compare runs. The export queue's last
   // read comes 192 accesses before the key store's, at the end of the final
   // element, so its late folds are over by then.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
