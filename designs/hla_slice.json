@@ -46,6 +46,7 @@
    "rtl/top/hla_tap.sv",
    "rtl/top/hla_top.sv",
    "rtl/top/hla_top_bist.sv",
+   "tb/hla_check_pkg.sv",
    "tb/hla_fault_pkg.sv",
    "tb/hla_stim_pkg.sv",
    "tb/hla_model.sv",

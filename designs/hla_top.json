@@ -63,6 +63,7 @@
  "bench": {
   "top": "hla_tb",
   "files": [
+   "tb/hla_check_pkg.sv",
    "tb/hla_fault_pkg.sv",
    "tb/hla_stim_pkg.sv",
    "tb/hla_model.sv",

@@ -604,6 +604,51 @@ Sizing parameter
 slice. It is set after the first synthesis to the value whose cell count
 comes nearest 24,000 per slice and 17,000 for the top's own logic.
 
+Testbench
+=========
+
+The testbench drives the engine at its ports and compares every export,
+counter and register read with the reference model. A second build of the
+same bench, named in the sign-off configuration, binds two more checks
+into the SRAM macros and the clock-gate cells, for faults that no port
+shows. The bench proper may not reach inside the design, so these checks
+stand in that build, which counts for mutants and coverage.
+
+SRAM writes
+-----------
+
+Each SRAM macro carries a check that every write is one that the
+processing rules call for, as the table gives. Memory BIST owns every
+SRAM from the TAP request until the flow-table clearing after the run, or
+after the reset that aborts it, and writes in that time and in reset are
+not judged.
+
+====================  ======================================================
+SRAM                  Written only
+====================  ======================================================
+flow-table way        by the clearing after a reset (zero, sets 0 to 127 in
+                      order), by each record of its slice (the entry of the
+                      slot that the record takes, with its tag, in record
+                      order), and by a sweep or flush operation on a valid
+                      entry (its age raised by one, or written invalid)
+sketch bank *h*       by each record of its slice that hits and carries hop
+                      *h*, or that misses (the slot's new row, in record
+                      order)
+key store             by each record of its slice that misses (its key, at
+                      the slot that it takes, in record order)
+export queue file     at the row after the last one written, never over a
+                      row not yet read, from row 0 after a reset
+====================  ======================================================
+
+Root gates at idle
+------------------
+
+The idle run counts each slice's root-gate edges over its idle window and
+holds them to the rule of section Slice root gates. The sweep operations
+are those that the flush ages show, and one more is allowed for an
+operation begun before the window. Each operation must also pass at least
+its two request beats.
+
 Floorplan and budgets
 =====================
 

@@ -187,3 +187,21 @@ sdc  = ["constraints/hla_top.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/hla_top.sdc"]
+
+# ==============================================================================
+# Bound checks
+# ==============================================================================
+
+# The same bench with the SRAM write check and the root-gate count bound
+# into the SRAM macros and clock-gate cells (tb/hla_sram_check.sv). A bench
+# may not reach inside the design, so these checks stand in a bench of their
+# own, which counts for coverage and mutants: a write that no rule calls for
+# and a root gate held open change no port.
+[[extra_bench]]
+top      = "hla_tb"
+files    = ["tb/hla_check_pkg.sv", "tb/hla_fault_pkg.sv", "tb/hla_stim_pkg.sv", "tb/hla_model.sv",
+            "tb/hla_sram_check.sv", "tb/hla_axil_master.sv", "tb/hla_exp_monitor.sv", "tb/hla_ing_driver.sv",
+            "tb/hla_tap_driver.sv", "tb/hla_tb.sv", "tb/hla_tests_control.sv", "tb/hla_tests_flow.sv",
+            "tb/hla_tests_load.sv", "tb/hla_traffic.sv"]
+defines  = ["HLA_BOUND_CHECKS"]
+plusargs = ["+test=idle", "+test=quarter", "+test=hazards", "+test=resets", "+test=mbist", "+test=mixed +seed=2"]

@@ -181,6 +181,7 @@ package hla_model_pkg;
         for (int set = 0; set < 128; set++) age_raised[s][set] = 0;
       end
       for (int c = 0; c < 8; c++) count[c] = 0;
+      hla_check_pkg::forget_writes();
       have_first = 0;
       first_beat = '0;
       bin_shift  = 6;
@@ -336,6 +337,7 @@ package hla_model_pkg;
         for (int h = 0; h < 4; h++) begin
           if (present[h]) row[s][slot][h] = count_hop(row[s][slot][h], bin[h], depth[h]);
         end
+        owe_writes(s, slot, tag, present, 0, flow);
         count[CNT_HITS]++;
         last_kind = KIND_HIT;
         last_slot = slot;
@@ -373,7 +375,19 @@ package hla_model_pkg;
         row[s][slot][h] = '0;
         if (present[h]) row[s][slot][h] = count_hop('0, bin[h], depth[h]);
       end
+      owe_writes(s, slot, tag, present, 1, flow);
       last_slot = slot;
+    endfunction
+
+    // SRAM writes of one record: its flow-table entry, the rows of the banks
+    // that it changes (a hit's present hops, every bank on a miss) and, on a
+    // miss, its key
+    function void owe_writes(int s, int slot, bit [15:0] tag, bit present [4], bit miss, bit [103:0] flow);
+      hla_check_pkg::entry_writes[s].push_back('{slot: slot, tag: tag});
+      for (int h = 0; h < hops; h++) begin
+        if (miss || present[h]) hla_check_pkg::row_writes[s][h].push_back('{slot: slot, row: row[s][slot][h]});
+      end
+      if (miss) hla_check_pkg::key_writes[s].push_back('{slot: slot, key: flow});
     endfunction
 
     function bit [127:0] count_hop(bit [127:0] value, int bin, bit [23:0] depth);

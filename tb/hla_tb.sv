@@ -483,6 +483,13 @@ module hla_tb;
     finished = 1;
     $display("records %0d, exports %0d, cycles %0d, time %0.1f us", u_ingress.records_accepted,
              u_export.exports_seen, cycle, $realtime / 1000.0);
+`ifdef HLA_BOUND_CHECKS
+    $display("SRAM writes judged: flow tables %0d, sketch banks %0d, key store %0d, export queue %0d",
+             hla_check_pkg::judged[0], hla_check_pkg::judged[1], hla_check_pkg::judged[2], hla_check_pkg::judged[3]);
+    if (u_ingress.records_accepted > 0 && hla_check_pkg::judged[0] == 0) begin
+      fail("records were taken but no flow-table write was judged: the SRAM checks are not bound");
+    end
+`endif
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -26,13 +26,20 @@ module hla_tests_control;
   // Memory BIST through the TAP
   // ===========================================================================
 
+  // BIST owns the SRAMs from a raised request until bist_over, once the
+  // clearing after the run or after its abort is seen done
   task automatic request(input bit value, input bit previous_expected);
     bit previous;
+    if (value) hla_check_pkg::bist_take();
     hla_tb.u_tap.mbist_request(value, previous);
     if (value) request_ns = hla_tb.u_tap.update_ns;
     if (previous != previous_expected) begin
       hla_tb.fail($sformatf("MBIST_CTRL captured REQ %0d, expected %0d", previous, previous_expected));
     end
+  endtask
+
+  task automatic bist_over();
+    hla_check_pkg::bist_release();
   endtask
 
   task automatic status(output bit [35:0] value);
@@ -149,6 +156,7 @@ module hla_tests_control;
     request(1'b0, 1'b1);
     expect_status_idle({where, ", after REQ fell"});
     hla_tb.wait_init_done(2000);
+    bist_over();
   endtask
 
   // ===========================================================================
@@ -196,6 +204,7 @@ module hla_tests_control;
     hla_tb.u_tap.select(IR_MBIST_CTRL);
     @(posedge hla_tb.tck);
     #1;
+    hla_check_pkg::bist_take();
     fork
       hla_tb.u_tap.dr_scan(1, 64'd1, out);
       begin
@@ -226,6 +235,7 @@ module hla_tests_control;
     request(1'b0, 1'b1);
     expect_status_idle({where, ", after REQ fell"});
     hla_tb.wait_init_done(3000);
+    bist_over();
   endtask
 
   task automatic resets();
@@ -405,6 +415,7 @@ module hla_tests_control;
     request(1'b0, 1'b1);
     expect_status_idle("run in traffic, after REQ fell");
     hla_tb.wait_init_done(2000);
+    bist_over();
   endtask
 
   // REQ raised between the two beats of a record that evicts a flow, with
@@ -453,6 +464,7 @@ module hla_tests_control;
     request(1'b0, 1'b1);
     expect_status_idle("REQ inside a record, after REQ fell");
     hla_tb.wait_init_done(2000);
+    bist_over();
   endtask
 
   // rst_n while REQ is held high: ABORTED, no new run until REQ is seen low,
@@ -468,6 +480,7 @@ module hla_tests_control;
     end
     hla_tb.engine_reset(16);
     hla_tb.wait_init_done(2000);
+    bist_over();
     hla_tb.u_traffic.spread(300, 0, 4);
     hla_tb.u_ingress.wait_empty(3000);
     repeat (3000) @(negedge hla_tb.core_clk);
@@ -570,6 +583,7 @@ module hla_tests_control;
     end while ((value[2] || !value[0]) && hla_tb.cycle - start < 20000);
     if (value[2] || !value[0]) hla_tb.fail($sformatf("core not idle after trst_n during a run: STATUS %h", value));
     else check_length("trst_n during a run", active_low_ns, "STATUS.MBIST_ACTIVE low");
+    bist_over();
     hla_tb.u_tap.idle(1);
     expect_status_idle("after trst_n during a run");
 
@@ -621,6 +635,7 @@ module hla_tests_control;
     request(1'b0, 1'b1);
     expect_status_idle({where, ", after REQ fell"});
     hla_tb.wait_init_done(2000);
+    bist_over();
   endtask
 
   // A stuck-at-1 bit appears in the last word of every SRAM once the
@@ -646,6 +661,7 @@ module hla_tests_control;
     request(1'b0, 1'b1);
     expect_status_idle({where, ", after REQ fell"});
     hla_tb.wait_init_done(2000);
+    bist_over();
   endtask
 
   task automatic mbist_fault();

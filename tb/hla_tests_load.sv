@@ -165,9 +165,16 @@ module hla_tests_load;
   // Idle
   // ===========================================================================
 
+  // A slice's root gate opens for at most this many cycles for each sweep
+  // operation that it receives while no record is sent (specification,
+  // clock gating)
+  localparam int ROOT_GATE_SWEEP_CYCLES = 12;
+
   // One flow per set of every slice, then no records while the sweeper runs
   // at its reset interval. The flush ages then show which sets were swept,
-  // which must be a run from set 0 whose length follows the interval.
+  // which must be a run from set 0 whose length follows the interval. Over
+  // the same window each slice's root gate may open only for those sweep
+  // operations, one of which may have begun before it.
   task automatic idle();
     int     window;
     int     swept;
@@ -186,7 +193,9 @@ module hla_tests_load;
 
     hla_tb.set_sweep_interval(1024);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+    hla_check_pkg::gate_window_open();
     repeat (window) @(negedge hla_tb.core_clk);
+    hla_check_pkg::gate_window_close();
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     $display("idle window: %0d cycles, sweeper interval 1024 cycles", window);
     hla_tb.set_sweep_interval(0);
@@ -202,10 +211,31 @@ module hla_tests_load;
       end
       $display("slice %0d: sets 0 to %0d swept while idle", s, swept - 1);
       if (swept < least) hla_tb.fail($sformatf("slice %0d: %0d sweep operations in %0d cycles", s, swept, window));
+`ifdef HLA_BOUND_CHECKS
+      check_root_gate(s, swept, window);
+`endif
     end
     hla_tb.finish_test(0);
   endtask
 
+
+  task automatic check_root_gate(input int s, input int operations, input int window);
+    longint edges;
+    longint most;
+    edges = hla_check_pkg::root_edges[s];
+    most  = longint'(ROOT_GATE_SWEEP_CYCLES) * (operations + 1);
+    $display("slice %0d: root gate %0d edges in %0d cycles for %0d sweep operations, at most %0d", s, edges,
+             window, operations, most);
+    if (!hla_check_pkg::root_found[s]) begin
+      hla_tb.fail($sformatf("slice %0d: no root gate found, so its edges were not counted", s));
+    end else if (edges > most) begin
+      hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, at most %0d for %0d sweep operations",
+                            s, edges, most, operations));
+    end else if (edges < 2 * operations) begin
+      hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, fewer than the %0d request beats",
+                            s, edges, 2 * operations));
+    end
+  endtask
 
   // ===========================================================================
   // Mixed traffic
