@@ -474,6 +474,13 @@ of a row write and with the BIST drain, and the west strip's busy flag
 reaches the middle block two cycles ahead of the last count of a record
 that leaves the port.
 
+While no record is sent and nothing is exported, the west strip's gate
+passes no edge, and the middle block's opens only for the sweep
+operations, for at most 24 cycles for each: the lead and the request
+beats, the slice's time under the rule of section Slice root gates, the
+return of the credit and of the slice's idle flag through the top's port
+registers, and the cycle after.
+
 Always-running registers
 ------------------------
 
@@ -640,14 +647,15 @@ export queue file     at the row after the last one written, never over a
                       row not yet read, from row 0 after a reset
 ====================  ======================================================
 
-Root gates at idle
-------------------
+Clock gates at idle
+-------------------
 
-The idle run counts each slice's root-gate edges over its idle window and
-holds them to the rule of section Slice root gates. The sweep operations
-are those that the flush ages show, and one more is allowed for an
-operation begun before the window. Each operation must also pass at least
-its two request beats.
+The idle run counts the edges of each slice's root gate and of the top's
+middle block and west strip gates over its idle window, and holds them to
+the rules of sections Slice root gates and Top region gates. The sweep
+operations are those that the flush ages show, and one more is allowed
+for an operation begun before the window. Each gate but the west strip's
+must also pass at least the two request beats of every operation.
 
 Floorplan and budgets
 =====================

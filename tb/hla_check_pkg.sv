@@ -61,16 +61,20 @@ package hla_check_pkg;
   endfunction
 
   // ===========================================================================
-  // Slice root gates
+  // Slice root gates and top region gates
   // ===========================================================================
 
-  // Rising edges at each slice's root-gate output while gate_window is set
-  bit       gate_window    = 0;
-  longint   root_edges [4] = '{default: 0};
-  bit [3:0] root_found     = '0;
+  // Rising edges at each slice's root-gate output and at the top's middle
+  // block and west strip gates while gate_window is set
+  bit       gate_window      = 0;
+  longint   root_edges [4]   = '{default: 0};
+  bit [3:0] root_found       = '0;
+  longint   region_edges [2] = '{default: 0};
+  bit [1:0] region_found     = '0;
 
   function automatic void gate_window_open();
     for (int s = 0; s < 4; s++) root_edges[s] = 0;
+    for (int r = 0; r < 2; r++) region_edges[r] = 0;
     gate_window = 1;
   endfunction
 

@@ -184,24 +184,32 @@ module hla_write_check #(
 
 endmodule
 
-// Rising edges of each slice's root gate, counted while the bench's window
-// is open
+// Rising edges of each slice's root gate and of the top's middle block and
+// west strip gates, counted while the bench's window is open
 module hla_gate_watch (
   input logic GCLK
 );
 
   int slice;
+  int region;
 
   initial begin
     string path;
-    path  = $sformatf("%m");
-    slice = hla_fault_pkg::digit_after(path, "u_slice");
+    path   = $sformatf("%m");
+    slice  = hla_fault_pkg::digit_after(path, "u_slice");
+    region = -1;
+    if (slice < 0 && hla_fault_pkg::find(path, "u_middle_gate") >= 0) region = 0;
+    if (slice < 0 && hla_fault_pkg::find(path, "u_west_gate") >= 0) region = 1;
     if (hla_fault_pkg::find(path, "u_root_gate") < 0 || slice < 0 || slice > 3) slice = -1;
     if (slice >= 0) hla_check_pkg::root_found[slice] = 1'b1;
+    if (region >= 0) hla_check_pkg::region_found[region] = 1'b1;
   end
 
   always @(posedge GCLK) begin
-    if (slice >= 0 && hla_check_pkg::gate_window) hla_check_pkg::root_edges[slice]++;
+    if (hla_check_pkg::gate_window) begin
+      if (slice >= 0) hla_check_pkg::root_edges[slice]++;
+      if (region >= 0) hla_check_pkg::region_edges[region]++;
+    end
   end
 
 endmodule

@@ -166,17 +166,21 @@ module hla_tests_load;
   // ===========================================================================
 
   // A slice's root gate opens for at most this many cycles for each sweep
-  // operation that it receives while no record is sent (specification,
-  // clock gating)
-  localparam int ROOT_GATE_SWEEP_CYCLES = 12;
+  // operation that it receives while no record is sent, and the top's
+  // middle block gate for at most the second figure for each sweep
+  // operation (specification, clock gating)
+  localparam int ROOT_GATE_SWEEP_CYCLES   = 12;
+  localparam int MIDDLE_GATE_SWEEP_CYCLES = 24;
 
   // One flow per set of every slice, then no records while the sweeper runs
   // at its reset interval. The flush ages then show which sets were swept,
   // which must be a run from set 0 whose length follows the interval. Over
-  // the same window each slice's root gate may open only for those sweep
-  // operations, one of which may have begun before it.
+  // the same window each slice's root gate and the top's middle block gate
+  // may open only for those sweep operations, one of which may have begun
+  // before it, and the west strip's gate not at all.
   task automatic idle();
     int     window;
+    int     operations;
     int     swept;
     int     least;
     longint exports_before;
@@ -202,7 +206,8 @@ module hla_tests_load;
     if (hla_tb.u_export.exports_seen != exports_before) hla_tb.fail("exports while idle with AGE_LIMIT 2");
 
     hla_tb.flush_all(20000);
-    least = window / 1024 - 2;
+    least      = window / 1024 - 2;
+    operations = 0;
     for (int s = 0; s < 4; s++) begin
       swept = 0;
       while (swept < 128 && engine_model.age_raised[s][swept]) swept++;
@@ -214,7 +219,11 @@ module hla_tests_load;
 `ifdef HLA_BOUND_CHECKS
       check_root_gate(s, swept, window);
 `endif
+      operations += swept;
     end
+`ifdef HLA_BOUND_CHECKS
+    check_region_gates(operations, window);
+`endif
     hla_tb.finish_test(0);
   endtask
 
@@ -234,6 +243,31 @@ module hla_tests_load;
     end else if (edges < 2 * operations) begin
       hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, fewer than the %0d request beats",
                             s, edges, 2 * operations));
+    end
+  endtask
+
+  task automatic check_region_gates(input int operations, input int window);
+    longint middle;
+    longint west;
+    longint most;
+    middle = hla_check_pkg::region_edges[0];
+    west   = hla_check_pkg::region_edges[1];
+    most   = longint'(MIDDLE_GATE_SWEEP_CYCLES) * (operations + 1);
+    $display("top: middle block gate %0d edges, west strip gate %0d, in %0d cycles for %0d sweep operations, at most %0d and 0",
+             middle, west, window, operations, most);
+    if (hla_check_pkg::region_found != 2'b11) begin
+      hla_tb.fail($sformatf("top: region gates found %b of middle block and west strip, so their edges were not counted",
+                            hla_check_pkg::region_found));
+    end else begin
+      if (middle > most) begin
+        hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, at most %0d for %0d sweep operations",
+                              middle, most, operations));
+      end
+      if (middle < 2 * operations) begin
+        hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, fewer than the %0d request beats",
+                              middle, 2 * operations));
+      end
+      if (west != 0) hla_tb.fail($sformatf("top: west strip gate passed %0d edges while nothing was exported", west));
     end
   endtask
 
