@@ -165,11 +165,22 @@ module hla_tests_load;
   // Idle
   // ===========================================================================
 
+  // A slice's root gate opens for at most this many cycles for each sweep
+  // operation that it receives while no record is sent, and the top's
+  // middle block gate for at most the second figure for each sweep
+  // operation (specification, clock gating)
+  localparam int ROOT_GATE_SWEEP_CYCLES   = 12;
+  localparam int MIDDLE_GATE_SWEEP_CYCLES = 24;
+
   // One flow per set of every slice, then no records while the sweeper runs
   // at its reset interval. The flush ages then show which sets were swept,
-  // which must be a run from set 0 whose length follows the interval.
+  // which must be a run from set 0 whose length follows the interval. Over
+  // the same window each slice's root gate and the top's middle block gate
+  // may open only for those sweep operations, one of which may have begun
+  // before it, and the west strip's gate not at all.
   task automatic idle();
     int     window;
+    int     operations;
     int     swept;
     int     least;
     longint exports_before;
@@ -186,14 +197,17 @@ module hla_tests_load;
 
     hla_tb.set_sweep_interval(1024);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+    hla_check_pkg::gate_window_open();
     repeat (window) @(negedge hla_tb.core_clk);
+    hla_check_pkg::gate_window_close();
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     $display("idle window: %0d cycles, sweeper interval 1024 cycles", window);
     hla_tb.set_sweep_interval(0);
     if (hla_tb.u_export.exports_seen != exports_before) hla_tb.fail("exports while idle with AGE_LIMIT 2");
 
     hla_tb.flush_all(20000);
-    least = window / 1024 - 2;
+    least      = window / 1024 - 2;
+    operations = 0;
     for (int s = 0; s < 4; s++) begin
       swept = 0;
       while (swept < 128 && engine_model.age_raised[s][swept]) swept++;
@@ -202,10 +216,60 @@ module hla_tests_load;
       end
       $display("slice %0d: sets 0 to %0d swept while idle", s, swept - 1);
       if (swept < least) hla_tb.fail($sformatf("slice %0d: %0d sweep operations in %0d cycles", s, swept, window));
+`ifdef HLA_BOUND_CHECKS
+      check_root_gate(s, swept, window);
+`endif
+      operations += swept;
     end
+`ifdef HLA_BOUND_CHECKS
+    check_region_gates(operations, window);
+`endif
     hla_tb.finish_test(0);
   endtask
 
+
+  task automatic check_root_gate(input int s, input int operations, input int window);
+    longint edges;
+    longint most;
+    edges = hla_check_pkg::root_edges[s];
+    most  = longint'(ROOT_GATE_SWEEP_CYCLES) * (operations + 1);
+    $display("slice %0d: root gate %0d edges in %0d cycles for %0d sweep operations, at most %0d", s, edges,
+             window, operations, most);
+    if (!hla_check_pkg::root_found[s]) begin
+      hla_tb.fail($sformatf("slice %0d: no root gate found, so its edges were not counted", s));
+    end else if (edges > most) begin
+      hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, at most %0d for %0d sweep operations",
+                            s, edges, most, operations));
+    end else if (edges < 2 * operations) begin
+      hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, fewer than the %0d request beats",
+                            s, edges, 2 * operations));
+    end
+  endtask
+
+  task automatic check_region_gates(input int operations, input int window);
+    longint middle;
+    longint west;
+    longint most;
+    middle = hla_check_pkg::region_edges[0];
+    west   = hla_check_pkg::region_edges[1];
+    most   = longint'(MIDDLE_GATE_SWEEP_CYCLES) * (operations + 1);
+    $display("top: middle block gate %0d edges, west strip gate %0d, in %0d cycles for %0d sweep operations, at most %0d and 0",
+             middle, west, window, operations, most);
+    if (hla_check_pkg::region_found != 2'b11) begin
+      hla_tb.fail($sformatf("top: region gates found %b of middle block and west strip, so their edges were not counted",
+                            hla_check_pkg::region_found));
+    end else begin
+      if (middle > most) begin
+        hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, at most %0d for %0d sweep operations",
+                              middle, most, operations));
+      end
+      if (middle < 2 * operations) begin
+        hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, fewer than the %0d request beats",
+                              middle, 2 * operations));
+      end
+      if (west != 0) hla_tb.fail($sformatf("top: west strip gate passed %0d edges while nothing was exported", west));
+    end
+  endtask
 
   // ===========================================================================
   // Mixed traffic
