@@ -36,6 +36,11 @@ create_clock -name tck      -period $tck_period  [get_ports tck]
 set_clock_uncertainty -setup 28.0 [all_clocks]
 set_clock_uncertainty -hold  8.0  [all_clocks]
 
+# Every pin of the trees is held to the registers' clock-pin slew, so that
+# no trunk or feed wire comes into the tree slow (T20: 369.6 ps at SS at
+# slice 1's feed).
+set_max_transition 60.0 -clock_path [all_clocks]
+
 # ==============================================================================
 # Test controls
 # ==============================================================================

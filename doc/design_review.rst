@@ -8,7 +8,9 @@ Findings
 ========
 
 The plan was reviewed against the requirements before design work, and a
-second reading of the plan added cases DR-13 to DR-17. Each finding was
+second reading of the plan added cases DR-13 to DR-17. The revision of the
+floorplan and clock structure after the first full pass (T20) added
+DR-18 to DR-20. Each finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -217,3 +219,38 @@ by its record under ``runs/``.
      - ``trst_n`` acts on the TAP state flops directly; TMS must be high at
        release.
      - ``test=mbist`` (Shift-IR reached right after release): passes
+   * - DR-18
+     - Delay shared ahead of the first split cannot replace T20's padding
+       of 3 to 25 delay cells a branch: removing the branch cells leaves
+       register groups 132 ps apart at SS (76 ps at FF), over the 47.15 ps
+       port skew and the 30 ps slice budget.
+     - high
+     - Branches equal by construction: every top register behind a region
+       gate and one group gate (11,456 flops on ``core_clk``, none with
+       fewer), the remainder on the trunk ahead of the region gates, the
+       slices fed from the root.
+     - the synthesized netlist's gate depth (two for every flop, RTL
+       merge commit); the top's clock report per group after the tree,
+       sign-off's port skew and flat timing's slice skew: not yet run on
+       the revised top
+   * - DR-19
+     - The top's always-running clock alone (12 SRAM clock pins, 169 gate
+       pins, 270 ungated flops, the trunk, about 0.89 pF) gives 0.46 mW
+       and an idle ratio near 17%.
+     - high
+     - Region gates ahead of the group gates, opened while work is in
+       flight in their region; each SRAM clock gated with its access; a
+       budget per contributor in the plan (section Power budget).
+     - bench count of gated clock edges over the idle window (extra bench,
+       ``test=idle``): passes; power ratios with the breakdown by level and
+       contributor: not yet run on the revised netlists
+   * - DR-20
+     - A way stacked on the east sketch bank leaves 26.4 um of east edge,
+       under the 31.9 um that the 332 pins need.
+     - medium
+     - The stacked pair takes the west channel, the east column is a
+       single sketch bank, and the pins are placed by script in a fixed
+       order in the 52-um band above it.
+     - ``S14``: 332 pins in 47.7 um at three tracks, pin side held by the
+       floorplan check in CI, placed setup +93.1 ps with the flow table
+       about 100 um from the request registers

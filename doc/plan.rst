@@ -342,3 +342,23 @@ two-flop synchronizers of the MBIST handshake, bounded by
 the mode from the sign-off tool's mode variable. The flow reads it with
 no mode, so that ``scan_en`` and ``test_mode`` stay free and shift paths
 get hold repair too.
+
+Clock trees
+===========
+
+Every pin of a clock tree (buffers, delay cells, gates, muxes and the
+clock pins of registers, SRAMs and slices) is held to 60 ps of slew at
+every corner, the limit that sign-off sets at the registers' clock pins.
+A faster edge anywhere in the tree buys nothing at the registers, and a
+slower one is where T20's tree lost its corners' tracking: slice 1's feed
+reached 369.6 ps at SS on a wire that no cell drove within the limit. The
+top's SDC states the limit with ``set_max_transition -clock_path``, and
+``make figures`` reads the slew at every tree pin of both levels at SS,
+TT and FF in every mode (``FIGURES_CLOCK_SLEW_MAX_PS``). The slice's SDC
+takes the same line at its next synthesis.
+
+The top's registers stand behind two gate levels, a region gate and a
+group gate, so that every branch has the same cells from the trunk to the
+register. The delay that remains between the top's registers and the
+slices' port registers is put on the trunk ahead of the region gates,
+and the slices are fed from the root ahead of it (DR-18).

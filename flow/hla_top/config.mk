@@ -70,9 +70,12 @@ override export MAKE_TRACKS     = $(TOP_FLOW_DIR)/tracks.tcl
 # queue's output stage (about 780 flops), the counters and the registers,
 # 1,881 um2 with the queue at T20's placement, which this width and the
 # column place at 47%. The channels take the repeaters and the slices'
-# clock feeds.
+# clock feeds, and every net of a slice's pins drops through the channel
+# beside them to the corridor below (332 nets over up to 50 um): 10-um
+# channels overflowed there on M3, M5 and M6 in the revised floorplan's
+# trial global route, so they take the plan's 12 um.
 export TOP_WEST_STRIP           = 20.0
-export TOP_CHANNEL_WIDTH        = 10.0
+export TOP_CHANNEL_WIDTH        = 12.0
 export TOP_PIN_CHANNEL_MIN      = 8.0
 export TOP_SLICE_DB            ?= $(TOP_SLICE_RESULTS)/3_place.odb
 
@@ -108,10 +111,12 @@ export TOP_BUMP_PAD             = 16.0
 # Placement
 # ==============================================================================
 
-# The top's own rows are filled to over 70% before repair, so the target
-# density follows the content: a fixed target below the average fill never
-# lets global placement spread the cells.
-export PLACE_DENSITY_LB_ADDON   = 0.20
+# The target density follows the content, since a fixed target below the
+# average fill never lets global placement spread the cells. At 0.20 above
+# it, the revised floorplan's trial packed the middle block's west half and
+# left its east part and the north-east corner nearly empty, with M4
+# overflow under the ingress pins.
+export PLACE_DENSITY_LB_ADDON   = 0.15
 
 # The free rows are split into narrow channels between the macros. With the
 # stock step bound (1.05) the placer's step diverged there (GPL-0305), in
