@@ -146,7 +146,9 @@ export SLICE_ECO_SETUP_MARGIN   = 10
 export SLICE_ECO_HOLD_MARGIN    = 8
 export SLICE_ECO_SLEW_MARGIN    = 20
 export SLICE_ECO_CAP_MARGIN     = 20
-export SLICE_ECO_ROUTE_END_ITERATION = 15
+# S13's new route fell from 11,704 violations after round 0 to 248 after
+# round 5 and only to 142 by round 15, so it stops after round 8.
+export SLICE_ECO_ROUTE_END_ITERATION = 8
 # With only the changed nets' wires taken off, the router's first round
 # counted 815,937 violations at 90% (S13), so every signal net is routed
 # again.
