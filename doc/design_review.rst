@@ -10,7 +10,8 @@ Findings
 The plan was reviewed against the requirements before design work, and a
 second reading of the plan added cases DR-13 to DR-17. The revision of the
 floorplan and clock structure after the first full pass (T20) added
-DR-18 to DR-20. Each finding was
+DR-18 to DR-20, and a review of the project's own revision, by a reviewer
+who had no part in it, added DR-21 to DR-27. Each finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -254,3 +255,76 @@ by its record under ``runs/``.
      - ``S14``: 332 pins in 47.7 um at three tracks, pin side held by the
        floorplan check in CI, placed setup +93.1 ps with the flow table
        about 100 um from the request registers
+   * - DR-21
+     - A gate whose enable is tied high passes no clock in OpenSTA with the
+       kit's Liberty, so the 22 held-open gates of the revised top hide
+       their registers from the flow's timing: 1,152 unconstrained
+       endpoints in func on the revised netlist against 2 before, and no
+       path at all to ``ing_tready``, ``exp_tvalid`` or a slice's
+       ``req_valid``.
+     - high
+     - The top's flow reads run-time copies of the SEQ libraries without
+       the ICG arcs' when condition (``make top-liberty``); sign-off reads
+       the kit's own. Enables that no tool reduces to a constant are the
+       alternative in the RTL.
+     - the top's placement check of unconstrained endpoints on the next
+       run; the copy step fails on a library that has no such condition
+   * - DR-22
+     - Two equal gate levels do not make equal branches: below the group
+       gates T20's leaf trees ran 2 to 5 buffers deep (50.8 to 203.1 ps at
+       SS), and the middle block's region gate is open in every cycle of
+       the quarter-load run, so padding behind it still runs at quarter
+       load (about 48% against 40% if T20's padding stayed).
+     - high
+     - The tree builder keeps the levels below the gates alike
+       (``-balance_levels``) and adds no delay buffers ahead of a gate;
+       the remaining padding goes behind each group gate, where it runs
+       only with the group's enable. The plan's quarter-load projection
+       must take the middle gate at 100%.
+     - the top's clock report per group at SS and FF after the tree, and
+       the power ratios at quarter load: not yet run
+   * - DR-23
+     - The utilization bars cannot all be met: the slice reads 62.8% of
+       its core after the global route (bar 55% to 61%), since its outline
+       counts flops before the scan swap, and at the revised die the
+       top's own bar (47%) and the die's (55%) leave a window of 380 um2
+       of the top's routed content, which the hold buffers decide.
+     - medium
+     - Open: the slice's outline is to count flops at their scan twins at
+       its next floorplan, and the bars are to follow one content model
+       with a stated allowance for hold buffers.
+     - ``make figures`` on the final databases
+   * - DR-24
+     - An ICGx1 drives an SRAM clock pin (25 fF) at 267.5 ps of slew at
+       SS and a register file's two pins (50 fF) at 531.4 ps, over its
+       capacitance limit, and the flow's old SRAM buffer step finds no
+       pin once the SRAMs hang on their own gates.
+     - medium
+     - After the tree a ``TOP_SLICE_FEED_CELL`` buffer (BUFx12) is put
+       beside each SRAM's clock pins, behind its gate
+       (``flow/hla_top/cts_post.tcl``).
+     - the clock-slew figure on the macros' clock pins at SS and sign-off's
+       capacitance check: not yet run
+   * - DR-25
+     - Nothing holds a region gate's registers in its region: T20 placed
+       531 of the 549 counter flops in the west strip, and the copy step
+       for gates across regions would copy the middle block's region gate
+       there, with its enable 280 um away.
+     - medium
+     - Region gates are no longer copied (``flow/hla_top/cts_clone.tcl``).
+       Fences for the regions are not made.
+     - timing to each region gate's enable after the tree: not yet run
+   * - DR-26
+     - The idle bound on gated clock edges is twice as loose as the power
+       budget: a region gate held open 24 cycles after every activity
+       doubles the idle edges (370 to 738) and the bench still passes.
+     - low
+     - The bound is counted per sweep interval.
+     - bound-check bench ``test=idle`` with that mutant: see the bench
+       record
+   * - DR-27
+     - The gated-flop figure counts a gate with a tied enable as a gate,
+       so the revised top reads 100% by construction.
+     - low
+     - A gate with a constant enable counts as a buffer.
+     - a fault case of ``make figures-faults``

@@ -77,33 +77,37 @@ slices at 51%. T20 measured this content 6% under the routed content
 own area is what the four slice footprints leave, and at T20's routed own
 content (15,725 um2) it comes near 47%. The west strip and the channels
 are set from T20's placed content, and the middle block takes the rest
-(``flow/hla_top/size.tcl``, trial placement of the revised top):
+(``flow/hla_top/size.tcl``, run T22 with 12-um channels):
 
 ====================================  ==================
 Item                                  Die
 ====================================  ==================
-top's cells (synthesized)             6,815 um2
+top's cells (synthesized)             6,848 um2
 top's SRAMs                           6,554 um2
 one slice's content (placed)          9,128 um2
-whole content                         49,882 um2
-die                                   694.01 x 140.94 um
-die area                              97,814 um2 (goal 96,700 to 104,300)
-aspect ratio                          4.92 (goal 4.5 to 5.5)
+whole content                         49,915 um2
+die                                   694.44 x 140.94 um
+die area                              97,874 um2 (goal 96,700 to 104,300)
+aspect ratio                          4.93 (goal 4.5 to 5.5)
 west strip                            20.0 um and the queue column
-channels                              10.0 um, four
-middle block                          166.04 um
-top's own utilization (floorplan)     40.1%
+channels                              12.0 um, four
+middle block                          158.48 um
+top's own utilization (floorplan)     40.2%
 ====================================  ==================
 
 The west strip held 1,881 um2 at T20's placement, queue included, so its
 28.4 um place it at 47%. The middle block held 11,706 um2 with the key
-store, which its 166 um place at 50%.
+store, which its 158.5 um place at 52.6%, and T20's growth from
+placement to route (+14%) would take it near 60%. The die goal and the
+slices' 58% leave the top's own area near 47% at T20's routed content,
+so the top's own bar and the die's leave little room between them, and
+the hold buffers decide where the top lands (DR-23).
 
 Placement along the strip
 =========================
 
 From west to east the strip holds the west strip, slice 0, slice 1, the
-middle block, slice 2 and slice 3, with 10-um channels between them.
+middle block, slice 2 and slice 3, with 12-um channels between them.
 Slices 0 and 1 are placed R0 and slices 2 and 3 MY, so that every slice's
 signal pins, on its east edge, face the middle block.
 

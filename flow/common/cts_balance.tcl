@@ -143,12 +143,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set span   [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] \
                       - [get_property $first arrival_max_rise]}]
     set step   [expr {$span / [llength $chain]}]
-    # A chain whose span reads nothing (its buffers untimed) cannot be cut
-    # by count: the top's tree with region gates had one (T22).
+    # A chain whose span or sinks read no real time (its buffers or
+    # registers untimed) cannot be cut by count: the top's tree with region
+    # gates had one (T22).
     if {$step < 1e-13} {
       continue
     }
-    set excess [expr {int(floor(($behind - $target) / $step + 0.5))}]
+    set ratio [expr {($behind - $target) / $step}]
+    if {!($ratio > -1e4 && $ratio < 1e4)} {
+      continue
+    }
+    set excess [expr {int(floor($ratio + 0.5))}]
     set cut    [expr {max(0, min($excess, [llength $chain]))}]
     puts [format "Chain %-24s %2d buffers, %4d sinks at %6.1f ps against %6.1f ps: %d cut" \
       [[lindex $chain 0] getName] [llength $chain] [llength $sinks] $behind $target $cut]

@@ -43,9 +43,18 @@ TOP_SRAM_LIBS                   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                                   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LIBS          = $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
 
+# The kit's ICG clock arc carries a when condition on ENA and SE, and
+# OpenSTA passes no clock through a gate whose enable is tied high. The
+# top's held-open group and steady gates then left 569 endpoints untimed
+# in the flow, which its repairs could not see. The flow reads run-time
+# copies of the SEQ libraries without that condition (flow/hla_top/top.mk
+# writes them); sign-off reads the kit's own.
+TOP_LIBERTY_DIR                ?= build/flow/hla_top/liberty
+top_liberty                     = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(TOP_LIBERTY_DIR)/asap7sc7p5t_SEQ_%,$(1))
+
 # The slice has a view per corner; the SRAMs' typical view serves both.
-export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
-export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)
+export SLOW_LIB_FILES           = $(call top_liberty,$(WC_NLDM_LIB_FILES)) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
+export FAST_LIB_FILES           = $(call top_liberty,$(BC_NLDM_LIB_FILES)) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)
 
 # ==============================================================================
 # Floorplan
@@ -188,6 +197,16 @@ export TOP_RELATED_CLOCKS       = reg_clk
 # Tree and delay buffers over a slice must reach a channel, as repeaters
 # must in placement.
 export TOP_LEGALIZE_ARGS        = -max_displacement {1600 100}
+
+# Every register sits behind a region gate and a group gate, so the tree
+# builder keeps the levels below the gates alike (T20's leaf trees ran 2 to
+# 5 buffers deep, 50.8 to 203.1 ps at SS, review R-2) and puts no delay
+# buffers of its own ahead of a gate, where they would run whenever the
+# region does; cts_groups.tcl pads behind the group gates instead.
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                  -buf_list {$(CTS_BUF_LIST)} -balance_levels -delay_buffer_derate 0
 
 export PRE_CTS_TCL              = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL             = $(TOP_FLOW_DIR)/cts_post.tcl

@@ -47,6 +47,18 @@ proc clone_gates {} {
     if {$gclk eq "NULL"} {
       continue
     }
+    # A region gate clocks other gates and is not copied, since a copy in
+    # another region would take its enable from the far end of the strip
+    # into the first gate level of the tree (review R-5).
+    set clocks_gates 0
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set clocks_gates 1
+      }
+    }
+    if {$clocks_gates} {
+      continue
+    }
     set regions [dict create]
     foreach iterm [$gclk getITerms] {
       if {![$iterm isInputSignal]} {

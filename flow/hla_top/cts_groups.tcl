@@ -109,17 +109,26 @@ proc branch_cells {slow fast target_slow target_fast step_slow step_fast} {
   return $best
 }
 
-# Puts count delay cells ahead of a branch: ahead of the gate's clock pin,
-# or between the leaf net and the registers' clock pins.
+# Puts count delay cells on a branch: behind the gate, between its output
+# and its tree, or between the leaf net and the registers' clock pins.
+# Behind the gate they toggle only while the gate is open. Ahead of it, on
+# T20's tree, 912 of them drew 2.8 mW in every run, idle included.
 proc delay_branch {key members count cell} {
   set block [ord::get_db_block]
   lassign $key kind name
   if {$kind eq "gate"} {
-    set gate  [$block findInst $name]
-    set iterm [$gate findITerm CLK]
-    set place [beside_pin $iterm]
+    set gate   [$block findInst $name]
+    set output [$gate findITerm GCLK]
+    set place  [beside_pin $output]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins "$name/CLK"] \
+      set net   [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      insert_buffer -net [$net getName] -load_pins $loads \
         -buffer_cell $cell -location $place -buffer_name branch_delay -net_name branch_delay_net
     }
     return $count
@@ -193,6 +202,6 @@ proc balance_branches {clock cell fraction step_slow step_fast passes} {
       [branch_percentile $branches 0.05 $index] [branch_percentile $branches 0.5 $index] \
       [branch_percentile $branches 0.95 $index]]
   }
-  puts "Delay cells ahead of the branches of $clock: $total"
+  puts "Delay cells on the branches of $clock: $total"
   return $total
 }

@@ -47,7 +47,7 @@ TOP_PICTURES        = $(TOP_ORFS) RUN_SCRIPT=flow/hla_top/images.tcl
 
 # Each stage hashes its own inputs and the settings sections that it reads.
 TOP_SYNTH_IN        = $(TOP_RTL) $(TOP_SDC) flow/common/synth.tcl flow/common/reset_enable_map.v \
-                      $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+                      $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(TOP_SEQ_COPIES)
 TOP_SYNTH_SET       = $(TOP_CONFIG) {Sources {Macros and views}} flow/common/asap7.mk {Synthesis}
 TOP_FLOORPLAN_IN    = flow/hla_top/size.tcl flow/hla_top/macros.tcl \
                       flow/hla_top/tracks.tcl flow/hla_top/taps.tcl flow/hla_top/pdn.tcl flow/hla_top/bumps.tcl \
@@ -80,6 +80,23 @@ TOP_ROUTE_SET       = $(TOP_CONFIG) {{Detailed route}} flow/common/asap7.mk {Cor
 TOP_FINAL_IN        = flow/common/supplies.tcl flow/hla_top/final_pre.tcl
 TOP_FINAL_SET       = $(TOP_CONFIG) {Finishing} flow/common/asap7.mk {Corners Finishing}
 
+# Run-time copies of the SEQ libraries whose ICG arcs lose their when
+# condition (flow/hla_top/config.mk); each copy must have lost every one.
+TOP_LIBERTY_DIR     = $(TOP_WORK)/liberty
+TOP_SEQ_SOURCES     = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib)
+TOP_SEQ_COPIES      = $(patsubst $(FLOW_HOME)/platforms/asap7/lib/NLDM/%,$(TOP_LIBERTY_DIR)/%,$(TOP_SEQ_SOURCES))
+
+$(TOP_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.tmp
+	test "$$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<)" -gt 0
+	! grep -q '(!ENA \* SE)' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: top-liberty
+top-liberty: $(TOP_SEQ_COPIES)
+	test -n "$(TOP_SEQ_COPIES)"
+
 .PHONY: top-synth top-floorplan top-place top-grt top-check
 .PHONY: top-cts top-route-grt top-route top-final
 
@@ -88,7 +105,7 @@ ifeq ($(TOP_SLICE_RESULTS),$(SLICE_RESULTS))
 top-synth: slice-abstract
 endif
 
-top-synth:
+top-synth: top-liberty
 	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name synth \
 	  -inputs "$(TOP_SYNTH_IN)" -sections "$(TOP_SYNTH_SET)" -outputs $(TOP_RESULTS)/1_synth.odb \
 	  -- $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
