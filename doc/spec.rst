@@ -651,11 +651,32 @@ Clock gates at idle
 -------------------
 
 The idle run counts the edges of each slice's root gate and of the top's
-middle block and west strip gates over its idle window, and holds them to
-the rules of sections Slice root gates and Top region gates. The sweep
-operations are those that the flush ages show, and one more is allowed
-for an operation begun before the window. Each gate but the west strip's
-must also pass at least the two request beats of every operation.
+middle block and west strip gates over an idle window of 16,384 cycles,
+with the sweeper at its interval of 1,024 cycles. The rules of sections
+Slice root gates and Top region gates are applied per sweep interval,
+because every slice takes one operation in each interval and the four
+operations of an interval share one opening of the middle block gate. The
+window spans 16 intervals, and one more is allowed for an interval begun
+before it, so the limits below are taken 17 times.
+
+The sweeper sends the four operations of an interval one after another,
+each four cycles (its two-cycle lead and two request beats) after the one
+before. The last one therefore begins 12 cycles after the first, and the
+middle block gate is open at most those 12 cycles and the 24 of the last
+operation. That is 3.5% of the interval, within the 4% that the
+implementation plan, section Power budget, takes for a region gate at
+idle. The limits are given in the table.
+
+===================  ============  ==========
+Gate                 Per interval  Per window
+===================  ============  ==========
+slice root gate      12            204
+``u_middle_gate``    36            612
+``u_west_gate``      0             0
+===================  ============  ==========
+
+Each gate but the west strip's must also pass at least the two request
+beats of every operation that the flush ages show.
 
 Floorplan and budgets
 =====================

@@ -165,26 +165,29 @@ module hla_tests_load;
   // Idle
   // ===========================================================================
 
-  // A slice's root gate opens for at most this many cycles for each sweep
-  // operation that it receives while no record is sent, and the top's
-  // middle block gate for at most the second figure for each sweep
-  // operation (specification, clock gating)
-  localparam int ROOT_GATE_SWEEP_CYCLES   = 12;
-  localparam int MIDDLE_GATE_SWEEP_CYCLES = 24;
+  // Open cycles allowed per sweep interval while no record is sent. Every
+  // slice takes one operation in each interval, and the four operations of
+  // an interval share one opening of the middle block gate.
+  localparam int ROOT_GATE_INTERVAL_CYCLES   = 12;
+  localparam int MIDDLE_GATE_INTERVAL_CYCLES = 36;
 
   // One flow per set of every slice, then no records while the sweeper runs
   // at its reset interval. The flush ages then show which sets were swept,
   // which must be a run from set 0 whose length follows the interval. Over
   // the same window each slice's root gate and the top's middle block gate
-  // may open only for those sweep operations, one of which may have begun
-  // before it, and the west strip's gate not at all.
+  // may open only for the sweep intervals that it spans, one of which may
+  // have begun before it, and the west strip's gate not at all.
   task automatic idle();
     int     window;
+    int     interval;
+    int     intervals;
     int     operations;
     int     swept;
     int     least;
     longint exports_before;
-    window = 16384;
+    window    = 16384;
+    interval  = 1024;
+    intervals = window / interval + 1;
     hla_tb.start_engine(16, 0);
     for (int s = 0; s < 4; s++) begin
       for (int set = 0; set < 128; set++) begin
@@ -195,18 +198,18 @@ module hla_tests_load;
     repeat (100) @(negedge hla_tb.core_clk);
     exports_before = hla_tb.u_export.exports_seen;
 
-    hla_tb.set_sweep_interval(1024);
+    hla_tb.set_sweep_interval(interval);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     hla_check_pkg::gate_window_open();
     repeat (window) @(negedge hla_tb.core_clk);
     hla_check_pkg::gate_window_close();
     $display("FIGURE idle_end_ns %0.1f", $realtime);
-    $display("idle window: %0d cycles, sweeper interval 1024 cycles", window);
+    $display("idle window: %0d cycles, sweeper interval %0d cycles", window, interval);
     hla_tb.set_sweep_interval(0);
     if (hla_tb.u_export.exports_seen != exports_before) hla_tb.fail("exports while idle with AGE_LIMIT 2");
 
     hla_tb.flush_all(20000);
-    least      = window / 1024 - 2;
+    least      = window / interval - 2;
     operations = 0;
     for (int s = 0; s < 4; s++) begin
       swept = 0;
@@ -217,51 +220,51 @@ module hla_tests_load;
       $display("slice %0d: sets 0 to %0d swept while idle", s, swept - 1);
       if (swept < least) hla_tb.fail($sformatf("slice %0d: %0d sweep operations in %0d cycles", s, swept, window));
 `ifdef HLA_BOUND_CHECKS
-      check_root_gate(s, swept, window);
+      check_root_gate(s, swept, intervals, window);
 `endif
       operations += swept;
     end
 `ifdef HLA_BOUND_CHECKS
-    check_region_gates(operations, window);
+    check_region_gates(operations, intervals, window);
 `endif
     hla_tb.finish_test(0);
   endtask
 
 
-  task automatic check_root_gate(input int s, input int operations, input int window);
+  task automatic check_root_gate(input int s, input int operations, input int intervals, input int window);
     longint edges;
     longint most;
     edges = hla_check_pkg::root_edges[s];
-    most  = longint'(ROOT_GATE_SWEEP_CYCLES) * (operations + 1);
-    $display("slice %0d: root gate %0d edges in %0d cycles for %0d sweep operations, at most %0d", s, edges,
-             window, operations, most);
+    most  = longint'(ROOT_GATE_INTERVAL_CYCLES) * intervals;
+    $display("slice %0d: root gate %0d edges in %0d cycles for %0d sweep operations in %0d intervals, at most %0d",
+             s, edges, window, operations, intervals, most);
     if (!hla_check_pkg::root_found[s]) begin
       hla_tb.fail($sformatf("slice %0d: no root gate found, so its edges were not counted", s));
     end else if (edges > most) begin
-      hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, at most %0d for %0d sweep operations",
-                            s, edges, most, operations));
+      hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, at most %0d for %0d sweep intervals",
+                            s, edges, most, intervals));
     end else if (edges < 2 * operations) begin
       hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges while idle, fewer than the %0d request beats",
                             s, edges, 2 * operations));
     end
   endtask
 
-  task automatic check_region_gates(input int operations, input int window);
+  task automatic check_region_gates(input int operations, input int intervals, input int window);
     longint middle;
     longint west;
     longint most;
     middle = hla_check_pkg::region_edges[0];
     west   = hla_check_pkg::region_edges[1];
-    most   = longint'(MIDDLE_GATE_SWEEP_CYCLES) * (operations + 1);
-    $display("top: middle block gate %0d edges, west strip gate %0d, in %0d cycles for %0d sweep operations, at most %0d and 0",
-             middle, west, window, operations, most);
+    most   = longint'(MIDDLE_GATE_INTERVAL_CYCLES) * intervals;
+    $display("top: middle block gate %0d edges, west strip gate %0d, in %0d cycles for %0d sweep intervals, at most %0d and 0",
+             middle, west, window, intervals, most);
     if (hla_check_pkg::region_found != 2'b11) begin
       hla_tb.fail($sformatf("top: region gates found %b of middle block and west strip, so their edges were not counted",
                             hla_check_pkg::region_found));
     end else begin
       if (middle > most) begin
-        hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, at most %0d for %0d sweep operations",
-                              middle, most, operations));
+        hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, at most %0d for %0d sweep intervals",
+                              middle, most, intervals));
       end
       if (middle < 2 * operations) begin
         hla_tb.fail($sformatf("top: middle block gate passed %0d edges while idle, fewer than the %0d request beats",
