@@ -41,7 +41,7 @@ proc percent {fraction} {
 # Content counts standard cells, taps and macros; fill and decaps are left
 # out. SLVT share and gated flops count logic cells only, without taps.
 proc content {block} {
-  set counts [dict create area 0.0 macro_area 0.0 cells 0 slvt 0 flops 0 gated 0 masters {}]
+  set counts [dict create area 0.0 macro_area 0.0 cells 0 slvt 0 flops 0 gated 0 clock_gates 0 open_gates 0 masters {}]
   set gated_nets {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -63,6 +63,12 @@ proc content {block} {
     if {[string match *_SL [$master getName]]} {
       dict incr counts slvt
     }
+    if {[string match ICG* [$master getName]]} {
+      dict incr counts clock_gates
+      if {[held_open $inst]} {
+        dict incr counts open_gates
+      }
+    }
     if {[regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {
       dict incr counts flops
       set clock [$inst findITerm CLK]
@@ -77,8 +83,9 @@ proc content {block} {
   return $counts
 }
 
-# A clock net is gated when an ICG drives it, directly or through buffers
-# and inverters. Nets once judged are kept, since a tree shares them.
+# A clock net is gated when an ICG with a real enable drives it, directly or
+# through buffers, inverters and gates held open. Nets once judged are
+# kept, since a tree shares them.
 proc behind_gate {net} {
   global gate_of_net
   set name [$net getName]
@@ -91,16 +98,78 @@ proc behind_gate {net} {
       continue
     }
     set driver [[$iterm getInst] getMaster]
+    set input  NULL
     if {[string match ICG* [$driver getName]]} {
-      set gate_of_net($name) 1
+      if {![held_open [$iterm getInst]]} {
+        set gate_of_net($name) 1
+        continue
+      }
+      set input [[$iterm getInst] findITerm CLK]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$driver getName]]} {
       set input [[$iterm getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set gate_of_net($name) [behind_gate [$input getNet]]
-      }
+    }
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set gate_of_net($name) [behind_gate [$input getNet]]
     }
   }
   return $gate_of_net($name)
+}
+
+# A gate whose ENA is tied to a constant, or whose SE is tied high, is no
+# gate of its own and is traced as a buffer. The top's explicit gates for
+# registers without an enable have ENA tied high.
+proc held_open {gate} {
+  global open_of_gate
+  set name [$gate getName]
+  if {![info exists open_of_gate($name)]} {
+    set open_of_gate($name) [expr {[constant [input_pin $gate ENA]] ne "" \
+                                   || [constant [input_pin $gate SE]] eq "1"}]
+  }
+  return $open_of_gate($name)
+}
+
+proc input_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "figures: [$inst getName] has no $pin pin"
+  }
+  return $iterm
+}
+
+# The constant on an input pin: 1 or 0 from a tie cell or a supply net, x
+# for a pin that nothing drives, empty for a signal. Buffers and inverters
+# between are followed.
+proc constant {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return x
+  }
+  switch -- [$net getSigType] {
+    POWER  { return 1 }
+    GROUND { return 0 }
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set cell [[[$pin getInst] getMaster] getName]
+    if {[string match TIEHI* $cell]} {
+      return 1
+    } elseif {[string match TIELO* $cell]} {
+      return 0
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      return [constant [input_pin [$pin getInst] A]]
+    } elseif {[regexp {^(INV|CKINV)} $cell]} {
+      return [string map {1 0 0 1} [constant [input_pin [$pin getInst] A]]]
+    }
+    return ""
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] in {INPUT INOUT}} {
+      return ""
+    }
+  }
+  return x
 }
 
 # ==============================================================================
@@ -229,8 +298,9 @@ foreach {figure count base bar above} [list     "SLVT share"  slvt  cells $slvt_
   }
 }
 
-puts [format "%s: %d cells, %d SLVT, %d flops, %d gated" $level \
-  [dict get $own cells] [dict get $own slvt] [dict get $own flops] [dict get $own gated]]
+puts [format "%s: %d cells, %d SLVT, %d flops, %d gated, %d of %d clock gates held open" $level \
+  [dict get $own cells] [dict get $own slvt] [dict get $own flops] [dict get $own gated] \
+  [dict get $own open_gates] [dict get $own clock_gates]]
 if {$failures} {
   puts "FAIL: $failures figures of $level miss their bars"
   exit 1

@@ -159,6 +159,149 @@ expect figures_util_bar "not a low and a high fraction" \
   env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_UTILIZATION="0.58" \
   $openroad_run scripts/figures.tcl
 
+# The slice's gated flops on good input set the bar of the tied gates, just
+# under its share. The slice's root gate, ahead of every other gate, is then
+# tied open by a TIEHI cell on ENA and by ENA on the supply net, and each
+# copy must lose exactly the flops behind the root gate alone. A gate tied
+# open behind the root gate loses none, since the root gate still lies on
+# their clock path.
+expect_pass figures_gated_count \
+  env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_UTILIZATION="0 1" \
+  $openroad_run scripts/figures.tcl
+counts=$(sed -n 's/^hla_slice: .*, \([0-9]*\) flops, \([0-9]*\) gated, 0 of \([0-9]*\) clock gates held open$/\1 \2 \3/p' \
+  "$work/figures_gated_count.log")
+read -r flops gated gates <<< "${counts:-1 1 1}"
+if [ -z "$counts" ]; then
+  echo "figures_gated_count    MISSED (no flop counts in its log)"
+  missed=$((missed + 1))
+fi
+gated_bar=$(awk -v f="$flops" -v g="$gated" 'BEGIN { printf "%.6f", (g - 0.5) / f }')
+expect_pass figures_gated_control \
+  env FIGURES_DB="$SLICE_DB" "${figures_env[@]}" FIGURES_GATED_MIN="$gated_bar" FIGURES_UTILIZATION="0 1" \
+  $openroad_run scripts/figures.tcl
+
+cat > "$work/tied_gate.tcl" <<'TCL'
+read_db $::env(FAULT_DB)
+set block [ord::get_db_block]
+
+proc flops_behind {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr count
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr count [flops_behind [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+
+proc gate_ahead {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return 1
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell] && [[$inst findITerm A] getNet] ne "NULL"} {
+      return [gate_ahead [[$inst findITerm A] getNet]]
+    }
+  }
+  return 0
+}
+
+# the gate with the most flops behind it alone, first level or behind a gate
+set chosen ""
+set most 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock  [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$clock eq "NULL" || $output eq "NULL" || [gate_ahead $clock] != ($::env(FAULT_GATE) eq "behind")} {
+    continue
+  }
+  set count [flops_behind $output]
+  if {$count > $most} {
+    set most   $count
+    set chosen $inst
+  }
+}
+if {$chosen eq ""} {
+  error "tied_gate: no $::env(FAULT_GATE) clock gate with flops behind it"
+}
+
+set enable [$chosen findITerm ENA]
+$enable disconnect
+if {$::env(FAULT_TIE) eq "cell"} {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R] fault_tie]
+  set net [odb::dbNet_create $block fault_tie_net]
+  [$tie findITerm H] connect $net
+} else {
+  set net ""
+  foreach candidate [$block getNets] {
+    if {[$candidate getSigType] eq "POWER"} {
+      set net $candidate
+      break
+    }
+  }
+  if {$net eq ""} {
+    error "tied_gate: no supply net"
+  }
+}
+$enable connect $net
+puts "tied_gate: ENA of [$chosen getName] on [$net getName], flops behind it alone $most"
+write_db $::env(FAULT_OUT)
+TCL
+
+tied_copy() {
+  local name=$1
+  shift
+  if ! env FAULT_DB="$SLICE_DB" FAULT_OUT="$work/$name.odb" "$@" \
+       $openroad_run "$work/tied_gate.tcl" > "$work/${name}_edit.log" 2>&1; then
+    echo "$(printf '%-22s' "$name") MISSED (the database edit failed)"
+    missed=$((missed + 1))
+    return 1
+  fi
+  lost=$(sed -n 's/^tied_gate: .*, flops behind it alone \([0-9]*\)$/\1/p' "$work/${name}_edit.log")
+  if [ "${lost:-0}" -eq 0 ]; then
+    echo "$(printf '%-22s' "$name") MISSED (no flops behind the tied gate)"
+    missed=$((missed + 1))
+    return 1
+  fi
+}
+
+for tie in cell supply; do
+  if tied_copy figures_tied_$tie FAULT_GATE=first FAULT_TIE=$tie; then
+    expect figures_tied_$tie \
+      "^hla_slice: .*, $flops flops, $((gated - lost)) gated, 1 of $gates clock gates held open$" \
+      env FIGURES_DB="$work/figures_tied_$tie.odb" "${figures_env[@]}" FIGURES_GATED_MIN="$gated_bar" \
+      FIGURES_UTILIZATION="0 1" $openroad_run scripts/figures.tcl
+  fi
+done
+
+if tied_copy figures_tied_behind FAULT_GATE=behind FAULT_TIE=cell; then
+  expect_pass figures_tied_behind \
+    env FIGURES_DB="$work/figures_tied_behind.odb" "${figures_env[@]}" FIGURES_GATED_MIN="$gated_bar" \
+    FIGURES_UTILIZATION="0 1" $openroad_run scripts/figures.tcl
+  if ! grep -q "^hla_slice: .*, $flops flops, $gated gated, 1 of $gates clock gates held open$" \
+       "$work/figures_tied_behind.log"; then
+    echo "figures_tied_behind    MISSED (the count changed, or the gate was not seen held open)"
+    missed=$((missed + 1))
+  fi
+fi
+
 # ==============================================================================
 # Clock slew
 # ==============================================================================
