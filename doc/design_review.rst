@@ -320,11 +320,13 @@ by its record under ``runs/``.
        doubles the idle edges (370 to 738) and the bench still passes.
      - low
      - The bound is counted per sweep interval.
-     - bound-check bench ``test=idle`` with that mutant: see the bench
-       record
+     - bound-check bench ``test=idle``: passes (middle gate 370 edges
+       against 612); with that mutant 738, and the run fails
    * - DR-27
      - The gated-flop figure counts a gate with a tied enable as a gate,
        so the revised top reads 100% by construction.
      - low
      - A gate with a constant enable counts as a buffer.
-     - a fault case of ``make figures-faults``
+     - ``make figures-faults``: a slice root gate tied by a TIEHI cell and
+       one tied to VDD are caught, a tied gate behind another gate is a
+       control that passes
