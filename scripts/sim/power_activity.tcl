@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # Sourced by openroad from power_ratios.tcl, which passes the Liberty, the
-# netlists, the clocks and one SAIF file per run in POWER_* variables.
-# OpenROAD links a netlist only with a technology, so the LEFs come first.
+# netlists, the clocks, the parasitics in the flat netlist's names and one
+# SAIF file per run in POWER_* variables. OpenROAD links a netlist only
+# with a technology, so the LEFs come first.
 foreach lef $::env(POWER_LEF) {
   read_lef $lef
 }
@@ -22,6 +23,81 @@ foreach {name period} $::env(POWER_CLOCKS) {
 
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
 puts "SRAMS [llength $srams]"
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+
+foreach spef $::env(POWER_SPEF) {
+  read_spef $spef
+}
+report_parasitic_annotation -report_unannotated > $::env(POWER_ANNOTATION)
+
+# Every driver counts at its level but one with no load, which has no
+# wire to extract. A driver that the report names and the netlist lacks
+# is counted as unmatched. The report escapes brackets in a name, and
+# get_full_name does not, so the escapes are dropped.
+set channel [open $::env(POWER_ANNOTATION)]
+set text [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} $text \
+        all unannotated_count unannotated partial_count partial]} {
+  error "power_activity: no parasitic annotation in $::env(POWER_ANNOTATION)"
+}
+set missing [dict create]
+foreach line [split $unannotated \n] {
+  if {[regexp {^ (\S+)$} $line all name]} {
+    dict set missing [string map {\\ {}} $name] unannotated
+  }
+}
+foreach line [split $partial \n] {
+  if {[regexp {^ (\S+)$} $line all name]} {
+    dict set missing [string map {\\ {}} $name] partial
+  }
+}
+if {[dict size $missing] != $unannotated_count + $partial_count} {
+  error "power_activity: [dict size $missing] drivers listed in $::env(POWER_ANNOTATION), not [expr {$unannotated_count + $partial_count}]"
+}
+
+proc has_load {pin} {
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && [$other is_load]} {
+      $pins finish
+      return 1
+    }
+  }
+  $pins finish
+  return 0
+}
+
+set drivers [get_pins -hierarchical -filter "direction == output"]
+foreach port [all_inputs] {
+  lappend drivers [sta::get_port_pin $port]
+}
+foreach level {top slices} {
+  foreach kind {drivers unloaded unannotated partial} {
+    set annotation($level,$kind) 0
+  }
+}
+foreach pin $drivers {
+  set name [get_full_name $pin]
+  set level [expr {[regexp {^u_slice[0-9]+/} $name] ? "slices" : "top"}]
+  incr annotation($level,drivers)
+  if {[dict exists $missing $name]} {
+    set kind [dict get $missing $name]
+    if {$kind eq "unannotated" && ![has_load $pin]} {
+      set kind unloaded
+    }
+    incr annotation($level,$kind)
+    dict unset missing $name
+  }
+}
+foreach level {top slices} {
+  puts "PARASITICS $level $annotation($level,drivers) $annotation($level,unloaded) $annotation($level,unannotated) $annotation($level,partial)"
+}
+puts "PARASITICS unmatched [dict size $missing] [lrange [dict keys $missing] 0 4]"
 
 # ==============================================================================
 # Clock network

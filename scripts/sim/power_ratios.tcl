@@ -3,13 +3,13 @@
 # ------------------------------------------------------------------------------
 
 # Run from the project's root with NETLIST (the top) and SLICE_NETLIST, each
-# a Verilog netlist or a database. The RTL bench gives each run's measured
+# a Verilog netlist or a database, and POWER_TOP_SPEF and POWER_SLICE_SPEF,
+# the levels' extracted parasitics. The RTL bench gives each run's measured
 # window (its FIGURE *_start_ns and *_end_ns), the netlist bench dumps SAIF
-# over that window, and OpenROAD reports power at the typical corner on
-# pin capacitance alone, since no parasitics are read. Standard-cell power
-# leaves the SRAM macros out. SPEC may name another copy of the
-# specification, which holds the limits. The figures are written to
-# power/summary.csv in the build folder.
+# over that window, and OpenROAD reports power at the typical corner with
+# the parasitics of both levels. Standard-cell power leaves the SRAM macros
+# out. SPEC may name another copy of the specification, which holds the
+# limits. The figures are written to power/summary.csv in the build folder.
 source [file join [file dirname [info script]] sim_common.tcl]
 
 need_tools verilator yosys openroad
@@ -30,6 +30,304 @@ foreach run {idle quarter} {
     fail "[setting SPEC doc/spec.rst] has no power limit in a row for ``test=$run``"
   }
 }
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+
+# The netlists are linked flat, where no slice is an instance that
+# read_spef -path could take. OpenROAD's hierarchical link takes -path, but
+# there T20's nets through the slices' pins lost their slice side (900
+# drivers without parasitics and 402 in part). Both levels' SPEF are
+# therefore rewritten into the flat netlist's names, one file for the top
+# and one for each slice, and a net through a slice's pin is joined from
+# its top and slice parts at a node that stands for the pin. In a joined
+# net a coupling capacitor is grounded at its own end, as read_spef does
+# with every coupling capacitor unless told to keep them.
+proc spef_sections {path} {
+  set text  [read_log $path]
+  set map   [string first "\n*NAME_MAP" $text]
+  set nets  [string first "\n*D_NET " $text]
+  if {$map < 0 || $nets < $map} {
+    fail "$path: no name map ahead of the nets, so its names cannot be matched"
+  }
+  set ports [string first "\n*PORTS" $text $map]
+  if {$ports < 0 || $ports > $nets} {
+    set ports $nets
+  }
+  set header [string range $text 0 $map]
+  foreach {key pattern} {
+    design    {^\*DESIGN\s+"([^"]+)"}
+    divider   {^\*DIVIDER\s+(\S)}
+    delimiter {^\*DELIMITER\s+(\S)}
+    bus       {^\*BUS_DELIMITER\s+(\S+)}
+  } {
+    if {![regexp -line $pattern $header all value]} {
+      fail "$path: no [string toupper $key] line in the header"
+    }
+    dict set sections $key $value
+  }
+  if {[dict get $sections delimiter] ne ":" || [dict get $sections bus] ne {[]}} {
+    fail "$path: a delimiter other than ':' or bus brackets other than \[\]"
+  }
+  dict set sections units [regexp -all -inline -line {^\*[TCRL]_UNIT .*$} $header]
+
+  # names with a '/' as the netlist has them (sim_common.tcl)
+  set divider [dict get $sections divider]
+  set names [dict create]
+  foreach {all index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $text $map $ports]] {
+    if {[string first "\\/" $name] >= 0 || ($divider ne "/" && [string first / $name] >= 0)} {
+      set name [regsub -all {[^A-Za-z0-9_]} [string map {/ _ [ _ ] _ . _} [regsub -all {\\(.)} $name {\1}]] {\\&}]
+    }
+    dict set names $index $name
+  }
+  if {![dict size $names]} {
+    fail "$path: an empty name map"
+  }
+  dict set sections header [regsub -line {^\*DIVIDER\s+\S} $header {*DIVIDER /}]*NAME_MAP\n
+  dict set sections names  $names
+  dict set sections ports  [string range $text $ports $nets]
+  dict set sections body   [string range $text [expr {$nets + 1}] end]
+  return $sections
+}
+
+# first and last character of the net around an offset
+proc spef_net_at {body offset} {
+  set end [string first "\n*END" $body $offset]
+  return [list [string last "*D_NET " $body $offset] [expr {$end + 4}]]
+}
+
+proc spef_net {text} {
+  set lines [split $text \n]
+  lassign [split [string trim [lindex $lines 0]]] keyword index cap
+  set net [dict create index $index cap $cap conn {} caps {} res {}]
+  set section conn
+  foreach line [lrange $lines 1 end] {
+    set line [string trim $line]
+    switch -- [lindex [split $line] 0] {
+      *CONN   {set section conn}
+      *CAP    {set section caps}
+      *RES    {set section res}
+      *END    {break}
+      default {dict lappend net $section $line}
+    }
+  }
+  return $net
+}
+
+# A part's capacitors and resistors on the joined net's nodes. Pins maps
+# the part's pin and port nodes, and its internal nodes are numbered from
+# base on the joined net.
+proc spef_part {net joined base pins} {
+  set own [dict get $net index]
+  set lists {}
+  foreach kind {caps res} {
+    set lines {}
+    foreach line [dict get $net $kind] {
+      set fields [split $line]
+      set nodes {}
+      foreach token [lrange $fields 1 end-1] {
+        if {[dict exists $pins $token]} {
+          lappend nodes [dict get $pins $token]
+        } elseif {[regexp {^(\*\d+):(\d+)$} $token all index id] && $index eq $own} {
+          lappend nodes $joined:[expr {$base + $id}]
+        } elseif {$kind eq "res"} {
+          fail "SPEF net $own: resistor '$line' leaves the net"
+        }
+      }
+      if {![llength $nodes]} {
+        fail "SPEF net $own: capacitor '$line' has no node on the net"
+      }
+      lappend lines "[join $nodes] [lindex $fields end]"
+    }
+    lappend lists $lines
+  }
+  return $lists
+}
+
+proc spef_dnet {index total conn caps resistors} {
+  set lines [list "*D_NET $index $total" *CONN {*}$conn *CAP]
+  set id 0
+  foreach line $caps {
+    lappend lines "[incr id] $line"
+  }
+  if {[llength $resistors]} {
+    lappend lines *RES
+    set id 0
+    foreach line $resistors {
+      lappend lines "[incr id] $line"
+    }
+  }
+  lappend lines *END
+  return [join $lines \n]
+}
+
+proc spef_write {path args} {
+  set channel [open $path.part w]
+  foreach text $args {
+    puts -nonewline $channel $text
+  }
+  close $channel
+  file rename -force $path.part $path
+}
+
+set top_spef   [setting POWER_TOP_SPEF]
+set slice_spef [setting POWER_SLICE_SPEF]
+set bar        [setting POWER_ANNOTATED_PCT]
+if {$top_spef eq "" || $slice_spef eq ""} {
+  fail "POWER_TOP_SPEF and POWER_SLICE_SPEF must name the top's and the slice's extracted parasitics"
+}
+if {![string is double -strict $bar]} {
+  fail "POWER_ANNOTATED_PCT must be the least share of nets with parasitics, in percent ('$bar')"
+}
+set started     [clock milliseconds]
+set top_level   [spef_sections $top_spef]
+set slice_level [spef_sections $slice_spef]
+set cell        [dict get $slice_level design]
+set top_names   [dict get $top_level names]
+set names       [dict get $slice_level names]
+set top_body    [dict get $top_level body]
+set body        [dict get $slice_level body]
+if {[dict get $top_level units] ne [dict get $slice_level units]} {
+  fail "$top_spef and $slice_spef are in different units"
+}
+file mkdir $folder/parasitics
+
+# slice instances on the top
+set instances [dict create]
+foreach {all index} [regexp -all -inline -line "^\\*I \\*(\\d+):\\S+ \[IOB\] .*\\*D $cell\$" $top_body] {
+  dict set instances $index [dict get $top_names $index]
+}
+if {![dict size $instances]} {
+  fail "$top_spef connects no instance of $cell"
+}
+
+# the slice's port nets
+set port_nets [dict create]
+set numbers   [dict create]
+set cuts {}
+foreach range [regexp -all -inline -indices -line {^\*P \S+} $body] {
+  lassign $range first last
+  lassign [spef_net_at $body $first] start end
+  set net  [spef_net [string range $body $start $end]]
+  set port [string range $body [expr {$first + 3}] $last]
+  if {[dict exists $port_nets $port] || [llength [lsearch -all -glob [dict get $net conn] {\*P *}]] != 1} {
+    fail "$slice_spef: port $port is not on exactly one net of its own"
+  }
+  dict set port_nets $port $net
+  dict set numbers [string range [dict get $net index] 1 end] $port
+  lappend cuts $start $end
+}
+
+# Top nets at the slices' pins: the top's own part keeps its nodes, and
+# each slice pin's part is numbered from a million times its place.
+set alternatives [join [dict keys $instances] |]
+set touched [dict create]
+foreach range [regexp -all -inline -indices "\\*(?:$alternatives):" $top_body] {
+  lassign [spef_net_at $top_body [lindex $range 0]] start end
+  dict set touched $start $end
+}
+set joined [dict create]
+set pieces {}
+set cursor 0
+foreach start [lsort -integer [dict keys $touched]] {
+  set end   [dict get $touched $start]
+  set net   [spef_net [string range $top_body $start $end]]
+  set index [dict get $net index]
+  set conn  {}
+  set pins  [dict create]
+  set parts {}
+  foreach line [dict get $net conn] {
+    set token [lindex [split $line] 1]
+    if {[string match {\*I *} $line] && [regexp "^\\*($alternatives):(\\S+)\$" $token all number port]} {
+      set base [expr {1000000 * ([llength $parts] / 3 + 1)}]
+      set instance [dict get $instances $number]
+      dict set pins $token $index:$base
+      dict set joined $instance $port [string range $index 1 end]
+      lappend parts $instance $port $base
+    } else {
+      lappend conn $line
+      dict set pins $token $token
+    }
+  }
+  lassign [spef_part $net $index 0 $pins] caps resistors
+  set total [dict get $net cap]
+
+  foreach {instance port base} $parts {
+    if {![dict exists $port_nets $port]} {
+      continue
+    }
+    set part [dict get $port_nets $port]
+    set pins [dict create $port $index:$base]
+    foreach line [dict get $part conn] {
+      set fields [split $line]
+      if {[lindex $fields 0] eq "*I"} {
+        lassign [split [lindex $fields 1] :] number pin
+        set name $instance/[dict get $names [string range $number 1 end]]:$pin
+        dict set pins [lindex $fields 1] $name
+        lappend conn [join [lreplace $fields 1 1 $name]]
+      }
+    }
+    lassign [spef_part $part $index $base $pins] part_caps part_resistors
+    lappend caps {*}$part_caps
+    lappend resistors {*}$part_resistors
+    set total [expr {$total + [dict get $part cap]}]
+  }
+  lappend pieces [string range $top_body $cursor [expr {$start - 1}]] \
+    [spef_dnet $index [format %g $total] $conn $caps $resistors]
+  set cursor [expr {$end + 1}]
+}
+lappend pieces [string range $top_body $cursor end]
+set map {}
+dict for {number name} $top_names {
+  lappend map "*$number $name"
+}
+set spefs [list $folder/parasitics/hla_top.spef]
+spef_write $folder/parasitics/hla_top.spef [dict get $top_level header] [join $map \n] \
+  [dict get $top_level ports] [join $pieces ""]
+
+# The slices' own nets, the same in every slice, with the port nets cut
+# out. A coupling capacitor to a port, whose node is gone, is grounded.
+set pieces {}
+set cursor 0
+foreach {start end} [lsort -integer -stride 2 $cuts] {
+  lappend pieces [string range $body $cursor [expr {$start - 1}]]
+  set cursor [expr {$end + 1}]
+}
+lappend pieces [string range $body $cursor end]
+set body [join $pieces ""]
+regsub -all -line {^(\d+ \*\S+) [^*\s]\S* (\S+)$} $body {\1 \2} body
+regsub -all -line {^(\d+) [^*\s]\S* (\*\S+ \S+)$} $body {\1 \2} body
+set header [regsub -line {^\*DESIGN\s+.*$} [dict get $slice_level header] "*DESIGN \"[dict get $top_level design]\""]
+
+# A port net keeps the slice's name only where the top leaves its pin open
+dict for {index instance} $instances {
+  set map {}
+  dict for {number name} $names {
+    if {[dict exists $numbers $number] && [dict exists $joined $instance [dict get $numbers $number]]} {
+      set name [dict get $top_names [dict get $joined $instance [dict get $numbers $number]]]
+    } else {
+      set name $instance/$name
+    }
+    lappend map "*$number $name"
+  }
+  set open {}
+  dict for {port net} $port_nets {
+    if {![dict exists $joined $instance $port]} {
+      set own  [dict get $net index]
+      set pins [dict create $port $own:1000000]
+      set conn [lsearch -all -inline -glob [dict get $net conn] {\*I *}]
+      foreach line $conn {
+        dict set pins [lindex [split $line] 1] [lindex [split $line] 1]
+      }
+      lappend open \n[spef_dnet $own [dict get $net cap] $conn {*}[spef_part $net $own 0 $pins]]
+    }
+  }
+  spef_write $folder/parasitics/$instance.spef $header [join $map \n] "\n\n" $body [join $open \n]
+  lappend spefs $folder/parasitics/$instance.spef
+}
+unset top_level slice_level top_body body pieces map names top_names
+puts [format "%-36s %8.1f s" "parasitics" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 # ==============================================================================
 # Windows from the RTL
@@ -144,6 +442,8 @@ set ::env(POWER_LIBERTY)  $liberty
 set ::env(POWER_NETLISTS) [list $top $slice]
 set ::env(POWER_CLOCKS)   $clocks
 set ::env(POWER_SAIFS)    $saifs
+set ::env(POWER_SPEF)     $spefs
+set ::env(POWER_ANNOTATION) $folder/power/unannotated.rpt
 # POWER_SCRIPT lets a planted fault run a changed copy of the power script.
 set power_script [setting POWER_SCRIPT scripts/sim/power_activity.tcl]
 need_files $power_script
@@ -153,6 +453,33 @@ set report [read_log $folder/power/openroad.log]
 
 if {![regexp {SRAMS (\d+)} $report all srams] || $srams == 0} {
   fail "no SRAM macros in the linked netlist"
+}
+
+# Share of the nets with parasitics, by level. A driver without a load has
+# no net to extract and is left out.
+set warnings [regexp -all -line {^\[WARNING STA-16\d\d\]} $report]
+foreach level {top slices} {
+  if {![regexp -line "^PARASITICS $level (\\d+) (\\d+) (\\d+) (\\d+)\$" $report all drivers unloaded unannotated partial]} {
+    fail "no parasitic annotation of the $level in $folder/power/openroad.log"
+  }
+  set nets [expr {$drivers - $unloaded}]
+  set full [expr {$nets - $unannotated - $partial}]
+  set parasitics($level) [list $nets $full [expr {$nets > 0 ? 100.0 * $full / $nets : 0.0}] $unannotated $partial]
+  puts [format "%-8s %d of %d nets with parasitics (%.2f%%), %d without, %d in part" \
+          $level $full $nets [lindex $parasitics($level) 2] $unannotated $partial]
+}
+puts "$warnings warnings from the SPEF reader"
+if {![regexp -line {^PARASITICS unmatched (\d+)(.*)$} $report all unmatched names]} {
+  fail "no count of unmatched drivers in $folder/power/openroad.log"
+}
+if {$unmatched > 0} {
+  fail "the annotation report names $unmatched drivers that the netlist does not have:$names"
+}
+foreach level {top slices} {
+  if {[lindex $parasitics($level) 2] < $bar} {
+    fail [format "%s: %.2f%% of the nets have parasitics, under POWER_ANNOTATED_PCT (%s%%); see %s" \
+            $level [lindex $parasitics($level) 2] $bar $::env(POWER_ANNOTATION)]
+  }
 }
 set figures [dict create]
 foreach run $runs {
@@ -275,8 +602,16 @@ lappend rows [list setting {} {} slice_netlist [setting SLICE_NETLIST] {}]
 lappend rows [list setting {} {} corner $process {}]
 lappend rows [list setting {} {} voltage $voltage V]
 lappend rows [list setting {} {} temperature $temperature C]
-lappend rows [list setting {} {} parasitics none {}]
+lappend rows [list setting {} {} top_spef $top_spef {}]
+lappend rows [list setting {} {} slice_spef $slice_spef {}]
+lappend rows [list setting {} {} annotated_bar $bar %]
 lappend rows [list setting {} {} sweeper_interval $interval cycles]
+foreach level {top slices} {
+  lassign $parasitics($level) nets full share
+  lappend rows [list parasitics {} $level nets_annotated $full nets] [list parasitics {} $level nets $nets nets] \
+    [list parasitics {} $level share_annotated [format %.2f $share] %]
+}
+lappend rows [list parasitics {} {} reader_warnings $warnings {}]
 foreach run $runs {
   lappend rows [list window $run {} from $from($run) ns] [list window $run {} to $to($run) ns]
   lassign $annotated($run) count pins share

@@ -53,6 +53,13 @@ POWER_BUDGET_QUARTER ?= \
   slices  other          0.640
 export POWER_BUDGET_IDLE POWER_BUDGET_QUARTER
 
+# Parasitics from sign-off's extraction at its power corner, the typical
+# one, and the least share of nets that they must cover at each level
+POWER_TOP_SPEF      ?= build/signoff/hla_top/parasitics/TT.spef
+POWER_SLICE_SPEF    ?= build/signoff/hla_slice/parasitics/TT.spef
+POWER_ANNOTATED_PCT ?= 99
+export POWER_TOP_SPEF POWER_SLICE_SPEF POWER_ANNOTATED_PCT
+
 power-ratios:
 	$(SIM_CHECK) scripts/sim/power_ratios.tcl
 

@@ -8,7 +8,7 @@
 source scripts/sim/sim_common.tcl
 
 set folder  [setting SIM_BUILD build/sim]/faults
-set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap budget_over contributor_gap stuck_bit scan_bypass}]
+set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap budget_over contributor_gap spef_gap spef_swap stuck_bit scan_bypass}]
 set missed  0
 file mkdir $folder
 
@@ -128,6 +128,34 @@ if {"contributor_gap" in $faults} {
   close $channel
   check_copy contributor_gap scripts/sim/power_ratios.tcl "which the breakdown does not have" \
     [list POWER_SCRIPT $folder/power_activity_counters.tcl]
+}
+
+# the slice's SPEF with every twentieth net left out
+if {"spef_gap" in $faults} {
+  set source [setting POWER_SLICE_SPEF]
+  set text   [read_log $source]
+  set nets   [string first "\n*D_NET " $text]
+  if {$nets < 0} {
+    fail "spef_gap: no nets in $source"
+  }
+  set kept {}
+  set count 0
+  foreach net [lrange [split [string map [list "\n*D_NET " \x01] [string range $text $nets end]] \x01] 1 end] {
+    if {[incr count] % 20} {
+      lappend kept "\n*D_NET $net"
+    }
+  }
+  set channel [open $folder/spef_gap.spef w]
+  puts -nonewline $channel [string range $text 0 [expr {$nets - 1}]][join $kept ""]
+  close $channel
+  check_copy spef_gap scripts/sim/power_ratios.tcl "slices: *% of the nets have parasitics, under POWER_ANNOTATED_PCT" \
+    [list POWER_SLICE_SPEF $folder/spef_gap.spef]
+}
+
+# the top's SPEF given for the slice's
+if {"spef_swap" in $faults} {
+  check_copy spef_swap scripts/sim/power_ratios.tcl "connects no instance of hla_top" \
+    [list POWER_SLICE_SPEF [setting POWER_TOP_SPEF]]
 }
 
 # bit 0 of one flow-table SRAM model reads 1 whatever was written
