@@ -179,40 +179,45 @@ A clock gate whose enable or test enable is tied high passes every edge
 and is traced as a buffer. The sweeper's and the counters' logic counts
 as other cells, because the top's netlist is flat and only their
 registers keep their names. Power is read at the typical corner (0.7 V,
-25 C) on pin capacitance alone, with every pin's activity from the
-netlist bench's SAIF. Standard-cell power is the sum of OpenSTA's
-sequential, combinational and clock rows, because its total row is
-summed in single precision with the SRAMs in it and read 0.021 mW low on
-T20's quarter-load run.
+25 C) with the parasitics that sign-off extracts for each level at that
+corner, and with every pin's activity from the netlist bench's SAIF. The
+check fails when fewer than 99% of either level's nets carry parasitics,
+where a driver without a load has no net to count. Standard-cell power
+is the sum of OpenSTA's sequential, combinational and clock rows,
+because its total row is summed in single precision with the SRAMs in it
+and read 0.021 mW low on T20's quarter-load run.
 
-On T20's final netlists the check (commit ``49625e5``, sweeper interval
-1,024 cycles) reads the figures below, in mW. The standard cells draw
-15.4263 mW at full load, 7.7015 mW at quarter load (49.9%) and 4.7855 mW
-idle (31.0%), and each column adds up to its total within the rounding
-of its rows.
+On T20's final netlists, with the parasitics of T20's top and S13's
+slice on every net that has a load, the check (commit ``5e8e0f2``,
+sweeper interval 1,024 cycles) reads the figures below, in mW. The standard cells draw
+19.6942 mW at full load, 9.2685 mW at quarter load (47.1%) and 5.3671 mW
+idle (27.3%), and each column adds up to its total within the rounding
+of its rows. On pin capacitance alone the same netlists read 15.4263,
+7.7015 and 4.7855 mW (49.9% and 31.0%), so the wires add 28% at full
+load, 20% at quarter load and 12% idle.
 
 ======  =================  ========  ========  ========
 Level   Contributor        Full      Quarter   Idle
 ======  =================  ========  ========  ========
-top     ``ungated_clock``    3.7039    3.6556    3.6366
-top     ``gated_clock``      1.0552    0.2648    0.0026
-top     ``hold_buffer``      0.4672    0.2726    0.2044
+top     ``ungated_clock``    4.1028    4.0481    4.0262
+top     ``gated_clock``      1.2855    0.3215    0.0029
+top     ``hold_buffer``      0.6577    0.4069    0.3196
 top     ``sweeper``          0.0003    0.0002    0.0002
-top     ``counters``         0.0418    0.0147    0.0000
-top     ``other``            5.1946    1.4600    0.1794
+top     ``counters``         0.0426    0.0149    0.0000
+top     ``other``            7.5464    2.1174    0.2241
 top     ``leakage_L``        0.0515    0.0525    0.0533
 top     ``leakage_R``        0.0031    0.0035    0.0041
 top     ``leakage_SL``       0.0703    0.0828    0.0880
-slices  ``ungated_clock``    0.3605    0.3574    0.3550
-slices  ``gated_clock``      1.8487    0.6666    0.0174
-slices  ``hold_buffer``      0.1269    0.0331    0.0003
-slices  ``other``            2.2963    0.6267    0.0090
+slices  ``ungated_clock``    0.3894    0.3854    0.3825
+slices  ``gated_clock``      2.1774    0.7820    0.0204
+slices  ``hold_buffer``      0.1875    0.0486    0.0004
+slices  ``other``            2.9740    0.7941    0.0102
 slices  ``leakage_L``        0.0648    0.0655    0.0680
 slices  ``leakage_R``        0.0051    0.0052    0.0061
 slices  ``leakage_SL``       0.1366    0.1401    0.1609
 ======  =================  ========  ========  ========
 
-The ungated clocks draw 3.9916 mW of the idle run's 4.7855 mW. The check
+The ungated clocks draw 4.4087 mW of the idle run's 5.3671 mW. The check
 gives their make-up by kind of cell, in mW, as follows. The delay cells
 are the tree builder's delay buffers, the top's branch delay cells and
 the slice feeds' delay cells. The top's ungated registers include 30 of
@@ -221,18 +226,18 @@ the sweeper's and 19 of the counters'.
 ======  ===================  =====  ========  ========  ========
 Level   Kind                 Cells  Full      Quarter   Idle
 ======  ===================  =====  ========  ========  ========
-top     clock delay cells      912    2.8239    2.8239    2.8239
-top     SRAM clock buffers       8    0.2045    0.2045    0.2045
-top     other clock buffers     22    0.2068    0.2068    0.2068
-top     clock gates            169    0.0980    0.0755    0.0647
-top     registers              275    0.3707    0.3449    0.3367
-slices  clock delay cells       60    0.2836    0.2836    0.2836
-slices  clock buffers            4    0.0318    0.0318    0.0318
-slices  root clock gates         4    0.0070    0.0041    0.0017
-slices  registers               28    0.0381    0.0379    0.0379
+top     clock delay cells      912    3.0923    3.0923    3.0923
+top     SRAM clock buffers       8    0.2054    0.2054    0.2054
+top     other clock buffers     22    0.3267    0.3267    0.3267
+top     clock gates            169    0.0983    0.0756    0.0647
+top     registers              275    0.3802    0.3482    0.3372
+slices  clock delay cells       60    0.3028    0.3028    0.3028
+slices  clock buffers            4    0.0400    0.0400    0.0400
+slices  root clock gates         4    0.0084    0.0046    0.0017
+slices  registers               28    0.0382    0.0379    0.0379
 ======  ===================  =====  ========  ========  ========
 
-Most of the top's other power at idle is in its port buffers (0.0951 mW),
+Most of the top's other power at idle is in its port buffers (0.1354 mW),
 because the idle run keeps ``ing_tdata`` toggling while ``ing_tvalid`` is
 low.
 
@@ -250,8 +255,8 @@ the time at quarter load, always at full load, and 4% idle, when the
 sweeper opens it for each of the four slices. Every other figure is
 T20's for the same run.
 
-At full load the next netlists then draw 12.5315 mW (15.4263 - 2.8239 -
-0.25 x 0.2836), which puts the limits at 1.8797 mW idle and 5.0126 mW at
+At full load the next netlists then draw 16.5262 mW (19.6942 - 3.0923 -
+0.25 x 0.3028), which puts the limits at 2.4789 mW idle and 6.6105 mW at
 quarter load. The top's ungated clock loses its delay cells, SRAM clock
 buffers and clock gates, and its gated clock gains the buffers and gates
 while the region gates are open. The slices' ungated clock loses its
@@ -261,20 +266,20 @@ open. These four projections are reckoned as follows, in mW.
 ========================  =================================  =================================
 Contributor               Idle projection                    Quarter projection
 ========================  =================================  =================================
-top ``ungated_clock``     3.6366 - 2.8239 - 0.2045 - 0.0647  3.6556 - 2.8239 - 0.2045 - 0.0755
-top ``gated_clock``       0.0026 + 0.04 x (0.2045 + 0.0647)  0.2648 + 0.75 x (0.2045 + 0.0755)
-slices ``ungated_clock``  0.3550 - 0.2836                    0.3574 - 0.2836
-slices ``gated_clock``    0.0174 + 0.01 x 0.2836             0.6666 + 0.29 x 0.2836
+top ``ungated_clock``     4.0262 - 3.0923 - 0.2054 - 0.0647  4.0481 - 3.0923 - 0.2054 - 0.0756
+top ``gated_clock``       0.0029 + 0.04 x (0.2054 + 0.0647)  0.3215 + 0.75 x (0.2054 + 0.0756)
+slices ``ungated_clock``  0.3825 - 0.3028                    0.3854 - 0.3028
+slices ``gated_clock``    0.0204 + 0.01 x 0.3028             0.7820 + 0.29 x 0.3028
 ========================  =================================  =================================
 
-The next netlists would then draw 1.4222 mW idle (11.3% of full load) and
-4.6060 mW at quarter load (36.8%). Each idle budget is its projection
+The next netlists would then draw 1.7155 mW idle (10.4% of full load) and
+5.8912 mW at quarter load (35.6%). Each idle budget is its projection
 plus 10%, and each quarter-load budget its projection plus 2%, both
 rounded up to the microwatt and never under 1 uW. The ungated clocks and
 the leakage, which do not follow the load, are budgeted idle only. The
 quarter-load allowance is the smaller one because the revision takes out
-always-running power alone, which leaves that run 3.2 points under its
-limit against the idle run's 3.7. The budgets are as follows, in mW, and
+always-running power alone, which leaves that run 4.4 points under its
+limit against the idle run's 4.6. The budgets are as follows, in mW, and
 ``POWER_BUDGET_IDLE`` and ``POWER_BUDGET_QUARTER`` in
 ``scripts/sim/sim.mk`` pass them to the check.
 
@@ -282,19 +287,19 @@ limit against the idle run's 3.7. The budgets are as follows, in mW, and
 Level   Contributor        Idle        Idle    Quarter     Quarter
                            projection  budget  projection  budget
 ======  =================  ==========  ======  ==========  =======
-top     ``ungated_clock``      0.5435   0.598      0.5517
-top     ``gated_clock``        0.0134   0.015      0.4748    0.485
-top     ``hold_buffer``        0.2044   0.225      0.2726    0.279
+top     ``ungated_clock``      0.6638   0.731      0.6748
+top     ``gated_clock``        0.0137   0.016      0.5323    0.543
+top     ``hold_buffer``        0.3196   0.352      0.4069    0.416
 top     ``sweeper``            0.0002   0.001      0.0002    0.001
-top     ``counters``           0.0000   0.001      0.0147    0.015
-top     ``other``              0.1794   0.198      1.4600    1.490
+top     ``counters``           0.0000   0.001      0.0149    0.016
+top     ``other``              0.2241   0.247      2.1174    2.160
 top     ``leakage_L``          0.0533   0.059      0.0525
 top     ``leakage_R``          0.0041   0.005      0.0035
 top     ``leakage_SL``         0.0880   0.097      0.0828
-slices  ``ungated_clock``      0.0714   0.079      0.0738
-slices  ``gated_clock``        0.0202   0.023      0.7488    0.764
-slices  ``hold_buffer``        0.0003   0.001      0.0331    0.034
-slices  ``other``              0.0090   0.010      0.6267    0.640
+slices  ``ungated_clock``      0.0797   0.088      0.0826
+slices  ``gated_clock``        0.0234   0.026      0.8698    0.888
+slices  ``hold_buffer``        0.0004   0.001      0.0486    0.050
+slices  ``other``              0.0102   0.012      0.7941    0.810
 slices  ``leakage_L``          0.0680   0.075      0.0655
 slices  ``leakage_R``          0.0061   0.007      0.0052
 slices  ``leakage_SL``         0.1609   0.177      0.1401

@@ -26,31 +26,31 @@ mbist-gates:
 # Budgets in mW by level and contributor. Every contributor of the idle run
 # has one; the quarter-load run budgets those that follow the load.
 POWER_BUDGET_IDLE ?= \
-  top     ungated_clock  0.598 \
-  top     gated_clock    0.015 \
-  top     hold_buffer    0.225 \
+  top     ungated_clock  0.731 \
+  top     gated_clock    0.016 \
+  top     hold_buffer    0.352 \
   top     sweeper        0.001 \
   top     counters       0.001 \
-  top     other          0.198 \
+  top     other          0.247 \
   top     leakage_L      0.059 \
   top     leakage_R      0.005 \
   top     leakage_SL     0.097 \
-  slices  ungated_clock  0.079 \
-  slices  gated_clock    0.023 \
+  slices  ungated_clock  0.088 \
+  slices  gated_clock    0.026 \
   slices  hold_buffer    0.001 \
-  slices  other          0.010 \
+  slices  other          0.012 \
   slices  leakage_L      0.075 \
   slices  leakage_R      0.007 \
   slices  leakage_SL     0.177
 POWER_BUDGET_QUARTER ?= \
-  top     gated_clock    0.485 \
-  top     hold_buffer    0.279 \
+  top     gated_clock    0.543 \
+  top     hold_buffer    0.416 \
   top     sweeper        0.001 \
-  top     counters       0.015 \
-  top     other          1.490 \
-  slices  gated_clock    0.764 \
-  slices  hold_buffer    0.034 \
-  slices  other          0.640
+  top     counters       0.016 \
+  top     other          2.160 \
+  slices  gated_clock    0.888 \
+  slices  hold_buffer    0.050 \
+  slices  other          0.810
 export POWER_BUDGET_IDLE POWER_BUDGET_QUARTER
 
 # Parasitics from sign-off's extraction at its power corner, the typical
