@@ -71,9 +71,52 @@ its congestion map (``runs/slice_grt_congestion.png``) is even over the
 north band. Placed setup was +93.1 ps; after the global route's repair,
 setup +12.9 ps and hold +5.0 ps on the flow's estimate.
 
+Route, ECO and views
+====================
+
+``make slice-abstract`` then took try (d) to its views. The table gives
+the stages of this build.
+
+=========  =======  ==================================================
+Stage      Minutes  Result
+=========  =======  ==================================================
+place      5.0      setup +93.1 ps (placement estimate)
+cts        3.2
+grt        4.5      no overflow; after the repair setup +12.9 ps, hold
+                    +5.0 ps (flow's estimate)
+route      80.6     41 router violations after round 15
+eco        60.1     extraction before: setup -13.8 ps (TNS -335.3 ps),
+                    hold -3.0 ps; after the repair and a new route of
+                    every net: setup +6.2 ps, hold +3.7 ps, no pin over
+                    the slew or capacitance limit, 54 router violations
+                    after round 8
+final      1.4      GDS, extracted parasitics; 9,474 um2, 63% of the core
+abstract   0.8      LEF, slow, fast and typical views
+=========  =======  ==================================================
+
+The router's count after each round of the route stage, from round 0::
+
+  8,778  1,582  1,279  155  96  78  70  54  53  52  52  42  42  41  41  41
+
+and of the ECO's new route::
+
+  8,861  1,669  1,266  159  95  71  68  68  54
+
+The ECO's route stops after round 8 (``SLICE_ECO_ROUTE_END_ITERATION``),
+since S13's fell only from 248 to 142 between rounds 5 and 15. The
+abstract is the one written from the global-route database for the top's
+trials (T22), byte for byte, since the pins are placed by script.
+
+The port registers' clock latency on the final slice with its extracted
+parasitics, one corner a session (``flow/hla_slice/insertion.tcl``):
+median 375.4 ps at SS (366.8 to 415.7 ps over 326 registers) and 204.1 ps
+at FF (195.5 to 236.6 ps), against S12's 345 and 186 ps. The tree was
+built as in S13 and is not yet shallower.
+
 Not checked here
 ================
 
 The scan-chain comparison of the CI check was not read on this build,
 since the tree stage writes the chain report again after placement; CI
-runs the check on a placement alone.
+runs the check on a placement alone (it passed there on commit
+``d0954db``). The slice's SDC does not yet limit clock slew.

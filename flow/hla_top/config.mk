@@ -171,13 +171,12 @@ export SCAN_BLOCK_REPORT        = $(TOP_SLICE_SCAN_REPORT)
 # ==============================================================================
 
 # The slices' port registers are clocked this long after the slice's clock
-# pin, in ps: the median over the 323 registers next to the slice's data
+# pin, in ps: the median over the 326 registers next to the slice's data
 # ports on the routed slice with its extracted parasitics, one corner a
-# session (make slice-insertion, S12; 272.6 to 400.5 ps at slow, 148.8 to
-# 232.6 at fast). S11's figures, 364 and 201, had counted the registers
-# that scan_en reaches as well.
-export TOP_SLICE_INSERTION_SLOW = 345
-export TOP_SLICE_INSERTION_FAST = 186
+# session (make slice-insertion, S14; 366.8 to 415.7 ps at slow, 195.5 to
+# 236.6 at fast).
+export TOP_SLICE_INSERTION_SLOW = 375
+export TOP_SLICE_INSERTION_FAST = 204
 
 # Clock-gate branches that are early against this percentile of the
 # registers' latency get delay cells ahead of their gate, as many as bring
