@@ -50,7 +50,7 @@ proc clock_branches {clock} {
       set dinst [$driver getInst]
       set dmaster [[$dinst getMaster] getName]
       if {[string match ICG* $dmaster]} {
-        set key "gate [$dinst getName]"
+        set key [list gate [$dinst getName]]
         break
       }
       if {![regexp {^(BUF|INV|HB)} $dmaster]} {
@@ -59,7 +59,7 @@ proc clock_branches {clock} {
       set net [[$dinst findITerm A] getNet]
     }
     if {$key eq ""} {
-      set key "leaf [$leaf getName]"
+      set key [list leaf [$leaf getName]]
     }
     foreach corner {slow fast} {
       if {![dict exists $corners $corner]} {

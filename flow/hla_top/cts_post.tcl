@@ -6,7 +6,7 @@
 # cts_pre.tcl took off the tree connected again between the tree buffers'
 # move and the timing repair.
 #
-# The SDC is read again only before the scan stitch and the repair: its port
+# The SDC is read again only after the scan stitch, before the repair: its port
 # delays take the register nearest the registers' mean as reference pin
 # (signoff's at_mean_arrival), and OpenSTA can't replace a delay with a
 # reference pin, so it is read once the branches, SRAMs and slices have their
@@ -426,11 +426,15 @@ foreach related $::env(TOP_RELATED_CLOCKS) {
 # Scan and repair
 # ==============================================================================
 
-read_sdc $::env(FLOW_SDC_FILE)
 set ::env(SCAN_ARRIVAL_BAND) 20
 source flow/common/scan_stitch.tcl
 unset ::env(SCAN_ARRIVAL_BAND)
 estimate_parasitics -placement
+
+# The SDC's port delays refer to a register's clock pin, which may be a
+# lockup latch that the stitch replaces: read before it, the revised top's
+# repair crashed in OpenSTA's input-delay seeding (signal 11, T22).
+read_sdc $::env(FLOW_SDC_FILE)
 
 # Slew and capacitance first. The clock-gate copies (cts_clone.tcl) share
 # their originals' enable and test-enable nets, which then run across the
