@@ -50,6 +50,8 @@ T17    top     final, sign-off          -414.6 (r)   -81,377.4   -90.5     5,320
 T18    top     global route (study)     -79.4 (s)    -20,447.6   -45.3     5,320       n/a    n/a
 T19    top     final, sign-off          -431.7 (t)   -89,385.5   -9.3      6,041       1,746  87,362
 T20    top     final, sign-off          -165.4 (u)   -32,082.3   -6.4      6,041       1,506  87,636
+S14    slice   route, ECO, final        +6.2 (v)     0.0         +3.7      0           54     9,474
+T22    top     global route (trial)     -352.1 (w)   -19,645.6   -222.9    1,721       n/a    see T22
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -138,3 +140,12 @@ the global route (buffer removal skipped after GRT-0265), hold repaired at
 a 15 ps margin with delay cells after it, and three router rounds; WNS
 and TNS are the flow's final report, hold sign-off's at FF; overflow
 CUGR's; DRC the router's count after three rounds.
+
+(v) S14: the slice on its revised outline (four SRAM columns, pins by
+script); WNS, TNS and hold are the flow's extraction after the ECO stage;
+DRC is the router's count after the ECO's new route (41 after the route
+stage).
+
+(w) T22: the revised top's trial global route with ideal clocks (CUGR,
+12-um channels, revised RTL); WNS, TNS and hold are the trial route's
+estimates before any tree, on nets detoured round the full channels.

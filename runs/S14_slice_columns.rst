@@ -113,6 +113,40 @@ median 375.4 ps at SS (366.8 to 415.7 ps over 326 registers) and 204.1 ps
 at FF (195.5 to 236.6 ps), against S12's 345 and 186 ps. The tree was
 built as in S13 and is not yet shallower.
 
+Sign-off
+========
+
+``signoff run signoff/hla_slice.toml -j 4`` (15 minutes) ended
+``SIGNOFF FAIL`` with 23 checks passed, among them the DRC deck, clocks,
+electrical (no pin over slew or capacitance), equivalence, coverage,
+mutants and the gate-level bench. Lines from its report::
+
+  FAIL  ir           0 of 2 items passed, 632 s
+          fail drop/VSS: 0.802 % (at most 0.5), 5.61 mV at delaybuf_31_core_clk (20.25, 85.86)
+          fail drop/VDD: 0.84214 % (at most 0.5), 5.89 mV at delaybuf_30_core_clk (20.25, 85.59)
+  OPEN  slack        51 of 54 items passed, 560 s
+          fail hold/func/FF: -0.005612 ns (at least 0), req_data[13] to u_request.edge_data[13]$_DFF_P_/D; 14 of 8880 endpoints miss
+
+The table compares it with S13's.
+
+===========  ===============================  ===============================
+Check        S13                              S14
+===========  ===============================  ===============================
+slack        setup -1.6 ps, hold -7.5 ps      setup passes (+6.2 ps), hold
+                                              -5.6 ps at FF (14 endpoints)
+electrical   7 pins over at FF                passes
+routing      142 router violations            54; 51 M4 shorts at bank 2's
+                                              pin edge
+lvs          19 shorts                        21 shorts, one VDD to VSS
+drc          passes                           passes
+ir           passes (0.40% at S12)            VDD 0.84%, VSS 0.80% (0.5%)
+===========  ===============================  ===============================
+
+The worst drop sits at two of the tree's delay buffers in the west pin
+channel, at the top of the corridor band (20.3, 85.9 um); its cause was
+not studied in this run. The hold misses are inputs from the top's side
+into the request registers at FF.
+
 Not checked here
 ================
 
