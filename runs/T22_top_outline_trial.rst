@@ -63,11 +63,86 @@ detoured round the full channels (62.6 fF at ``place9548/Y``, 715 ps of
 slew at ``u_distributor.req_data[1]``); it follows from the overflow and
 is not judged here.
 
-Fixes for the next trial
-========================
+Fixes for trial (b)
+===================
 
 The channels take the plan's upper bound of 12 um, and the target
 density goes from 0.20 to 0.15 above the average fill, so that the
 middle block spreads east under the ingress pins. Trial (b) also takes
 the revised RTL (region gates and group gates), so that its tree can be
 built on the same placement.
+
+Trial global route (b)
+======================
+
+The die is 694.44 x 140.94 um (97,874 um2, 4.93:1), with a middle block
+of 158.48 um, and placement ended at -4.5 ps at SS. CUGR ended with 1,721
+of overflow (``Total wire overflow``). Summed by part of the strip, the
+channel between slices 0 and 1 holds 971 (M6 535, M3 298), the middle
+block with its two channels 961 (M6 614, M4 251), slices 0 and 1 286 and
+the channel between slices 2 and 3 101. In that first channel the
+vertical layers are full at the corridor's top (M3 4,183 of 4,081 at 80
+to 90 um), and the M6 overflow is spread over the corridor's height in
+gcells that hold one or two tracks too many while the layer stands at 45
+to 63% on average. Zero overflow is not reached.
+
+Tree on trial (b)
+=================
+
+``make top-cts`` on trial (b)'s placement first stopped twice in the
+flow's own steps, both mended before the tree of T23:
+
+- ``integer value too large to represent`` in the tree balance, on a
+  delay chain whose span read nothing (``flow/common/cts_balance.tcl``);
+- ``invalid command name "NULL"``: a branch key made from a gate name
+  with brackets (the kept ``hla_slice_reset`` modules) lost its
+  backslashes (``flow/hla_top/cts_groups.tcl``);
+- ``Signal 11`` in ``sta::Search::seedInputDelayArrival`` during the
+  repair, with the SDC read before the scan stitch, which replaces the
+  lockup latches that a port delay may refer to; the SDC is now read
+  after the stitch (``flow/hla_top/cts_post.tcl``).
+
+The third run ended (29.8 minutes). Lines from its log::
+
+  Branches of core_clk, pass 1: 182 branches, slow 443.3 to 614.8 ps (target 607.0), fast 269.4 to 404.0 ps (target 396.0), 591 delay cells
+  Branches of core_clk after balance, slow: 590.8 to 634.6 ps; registers: 5% at 592.3, 50% at 615.5, 95% at 629.1 ps
+  Branches of core_clk after balance, fast: 364.1 to 408.5 ps; registers: 5% at 363.5, 50% at 381.3, 95% at 400.5 ps
+  SRAM clocks: 4 buffers beside their pins, behind their gates
+  Clock reg_clk delayed at its root by 22 buffers, 5.3 ps from core_clk between the corners
+      final |      13 |     953 |      106 |     12 |    42 |    +0.0% | -251.799 |   -46534.2 |    -2383.7 |    164 | u_middle_gate.u_cell/ENA
+  [INFO RSZ-0032] Inserted 5353 hold buffers.
+
+The table compares the tree with T20's.
+
+=======================  ===========================  ===========================
+Item                     T20                          T22 (b)
+=======================  ===========================  ===========================
+branches before padding  3 to 25 delay cells a sink   443.3 to 614.8 ps at SS
+registers, 5% to 95%     626.4 to 666.4 ps at SS      592.3 to 629.1 ps at SS,
+                                                      363.5 to 400.5 ps at FF
+branch delay cells       ahead of the gates (697)     behind the group gates
+                                                      (644)
+slice feeds              padded on the route          3 to 9 delay buffers each;
+                                                      +18.8 to +29.4 ps at SS,
+                                                      -6.8 to -28.1 ps at FF
+SRAM clocks              on the register tree         63 to 240 ps early at SS
+setup after repair       -14.4 ps                     -251.8 ps at the middle
+                                                      block's region gate enable
+hold buffers             see T19                      5,353
+=======================  ===========================  ===========================
+
+The slice feeds sit within the 30 ps budget at both corners on the tree's
+estimate, with the padding behind the group gates. Three faults remain, each at
+its cause: the region gates' enables are timed against a clock that
+reaches the gates far earlier than the registers that launch them (the
+review's DR-25 case, now measured at -251.8 ps), the SRAMs hang early on
+their own gates since the branch balance leaves macros out, and
+``reg_clk``'s tree takes 22 delay buffers at its root to meet
+``core_clk``'s mean. Where the 5,353 hold buffers sit was not read.
+
+Not checked here
+================
+
+No detailed route, final database or sign-off run was made on trial
+(b); its slices' timing views are S13's. T23 builds the same flow on
+S14's own views.
