@@ -11,7 +11,8 @@ The plan was reviewed against the requirements before design work, and a
 second reading of the plan added cases DR-13 to DR-17. The revision of the
 floorplan and clock structure after the first full pass (T20) added
 DR-18 to DR-20, and a review of the project's own revision, by a reviewer
-who had no part in it, added DR-21 to DR-27. Each finding was
+who had no part in it, added DR-21 to DR-27. The revised top's first tree (run T22) added
+DR-28. Each finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -330,3 +331,15 @@ by its record under ``runs/``.
      - ``make figures-faults``: a slice root gate tied by a TIEHI cell and
        one tied to VDD are caught, a tied gate behind another gate is a
        control that passes
+   * - DR-28
+     - A region gate sits at the top of its region's tree, so its enable
+       is launched by registers that the region's own tree clocks far
+       later: on T22's tree ``u_ingress.wake`` is clocked 917.7 ps after
+       the clock port and ``u_middle_gate`` 190.9 ps after it, and the
+       enable path misses by 410.0 ps at SS (placement estimate; the
+       flow's repair left -251.8 ps).
+     - high
+     - Open. The region gate's enable must come from registers clocked
+       near the gate's own level (a shallow branch from the root), or
+       the region's gating must move into the group gates' enables.
+     - the top's setup to every region gate's ENA after the tree

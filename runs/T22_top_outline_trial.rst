@@ -140,6 +140,18 @@ their own gates since the branch balance leaves macros out, and
 ``reg_clk``'s tree takes 22 delay buffers at its root to meet
 ``core_clk``'s mean. Where the 5,353 hold buffers sit was not read.
 
+The worst enable path, read again on the tree's database with its SDC
+and placement parasitics (``report_checks -to u_middle_gate.u_cell/ENA``)::
+
+  917.7 ^ u_ingress.wake$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+ 1493.5   data arrival time
+ 1133.9 ^ u_middle_gate.u_cell/CLK (ICGx1_ASAP7_75t_R)
+ -410.0   slack (VIOLATED)
+
+The launching register hangs behind the steady gate, a group gate and
+four branch delay cells, 726.8 ps deeper in the tree than the region gate
+that its enable controls (DR-28).
+
 Not checked here
 ================
 
