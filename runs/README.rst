@@ -52,6 +52,7 @@ T19    top     final, sign-off          -431.7 (t)   -89,385.5   -9.3      6,041
 T20    top     final, sign-off          -165.4 (u)   -32,082.3   -6.4      6,041       1,506  87,636
 S14    slice   route, ECO, final        +6.2 (v)     0.0         +3.7      0           54     9,474
 T22    top     global route (trial)     -352.1 (w)   -19,645.6   -222.9    1,721       n/a    see T22
+T23    top     global route (stopped)   -514.8 (x)   -58,866.2   +5.0      2,723       n/a    79,755
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -149,3 +150,8 @@ stage).
 (w) T22: the revised top's trial global route with ideal clocks (CUGR,
 12-um channels, revised RTL); WNS, TNS and hold are the trial route's
 estimates before any tree, on nets detoured round the full channels.
+
+(x) T23: the revised top on S14's own views; WNS and TNS are the setup
+repair's start on the global route (the region gate enable, DR-28), hold
+the tree stage's after its repair; overflow CUGR's after the full route;
+area the flow's design area. OpenROAD stopped in the repair (signal 11).

@@ -33,8 +33,8 @@ and its figures set the revision that the repository now holds:
 The revised slice (`S14`) is routed, repaired by its ECO stage and
 written out; its global route has no overflow. The revised top has been
 judged at placement and at a trial global route (`T22`), and built on
-`S14`'s views through its tree (`T23`); it has not been routed in detail
-on the new outline. Section "Status" lists
+`S14`'s views through its tree and global route (`T23`); it has not been
+routed in detail on the new outline. Section "Status" lists
 what is closed and open, and `signoff/pending` holds every miss with its
 figure.
 
@@ -65,7 +65,7 @@ estimates.
 | Slice clocks, electrical, DRC (sign-off) | clean | pass | `S14` |
 | Slice routing, LVS (sign-off) | clean | 41 router violations after the route stage, 54 after the ECO's new route; 21 shorts, one joining VDD and VSS | `S14` |
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.84%, VSS 0.80% | `S14` |
-| Top global route | no overflow | trial route with ideal clocks: 2,406 (10-um channels), 1,721 (12-um channels and the revised RTL), against 6,041 on the first pass | `T22` |
+| Top global route | no overflow | 2,723 after the tree (CUGR), against 6,041 on the first pass; trial routes with ideal clocks 2,406 (10-um channels) and 1,721 (12-um channels); the setup repair on the route stopped in OpenROAD (signal 11) | `T23`, `T22` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | registers 599.7 to 634.6 ps at SS and 371.1 to 404.4 ps at FF (5% to 95%), 433 delay cells behind the group gates; slices +24.8 to +43.7 ps at SS and -10.9 to -25.5 ps at FF; setup -268.1 ps after the repair (the middle block's region gate enable), hold met with 5,966 buffers | `T23` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
@@ -128,10 +128,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - the top on the revised outline: `T23` built it on `S14`'s own views
-  through its tree (and its global route, see its record); no detailed
-  route, final database or sign-off run exists yet on the revised
-  outline, so every top row of `signoff/pending` still holds the first
-  pass's figure;
+  through its tree and global route (2,723 of overflow), where OpenROAD
+  stopped in the setup repair (signal 11, in the router's pin access);
+  no detailed route, final database or sign-off run exists yet on the
+  revised outline, so every top row of `signoff/pending` still holds the
+  first pass's figure;
 - the region gates' enables (DR-28): a region gate sits at the top of
   its region's tree, so the registers that launch its enable are clocked
   about 700 ps later, and the setup repair after `T23`'s tree stops at
