@@ -55,6 +55,35 @@ block's region gate enable (-268.1 ps, DR-28), the key store's SRAMs hang
 does not see, and slices 1 to 3 sit 31 to 44 ps late at SS on the tree's
 estimate.
 
+Tree again, SRAMs in the branch balance
+=======================================
+
+The branch balance read the registers' clock pins only, so the SRAMs,
+each on a gate of its own, were never padded. With the SRAM buffer step
+moved ahead of the balance and the SRAMs' clock pins among the branches
+(``flow/hla_top/cts_post.tcl``, ``cts_groups.tcl``), the tree stage was
+run again on T23's placement (``make top-cts`` with the same settings,
+26 minutes):
+
+::
+
+  Branches of core_clk, pass 1: 190 branches, slow 409.0 to 712.9 ps (target 609.9), fast 244.7 to 463.4 ps (target 401.0), 420 delay cells
+  Delay cells on the branches of core_clk: 465
+  [INFO RSZ-0032] Inserted 6455 hold buffers.
+
+===================  ==================  ==================
+Pins                 SS (ps)             FF (ps)
+===================  ==================  ==================
+key store SRAMs      -5.2 to +10.4       -20.9 to -1.8
+export register      -0.2 to +42.2       +15.2 to +63.1
+files
+===================  ==================  ==================
+
+The registers and the slices read as in the first tree, and the setup
+repair stops at the same -268.1 ps on the middle block's region gate
+enable. The global route below was made on the first tree, before this
+change.
+
 Global route
 ============
 

@@ -21,11 +21,12 @@
 source /opt/signoff/sdc.tcl
 
 # {key {{pin ps inst mterm slow fast} ...}}: for each branch ("gate NAME"
-# or "leaf NET"), its registers' clock pins, their latency in ps (mean of
-# the corners), their database names and their latency at each corner.
+# or "leaf NET"), its registers' and SRAMs' clock pins, their latency in
+# ps (mean of the corners), their database names and their latency at
+# each corner. The slices are left out; their feeds are set later.
 proc clock_branches {clock} {
   set block [ord::get_db_block]
-  set all   [::clock_arrival::latencies [::clock_arrival::macros]]
+  set all   [::clock_arrival::latencies [lsearch -all -inline -not [::clock_arrival::macros] fake*]]
   if {![dict exists $all $clock]} {
     error "cts_groups: no register latencies for $clock"
   }

@@ -107,6 +107,41 @@ proc centre_of {object} {
 }
 
 # ==============================================================================
+# SRAM clocks behind their gates
+# ==============================================================================
+
+# Each SRAM's clock comes from a gate of its own, and an ICGx1 drives a
+# register file's two clock pins (50 fF) at 531 ps of slew at SS (review
+# R-4). A buffer beside the pins takes that load from the gate, ahead of
+# the branch balance, which pads the SRAMs' branches behind their gates
+# with the registers' (T23: the key store's SRAMs 130 to 218 ps early).
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(fakeram|fakeregfile)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set net [[lindex $loads 0] getNet]
+  if {![string match ICG* [[[driver_inst $net] getMaster] getName]]} {
+    continue
+  }
+  set pins [lmap iterm $loads {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(TOP_SLICE_FEED_CELL) \
+    -location [beside_pin [lindex $loads 0]] -buffer_name sram_clock -net_name sram_clock_net
+  incr sram_buffers
+}
+estimate_parasitics -placement
+puts "SRAM clocks: $sram_buffers buffers beside their pins, behind their gates"
+
+# ==============================================================================
 # Clock-gate branches
 # ==============================================================================
 
@@ -190,39 +225,6 @@ dict for {key mterms} $srams {
   puts [format "SRAM clock %s on %s, %.1f ps from the mean as estimated" [$inst getName] [$best getName] $best_score]
 }
 estimate_parasitics -placement
-
-# ==============================================================================
-# SRAM clocks behind their gates
-# ==============================================================================
-
-# Each SRAM's clock comes from a gate of its own, and an ICGx1 drives a
-# register file's two clock pins (50 fF) at 531 ps of slew at SS (review
-# R-4). A buffer beside the pins takes that load from the gate.
-set sram_buffers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(fakeram|fakeregfile)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-      lappend loads $iterm
-    }
-  }
-  if {![llength $loads]} {
-    continue
-  }
-  set net [[lindex $loads 0] getNet]
-  if {![string match ICG* [[[driver_inst $net] getMaster] getName]]} {
-    continue
-  }
-  set pins [lmap iterm $loads {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"}]
-  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(TOP_SLICE_FEED_CELL) \
-    -location [beside_pin [lindex $loads 0]] -buffer_name sram_clock -net_name sram_clock_net
-  incr sram_buffers
-}
-estimate_parasitics -placement
-puts "SRAM clocks: $sram_buffers buffers beside their pins, behind their gates"
 
 # ==============================================================================
 # Slice taps

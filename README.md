@@ -136,9 +136,11 @@ Open (each with its figure in `signoff/pending`):
 - the region gates' enables (DR-28): a region gate sits at the top of
   its region's tree, so the registers that launch its enable are clocked
   about 700 ps later, and the setup repair after `T23`'s tree stops at
-  -268.1 ps on `u_middle_gate`'s enable. The key store's SRAMs hang 130 to
-  218 ps early at SS on their own gates, and `reg_clk`'s root takes 22
-  delay buffers to meet `core_clk`;
+  -268.1 ps on `u_middle_gate`'s enable. `reg_clk`'s root takes 22
+  delay buffers to meet `core_clk`, and the export register files' clocks
+  sit up to 63.1 ps late at FF (the key store's SRAMs, 130 to 218 ps early
+  on the first tree, now sit within 21 ps once the branch balance pads
+  them behind their gates);
 - the top's global route must reach zero overflow: the trial route with
   12-um channels left 1,721 (971 in the channel between slices 0 and 1,
   where slice 0's 332 nets drop from its pins to the corridor, and 961 in
