@@ -268,8 +268,9 @@ by its record under ``runs/``.
        the ICG arcs' when condition (``make top-liberty``); sign-off reads
        the kit's own. Enables that no tool reduces to a constant are the
        alternative in the RTL.
-     - the top's placement check of unconstrained endpoints on the next
-       run; the copy step fails on a library that has no such condition
+     - ``T23``: 2 unconstrained endpoints at the floorplan (569 on the
+       same RTL with the kit's Liberty); the copy step fails on a library
+       that has no such condition
    * - DR-22
      - Two equal gate levels do not make equal branches: below the group
        gates T20's leaf trees ran 2 to 5 buffers deep (50.8 to 203.1 ps at
@@ -282,8 +283,9 @@ by its record under ``runs/``.
        the remaining padding goes behind each group gate, where it runs
        only with the group's enable. The plan's quarter-load projection
        must take the middle gate at 100%.
-     - the top's clock report per group at SS and FF after the tree, and
-       the power ratios at quarter load: not yet run
+     - ``T23``'s tree: registers 599.7 to 634.6 ps at SS and 371.1 to
+       404.5 ps at FF (5% to 95%) with 465 delay cells behind the group
+       gates; the power ratios at quarter load: not yet run
    * - DR-23
      - The utilization bars cannot all be met: the slice reads 62.8% of
        its core after the global route (bar 55% to 61%), since its outline
@@ -304,7 +306,9 @@ by its record under ``runs/``.
      - After the tree a ``TOP_SLICE_FEED_CELL`` buffer (BUFx12) is put
        beside each SRAM's clock pins, behind its gate
        (``flow/hla_top/cts_post.tcl``).
-     - the clock-slew figure on the macros' clock pins at SS and sign-off's
+     - ``T23``'s tree: with the SRAMs in the branch balance, the key
+       store's clocks within 21 ps of the registers' mean at both corners;
+       the clock-slew figure on the macros' clock pins and sign-off's
        capacitance check: not yet run
    * - DR-25
      - Nothing holds a region gate's registers in its region: T20 placed
