@@ -114,7 +114,11 @@ and OpenROAD stopped inside it after 10.7 minutes of the stage::
 
 The crash is in the router's pin access, called by the repair's update
 of the routes that it changed. It was not studied further in this run,
-and the stage left no database.
+and the stage left no database. The global route of the second tree
+(SRAMs balanced) ended with 2,235 of overflow on its first route and
+2,935 after the full route, its feeds came to +20.2, -8.8, -7.0 and
++31.3 ps, and OpenROAD stopped at the same place in the setup repair
+(795 endpoints, signal 11 in ``drt::FlexGCWorker::Impl::initDesign``).
 
 Not checked here
 ================
