@@ -209,7 +209,7 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make views`, `make views-faults` | the hand-off views of both levels from their final databases and sign-off's extraction, and their bad-input cases |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `5679e14` with an empty `HOME` it passed in 14 minutes
+clone of commit `9336f93` with an empty `HOME` it passed in 14 minutes
 on this 15-core machine, beside the flow's own runs. `build/` may be a
 link to a cache folder; every stage reruns when the content of its
 inputs changes.
