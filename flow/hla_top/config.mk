@@ -234,6 +234,24 @@ export POST_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 2
 
 # ==============================================================================
+# ECO
+# ==============================================================================
+
+# The routed top is repaired on its own extraction and routed again where it
+# changed (eco.tcl). The flow's extraction read T20's setup at SS as
+# sign-off did (-165.4 ps), and hold within 2.5 ps of it, so the margins
+# cover the nets that are routed again, which the repair sees only as
+# global routes.
+export TOP_ECO_SETUP_MARGIN     = 10
+export TOP_ECO_HOLD_MARGIN      = 10
+export TOP_ECO_SLEW_MARGIN      = 20
+export TOP_ECO_CAP_MARGIN       = 20
+# Removing a buffer joins two routed nets, which then lose their wires
+# over the whole length.
+export TOP_ECO_REPAIR_OPTIONS   = -skip_buffer_removal
+export TOP_ECO_ROUTE_END_ITERATION = 5
+
+# ==============================================================================
 # Finishing
 # ==============================================================================
 

@@ -77,11 +77,13 @@ TOP_ROUTE_GRT_IN    = flow/hla_top/grt_pre.tcl flow/hla_top/grt_post.tcl flow/hl
 TOP_ROUTE_GRT_SET   = $(TOP_CONFIG) {{Clock tree} Routing} flow/common/asap7.mk {Corners {Placement and repair}}
 TOP_ROUTE_IN        = flow/common/supplies.tcl
 TOP_ROUTE_SET       = $(TOP_CONFIG) {{Detailed route}} flow/common/asap7.mk {Corners {Detailed route}}
+TOP_ECO_IN          = flow/hla_top/eco.tcl flow/hla_top/layers.tcl flow/common/supplies.tcl
+TOP_ECO_SET         = $(TOP_CONFIG) {{Clock tree} Routing ECO} flow/common/asap7.mk {Corners}
 TOP_FINAL_IN        = flow/common/supplies.tcl flow/hla_top/final_pre.tcl
 TOP_FINAL_SET       = $(TOP_CONFIG) {Finishing} flow/common/asap7.mk {Corners Finishing}
 
 .PHONY: top-synth top-floorplan top-place top-grt top-check
-.PHONY: top-cts top-route-grt top-route top-final
+.PHONY: top-cts top-route-grt top-route top-eco top-final
 
 # The top reads the routed slice's views unless another set is named.
 ifeq ($(TOP_SLICE_RESULTS),$(SLICE_RESULTS))
@@ -131,11 +133,27 @@ top-route: top-route-grt
 	  -inputs "$(TOP_ROUTE_IN)" -sections "$(TOP_ROUTE_SET)" -outputs $(TOP_RESULTS)/5_route.odb \
 	  -- $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final: top-route
-	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name final -after route \
+# The routed top is repaired on its own extraction and routed again where it
+# changed (flow/hla_top/eco.tcl). The extraction before and after runs in
+# sessions of its own, since it drops the router's patches. The stage writes
+# 6_1_fill.odb, from which the final stage extracts, reports and writes the
+# GDS. It runs on four threads, so that the router's result repeats.
+TOP_ECO_THREADS    := 4
+TOP_ECO_ORFS        = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(TOP_ECO_THREADS),$(TOP_ORFS))
+TOP_ECO_RUN         = $(TOP_ECO_ORFS) run RUN_SCRIPT=flow/hla_top/eco.tcl
+
+top-eco: top-route
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name eco -after route \
+	  -inputs "$(TOP_ECO_IN)" -sections "$(TOP_ECO_SET)" -outputs $(TOP_RESULTS)/6_1_fill.odb \
+	  -- sh -c '$(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_before TOP_ECO_PHASE=before && \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco TOP_ECO_PHASE=repair && \
+	  $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_after TOP_ECO_PHASE=after'
+
+top-final: top-eco
+	$(FLOW_STAGE) -stamps $(TOP_STAMPS) -name final -after eco \
 	  -inputs "$(TOP_FINAL_IN)" -sections "$(TOP_FINAL_SET)" \
 	  -outputs "$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds" \
-	  -- $(TOP_ROUTE_ORFS) do-final do-gds
+	  -- $(TOP_ROUTE_ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # ==============================================================================
 # Checks
