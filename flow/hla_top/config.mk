@@ -228,16 +228,14 @@ export PRE_GLOBAL_ROUTE_TCL     = $(TOP_FLOW_DIR)/grt_pre.tcl
 # on a route with overflow too (grt_post.tcl).
 export GLOBAL_ROUTE_ARGS        = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR  = 1
-# Setup, then hold. On T19's route the setup repair stopped in the
-# router's check of a merged route (GRT-0265, a zero-length segment that
-# CUGR left on net _23671_) when it removed a buffer; buffer removal is
-# skipped on the route (grt_post.tcl), which ran the repair through on the
-# same database in a fresh session (setup -347.1 ps before). Hold gets a
-# margin of its own: T19's hold at FF fell from +4.0 ps on the route to
-# -9.3 ps at sign-off (exp_tready into u_export.ready_seen).
+# Setup, then hold, on placement parasitics (grt_post.tcl). Hold keeps the
+# tree step's margin: at 15 ps the repair on T23's route found 3,825 short
+# endpoints, nearly all of them scan inputs fed straight from a neighbour's
+# output (5 to 15 ps of slack at FF), and the ECO on the routed top's own
+# extraction takes what is left.
 export GRT_REPAIR_ARGS          = -setup -hold
 export GRT_REPAIR_OPTIONS       = -skip_buffer_removal
-export TOP_GRT_HOLD_MARGIN      = 15
+export TOP_GRT_HOLD_MARGIN      = 5
 # Endpoints that the hold repair leaves below that margin get up to four
 # delay cells, one a round, while their setup slack at SS exceeds the guard
 # (ps); the cell is the one that the tree step's hold repair picks
@@ -269,7 +267,7 @@ export DETAILED_ROUTE_END_ITERATION = 2
 # cover the nets that are routed again, which the repair sees only as
 # global routes.
 export TOP_ECO_SETUP_MARGIN     = 10
-export TOP_ECO_HOLD_MARGIN      = 10
+export TOP_ECO_HOLD_MARGIN      = 5
 export TOP_ECO_SLEW_MARGIN      = 20
 export TOP_ECO_CAP_MARGIN       = 20
 # Removing a buffer joins two routed nets, which then lose their wires

@@ -2,9 +2,10 @@
 # congestion.tcl: global-route overflow by region and layer
 # ------------------------------------------------------------------------------
 
-# Writes STEM_overflow.txt: the gcell overflow of every routing layer summed
+# Writes STEM_overflow.txt, the gcell overflow of every routing layer summed
 # over the top's own area and over each slice, inside its open M6 band and
-# outside it. Returns the total.
+# outside it, and STEM_overflow_cells.csv, every gcell over capacity. Returns
+# the total.
 proc write_overflow_report {stem} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
@@ -28,6 +29,10 @@ proc write_overflow_report {stem} {
     lappend layers [$tech findRoutingLayer $level]
   }
 
+  # gcells over capacity, for the congestion map
+  set cells [open ${stem}_overflow_cells.csv w]
+  puts $cells "x_um,y_um,layer,usage,capacity"
+
   set overflow [dict create]
   for {set i 0} {$i < [llength $grid_x]} {incr i} {
     set x [lindex $grid_x $i]
@@ -49,12 +54,17 @@ proc write_overflow_report {stem} {
       foreach layer $layers {
         set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
         if {$excess > 0} {
+          puts $cells [format "%.2f,%.2f,%s,%d,%d" [expr {double($x) / $dbu}] \
+            [expr {double([lindex $grid_y $j]) / $dbu}] [$layer getName] \
+            [expr {round([$grid getUsage $layer $i $j])}] [expr {round([$grid getCapacity $layer $i $j])}]]
           dict incr overflow "$key,[$layer getName]" [expr {round($excess)}]
           dict incr overflow $key,total [expr {round($excess)}]
         }
       }
     }
   }
+
+  close $cells
 
   set names [lmap layer $layers {$layer getName}]
   set report [open ${stem}_overflow.txt w]

@@ -255,6 +255,68 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $moved] cells new, moved or with other pins, [llength $rerouted_names] nets to route again"
 
+
+# The router stopped on DRT-1231 (no access point, at the scan input of a
+# flop next to a repaired cell) on a net whose pins had not changed. Nets of
+# every cell that touches a moved cell therefore lose their wires as well,
+# and a net that the router still names in DRT-1231 loses its wires before
+# the next try.
+proc reroute_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend buckets [list [expr {[$box yMin] / $row_height}] [expr {[$box xMin] / (20 * $site_width)}]] $inst
+}
+set neighbours [dict create]
+dict for {name flag} $moved {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set column [expr {[$box xMin] / (20 * $site_width)}]
+  foreach dy {-1 0 1} {
+    foreach dx {-1 0 1} {
+      set key [list [expr {$row + $dy}] [expr {$column + $dx}]]
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach other [dict get $buckets $key] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= [$box xMin] - $site_width && [$obox xMin] <= [$box xMax] + $site_width &&
+            [$obox yMax] >= [$box yMin] - $row_height && [$obox yMin] <= [$box yMax] + $row_height} {
+          dict set neighbours [$other getName] 1
+        }
+      }
+    }
+  }
+}
+set neighbour_nets 0
+dict for {name flag} $neighbours {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    reroute_net $net
+    lappend rerouted_names [$net getName]
+    incr neighbour_nets
+  }
+}
+puts "ECO: [dict size $neighbours] cells beside them, $neighbour_nets more nets to route again"
+
 # Every net to route again needs a guide, or the router leaves it open.
 set unguided {}
 foreach name $rerouted_names {
@@ -279,10 +341,34 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  {*}$route_args -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  error "eco.tcl: nets are left unrouted"
+set tries 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$route_args \
+                 -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION) -verbose 1} message]} {
+  incr tries
+  set log [open $::env(LOG_DIR)/5_4_eco.log r]
+  set text [read $log]
+  close $log
+  set nets {}
+  foreach {match pin} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} "$message\n$text"] {
+    set pin [string map {\\ {}} $pin]
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {$tries > 5 || ![llength $nets]} {
+    error "eco.tcl: detailed route stopped after $tries tries: $message"
+  }
+  foreach net $nets {
+    puts "ECO: DRT-1231 on [$net getName], its wires removed"
+    reroute_net $net
+  }
 }
 eco_markers routed
 eco_time "detailed route"

@@ -41,22 +41,24 @@ if {$overflow > 0} {
   puts "Global route keeps $overflow of overflow"
 }
 
-# On a congested route a net can lack a complete global route, and the
-# repair stops there (RSZ-0074 on hop_bins[0] in T18's study, after it had
-# taken setup from -332.9 to -79.0 ps): what it changed until then is
-# kept, and the repair runs once more without buffering, which builds
-# those trees (T19's study: -47.6 ps). Setup and hold are repaired in
-# calls of their own, each with GRT_REPAIR_OPTIONS, and hold with its own
-# margin (TOP_GRT_HOLD_MARGIN, ps).
+# The repair's own update of the routes that it changes crashed OpenROAD
+# twice on T23's route (signal 11 in the router's pin access, called by
+# updateDirtyRoutes from repair_timing), and no database was left. Setup
+# and hold are therefore repaired on placement parasitics inside one
+# incremental pair, so that the router sees only legalized cells, and the
+# route's parasitics are read again after it. Hold gets its own margin
+# (TOP_GRT_HOLD_MARGIN, ps). Buffer removal stays off (GRT_REPAIR_OPTIONS):
+# it merges two routes, and CUGR's zero-length segments stopped the
+# router's check of a merged route (GRT-0265, T19).
 #
-# CUGR leaves zero-length segments in some routes (113 nets on T19's
-# route). Removing a buffer merges its two nets' routes, and the router's
-# connectivity check of the merged route stops on such a segment
-# (GRT-0265, "not a horizontal/vertical line or via", T19's first run on
-# _23671_, the same segment again on a fresh session from the database).
-# With buffer removal skipped (-skip_buffer_removal in
-# GRT_REPAIR_OPTIONS) no routes are merged.
+# Clock wires are estimated on M5, as in the tree step. At the platform's
+# 51 ohm/um the hold repair on T23's route found 5,845 endpoints short and
+# put in 6,968 buffers on top of the tree step's 6,455.
+report_worst_slack -max -digits 1
 set options [env_var_or_empty GRT_REPAIR_OPTIONS]
+global_route -start_incremental
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 foreach repair [env_var_or_empty GRT_REPAIR_ARGS] {
   set saved_margin [env_var_or_empty HOLD_SLACK_MARGIN]
   if {$repair eq "-hold" && [env_var_exists_and_non_empty TOP_GRT_HOLD_MARGIN]} {
@@ -64,18 +66,14 @@ foreach repair [env_var_or_empty GRT_REPAIR_ARGS] {
   }
   if {[catch {repair_timing_helper $repair {*}$options} message]} {
     puts "Repair $repair stopped early: $message"
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    if {[catch {repair_timing_helper $repair {*}$options -skip_buffering} message]} {
-      puts "Repair $repair without buffering stopped early: $message"
-    }
   }
   set ::env(HOLD_SLACK_MARGIN) $saved_margin
 }
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # What the hold repair leaves below its margin gets delay cells
 # (grt_hold.tcl).
