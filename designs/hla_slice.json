@@ -41,6 +41,7 @@
    "rtl/top/hla_keystore.sv",
    "rtl/top/hla_latency.sv",
    "rtl/top/hla_mbist.sv",
+   "rtl/top/hla_region_wake.sv",
    "rtl/top/hla_slice_reset.sv",
    "rtl/top/hla_sweeper.sv",
    "rtl/top/hla_tap.sv",

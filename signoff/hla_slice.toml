@@ -108,11 +108,11 @@ files    = ["rtl/common/hla_reset_sync.sv", "rtl/common/hla_rf_64x64.sv", "rtl/c
             "rtl/top/hla_counters.sv", "rtl/top/hla_csr.sv", "rtl/top/hla_distributor.sv",
             "rtl/top/hla_export.sv", "rtl/top/hla_hash.sv", "rtl/top/hla_ingress.sv",
             "rtl/top/hla_keystore.sv", "rtl/top/hla_latency.sv", "rtl/top/hla_mbist.sv",
-            "rtl/top/hla_slice_reset.sv", "rtl/top/hla_sweeper.sv", "rtl/top/hla_tap.sv",
-            "rtl/top/hla_top.sv", "rtl/top/hla_top_bist.sv", "tb/hla_check_pkg.sv",
-            "tb/hla_fault_pkg.sv", "tb/hla_stim_pkg.sv", "tb/hla_model.sv", "tb/hla_sram_check.sv",
-            "tb/hla_axil_master.sv", "tb/hla_exp_monitor.sv", "tb/hla_ing_driver.sv",
-            "tb/hla_tap_driver.sv", "tb/hla_tb.sv", "tb/hla_tests_control.sv",
+            "rtl/top/hla_region_wake.sv", "rtl/top/hla_slice_reset.sv", "rtl/top/hla_sweeper.sv",
+            "rtl/top/hla_tap.sv", "rtl/top/hla_top.sv", "rtl/top/hla_top_bist.sv",
+            "tb/hla_check_pkg.sv", "tb/hla_fault_pkg.sv", "tb/hla_stim_pkg.sv", "tb/hla_model.sv",
+            "tb/hla_sram_check.sv", "tb/hla_axil_master.sv", "tb/hla_exp_monitor.sv",
+            "tb/hla_ing_driver.sv", "tb/hla_tap_driver.sv", "tb/hla_tb.sv", "tb/hla_tests_control.sv",
             "tb/hla_tests_flow.sv", "tb/hla_tests_load.sv", "tb/hla_traffic.sv"]
 defines  = ["HLA_BOUND_CHECKS"]
 plusargs = ["+test=idle", "+test=quarter", "+test=hazards", "+test=resets", "+test=mbist", "+test=mixed +seed=2"]

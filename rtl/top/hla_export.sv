@@ -7,7 +7,6 @@ module hla_export
 (
   input  logic                               clk,
   input  logic                               west_clk,
-  input  logic                               west_steady_clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
 
@@ -45,7 +44,8 @@ module hla_export
 
   input  logic                               bist_busy,
   output logic                               wake,
-  output logic                               west_wake,
+  output logic                               west_lead,
+  output logic                               west_active,
   output logic                               west_busy
 );
 
@@ -756,15 +756,14 @@ module hla_export
 
   // The merger's side in the middle block runs while a return, a key, a
   // record or a row is on its way there.
-  logic west_lead;
-
   assign wake = slice_wake != '0 | locked | used != '0 | row_write | west_lead;
 
   // The west strip must run in the cycle in which a row reaches its register
   // files and through memory BIST. A row is written two cycles after a key
   // is listed or read, or while a record is locked, and BIST opens with its
   // drain, at least two cycles ahead of the first access. The lead is
-  // registered on both sides, so that only wire lies between the blocks.
+  // registered here and once more beside the strip's gate, so that only
+  // wire lies between the blocks.
   always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       west_lead <= 1'b0;
@@ -773,26 +772,9 @@ module hla_export
     end
   end
 
-  logic west_awake;
-  logic west_steady_group_clk;
-
-  hla_icg u_west_steady_group_gate (
-    .clk        (west_steady_clk),
-    .enable     (1'b1),
-    .test_enable(scan_en),
-    .gated_clk  (west_steady_group_clk)
-  );
-
-  always_ff @(posedge west_steady_group_clk) begin
-    west_awake <= west_lead;
-  end
-
   // The strip's own work: rows in the queue, beats in the output stage or on
-  // the port, the BIST stage. west_busy repeats it one cycle late, which
-  // keeps the strip's clock for the cycle in which the last of it settles
-  // and tells the middle block about the records still leaving the port.
-  logic west_active;
-
+  // the port, the BIST stage. west_busy repeats it one cycle late and tells
+  // the middle block about the records still leaving the port.
   assign west_active = filled != '0 | fetched | skid_count != '0 | port_valid | shown_valid | read_seen
                      | test_select | test_check;
 
@@ -803,7 +785,5 @@ module hla_export
       west_busy <= west_active;
     end
   end
-
-  assign west_wake = ~rst_n | west_awake | west_busy | west_active;
 
 endmodule

@@ -375,6 +375,8 @@ module hla_top
   logic                          export_idle;
   logic                          keystore_wake;
   logic                          export_wake;
+  logic                          west_lead;
+  logic                          west_active;
   logic                          west_busy;
   logic                          mbist_busy;
 
@@ -413,7 +415,6 @@ module hla_top
   hla_export u_export (
     .clk            (middle_clk),
     .west_clk       (west_clk),
-    .west_steady_clk(west_steady_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .dec_export   (dec_export),
@@ -444,7 +445,8 @@ module hla_top
     .idle         (export_idle),
     .bist_busy    (mbist_busy),
     .wake         (export_wake),
-    .west_wake    (west_wake),
+    .west_lead    (west_lead),
+    .west_active  (west_active),
     .west_busy    (west_busy)
   );
 
@@ -626,6 +628,20 @@ module hla_top
   end
 
   assign middle_wake = middle_active | middle_trail;
+
+  // The west strip's gate takes its enable from one register beside it. Its
+  // input is the strip's own work and the middle block's lead, which opens
+  // the strip one cycle ahead of its first row, so the register holds the
+  // strip's work of the cycle before and its lead, and nothing but wire lies
+  // between it and the gate.
+  hla_region_wake u_west_wake_reg (
+    .clk    (west_steady_clk),
+    .scan_en(scan_en),
+    .rst_n  (core_rst_n),
+    .active (west_active),
+    .lead   (west_lead),
+    .wake   (west_wake)
+  );
 
   // ---------------------------------------------------------------------------
   // Slices
