@@ -214,6 +214,62 @@ module hla_gate_watch (
 
 endmodule
 
+// Each region gate's enable register against the formula that it replaced:
+// open while the region is active or was active in the cycle before, and in
+// the west strip also in the cycle after the middle block's lead. The
+// register exists only where its module stays whole (the bench on the RTL),
+// so the count of cycles judged is printed at the end.
+module hla_wake_check (
+  input logic rst_n,
+  input logic active,
+  input logic lead,
+  input logic wake
+);
+
+  string region;
+  bit    lead_opens;
+  bit    rst_before;
+  bit    active_before;
+  bit    lead_before;
+  bit    expected;
+
+  longint judged_cycles;
+  int     mismatches;
+
+  initial begin
+    string path;
+    path       = $sformatf("%m");
+    region     = hla_fault_pkg::find(path, "u_west_wake_reg") >= 0 ? "west strip" : "middle block";
+    lead_opens = hla_fault_pkg::find(path, "u_west_wake_reg") >= 0;
+    rst_before    = 0;
+    active_before = 0;
+    lead_before   = 0;
+    judged_cycles = 0;
+    mismatches    = 0;
+  end
+
+  // Sampled at the edge that ends each cycle, so the values are that cycle's
+  always @(posedge hla_tb.core_clk) begin
+    if (rst_n && rst_before) begin
+      expected = active | active_before | (lead_opens && lead_before);
+      judged_cycles++;
+      if (wake !== expected) begin
+        mismatches++;
+        hla_tb.fail($sformatf("%s gate enable %b in cycle %0d, the old formula gives %b (active %b, active before %b, lead before %b)",
+                              region, wake, hla_tb.cycle, expected, active, active_before, lead_before));
+      end
+    end
+    rst_before    = rst_n;
+    active_before = active;
+    lead_before   = lead;
+  end
+
+  final begin
+    $display("%s gate enable: %0d cycles judged, %0d mismatches", region, judged_cycles, mismatches);
+  end
+
+endmodule
+
 // ==============================================================================
 // Binds
 // ==============================================================================
@@ -246,3 +302,10 @@ bind fakeregfile_64x64 hla_write_check #(.WORDS(64)) u_write_check (
 bind ICGx1_ASAP7_75t_R  hla_gate_watch u_gate_watch (.GCLK(GCLK));
 bind ICGx1_ASAP7_75t_L  hla_gate_watch u_gate_watch (.GCLK(GCLK));
 bind ICGx1_ASAP7_75t_SL hla_gate_watch u_gate_watch (.GCLK(GCLK));
+
+bind hla_region_wake hla_wake_check u_wake_check (
+  .rst_n (rst_n),
+  .active(active),
+  .lead  (lead),
+  .wake  (wake)
+);
