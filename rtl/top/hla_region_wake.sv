@@ -2,11 +2,12 @@
 // hla_region_wake.sv: enable register of one region gate
 // -----------------------------------------------------------------------------
 
-// Kept as a module of its own in synthesis, so that the flow finds the
-// register by its instance and places it beside its region gate. The
-// register is set asynchronously, so that the region's clock runs from the
-// first moment of a reset without waiting for an edge. No scan flop of the
-// kit has an asynchronous set, so this register stays off the chains.
+// Kept as a module of its own in synthesis, so that the register is neither
+// merged nor removed and the flow finds it by its instance, to place it
+// beside its region gate. The reset acts asynchronously, so that the region's
+// clock runs from the first moment of a reset without waiting for an edge.
+// No scan flop of the kit has an asynchronous reset, so this register stays
+// off the chains.
 (* keep_hierarchy *)
 module hla_region_wake (
   input  logic clk,
@@ -26,16 +27,18 @@ module hla_region_wake (
     .gated_clk  (register_clk)
   );
 
-  (* keep *) logic wake_q;
+  // The register holds the inverse of the enable, so that the kit's flop,
+  // which has only a QN output, drives ENA with no inverter between.
+  logic resting;
 
   always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wake_q <= 1'b1;
+      resting <= 1'b0;
     end else begin
-      wake_q <= active | lead;
+      resting <= ~(active | lead);
     end
   end
 
-  assign wake = wake_q;
+  assign wake = ~resting;
 
 endmodule
