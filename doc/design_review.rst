@@ -343,7 +343,17 @@ by its record under ``runs/``.
        enable path misses by 410.0 ps at SS (placement estimate; the
        flow's repair left -251.8 ps).
      - high
-     - Open. The region gate's enable must come from registers clocked
-       near the gate's own level (a shallow branch from the root), or
-       the region's gating must move into the group gates' enables.
-     - the top's setup to every region gate's ENA after the tree
+     - West strip: the enable is one register beside the gate
+       (``u_west_wake_reg``), loaded with the strip's work and the middle
+       block's lead, the input of the lead's old copy, so the gate sees
+       the same enable in every cycle with only wire ahead of ENA. Middle
+       block: open. Every condition but one can be loaded a cycle early
+       in the same way, but a BIST request moves the controller's state
+       in the cycle that its synchronizer's output changes, and only the
+       first stage knows that a cycle earlier. That stage may feed only
+       the second, and a third stage would start BIST a cycle later.
+     - bound-check bench (the enable register against the replaced
+       formula in every cycle out of reset, six runs): passes, and fails
+       with the lead left out of the register; ``make bench``: passes;
+       the top's setup to every region gate's ENA after the tree: not yet
+       run

@@ -474,6 +474,24 @@ of a row write and with the BIST drain, and the west strip's busy flag
 reaches the middle block two cycles ahead of the last count of a record
 that leaves the port.
 
+The west strip's gate takes its enable from a register of its own,
+placed beside the gate, so that only wire lies between the register and
+the gate's enable pin whatever the depth of the strip's tree. The
+register's input is the strip's own work and the middle block's lead, so
+it gives the gate the same enable in every cycle as the strip's work in
+that cycle and the cycle before together with the lead of the cycle
+before. The register is reset asynchronously to an open gate, so the
+strip's clock runs from the start of a reset. The middle block's gate
+still takes its enable from the logic that combines its conditions.
+
+The enable register is listed below.
+
+===================  ===============  ============================================
+Register             Gate             Input
+===================  ===============  ============================================
+``u_west_wake_reg``  ``u_west_gate``  the strip's work or the middle block's lead
+===================  ===============  ============================================
+
 While no record is sent and nothing is exported, the west strip's gate
 passes no edge, and the middle block's opens only for the sweep
 operations, for at most 24 cycles for each: the lead and the request
@@ -502,8 +520,8 @@ register access flag                1      opens the middle block for a register
                                            access
 west strip busy, as seen in the     1      opens the middle block while a record
 middle block                               leaves the export port
-middle block lead, as seen in the   1      opens the west strip ahead of a row
-west strip                                 write or of BIST
+west strip gate enable register     1      opens the west strip ahead of a row
+                                           write or of BIST, and while it works
 ==================================  =====  =========================================
 
 The ingress data register (256 flops) is also on the steady clock, behind
