@@ -39,6 +39,9 @@ module hla_mbist (
   input  logic [3:0]   ks_mismatch,
   input  logic [3:0]   eq_mismatch,
 
+  output logic         request,
+  output logic         waiting_rise_next,
+  output logic         waiting_fall_next,
   output logic         wake
 );
 
@@ -73,8 +76,6 @@ module hla_mbist (
   // held through rst_n when the controller leaves reset. It samples on the
   // steady clock, and a change of the request opens the controller's clock
   // through the state that it moves.
-  logic request;
-
   hla_sync u_request_sync (
     .clk   (steady_group_clk),
     .rst_n (1'b1),
@@ -164,6 +165,11 @@ module hla_mbist (
 
   // A run from the drain to the clearing, and every change of state
   assign wake = mbist_busy | start | state_d != state;
+
+  // Waiting states as the state register loads them, for the flags beside
+  // the middle block's gate
+  assign waiting_rise_next = rst_n && state_d == IDLE;
+  assign waiting_fall_next = !rst_n || state_d == WAIT_LOW || state_d == DONE;
 
   // result
   always_ff @(posedge core_clk) begin

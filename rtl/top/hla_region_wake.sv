@@ -9,12 +9,17 @@
 // No scan flop of the kit has an asynchronous reset, so this register stays
 // off the chains.
 (* keep_hierarchy *)
-module hla_region_wake (
+module hla_region_wake #(
+  parameter bit REQUEST_EDGE = 1'b0
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic rst_n,
   input  logic active,
   input  logic lead,
+  input  logic request_n,
+  input  logic waiting_rise_next,
+  input  logic waiting_fall_next,
   output logic wake
 );
 
@@ -39,6 +44,31 @@ module hla_region_wake (
     end
   end
 
-  assign wake = ~resting;
+  if (REQUEST_EDGE) begin : g_request_edge
+
+    // A change of the synchronized request moves a waiting BIST state in
+    // the cycle that it appears, and no register knows that a cycle ahead.
+    // The gate is opened for that cycle by one AO221 gate from the
+    // synchronizer's output and two flags of the waiting states. The flags
+    // load the state register's next value, reset included, on every edge.
+    // That matches the state register, which moves only while the gate is
+    // open and holds while it is closed. Like the register above they hold
+    // the inverse, and the request comes in inverted, so that only its
+    // other polarity takes an inverter ahead of the AO221 gate.
+    logic not_waiting_rise;
+    logic not_waiting_fall;
+
+    always_ff @(posedge register_clk) begin
+      not_waiting_rise <= ~waiting_rise_next;
+      not_waiting_fall <= ~waiting_fall_next;
+    end
+
+    assign wake = ~resting | ~not_waiting_rise & ~request_n | ~not_waiting_fall & request_n;
+
+  end else begin : g_register
+
+    assign wake = ~resting;
+
+  end
 
 endmodule

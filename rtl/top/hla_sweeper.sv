@@ -34,7 +34,8 @@ module hla_sweeper
   output logic                         flush_busy,
   output logic                         flush_done,
   output logic                         idle,
-  output logic                         wake
+  output logic                         wake,
+  output logic                         wake_lead
 );
 
   // Group gates of the registers without an enable
@@ -71,6 +72,9 @@ module hla_sweeper
 
   assign stopped = cfg_sweep_interval == '0;
   assign expired = ~stopped & timer == 16'd1;
+
+  // the expiry one count ahead, for the middle block's wake register
+  assign wake_lead = ~stopped & (timer <= 16'd1 ? cfg_sweep_interval == 16'd1 : timer == 16'd2);
 
   always_ff @(posedge steady_group_clk) begin
     if (!rst_n) begin

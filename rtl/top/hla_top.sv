@@ -285,6 +285,7 @@ module hla_top
   logic [SLICES-1:0][1:0]  undecided;
   logic                    distributor_wake;
   logic                    sweeper_wake;
+  logic                    sweeper_lead;
 
   hla_distributor u_distributor (
     .clk           (middle_clk),
@@ -345,7 +346,8 @@ module hla_top
     .flush_busy        (flush_busy),
     .flush_done        (flush_done),
     .idle              (sweeper_idle),
-    .wake              (sweeper_wake)
+    .wake              (sweeper_wake),
+    .wake_lead         (sweeper_lead)
   );
 
   // ---------------------------------------------------------------------------
@@ -536,6 +538,9 @@ module hla_top
   logic [31:0] mbist_fail;
   logic        engine_idle;
   logic        mbist_wake;
+  logic        mbist_request;
+  logic        mbist_waiting_rise;
+  logic        mbist_waiting_fall;
 
   hla_tap u_tap (
     .tck          (tck),
@@ -563,37 +568,40 @@ module hla_top
   end
 
   hla_mbist u_mbist (
-    .core_clk        (middle_clk),
-    .steady_clk      (steady_clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .mbist_req_async (mbist_req),
-    .mbist_done      (mbist_done),
-    .mbist_pass      (mbist_pass),
-    .mbist_aborted   (mbist_aborted),
-    .mbist_busy      (mbist_busy),
-    .mbist_fail      (mbist_fail),
-    .mbist_hold      (mbist_hold),
-    .engine_idle     (engine_idle),
-    .slice_bist_start(slice_bist_start),
-    .slice_bist_done (slice_bist_done),
-    .slice_bist_fail (slice_bist_fail),
-    .slice_init_done (rsp_init_done),
-    .bist_active     (bist_active),
-    .ks_enable       (ks_enable),
-    .ks_write        (ks_write),
-    .ks_addr         (ks_addr),
-    .ks_wdata        (ks_wdata),
-    .eq_write        (eq_write),
-    .eq_read         (eq_read),
-    .eq_addr         (eq_addr),
-    .eq_wdata        (eq_wdata),
-    .ks_check        (ks_check),
-    .eq_check        (eq_check),
-    .bist_expect     (bist_expect),
-    .ks_mismatch     (ks_mismatch),
-    .eq_mismatch     (eq_mismatch),
-    .wake            (mbist_wake)
+    .core_clk          (middle_clk),
+    .steady_clk        (steady_clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .mbist_req_async   (mbist_req),
+    .mbist_done        (mbist_done),
+    .mbist_pass        (mbist_pass),
+    .mbist_aborted     (mbist_aborted),
+    .mbist_busy        (mbist_busy),
+    .mbist_fail        (mbist_fail),
+    .mbist_hold        (mbist_hold),
+    .engine_idle       (engine_idle),
+    .slice_bist_start  (slice_bist_start),
+    .slice_bist_done   (slice_bist_done),
+    .slice_bist_fail   (slice_bist_fail),
+    .slice_init_done   (rsp_init_done),
+    .bist_active       (bist_active),
+    .ks_enable         (ks_enable),
+    .ks_write          (ks_write),
+    .ks_addr           (ks_addr),
+    .ks_wdata          (ks_wdata),
+    .eq_write          (eq_write),
+    .eq_read           (eq_read),
+    .eq_addr           (eq_addr),
+    .eq_wdata          (eq_wdata),
+    .ks_check          (ks_check),
+    .eq_check          (eq_check),
+    .bist_expect       (bist_expect),
+    .ks_mismatch       (ks_mismatch),
+    .eq_mismatch       (eq_mismatch),
+    .request           (mbist_request),
+    .waiting_rise_next (mbist_waiting_rise),
+    .waiting_fall_next (mbist_waiting_fall),
+    .wake              (mbist_wake)
   );
 
   // ---------------------------------------------------------------------------
@@ -611,7 +619,7 @@ module hla_top
   logic csr_access;
   logic west_seen;
   logic middle_active;
-  logic middle_trail;
+  logic middle_lead;
 
   always_ff @(posedge steady_group_clk) begin
     csr_access <= ~csr_arready;
@@ -622,12 +630,28 @@ module hla_top
                        | ingress_wake | staged_valid | distributor_wake | sweeper_wake
                        | keystore_wake | export_wake | counters_wake | mbist_wake;
 
-  // one more edge after the last activity, for the registers that follow it
-  always_ff @(posedge group_clk) begin
-    middle_trail <= middle_active;
-  end
+  // The outside events one cycle before they reach the block
+  assign middle_lead = ~csr_arready | west_busy | ing_tvalid | sweeper_lead;
 
-  assign middle_wake = middle_active | middle_trail;
+  // The middle block's gate takes its enable from one register beside it,
+  // loaded with the block's activity and the lead of its outside events, so
+  // the gate stays open for one edge after the last activity. A change of
+  // the BIST request has no lead, since only the synchronizer's first stage
+  // sees it a cycle early, and the register opens the gate for it from the
+  // synchronizer's output and two flags of the BIST state.
+  hla_region_wake #(
+    .REQUEST_EDGE(1'b1)
+  ) u_middle_wake_reg (
+    .clk              (steady_clk),
+    .scan_en          (scan_en),
+    .rst_n            (core_rst_n),
+    .active           (middle_active),
+    .lead             (middle_lead),
+    .request_n        (~mbist_request),
+    .waiting_rise_next(mbist_waiting_rise),
+    .waiting_fall_next(mbist_waiting_fall),
+    .wake             (middle_wake)
+  );
 
   // The west strip's gate takes its enable from one register beside it. Its
   // input is the strip's own work and the middle block's lead, which opens
@@ -635,12 +659,15 @@ module hla_top
   // strip's work of the cycle before and its lead, and nothing but wire lies
   // between it and the gate.
   hla_region_wake u_west_wake_reg (
-    .clk    (west_steady_clk),
-    .scan_en(scan_en),
-    .rst_n  (core_rst_n),
-    .active (west_active),
-    .lead   (west_lead),
-    .wake   (west_wake)
+    .clk              (west_steady_clk),
+    .scan_en          (scan_en),
+    .rst_n            (core_rst_n),
+    .active           (west_active),
+    .lead             (west_lead),
+    .request_n        (1'b1),
+    .waiting_rise_next(1'b0),
+    .waiting_fall_next(1'b0),
+    .wake             (west_wake)
   );
 
   // ---------------------------------------------------------------------------
