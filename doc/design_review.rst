@@ -343,17 +343,18 @@ by its record under ``runs/``.
        enable path misses by 410.0 ps at SS (placement estimate; the
        flow's repair left -251.8 ps).
      - high
-     - West strip: the enable is one register beside the gate
-       (``u_west_wake_reg``), loaded with the strip's work and the middle
-       block's lead, the input of the lead's old copy, so the gate sees
-       the same enable in every cycle with only wire ahead of ENA. Middle
-       block: open. Every condition but one can be loaded a cycle early
-       in the same way, but a BIST request moves the controller's state
-       in the cycle that its synchronizer's output changes, and only the
-       first stage knows that a cycle earlier. That stage may feed only
-       the second, and a third stage would start BIST a cycle later.
-     - bound-check bench (the enable register against the replaced
-       formula in every cycle out of reset, six runs): passes, and fails
-       with the lead left out of the register; ``make bench``: passes;
-       the top's setup to every region gate's ENA after the tree: not yet
-       run
+     - Each region gate takes its enable from one register beside it
+       (``u_west_wake_reg``, ``u_middle_wake_reg``) on the region's
+       steady clock, loaded with the region's activity and the lead of
+       its outside events, so the gate sees the same enable in every
+       cycle. A change of the BIST request has no lead, since it moves the
+       controller's state in the cycle that the synchronizer's output
+       changes. The middle block's enable is ORed with a term for that
+       cycle, taken from the synchronizer's output and two flags of the
+       waiting states beside the gate, through at most two cells.
+     - bound-check bench (the enable against the replaced formula in
+       every cycle out of reset, both gates, six runs): passes, and fails
+       with the BIST term removed (``test=mbist`` 13 and ``test=resets``
+       18 mismatches) or the sweep timer's lead left out (``test=idle``
+       20); ``make bench``: passes; the top's setup to every region
+       gate's ENA after the tree: not yet run

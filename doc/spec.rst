@@ -474,23 +474,61 @@ of a row write and with the BIST drain, and the west strip's busy flag
 reaches the middle block two cycles ahead of the last count of a record
 that leaves the port.
 
-The west strip's gate takes its enable from a register of its own,
-placed beside the gate, so that only wire lies between the register and
-the gate's enable pin whatever the depth of the strip's tree. The
-register's input is the strip's own work and the middle block's lead, so
-it gives the gate the same enable in every cycle as the strip's work in
-that cycle and the cycle before together with the lead of the cycle
-before. The register is reset asynchronously to an open gate, so the
-strip's clock runs from the start of a reset. The middle block's gate
-still takes its enable from the logic that combines its conditions.
+Each region gate takes its enable from a register of its own, placed
+beside the gate and clocked on that region's steady clock, so that the
+path to the gate's enable pin starts from a register near the root of the
+tree whatever the depth of the region's tree. The register is loaded with
+the region's activity and with a lead of its outside events. Its output
+in each cycle is the activity of the cycle before together with the events
+that reach the region in this cycle, whose lead it took a cycle earlier.
+The gate therefore sees the same enable in every cycle as the activity of
+that cycle and the cycle before would give. The register is reset asynchronously to an open gate, so
+the region's clock runs from the start of a reset.
 
-The enable register is listed below.
+The lead of each region is listed below, with the event that it comes
+ahead of by one cycle.
 
-===================  ===============  ============================================
-Register             Gate             Input
-===================  ===============  ============================================
-``u_west_wake_reg``  ``u_west_gate``  the strip's work or the middle block's lead
-===================  ===============  ============================================
+==============  ==================================  =====================================
+Region          Lead                                Ahead of
+==============  ==================================  =====================================
+west strip      the middle block's lead             the strip's first row or BIST stage
+middle block    ``csr_arready`` low                 the register access flag
+middle block    the west strip's busy flag          its copy in the middle block
+middle block    ``ing_tvalid``                      the ingress port registers' valid
+middle block    sweep timer at 2, or reloaded to 1  the sweep timer's expiry
+==============  ==================================  =====================================
+
+A change of the BIST request has no such lead. The synchronizer's output
+moves the controller's state in the cycle that it changes, and only the
+first stage sees the change a cycle earlier, which may feed nothing but
+the second stage. The middle block's enable is therefore the register's
+output ORed with a term for that cycle, which is true while the
+controller waits for the request to rise (state ``IDLE``) and the
+synchronized request is high, or while it waits for the request to fall
+(states ``WAIT_LOW`` and ``DONE``) and the synchronized request is low. Two flags beside the gate hold the waiting
+states. They load the state register's next value, reset included, on
+every steady-clock edge, which matches the state register because that
+register moves only while the gate is open. In the synthesized netlist at
+most two cells lie between these registers and the gate's enable pin, an
+AO211 gate and, on the synchronized request and the falling-edge flag, an
+inverter or an AND gate ahead of it. Each register stores
+the inverse of its value, so that the kit's flops, which have only a QN
+output, need no inverter of their own.
+
+The enable registers are listed below, with their instance names in the
+synthesized netlist.
+
+=======================  =================  ===============================================
+Instance                 Gate               Registers
+=======================  =================  ===============================================
+``u_west_wake_reg``      ``u_west_gate``    ``resting``
+``u_middle_wake_reg``    ``u_middle_gate``  ``resting``, ``g_request_edge.not_waiting_rise``,
+                                            ``g_request_edge.not_waiting_fall``
+=======================  =================  ===============================================
+
+The BIST request synchronizer's output register
+(``u_mbist.u_request_sync``) is the only other register that launches to
+the middle block's enable pin.
 
 While no record is sent and nothing is exported, the west strip's gate
 passes no edge, and the middle block's opens only for the sweep
@@ -522,6 +560,9 @@ west strip busy, as seen in the     1      opens the middle block while a record
 middle block                               leaves the export port
 west strip gate enable register     1      opens the west strip ahead of a row
                                            write or of BIST, and while it works
+middle block gate enable register   3      opens the middle block for its
+and BIST waiting flags                     activity, its outside events and a
+                                           change of the BIST request
 ==================================  =====  =========================================
 
 The ingress data register (256 flops) is also on the steady clock, behind
