@@ -134,9 +134,11 @@ Open (each with its figure in `signoff/pending`):
   revised outline, so every top row of `signoff/pending` still holds the
   first pass's figure;
 - the region gates' enables (DR-28): a region gate sits at the top of
-  its region's tree, so the registers that launch its enable are clocked
-  about 700 ps later, and the setup repair after `T23`'s tree stops at
-  -268.1 ps on `u_middle_gate`'s enable. `reg_clk`'s root takes 22
+  its region's tree, and on `T23`'s tree, whose enables still came from
+  the regions' own registers, the setup repair stopped at -268.1 ps on
+  `u_middle_gate`'s enable. Both gates now take their enable from a
+  register beside them on the steady clock (`u_west_wake_reg`,
+  `u_middle_wake_reg`), and no tree has been built on that RTL yet. `reg_clk`'s root takes 22
   delay buffers to meet `core_clk`, and the export register files' clocks
   sit up to 63.1 ps late at FF (the key store's SRAMs, 130 to 218 ps early
   on the first tree, now sit within 21 ps once the branch balance pads
