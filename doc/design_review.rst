@@ -343,7 +343,18 @@ by its record under ``runs/``.
        enable path misses by 410.0 ps at SS (placement estimate; the
        flow's repair left -251.8 ps).
      - high
-     - Open. The region gate's enable must come from registers clocked
-       near the gate's own level (a shallow branch from the root), or
-       the region's gating must move into the group gates' enables.
-     - the top's setup to every region gate's ENA after the tree
+     - Each region gate takes its enable from one register beside it
+       (``u_west_wake_reg``, ``u_middle_wake_reg``) on the region's
+       steady clock, loaded with the region's activity and the lead of
+       its outside events, so the gate sees the same enable in every
+       cycle. A change of the BIST request has no lead, since it moves the
+       controller's state in the cycle that the synchronizer's output
+       changes. The middle block's enable is ORed with a term for that
+       cycle, taken from the synchronizer's output and two flags of the
+       waiting states beside the gate, through at most two cells.
+     - bound-check bench (the enable against the replaced formula in
+       every cycle out of reset, both gates, six runs): passes, and fails
+       with the BIST term removed (``test=mbist`` 13 and ``test=resets``
+       18 mismatches) or the sweep timer's lead left out (``test=idle``
+       20); ``make bench``: passes; the top's setup to every region
+       gate's ENA after the tree: not yet run
