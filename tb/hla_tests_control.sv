@@ -153,10 +153,29 @@ module hla_tests_control;
     join
     if (!active_seen) hla_tb.fail($sformatf("%s: STATUS.MBIST_ACTIVE never read 1", where));
     if (ready_seen) hla_tb.fail($sformatf("%s: ing_tready high with STATUS.MBIST_ACTIVE set", where));
+`ifdef HLA_BOUND_CHECKS
+    if (hla_tb.sweep_interval_now == 0) check_done_rest(where);
+`endif
     request(1'b0, 1'b1);
     expect_status_idle({where, ", after REQ fell"});
     hla_tb.wait_init_done(2000);
     bist_over();
+  endtask
+
+  // A finished run held in DONE changes no state until REQ falls, so with
+  // the sweeper stopped the middle block's gate passes no edge
+  task automatic check_done_rest(input string where);
+    repeat (32) @(negedge hla_tb.core_clk);
+    hla_check_pkg::gate_window_open();
+    repeat (256) @(negedge hla_tb.core_clk);
+    hla_check_pkg::gate_window_close();
+    $display("%s: middle block gate %0d edges in 256 cycles held in DONE", where, hla_check_pkg::region_edges[0]);
+    if (hla_check_pkg::region_found[0] == 0) begin
+      hla_tb.fail($sformatf("%s: no middle block gate found, so its edges were not counted", where));
+    end else if (hla_check_pkg::region_edges[0] != 0) begin
+      hla_tb.fail($sformatf("%s: middle block gate passed %0d edges while BIST was held in DONE",
+                            where, hla_check_pkg::region_edges[0]));
+    end
   endtask
 
   // ===========================================================================

@@ -226,6 +226,7 @@ module hla_tests_load;
     end
 `ifdef HLA_BOUND_CHECKS
     check_region_gates(operations, intervals, window);
+    check_access_edges();
 `endif
     hla_tb.finish_test(0);
   endtask
@@ -271,6 +272,52 @@ module hla_tests_load;
                               middle, 2 * operations));
       end
       if (west != 0) hla_tb.fail($sformatf("top: west strip gate passed %0d edges while nothing was exported", west));
+    end
+  endtask
+
+  // With the engine at rest, a register read opens the middle block's gate
+  // from the cycle after csr_arready is seen low until one cycle after it is
+  // seen high again, and for nothing else. The expected edges follow the
+  // access flag on the steady clock and its trailing cycle, with csr_arready
+  // sampled between edges.
+  task automatic check_access_edges();
+    localparam int CYCLES = 400;
+    bit [31:0] value;
+    bit        access;
+    bit        access_before;
+    bit        access_next;
+    longint    expected;
+    longint    middle;
+    repeat (200) @(negedge hla_tb.core_clk);
+    access        = 0;
+    access_before = 0;
+    expected      = 0;
+    hla_check_pkg::gate_window_open();
+    fork
+      for (int i = 0; i < 4; i++) begin
+        hla_tb.csr_read(ADDR_ID, value);
+        repeat (20 + 7 * i) @(negedge hla_tb.core_clk);
+      end
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        access_next   = ~hla_tb.csr_arready;
+        expected     += access | access_before;
+        access_before = access;
+        access        = access_next;
+        @(negedge hla_tb.core_clk);
+      end
+    join
+    hla_check_pkg::gate_window_close();
+    middle = hla_check_pkg::region_edges[0];
+    $display("top: middle block gate %0d edges for four register reads, %0d expected", middle, expected);
+    if (expected == 0) begin
+      hla_tb.fail("top: csr_arready never seen low during four register reads");
+    end else if (middle != expected) begin
+      hla_tb.fail($sformatf("top: middle block gate passed %0d edges for four register reads, expected %0d",
+                            middle, expected));
+    end
+    if (hla_check_pkg::region_edges[1] != 0) begin
+      hla_tb.fail($sformatf("top: west strip gate passed %0d edges for register reads",
+                            hla_check_pkg::region_edges[1]));
     end
   endtask
 
