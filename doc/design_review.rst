@@ -356,5 +356,7 @@ by its record under ``runs/``.
        every cycle out of reset, both gates, six runs): passes, and fails
        with the BIST term removed (``test=mbist`` 13 and ``test=resets``
        18 mismatches) or the sweep timer's lead left out (``test=idle``
-       20); ``make bench``: passes; the top's setup to every region
-       gate's ENA after the tree: not yet run
+       20); its edge counts of the middle block's gate with BIST held in
+       ``DONE`` (``test=mbist``) and for register reads at rest
+       (``test=idle``): pass; ``make bench``: passes; the top's setup to
+       every region gate's ENA after the tree: not yet run
