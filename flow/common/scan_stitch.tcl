@@ -197,6 +197,34 @@ proc scan_arrival_bands {members} {
   return [lmap index [lsort -integer -decreasing [dict keys $bands]] {dict get $bands $index}]
 }
 
+# With SCAN_LEAF_ORDER set, the flops of one leaf net of the tree follow
+# each other, and the leaves follow a serpentine of their centres. Between
+# flops of different leaves, the early and late derates act on every cell
+# below their common point: on T23's tree two neighbours behind different
+# group gates kept 4.9 ps of hold at FF, so nearly every scan input took a
+# hold buffer.
+proc scan_leaf_order {points} {
+  if {![info exists ::env(SCAN_LEAF_ORDER)]} {
+    return [scan_serpentine $points]
+  }
+  set leaves [dict create]
+  foreach point $points {
+    dict lappend leaves [[[lindex $point 0] findITerm CLK] getNet] $point
+  }
+  set centres {}
+  dict for {net members} $leaves {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 2}]] / $count}]
+    lappend centres [list $net $x $y]
+  }
+  set ordered {}
+  foreach centre [scan_serpentine $centres] {
+    lappend ordered {*}[scan_serpentine [dict get $leaves [lindex $centre 0]]]
+  }
+  return $ordered
+}
+
 # Flop groups are numbered west to east, and top chain k takes group k and
 # chain k of each block in its share, so that low chains meet the western
 # blocks. Within a share, the block nearest to the group comes first.
@@ -213,7 +241,7 @@ foreach item [lsort -integer -index 0 $groups] {
   foreach clock $clocks {
     set members [lsearch -all -inline -index 3 $group $clock]
     foreach band [scan_arrival_bands $members] {
-      foreach point [scan_serpentine $band] {
+      foreach point [scan_leaf_order $band] {
         lappend elements [list flop [lindex $point 0] $clock]
       }
     }

@@ -429,8 +429,9 @@ foreach related $::env(TOP_RELATED_CLOCKS) {
 # ==============================================================================
 
 set ::env(SCAN_ARRIVAL_BAND) 20
+set ::env(SCAN_LEAF_ORDER) 1
 source flow/common/scan_stitch.tcl
-unset ::env(SCAN_ARRIVAL_BAND)
+unset ::env(SCAN_ARRIVAL_BAND) ::env(SCAN_LEAF_ORDER)
 estimate_parasitics -placement
 
 # The SDC's port delays refer to a register's clock pin, which may be a
