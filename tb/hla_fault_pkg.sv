@@ -53,23 +53,32 @@ package hla_fault_pkg;
     return character - "0";
   endfunction
 
-  // Netlists keep the RTL's instance names as escaped identifiers, which
-  // only add a backslash and a space, so the same names are searched in
-  // both. Returns -1 for a path that is none of the 32 SRAMs.
+  // The index of a generate block, whether the name keeps its brackets or
+  // has them made flat ("g_bank_2__u_bank_u_sram_u_macro")
+  function automatic int index_after(string path, string block);
+    int index;
+    index = digit_after(path, {block, "["});
+    if (index < 0) index = digit_after(path, {block, "_"});
+    return index;
+  endfunction
+
+  // Netlists keep most of the RTL's instance names as escaped identifiers,
+  // which only add a backslash and a space. The flow writes some with their
+  // brackets made flat. Returns -1 for a path that is none of the 32 SRAMs.
   function automatic int sram_number(string path);
     int slice;
     int index;
     slice = digit_after(path, "u_slice");
     if (slice >= 0 && slice < 4) begin
-      index = digit_after(path, "g_way[");
+      index = index_after(path, "g_way");
       if (index >= 0 && index < 2) return 6 * slice + index;
-      index = digit_after(path, "g_bank[");
+      index = index_after(path, "g_bank");
       if (index >= 0 && index < 4) return 6 * slice + 2 + index;
       return -1;
     end
-    index = digit_after(path, "g_slice[");
+    index = index_after(path, "g_slice");
     if (find(path, "u_keystore") >= 0 && index >= 0 && index < 4) return 24 + index;
-    index = digit_after(path, "g_rf[");
+    index = index_after(path, "g_rf");
     if (find(path, "u_export") >= 0 && index >= 0 && index < 4) return 28 + index;
     return -1;
   endfunction

@@ -512,18 +512,19 @@ module hla_tb;
 
   function automatic real time_limit_us(input string test);
     case (test)
-      "workload":    return 200.0;
-      "hot_slice":   return 200.0;
-      "quarter":     return 200.0;
-      "idle":        return 200.0;
-      "hazards":     return 300.0;
-      "sweep":       return 300.0;
-      "resets":      return 600.0;
-      "mbist":       return 600.0;
-      "mbist_fault": return 300.0;
-      "csr":         return 600.0;
-      "mixed":       return 200.0;
-      default:       return 10.0;
+      "workload":     return 200.0;
+      "hot_slice":    return 200.0;
+      "quarter":      return 200.0;
+      "idle":         return 200.0;
+      "hazards":      return 300.0;
+      "sweep":        return 300.0;
+      "resets":       return 600.0;
+      "mbist":        return 600.0;
+      "mbist_fault":  return 300.0;
+      "mbist_status": return 100.0;
+      "csr":          return 600.0;
+      "mixed":        return 200.0;
+      default:        return 10.0;
     endcase
   endfunction
 

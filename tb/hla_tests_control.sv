@@ -81,22 +81,30 @@ module hla_tests_control;
 
   // Short scans until DONE, so that its capture time is known to a few tck
   // cycles, then the whole register for PASS and FAIL
-  task automatic wait_result(input string where, input real limit_us, input bit [31:0] expected_fail);
-    bit [35:0] value;
-    bit [3:0]  flags;
-    real       limit_ns;
+  task automatic finished_status(input string where, input real limit_us, output bit [35:0] value, output bit done);
+    bit [3:0] flags;
+    real      limit_ns;
+    value    = '0;
     limit_ns = $realtime + limit_us * 1000.0;
     hla_tb.u_tap.select(IR_MBIST_STATUS);
     do begin
       hla_tb.u_tap.mbist_flags(flags);
       if (flags[ABORTED]) hla_tb.fail($sformatf("%s: ABORTED during a run", where));
     end while (!flags[DONE] && $realtime < limit_ns);
-    if (!flags[DONE]) begin
+    done = flags[DONE];
+    if (!done) begin
       hla_tb.fail($sformatf("%s: MBIST_STATUS.DONE still low after %0.0f us", where, limit_us));
       return;
     end
     check_length(where, hla_tb.u_tap.capture_ns, "DONE");
     hla_tb.u_tap.mbist_status_again(value);
+  endtask
+
+  task automatic wait_result(input string where, input real limit_us, input bit [31:0] expected_fail);
+    bit [35:0] value;
+    bit        done;
+    finished_status(where, limit_us, value, done);
+    if (!done) return;
     if (!value[DONE] || value[PASS] != (expected_fail == 0) || value[35:4] != expected_fail || value[ABORTED]) begin
       hla_tb.fail($sformatf("%s: BIST finished with DONE %0d, PASS %0d, ABORTED %0d, FAIL %h, expected FAIL %h", where,
                             value[DONE], value[PASS], value[ABORTED], value[35:4], expected_fail));
@@ -1089,6 +1097,32 @@ module hla_tests_control;
 
 
   // ===========================================================================
+  // Memory BIST with faults from the command line
+  // ===========================================================================
+
+  // One run with whatever stuck bits the command line planted. The status
+  // word is printed and judged by the check that planted them.
+  task automatic mbist_status();
+    bit [35:0] value;
+    bit        done;
+    hla_tb.start_engine(16, 0);
+    hla_tb.u_tap.idle(1);
+    expect_status_idle("before the run");
+    request(1'b1, 1'b0);
+    finished_status("run", 40.0, value, done);
+    if (done) begin
+      $display("MBIST_STATUS %09h DONE %0d PASS %0d ABORTED %0d BUSY %0d FAIL %08h", value, value[DONE], value[PASS],
+               value[ABORTED], value[BUSY], value[35:4]);
+    end
+    hla_fault_pkg::clear_all();
+    request(1'b0, 1'b1);
+    expect_status_idle("after REQ fell");
+    hla_tb.wait_init_done(2000);
+    bist_over();
+    hla_tb.finish_test(0);
+  endtask
+
+  // ===========================================================================
   // Start
   // ===========================================================================
 
@@ -1114,6 +1148,14 @@ module hla_tests_control;
     if (hla_tb.selected("mbist_fault")) begin
       #0.01;
       mbist_fault();
+      hla_tb.verdict();
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("mbist_status")) begin
+      #0.01;
+      mbist_status();
       hla_tb.verdict();
     end
   end
