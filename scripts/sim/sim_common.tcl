@@ -201,6 +201,30 @@ proc check_cells {netlists models} {
   }
 }
 
+# SRAM macros of both levels as the bench's paths name them, each with its
+# kind and level. The kinds are the models under rtl/models.
+proc sram_instances {top slice} {
+  set kinds {}
+  foreach path [macro_models] {
+    if {[file tail [file dirname $path]] eq "models"} {
+      lappend kinds [file rootname [file tail $path]]
+    }
+  }
+  set pattern "^\\s*([join $kinds |])\\s+\\\\?(\\S+)\\s*\\("
+  set top_text   [read_log $top]
+  set slice_text [read_log $slice]
+  set found {}
+  foreach {all kind name} [regexp -all -inline -line $pattern $top_text] {
+    dict set found hla_tb.dut.$name [list $kind hla_top]
+  }
+  foreach {all instance} [regexp -all -inline -line {^\s*hla_slice\s+\\?(\S+)\s*\(} $top_text] {
+    foreach {all kind name} [regexp -all -inline -line $pattern $slice_text] {
+      dict set found hla_tb.dut.$instance.$name [list $kind hla_slice]
+    }
+  }
+  return $found
+}
+
 # ==============================================================================
 # Runs
 # ==============================================================================
@@ -265,13 +289,15 @@ proc rtl_bench {folder root} {
   return [build_bench $folder $sources]
 }
 
-# The bench on the top's netlist with the slices' netlist, traced for SAIF.
-# Yosys names most nets with a leading underscore, which Verilator leaves
-# out of traces unless told.
+# The bench on the top's netlist with the slices' netlist, traced for SAIF,
+# with the SRAM counters of the BIST check left out of the trace. Yosys
+# names most nets with a leading underscore, which Verilator leaves out of
+# traces unless told.
 proc gate_bench {folder top slice} {
   set models [cell_models [file dirname $folder]/cells]
   check_cells [list $top $slice] [concat $models [macro_models]]
-  set sources [concat $models [macro_models] $top $slice scripts/sim/hla_activity_dump.sv [bench_files]]
+  set sources [concat $models [macro_models] $top $slice scripts/sim/hla_activity_dump.sv \
+                 scripts/sim/hla_bist_monitor.sv [bench_files]]
   return [build_bench $folder $sources {--trace-saif --trace-underscore}]
 }
 
