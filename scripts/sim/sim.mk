@@ -15,13 +15,25 @@ SIM_SLICE_NETLIST  ?= $(SLICE_RESULTS)/6_final.odb
 
 SIM_CHECK           = SIM_BUILD=$(SIM_BUILD) NETLIST=$(NETLIST) SLICE_NETLIST=$(SIM_SLICE_NETLIST) tclsh
 
-.PHONY: reset-x mbist-gates power-ratios sram-enables sim-checks sim-faults
+.PHONY: reset-x mbist-gates mbist-faults power-ratios sram-enables sim-checks sim-faults
 
 reset-x:
 	$(SIM_CHECK) scripts/sim/reset_x.tcl
 
 mbist-gates:
 	$(SIM_CHECK) scripts/sim/mbist_gates.tcl
+
+# One stuck bit in an SRAM of each kind and use: the instance under the top,
+# word, bit, stuck value, and the SRAM that MBIST_STATUS must name
+MBIST_FAULTS ?= \
+  {u_slice2.u_flow_table.g_way[1].u_sram.u_macro   77   40  1  {slice 2 way 1}} \
+  {u_slice1.g_bank[2].u_bank.u_sram.u_macro        200  100  0  {slice 1 bank 2}} \
+  {u_keystore.g_slice[3].u_sram.u_macro              3  127  1  {key store 3}} \
+  {u_export.g_rf[1].u_rf.u_macro                    63    0  0  {export queue 1}}
+export MBIST_FAULTS
+
+mbist-faults:
+	$(SIM_CHECK) scripts/sim/mbist_faults.tcl
 
 # Budgets in mW by level and contributor. Every contributor of the idle run
 # has one; the quarter-load run budgets those that follow the load.
@@ -66,11 +78,13 @@ power-ratios:
 sram-enables:
 	SIM_BUILD=$(SIM_BUILD) tclsh scripts/sim/sram_enables.tcl
 
-# mbist-gates and power-ratios share one gate-level build, so they run in turn
+# mbist-gates, mbist-faults and power-ratios share one gate-level build, so
+# they run in turn
 sim-checks:
 	$(MAKE) reset-x
 	$(MAKE) sram-enables
 	$(MAKE) mbist-gates
+	$(MAKE) mbist-faults
 	$(MAKE) power-ratios
 
 sim-faults:

@@ -8,7 +8,7 @@
 source scripts/sim/sim_common.tcl
 
 set folder  [setting SIM_BUILD build/sim]/faults
-set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap budget_over contributor_gap spef_gap spef_swap stuck_bit scan_bypass}]
+set faults  [setting SIM_FAULTS {awready_reset bank_enable idle_limit breakdown_gap budget_over contributor_gap spef_gap spef_swap stuck_bit stuck_elsewhere bist_absent scan_bypass}]
 set missed  0
 file mkdir $folder
 
@@ -178,6 +178,31 @@ if {"stuck_bit" in $faults} {
   close $channel
   check_copy stuck_bit scripts/sim/mbist_gates.tcl "did not pass" \
     [list MODELS_ROOT $models SIM_BUILD $models/build]
+}
+
+# the stuck bit in slice 1's sketch bank 2 expected in bank 3, the other
+# stuck bits as set
+if {"stuck_elsewhere" in $faults} {
+  set planted {}
+  set found 0
+  foreach fault [setting MBIST_FAULTS] {
+    if {[lindex $fault 4] eq "slice 1 bank 2"} {
+      set fault [lreplace $fault 4 4 "slice 1 bank 3"]
+      set found 1
+    }
+    lappend planted $fault
+  }
+  if {!$found} {
+    fail "stuck_elsewhere: MBIST_FAULTS has no stuck bit in slice 1 bank 2"
+  }
+  check_copy stuck_elsewhere scripts/sim/mbist_faults.tcl "names slice 1 bank 2, not slice 1 bank 3" \
+    [list MBIST_FAULTS $planted]
+}
+
+# a bench run without BIST, in which no SRAM is tested
+if {"bist_absent" in $faults} {
+  check_copy bist_absent scripts/sim/mbist_gates.tcl "32 SRAMs not exercised by BIST in +test=idle" \
+    [list MBIST_TEST idle]
 }
 
 # one flop of slice chain 3 left out, its successor taking its SI net
