@@ -53,6 +53,7 @@ T20    top     final, sign-off          -165.4 (u)   -32,082.3   -6.4      6,041
 S14    slice   route, ECO, final        +6.2 (v)     0.0         +3.7      0           54     9,474
 T22    top     global route (trial)     -352.1 (w)   -19,645.6   -222.9    1,721       n/a    see T22
 T23    top     global route (stopped)   -514.8 (x)   -58,866.2   +5.0      2,723       n/a    79,755
+T20    top     BIST on netlists (y)     n/a          n/a         n/a       n/a         n/a    n/a
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -155,3 +156,9 @@ estimates before any tree, on nets detoured round the full channels.
 repair's start on the global route (the region gate enable, DR-28), hold
 the tree stage's after its repair; overflow CUGR's after the full route;
 area the flow's design area. OpenROAD stopped in the repair (signal 11).
+
+(y) T20 with S13's slice: memory BIST simulated through the TAP on the
+final netlists of both levels, without delays. All 32 SRAMs had every
+word read and written under BIST, and a stuck bit in a flow-table way, a
+sketch bank, a key store SRAM and an export queue file was each reported
+at that SRAM in ``MBIST_STATUS`` (T20's memory BIST record).

@@ -68,6 +68,7 @@ estimates.
 | Top global route | no overflow | 2,723 after the tree (CUGR), against 6,041 on the first pass; trial routes with ideal clocks 2,406 (10-um channels) and 1,721 (12-um channels); the setup repair on the route stopped in OpenROAD (signal 11) | `T23`, `T22` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | registers 599.7 to 634.6 ps at SS and 371.1 to 404.4 ps at FF (5% to 95%), 433 delay cells behind the group gates; slices +24.8 to +43.7 ps at SS and -10.9 to -25.5 ps at FF; setup -268.1 ps after the repair (the middle block's region gate enable), hold met with 5,966 buffers | `T23` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
+| Memory BIST on the final netlists | passes, every SRAM tested | first pass (`T20` with `S13`): 5 runs through the TAP, 32 of 32 SRAMs read and written at every word; stuck bits in a flow-table way, a sketch bank, a key store SRAM and an export queue file each named in `MBIST_STATUS` | `make mbist-gates`, `make mbist-faults` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
 | SLVT share, gated flops | at most 32%, at least 90% | first pass: engine 12.3% and 98.9% | `make figures` on `T20` |
 | Utilization per level | slice 55% to 61%, top's own 47% to 53%, die 51% to 55% | first pass: slice 55.8%, top's own 65.2%, die 55.5% | `make figures` on `T20` |
@@ -118,7 +119,9 @@ Closed:
   flat timing with port budgets from the top's own registers
   (`make flat-timing`), layout figures with utilization per level and of
   the die, clock slew at every tree pin and gated flops (`make figures`),
-  four-state reset, memory BIST on netlists, power ratios with both
+  four-state reset, memory BIST on netlists with every SRAM exercised
+  and a stuck bit in one SRAM of each kind read back through the TAP
+  (`make mbist-gates`, `make mbist-faults`), power ratios with both
   levels' extracted parasitics and a budget per contributor, SRAM
   enables (`make sim-checks`), scan shift through every chain
   (`make scan-shift`), and the hand-off views (`make views`, with
