@@ -136,7 +136,12 @@ Both new checks fail on a bad input, and both cases stand in
     hla_slice      24          0             0 to 0             0 to 0
     FAIL: 32 SRAMs not exercised by BIST in +test=idle
 
-``sim-faults`` reported both as caught (8.9 s and 4.9 s).
+``sim-faults`` reported both as caught (8.9 s and 4.9 s). Its older
+case ``stuck_bit``, which patches bit 0 of every flow-table model to
+read 1 in a copy of the models and so needs a build of its own, was run
+again on these netlists with ``SIM_FAULTS=stuck_bit`` and caught in
+1,119 s. Its first BIST run read FAIL 0x000c30c3, the eight flow-table
+ways.
 
 SRAM numbers on the written slice netlist
 =========================================
@@ -169,5 +174,5 @@ Not checked here
 * ``make power-ratios`` was not run on this build. The build traces
   for the power check, and the monitor is kept out of that trace. An
   idle SAIF from the build held no monitor signal.
-* The other cases of ``make sim-faults``, whose checks did not change,
-  were not run again.
+* The cases of ``make sim-faults`` for the reset, SRAM enable, power
+  and scan checks, which did not change, were not run again.
