@@ -187,6 +187,8 @@ export TOP_BRANCH_PERCENTILE    = 0.98
 export TOP_BRANCH_STEP_SLOW     = 27
 export TOP_BRANCH_STEP_FAST     = 16
 export TOP_BRANCH_PASSES        = 3
+# A gate enabled from one of these data ports is padded ahead of itself.
+export TOP_BRANCH_AHEAD_PORTS   = exp_* ing_* csr_*
 export TOP_SLICE_FEED_CELL      = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL     = BUFx4_ASAP7_75t_L
 

@@ -114,9 +114,37 @@ proc branch_cells {slow fast target_slow target_fast step_slow step_fast} {
 # and its tree, or between the leaf net and the registers' clock pins.
 # Behind the gate they toggle only while the gate is open. Ahead of it, on
 # T20's tree, 912 of them drew 2.8 mW in every run, idle included.
+#
+# A gate whose enable comes from a data port (TOP_BRANCH_AHEAD_PORTS) gets
+# its cells ahead of it instead: the port's delay counts from the
+# registers' mean, and on T24's tree exp_tready reached the export output
+# stage's gate 84.6 ps late, with the gate 328 ps ahead of its registers.
+proc port_enabled {gate} {
+  foreach pin [get_fanin -to [get_pins "[$gate getName]/ENA"] -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    foreach pattern $::env(TOP_BRANCH_AHEAD_PORTS) {
+      if {[string match $pattern $name] && [llength [get_ports -quiet $name]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc delay_branch {key members count cell} {
   set block [ord::get_db_block]
   lassign $key kind name
+  if {$kind eq "gate" && [port_enabled [$block findInst $name]]} {
+    set gate  [$block findInst $name]
+    set clock [$gate findITerm CLK]
+    set place [beside_pin $clock]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -net [[$clock getNet] getName] -load_pins [get_pins "$name/CLK"] \
+        -buffer_cell $cell -location $place -buffer_name branch_delay -net_name branch_delay_net
+    }
+    puts "Branch of $name: $count delay cells ahead of the gate, whose enable comes from a port"
+    return $count
+  }
   if {$kind eq "gate"} {
     set gate   [$block findInst $name]
     set output [$gate findITerm GCLK]
