@@ -65,10 +65,11 @@ OpenROAD did not stop. CUGR's overflow after the full route was 3,249
   u_slice1 outside           0       0     151      40       3       0      194
 
 The map of gcells over capacity (``5_1_grt_overflow_cells.csv``) puts
-1,900 of it in the channel between slices 0 and 1 at 60 to 100 um, where
-slice 0's pin nets drop to the corridor and meet the west strip's buses
-in it, and 800 where the corridor turns north into the middle block (M6
-at 270 to 276 um).
+1,908 of it between 138 and 162 um, the channel between slices 0 and 1,
+most of it at 60 to 100 um, where slice 0's pin nets drop to the
+corridor and meet the west strip's buses in it, and 766 between 264 and
+288 um, where the corridor turns north into the middle block (M6 at 270
+to 276 um).
 
 The feeds were set again on the route (slice 0 two buffers fewer, slice
 2 five fewer) to within 21.8 ps of the mean. On the route's parasitics
@@ -82,14 +83,16 @@ Routing on M8
 =============
 
 The same tree database was routed again with M8 open to signals and
-nothing else changed (a global route alone, CUGR):
+nothing else changed: a session of its own that set the stage's layers
+and slice margins (``layers.tcl``, ``corridor.tcl``), ran CUGR's full
+route and wrote the same overflow report, with no repair after it.
 
 ============================  =======  =======
 Layers                        M2-M7    M2-M8
 ============================  =======  =======
 overflow after the full route 3,249    641
-channel, slices 0 and 1       1,900    253
-corridor into the middle      800      238
+138 to 162 um (channel)       1,908    259
+264 to 288 um (corridor turn) 766      280
 overflow on M8                n/a      16
 ============================  =======  =======
 
