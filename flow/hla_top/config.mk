@@ -171,12 +171,12 @@ export SCAN_BLOCK_REPORT        = $(TOP_SLICE_SCAN_REPORT)
 # ==============================================================================
 
 # The slices' port registers are clocked this long after the slice's clock
-# pin, in ps: the median over the 326 registers next to the slice's data
+# pin, in ps: the median over the 327 registers next to the slice's data
 # ports on the routed slice with its extracted parasitics, one corner a
-# session (make slice-insertion, S14; 366.8 to 415.7 ps at slow, 195.5 to
-# 236.6 at fast).
-export TOP_SLICE_INSERTION_SLOW = 375
-export TOP_SLICE_INSERTION_FAST = 204
+# session (make slice-insertion, S15; 265.2 to 307.4 ps at slow, 158.4 to
+# 188.5 at fast).
+export TOP_SLICE_INSERTION_SLOW = 277
+export TOP_SLICE_INSERTION_FAST = 168
 
 # Clock-gate branches that are early against this percentile of the
 # registers' latency get delay cells ahead of their gate, as many as bring
