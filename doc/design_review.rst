@@ -359,4 +359,5 @@ by its record under ``runs/``.
        20); its edge counts of the middle block's gate with BIST held in
        ``DONE`` (``test=mbist``) and for register reads at rest
        (``test=idle``): pass; ``make bench``: passes; the top's setup to
-       every region gate's ENA after the tree: not yet run
+       the region gates' ENA after T24's tree: +97.7 ps (middle block) and
+       +344.3 ps (west strip) at SS on placement parasitics
