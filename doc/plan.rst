@@ -131,22 +131,19 @@ column in the west strip, against slice 0. ``exp_``, ``csr_``,
 Routing over the slices
 =======================
 
-Slices route on M1 to M6 and the top on M2 to M8. M9 carries power only.
-Each slice keeps M6 free of its own signal routing over its SRAM row, and
-its abstract, written by the project's own step, shows that corridor open.
-The top's long buses cross the slices there or on M8, between the top's
-M8 straps (1.6 um at a pitch of 8 um for each rail, so that about 60% of
-the layer is free), with their repeaters in the channels, the middle block
-and the west strip, so that no unbuffered run is longer than one slice.
-The top's global route uses its own M6 adjustment of 0.2.
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only, as the requirements set. Each slice keeps M6 free of its own signal
+routing over its SRAM row, and its abstract, written by the project's own
+step, shows that corridor open. The top's long buses cross the slices
+there, with their repeaters in the channels, the middle block and the
+west strip, so that no unbuffered run is longer than one slice. The top's
+global route uses its own M6 adjustment of 0.2.
 
-With M7 as the top layer, T24's route overflowed by 3,249, and 2,700 of
-it lay in two places: the channel between slices 0 and 1, where slice
-0's 332 pin nets drop from its pin band to the corridor and meet the west
-strip's buses in it, and the channel where the corridor turns north into
-the middle block. Both are crossings of horizontal traffic that only M6
-could carry over a slice. With M8 open to signals, the same placement and
-tree routed with 641 of overflow, and M8 itself held 16 of it.
+On T24's route, 2,674 of the 3,249 overflow lay in two places: the
+channel between slices 0 and 1, where slice 0's 332 pin nets drop from
+its pin band to the corridor and meet the west strip's buses in it, and
+the channel where the corridor turns north into the middle block. Both
+are crossings of horizontal traffic that only M6 can carry over a slice.
 
 Power
 =====

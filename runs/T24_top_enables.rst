@@ -97,8 +97,11 @@ overflow on M8                n/a      16
 ============================  =======  =======
 
 With M6's adjustment raised from 0.20 to 0.35 as well, the overflow rose
-to 791, so M6 keeps 0.20. The flow now routes the top on M2 to M8
-(``4fb74db``, ``doc/plan.rst`` section Routing over the slices).
+to 791. The requirements keep M8 and M9 for power, and the top's limits
+hold signals to M7 (``top_layer``), so M8 stays closed. Commit
+``4fb74db``, which opened it, was reverted before any run used it to a
+result. The experiment only locates the overflow: both hot spots are
+crossings of horizontal traffic that only M6 can carry over a slice.
 
 Not checked here
 ================

@@ -216,13 +216,8 @@ export POST_CTS_TCL             = $(TOP_FLOW_DIR)/cts_post.tcl
 # Routing
 # ==============================================================================
 
-# The top's signals take M8 as well, over its power straps' gaps. On T24's
-# tree the route to M7 overflowed by 3,249, nearly all of it where the
-# west strip's buses and slice 0's pins share the corridor in the channel
-# between slices 0 and 1, and where the corridor turns north into the
-# middle block; with M8 the same database routed with 641.
 export MIN_ROUTING_LAYER        = M2
-export MAX_ROUTING_LAYER        = M8
+export MAX_ROUTING_LAYER        = M7
 export MIN_CLK_ROUTING_LAYER    = M4
 export TOP_M6_ADJUSTMENT        = 0.20
 export FASTROUTE_TCL            = $(TOP_FLOW_DIR)/layers.tcl

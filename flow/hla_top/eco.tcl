@@ -276,7 +276,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  dict lappend buckets [list [expr {[$box yMin] / $row_height}] [expr {[$box xMin] / (20 * $site_width)}]] $inst
+  set row [expr {[$box yMin] / $row_height}]
+  for {set column [expr {[$box xMin] / (20 * $site_width)}]} {$column <= [$box xMax] / (20 * $site_width)} {incr column} {
+    dict lappend buckets [list $row $column] $inst
+  }
 }
 set neighbours [dict create]
 dict for {name flag} $moved {

@@ -25,8 +25,16 @@ proc hold_short_endpoints {margin guard} {
   foreach entry $short {
     lassign $entry name hold
     set pin   [get_pins $name]
-    set paths [find_timing_paths -path_delay max -corner slow -to $pin]
-    set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    # One path comes back for each path group, and the first one of a pin in
+    # the reset's cone was the 10-ns bound from rst_n (T24: 9,032 ps read for
+    # a pin whose clocked setup missed by 299 ps), so the least is taken.
+    set setup ""
+    foreach path [find_timing_paths -path_delay max -corner slow -to $pin] {
+      set slack [get_property $path slack]
+      if {$setup eq "" || $slack < $setup} {
+        set setup $slack
+      }
+    }
     if {$setup eq "" || $setup < $guard} {
       puts [format "Hold chain: %s at %.1f ps, setup %s ps, left" $name $hold $setup]
       continue
