@@ -11,8 +11,11 @@ The plan was reviewed against the requirements before design work, and a
 second reading of the plan added cases DR-13 to DR-17. The revision of the
 floorplan and clock structure after the first full pass (T20) added
 DR-18 to DR-20, and a review of the project's own revision, by a reviewer
-who had no part in it, added DR-21 to DR-27. The revised top's first tree (run T22) added
-DR-28. Each finding was
+who had no part in it, added DR-21 to DR-27. The revised top's first tree
+(run T22) added DR-28, and a review of the changes that followed it (the
+region gates' enable registers, the scan order after the tree, the repair
+on the global route and the top's ECO stage), by a reviewer who had no
+part in them, added DR-29 to DR-34. Each finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -361,3 +364,61 @@ by its record under ``runs/``.
        (``test=idle``): pass; ``make bench``: passes; the top's setup to
        the region gates' ENA after T24's tree: +97.7 ps (middle block) and
        +344.3 ps (west strip) at SS on placement parasitics
+   * - DR-29
+     - The middle block's enable register now ends the longest paths
+       ahead of the gate. On T24's global route the sweep timer's lead
+       (a 16-bit compare, about 505 ps of buffered wire and the activity
+       OR) reaches ``u_middle_wake_reg`` 299 ps late at SS, since the
+       timer's clock arrives 243 ps after the register's on the route.
+     - high
+     - Open. The lead is to be registered one count earlier (the timer
+       at 3), so that only wire and the OR lie ahead of the register.
+     - setup to ``u_middle_wake_reg/resting/D`` on the next route, and
+       the bound-check bench for the new lead
+   * - DR-30
+     - The hold-chain step checked each pin's setup on the first path
+       returned, which for a pin in the reset's cone is the 10-ns bound
+       from ``rst_n``: T24's step read 9,032 ps at the middle block's
+       enable register and gave it two delay cells (237.7 ps) on a path
+       that missed setup.
+     - high
+     - The step takes the least setup slack over every path group
+       (``flow/hla_top/grt_hold.tcl``).
+     - the hold-chain lines of T25's global-route stage
+   * - DR-31
+     - Signals on M8 break the requirements' layer rule (the top to M7,
+       M8 and M9 for power) and the top's ``top_layer`` limit, so every
+       routed top would fail sign-off's routing check.
+     - high
+     - M8 stays closed to signals. The commit that opened it was
+       reverted before any run used it to a result.
+     - ``flow/hla_top/config.mk`` (``MAX_ROUTING_LAYER = M7``) and
+       sign-off's routing check on the next routed top
+   * - DR-32
+     - The free M8 capacity between the top's 1.6-um straps is about
+       10% of the layer for long runs (1.0 um of spacing to a wide strap),
+       not the 60% that the plan counted, and CUGR does not model that
+       spacing, so T24's M8 experiment (641 of overflow) was optimistic.
+     - medium
+     - None needed, since M8 stays closed (DR-31).
+     - T24's record
+   * - DR-33
+     - The global-route stage repairs on placement parasitics, which T24
+       read at -98.2 ps, while the route's own parasitics read -359.6 ps
+       before and after the repair and -553.4 ps at the end of the stage
+       (hold -133.9 ps at FF), since the routed clocks differ from the
+       estimate (the export register files 110 to 198 ps late).
+     - medium
+     - Open. The repair is to run on the route's parasitics in a fresh
+       session from the stage's database, or with the clocks timed on
+       their global routes.
+     - the stage's figures before and after its repair on the next route
+   * - DR-34
+     - The ECO stage's search for cells beside a moved cell bucketed each
+       cell by its west edge only, so a flop that abuts a moved cell from
+       the west in another column was missed, which is the DRT-1231 case
+       that the search is for.
+     - low
+     - Every cell is entered in each column that it spans
+       (``flow/hla_top/eco.tcl``).
+     - the first ECO stage on the routed top
