@@ -475,9 +475,9 @@ reaches the middle block two cycles ahead of the last count of a record
 that leaves the port.
 
 Each region gate takes its enable from a register of its own, placed
-beside the gate and clocked on that region's steady clock, so that the
-path to the gate's enable pin starts from a register near the root of the
-tree whatever the depth of the region's tree. The register is loaded with
+beside the gate and clocked on that region's steady clock, so that only
+wire and at most two cells lie between a register and the gate's enable
+pin, whatever the depth of the region's tree. The register is loaded with
 the region's activity and with a lead of its outside events. Its output
 in each cycle is the activity of the cycle before together with the events
 that reach the region in this cycle, whose lead it took a cycle earlier.
