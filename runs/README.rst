@@ -54,6 +54,7 @@ S14    slice   route, ECO, final        +6.2 (v)     0.0         +3.7      0    
 T22    top     global route (trial)     -352.1 (w)   -19,645.6   -222.9    1,721       n/a    see T22
 T23    top     global route (stopped)   -514.8 (x)   -58,866.2   +5.0      2,723       n/a    79,755
 T20    top     BIST on netlists (y)     n/a          n/a         n/a       n/a         n/a    n/a
+T24    top     global route             -553.4 (z)   -64,372.9   -133.9    3,249       n/a    79,392
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -162,3 +163,10 @@ final netlists of both levels, without delays. All 32 SRAMs had every
 word read and written under BIST, and a stuck bit in a flow-table way, a
 sketch bank, a key store SRAM and an export queue file was each reported
 at that SRAM in ``MBIST_STATUS`` (T20's memory BIST record).
+
+(z) T24: the revised top with its region gates' enable registers on
+S14's views; WNS, TNS and hold are the route's own parasitics at the end
+of the global-route stage, whose repair ran on placement parasitics
+(-98.2 ps there); overflow CUGR's after the full route; area the flow's
+design area. The same tree routed with M8 open to signals gave 641 of
+overflow, but the requirements keep M8 for power.
