@@ -270,6 +270,60 @@ module hla_wake_check (
 
 endmodule
 
+// The sweeper's registered expiry and lead against the compares of its
+// timer that they replaced. A cycle in which the interval differs from the
+// cycle before is skipped and counted, since the registers saw the old
+// interval, and the middle block's enable check judges that cycle instead.
+module hla_lead_check (
+  input logic        rst_n,
+  input logic [15:0] timer,
+  input logic [15:0] interval,
+  input logic        expired,
+  input logic        lead
+);
+
+  logic [15:0] interval_before;
+  bit          rst_before;
+  bit          expired_expected;
+  bit          lead_expected;
+
+  longint judged_cycles;
+  int     skipped_cycles;
+  int     mismatches;
+
+  initial begin
+    interval_before = '0;
+    rst_before      = 0;
+    judged_cycles   = 0;
+    skipped_cycles  = 0;
+    mismatches      = 0;
+  end
+
+  always @(posedge hla_tb.core_clk) begin
+    if (rst_n && rst_before) begin
+      if (interval != interval_before) begin
+        skipped_cycles++;
+      end else begin
+        expired_expected = interval != '0 && timer == 16'd1;
+        lead_expected    = interval != '0 && (timer <= 16'd1 ? interval == 16'd1 : timer == 16'd2);
+        judged_cycles++;
+        if (expired !== expired_expected || lead !== lead_expected) begin
+          mismatches++;
+          hla_tb.fail($sformatf("sweep expiry %b and lead %b in cycle %0d, the timer at %0d of %0d gives %b and %b",
+                                expired, lead, hla_tb.cycle, timer, interval, expired_expected, lead_expected));
+        end
+      end
+    end
+    rst_before      = rst_n;
+    interval_before = interval;
+  end
+
+  final begin
+    $display("sweep lead: %0d cycles judged, %0d skipped, %0d mismatches", judged_cycles, skipped_cycles, mismatches);
+  end
+
+endmodule
+
 // ==============================================================================
 // Binds
 // ==============================================================================
@@ -308,4 +362,12 @@ bind hla_region_wake hla_wake_check u_wake_check (
   .active(active),
   .lead  (lead),
   .wake  (wake)
+);
+
+bind hla_sweeper hla_lead_check u_lead_check (
+  .rst_n   (rst_n),
+  .timer   (timer),
+  .interval(cfg_sweep_interval),
+  .expired (expired),
+  .lead    (wake_lead)
 );

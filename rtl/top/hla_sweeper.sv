@@ -71,20 +71,29 @@ module hla_sweeper
   logic              expired;
 
   assign stopped = cfg_sweep_interval == '0;
-  assign expired = ~stopped & timer == 16'd1;
 
-  // the expiry one count ahead, for the middle block's wake register
-  assign wake_lead = ~stopped & (timer <= 16'd1 ? cfg_sweep_interval == 16'd1 : timer == 16'd2);
-
+  // Expiry and lead are loaded from the timer's next count, so that the
+  // middle block's wake register takes them straight from flops. Both can
+  // differ from compares of the timer only in the cycle after the interval
+  // changes, while the register write holds the middle block's lead up. A
+  // stop outweighs the expiry in pending, which therefore stays exact.
   always_ff @(posedge steady_group_clk) begin
     if (!rst_n) begin
-      timer <= '0;
+      timer     <= '0;
+      expired   <= 1'b0;
+      wake_lead <= cfg_sweep_interval == 16'd1;
     end else if (stopped) begin
-      timer <= '0;
+      timer     <= '0;
+      expired   <= 1'b0;
+      wake_lead <= 1'b0;
     end else if (timer <= 16'd1) begin
-      timer <= cfg_sweep_interval;
+      timer     <= cfg_sweep_interval;
+      expired   <= cfg_sweep_interval == 16'd1;
+      wake_lead <= cfg_sweep_interval <= 16'd2;
     end else begin
-      timer <= timer - 1'b1;
+      timer     <= timer - 1'b1;
+      expired   <= timer == 16'd2;
+      wake_lead <= timer == 16'd3 | timer == 16'd2 & cfg_sweep_interval == 16'd1;
     end
   end
 
