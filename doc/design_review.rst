@@ -371,10 +371,26 @@ by its record under ``runs/``.
        OR) reaches ``u_middle_wake_reg`` 299 ps late at SS, since the
        timer's clock arrives 243 ps after the register's on the route.
      - high
-     - Open. The lead is to be registered one count earlier (the timer
-       at 3), so that only wire and the OR lie ahead of the register.
-     - setup to ``u_middle_wake_reg/resting/D`` on the next route, and
-       the bound-check bench for the new lead
+     - The sweeper's lead is a register on the steady clock, loaded from
+       the timer's next count (the timer at 3, at 2 with an interval of 1,
+       or reloading to 1 or 2). Its expiry, which ran through the same
+       compares into the activity OR, is registered the same way. Both
+       see the interval of the cycle before, and the write that changes
+       it holds ``csr_arready`` low in the cycle after, so the enable
+       register loads the same value in every cycle. In the synthesized
+       netlist the lead reaches ``resting/D`` through 3 cells (9 from the
+       timer before), like the west strip's busy flag (3),
+       ``csr_arready`` and ``ing_tvalid`` (2). The activity terms are
+       flop outputs (the reset through its test-mode mux) and pass 6 to 9
+       cells of the shared OR, the expiry 6.
+     - bound-check bench: the middle block's enable against the replaced
+       formula, and the expiry and lead against the timer's compares in
+       every cycle with an unchanged interval (six runs, 0 mismatches).
+       With the lead loaded one count early, ``test=idle`` fails (16 lead
+       and 15 enable mismatches), as do ``test=quarter`` and
+       ``test=mixed`` on the lead alone (26 and 30). ``make bench``,
+       coverage and mutants pass. Setup to ``u_middle_wake_reg`` on the
+       next route is still to be read.
    * - DR-30
      - The hold-chain step checked each pin's setup on the first path
        returned, which for a pin in the reset's cone is the 10-ns bound

@@ -486,7 +486,8 @@ that cycle and the cycle before would give. The register is reset asynchronously
 the region's clock runs from the start of a reset.
 
 The lead of each region is listed below, with the event that it comes
-ahead of by one cycle.
+ahead of by one cycle. Every lead is a register output or a port, so that
+only wire and the activity OR lie between it and the enable register.
 
 ==============  ==================================  =====================================
 Region          Lead                                Ahead of
@@ -495,8 +496,32 @@ west strip      the middle block's lead             the strip's first row or BIS
 middle block    ``csr_arready`` low                 the register access flag
 middle block    the west strip's busy flag          its copy in the middle block
 middle block    ``ing_tvalid``                      the ingress port registers' valid
-middle block    sweep timer at 2, or reloaded to 1  the sweep timer's expiry
+middle block    the sweeper's lead register         the sweeper's expiry register
 ==============  ==================================  =====================================
+
+The sweeper's expiry and lead are registers on the steady clock beside the
+interval timer, loaded from the timer's next count in the cycle before. Both
+are cleared while the interval is 0. Their loads are listed below, with the
+timer and the interval as they stand before the edge.
+
+==================  ========================  ================================
+Timer               Expiry loaded with        Lead loaded with
+==================  ========================  ================================
+in reset            0                         1 if the interval is 1
+0 or 1 (reloading)  1 if the interval is 1    1 if the interval is 1 or 2
+2                   1                         1 if the interval is 1
+3                   0                         1
+4 or more           0                         0
+==================  ========================  ================================
+
+The expiry is then high while the timer is at 1, and the lead while the
+timer is at 2 or reloads to 1, as long as the interval has not changed
+since they were loaded. A register write that changes the interval can
+make them differ from the timer for one cycle. That write holds
+``csr_arready`` low in the cycle after it takes effect, so the middle
+block's lead is up and its enable register loads the same value as from
+the timer. A stop takes precedence over the expiry for the pending
+operations, which therefore follow the timer in every cycle.
 
 A change of the BIST request has no such lead. The synchronizer's output
 moves the controller's state in the cycle that it changes, and only the
@@ -551,7 +576,8 @@ Register                            Flops  Reason
 ==================================  =====  =========================================
 ``core_clk`` reset synchronizer     2      samples ``rst_n``
 BIST request synchronizer           2      samples the TAP's request on ``tck``
-sweep interval timer                16     paces the sweeper while all else rests
+sweep interval timer, expiry and    18     paces the sweeper while all else rests
+lead
 ingress valid, last and ready       3      take a beat whenever ``ing_tready`` is
                                            high
 register access flag                1      opens the middle block for a register
