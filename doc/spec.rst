@@ -330,14 +330,14 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
 Resets
 ------
 
-=========  ==========  =====================================================
-Reset      Kind        Effect
-=========  ==========  =====================================================
-``rst_n``  active low  resets the ``core_clk`` and ``reg_clk`` domains of
-                       the top and, through a registered synchronous reset,
-                       every slice
-``trst_n`` active low  resets the TAP asynchronously
-=========  ==========  =====================================================
+==========  ==========  =====================================================
+Reset       Kind        Effect
+==========  ==========  =====================================================
+``rst_n``   active low  resets the ``core_clk`` and ``reg_clk`` domains of
+                        the top and, through a registered synchronous reset,
+                        every slice
+``trst_n``  active low  resets the TAP asynchronously
+==========  ==========  =====================================================
 
 ``rst_n`` enters a two-flop synchronizer in each of the ``core_clk`` and
 ``reg_clk`` domains. The synchronized ``core_clk`` reset is registered
