@@ -55,6 +55,7 @@ T22    top     global route (trial)     -352.1 (w)   -19,645.6   -222.9    1,721
 T23    top     global route (stopped)   -514.8 (x)   -58,866.2   +5.0      2,723       n/a    79,755
 T20    top     BIST on netlists (y)     n/a          n/a         n/a       n/a         n/a    n/a
 T24    top     global route             -553.4 (z)   -64,372.9   -133.9    3,249       n/a    79,392
+T25    top     global route             -342.4 (aa)  -98,380.5   -160.5    3,302       n/a    82,844
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -170,3 +171,7 @@ of the global-route stage, whose repair ran on placement parasitics
 (-98.2 ps there); overflow CUGR's after the full route; area the flow's
 design area. The same tree routed with M8 open to signals gave 641 of
 overflow, but the requirements keep M8 for power.
+
+(aa) T25: the top on S15's routed views and outline (middle block
+135.6 um wide), with the slice reset registers and region gates moved
+beside their loads; figures as for T24.
