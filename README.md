@@ -30,13 +30,16 @@ and its figures set the revision that the repository now holds:
   from the top's own registers, bench checks of SRAM writes and of gated
   clock edges at idle, and the hand-off views (`make views`).
 
-The revised slice (`S14`) is routed, repaired by its ECO stage and
-written out; its global route has no overflow. The revised top has been
-judged at placement and at a trial global route (`T22`), and built on
-`S14`'s views through its tree and global route (`T23`); it has not been
-routed in detail on the new outline. Section "Status" lists
-what is closed and open, and `signoff/pending` holds every miss with its
-figure.
+The revised slice (`S15`) is routed, repaired by its ECO stage, written
+out and run through `signoff`, where it still fails (section "Status").
+The revised top has been built on the slice's routed views through its
+tree and global route, on `S14`'s outline (`T24`) and on `S15`'s
+(`T25`): its region gates' enables now come from registers beside the
+gates (DR-28), and its route stage ends with a database, but the global
+route keeps over 3,000 of overflow in the channel between slices 0 and 1
+and where the corridor turns into the middle block, so no detailed route
+has been started on the revised outline. `signoff/pending` holds every
+miss with its figure.
 
 ## Targets and results
 
@@ -53,20 +56,20 @@ estimates.
 |---|---|---|---|
 | Hot-slice throughput | at least 499.5 records per 1,000 cycles | 500.0 | bench `test=hot_slice` |
 | Bench | every run passes | 12 of 12, and the six runs of the bound-check bench (SRAM writes, gated clock edges at idle) | `make bench`; `[[extra_bench]]` |
-| Coverage | 90% of lines and branches | top 99.46% and 97.39%, slice 100% and 100% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | top 99.47% and 97.40%, slice 100% and 100% | `signoff --only coverage` |
 | Mutants | at least 85% caught | top 29 of 30 (one proved equivalent), 19 of 20 in control; slice 28 of 30, 20 of 20 in control | `make mutants`; `signoff --only mutants` on the slice |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized at freeze, about 39,250 after the revision | `T01` |
-| Placed instances | about 113,000 | slice 21,673 (`S14`: 20,469 cells, 1,198 taps, 6 SRAMs); top's own 64,608 (first pass, `T20`); engine 151,300 with `S14` | `S14`, `T20` |
-| Die outline | 96,700 to 104,300 um2, aspect 4.5 to 5.5 | 694.44 x 140.94 um, 97,874 um2, 4.93:1 (`T22`); first pass 741.04 x 129.60 um, 96,039 um2, 5.72:1 | `T22` |
+| Placed instances | about 113,000 | slice 21,673 (`S14`: 20,469 cells, 1,198 taps, 6 SRAMs); top's own 59,780 at the global route (`T25`), 64,608 routed on the first pass (`T20`); engine about 146,500 with `S14`'s slice count | `S14`, `T25`, `T20` |
+| Die outline | 96,700 to 104,300 um2, aspect 4.5 to 5.5 | 694.66 x 140.94 um, 97,905 um2, 4.93:1 with `S15`'s slices (`T25`); first pass 741.04 x 129.60 um, 96,039 um2, 5.72:1 | `T25` |
 | Slice outline | near 58% | 114.86 x 140.40 um, 58.0% at the floorplan, 63% routed | `S14` |
 | Slice global route | no overflow | 0 | `S14` |
 | Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup passes (+6.2 ps), hold -5.6 ps at FF on 14 endpoints (`req_data[13]` into the request registers); the flow's extraction after the ECO read setup +6.2 ps, hold +3.7 ps | `S14` |
 | Slice clocks, electrical, DRC (sign-off) | clean | pass | `S14` |
 | Slice routing, LVS (sign-off) | clean | 41 router violations after the route stage, 54 after the ECO's new route; 21 shorts, one joining VDD and VSS | `S14` |
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.84%, VSS 0.80% | `S14` |
-| Top global route | no overflow | 2,723 after the tree (CUGR), against 6,041 on the first pass; trial routes with ideal clocks 2,406 (10-um channels) and 1,721 (12-um channels); the setup repair on the route stopped in OpenROAD (signal 11) | `T23`, `T22` |
-| Top after clock tree | 30 ps slice skew, 47.15 ps port skew | registers 599.7 to 634.6 ps at SS and 371.1 to 404.4 ps at FF (5% to 95%), 433 delay cells behind the group gates; slices +24.8 to +43.7 ps at SS and -10.9 to -25.5 ps at FF; setup -268.1 ps after the repair (the middle block's region gate enable), hold met with 5,966 buffers | `T23` |
+| Top global route | no overflow | 3,249 on `S14`'s outline (`T24`) and 3,302 on `S15`'s (`T25`), 1,766 of it in the channel between slices 0 and 1; 641 with M8 open to signals, which the requirements keep for power; the route stage now ends with a database (its repair runs on placement parasitics) | `T24`, `T25` |
+| Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T25`: registers 668.8 to 701.6 ps at SS and 409.8 to 444.7 ps at FF (5% to 95%); slices 0, 1, 3 +18.0 to +32.4 ps at SS, slice 2 +161.4 ps (+7.5 ps once set again on the route); setup -154.2 ps after the repair (`u_export.row_held`), the region gates' enables met (+97.7 and +344.3 ps on `T24`'s tree); setup -342.4 ps and hold -160.5 ps on the route's own parasitics | `T24`, `T25` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Memory BIST on the final netlists | passes, every SRAM tested | first pass (`T20` with `S13`): 5 runs through the TAP, 32 of 32 SRAMs read and written at every word; stuck bits in a flow-table way, a sketch bank, a key store SRAM and an export queue file each named in `MBIST_STATUS` | `make mbist-gates`, `make mbist-faults` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
@@ -94,13 +97,18 @@ levels, each SRAM clock gated with its access, the export queue's BIST
 controls registered in the west strip, and one kept reset register per
 slice (merge commit `3d4ed1b`). The bench compares the revised RTL with
 its reference model as before and adds a bound-check bench for SRAM
-writes and gated clock edges at idle.
+writes and gated clock edges at idle. A second change after freeze, with
+T23's tree as its reason (DR-28), launches each region gate's enable
+from one register beside the gate, loaded with the region's activity and
+a one-cycle lead of its outside events, and registers the sweep timer's
+lead (DR-29; merges `d5b2a7d`, `8db65f2`, `dd53f56`); the bound-check bench compares the new enable
+with the old formula in every cycle.
 
 Closed:
 - specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
   implementation plan (`doc/plan.rst`) with the revised outline, the
   power budget per contributor and the clock-tree limit, and the review
-  table (`doc/design_review.rst`, DR-01 to DR-27);
+  table (`doc/design_review.rst`, DR-01 to DR-34);
 - the whole RTL at full size, with `HOPS` = 4, and the self-checking bench
   and reference model, with mutants and coverage passing;
 - constraints for `func`, `mbist` and `shift` at both levels; the top's
@@ -114,7 +122,16 @@ Closed:
   copies in which a held-open gate passes its clock (`make top-liberty`,
   DR-21), the tree keeps its levels alike below the gates and pads behind
   the group gates (DR-22), a buffer drives each SRAM's clock pins behind
-  its gate (DR-24), and region gates are not copied (DR-25);
+  its gate (DR-24), and region gates are not copied (DR-25); after
+  `T23`: the region gates' enables from registers beside them (DR-28,
+  met on `T24`'s tree), the route stage's repair on placement parasitics
+  inside one incremental pair, which ends with a database (OpenROAD
+  stopped twice in the repair on the route's parasitics), the scan
+  chains ordered by leaf net after the tree (the scan inputs under 5 ps
+  of hold fell from 5,655 to 843 on `T23`'s tree), the hold-chain guard
+  read over every path group (DR-30), the slice reset registers and the
+  region gates moved beside their loads after placement, and the top's
+  ECO stage (`make top-eco`, written, not yet run on a routed top);
 - the project's own scripts, each with a planted fault that it catches:
   flat timing with port budgets from the top's own registers
   (`make flat-timing`), layout figures with utilization per level and of
@@ -130,43 +147,30 @@ Closed:
   pass's figures.
 
 Open (each with its figure in `signoff/pending`):
-- the top on the revised outline: `T23` built it on `S14`'s own views
-  through its tree and global route (2,723 of overflow), where OpenROAD
-  stopped in the setup repair (signal 11, in the router's pin access);
-  no detailed route, final database or sign-off run exists yet on the
-  revised outline, so every top row of `signoff/pending` still holds the
-  first pass's figure;
-- the region gates' enables (DR-28): a region gate sits at the top of
-  its region's tree, and on `T23`'s tree, whose enables still came from
-  the regions' own registers, the setup repair stopped at -268.1 ps on
-  `u_middle_gate`'s enable. Both gates now take their enable from a
-  register beside them on the steady clock (`u_west_wake_reg`,
-  `u_middle_wake_reg`), and no tree has been built on that RTL yet. `reg_clk`'s root takes 22
-  delay buffers to meet `core_clk`, and the export register files' clocks
-  sit up to 63.1 ps late at FF (the key store's SRAMs, 130 to 218 ps early
-  on the first tree, now sit within 21 ps once the branch balance pads
-  them behind their gates);
-- the top's global route must reach zero overflow: the trial route with
-  12-um channels left 1,721 (971 in the channel between slices 0 and 1,
-  where slice 0's 332 nets drop from its pins to the corridor, and 961 in
-  the middle block with its channels);
-- the slice's sign-off on `S14`: 23 checks pass (DRC deck, clocks,
-  electrical among them); hold -5.6 ps at FF, IR drop 0.84% against
-  0.5%, and 54 router violations with 21 shorts (one VDD to VSS). Still
-  to do at the slice: a tree made shallower from the root gate (`S14`'s
-  port registers sit 375.4 ps after its clock pin at SS), an outline
-  counting flops at their scan twins (DR-23), and the clock-slew line in
-  its SDC, which changes its synthesis and is left for its next build;
+- the top's global route must reach zero overflow before its detailed
+  route: `T24` and `T25` left 3,249 and 3,302, most of it in the channel
+  between slices 0 and 1, where slice 0's 332 pin nets drop to the
+  corridor and meet the west strip's buses, and where the corridor turns
+  north into the middle block. Both are crossings of traffic that only
+  M6 can carry over a slice, and the requirements keep M8 and M9 for
+  power. No detailed route, final database or sign-off run exists on
+  the revised outline, so every top row of `signoff/pending` still holds
+  the first pass's figure;
+- the top's timing on the route: setup -342.4 ps at SS and hold
+  -160.5 ps at FF on the route's parasitics at the end of `T25`'s stage,
+  while its repair on placement parasitics saw -147.8 ps (DR-33); the
+  middle block's enable register's input (DR-29, fixed in the RTL since
+  `T25`, not yet placed); slice 2's feed comes 161 ps late from the tree
+  step (set again on the route); the top's registers sit near 690 ps at
+  SS behind their own latest branches, so the slices' lower insertion
+  did not shorten the tree;
+- the slice's sign-off (section below for `S15`);
 - the power ratios on the revised netlists: the budget's quarter-load
   projection must take the middle block's region gate open in every cycle
   at quarter load (DR-22), and the delay cells on the slices' feeds and
   `reg_clk`'s root run in every cycle;
 - the utilization bars leave little room between them (DR-23);
-- nothing places the slice reset registers toward their slices (slice
-  3's is driven through one buffer on the trial placement), and region
-  fences are not made (DR-25);
-- the ECO stage on the top's routed database is being written and has
-  not landed;
+- region fences are not made (DR-25);
 - release 1.0: not made, since neither level is signed off.
 
 Weaknesses that are known and kept:
