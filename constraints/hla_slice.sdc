@@ -28,6 +28,11 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 28.0 [get_clocks core_clk]
 set_clock_uncertainty -hold  8.0  [get_clocks core_clk]
 
+# Every pin of the tree, the root and clock gates and the SRAM clocks among
+# them, is held to the 60 ps that sign-off sets at the registers' clock pins,
+# as in the top's SDC.
+set_max_transition 60.0 -clock_path [get_clocks core_clk]
+
 # ==============================================================================
 # Test controls
 # ==============================================================================

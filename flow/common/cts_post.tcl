@@ -9,6 +9,9 @@ read_sdc $::env(FLOW_SDC_FILE)
 source flow/common/cts_relocate.tcl
 estimate_parasitics -placement
 source flow/common/cts_balance.tcl
+if {[env_var_exists_and_non_empty CTS_SIZING_CELLS]} {
+  source flow/common/cts_sizing.tcl
+}
 
 # The chains are stitched again on the built tree, from late to early clock
 # arrivals, so that shifting needs no hold buffers across the tree's skew.

@@ -37,7 +37,10 @@ export SYNTH_KEEP_MODULES      ?= hla_sketch_bank* hla_reset_copy*
 # The outline, macro columns, pins and corridor are derived in the hook
 # scripts from the synthesized area and the macros found in the netlist.
 export SLICE_HEIGHT_UM          = 140.40
-export SLICE_UTILIZATION        = 0.58
+# Flops count at their scan twins. From there S14 grew by 454 um2 to its
+# final content (taps, tree, repair and hold buffers), so the outline is
+# sized at 57% to land near 60% at the end, within the bar of 55 to 61%.
+export SLICE_UTILIZATION        = 0.57
 export SLICE_MARGIN_UM          = 2.16
 
 # Pin channel of each mirrored pair of columns, west to east. The west
@@ -52,6 +55,9 @@ export MACRO_PLACEMENT_TCL      = flow/hla_slice/macros.tcl
 export TAPCELL_TCL              = flow/hla_slice/taps.tcl
 export PDN_TCL                  = flow/hla_slice/pdn.tcl
 export POST_PDN_TCL             = flow/hla_slice/corridor.tcl
+# M5 closed inside each SRAM's pin edge (flow/hla_slice/pin_edges.tcl): two
+# of the global router's 0.57-um gcells
+export SLICE_PIN_EDGE_KEEPOUT_UM = 1.14
 
 # Flops become scan flops once the floorplan is built, and are stitched by
 # location after the first placement and again on the final one.
@@ -108,6 +114,24 @@ export POST_DETAIL_PLACE_TCL    = flow/common/supplies.tcl
 export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The gates are sized up before the tree (flow/hla_slice/cts_gates.tcl), and
+# leaves take 24 registers, with BUFx16f among the tree's cells, so that a
+# 512-register gate needs two buffer levels instead of three. S14's tree ran
+# three levels above the gates and three below, and every smaller branch was
+# padded up to that (375.4 ps at SS at the port registers).
+export PRE_CTS_TCL              = flow/hla_slice/cts_gates.tcl
+export SLICE_GATE_CELL          = ICGx8DC
+export CTS_CLUSTER_SIZE         = 24
+export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# tree buffers sized after the balance, against the SDC's clock-path limit
+# less 5 ps (flow/common/cts_sizing.tcl)
+export CTS_SIZING_CELLS         = $(CTS_BUF_LIST) BUFx24_ASAP7_75t_L
+export CTS_SIZING_SLEW_PS       = 55
+
+# ==============================================================================
 # Global route
 # ==============================================================================
 
@@ -144,11 +168,19 @@ export SLICE_ECO_CLOCK_BUFFER   = BUFx4_ASAP7_75t_L
 # slew and capacitance with a fifth in hand.
 export SLICE_ECO_SETUP_MARGIN   = 10
 export SLICE_ECO_HOLD_MARGIN    = 8
+# S14's ECO read hold +3.7 ps at FF and sign-off -5.6 ps, on 14 paths from
+# the request inputs into u_request. Paths from the inputs are held to a
+# margin of their own after the repair, a delay cell at a time before the
+# register: 15 ps on every register would have taken 3,669 buffers at the
+# tree (RSZ-0060, S15's first tree).
+export SLICE_ECO_INPUT_HOLD_MARGIN = 15
+export SLICE_ECO_HOLD_CELL      = BUFx2_ASAP7_75t_R
 export SLICE_ECO_SLEW_MARGIN    = 20
 export SLICE_ECO_CAP_MARGIN     = 20
-# S13's new route fell from 11,704 violations after round 0 to 248 after
-# round 5 and only to 142 by round 15, so it stops after round 8.
-export SLICE_ECO_ROUTE_END_ITERATION = 8
+# The new route runs as many rounds as the route stage (rounds 0 to 15).
+# Stopped after round 8, S14's ended with 54 violations against the route
+# stage's 41, on the same trajectory round by round.
+export SLICE_ECO_ROUTE_END_ITERATION = 15
 # With only the changed nets' wires taken off, the router's first round
 # counted 815,937 violations at 90% (S13), so every signal net is routed
 # again.

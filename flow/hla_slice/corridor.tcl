@@ -61,3 +61,9 @@ if {$low < $band_high} {
 set units [$block getDbUnitsPerMicron]
 puts [format "M6 corridor: %.2f to %.2f um, %d obstructions between straps" \
   [expr {$band_low / double($units)}] [expr {$band_high / double($units)}] $count]
+
+# ==============================================================================
+# SRAM pin edges
+# ==============================================================================
+
+source flow/hla_slice/pin_edges.tcl

@@ -193,6 +193,36 @@ repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 10
 repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
 
 # ==============================================================================
+# 4. Hold on paths from the inputs
+# ==============================================================================
+
+# Each register pin on a path from an input with less than the margin at FF
+# gets a delay cell before it, up to three, beside the register.
+set margin  $::env(SLICE_ECO_INPUT_HOLD_MARGIN)
+set added   0
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] \
+    -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  foreach path $paths {
+    set pin  [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[[sta::sta_to_db_pin $pin] getNet] getName] -load_pins $pin \
+      -buffer_cell $::env(SLICE_ECO_HOLD_CELL) \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_input_hold -net_name eco_input_hold_net
+    incr added
+  }
+}
+set paths [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] -group_path_count 1]
+puts [format "ECO: %d delay cells on paths from the inputs, worst such hold %.1f ps at FF" $added \
+  [get_property [lindex $paths 0] slack]]
+
+# ==============================================================================
 # Legalize the new and changed cells only
 # ==============================================================================
 
