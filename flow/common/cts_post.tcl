@@ -6,6 +6,17 @@
 # known only now, so the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# delay buffers of the named cell, before they are moved and counted
+if {[env_var_exists_and_non_empty CTS_DELAY_CELL]} {
+  set cell [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      $inst swapMaster $cell
+    }
+  }
+}
+
 source flow/common/cts_relocate.tcl
 estimate_parasitics -placement
 source flow/common/cts_balance.tcl

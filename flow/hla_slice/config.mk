@@ -118,14 +118,23 @@ export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 # ==============================================================================
 
 # The gates are sized up before the tree (flow/hla_slice/cts_gates.tcl), and
-# leaves take 24 registers, with BUFx16f among the tree's cells, so that a
-# 512-register gate needs two buffer levels instead of three. S14's tree ran
-# three levels above the gates and three below, and every smaller branch was
-# padded up to that (375.4 ps at SS at the port registers).
+# leaves take 24 registers, so that a 512-register gate needs two buffer
+# levels instead of three. S14's tree ran three levels above the gates and
+# three below, and every smaller branch was padded up to that (375.4 ps at
+# SS at the port registers). The branches are BUFx16f and the leaves BUFx12.
+# The tree builder makes its delay buffers of the root cell, and they are
+# swapped for BUFx8 before the balance: at BUFx16f the always-running chain
+# ahead of the root gate drew twice the current for the same delay.
 export PRE_CTS_TCL              = flow/hla_slice/cts_gates.tcl
 export SLICE_GATE_CELL          = ICGx8DC
 export CTS_CLUSTER_SIZE         = 24
 export CTS_BUF_LIST             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                  -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_L \
+                                  -sink_clustering_buffer BUFx12_ASAP7_75t_L
+export CTS_DELAY_CELL           = BUFx8_ASAP7_75t_L
 # tree buffers sized after the balance, against the SDC's clock-path limit
 # less 5 ps (flow/common/cts_sizing.tcl)
 export CTS_SIZING_CELLS         = $(CTS_BUF_LIST) BUFx24_ASAP7_75t_L
