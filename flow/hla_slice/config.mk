@@ -181,8 +181,10 @@ export SLICE_ECO_HOLD_MARGIN    = 8
 # the request inputs into u_request. Paths from the inputs are held to a
 # margin of their own after the repair, a delay cell at a time before the
 # register: 15 ps on every register would have taken 3,669 buffers at the
-# tree (RSZ-0060, S15's first tree).
-export SLICE_ECO_INPUT_HOLD_MARGIN = 15
+# tree (RSZ-0060, S15's first tree). At 15 ps, S15's first ECO left
+# req_data[23] at +3.5 ps on its own extraction after the new route and
+# -1.0 ps at sign-off, so the margin is 25 ps.
+export SLICE_ECO_INPUT_HOLD_MARGIN = 25
 export SLICE_ECO_HOLD_CELL      = BUFx2_ASAP7_75t_R
 export SLICE_ECO_SLEW_MARGIN    = 20
 export SLICE_ECO_CAP_MARGIN     = 20
@@ -194,6 +196,14 @@ export SLICE_ECO_ROUTE_END_ITERATION = 15
 # counted 815,937 violations at 90% (S13), so every signal net is routed
 # again.
 export SLICE_ECO_ROUTE_ALL      = 1
+
+# ==============================================================================
+# Clock ECO
+# ==============================================================================
+
+# Clock pins that the new route left over this slew at SS get a faster
+# driver (flow/hla_slice/eco_clock.tcl), 3 ps under the SDC's 60.
+export SLICE_ECO_CLOCK_SLEW_PS  = 57
 
 # ==============================================================================
 # Finishing
