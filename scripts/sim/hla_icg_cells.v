@@ -21,3 +21,22 @@ module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
   always @(CLK or ENA or SE) if (!CLK) enable_latched <= ENA | SE;
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// the slice's gates, sized up before its tree
+module ICGx8DC_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE) if (!CLK) enable_latched <= ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE) if (!CLK) enable_latched <= ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE) if (!CLK) enable_latched <= ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
