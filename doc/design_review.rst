@@ -293,10 +293,13 @@ by its record under ``runs/``.
        top's own bar (47%) and the die's (55%) leave a window of 380 um2
        of the top's routed content, which the hold buffers decide.
      - medium
-     - Open: the slice's outline is to count flops at their scan twins at
-       its next floorplan, and the bars are to follow one content model
-       with a stated allowance for hold buffers.
-     - ``make figures`` on the final databases
+     - The slice's outline counts flops at their scan twins and is sized
+       at 57%, which allows for S14's growth from there to the routed
+       slice (454 um2 of taps, tree, repair and hold buffers). The top's
+       bars and the die's remain open.
+     - ``S15``: 57.0% at the floorplan, 60.4% on the final database
+       (``scripts/figures.tcl``, the slice half of ``make figures``); the
+       top's and the die's figures: not yet run on the revised outline
    * - DR-24
      - An ICGx1 drives an SRAM clock pin (25 fF) at 267.5 ps of slew at
        SS and a register file's two pins (50 fF) at 531.4 ps, over its

@@ -50,19 +50,23 @@ edge, 140.40 um. The top's die adds one row at each edge, 140.94 um.
 
 Each flow-table way stands on the sketch bank of the same column, pins on
 the same side, so the six SRAMs make four columns with two shared pin
-channels. The slice's width then follows from its content at 58%, and the
-columns with their channels (93.96 um) no longer bind (run S14):
+channels. The slice's width then follows from its content, and the
+columns with their channels (93.96 um) no longer bind. Each flop is
+counted at the width of its scan twin, which replaces it after the
+floorplan (DR-23). From that content S14 grew by 454 um2 to its routed
+content (taps, tree, repair and hold buffers), so the outline is sized at
+57% to land near 60%, inside the bar of 55% to 61% (run S15):
 
 ====================================  ==================
-Item                                  Slice (S14)
+Item                                  Slice (S15)
 ====================================  ==================
-standard cells (synthesized)          2,383 um2
+standard cells, flops as scan twins   2,680 um2
 SRAMs (4 x 256x128, 2 x 128x64)       6,340 um2
-width from area at 58%                110.52 um
+width from area at 57%                116.29 um
 width from the columns and channels   93.96 um
-die                                   114.86 x 140.40 um
-core utilization                      58.0% (60.5% placed)
-pin channels, west and east           22.30 and 21.22 um
+die                                   120.64 x 140.40 um
+core utilization                      57.0% (60.4% routed)
+pin channels, west and east           25.22 and 24.14 um
 ====================================  ==================
 
 The east column is a single sketch bank, so the east edge has a band of
@@ -142,7 +146,11 @@ own M6 adjustment of 0.2.
 Power
 =====
 
-Each slice has M1 rails and M2 to M6 straps, with its supply pins on M6.
+Each slice has M1 and M2 rails, M5 straps every 2.7 um and M6 straps
+every 5.4 um, with its supply pins on M6. At the kit's 5.4 um the M5
+straps left a channel row that begins at a macro's keep-out up to 4.2 um
+of rail before its first via stack, and S14's worst drop sat on such a
+rail end.
 The top's grid is an M8 and M9 mesh fed from bumps on a 50-um grid over
 the strip, VDD and VSS alternating in a checkerboard, with M7 straps that
 land on the slices' M6 straps.
@@ -364,7 +372,7 @@ reached 369.6 ps at SS on a wire that no cell drove within the limit. The
 top's SDC states the limit with ``set_max_transition -clock_path``, and
 ``make figures`` reads the slew at every tree pin of both levels at SS,
 TT and FF in every mode (``FIGURES_CLOCK_SLEW_MAX_PS``). The slice's SDC
-takes the same line at its next synthesis.
+has the same line.
 
 The top's registers stand behind two gate levels, a region gate and a
 group gate, so that every branch has the same cells from the trunk to the

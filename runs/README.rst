@@ -53,6 +53,7 @@ T20    top     final, sign-off          -165.4 (u)   -32,082.3   -6.4      6,041
 S14    slice   route, ECO, final        +6.2 (v)     0.0         +3.7      0           54     9,474
 T22    top     global route (trial)     -352.1 (w)   -19,645.6   -222.9    1,721       n/a    see T22
 T23    top     global route (stopped)   -514.8 (x)   -58,866.2   +5.0      2,723       n/a    79,755
+S15    slice   final, sign-off          +34.0 (y)    0.0         +4.2      0           0      9,562
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -155,3 +156,11 @@ estimates before any tree, on nets detoured round the full channels.
 repair's start on the global route (the region gate enable, DR-28), hold
 the tree stage's after its repair; overflow CUGR's after the full route;
 area the flow's design area. OpenROAD stopped in the repair (signal 11).
+
+(y) S15: the slice rebuilt from synthesis with flops counted at their
+scan twins, a faster tree, M5 straps every 2.7 um and M5 closed inside
+the SRAM pin edges; WNS, TNS and hold are sign-off's own extraction and
+timing of the final database, after the ECO stage ran a second time with
+a 25 ps hold margin on the input paths and the clock ECO swapped four
+tree cells to SLVT; DRC is the router's count after the ECO's new route,
+and sign-off's routing check found none either.

@@ -30,8 +30,10 @@ and its figures set the revision that the repository now holds:
   from the top's own registers, bench checks of SRAM writes and of gated
   clock edges at idle, and the hand-off views (`make views`).
 
-The revised slice (`S14`) is routed, repaired by its ECO stage and
-written out; its global route has no overflow. The revised top has been
+The revised slice (`S15`) passes its whole sign-off run (`SIGNOFF
+PASS`): its tree puts the port registers at 275.8 ps at SS, against
+`S14`'s 375.4 ps, and its views are committed under `views/`. The
+revised top has been
 judged at placement and at a trial global route (`T22`), and built on
 `S14`'s views through its tree and global route (`T23`); it has not been
 routed in detail on the new outline. Section "Status" lists
@@ -57,21 +59,23 @@ estimates.
 | Mutants | at least 85% caught | top 29 of 30 (one proved equivalent), 19 of 20 in control; slice 28 of 30, 20 of 20 in control | `make mutants`; `signoff --only mutants` on the slice |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized at freeze, about 39,250 after the revision | `T01` |
-| Placed instances | about 113,000 | slice 21,673 (`S14`: 20,469 cells, 1,198 taps, 6 SRAMs); top's own 64,608 (first pass, `T20`); engine 151,300 with `S14` | `S14`, `T20` |
+| Placed instances | about 113,000 | slice 21,002 cells and SRAMs, taps aside (`S15`); top's own 64,608 (first pass, `T20`); engine 151,300 with `S14` | `S15`, `S14`, `T20` |
 | Die outline | 96,700 to 104,300 um2, aspect 4.5 to 5.5 | 694.44 x 140.94 um, 97,874 um2, 4.93:1 (`T22`); first pass 741.04 x 129.60 um, 96,039 um2, 5.72:1 | `T22` |
-| Slice outline | near 58% | 114.86 x 140.40 um, 58.0% at the floorplan, 63% routed | `S14` |
-| Slice global route | no overflow | 0 | `S14` |
-| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup passes (+6.2 ps), hold -5.6 ps at FF on 14 endpoints (`req_data[13]` into the request registers); the flow's extraction after the ECO read setup +6.2 ps, hold +3.7 ps | `S14` |
-| Slice clocks, electrical, DRC (sign-off) | clean | pass | `S14` |
-| Slice routing, LVS (sign-off) | clean | 41 router violations after the route stage, 54 after the ECO's new route; 21 shorts, one joining VDD and VSS | `S14` |
-| Slice IR drop (sign-off) | at most 0.5% | VDD 0.84%, VSS 0.80% | `S14` |
+| Slice outline | near 58% | 120.64 x 140.40 um, 57.0% at the floorplan with flops counted as scan twins, 60.4% routed | `S15` |
+| Slice global route | no overflow | 0 | `S15` |
+| Slice insertion at the port registers | as low as the tree allows (the top pads to it) | 275.8 ps at SS, 166.3 ps at FF (`S14`: 375.4 and 204.1 ps) | `make slice-insertion` on `S15` |
+| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup +34.0 ps at SS, hold +4.2 ps at FF | `S15` |
+| Slice clocks, electrical, DRC (sign-off) | clean | pass; port skew 24.5 ps at SS (47.15 ps allowed) | `S15` |
+| Slice routing, LVS (sign-off) | clean | 0 router violations, 0 shorts, 0 opens | `S15` |
+| Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `S15` |
 | Top global route | no overflow | 2,723 after the tree (CUGR), against 6,041 on the first pass; trial routes with ideal clocks 2,406 (10-um channels) and 1,721 (12-um channels); the setup repair on the route stopped in OpenROAD (signal 11) | `T23`, `T22` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | registers 599.7 to 634.6 ps at SS and 371.1 to 404.4 ps at FF (5% to 95%), 433 delay cells behind the group gates; slices +24.8 to +43.7 ps at SS and -10.9 to -25.5 ps at FF; setup -268.1 ps after the repair (the middle block's region gate enable), hold met with 5,966 buffers | `T23` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
 | SLVT share, gated flops | at most 32%, at least 90% | first pass: engine 12.3% and 98.9% | `make figures` on `T20` |
-| Utilization per level | slice 55% to 61%, top's own 47% to 53%, die 51% to 55% | first pass: slice 55.8%, top's own 65.2%, die 55.5% | `make figures` on `T20` |
-| Clock slew at every tree pin | at most 60 ps | first pass: top `core_clk` 369.6 ps at SS (435 pins over), slice 106.1 ps | `make figures` on `T20` |
+| Utilization per level | slice 55% to 61%, top's own 47% to 53%, die 51% to 55% | slice 60.4% (`S15`); first pass: top's own 65.2%, die 55.5% | slice half of `make figures` on `S15`; `make figures` on `T20` |
+| Clock slew at every tree pin | at most 60 ps | slice 58.1 ps at SS, 53.1 ps at FF, 52.8 ps at TT (`S15`); first pass: top `core_clk` 369.6 ps at SS (435 pins over) | slice half of `make figures` on `S15`; `make figures` on `T20` |
 | Top routed timing, routing, DRC, LVS, clocks (sign-off) | clean | first pass: setup -165.4 ps at SS, hold -6.4 ps at FF, 615 slew pins, port skew 118.9 ps, 1,506 router violations, 66 shorts, DRC 12 rules; IR drop passes (VDD 1.60%, VSS 1.21%) | `T20` |
 
 Runs and commits: each record in `runs/` names the flow it ran with.
@@ -81,7 +85,8 @@ with the slice flow of commit `6046198` and the ECO setting of
 `9011e6c`, and its figures were added by `f406b98`. `T22` (a) ran with
 the top flow of `cb1b663` and the RTL of freeze; `T22` (b) placed and
 routed with the flow of `0ccf11d` and the revised RTL of `3d4ed1b`, and
-built its tree with the flow of `85c6a40`.
+built its tree with the flow of `85c6a40`. `S15` ran with the slice
+flow of commit `c00e7ac`.
 
 ## Status
 
@@ -104,10 +109,11 @@ Closed:
   and reference model, with mutants and coverage passing;
 - constraints for `func`, `mbist` and `shift` at both levels; the top's
   SDC limits clock slew to 60 ps on every tree pin;
-- the revised slice (`S14`): four SRAM columns, pins placed by
-  `flow/hla_slice/pins.tcl` in a fixed order (its abstract changes only
-  with that script), global route with no overflow, route, ECO stage,
-  GDS, abstract and timing views (committed under `views/`);
+- the revised slice, signed off (`S15`, `SIGNOFF PASS`): four SRAM
+  columns, pins placed by `flow/hla_slice/pins.tcl` in a fixed order, an
+  outline that counts flops at their scan twins, a tree within 60 ps of
+  clock slew at every pin at SS, route and ECO stages with no router
+  violation, GDS, abstract and timing views (committed under `views/`);
 - the revised top's outline, judged at a trial global route (`T22`), and
   its flow after the review: the flow's timing reads run-time Liberty
   copies in which a held-open gate passes its clock (`make top-liberty`,
@@ -145,13 +151,9 @@ Open (each with its figure in `signoff/pending`):
   12-um channels left 1,721 (971 in the channel between slices 0 and 1,
   where slice 0's 332 nets drop from its pins to the corridor, and 961 in
   the middle block with its channels);
-- the slice's sign-off on `S14`: 23 checks pass (DRC deck, clocks,
-  electrical among them); hold -5.6 ps at FF, IR drop 0.84% against
-  0.5%, and 54 router violations with 21 shorts (one VDD to VSS). Still
-  to do at the slice: a tree made shallower from the root gate (`S14`'s
-  port registers sit 375.4 ps after its clock pin at SS), an outline
-  counting flops at their scan twins (DR-23), and the clock-slew line in
-  its SDC, which changes its synthesis and is left for its next build;
+- the top reads `S14`'s views; `S15`'s slice is 5.78 um wider and
+  its port registers sit about 100 ps earlier at SS, so the top's
+  outline and its slice feeds follow it at its next build;
 - the power ratios on the revised netlists: the budget's quarter-load
   projection must take the middle block's region gate open in every cycle
   at quarter load (DR-22), and the delay cells on the slices' feeds and
@@ -162,9 +164,12 @@ Open (each with its figure in `signoff/pending`):
   fences are not made (DR-25);
 - the ECO stage on the top's routed database is being written and has
   not landed;
-- release 1.0: not made, since neither level is signed off.
+- release 1.0: not made, since the top is not signed off.
 
 Weaknesses that are known and kept:
+- in the slice's tree, the seven ungated port registers sit behind ten
+  delay buffers ahead of the root gate, which run in every cycle, and the
+  clock gates sit three buffer levels below the root gate (`S15`);
 - the top's timing views leave the slices' own trees out of their clock
   arcs, so they understate the latest insertion by about 400 ps at SS
   (`doc/integration.rst`);
