@@ -56,6 +56,7 @@ T23    top     global route (stopped)   -514.8 (x)   -58,866.2   +5.0      2,723
 T20    top     BIST on netlists (y)     n/a          n/a         n/a       n/a         n/a    n/a
 T24    top     global route             -553.4 (z)   -64,372.9   -133.9    3,249       n/a    79,392
 T25    top     global route             -342.4 (aa)  -98,380.5   -160.5    3,302       n/a    82,844
+S15    slice   final, sign-off          +34.0 (ab)   0.0          +4.2      0           0      9,562
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -175,3 +176,11 @@ overflow, but the requirements keep M8 for power.
 (aa) T25: the top on S15's routed views and outline (middle block
 135.6 um wide), with the slice reset registers and region gates moved
 beside their loads; figures as for T24.
+
+(ab) S15: the slice rebuilt from synthesis with flops counted at their
+scan twins, a faster tree, M5 straps every 2.7 um and M5 closed inside
+the SRAM pin edges; WNS, TNS and hold are sign-off's own extraction and
+timing of the final database, after the ECO stage ran a second time with
+a 25 ps hold margin on the input paths and the clock ECO swapped four
+tree cells to SLVT; DRC is the router's count after the ECO's new route,
+and sign-off's routing check found none either.

@@ -30,22 +30,22 @@ and its figures set the revision that the repository now holds:
   from the top's own registers, bench checks of SRAM writes and of gated
   clock edges at idle, and the hand-off views (`make views`).
 
-The revised slice (`S15`) is routed, repaired by its ECO stage, written
-out and run through `signoff`, where it still fails (section "Status").
-The revised top has been built on the slice's routed views through its
-tree and global route, on `S14`'s outline (`T24`) and on `S15`'s
-(`T25`): its region gates' enables now come from registers beside the
-gates (DR-28), and its route stage ends with a database, but the global
-route keeps over 3,000 of overflow in the channel between slices 0 and 1
-and where the corridor turns into the middle block, so no detailed route
-has been started on the revised outline. `signoff/pending` holds every
-miss with its figure.
+The revised slice (`S15`) passes its whole sign-off run (`SIGNOFF
+PASS`): its tree puts the port registers at 275.8 ps at SS, against
+`S14`'s 375.4 ps, and its views are committed under `views/`. The
+revised top has been built on the slice's routed views through its tree
+and global route, on `S14`'s outline (`T24`) and on `S15`'s (`T25`): its
+region gates' enables now come from registers beside the gates (DR-28),
+and its route stage ends with a database, but the global route keeps
+over 3,000 of overflow in the channel between slices 0 and 1 and where
+the corridor turns into the middle block, so no detailed route has been
+started on the revised outline. Section "Status" lists what is closed
+and open, and `signoff/pending` holds every miss with its figure.
 
 ## Targets and results
 
-The function figures were measured on the revised RTL and bench (coverage
-at commit `fd52f1d`, mutants and bench at `858be21`, both merged by
-`623752d`). The layout figures come from the
+The function figures were measured on the RTL and bench of commit
+`40ed4ac` (merged by `dd53f56`). The layout figures come from the
 runs recorded in `runs/`, each made with the flow scripts committed with
 its record. Figures of the first full pass (`S13`, `T20`) belong to the
 outline and clock structure that the revision replaced, and are marked
@@ -60,22 +60,24 @@ estimates.
 | Mutants | at least 85% caught | top 29 of 30 (one proved equivalent), 19 of 20 in control; slice 28 of 30, 20 of 20 in control | `make mutants`; `signoff --only mutants` on the slice |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized at freeze, about 39,250 after the revision | `T01` |
-| Placed instances | about 113,000 | slice 21,673 (`S14`: 20,469 cells, 1,198 taps, 6 SRAMs); top's own 59,780 at the global route (`T25`), 64,608 routed on the first pass (`T20`); engine about 146,500 with `S14`'s slice count | `S14`, `T25`, `T20` |
+| Placed instances | about 113,000 | slice 21,002 cells and SRAMs, taps aside (`S15`); top's own 59,780 at the global route, taps and end caps included (`T25`), 64,608 routed on the first pass (`T20`) | `S15`, `T25`, `T20` |
 | Die outline | 96,700 to 104,300 um2, aspect 4.5 to 5.5 | 694.66 x 140.94 um, 97,905 um2, 4.93:1 with `S15`'s slices (`T25`); first pass 741.04 x 129.60 um, 96,039 um2, 5.72:1 | `T25` |
-| Slice outline | near 58% | 114.86 x 140.40 um, 58.0% at the floorplan, 63% routed | `S14` |
-| Slice global route | no overflow | 0 | `S14` |
-| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup passes (+6.2 ps), hold -5.6 ps at FF on 14 endpoints (`req_data[13]` into the request registers); the flow's extraction after the ECO read setup +6.2 ps, hold +3.7 ps | `S14` |
-| Slice clocks, electrical, DRC (sign-off) | clean | pass | `S14` |
-| Slice routing, LVS (sign-off) | clean | 41 router violations after the route stage, 54 after the ECO's new route; 21 shorts, one joining VDD and VSS | `S14` |
-| Slice IR drop (sign-off) | at most 0.5% | VDD 0.84%, VSS 0.80% | `S14` |
+| Slice outline | near 58% | 120.64 x 140.40 um, 57.0% at the floorplan with flops counted as scan twins, 60.4% routed | `S15` |
+| Slice global route | no overflow | 0 | `S15` |
+| Slice insertion at the port registers | as low as the tree allows (the top pads to it) | 275.8 ps at SS, 166.3 ps at FF (`S14`: 375.4 and 204.1 ps) | `make slice-insertion` on `S15` |
+| Slice routed timing (sign-off) | setup and hold at least 0 in every mode and corner | setup +34.0 ps at SS, hold +4.2 ps at FF | `S15` |
+| Slice clocks, electrical, DRC (sign-off) | clean | pass; port skew 24.5 ps at SS (47.15 ps allowed) | `S15` |
+| Slice routing, LVS (sign-off) | clean | 0 router violations, 0 shorts, 0 opens | `S15` |
+| Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `S15` |
 | Top global route | no overflow | 3,249 on `S14`'s outline (`T24`) and 3,302 on `S15`'s (`T25`), 1,766 of it in the channel between slices 0 and 1; 641 with M8 open to signals, which the requirements keep for power; the route stage now ends with a database (its repair runs on placement parasitics) | `T24`, `T25` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T25`: registers 668.8 to 701.6 ps at SS and 409.8 to 444.7 ps at FF (5% to 95%); slices 0, 1, 3 +18.0 to +32.4 ps at SS, slice 2 +161.4 ps (+7.5 ps once set again on the route); setup -154.2 ps after the repair (`u_export.row_held`), the region gates' enables met (+97.7 and +344.3 ps on `T24`'s tree); setup -342.4 ps and hold -160.5 ps on the route's own parasitics | `T24`, `T25` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Memory BIST on the final netlists | passes, every SRAM tested | first pass (`T20` with `S13`): 5 runs through the TAP, 32 of 32 SRAMs read and written at every word; stuck bits in a flow-table way, a sketch bank, a key store SRAM and an export queue file each named in `MBIST_STATUS` | `make mbist-gates`, `make mbist-faults` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
 | SLVT share, gated flops | at most 32%, at least 90% | first pass: engine 12.3% and 98.9% | `make figures` on `T20` |
-| Utilization per level | slice 55% to 61%, top's own 47% to 53%, die 51% to 55% | first pass: slice 55.8%, top's own 65.2%, die 55.5% | `make figures` on `T20` |
-| Clock slew at every tree pin | at most 60 ps | first pass: top `core_clk` 369.6 ps at SS (435 pins over), slice 106.1 ps | `make figures` on `T20` |
+| Utilization per level | slice 55% to 61%, top's own 47% to 53%, die 51% to 55% | slice 60.4% (`S15`); first pass: top's own 65.2%, die 55.5% | slice half of `make figures` on `S15`; `make figures` on `T20` |
+| Clock slew at every tree pin | at most 60 ps | slice 58.1 ps at SS, 53.1 ps at FF, 52.8 ps at TT (`S15`); first pass: top `core_clk` 369.6 ps at SS (435 pins over) | slice half of `make figures` on `S15`; `make figures` on `T20` |
 | Top routed timing, routing, DRC, LVS, clocks (sign-off) | clean | first pass: setup -165.4 ps at SS, hold -6.4 ps at FF, 615 slew pins, port skew 118.9 ps, 1,506 router violations, 66 shorts, DRC 12 rules; IR drop passes (VDD 1.60%, VSS 1.21%) | `T20` |
 
 Runs and commits: each record in `runs/` names the flow it ran with.
@@ -85,7 +87,12 @@ with the slice flow of commit `6046198` and the ECO setting of
 `9011e6c`, and its figures were added by `f406b98`. `T22` (a) ran with
 the top flow of `cb1b663` and the RTL of freeze; `T22` (b) placed and
 routed with the flow of `0ccf11d` and the revised RTL of `3d4ed1b`, and
-built its tree with the flow of `85c6a40`.
+built its tree with the flow of `85c6a40`. `S15` ran with the slice
+flow of commit `c00e7ac`. `T24` ran with the RTL of merge `d5b2a7d`, the
+route stage of `4cf53ac` and the tree of `ae013b8`; `T25` ran with the
+flow and RTL of `ced60fa` on the views of `S15`'s first pass, before the
+sweep lead of DR-29 (`dd53f56`). The function figures of the last RTL
+(coverage, mutants, bench and bound checks) were measured at `40ed4ac`.
 
 ## Status
 
@@ -113,10 +120,11 @@ Closed:
   and reference model, with mutants and coverage passing;
 - constraints for `func`, `mbist` and `shift` at both levels; the top's
   SDC limits clock slew to 60 ps on every tree pin;
-- the revised slice (`S14`): four SRAM columns, pins placed by
-  `flow/hla_slice/pins.tcl` in a fixed order (its abstract changes only
-  with that script), global route with no overflow, route, ECO stage,
-  GDS, abstract and timing views (committed under `views/`);
+- the revised slice, signed off (`S15`, `SIGNOFF PASS`): four SRAM
+  columns, pins placed by `flow/hla_slice/pins.tcl` in a fixed order, an
+  outline that counts flops at their scan twins, a tree within 60 ps of
+  clock slew at every pin at SS, route and ECO stages with no router
+  violation, GDS, abstract and timing views (committed under `views/`);
 - the revised top's outline, judged at a trial global route (`T22`), and
   its flow after the review: the flow's timing reads run-time Liberty
   copies in which a held-open gate passes its clock (`make top-liberty`,
@@ -164,16 +172,20 @@ Open (each with its figure in `signoff/pending`):
   step (set again on the route); the top's registers sit near 690 ps at
   SS behind their own latest branches, so the slices' lower insertion
   did not shorten the tree;
-- the slice's sign-off (section below for `S15`);
+- `T25` read the views of `S15`'s first pass, written before its
+  final ECO round; the top's next build reads the signed-off views;
 - the power ratios on the revised netlists: the budget's quarter-load
   projection must take the middle block's region gate open in every cycle
   at quarter load (DR-22), and the delay cells on the slices' feeds and
   `reg_clk`'s root run in every cycle;
 - the utilization bars leave little room between them (DR-23);
 - region fences are not made (DR-25);
-- release 1.0: not made, since neither level is signed off.
+- release 1.0: not made, since the top is not signed off.
 
 Weaknesses that are known and kept:
+- in the slice's tree, the seven ungated port registers sit behind ten
+  delay buffers ahead of the root gate, which run in every cycle, and the
+  clock gates sit three buffer levels below the root gate (`S15`);
 - the top's timing views leave the slices' own trees out of their clock
   arcs, so they understate the latest insertion by about 400 ps at SS
   (`doc/integration.rst`);
