@@ -2,8 +2,9 @@
 T25: Top on S15's outline and views, to the global route
 =======================================================
 
-T25 builds the top from synthesis to the global route on S15's routed
-views (``make top-route-grt TOP_VARIANT=t25
+T25 builds the top from synthesis to the global route on the routed
+views of S15's first pass, written before its last ECO round
+(``make top-route-grt TOP_VARIANT=t25
 TOP_SLICE_RESULTS=build/slice_s15``), with the flow and RTL of commit
 ``ced60fa``: the top on M2 to M7, the slices' insertion from S15
 (277 ps at SS, 168 ps at FF), the slice reset registers and the region
