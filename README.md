@@ -222,10 +222,12 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make slice-final`, `make slice-abstract` | the slice routed, with GDS, abstract and timing views |
 | `make slice-insertion` | the routed slice's insertion delay at its data ports, at SS and FF |
 | `make top-liberty` | the run-time SEQ Liberty copies that the top's flow reads (the ICG arcs without their when condition) |
-| `make top-cts`, `make top-route-grt`, `make top-final` | the top's clock tree, global route, and detailed route with GDS |
+| `make top-cts`, `make top-route-grt`, `make top-route` | the top's clock tree, global route and detailed route |
+| `make top-eco`, `make top-final` | the routed top repaired on its own extraction and routed again where it changed, then its GDS |
 | `make` | both levels to GDS, the slice's views first |
 | `make signoff` | both levels to GDS, the whole `signoff` run of each, then the project's own checks on the final netlists and the hand-off views |
 | `make reset-x`, `make sim-checks` | the project's simulation checks |
+| `make mbist-gates`, `make mbist-faults` | memory BIST through the TAP on both levels' netlists, and a stuck bit in one SRAM of each kind |
 | `make flat-timing`, `make figures` | flat timing across the levels and layout figures |
 | `make views`, `make views-faults` | the hand-off views of both levels from their final databases and sign-off's extraction, and their bad-input cases |
 
