@@ -242,6 +242,13 @@ new gate cell. With ``ICGx8DC`` added there, it passes through all eight
 chains of the final netlist (509 and 510 flops). The other netlist
 simulations of ``make sim-checks`` were not run on S15.
 
+The landing checks were run on S15's placement: the flow's CI checks and
+the floorplan check pass with their planted faults caught, and ``signoff
+run --early`` passes. The scan check fails its chain comparison, as on
+S14's build, because the tree stage stitches the chains again and writes
+the chain report after the placement that the check reads; CI runs it on
+a placement alone.
+
 .. image:: slice_routed_s15.png
 
 The routed slice after its ECO (``runs/slice_routed_s15.png``, drawn by
