@@ -86,7 +86,8 @@ with the slice flow of commit `6046198` and the ECO setting of
 the top flow of `cb1b663` and the RTL of freeze; `T22` (b) placed and
 routed with the flow of `0ccf11d` and the revised RTL of `3d4ed1b`, and
 built its tree with the flow of `85c6a40`. `S15` ran with the slice
-flow of commit `c00e7ac`.
+flow of commit `c00e7ac`, and its sign-off and views were committed by
+`736ad36`.
 
 ## Status
 
