@@ -88,11 +88,12 @@ with the slice flow of commit `6046198` and the ECO setting of
 the top flow of `cb1b663` and the RTL of freeze; `T22` (b) placed and
 routed with the flow of `0ccf11d` and the revised RTL of `3d4ed1b`, and
 built its tree with the flow of `85c6a40`. `S15` ran with the slice
-flow of commit `c00e7ac`. `T24` ran with the RTL of merge `d5b2a7d`, the
-route stage of `4cf53ac` and the tree of `ae013b8`; `T25` ran with the
-flow and RTL of `ced60fa` on the views of `S15`'s first pass, before the
-sweep lead of DR-29 (`dd53f56`). The function figures of the last RTL
-(coverage, mutants, bench and bound checks) were measured at `40ed4ac`.
+flow of commit `c00e7ac`, and its sign-off and views were committed by
+`736ad36`. `T24` ran with the RTL of merge `d5b2a7d`, the route stage of
+`4cf53ac` and the tree of `ae013b8`; `T25` ran with the flow and RTL of
+`ced60fa` on the views of `S15`'s first pass, before the sweep lead of
+DR-29 (`dd53f56`). The function figures of the last RTL (coverage,
+mutants, bench and bound checks) were measured at `40ed4ac`.
 
 ## Status
 
