@@ -233,8 +233,9 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make views`, `make views-faults` | the hand-off views of both levels from their final databases and sign-off's extraction, and their bad-input cases |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `9336f93` with an empty `HOME` it passed in 14 minutes
-on this 15-core machine, beside the flow's own runs. `build/` may be a
+clone of commit `12aed62` with an empty `HOME` it passed in 18 minutes
+on this 15-core machine, beside the flow's own runs; the commits after it
+change documentation only. `build/` may be a
 link to a cache folder; every stage reruns when the content of its
 inputs changes.
 
