@@ -194,7 +194,12 @@ Weaknesses that are known and kept:
   `ing_tdata` toggling while `ing_tvalid` is low (0.095 mW at the top's
   port buffers on `T20`);
 - the bound-check bench runs as an extra bench, so it does not bind at a
-  release and `make bench` does not run it;
+  release and `make bench` does not run it, and its comparison of each
+  region gate's enable with the old formula binds to the RTL's kept
+  module, so the mutant runs, which flatten the design, rely on its edge
+  counts instead;
+- the memory BIST record ran on the first pass's final netlists (`T20`
+  with `S13`); the revised levels have no final netlist of both yet;
 - mutants that survive: in the slice, the request unit's reset copy
   stuck at 1 (two), which no port shows, since the distributor is reset
   two register stages earlier and sends nothing until the flow-table
