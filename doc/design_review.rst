@@ -430,7 +430,9 @@ by its record under ``runs/``.
      - medium
      - Open. The repair is to run on the route's parasitics in a fresh
        session from the stage's database, or with the clocks timed on
-       their global routes.
+       their global routes. A study on T25's database (a fresh session,
+       a full route again, then the setup repair) ran without a stop and
+       took setup from -920.2 to -373.9 ps.
      - the stage's figures before and after its repair on the next route
    * - DR-34
      - The ECO stage's search for cells beside a moved cell bucketed each

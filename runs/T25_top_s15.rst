@@ -102,6 +102,22 @@ hold-named cells at the route    5,049           6,766
 top instances at the route       57,791          59,780
 ===============================  ==============  ==============
 
+Repair on the route's parasitics
+================================
+
+After the stage, a session of its own read ``5_1_grt.odb``, routed it
+again in full with CUGR (2,949 of overflow) and ran the setup repair on
+that route's parasitics, which on T23's routes had stopped OpenROAD twice
+(``repair_timing -setup -skip_buffer_removal``, no hold repair, nothing
+written back). It ran to its end without a stop::
+
+  FRESH before: setup -920.2163512433414 hold -163.82889554926334
+      final |       0 |     889 |       71 |     11 |    66 |    +0.0% | -373.858 |   -58934.8 |  -132035.7 |   1346 | u_distributor.req_data\[4\]$_DFFE_PP_/D
+
+Setup went from -920.2 to -373.9 ps at SS. A guide file cannot stand in
+for the route there: ``read_guides`` gives no parasitics (GRT-0008), and
+the stage's guides predate its feeds (GRT-0234).
+
 Not checked here
 ================
 
