@@ -36,6 +36,17 @@ create_clock -name tck      -period $tck_period  [get_ports tck]
 set_clock_uncertainty -setup 28.0 [all_clocks]
 set_clock_uncertainty -hold  8.0  [all_clocks]
 
+# The chip's divider and buffers on reg_clk alone leave up to 30 ps between
+# the rising edges at the two pins, either way (implementation plan, Clocks).
+# Every path between the two clocks counts it on top of the common figure.
+set pin_skew 30.0
+foreach {launch capture} {core_clk reg_clk reg_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+    -setup [expr {28.0 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+    -hold  [expr {8.0 + $pin_skew}]
+}
+
 # Every pin of the trees is held to the registers' clock-pin slew, so that
 # no trunk or feed wire comes into the tree slow (T20: 369.6 ps at SS at
 # slice 1's feed).
@@ -45,15 +56,15 @@ set_max_transition 60.0 -clock_path [all_clocks]
 # Test controls
 # ==============================================================================
 
-# scan_en and test_mode are static in func and mbist and both high in shift.
-# They are held by case analysis there, so that each mode times only its
-# own paths (shift paths at 10 ns, no bypass at 943 ps).
+# scan_en and test_mode are static in func and mbist, and held there by case
+# analysis, so that no shift or bypass path is timed at 943 ps. In shift
+# test_mode stays high, while scan_en is left free and timed to its budget,
+# so that the switch between shift and capture is checked.
 if {$mode in {func mbist}} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -161,11 +172,12 @@ if {$mode in {func mbist}} {
 set_output_delay {*}$core_outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0              [get_ports scan_out*]
 
-# scan_en and test_mode switch only around shifting at 10 ns.
+# scan_en switches only around shifting at 10 ns, and reaches every flop,
+# clock gate and slice through buffer trees.
 set test_inputs [get_ports {scan_en test_mode}]
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max $scan_budget $test_inputs
-  set_input_delay {*}$core_outside -min 0.0          $test_inputs
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0          [get_ports scan_en]
 }
 
 # In the flow they are timed as in shift. Ten core_clk cycles or five
@@ -253,7 +265,7 @@ set_false_path -hold -from [get_ports trst_n]
 
 # The BIST request and status cross between tck and core_clk as levels
 # through two-flop synchronizers, and PASS and FAIL are read only under the
-# synchronized DONE. Each direction is bounded to one core_clk period, so
+# synchronized DONE. The request leaves the TAP at the falling edge of tck. Each direction is bounded to one core_clk period, so
 # that the synchronizers keep most of a cycle to settle, and its hold check
 # is dropped because the handshake waits for the other side.
 set crossing_bound $core_period

@@ -379,7 +379,24 @@ two-flop synchronizers of the MBIST handshake, bounded by
 (``func``, ``mbist``, ``shift``) use one SDC for each level, which sets
 the mode from the sign-off tool's mode variable. The flow reads it with
 no mode, so that ``scan_en`` and ``test_mode`` stay free and shift paths
-get hold repair too.
+get hold repair too. In ``shift`` the top holds ``test_mode`` at 1, and
+both levels leave ``scan_en`` free and time it to 60% of the 10 ns shift
+cycle (6 ns), so that the switch between shift and capture is checked at
+sign-off.
+
+``reg_clk`` is ``core_clk`` divided by 2 in the chip's clock controller,
+so its path to the engine's pin holds a divider flop and repeaters that
+the path of ``core_clk`` does not. The chip balances the two pins, and the
+skew it leaves is taken as 30 ps, either clock leading, at every corner.
+The unshared part of each path is about 250 ps at SS (the divider's
+clock-to-output of about 50 ps and about six repeaters), and 5% of
+on-chip variation on each side gives 25 ps. The other 5 ps covers the
+balance itself. The top's SDC adds the 30 ps to the uncertainty of every path
+between the two clocks, in both directions and in every mode (setup
+58 ps, hold 38 ps), and the integration notes give it to the chip as a
+requirement. It costs the register file's paths into the core 30 ps of
+setup, and the hold repair pads the paths that leave a ``reg_clk``
+register for a ``core_clk`` one through a single gate.
 
 Clock trees
 ===========

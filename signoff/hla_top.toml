@@ -155,6 +155,11 @@ modes      = ["shift"]
 input_ns   = [0.0, 6.0]
 
 [[timing.port]]
+name       = "scan_en"
+modes      = ["shift"]
+input_ns   = [0.0, 6.0]
+
+[[timing.port]]
 name       = "scan_out*"
 modes      = ["shift"]
 output_ns  = [0.0, 6.0]

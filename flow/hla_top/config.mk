@@ -267,11 +267,10 @@ export TOP_GRT_SETUP_MARGIN     = 10
 
 # The router stops after this many rounds and keeps its violations, so that
 # a dirty route still ends with a database and a report. The top routes
-# rounds 0 to 2: on 7 threads beside the slice's sign-off its round 0 stood
-# at 60% after 50 minutes with 8,482 violations, and on 10 threads it ended
-# after 50 minutes with 18,946 (T15); T19's rounds 0 and 1 took 31.7 and
-# 37.9 minutes on 10 threads and left 16,472 and 1,746 violations.
-export DETAILED_ROUTE_END_ITERATION = 2
+# rounds 0 to 4: T20's rounds 0 to 2 took 21.3, 29.1 and 16.0 minutes on
+# 12 threads and left 18,113, 2,106 and 1,506 violations, and the rounds
+# after them work on what is left.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # ==============================================================================
 # ECO

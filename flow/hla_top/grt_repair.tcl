@@ -64,9 +64,16 @@ if {$phase eq "repair"} {
   # had not finished its first iteration after 20 minutes (-163.8 ps at
   # csr_rdata[15], 53.1 ns of negative slack at FF), where the setup
   # repair had taken about 10.
+  #
+  # The repair's edits are routed inside an incremental pair, so that the
+  # parasitics of every net that it splits come from a route of the new
+  # net. Without it the resizer read the old route of a split net and
+  # stopped (RSZ-0074 on T37: a route to one pin of hop_bins[10]).
   set options [env_var_or_empty GRT_REPAIR_OPTIONS]
+  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100 {*}$options
   detailed_placement
+  global_route -end_incremental -allow_congestion
   check_placement
   source flow/common/supplies.tcl
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb

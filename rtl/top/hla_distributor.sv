@@ -35,7 +35,7 @@ module hla_distributor
   output logic [SLICES-1:0][REQ_W-1:0]       req_data,
   input  logic [SLICES-1:0][1:0]             rsp_credit,
 
-  output logic [SLICES-1:0]                  record_pending,
+  output logic [SLICES-1:0]                  slot_busy,
   output logic [SLICES-1:0]                  credit_pair,
   output logic [SLICES-1:0]                  credit_full,
   output logic [4:0]                         credit_used,
@@ -184,6 +184,7 @@ module hla_distributor
   logic              send_sweep;
   logic [SLICES-1:0] staging;
   logic [SLICES-1:0] queued;
+  logic [SLICES-1:0] record_pending;
 
   assign head_slice = entries[head].slice;
   assign next_slice = entries[~head].slice;
@@ -194,13 +195,22 @@ module hla_distributor
                       | (count == 2'd2 & next_slice == 2'(s));
 
     assign record_pending[s] = staging[s] | queued[s] | (record_busy & record_slice == 2'(s));
+
+    // An operation sent now puts its beats in the next two cycles. A record
+    // beat of the slice falls there if the record's beat 1 is next, if the
+    // queue head is the slice's (sent now or in the next cycle), or if the
+    // queue is empty and the slice's record is staged now. A record behind
+    // another slice's head cannot be sent before the cycle after next.
+    assign slot_busy[s] = (record_busy & record_slice == 2'(s))
+                        | (count != '0 ? head_slice == 2'(s) : staged_valid & hash[1:0] == 2'(s));
   end
 
   assign send_record = ~record_busy & count != '0 & available[head_slice] != '0
                      & ~key_full[head_slice];
 
-  // The sweeper offers only slices that no record is waiting for, so a
-  // sweep never delays a record, and records to other slices go beside it.
+  // The sweeper offers an operation only into a slot of its slice that no
+  // record beat takes, so a sweep never delays a record, and records to
+  // other slices go beside it.
   assign send_sweep  = ~sweep_busy & sweep_valid & credit_pair[sweep_slice];
 
   assign pop         = send_record;

@@ -14,7 +14,7 @@ module hla_sweeper
   input  logic [15:0]                  cfg_sweep_interval,
   input  logic                         flush_toggle,
 
-  input  logic [SLICES-1:0]            record_pending,
+  input  logic [SLICES-1:0]            slot_busy,
   input  logic [SLICES-1:0]            credit_pair,
   input  logic [SLICES-1:0]            credit_full,
   input  logic                         sweep_room,
@@ -109,16 +109,15 @@ module hla_sweeper
   // Flush walk
   // ---------------------------------------------------------------------------
 
-  logic              toggle_seen;
-  logic              toggle_last;
-  logic              flush_start;
-  logic [SET_W-1:0]  flush_set;
-  logic [SLICES-1:0] remaining;
-  logic [SLICES-1:0] flushed;
-  logic [SLICES-1:0] remaining_next;
+  logic                          toggle_seen;
+  logic                          toggle_last;
+  logic                          flush_start;
+  logic [SLICES-1:0][SET_W-1:0]  flush_set;
+  logic [SLICES-1:0]             remaining;
+  logic [SLICES-1:0]             flushed;
+  logic [SLICES-1:0]             last_op;
 
-  assign flush_start    = toggle_seen ^ toggle_last;
-  assign remaining_next = remaining & ~flushed;
+  assign flush_start = toggle_seen ^ toggle_last;
 
   // The toggle comes from a reg_clk register. Both clocks are related, so a
   // plain register samples it.
@@ -132,21 +131,21 @@ module hla_sweeper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_set   <= '0;
-      remaining   <= '0;
-    end else begin
-      if (flush_start) begin
-        flush_set  <= '0;
-        remaining  <= '1;
-      end else if (flushed != '0) begin
-        if (remaining_next != '0) begin
-          remaining <= remaining_next;
-        end else begin
-          remaining <= '1;
-          flush_set <= flush_set + 1'b1;
-        end
+  // Each slice walks its own sets, so a slice that records keep busy holds
+  // back no other slice's flush.
+  for (genvar s = 0; s < SLICES; s++) begin : g_flush
+    assign last_op[s] = flushed[s] & flush_set[s] == SET_W'(SETS - 1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flush_set[s] <= '0;
+        remaining[s] <= 1'b0;
+      end else if (flush_start) begin
+        flush_set[s] <= '0;
+        remaining[s] <= 1'b1;
+      end else if (flushed[s]) begin
+        flush_set[s] <= flush_set[s] + 1'b1;
+        remaining[s] <= ~last_op[s];
       end
     end
   end
@@ -158,7 +157,7 @@ module hla_sweeper
       flush_busy <= 1'b0;
     end else if (flush_start) begin
       flush_busy <= 1'b1;
-    end else if (flushed != '0 & remaining_next == '0 & flush_set == SET_W'(SETS - 1)) begin
+    end else if ((remaining & ~last_op) == '0) begin
       flush_busy <= 1'b0;
     end
   end
@@ -168,17 +167,16 @@ module hla_sweeper
   // ---------------------------------------------------------------------------
 
   // A target is armed, which raises its wake, and may only be sent two
-  // cycles later.
+  // cycles later, into a slot in which its slice takes no record beat.
   logic [SLICES-1:0]             wanted;
   logic [1:0]                    rotate;
   logic [1:0]                    chosen;
   logic                          arm;
   logic [1:0]                    lead;
+  logic [1:0]                    waited;
   logic [SLICES-1:0][SET_W-1:0]  set_pointer;
 
-  // A slice with a record on its way, from the cycle its hash is known on,
-  // is neither chosen nor offered.
-  assign wanted = (flush_busy ? remaining : pending) & credit_pair & ~record_pending;
+  assign wanted = (flush_busy ? remaining : pending) & credit_pair;
 
   always_comb begin
     logic found;
@@ -192,22 +190,34 @@ module hla_sweeper
     end
   end
 
+  // A slice whose slot stays taken for four cycles running takes a record
+  // every two or three cycles, so its operation is dropped and the next
+  // slice in turn is armed.
+  logic slot_taken;
+  logic pass_over;
   logic drop;
 
+  assign slot_taken = sweep_armed & lead == 2'd2 & slot_busy[sweep_slice];
+  assign pass_over  = slot_taken & waited == 2'd3;
+
   assign arm  = ~sweep_armed & ~hold & ~flush_start & wanted != '0;
-  assign drop = hold | flush_start | record_pending[sweep_slice]
-              | (stopped & sweep_op == OP_SWEEP);
+  assign drop = hold | flush_start | pass_over | (stopped & sweep_op == OP_SWEEP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead   <= '0;
+      waited <= '0;
       rotate <= '0;
     end else begin
       if (arm) begin
         lead   <= '0;
+        waited <= '0;
         rotate <= chosen + 1'b1;
-      end else if (~(sweep_taken | drop) & lead != 2'd2) begin
-        lead <= lead + 1'b1;
+      end else begin
+        if (~(sweep_taken | drop) & lead != 2'd2) begin
+          lead <= lead + 1'b1;
+        end
+        waited <= slot_taken ? waited + 1'b1 : '0;
       end
     end
   end
@@ -226,11 +236,11 @@ module hla_sweeper
     if (arm) begin
       sweep_slice <= chosen;
       sweep_op    <= flush_busy ? OP_FLUSH : OP_SWEEP;
-      sweep_set   <= flush_busy ? flush_set : set_pointer[chosen];
+      sweep_set   <= flush_busy ? flush_set[chosen] : set_pointer[chosen];
     end
   end
 
-  assign sweep_valid = sweep_armed & lead == 2'd2 & sweep_room & ~drop;
+  assign sweep_valid = sweep_armed & lead == 2'd2 & sweep_room & ~slot_busy[sweep_slice] & ~drop;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_pointer
     assign swept[s]   = sweep_taken & sweep_op == OP_SWEEP & sweep_slice == 2'(s);
@@ -263,15 +273,12 @@ module hla_sweeper
   logic                     tracking;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_wait
-    logic last_op;
-
     assign record_decided[s] = dec_valid[s] & dec_kind[s] <= DEC_EVICT;
-    assign last_op           = flushed[s] & flush_set == SET_W'(SETS - 1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ahead[s] <= '0;
-      end else if (last_op) begin
+      end else if (last_op[s]) begin
         ahead[s] <= undecided[s] - 2'(record_decided[s]);
       end else if (waiting[s] & ~credit_full[s] & record_decided[s] & ahead[s] != '0) begin
         ahead[s] <= ahead[s] - 1'b1;
@@ -281,7 +288,7 @@ module hla_sweeper
     always_ff @(posedge group_clk) begin
       if (!rst_n) begin
         waiting[s] <= 1'b0;
-      end else if (last_op) begin
+      end else if (last_op[s]) begin
         waiting[s] <= 1'b1;
       end else if (waiting[s] & (credit_full[s] | (record_decided[s] & ahead[s] == '0))) begin
         waiting[s] <= 1'b0;

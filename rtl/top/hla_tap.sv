@@ -89,7 +89,9 @@ module hla_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the BIST request change on the falling edge in
+  // their update states, so that they take effect with tck stopped low.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -177,7 +179,7 @@ module hla_tap (
   end
 
   // BIST request
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_req <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl) begin

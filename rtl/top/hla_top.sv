@@ -268,7 +268,7 @@ module hla_top
   logic [1:0]              key_slice;
   logic [KEY_W-1:0]        key;
   logic [SLICES-1:0]       key_full;
-  logic [SLICES-1:0]       record_pending;
+  logic [SLICES-1:0]       slot_busy;
   logic [SLICES-1:0]       credit_pair;
   logic [SLICES-1:0]       credit_full;
   logic [4:0]              credit_used;
@@ -313,7 +313,7 @@ module hla_top
     .req_last      (req_last),
     .req_data      (req_data),
     .rsp_credit    (rsp_credit),
-    .record_pending(record_pending),
+    .slot_busy     (slot_busy),
     .credit_pair   (credit_pair),
     .credit_full   (credit_full),
     .credit_used   (credit_used),
@@ -329,7 +329,7 @@ module hla_top
     .hold              (~init_done | mbist_hold),
     .cfg_sweep_interval(cfg_sweep_interval),
     .flush_toggle      (flush_toggle),
-    .record_pending    (record_pending),
+    .slot_busy         (slot_busy),
     .credit_pair       (credit_pair),
     .credit_full       (credit_full),
     .sweep_room        (sweep_room),
