@@ -314,6 +314,27 @@ module hla_tb;
   end
 
   // ===========================================================================
+  // Port level over a register read
+  // ===========================================================================
+
+  // A register read returns a value taken in some cycle between its address
+  // and its data, so a port is compared with it only where the port held
+  // its level through the whole read.
+  longint ready_high_from;
+
+  initial ready_high_from = -1;
+
+  always @(negedge core_clk) begin
+    #0.05;
+    if (!ing_tready) ready_high_from = -1;
+    else if (ready_high_from < 0) ready_high_from = cycle;
+  end
+
+  function automatic bit ready_high_since(input longint start);
+    return ready_high_from >= 0 && ready_high_from < start;
+  endfunction
+
+  // ===========================================================================
   // Sweeper bound
   // ===========================================================================
 

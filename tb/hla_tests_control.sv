@@ -139,6 +139,7 @@ module hla_tests_control;
     bit        active_seen;
     bit        ready_seen;
     bit        finished;
+    longint    read_start;
     active_seen = 0;
     ready_seen  = 0;
     finished    = 0;
@@ -153,9 +154,10 @@ module hla_tests_control;
       begin
         value = '0;
         while (!finished && !(active_seen && !value[2])) begin
+          read_start = hla_tb.cycle;
           hla_tb.csr_read(ADDR_STATUS, value);
           if (value[2]) active_seen = 1;
-          if (value[2] && hla_tb.ing_tready) ready_seen = 1;
+          if (value[2] && hla_tb.ready_high_since(read_start)) ready_seen = 1;
         end
       end
     join
