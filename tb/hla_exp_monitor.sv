@@ -19,6 +19,7 @@ module hla_exp_monitor (
   int     hold_low;
   longint exports_seen;
   longint exports_by_reason [4];
+  longint exports_by_slice  [4][4];
   longint last_export_cycle;
   real    last_beat_ns;
 
@@ -41,6 +42,9 @@ module hla_exp_monitor (
     waiting           = 0;
     waiting_value     = '0;
     for (int r = 0; r < 4; r++) exports_by_reason[r] = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 4; r++) exports_by_slice[s][r] = 0;
+    end
     for (int b = 0; b < 3; b++) beats[b] = '0;
   end
 
@@ -96,6 +100,7 @@ module hla_exp_monitor (
     record = {beats[2], beats[1], beats[0]};
     exports_seen++;
     exports_by_reason[record[169:168]]++;
+    exports_by_slice[record[171:170]][record[169:168]]++;
     last_export_cycle = cycle;
     problem = engine_model.check_export(record);
     if (problem != "") fail(problem);

@@ -6,6 +6,17 @@ package hla_model_pkg;
 
   typedef bit [767:0] export_t;
 
+  // A record of a slice whose operations are placed, with the state of its
+  // set before it
+  typedef struct packed {
+    bit [511:0]           record;
+    bit [4:0]             shift;
+    bit [1:0]             kind;
+    bit [1:0][103:0]      key;
+    bit [1:0][3:0][127:0] row;
+    bit [1:0][63:0]       entry;
+  } placed_record_t;
+
   localparam int CNT_RECORDS   = 0;
   localparam int CNT_HITS      = 1;
   localparam int CNT_INSERTS   = 2;
@@ -146,6 +157,19 @@ package hla_model_pkg;
     bit flush_active [4];
     int flush_set    [4];
 
+    // Operations placed among records. The bench cannot see where an
+    // operation went between the records of a slice that keeps taking them,
+    // so each record of such a slice is kept with the state of its set
+    // before it, until the next operation on that set is placed. The SRAM
+    // write checks take a record's writes when it is accepted, so they
+    // cannot judge a run that places operations. Past the depth, more than
+    // a sweep pass at one record every two cycles, the oldest are dropped.
+    localparam int PLACED_DEPTH = 2048;
+
+    bit             place_operations [4];
+    placed_record_t since_operation  [4][128][$];
+    bit             replaying;
+
     // Exports per slice, in processing order
     export_t expected [4][$];
 
@@ -172,12 +196,13 @@ package hla_model_pkg;
       forget();
       for (int s = 0; s < 4; s++) begin
         expected[s].delete();
-        sweep_set[s]     = 0;
-        sweep_applied[s] = 0;
-        sweep_bound[s]   = 0;
-        quiet[s]         = 0;
-        flush_active[s]  = 0;
-        flush_set[s]     = 0;
+        sweep_set[s]        = 0;
+        sweep_applied[s]    = 0;
+        sweep_bound[s]      = 0;
+        quiet[s]            = 0;
+        flush_active[s]     = 0;
+        flush_set[s]        = 0;
+        place_operations[s] = 0;
         for (int set = 0; set < 128; set++) age_raised[s][set] = 0;
       end
       for (int c = 0; c < 8; c++) count[c] = 0;
@@ -194,7 +219,9 @@ package hla_model_pkg;
     function void forget();
       for (int s = 0; s < 4; s++) begin
         for (int slot = 0; slot < 256; slot++) entry[s][slot] = '0;
+        for (int set = 0; set < 128; set++) since_operation[s][set].delete();
       end
+      replaying = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -235,18 +262,25 @@ package hla_model_pkg;
     // Exports
     // -------------------------------------------------------------------------
 
-    function void push_export(int s, int slot, int reason);
+    function export_t make_export(int s, int slot, int reason, bit [103:0] flow, bit [63:0] value,
+                                  bit [3:0][127:0] rows);
       export_t x;
       x = '0;
-      x[103:0]   = key[s][slot];
-      x[167:104] = entry[s][slot];
+      x[103:0]   = flow;
+      x[167:104] = value;
       x[169:168] = 2'(reason);
       x[171:170] = 2'(s);
       x[179:172] = 8'(slot);
       for (int b = 0; b < 4; b++) begin
-        if (b < hops) x[256 + 128*b +: 128] = row[s][slot][b];
+        if (b < hops) x[256 + 128*b +: 128] = rows[b];
       end
-      expected[s].push_back(x);
+      return x;
+    endfunction
+
+    function void push_export(int s, int slot, int reason);
+      bit [3:0][127:0] rows;
+      for (int b = 0; b < 4; b++) rows[b] = row[s][slot][b];
+      expected[s].push_back(make_export(s, slot, reason, key[s][slot], entry[s][slot], rows));
     endfunction
 
     // -------------------------------------------------------------------------
@@ -279,6 +313,31 @@ package hla_model_pkg;
     // -------------------------------------------------------------------------
 
     function void apply_record(bit [511:0] record);
+      placed_record_t kept;
+      bit [31:0]      hash;
+      int             s;
+      int             set;
+      hash = flow_hash(record[103:0]);
+      s    = hash[1:0];
+      set  = hash[8:2];
+      if (place_operations[s]) kept = set_state(s, set);
+      update(record);
+      if (!place_operations[s]) return;
+
+      // No operation is placed ahead of an eviction, whose export is already
+      // owed in its place
+      if (last_kind == KIND_EVICTION) begin
+        since_operation[s][set].delete();
+        return;
+      end
+      kept.record = record;
+      kept.shift  = 5'(bin_shift);
+      kept.kind   = 2'(last_kind);
+      since_operation[s][set].push_back(kept);
+      if (since_operation[s][set].size() > PLACED_DEPTH) void'(since_operation[s][set].pop_front());
+    endfunction
+
+    function void update(bit [511:0] record);
       bit [103:0] flow;
       bit [31:0]  sequence_number;
       bit [31:0]  hash;
@@ -383,6 +442,7 @@ package hla_model_pkg;
     // that it changes (a hit's present hops, every bank on a miss) and, on a
     // miss, its key
     function void owe_writes(int s, int slot, bit [15:0] tag, bit present [4], bit miss, bit [103:0] flow);
+      if (replaying) return;
       hla_check_pkg::entry_writes[s].push_back('{slot: slot, tag: tag});
       for (int h = 0; h < hops; h++) begin
         if (miss || present[h]) hla_check_pkg::row_writes[s][h].push_back('{slot: slot, row: row[s][slot][h]});
@@ -425,9 +485,11 @@ package hla_model_pkg;
       end
     endfunction
 
-    // One sweep operation at the model's pointer
-    function void sweep_step(int s);
-      set_operation(s, sweep_set[s], 0);
+    // One sweep operation at the model's pointer. With the export that it
+    // must account for, a slice whose operations are placed places it.
+    function void sweep_step(int s, bit seen_valid, export_t seen);
+      if (seen_valid) operate(s, sweep_set[s], 0, 1, seen);
+      else set_operation(s, sweep_set[s], 0);
       sweep_set[s] = (sweep_set[s] + 1) % 128;
       sweep_applied[s]++;
     endfunction
@@ -444,18 +506,20 @@ package hla_model_pkg;
     endfunction
 
     // Sweeps of a quiet slice in pointer order, up to the first that exports
-    function bit sweep_until_export(int s);
+    function bit sweep_until_export(int s, export_t seen);
       int size_before;
       size_before = expected[s].size();
       while (sweep_applied[s] < sweep_bound[s]) begin
-        sweep_step(s);
+        sweep_step(s, 1, seen);
         if (expected[s].size() > size_before) return 1;
       end
       return 0;
     endfunction
 
     function void sweep_operations(int s, int number);
-      for (int i = 0; i < number; i++) sweep_step(s);
+      export_t none;
+      none = '0;
+      for (int i = 0; i < number; i++) sweep_step(s, 0, none);
     endfunction
 
     function void flush_start();
@@ -465,25 +529,140 @@ package hla_model_pkg;
       end
     endfunction
 
-    function bit flush_until_export(int s);
+    function bit flush_until_export(int s, export_t seen);
       int size_before;
       size_before = expected[s].size();
       while (flush_active[s] && flush_set[s] < 128) begin
-        set_operation(s, flush_set[s], 1);
+        operate(s, flush_set[s], 1, 1, seen);
         flush_set[s]++;
         if (expected[s].size() > size_before) return 1;
       end
       return 0;
     endfunction
 
+    // Every flush export has been seen, so the operations left exported
+    // nothing
     function void flush_finish();
+      export_t none;
+      none = '0;
       for (int s = 0; s < 4; s++) begin
         while (flush_active[s] && flush_set[s] < 128) begin
-          set_operation(s, flush_set[s], 1);
+          operate(s, flush_set[s], 1, 0, none);
           flush_set[s]++;
         end
         flush_active[s] = 0;
       end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Operations placed among records
+    // -------------------------------------------------------------------------
+
+    function void operate(int s, int set, bit flush, bit seen_valid, export_t seen);
+      if (place_operations[s]) place_operation(s, set, flush, seen_valid, seen);
+      else set_operation(s, set, flush);
+    endfunction
+
+    function placed_record_t set_state(int s, int set);
+      placed_record_t state;
+      state = '0;
+      for (int w = 0; w < 2; w++) begin
+        state.entry[w] = entry[s][w*128 + set];
+        state.key[w]   = key[s][w*128 + set];
+        for (int b = 0; b < 4; b++) state.row[w][b] = row[s][w*128 + set][b];
+      end
+      return state;
+    endfunction
+
+    function void restore_set(int s, int set, placed_record_t state);
+      for (int w = 0; w < 2; w++) begin
+        entry[s][w*128 + set] = state.entry[w];
+        key[s][w*128 + set]   = state.key[w];
+        for (int b = 0; b < 4; b++) row[s][w*128 + set][b] = state.row[w][b];
+      end
+    endfunction
+
+    // The first export of an operation on a set in the given state; way 0
+    // goes first
+    function bit first_export(int s, int set, bit flush, placed_record_t state, output export_t x);
+      x = '0;
+      for (int w = 0; w < 2; w++) begin
+        if (state.entry[w][63] && (flush || int'(state.entry[w][61:60]) >= age_limit)) begin
+          x = make_export(s, w*128 + set, flush ? REASON_FLUSH : REASON_AGEOUT, state.key[w], state.entry[w],
+                          state.row[w]);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Equal, or apart only in an age that sweeps not yet applied may have
+    // raised
+    function bit agrees(export_t want, export_t got);
+      int slack;
+      int seen_age;
+      int want_age;
+      if (want == got) return 1;
+      slack    = sweeps_pending(int'(want[171:170]), int'(want[178:172]));
+      seen_age = got[165:164];
+      want_age = want[165:164];
+      if (seen_age < want_age || seen_age > want_age + slack) return 0;
+      want[165:164] = got[165:164];
+      return want == got;
+    endfunction
+
+    // The operation went in after the latest kept record that makes its first
+    // export the one seen, or, when the export seen belongs to another set or
+    // none is left to see, after the latest one that makes it export nothing.
+    // Records and operations of one slice apply one at a time in the order
+    // that they were sent, so the records after that place are applied again
+    // behind the operation. No place fits when the engine is wrong, and the
+    // operation then goes after every record, so that the export comparison
+    // reports it. A record that changes nothing in its set (no hop, no newer
+    // sequence number) gives two places the same export, and the later one
+    // is taken although the record may have been an insert behind the
+    // operation, so a run that places operations sends a hop in every record.
+    function void place_operation(int s, int set, bit flush, bit seen_valid, export_t seen);
+      placed_record_t later [$];
+      placed_record_t state;
+      export_t        first;
+      bit             exports;
+      bit             here;
+      bit             found;
+      int             place;
+      int             kept;
+      int             saved_shift;
+      kept  = since_operation[s][set].size();
+      here  = seen_valid && int'(seen[178:172]) == set;
+      place = kept;
+      found = 0;
+      for (int k = kept; k >= 0 && !found; k--) begin
+        state   = (k == kept) ? set_state(s, set) : since_operation[s][set][k];
+        exports = first_export(s, set, flush, state, first);
+        if (here ? (exports && agrees(first, seen)) : !exports) begin
+          place = k;
+          found = 1;
+        end
+      end
+
+      for (int k = place; k < kept; k++) later.push_back(since_operation[s][set][k]);
+      since_operation[s][set].delete();
+      if (later.size() > 0) restore_set(s, set, later[0]);
+      foreach (later[i]) begin
+        count[CNT_RECORDS]--;
+        if (int'(later[i].kind) == KIND_HIT) count[CNT_HITS]--;
+        else count[CNT_INSERTS]--;
+      end
+      set_operation(s, set, flush);
+
+      saved_shift = bin_shift;
+      replaying   = 1;
+      foreach (later[i]) begin
+        bin_shift = later[i].shift;
+        apply_record(later[i].record);
+      end
+      replaying = 0;
+      bin_shift = saved_shift;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -504,13 +683,13 @@ package hla_model_pkg;
       count[CNT_EXPORTS]++;
 
       if (expected[s].size() == 0 && reason == REASON_AGEOUT) begin
-        if (!quiet[s]) return {"age-out from a slice that receives records ", describe(got)};
-        if (!sweep_until_export(s)) begin
+        if (!quiet[s] && !place_operations[s]) return {"age-out from a slice that receives records ", describe(got)};
+        if (!sweep_until_export(s, got)) begin
           return $sformatf("age-out beyond the %0d sweep operations that SWEEP_INTERVAL allows %s",
                            sweep_bound[s], describe(got));
         end
       end
-      if (expected[s].size() == 0 && reason == REASON_FLUSH) void'(flush_until_export(s));
+      if (expected[s].size() == 0 && reason == REASON_FLUSH) void'(flush_until_export(s, got));
       if (expected[s].size() == 0) return {"unexpected export ", describe(got)};
       want = expected[s].pop_front();
 
