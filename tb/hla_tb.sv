@@ -545,6 +545,10 @@ module hla_tb;
       "mbist_status": return 100.0;
       "csr":          return 600.0;
       "mixed":        return 200.0;
+      "sweep_spread": return 100.0;
+      "sweep_pair":   return 100.0;
+      "flush_busy":   return 100.0;
+      "mbist_update": return 100.0;
       default:        return 10.0;
     endcase
   endfunction

@@ -554,6 +554,109 @@ module hla_tests_control;
     end
   endtask
 
+  // IEEE 1149.1 updates a data register on the falling edge of tck in
+  // Update-DR, and the test logic holds its state while tck stays low. With
+  // tck stopped right after that edge, the core must see REQ rise and run
+  // BIST to its end before tck moves again.
+  task automatic update_with_tck_stopped();
+    string     where;
+    bit        captured;
+    bit        unused;
+    bit        active_seen;
+    bit        ready_seen;
+    real       active_low_ns;
+    longint    start;
+    longint    read_start;
+    longint    active_from;
+    longint    active_to;
+    longint    ready_cycles [$];
+    bit        watching;
+    bit [31:0] value;
+    bit [35:0] result;
+    bit [3:0]  flags;
+    real       limit_ns;
+    where = "REQ at Update-DR with tck stopped";
+    hla_tb.u_export.wait_drained(5000);
+    engine_model.forget();
+    hla_check_pkg::bist_take();
+    hla_tb.u_tap.select(IR_MBIST_CTRL);
+
+    // Select-DR-Scan, Capture-DR, Shift-DR, REQ 1 shifted on the way to
+    // Exit1-DR, Update-DR
+    hla_tb.u_tap.clock(1'b1, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b0, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b0, 1'b0, unused);
+    hla_tb.u_tap.clock(1'b1, 1'b1, captured);
+    hla_tb.u_tap.clock(1'b1, 1'b0, unused);
+    @(posedge hla_tb.tck);
+    @(negedge hla_tb.tck);
+    hla_tb.tck_run = 0;
+    request_ns = $realtime;
+    hla_tb.u_tap.set_pins(1'b0, 1'b0);
+    if (captured) hla_tb.fail($sformatf("%s: MBIST_CTRL captured REQ 1, expected 0", where));
+
+    // The run ends within two March C- passes of the request. Between the
+    // end of the first read that shows it active and the start of the last,
+    // ing_tready must stay low in every cycle.
+    active_seen   = 0;
+    ready_seen    = 0;
+    active_low_ns = 0.0;
+    active_from   = 0;
+    active_to     = 0;
+    start         = hla_tb.cycle;
+    watching      = 1;
+    fork
+      begin
+        while (active_low_ns == 0.0 && hla_tb.cycle - start < 2 * MARCH_CYCLES + 256) begin
+          read_start = hla_tb.cycle;
+          hla_tb.csr_read(ADDR_STATUS, value);
+          if (value[2] && !active_seen) active_from = hla_tb.cycle;
+          if (value[2]) active_to = read_start;
+          if (value[2]) active_seen = 1;
+          if (value[2] && hla_tb.ready_high_since(read_start)) ready_seen = 1;
+          if (active_seen && !value[2]) active_low_ns = $realtime;
+        end
+        watching = 0;
+      end
+      while (watching) begin
+        @(negedge hla_tb.core_clk);
+        #0.1;
+        if (hla_tb.ing_tready) ready_cycles.push_back(hla_tb.cycle);
+      end
+    join
+    foreach (ready_cycles[i]) begin
+      if (ready_cycles[i] >= active_from && ready_cycles[i] <= active_to) ready_seen = 1;
+    end
+    if (!active_seen) begin
+      hla_tb.fail($sformatf("%s: STATUS.MBIST_ACTIVE never read 1 in %0d cycles with tck stopped", where,
+                            hla_tb.cycle - start));
+    end else if (active_low_ns == 0.0) begin
+      hla_tb.fail($sformatf("%s: STATUS.MBIST_ACTIVE still 1 after %0d cycles with tck stopped", where,
+                            hla_tb.cycle - start));
+    end else begin
+      check_length(where, active_low_ns, "STATUS.MBIST_ACTIVE low");
+    end
+    if (ready_seen) hla_tb.fail($sformatf("%s: ing_tready high with STATUS.MBIST_ACTIVE set", where));
+
+    // A run that tck had to start is waited for, so that REQ can fall
+    hla_tb.tck_run = 1;
+    if (active_low_ns == 0.0) begin
+      limit_ns = $realtime + 40000.0;
+      hla_tb.u_tap.select(IR_MBIST_STATUS);
+      do begin
+        hla_tb.u_tap.mbist_flags(flags);
+      end while (!flags[DONE] && $realtime < limit_ns);
+    end
+    status(result);
+    if (!result[DONE] || !result[PASS] || result[ABORTED] || result[35:4] != 0) begin
+      hla_tb.fail($sformatf("%s: MBIST_STATUS %h after tck ran again, expected DONE and PASS alone", where, result));
+    end
+    request(1'b0, 1'b1);
+    expect_status_idle({where, ", after REQ fell"});
+    hla_tb.wait_init_done(2000);
+    bist_over();
+  endtask
+
   task automatic mbist();
     bit [63:0] out;
     bit [31:0] id;
@@ -619,6 +722,9 @@ module hla_tests_control;
     // Shift-IR right after trst_n, released in the high and in the low phase
     release_to_shift_ir(0);
     release_to_shift_ir(1);
+
+    // REQ from the falling edge in Update-DR, with tck stopped there
+    update_with_tck_stopped();
 
     hla_tb.u_traffic.spread(200, 0, 4);
     hla_tb.finish_test(1);
@@ -1178,6 +1284,19 @@ module hla_tests_control;
       #0.01;
       mbist_status();
       hla_tb.verdict();
+    end
+  end
+
+  // The stopped-tck update alone, as it also runs in test=mbist
+  initial begin
+    if (hla_tb.selected("mbist_update")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      hla_tb.u_tap.idle(1);
+      update_with_tck_stopped();
+      hla_tb.u_traffic.make_pool(200, 4'b1111);
+      hla_tb.u_traffic.spread(200, 0, 4);
+      hla_tb.finish_test(1);
     end
   end
 

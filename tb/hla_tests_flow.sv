@@ -328,6 +328,7 @@ module hla_tests_flow;
     hla_tb.u_export.ready_percent = 100;
 
     flush_with_records();
+    free_slots();
     hla_tb.finish_test(1);
   endtask
 
@@ -411,6 +412,229 @@ module hla_tests_flow;
 
 
   // ===========================================================================
+  // Operations in the free slots of busy slices
+  // ===========================================================================
+
+  // An operation takes at most 7 cycles: 4 of lead and request beats, and 3
+  // waiting for two cycles free of that slice's records. A turn over the
+  // four slices therefore takes at most 28 cycles, and 128 turns, a sweep
+  // pass or a whole flush, at most 3,584.
+  localparam int OPERATION_CYCLES = 7;
+  localparam int PASS_CYCLES      = 128 * 4 * OPERATION_CYCLES;
+
+  // With one slice at a record every two cycles, a turn spends at most 8
+  // cycles there (lead, four cycles of waiting, a new choice) and 4 on each
+  // other slice.
+  localparam int BUSY_TURN_CYCLES = 8 + 3 * 4;
+
+  // The register write and the first interval on the way in, and the last
+  // export through the slice, the return buffer, the queue and the port.
+  // These take about 60 cycles, and four times that is allowed.
+  localparam int SLOT_MARGIN = 256;
+
+  // Three passes at the nominal 16 cycles a set
+  localparam int BUSY_WINDOW = 3 * 128 * 16;
+
+  function automatic int idle_flows(input int slice);
+    int left;
+    left = 0;
+    for (int set = 64; set < 128; set++) left += engine_model.slot_valid(slice, set);
+    return left;
+  endfunction
+
+  // One flow per slice below set 64 and 64 idle flows in sets 64 to 127,
+  // then a record every two cycles for the flows of the first busy slices
+  // in turn, with AGE_LIMIT 0 and SWEEP_INTERVAL 16. Each busy slice has a
+  // free slot in every four cycles, so every slice must be swept and then
+  // flushed while the records run, and no record may be delayed. Every
+  // record carries a hop, so that each one changes its flow's rows and an
+  // export shows exactly where an operation went among them.
+  task automatic free_slot_sweep(input string where, input int busy);
+    bit [103:0] active [4];
+    bit [31:0]  active_sequence [4];
+    longint     ageouts_before [4];
+    longint     aged_cycle [4];
+    longint     start;
+    longint     written;
+    longint     active_ageouts;
+    bit [31:0]  value;
+    restart_stopped();
+
+    for (int s = 0; s < 4; s++) begin
+      active[s]          = key_in(s, 8 + 16*s, 16'h7000 + s);
+      active_sequence[s] = $urandom;
+      send(active[s], active_sequence[s], 4);
+      for (int set = 64; set < 128; set++) send(key_in(s, set, 16'(16'h7100 + set)), $urandom, 4);
+    end
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(1000);
+    for (int s = 0; s < 4; s++) begin
+      engine_model.quiet[s]            = s >= busy;
+      engine_model.place_operations[s] = s < busy;
+      ageouts_before[s]                = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT];
+      aged_cycle[s]                    = -1;
+    end
+    hla_tb.set_age_limit(0);
+    hla_tb.set_sweep_interval(16);
+    start = hla_tb.cycle;
+
+    fork
+      begin
+        hla_tb.u_traffic.running = 1;
+        while (hla_tb.u_traffic.running) begin
+          for (int s = 0; s < busy; s++) begin
+            hla_tb.u_traffic.send(random_record(active[s], hla_tb.u_traffic.next_sequence(active_sequence[s]),
+                                                $urandom_range(1, 7)), 0);
+          end
+        end
+      end
+      begin
+        repeat (16) @(negedge hla_tb.core_clk);
+        hla_tb.u_ingress.hold_ready = 1;
+
+        // Every idle flow leaves within one pass
+        while (hla_tb.cycle - start < PASS_CYCLES + SLOT_MARGIN) begin
+          @(negedge hla_tb.core_clk);
+          for (int s = 0; s < 4; s++) begin
+            if (aged_cycle[s] < 0 && idle_flows(s) == 0) aged_cycle[s] = hla_tb.cycle - start;
+          end
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (aged_cycle[s] < 0) begin
+            hla_tb.fail($sformatf("%s: slice %0d kept %0d of its 64 idle flows %0d cycles after SWEEP_INTERVAL 16",
+                                  where, s, idle_flows(s), PASS_CYCLES + SLOT_MARGIN));
+          end else begin
+            $display("%s: slice %0d aged out its idle flows in %0d cycles", where, s, aged_cycle[s]);
+          end
+        end
+
+        // A busy slice's own flow, at set 56 at most, is visited within
+        // 16 + 57 x 28 cycles and again within a pass, by cycle 5,196
+        repeat (BUSY_WINDOW - PASS_CYCLES - SLOT_MARGIN) @(negedge hla_tb.core_clk);
+        for (int s = 0; s < busy; s++) begin
+          active_ageouts = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s]
+                         - (64 - idle_flows(s));
+          if (active_ageouts < 2) begin
+            hla_tb.fail($sformatf("%s: slice %0d's busy flow aged out %0d times in %0d cycles, expected 2 at least",
+                                  where, s, active_ageouts, BUSY_WINDOW));
+          end
+        end
+
+        // A flush of every set, 512 operations, ends while the records run
+        hla_tb.set_sweep_interval(0);
+        hla_tb.flush_begin();
+        written = hla_tb.flush_start_cycle;
+        do begin
+          hla_tb.csr_read(ADDR_CTRL, value);
+        end while (value[0] && hla_tb.cycle - written < PASS_CYCLES + SLOT_MARGIN);
+        if (value[0]) begin
+          hla_tb.fail($sformatf("%s: CTRL.FLUSH still 1 %0d cycles after it was written", where,
+                                hla_tb.cycle - written));
+        end else begin
+          $display("%s: CTRL.FLUSH read 0 %0d cycles after it was written", where, hla_tb.cycle - written);
+        end
+        hla_tb.u_ingress.hold_ready = 0;
+        hla_tb.u_traffic.running    = 0;
+      end
+    join
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.flush_wait(20000);
+    for (int s = 0; s < 4; s++) begin
+      if (idle_flows(s) != 0) begin
+        hla_tb.fail($sformatf("%s: model keeps idle flows of slice %0d after the flush", where, s));
+      end
+    end
+
+    // The busy flows were inserted again behind the flush, and their rows
+    // leave now
+    hla_tb.flush_all(20000);
+    hla_tb.check_counters(where);
+  endtask
+
+  // Slices 1 to 3 hold a flow in every set, and slice 0 one flow that takes
+  // a record every two cycles and 127 more. A flush written then must empty
+  // slices 1 to 3 while slice 0 stays busy, and only slice 0's part waits.
+  task automatic flush_beside_hot_slice();
+    bit [103:0] hot;
+    bit [31:0]  hot_sequence;
+    longint     flushed_before [4];
+    longint     flushed [4];
+    longint     written;
+    bit         finished;
+    bit [31:0]  value;
+    restart_stopped();
+
+    hot          = key_in(0, 0, 16'h7800);
+    hot_sequence = $urandom;
+    send(hot, hot_sequence, 4);
+    for (int set = 1; set < 128; set++) send(key_in(0, set, 16'(16'h7900 + set)), $urandom, 4);
+    for (int s = 1; s < 4; s++) fill_slice(s, 1, 1, 16'h7A00);
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(1000);
+    for (int s = 0; s < 4; s++) flushed_before[s] = hla_tb.u_export.exports_by_slice[s][REASON_FLUSH];
+
+    fork
+      begin
+        hla_tb.u_traffic.running = 1;
+        while (hla_tb.u_traffic.running) begin
+          hla_tb.u_traffic.send(random_record(hot, hla_tb.u_traffic.next_sequence(hot_sequence), $urandom_range(0, 7)),
+                                0);
+        end
+      end
+      begin
+        repeat (100) @(negedge hla_tb.core_clk);
+        hla_tb.u_ingress.hold_ready = 1;
+        hla_tb.flush_begin();
+        written  = hla_tb.flush_start_cycle;
+        finished = 0;
+
+        // 128 turns, each with one operation of every idle slice
+        while (!finished && hla_tb.cycle - written < 128 * BUSY_TURN_CYCLES + SLOT_MARGIN) begin
+          @(negedge hla_tb.core_clk);
+          for (int s = 0; s < 4; s++) begin
+            flushed[s] = hla_tb.u_export.exports_by_slice[s][REASON_FLUSH] - flushed_before[s];
+          end
+          finished = flushed[1] == 128 && flushed[2] == 128 && flushed[3] == 128;
+        end
+        $display("flush beside a busy slice: slices 1 to 3 flushed %0d, %0d and %0d flows in %0d cycles", flushed[1],
+                 flushed[2], flushed[3], hla_tb.cycle - written);
+        for (int s = 1; s < 4; s++) begin
+          if (flushed[s] != 128) begin
+            hla_tb.fail($sformatf("flush beside a busy slice: slice %0d flushed %0d of 128 flows in %0d cycles", s,
+                                  flushed[s], hla_tb.cycle - written));
+          end
+        end
+
+        // Slice 0 has no free slot, so none of its flush is sent
+        if (flushed[0] != 0) begin
+          hla_tb.fail($sformatf("flush beside a busy slice: slice 0 flushed %0d flows while it took a record %s",
+                                flushed[0], "every two cycles"));
+        end
+        hla_tb.csr_read(ADDR_CTRL, value);
+        if (!value[0]) begin
+          hla_tb.fail("flush beside a busy slice: CTRL.FLUSH read 0 while slice 0 took a record every two cycles");
+        end
+        hla_tb.u_ingress.hold_ready = 0;
+        hla_tb.u_traffic.running    = 0;
+      end
+    join
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.flush_wait(20000);
+    for (int s = 0; s < 4; s++) begin
+      if (engine_model.valid_flows(s) != 0) hla_tb.fail($sformatf("model keeps flows of slice %0d after a flush", s));
+    end
+    hla_tb.check_counters("flush beside a busy slice");
+  endtask
+
+  // Case A spreads the records over the four slices, a record every eight
+  // cycles for each. Case B gives two slices a record every four cycles.
+  task automatic free_slots();
+    free_slot_sweep("records spread over four slices", 4);
+    free_slot_sweep("records on two slices", 2);
+    flush_beside_hot_slice();
+  endtask
+
+  // ===========================================================================
   // Start
   // ===========================================================================
 
@@ -429,6 +653,34 @@ module hla_tests_flow;
       #0.01;
       sweep();
       hla_tb.verdict();
+    end
+  end
+
+  // The free-slot runs alone, as they also end test=sweep
+  initial begin
+    if (hla_tb.selected("sweep_spread")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      free_slot_sweep("records spread over four slices", 4);
+      hla_tb.finish_test(0);
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("sweep_pair")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      free_slot_sweep("records on two slices", 2);
+      hla_tb.finish_test(0);
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("flush_busy")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      flush_beside_hot_slice();
+      hla_tb.finish_test(0);
     end
   end
 
