@@ -86,34 +86,34 @@ A write to a read-only or unmapped address, or a read of an unmapped
 address, returns SLVERR and has no effect; such a read returns 0. Byte
 strobes apply to read-write registers.
 
-============  ====================  ====  ========  ==============================================
-Address       Name                  Type  Reset     Description
-============  ====================  ====  ========  ==============================================
+============  ====================  ====  ==========  ==============================================
+Address       Name                  Type  Reset       Description
+============  ====================  ====  ==========  ==============================================
 0x000         ``ID``                RO    0x484C4101  engine identifier
-0x004         ``CTRL``              RW    0         bit 0 ``FLUSH``: write 1 to flush every flow,
-                                                    reads 1 until every flush operation is sent;
-                                                    bit 1 ``SNAPSHOT``: write 1 to copy every
-                                                    counter to its register, reads 0
-0x008         ``STATUS``            RO    0         bit 0 ``INIT_DONE``: flow tables cleared;
-                                                    bit 1 ``FLUSH_DONE``: the last flush's exports
-                                                    have left ``exp_``, cleared by writing
-                                                    ``CTRL.FLUSH``; bit 2 ``MBIST_ACTIVE``
-0x00C         ``BIN_SHIFT``         RW    6         bits 4:0, the bin base exponent S; values
-                                                    above 24 act as 24
-0x010         ``SWEEP_INTERVAL``    RW    1024      bits 15:0, ``core_clk`` cycles between two
-                                                    sweep operations of one slice; 0 stops the
-                                                    sweeper (a flush still runs)
-0x014         ``AGE_LIMIT``         RW    2         bits 1:0, the age at which a sweep ages a
-                                                    flow out; 0 ages out every valid flow
-0x020         ``CNT_RECORDS``       RO    0         records accepted
-0x024         ``CNT_HITS``          RO    0         records that hit
-0x028         ``CNT_INSERTS``       RO    0         records inserted into an invalid way
-0x02C         ``CNT_EVICTIONS``     RO    0         records that evicted a valid way
-0x030         ``CNT_AGEOUTS``       RO    0         ways aged out by sweeps
-0x034         ``CNT_FLUSHED``       RO    0         ways exported by flush
-0x038         ``CNT_EXPORTS``       RO    0         export records sent on ``exp_``
-0x03C         ``CNT_DISCARDS``      RO    0         ingress beats discarded by framing
-============  ====================  ====  ========  ==============================================
+0x004         ``CTRL``              RW    0           bit 0 ``FLUSH``: write 1 to flush every flow,
+                                                      reads 1 until every flush operation is sent;
+                                                      bit 1 ``SNAPSHOT``: write 1 to copy every
+                                                      counter to its register, reads 0
+0x008         ``STATUS``            RO    0           bit 0 ``INIT_DONE``: flow tables cleared;
+                                                      bit 1 ``FLUSH_DONE``: the last flush's exports
+                                                      have left ``exp_``, cleared by writing
+                                                      ``CTRL.FLUSH``; bit 2 ``MBIST_ACTIVE``
+0x00C         ``BIN_SHIFT``         RW    6           bits 4:0, the bin base exponent S; values
+                                                      above 24 act as 24
+0x010         ``SWEEP_INTERVAL``    RW    1024        bits 15:0, ``core_clk`` cycles between two
+                                                      sweep operations of one slice; 0 stops the
+                                                      sweeper (a flush still runs)
+0x014         ``AGE_LIMIT``         RW    2           bits 1:0, the age at which a sweep ages a
+                                                      flow out; 0 ages out every valid flow
+0x020         ``CNT_RECORDS``       RO    0           records accepted
+0x024         ``CNT_HITS``          RO    0           records that hit
+0x028         ``CNT_INSERTS``       RO    0           records inserted into an invalid way
+0x02C         ``CNT_EVICTIONS``     RO    0           records that evicted a valid way
+0x030         ``CNT_AGEOUTS``       RO    0           ways aged out by sweeps
+0x034         ``CNT_FLUSHED``       RO    0           ways exported by flush
+0x038         ``CNT_EXPORTS``       RO    0           export records sent on ``exp_``
+0x03C         ``CNT_DISCARDS``      RO    0           ingress beats discarded by framing
+============  ====================  ====  ==========  ==============================================
 
 The event counters are 32 bits wide, wrap, and count on ``core_clk``, so
 that events of single ``core_clk`` cycles are never missed. Reading a
