@@ -101,8 +101,15 @@ Address       Name                  Type  Reset       Description
 0x00C         ``BIN_SHIFT``         RW    6           bits 4:0, the bin base exponent S; values
                                                       above 24 act as 24
 0x010         ``SWEEP_INTERVAL``    RW    1024        bits 15:0, ``core_clk`` cycles between two
-                                                      sweep operations of one slice; 0 stops the
-                                                      sweeper (a flush still runs)
+                                                      sweep operations of one slice. Values below
+                                                      16 are not met, since the sweeper sends one
+                                                      operation every four cycles over the four
+                                                      slices. An operation due waits for a free
+                                                      slot, and an expiry that finds the slice's
+                                                      operation still waiting adds none. A new
+                                                      value takes effect when the running interval
+                                                      ends, and 0 stops the sweeper at once (a
+                                                      flush still runs).
 0x014         ``AGE_LIMIT``         RW    2           bits 1:0, the age at which a sweep ages a
                                                       flow out; 0 ages out every valid flow
 0x020         ``CNT_RECORDS``       RO    0           records accepted
@@ -287,9 +294,11 @@ A sweep and a record on one set       Applied in the order in which the distribu
                                       sweep goes only into a slot without a record.
 A flush and records together          Applied in send order per slice; a flow inserted behind the
                                       flush pointer stays until a later sweep or eviction.
+``CTRL.FLUSH`` written during a       The flush restarts at set 0 of every slice.
+flush
 An age-out and a new insert on one    The age-out's export carries the old flow's key, read at its
 slot                                  decision, before the new key is written.
-Two exports of one sweep              Way 0 first.
+Two exports of one sweep or flush     Way 0 first.
 Exports of different slices           Free order at record boundaries, evictions ahead of waiting
                                       age-outs and flushes; per slice in processing order.
 ``exp_tready`` held low               The export queue fills, then the return buffers, then the

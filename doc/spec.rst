@@ -211,15 +211,19 @@ increased by 1, saturating at 3, with every other field unchanged. An
 invalid way is left alone. The sweep changes no recency bit.
 
 The sweeper visits the sets of each slice in order 0 to 127 and then
-starts again. Each slice has its own set pointer, which reset clears.
+starts again. Each slice has its own set pointer, which reset clears and
+a flush leaves as it is.
 
 Flush
 -----
 
 Writing 1 to ``CTRL.FLUSH`` makes the sweeper send a flush operation to
-every set of every slice. A flush exports each valid way with reason 3
+every set of every slice. Each slice's flush walks its own sets 0 to 127
+in order, from a flush pointer of its own that advances as the slice
+accepts its operations, so the slices that records leave idle are flushed
+while a busy slice waits. A flush exports each valid way with reason 3
 and writes it invalid. ``CTRL.FLUSH`` reads 1 until the last flush
-operation has been accepted by its slice, and the status bit
+operation of every slice has been accepted, and the status bit
 ``STATUS.FLUSH_DONE`` then rises once the last exported record has left
 the ``exp_`` port. Records that arrive during the flush are processed
 normally, in order with the flush operations of their slice.
@@ -281,15 +285,21 @@ eviction, when a sweep or flush way does not export, and when an export
 has left its return buffer. The distributor sends nothing to a slice
 whose counter is below the cost.
 
-The export merger gives evictions priority over age-outs and flushes. The
-sweeper issues an operation to a slice only into a two-cycle slot in which
-no record is sent to that slice, so the slices that records leave idle are
-swept while another slice runs at the full rate. A slice that receives a
-record every two cycles is not swept, and a flush of that slice waits
-until its record rate drops. The sweeper issues only when the
-slice has two credits, and only when the export
-queue has room for two export records beyond all that is already owed to
-it.
+The export merger gives evictions priority over age-outs and flushes.
+While evictions keep the export port busy, sweeps and flushes wait, so
+with more than two records in three evicting, or a slow collector, a flush
+waits for as long as that traffic lasts.
+
+The sweeper arms one operation at a time, for the next slice in rotation
+that has an operation due and two credits, and sends it three cycles later
+at the earliest, once the export queue has room for two export records
+beyond all that is already owed to it. The operation goes only into a
+two-cycle slot in which no record request of that slice is under way, and
+if that slot is taken in four cycles in a row from the earliest send, the
+operation is dropped and the slice is tried again on its next turn. A
+slice that receives a record every four cycles or less often is therefore
+swept and flushed, and one that receives a record every two or three
+cycles is not.
 
 Ingress back-pressure
 ---------------------
