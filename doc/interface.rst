@@ -78,8 +78,9 @@ Registers
 The register file is on ``reg_clk`` and takes one transaction at a time.
 Its ready signals rise at the first ``reg_clk`` edge that samples the
 synchronized reset released, so an access offered in the next cycle is
-taken. A write's response comes three ``reg_clk`` cycles after the write
-takes effect. Every address bit is decoded, so an unaligned address is
+taken. A write takes effect at the first ``reg_clk`` edge after the later
+of its address and data handshakes, and ``csr_bvalid`` rises at the
+fourth. Every address bit is decoded, so an unaligned address is
 unmapped. Registers are 32 bits wide, at
 word-aligned byte addresses. Bits not listed read 0 and ignore writes.
 A write to a read-only or unmapped address, or a read of an unmapped
@@ -96,8 +97,11 @@ Address       Name                  Type  Reset       Description
                                                       counter to its register, reads 0
 0x008         ``STATUS``            RO    0           bit 0 ``INIT_DONE``: flow tables cleared;
                                                       bit 1 ``FLUSH_DONE``: the last flush's exports
-                                                      have left ``exp_``, cleared by writing
-                                                      ``CTRL.FLUSH``; bit 2 ``MBIST_ACTIVE``
+                                                      have left ``exp_``, cleared by writing 1 to
+                                                      ``CTRL.FLUSH``; bit 2 ``MBIST_ACTIVE``: high
+                                                      while a BIST run waits for the drain, tests
+                                                      or clears, as ``MBIST_STATUS.BUSY``, and low
+                                                      from ``DONE`` on
 0x00C         ``BIN_SHIFT``         RW    6           bits 4:0, the bin base exponent S; values
                                                       above 24 act as 24
 0x010         ``SWEEP_INTERVAL``    RW    1024        bits 15:0, ``core_clk`` cycles between two
@@ -118,7 +122,8 @@ Address       Name                  Type  Reset       Description
 0x02C         ``CNT_EVICTIONS``     RO    0           records that evicted a valid way
 0x030         ``CNT_AGEOUTS``       RO    0           ways aged out by sweeps
 0x034         ``CNT_FLUSHED``       RO    0           ways exported by flush
-0x038         ``CNT_EXPORTS``       RO    0           export records sent on ``exp_``
+0x038         ``CNT_EXPORTS``       RO    0           export records sent on ``exp_``, counted at
+                                                      the last beat (``exp_tlast``)
 0x03C         ``CNT_DISCARDS``      RO    0           ingress beats discarded by framing
 ============  ====================  ====  ==========  ==============================================
 
