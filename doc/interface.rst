@@ -140,7 +140,8 @@ TAP
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register. It has no
 boundary-scan register. Capture-IR loads 0001. Test-Logic-Reset selects
-IDCODE.
+IDCODE. The instruction is loaded on the falling edge of ``tck`` in
+Update-IR.
 
 =========  ==================  ======  ==============================================
 IR         Instruction         DR      Description
@@ -151,9 +152,11 @@ IR         Instruction         DR      Description
 1111       ``BYPASS``          1       bypass; every other code selects it too
 =========  ==================  ======  ==============================================
 
-``MBIST_CTRL`` captures the current ``REQ`` and takes the shifted value at
-Update-DR. Only ``trst_n`` clears ``REQ``; Test-Logic-Reset reached through
-``tms`` keeps it. ``MBIST_STATUS`` is captured at Capture-DR:
+``MBIST_CTRL`` captures the current ``REQ`` and takes the shifted value on
+the falling edge of ``tck`` in Update-DR, so the core sees a new ``REQ``
+even with ``tck`` stopped low after that edge. Only ``trst_n`` clears
+``REQ``; Test-Logic-Reset reached through ``tms`` keeps it.
+``MBIST_STATUS`` is captured at Capture-DR:
 
 =======  ===========  =======================================================
 Bits     Name         Description
@@ -162,7 +165,10 @@ Bits     Name         Description
 1        ``PASS``     the finished run found no fault
 2        ``ABORTED``  a reset of ``rst_n`` met a high ``REQ``; held until
                       ``REQ`` has been seen low
-3        ``BUSY``     a run is waiting for the drain, testing or clearing
+3        ``BUSY``     a run is waiting for the drain, testing or clearing.
+                      It is synchronized apart from ``DONE``, so one
+                      capture at the end of a run may show both or
+                      neither.
 35:4     ``FAIL``     one bit per SRAM, valid with ``DONE``
 =======  ===========  =======================================================
 
@@ -315,6 +321,9 @@ A configuration write during traffic  Applies to every record accepted after the
 BIST requested during traffic         ``ing_tready`` falls at the next record boundary; every record
                                       accepted is processed and exported before the run. The flow
                                       table is then lost without export; flush first to keep it.
+                                      A flush under way, or written during the run, is finished
+                                      after the run on the cleared table, so the flows that it has
+                                      not yet reached are lost without export.
 ``rst_n`` between two record beats    The half record is lost; its second beat is discarded and
                                       counted; later records are aligned.
 ``rst_n`` with BIST requested         The run is not restarted; ``ABORTED`` until ``REQ`` falls.

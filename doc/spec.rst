@@ -308,7 +308,8 @@ Ingress back-pressure
 credit and the ingress skid buffer fills. It also stays low in reset,
 during memory BIST, and during the flow-table clearing after reset and
 after BIST. When memory BIST is requested, the port still takes the second
-beat of a record already begun and takes no further first beat;
+beat of a record already begun, and a first beat that replaces the held
+one (section Ingress framing), and takes no other first beat.
 ``ing_tready`` may drop for single cycles before that second beat.
 
 Clocks, resets and modes
@@ -332,10 +333,11 @@ The rising edges of ``reg_clk`` fall on rising edges of ``core_clk``, and
 the two are timed together as related clocks, so that no synchronizer
 stands between them. The AXI4-Lite master is clocked by the same
 ``reg_clk``. The only asynchronous crossings are between ``tck`` and
-``core_clk``, through two-flop synchronizers, and they carry only levels
-that stay stable until the other side has answered (a four-phase
-handshake). In shift mode ``core_clk`` and ``reg_clk`` both run at 10 ns.
-Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
+``core_clk``. ``REQ``, ``DONE`` and ``ABORTED`` are the handshake levels,
+which cross through two-flop synchronizers and stay stable until the
+other side has answered (a four-phase handshake). In shift mode
+``core_clk`` and ``reg_clk`` both run at 10 ns. Setup uncertainty is
+28 ps and hold uncertainty 8 ps in every mode.
 
 Resets
 ------
@@ -679,7 +681,8 @@ per word, so the 256-word SRAMs keep a run busy for at least 2,560
 ``core_clk`` cycles (2.41 us) between the end of the drain and ``DONE``.
 A run makes one March C- pass, so ``DONE`` rises less than 5,120 cycles
 after the end of the drain.
-The SRAM contents are undefined after BIST.
+The SRAM contents are undefined after BIST. A run leaves the registers,
+the event counters and the sweep set pointers as they are.
 
 The export queue lies in the west strip, two slices away from the top's
 engine. Its select, enables, address, data and compare controls are
