@@ -152,15 +152,17 @@ Clock         Pin          Period                       Domain
 ``tck``       west, M4     20 ns, asynchronous          TAP
 ============  ===========  ===========================  =====================
 
-``reg_clk`` is ``core_clk`` divided by 2 in the chip's clock controller.
-It must arrive at its pin with its rising edges on rising edges of
-``core_clk`` at the ``core_clk`` pin, and the AXI4-Lite master must be
-clocked by the same ``reg_clk``. The two clocks are timed inside the
-engine as related clocks, with both edges taken at their pins at the same
-instant and no synchronizer between them, so that any skew that the chip
-leaves between the two pins is not covered by the engine's timing.
-``tck`` is asynchronous to both. Setup uncertainty is 28 ps and hold
-uncertainty 8 ps for every clock and mode.
+``reg_clk`` is ``core_clk`` divided by 2 in the chip's clock controller,
+and the AXI4-Lite master must be clocked by the same ``reg_clk``. The two
+clocks are timed inside the engine as related clocks, with no
+synchronizer between them. The chip must deliver them to the engine's
+pins with their rising edges within 30 ps of each other, either clock
+leading, at every corner. ``tck`` is asynchronous to both. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps for every clock and mode.
+The top's timing counts the 30 ps of skew as extra uncertainty on every
+path between ``core_clk`` and ``reg_clk``, which gives 58 ps for setup
+and 38 ps for hold there. The implementation plan derives that figure
+(section Clocks).
 
 The insertion delay from each clock pin to its registers is given below
 at SS and FF, from the sessions that wrote the timing views. The figures
@@ -215,7 +217,7 @@ Reset       Minimum length                  Effect alone
                                             received and exports not yet sent are
                                             lost. The flow tables are cleared after
                                             it. The TAP keeps its state.
-``trst_n``  not stated (section 8)          Puts the TAP in Test-Logic-Reset with
+``trst_n``  one ``tck`` period (20 ns)      Puts the TAP in Test-Logic-Reset with
                                             IDCODE selected and clears the MBIST
                                             request. A BIST run under way completes.
 ==========  ==============================  =========================================
@@ -244,8 +246,11 @@ Modes and test access
 Modes
 -----
 
-The engine has three modes, set by two static pins. The mode names are
-those of the timing views and constraints (section 7).
+The engine has three modes, set by ``test_mode`` and ``scan_en``. The
+mode names are those of the timing views and constraints (section 7).
+Both pins are static in func and mbist. In shift, ``test_mode`` is held at
+1 and ``scan_en`` is timed rather than held, so it must reach its pin
+within its budget of 6 ns of the 10 ns shift cycle (60%).
 
 =========  =============  ===========  ================================================
 Mode       ``test_mode``  ``scan_en``  Use
@@ -494,9 +499,6 @@ The engine is not signed off, and the items below are open.
   full load (T20), against limits of 15% and 40%.
 - The top's timing views give ``core_clk``'s clock tree arcs without the
   slices' own trees (section 3).
-- The skew that the chip may leave between the ``core_clk`` and
-  ``reg_clk`` pins is not budgeted, and the specification states no
-  minimum length for ``trst_n``.
 - The merged GDS holds each shape twice in 175 of the 182 cells that the
   slice shares with the top (vias and standard cells), since the flow's
   merge adds the slice's copy of each cell to the top's. The geometry is

@@ -365,7 +365,10 @@ totals 16.
 A reset of ``rst_n`` alone empties every pipeline, buffer, credit counter
 and queue, drops any record half received, clears every register to its
 reset value, and starts the flow-table clearing. Flow-table contents and
-exports not yet sent are lost. The TAP keeps its state. If the TAP is
+exports not yet sent are lost. An export record partly sent is cut after
+the beats already taken, and an AXI4-Lite access whose response has not
+been given gets none, so the collector and the AXI4-Lite master must be
+reset with ``rst_n``. The TAP keeps its state. If the TAP is
 requesting memory BIST at that moment, the core does not start BIST again
 after the reset: it reports the run as aborted (``MBIST_STATUS.ABORTED``)
 until the TAP drops its request, and takes the next rising request as a
@@ -376,9 +379,12 @@ IDCODE selected and clears its MBIST request. ``trst_n`` acts on the TAP
 state flops directly, both at assertion and at release, with no release
 synchronizer. ``tms`` must be high while ``trst_n`` is released, so that
 the next state is Test-Logic-Reset whichever ``tck`` edge comes first,
-and the first ``tck`` edge after release already follows ``tms``. A BIST
-run that is under way completes, and the core then waits for the request
-to be low before it accepts another.
+and the first ``tck`` edge after release already follows ``tms``. The
+minimum ``trst_n`` pulse is one ``tck`` period (20 ns). It acts on the
+TAP's flops asynchronously, and the request that it clears stays low
+after its release, so no handshake needs a longer pulse. A BIST run that
+is under way completes, and the core then waits for the request to be low
+before it accepts another.
 
 No port accepts a transfer in reset: ``ing_tready``, the AXI4-Lite
 ready signals and ``exp_tvalid`` are low while the logic behind them is in
