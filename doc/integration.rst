@@ -162,7 +162,7 @@ uncertainty is 28 ps and hold uncertainty 8 ps for every clock and mode.
 The top's timing counts the 30 ps of skew as extra uncertainty on every
 path between ``core_clk`` and ``reg_clk``, which gives 58 ps for setup
 and 38 ps for hold there. The implementation plan derives that figure
-(section Clocks).
+(section Clocks and modes).
 
 The insertion delay from each clock pin to its registers is given below
 at SS and FF, from the sessions that wrote the timing views. The figures

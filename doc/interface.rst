@@ -7,7 +7,7 @@ hannayite-int: Ports, Registers and Ordering
 The engine is seen at the ports of ``hla_top``. The ports of the slice
 ``hla_slice`` are given as well, because each slice is hardened and
 integrated as a block of its own. Field layouts of records, entries and
-rows are in the specification (``doc/spec.rst``, section 2).
+rows are in the specification, section Data formats.
 
 Top ports
 =========

@@ -337,7 +337,10 @@ stands between them. The AXI4-Lite master is clocked by the same
 which cross through two-flop synchronizers and stay stable until the
 other side has answered (a four-phase handshake). In shift mode
 ``core_clk`` and ``reg_clk`` both run at 10 ns. Setup uncertainty is
-28 ps and hold uncertainty 8 ps in every mode.
+28 ps and hold uncertainty 8 ps in every mode. The chip may leave up to
+30 ps between the rising edges of the two clocks at their pins, so paths
+between ``core_clk`` and ``reg_clk`` take 58 ps for setup and 38 ps for
+hold.
 
 Resets
 ------
@@ -786,4 +789,4 @@ Floorplan and budgets
 =====================
 
 The floorplan, the timing budgets across the levels and the IR-drop
-budget are derived in the implementation plan (``doc/plan.rst``).
+budget are derived in the implementation plan.
