@@ -177,8 +177,9 @@ banks 0 to 3), bits 27:24 to key store SRAMs 0 to 3 and bits 31:28 to
 export queue SRAMs 0 to 3. With ``HOPS`` = 3 the bits of bank 3 read 0.
 
 A run starts when the core sees ``REQ`` rise. ``DONE`` and ``PASS`` are
-levels that stay stable until ``REQ`` falls, so that they cross to
-``tck`` through two-flop synchronizers. The host must wait for ``DONE``
+levels that stay stable until ``REQ`` falls. ``DONE`` crosses to ``tck``
+through a two-flop synchronizer, and ``PASS`` and ``FAIL`` are read only
+under the synchronized ``DONE``. The host must wait for ``DONE``
 before it drops ``REQ``, and for ``DONE`` low before a new run.
 
 Slice ports
