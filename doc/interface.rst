@@ -7,7 +7,7 @@ hannayite-int: Ports, Registers and Ordering
 The engine is seen at the ports of ``hla_top``. The ports of the slice
 ``hla_slice`` are given as well, because each slice is hardened and
 integrated as a block of its own. Field layouts of records, entries and
-rows are in the specification (``doc/spec.rst``, section 2).
+rows are in the specification, section Data formats.
 
 Top ports
 =========
@@ -78,42 +78,54 @@ Registers
 The register file is on ``reg_clk`` and takes one transaction at a time.
 Its ready signals rise at the first ``reg_clk`` edge that samples the
 synchronized reset released, so an access offered in the next cycle is
-taken. A write's response comes three ``reg_clk`` cycles after the write
-takes effect. Every address bit is decoded, so an unaligned address is
+taken. A write takes effect at the first ``reg_clk`` edge after the later
+of its address and data handshakes, and ``csr_bvalid`` rises at the
+fourth. Every address bit is decoded, so an unaligned address is
 unmapped. Registers are 32 bits wide, at
 word-aligned byte addresses. Bits not listed read 0 and ignore writes.
 A write to a read-only or unmapped address, or a read of an unmapped
 address, returns SLVERR and has no effect; such a read returns 0. Byte
 strobes apply to read-write registers.
 
-============  ====================  ====  ========  ==============================================
-Address       Name                  Type  Reset     Description
-============  ====================  ====  ========  ==============================================
+============  ====================  ====  ==========  ==============================================
+Address       Name                  Type  Reset       Description
+============  ====================  ====  ==========  ==============================================
 0x000         ``ID``                RO    0x484C4101  engine identifier
-0x004         ``CTRL``              RW    0         bit 0 ``FLUSH``: write 1 to flush every flow,
-                                                    reads 1 until every flush operation is sent;
-                                                    bit 1 ``SNAPSHOT``: write 1 to copy every
-                                                    counter to its register, reads 0
-0x008         ``STATUS``            RO    0         bit 0 ``INIT_DONE``: flow tables cleared;
-                                                    bit 1 ``FLUSH_DONE``: the last flush's exports
-                                                    have left ``exp_``, cleared by writing
-                                                    ``CTRL.FLUSH``; bit 2 ``MBIST_ACTIVE``
-0x00C         ``BIN_SHIFT``         RW    6         bits 4:0, the bin base exponent S; values
-                                                    above 24 act as 24
-0x010         ``SWEEP_INTERVAL``    RW    1024      bits 15:0, ``core_clk`` cycles between two
-                                                    sweep operations of one slice; 0 stops the
-                                                    sweeper (a flush still runs)
-0x014         ``AGE_LIMIT``         RW    2         bits 1:0, the age at which a sweep ages a
-                                                    flow out; 0 ages out every valid flow
-0x020         ``CNT_RECORDS``       RO    0         records accepted
-0x024         ``CNT_HITS``          RO    0         records that hit
-0x028         ``CNT_INSERTS``       RO    0         records inserted into an invalid way
-0x02C         ``CNT_EVICTIONS``     RO    0         records that evicted a valid way
-0x030         ``CNT_AGEOUTS``       RO    0         ways aged out by sweeps
-0x034         ``CNT_FLUSHED``       RO    0         ways exported by flush
-0x038         ``CNT_EXPORTS``       RO    0         export records sent on ``exp_``
-0x03C         ``CNT_DISCARDS``      RO    0         ingress beats discarded by framing
-============  ====================  ====  ========  ==============================================
+0x004         ``CTRL``              RW    0           bit 0 ``FLUSH``: write 1 to flush every flow,
+                                                      reads 1 until every flush operation is sent;
+                                                      bit 1 ``SNAPSHOT``: write 1 to copy every
+                                                      counter to its register, reads 0
+0x008         ``STATUS``            RO    0           bit 0 ``INIT_DONE``: flow tables cleared;
+                                                      bit 1 ``FLUSH_DONE``: the last flush's exports
+                                                      have left ``exp_``, cleared by writing 1 to
+                                                      ``CTRL.FLUSH``; bit 2 ``MBIST_ACTIVE``: high
+                                                      while a BIST run waits for the drain, tests
+                                                      or clears, as ``MBIST_STATUS.BUSY``, and low
+                                                      from ``DONE`` on
+0x00C         ``BIN_SHIFT``         RW    6           bits 4:0, the bin base exponent S; values
+                                                      above 24 act as 24
+0x010         ``SWEEP_INTERVAL``    RW    1024        bits 15:0, ``core_clk`` cycles between two
+                                                      sweep operations of one slice. Values below
+                                                      16 are not met, since the sweeper sends one
+                                                      operation every four cycles over the four
+                                                      slices. An operation due waits for a free
+                                                      slot, and an expiry that finds the slice's
+                                                      operation still waiting adds none. A new
+                                                      value takes effect when the running interval
+                                                      ends, and 0 stops the sweeper at once (a
+                                                      flush still runs).
+0x014         ``AGE_LIMIT``         RW    2           bits 1:0, the age at which a sweep ages a
+                                                      flow out; 0 ages out every valid flow
+0x020         ``CNT_RECORDS``       RO    0           records accepted
+0x024         ``CNT_HITS``          RO    0           records that hit
+0x028         ``CNT_INSERTS``       RO    0           records inserted into an invalid way
+0x02C         ``CNT_EVICTIONS``     RO    0           records that evicted a valid way
+0x030         ``CNT_AGEOUTS``       RO    0           ways aged out by sweeps
+0x034         ``CNT_FLUSHED``       RO    0           ways exported by flush
+0x038         ``CNT_EXPORTS``       RO    0           export records sent on ``exp_``, counted at
+                                                      the last beat (``exp_tlast``)
+0x03C         ``CNT_DISCARDS``      RO    0           ingress beats discarded by framing
+============  ====================  ====  ==========  ==============================================
 
 The event counters are 32 bits wide, wrap, and count on ``core_clk``, so
 that events of single ``core_clk`` cycles are never missed. Reading a
@@ -128,7 +140,8 @@ TAP
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register. It has no
 boundary-scan register. Capture-IR loads 0001. Test-Logic-Reset selects
-IDCODE.
+IDCODE. The instruction is loaded on the falling edge of ``tck`` in
+Update-IR.
 
 =========  ==================  ======  ==============================================
 IR         Instruction         DR      Description
@@ -139,9 +152,11 @@ IR         Instruction         DR      Description
 1111       ``BYPASS``          1       bypass; every other code selects it too
 =========  ==================  ======  ==============================================
 
-``MBIST_CTRL`` captures the current ``REQ`` and takes the shifted value at
-Update-DR. Only ``trst_n`` clears ``REQ``; Test-Logic-Reset reached through
-``tms`` keeps it. ``MBIST_STATUS`` is captured at Capture-DR:
+``MBIST_CTRL`` captures the current ``REQ`` and takes the shifted value on
+the falling edge of ``tck`` in Update-DR, so the core sees a new ``REQ``
+even with ``tck`` stopped low after that edge. Only ``trst_n`` clears
+``REQ``; Test-Logic-Reset reached through ``tms`` keeps it.
+``MBIST_STATUS`` is captured at Capture-DR:
 
 =======  ===========  =======================================================
 Bits     Name         Description
@@ -150,7 +165,10 @@ Bits     Name         Description
 1        ``PASS``     the finished run found no fault
 2        ``ABORTED``  a reset of ``rst_n`` met a high ``REQ``; held until
                       ``REQ`` has been seen low
-3        ``BUSY``     a run is waiting for the drain, testing or clearing
+3        ``BUSY``     a run is waiting for the drain, testing or clearing.
+                      It is synchronized apart from ``DONE``, so one
+                      capture at the end of a run may show both or
+                      neither.
 35:4     ``FAIL``     one bit per SRAM, valid with ``DONE``
 =======  ===========  =======================================================
 
@@ -159,8 +177,9 @@ banks 0 to 3), bits 27:24 to key store SRAMs 0 to 3 and bits 31:28 to
 export queue SRAMs 0 to 3. With ``HOPS`` = 3 the bits of bank 3 read 0.
 
 A run starts when the core sees ``REQ`` rise. ``DONE`` and ``PASS`` are
-levels that stay stable until ``REQ`` falls, so that they cross to
-``tck`` through two-flop synchronizers. The host must wait for ``DONE``
+levels that stay stable until ``REQ`` falls. ``DONE`` crosses to ``tck``
+through a two-flop synchronizer, and ``PASS`` and ``FAIL`` are read only
+under the synchronized ``DONE``. The host must wait for ``DONE``
 before it drops ``REQ``, and for ``DONE`` low before a new run.
 
 Slice ports
@@ -287,9 +306,11 @@ A sweep and a record on one set       Applied in the order in which the distribu
                                       sweep goes only into a slot without a record.
 A flush and records together          Applied in send order per slice; a flow inserted behind the
                                       flush pointer stays until a later sweep or eviction.
+``CTRL.FLUSH`` written during a       The flush restarts at set 0 of every slice.
+flush
 An age-out and a new insert on one    The age-out's export carries the old flow's key, read at its
 slot                                  decision, before the new key is written.
-Two exports of one sweep              Way 0 first.
+Two exports of one sweep or flush     Way 0 first.
 Exports of different slices           Free order at record boundaries, evictions ahead of waiting
                                       age-outs and flushes; per slice in processing order.
 ``exp_tready`` held low               The export queue fills, then the return buffers, then the
@@ -301,6 +322,9 @@ A configuration write during traffic  Applies to every record accepted after the
 BIST requested during traffic         ``ing_tready`` falls at the next record boundary; every record
                                       accepted is processed and exported before the run. The flow
                                       table is then lost without export; flush first to keep it.
+                                      A flush under way, or written during the run, is finished
+                                      after the run on the cleared table, so the flows that it has
+                                      not yet reached are lost without export.
 ``rst_n`` between two record beats    The half record is lost; its second beat is discarded and
                                       counted; later records are aligned.
 ``rst_n`` with BIST requested         The run is not restarted; ``ABORTED`` until ``REQ`` falls.

@@ -211,15 +211,19 @@ increased by 1, saturating at 3, with every other field unchanged. An
 invalid way is left alone. The sweep changes no recency bit.
 
 The sweeper visits the sets of each slice in order 0 to 127 and then
-starts again. Each slice has its own set pointer, which reset clears.
+starts again. Each slice has its own set pointer, which reset clears and
+a flush leaves as it is.
 
 Flush
 -----
 
 Writing 1 to ``CTRL.FLUSH`` makes the sweeper send a flush operation to
-every set of every slice. A flush exports each valid way with reason 3
+every set of every slice. Each slice's flush walks its own sets 0 to 127
+in order, from a flush pointer of its own that advances as the slice
+accepts its operations, so the slices that records leave idle are flushed
+while a busy slice waits. A flush exports each valid way with reason 3
 and writes it invalid. ``CTRL.FLUSH`` reads 1 until the last flush
-operation has been accepted by its slice, and the status bit
+operation of every slice has been accepted, and the status bit
 ``STATUS.FLUSH_DONE`` then rises once the last exported record has left
 the ``exp_`` port. Records that arrive during the flush are processed
 normally, in order with the flush operations of their slice.
@@ -281,15 +285,21 @@ eviction, when a sweep or flush way does not export, and when an export
 has left its return buffer. The distributor sends nothing to a slice
 whose counter is below the cost.
 
-The export merger gives evictions priority over age-outs and flushes. The
-sweeper issues an operation to a slice only into a two-cycle slot in which
-no record is sent to that slice, so the slices that records leave idle are
-swept while another slice runs at the full rate. A slice that receives a
-record every two cycles is not swept, and a flush of that slice waits
-until its record rate drops. The sweeper issues only when the
-slice has two credits, and only when the export
-queue has room for two export records beyond all that is already owed to
-it.
+The export merger gives evictions priority over age-outs and flushes.
+While evictions keep the export port busy, sweeps and flushes wait, so
+with more than two records in three evicting, or a slow collector, a flush
+waits for as long as that traffic lasts.
+
+The sweeper arms one operation at a time, for the next slice in rotation
+that has an operation due and two credits, and sends it three cycles later
+at the earliest, once the export queue has room for two export records
+beyond all that is already owed to it. The operation goes only into a
+two-cycle slot in which no record request of that slice is under way, and
+if that slot is taken in four cycles in a row from the earliest send, the
+operation is dropped and the slice is tried again on its next turn. A
+slice that receives a record every four cycles or less often is therefore
+swept and flushed, and one that receives a record every two or three
+cycles is not.
 
 Ingress back-pressure
 ---------------------
@@ -298,7 +308,8 @@ Ingress back-pressure
 credit and the ingress skid buffer fills. It also stays low in reset,
 during memory BIST, and during the flow-table clearing after reset and
 after BIST. When memory BIST is requested, the port still takes the second
-beat of a record already begun and takes no further first beat;
+beat of a record already begun, and a first beat that replaces the held
+one (section Ingress framing), and takes no other first beat.
 ``ing_tready`` may drop for single cycles before that second beat.
 
 Clocks, resets and modes
@@ -322,10 +333,14 @@ The rising edges of ``reg_clk`` fall on rising edges of ``core_clk``, and
 the two are timed together as related clocks, so that no synchronizer
 stands between them. The AXI4-Lite master is clocked by the same
 ``reg_clk``. The only asynchronous crossings are between ``tck`` and
-``core_clk``, through two-flop synchronizers, and they carry only levels
-that stay stable until the other side has answered (a four-phase
-handshake). In shift mode ``core_clk`` and ``reg_clk`` both run at 10 ns.
-Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
+``core_clk``. ``REQ``, ``DONE`` and ``ABORTED`` are the handshake levels,
+which cross through two-flop synchronizers and stay stable until the
+other side has answered (a four-phase handshake). In shift mode
+``core_clk`` and ``reg_clk`` both run at 10 ns. Setup uncertainty is
+28 ps and hold uncertainty 8 ps in every mode. The chip may leave up to
+30 ps between the rising edges of the two clocks at their pins, so paths
+between ``core_clk`` and ``reg_clk`` take 58 ps for setup and 38 ps for
+hold.
 
 Resets
 ------
@@ -353,7 +368,10 @@ totals 16.
 A reset of ``rst_n`` alone empties every pipeline, buffer, credit counter
 and queue, drops any record half received, clears every register to its
 reset value, and starts the flow-table clearing. Flow-table contents and
-exports not yet sent are lost. The TAP keeps its state. If the TAP is
+exports not yet sent are lost. An export record partly sent is cut after
+the beats already taken, and an AXI4-Lite access whose response has not
+been given gets none, so the collector and the AXI4-Lite master must be
+reset with ``rst_n``. The TAP keeps its state. If the TAP is
 requesting memory BIST at that moment, the core does not start BIST again
 after the reset: it reports the run as aborted (``MBIST_STATUS.ABORTED``)
 until the TAP drops its request, and takes the next rising request as a
@@ -364,9 +382,12 @@ IDCODE selected and clears its MBIST request. ``trst_n`` acts on the TAP
 state flops directly, both at assertion and at release, with no release
 synchronizer. ``tms`` must be high while ``trst_n`` is released, so that
 the next state is Test-Logic-Reset whichever ``tck`` edge comes first,
-and the first ``tck`` edge after release already follows ``tms``. A BIST
-run that is under way completes, and the core then waits for the request
-to be low before it accepts another.
+and the first ``tck`` edge after release already follows ``tms``. The
+minimum ``trst_n`` pulse is one ``tck`` period (20 ns). It acts on the
+TAP's flops asynchronously, and the request that it clears stays low
+after its release, so no handshake needs a longer pulse. A BIST run that
+is under way completes, and the core then waits for the request to be low
+before it accepts another.
 
 No port accepts a transfer in reset: ``ing_tready``, the AXI4-Lite
 ready signals and ``exp_tvalid`` are low while the logic behind them is in
@@ -669,7 +690,8 @@ per word, so the 256-word SRAMs keep a run busy for at least 2,560
 ``core_clk`` cycles (2.41 us) between the end of the drain and ``DONE``.
 A run makes one March C- pass, so ``DONE`` rises less than 5,120 cycles
 after the end of the drain.
-The SRAM contents are undefined after BIST.
+The SRAM contents are undefined after BIST. A run leaves the registers,
+the event counters and the sweep set pointers as they are.
 
 The export queue lies in the west strip, two slices away from the top's
 engine. Its select, enables, address, data and compare controls are
@@ -767,4 +789,4 @@ Floorplan and budgets
 =====================
 
 The floorplan, the timing budgets across the levels and the IR-drop
-budget are derived in the implementation plan (``doc/plan.rst``).
+budget are derived in the implementation plan.
