@@ -65,15 +65,16 @@ if {$phase eq "repair"} {
   # csr_rdata[15], 53.1 ns of negative slack at FF), where the setup
   # repair had taken about 10.
   #
-  # The repair's edits are routed inside an incremental pair, so that the
-  # parasitics of every net that it splits come from a route of the new
-  # net. Without it the resizer read the old route of a split net and
-  # stopped (RSZ-0074 on T37: a route to one pin of hop_bins[10]).
+  # Nets keep the route's parasitics, and a net that the repair changes is
+  # estimated from its Steiner tree, as in the ECO. With the route as the
+  # source the resizer read the old route of a net that it had split and
+  # stopped (RSZ-0074 on T37: a route to one pin of hop_bins[10]), and the
+  # repair's own rerouting of changed nets crashed OpenROAD on T23. The
+  # route phase routes every net again in full.
   set options [env_var_or_empty GRT_REPAIR_OPTIONS]
-  global_route -start_incremental
+  est::set_parasitics_src placement
   repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100 {*}$options
   detailed_placement
-  global_route -end_incremental -allow_congestion
   check_placement
   source flow/common/supplies.tcl
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
