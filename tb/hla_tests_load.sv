@@ -227,6 +227,7 @@ module hla_tests_load;
 `ifdef HLA_BOUND_CHECKS
     check_region_gates(operations, intervals, window);
     check_access_edges();
+    check_rest_after_records();
 `endif
     hla_tb.finish_test(0);
   endtask
@@ -318,6 +319,61 @@ module hla_tests_load;
     if (hla_check_pkg::region_edges[1] != 0) begin
       hla_tb.fail($sformatf("top: west strip gate passed %0d edges for register reads",
                             hla_check_pkg::region_edges[1]));
+    end
+  endtask
+
+  // One record to each slice in turn with the sweeper stopped, each followed
+  // by a rest in which no gate may pass an edge. The distributor keeps the
+  // slice of its last record, so a wake that this record holds up shows only
+  // in a rest after a record to that slice, and each slice gets its own.
+  localparam int SETTLE_CYCLES = 64;
+  localparam int REST_CYCLES   = 512;
+
+  task automatic check_rest_after_records();
+    longint edges;
+    repeat (SETTLE_CYCLES) @(negedge hla_tb.core_clk);
+    for (int s = 0; s < 4; s++) begin
+
+      // Record: only its own slice's root gate opens
+      hla_check_pkg::gate_window_open();
+      hla_tb.u_traffic.send(random_record(key_in(s, s, 16'(200 + s)), $urandom, 4), 0);
+      hla_tb.u_ingress.wait_empty(1000);
+      repeat (SETTLE_CYCLES) @(negedge hla_tb.core_clk);
+      hla_check_pkg::gate_window_close();
+      edges = hla_check_pkg::root_edges[s];
+      $display("record to slice %0d: root gates %0d %0d %0d %0d edges", s, hla_check_pkg::root_edges[0],
+               hla_check_pkg::root_edges[1], hla_check_pkg::root_edges[2], hla_check_pkg::root_edges[3]);
+      if (edges < 2) begin
+        hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges for a record, fewer than its two request beats",
+                              s, edges));
+      end
+      for (int other = 0; other < 4; other++) begin
+        if (other != s && hla_check_pkg::root_edges[other] != 0) begin
+          hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges for a record to slice %0d", other,
+                                hla_check_pkg::root_edges[other], s));
+        end
+      end
+
+      // Rest: no gate passes an edge
+      hla_check_pkg::gate_window_open();
+      repeat (REST_CYCLES) @(negedge hla_tb.core_clk);
+      hla_check_pkg::gate_window_close();
+      $display("rest after a record to slice %0d: root gates %0d %0d %0d %0d, middle block %0d, west strip %0d edges",
+               s, hla_check_pkg::root_edges[0], hla_check_pkg::root_edges[1], hla_check_pkg::root_edges[2],
+               hla_check_pkg::root_edges[3], hla_check_pkg::region_edges[0], hla_check_pkg::region_edges[1]);
+      for (int slice = 0; slice < 4; slice++) begin
+        if (hla_check_pkg::root_edges[slice] != 0) begin
+          hla_tb.fail($sformatf("slice %0d: root gate passed %0d edges in %0d cycles of rest after a record to slice %0d",
+                                slice, hla_check_pkg::root_edges[slice], REST_CYCLES, s));
+        end
+      end
+      for (int region = 0; region < 2; region++) begin
+        if (hla_check_pkg::region_edges[region] != 0) begin
+          hla_tb.fail($sformatf("top: %s gate passed %0d edges in %0d cycles of rest after a record to slice %0d",
+                                region == 0 ? "middle block" : "west strip", hla_check_pkg::region_edges[region],
+                                REST_CYCLES, s));
+        end
+      end
     end
   endtask
 
