@@ -18,9 +18,9 @@
 #                                overflow, timing and clocks
 #                                (5_1_grt_routed_*); 5_1_grt.odb again
 #
-# The repair may reroute the nets that it changes on its own; the route
-# phase routes every net again in full, so that the detailed route reads
-# guides that cover the repaired netlist. Both phases route with the
+# The repair does not route the nets that it changes. The route phase
+# routes every net again in full, so that the detailed route reads guides
+# that cover the repaired netlist. Both phases route with the
 # stage's arguments (GLOBAL_ROUTE_ARGS) and layers (layers.tcl); the slice
 # margins that grt_pre.tcl closed are kept in the database. Hold is not
 # repaired here (see below), and an error in either session stops the
