@@ -37,8 +37,8 @@ set_clock_uncertainty -setup 28.0 [all_clocks]
 set_clock_uncertainty -hold  8.0  [all_clocks]
 
 # The chip's divider and buffers on reg_clk alone leave up to 30 ps between
-# the rising edges at the two pins, either way (implementation plan, Clocks).
-# Every path between the two clocks counts it on top of the common figure.
+# the rising edges at the two pins, either way. Every path between the two
+# clocks counts it on top of the common figure.
 set pin_skew 30.0
 foreach {launch capture} {core_clk reg_clk reg_clk core_clk} {
   set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \

@@ -26,8 +26,9 @@ therefore sustains one record every two cycles (530 M records/s) even when
 every flow hashes to the same slice.
 
 The engine behaves as if the records and sweeper operations sent to one
-slice were applied one at a time, in the order in which they were
-accepted. The pipelines, their forwarding paths and the credit loops are
+slice were applied one at a time, in the order in which the distributor
+sent them. A sweeper operation can therefore overtake a record that the
+ingress port has taken but the distributor has not yet sent. The pipelines, their forwarding paths and the credit loops are
 built so that no interleaving changes a result. The reference model
 ``tb/hla_model.sv`` applies the rules of section 3 in exactly that way.
 
@@ -226,7 +227,9 @@ and writes it invalid. ``CTRL.FLUSH`` reads 1 until the last flush
 operation of every slice has been accepted, and the status bit
 ``STATUS.FLUSH_DONE`` then rises once the last exported record has left
 the ``exp_`` port. Records that arrive during the flush are processed
-normally, in order with the flush operations of their slice.
+normally, in order with the flush operations of their slice. No sweep
+operation is sent while a flush runs, also to a slice whose flush has
+ended, and a sweep that falls due meanwhile waits for the end of the flush.
 
 Export order
 ------------

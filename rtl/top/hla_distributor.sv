@@ -209,8 +209,8 @@ module hla_distributor
                      & ~key_full[head_slice];
 
   // The sweeper offers an operation only into a slot of its slice that no
-  // record beat takes, so a sweep never delays a record, and records to
-  // other slices go beside it.
+  // record beat takes, so a sweep never takes a record's request slot, and
+  // records to other slices go beside it.
   assign send_sweep  = ~sweep_busy & sweep_valid & credit_pair[sweep_slice];
 
   assign pop         = send_record;

@@ -139,12 +139,19 @@ module hla_sweeper
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flush_set[s] <= '0;
-        remaining[s] <= 1'b0;
       end else if (flush_start) begin
         flush_set[s] <= '0;
-        remaining[s] <= 1'b1;
       end else if (flushed[s]) begin
         flush_set[s] <= flush_set[s] + 1'b1;
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        remaining[s] <= 1'b0;
+      end else if (flush_start) begin
+        remaining[s] <= 1'b1;
+      end else if (flushed[s]) begin
         remaining[s] <= ~last_op[s];
       end
     end
@@ -190,9 +197,10 @@ module hla_sweeper
     end
   end
 
-  // A slice whose slot stays taken for four cycles running takes a record
-  // every two or three cycles, so its operation is dropped and the next
-  // slice in turn is armed.
+  // An operation whose slot stays taken for four cycles running is dropped
+  // and the next slice in turn is armed. Its slice takes a record every two
+  // or three cycles, or holds a record at the queue head for want of a
+  // credit or of room in its key list.
   logic slot_taken;
   logic pass_over;
   logic drop;
@@ -206,19 +214,22 @@ module hla_sweeper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead   <= '0;
-      waited <= '0;
       rotate <= '0;
     end else begin
       if (arm) begin
         lead   <= '0;
-        waited <= '0;
         rotate <= chosen + 1'b1;
-      end else begin
-        if (~(sweep_taken | drop) & lead != 2'd2) begin
-          lead <= lead + 1'b1;
-        end
-        waited <= slot_taken ? waited + 1'b1 : '0;
+      end else if (~(sweep_taken | drop) & lead != 2'd2) begin
+        lead <= lead + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (!rst_n | arm) begin
+      waited <= '0;
+    end else begin
+      waited <= slot_taken ? waited + 1'b1 : '0;
     end
   end
 
