@@ -6,9 +6,12 @@ package hla_model_pkg;
 
   typedef bit [767:0] export_t;
 
-  // A record of a slice whose operations are placed, with the state of its
-  // set before it
+  // A record of a slice whose operations are placed, with its number in the
+  // slice, its eviction export once seen, and the state of its set before it
   typedef struct packed {
+    longint               number;
+    bit                   seen_valid;
+    export_t              seen;
     bit [511:0]           record;
     bit [4:0]             shift;
     bit [1:0]             kind;
@@ -170,8 +173,38 @@ package hla_model_pkg;
     placed_record_t since_operation  [4][128][$];
     bit             replaying;
 
-    // Exports per slice, in processing order
-    export_t expected [4][$];
+    // Exports per slice, in processing order, each with the number of the
+    // record that made it, or -1 for an operation's
+    export_t expected        [4][$];
+    longint  expected_origin [4][$];
+
+    // Records are numbered per slice. An operation goes ahead of every
+    // record from some number on, which is no lower than the place of an
+    // earlier operation (operation_floor) and, if the operation exports, lies
+    // above the latest record whose export has been seen.
+    longint next_record     [4];
+    longint last_exported   [4];
+    longint operation_floor [4];
+    longint export_origin;
+    int     operation_index;
+
+    // Trial placements
+    bit      trial;
+    bit      trial_made;
+    export_t trial_export;
+
+    // Places of an operation that its next export decides
+    bit             choice_open   [4];
+    int             choice_set    [4];
+    bit             choice_flush  [4];
+    longint         choice_lowest [4];
+    longint         choice_floor  [4];
+    int             choice_taken  [4];
+    longint         choice_places [4][$];
+    int             choice_made   [4][$];
+    export_t        choice_second [4][$];
+    placed_record_t choice_kept   [4][$];
+    placed_record_t choice_state  [4];
 
     // Framing
     bit         have_first;
@@ -196,6 +229,11 @@ package hla_model_pkg;
       forget();
       for (int s = 0; s < 4; s++) begin
         expected[s].delete();
+        expected_origin[s].delete();
+        next_record[s]      = 0;
+        choice_open[s]      = 0;
+        last_exported[s]    = -1;
+        operation_floor[s]  = 0;
         sweep_set[s]        = 0;
         sweep_applied[s]    = 0;
         sweep_bound[s]      = 0;
@@ -221,7 +259,9 @@ package hla_model_pkg;
         for (int slot = 0; slot < 256; slot++) entry[s][slot] = '0;
         for (int set = 0; set < 128; set++) since_operation[s][set].delete();
       end
+      for (int s = 0; s < 4; s++) choice_open[s] = 0;
       replaying = 0;
+      trial     = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -277,10 +317,57 @@ package hla_model_pkg;
       return x;
     endfunction
 
+    // An operation's exports go where the operation was placed. A record's
+    // go behind those of every record ahead of it, and a replayed record
+    // whose export has been seen makes none again.
     function void push_export(int s, int slot, int reason);
       bit [3:0][127:0] rows;
+      export_t         x;
+      int              index;
       for (int b = 0; b < 4; b++) rows[b] = row[s][slot][b];
-      expected[s].push_back(make_export(s, slot, reason, key[s][slot], entry[s][slot], rows));
+      x = make_export(s, slot, reason, key[s][slot], entry[s][slot], rows);
+      if (trial) begin
+        trial_export = x;
+        trial_made   = 1;
+        return;
+      end
+
+      if (export_origin < 0) begin
+        index = operation_index;
+        operation_index++;
+      end else begin
+        if (export_origin <= last_exported[s]) return;
+        index = expected[s].size();
+        while (index > 0 && expected_origin[s][index - 1] > export_origin) index--;
+      end
+      expected[s].insert(index, x);
+      expected_origin[s].insert(index, export_origin);
+    endfunction
+
+    // Index ahead of the exports of records numbered from first on
+    function int export_place(int s, longint first);
+      int index;
+      index = expected[s].size();
+      while (index > 0 && expected_origin[s][index - 1] >= first) index--;
+      return index;
+    endfunction
+
+    // Number of the first record whose export is still owed
+    function longint first_owed(int s);
+      foreach (expected_origin[s][i]) begin
+        if (expected_origin[s][i] >= 0) return expected_origin[s][i];
+      end
+      return next_record[s];
+    endfunction
+
+    function void drop_owed(int s, longint number);
+      foreach (expected_origin[s][i]) begin
+        if (expected_origin[s][i] == number) begin
+          expected[s].delete(i);
+          expected_origin[s].delete(i);
+          return;
+        end
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -316,23 +403,35 @@ package hla_model_pkg;
       placed_record_t kept;
       bit [31:0]      hash;
       int             s;
-      int             set;
-      hash = flow_hash(record[103:0]);
-      s    = hash[1:0];
-      set  = hash[8:2];
-      if (place_operations[s]) kept = set_state(s, set);
-      update(record);
-      if (!place_operations[s]) return;
-
-      // No operation is placed ahead of an eviction, whose export is already
-      // owed in its place
-      if (last_kind == KIND_EVICTION) begin
-        since_operation[s][set].delete();
-        return;
-      end
+      hash        = flow_hash(record[103:0]);
+      s           = hash[1:0];
+      kept        = '0;
+      kept.number = next_record[s];
       kept.record = record;
       kept.shift  = 5'(bin_shift);
-      kept.kind   = 2'(last_kind);
+      next_record[s]++;
+      keep_record(kept);
+    endfunction
+
+    // Applies a record with the BIN_SHIFT of its time, and keeps it where
+    // operations are placed
+    function void keep_record(placed_record_t kept);
+      placed_record_t state;
+      bit [31:0]      hash;
+      int             s;
+      int             set;
+      hash = flow_hash(kept.record[103:0]);
+      s    = hash[1:0];
+      set  = hash[8:2];
+      if (place_operations[s]) state = set_state(s, set);
+      export_origin = kept.number;
+      update(kept.record);
+      if (!place_operations[s]) return;
+
+      kept.entry = state.entry;
+      kept.key   = state.key;
+      kept.row   = state.row;
+      kept.kind  = 2'(last_kind);
       since_operation[s][set].push_back(kept);
       if (since_operation[s][set].size() > PLACED_DEPTH) void'(since_operation[s][set].pop_front());
     endfunction
@@ -462,6 +561,13 @@ package hla_model_pkg;
     // Sweep and flush operations
     // -------------------------------------------------------------------------
 
+    // In processing order, behind every export owed
+    function void apply_operation(int s, int set, bit flush);
+      export_origin   = -1;
+      operation_index = expected[s].size();
+      set_operation(s, set, flush);
+    endfunction
+
     function void set_operation(int s, int set, bit flush);
       bit [63:0] current;
       int slot;
@@ -489,7 +595,7 @@ package hla_model_pkg;
     // must account for, a slice whose operations are placed places it.
     function void sweep_step(int s, bit seen_valid, export_t seen);
       if (seen_valid) operate(s, sweep_set[s], 0, 1, seen);
-      else set_operation(s, sweep_set[s], 0);
+      else apply_operation(s, sweep_set[s], 0);
       sweep_set[s] = (sweep_set[s] + 1) % 128;
       sweep_applied[s]++;
     endfunction
@@ -507,11 +613,11 @@ package hla_model_pkg;
 
     // Sweeps of a quiet slice in pointer order, up to the first that exports
     function bit sweep_until_export(int s, export_t seen);
-      int size_before;
-      size_before = expected[s].size();
+      bit [31:0] ageouts;
+      ageouts = count[CNT_AGEOUTS];
       while (sweep_applied[s] < sweep_bound[s]) begin
         sweep_step(s, 1, seen);
-        if (expected[s].size() > size_before) return 1;
+        if (count[CNT_AGEOUTS] != ageouts) return 1;
       end
       return 0;
     endfunction
@@ -530,12 +636,12 @@ package hla_model_pkg;
     endfunction
 
     function bit flush_until_export(int s, export_t seen);
-      int size_before;
-      size_before = expected[s].size();
+      bit [31:0] flushed;
+      flushed = count[CNT_FLUSHED];
       while (flush_active[s] && flush_set[s] < 128) begin
         operate(s, flush_set[s], 1, 1, seen);
         flush_set[s]++;
-        if (expected[s].size() > size_before) return 1;
+        if (count[CNT_FLUSHED] != flushed) return 1;
       end
       return 0;
     endfunction
@@ -546,6 +652,7 @@ package hla_model_pkg;
       export_t none;
       none = '0;
       for (int s = 0; s < 4; s++) begin
+        choice_open[s] = 0;
         while (flush_active[s] && flush_set[s] < 128) begin
           operate(s, flush_set[s], 1, 0, none);
           flush_set[s]++;
@@ -560,7 +667,7 @@ package hla_model_pkg;
 
     function void operate(int s, int set, bit flush, bit seen_valid, export_t seen);
       if (place_operations[s]) place_operation(s, set, flush, seen_valid, seen);
-      else set_operation(s, set, flush);
+      else apply_operation(s, set, flush);
     endfunction
 
     function placed_record_t set_state(int s, int set);
@@ -582,20 +689,6 @@ package hla_model_pkg;
       end
     endfunction
 
-    // The first export of an operation on a set in the given state; way 0
-    // goes first
-    function bit first_export(int s, int set, bit flush, placed_record_t state, output export_t x);
-      x = '0;
-      for (int w = 0; w < 2; w++) begin
-        if (state.entry[w][63] && (flush || int'(state.entry[w][61:60]) >= age_limit)) begin
-          x = make_export(s, w*128 + set, flush ? REASON_FLUSH : REASON_AGEOUT, state.key[w], state.entry[w],
-                          state.row[w]);
-          return 1;
-        end
-      end
-      return 0;
-    endfunction
-
     // Equal, or apart only in an age that sweeps not yet applied may have
     // raised
     function bit agrees(export_t want, export_t got);
@@ -611,58 +704,303 @@ package hla_model_pkg;
       return want == got;
     endfunction
 
-    // The operation went in after the latest kept record that makes its first
-    // export the one seen, or, when the export seen belongs to another set or
-    // none is left to see, after the latest one that makes it export nothing.
-    // Records and operations of one slice apply one at a time in the order
-    // that they were sent, so the records after that place are applied again
-    // behind the operation. No place fits when the engine is wrong, and the
-    // operation then goes after every record, so that the export comparison
-    // reports it. A record that changes nothing in its set (no hop, no newer
-    // sequence number) gives two places the same export, and the later one
-    // is taken although the record may have been an insert behind the
-    // operation, so a run that places operations sends a hop in every record.
+    // Records and operations of one slice apply one at a time in the order in
+    // which the distributor sent them, and an operation can go ahead of
+    // records that the ingress port took before it, evicting ones included.
+    // The operation is placed before kept record k of its set, and the kept
+    // records from k on are applied again behind it, their owed evictions
+    // remade in place. It goes ahead of every record whose export is still
+    // owed and behind the places of earlier operations. An operation that
+    // exports goes behind every record whose export has been seen and takes
+    // the latest place at which its first export is the one seen. One that
+    // exports nothing takes the earliest place at which the evictions seen
+    // since agree with it, because a later place would credit the ages that
+    // it raised to later sweeps. With no place the engine is wrong, and the
+    // operation goes behind every record so that the comparison reports it.
+    // A record that changes nothing in its set (no hop, no newer sequence
+    // number) makes two places alike, so a run that places operations sends
+    // a hop in every record.
     function void place_operation(int s, int set, bit flush, bit seen_valid, export_t seen);
-      placed_record_t later [$];
-      placed_record_t state;
-      export_t        first;
-      bit             exports;
-      bit             here;
-      bit             found;
-      int             place;
-      int             kept;
-      int             saved_shift;
-      kept  = since_operation[s][set].size();
-      here  = seen_valid && int'(seen[178:172]) == set;
-      place = kept;
-      found = 0;
-      for (int k = kept; k >= 0 && !found; k--) begin
-        state   = (k == kept) ? set_state(s, set) : since_operation[s][set][k];
-        exports = first_export(s, set, flush, state, first);
-        if (here ? (exports && agrees(first, seen)) : !exports) begin
-          place = k;
-          found = 1;
+      int     places [$];
+      bit     here;
+      int     kept;
+      int     place;
+      longint lowest;
+      longint highest;
+      kept    = since_operation[s][set].size();
+      here    = seen_valid && int'(seen[178:172]) == set;
+      lowest  = operation_floor[s];
+      highest = first_owed(s);
+      if (here && last_exported[s] + 1 > lowest) lowest = last_exported[s] + 1;
+
+      if (here) begin
+        for (int k = kept; k >= 0; k--) begin
+          if (fits(s, set, flush, k, lowest, highest, here, seen)) places.push_back(k);
+        end
+      end else begin
+        for (int k = 0; k <= kept && places.size() == 0; k++) begin
+          if (fits(s, set, flush, k, lowest, highest, here, seen)) places.push_back(k);
         end
       end
+      if (places.size() == 0) begin
+        put_operation(s, set, flush, kept, lowest, 0);
+        return;
+      end
+
+      place = places[0];
+      if (here) place = open_choice(s, set, flush, lowest, places);
+      put_operation(s, set, flush, place, lowest, 1);
+    endfunction
+
+    // Undoes the kept records from place on, applies the operation, and
+    // applies them again
+    function void put_operation(int s, int set, bit flush, int place, longint lowest, bit raise_floor);
+      placed_record_t later [$];
+      int             kept;
+      int             saved_shift;
+      longint         first;
+      kept  = since_operation[s][set].size();
+      first = lowest;
+      if (place > 0 && since_operation[s][set][place - 1].number >= first) begin
+        first = since_operation[s][set][place - 1].number + 1;
+      end
+      if (raise_floor && first > operation_floor[s]) operation_floor[s] = first;
 
       for (int k = place; k < kept; k++) later.push_back(since_operation[s][set][k]);
       since_operation[s][set].delete();
       if (later.size() > 0) restore_set(s, set, later[0]);
-      foreach (later[i]) begin
-        count[CNT_RECORDS]--;
-        if (int'(later[i].kind) == KIND_HIT) count[CNT_HITS]--;
-        else count[CNT_INSERTS]--;
-      end
+      foreach (later[i]) undo_record(s, later[i]);
+
+      export_origin   = -1;
+      operation_index = export_place(s, first);
       set_operation(s, set, flush);
 
       saved_shift = bin_shift;
       replaying   = 1;
       foreach (later[i]) begin
         bin_shift = later[i].shift;
-        apply_record(later[i].record);
+        keep_record(later[i]);
       end
       replaying = 0;
       bin_shift = saved_shift;
+    endfunction
+
+    function void undo_record(int s, placed_record_t kept);
+      count[CNT_RECORDS]--;
+      case (int'(kept.kind))
+        KIND_HIT:    count[CNT_HITS]--;
+        KIND_INSERT: count[CNT_INSERTS]--;
+        default:     count[CNT_EVICTIONS]--;
+      endcase
+      drop_owed(s, kept.number);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Operations that export both ways
+    // -------------------------------------------------------------------------
+
+    // The first export can fit at places whose second export differs, when
+    // the records between them change only way 1. The operation then takes
+    // the latest place with no second export, or else the latest place, and
+    // the next export of its slice moves it to the latest place whose second
+    // export that one is, or, if it is none, to the latest with no second.
+    function int open_choice(int s, int set, bit flush, longint lowest, int places [$]);
+      placed_record_t state;
+      export_t        exports [2];
+      int             made;
+      int             taken;
+      bit             differ;
+      choice_places[s].delete();
+      choice_made[s].delete();
+      choice_second[s].delete();
+      taken  = 0;
+      differ = 0;
+      foreach (places[i]) begin
+        state = (places[i] == since_operation[s][set].size()) ? set_state(s, set)
+                                                             : since_operation[s][set][places[i]];
+        made = operation_exports(s, set, flush, state, exports);
+        choice_places[s].push_back(place_number(s, set, places[i]));
+        choice_made[s].push_back(made);
+        choice_second[s].push_back(exports[1]);
+        if (i > 0 && (made != choice_made[s][0] || exports[1] != choice_second[s][0])) differ = 1;
+        if (made == 1 && choice_made[s][taken] != 1) taken = i;
+      end
+      if (!differ) return places[0];
+
+      choice_open[s]   = 1;
+      choice_set[s]    = set;
+      choice_flush[s]  = flush;
+      choice_lowest[s] = lowest;
+      choice_floor[s]  = operation_floor[s];
+      choice_taken[s]  = taken;
+      choice_state[s]  = set_state(s, set);
+      choice_kept[s]   = since_operation[s][set];
+      return places[taken];
+    endfunction
+
+    // Number of the record that a place goes ahead of
+    function longint place_number(int s, int set, int place);
+      if (place < since_operation[s][set].size()) return since_operation[s][set][place].number;
+      return next_record[s];
+    endfunction
+
+    function int place_index(placed_record_t kept [$], longint number);
+      foreach (kept[i]) begin
+        if (kept[i].number >= number) return i;
+      end
+      return kept.size();
+    endfunction
+
+    // Exports of an operation on a set in the given state, way 0 first
+    function int operation_exports(int s, int set, bit flush, placed_record_t state, output export_t x [2]);
+      int made;
+      made = 0;
+      x[0] = '0;
+      x[1] = '0;
+      for (int w = 0; w < 2; w++) begin
+        if (state.entry[w][63] && (flush || int'(state.entry[w][61:60]) >= age_limit)) begin
+          x[made] = make_export(s, w*128 + set, flush ? REASON_FLUSH : REASON_AGEOUT, state.key[w], state.entry[w],
+                                state.row[w]);
+          made++;
+        end
+      end
+      return made;
+    endfunction
+
+    function void settle_choice(int s, export_t got);
+      int target;
+      choice_open[s] = 0;
+      target = -1;
+      foreach (choice_places[s][i]) begin
+        if (target < 0 && choice_made[s][i] == 2 && agrees(choice_second[s][i], got)) target = i;
+      end
+      foreach (choice_places[s][i]) begin
+        if (target < 0 && choice_made[s][i] == 1) target = i;
+      end
+      if (target >= 0 && target != choice_taken[s]) move_operation(s, target);
+    endfunction
+
+    // Takes the operation out of the place taken, with the records applied
+    // behind it since, and puts it in again at the place chosen. Its first
+    // export, already seen, is dropped again.
+    function void move_operation(int s, int target);
+      placed_record_t later [$];
+      int             set;
+      int             taken;
+      int             saved_shift;
+      set   = choice_set[s];
+      later = since_operation[s][set];
+      foreach (later[i]) undo_record(s, later[i]);
+      for (int i = 1; i < choice_made[s][choice_taken[s]]; i++) begin
+        void'(expected[s].pop_front());
+        void'(expected_origin[s].pop_front());
+      end
+      count[choice_flush[s] ? CNT_FLUSHED : CNT_AGEOUTS] -= choice_made[s][choice_taken[s]];
+
+      taken = place_index(choice_kept[s], choice_places[s][choice_taken[s]]);
+      restore_set(s, set, (taken < choice_kept[s].size()) ? choice_kept[s][taken] : choice_state[s]);
+      since_operation[s][set].delete();
+      for (int i = 0; i < taken; i++) since_operation[s][set].push_back(choice_kept[s][i]);
+      saved_shift = bin_shift;
+      replaying   = 1;
+      foreach (later[i]) begin
+        bin_shift = later[i].shift;
+        keep_record(later[i]);
+      end
+      replaying = 0;
+      bin_shift = saved_shift;
+      operation_floor[s] = choice_floor[s];
+
+      put_operation(s, set, choice_flush[s], place_index(since_operation[s][set], choice_places[s][target]),
+                    choice_lowest[s], 1);
+      void'(expected[s].pop_front());
+      void'(expected_origin[s].pop_front());
+    endfunction
+
+    // Whether the operation can go before kept record k
+    function bit fits(int s, int set, bit flush, int k, longint lowest, longint highest, bit here, export_t seen);
+      placed_record_t state;
+      export_t        exports [2];
+      int             made;
+      longint         low;
+      longint         high;
+      int             kept;
+      kept = since_operation[s][set].size();
+      low  = (k > 0) ? since_operation[s][set][k - 1].number + 1 : lowest;
+      high = (k < kept) ? since_operation[s][set][k].number : highest;
+      if (low < lowest) low = lowest;
+      if (high > highest) high = highest;
+      if (low > high) return 0;
+
+      state = (k == kept) ? set_state(s, set) : since_operation[s][set][k];
+      made  = operation_exports(s, set, flush, state, exports);
+      if (here) return made > 0 && agrees(exports[0], seen);
+      if (made > 0) return 0;
+      return evictions_agree(s, set, flush, k, state);
+    endfunction
+
+    // Applies the operation and kept records k on to the state on trial, and
+    // compares their evictions with those seen. Only ages can differ, since
+    // an operation that exports nothing removes no flow.
+    function bit evictions_agree(int s, int set, bit flush, int k, placed_record_t state);
+      placed_record_t saved;
+      placed_record_t later;
+      bit [31:0]      saved_count [8];
+      int             saved_kind;
+      int             saved_slice;
+      int             saved_slot;
+      int             saved_shift;
+      int             seen_index;
+      bit             consistent;
+      seen_index = -1;
+      for (int j = k; j < since_operation[s][set].size(); j++) begin
+        if (since_operation[s][set][j].seen_valid) seen_index = j;
+      end
+      if (seen_index < 0) return 1;
+
+      saved       = set_state(s, set);
+      saved_count = count;
+      saved_kind  = last_kind;
+      saved_slice = last_slice;
+      saved_slot  = last_slot;
+      saved_shift = bin_shift;
+      restore_set(s, set, state);
+      trial     = 1;
+      replaying = 1;
+      set_operation(s, set, flush);
+      consistent = 1;
+      for (int j = k; j <= seen_index && consistent; j++) begin
+        later      = since_operation[s][set][j];
+        bin_shift  = later.shift;
+        trial_made = 0;
+        update(later.record);
+        if (later.seen_valid) consistent = trial_made && agrees(trial_export, later.seen);
+      end
+
+      trial      = 0;
+      replaying  = 0;
+      restore_set(s, set, saved);
+      count      = saved_count;
+      last_kind  = saved_kind;
+      last_slice = saved_slice;
+      last_slot  = saved_slot;
+      bin_shift  = saved_shift;
+      return consistent;
+    endfunction
+
+    // The eviction of a kept record has been seen
+    function void note_seen(int s, longint number, export_t got);
+      int set;
+      if (number > last_exported[s]) last_exported[s] = number;
+      if (!place_operations[s]) return;
+      set = got[178:172];
+      for (int j = since_operation[s][set].size() - 1; j >= 0; j--) begin
+        if (since_operation[s][set][j].number == number) begin
+          since_operation[s][set][j].seen_valid = 1;
+          since_operation[s][set][j].seen       = got;
+          return;
+        end
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -672,6 +1010,8 @@ package hla_model_pkg;
     // Empty string when the export is the next one expected from its slice
     function string check_export(export_t got);
       export_t want;
+      longint  origin;
+      bit      operation_due;
       int s;
       int reason;
       int set;
@@ -681,17 +1021,23 @@ package hla_model_pkg;
       s = got[171:170];
       reason = got[169:168];
       count[CNT_EXPORTS]++;
+      if (choice_open[s]) settle_choice(s, got);
 
-      if (expected[s].size() == 0 && reason == REASON_AGEOUT) begin
+      // No operation's export is owed, and on a slice whose operations are
+      // placed, one may have gone ahead of the records whose exports are
+      operation_due = expected[s].size() == 0 || (place_operations[s] && expected_origin[s][0] >= 0);
+      if (operation_due && reason == REASON_AGEOUT) begin
         if (!quiet[s] && !place_operations[s]) return {"age-out from a slice that receives records ", describe(got)};
         if (!sweep_until_export(s, got)) begin
           return $sformatf("age-out beyond the %0d sweep operations that SWEEP_INTERVAL allows %s",
                            sweep_bound[s], describe(got));
         end
       end
-      if (expected[s].size() == 0 && reason == REASON_FLUSH) void'(flush_until_export(s, got));
+      if (operation_due && reason == REASON_FLUSH) void'(flush_until_export(s, got));
       if (expected[s].size() == 0) return {"unexpected export ", describe(got)};
-      want = expected[s].pop_front();
+      want   = expected[s].pop_front();
+      origin = expected_origin[s].pop_front();
+      if (origin >= 0) note_seen(s, origin, got);
 
       // A sweep that the model has not applied may have raised the age
       if (want != got) begin
