@@ -547,6 +547,7 @@ module hla_tb;
       "mixed":        return 200.0;
       "sweep_spread": return 100.0;
       "sweep_pair":   return 100.0;
+      "sweep_evict":  return 100.0;
       "flush_busy":   return 100.0;
       "mbist_update": return 100.0;
       default:        return 10.0;

@@ -626,11 +626,139 @@ module hla_tests_flow;
     hla_tb.check_counters("flush beside a busy slice");
   endtask
 
+  // Idle flows leave at their fourth visit with AGE_LIMIT 3, so the last one
+  // (set 126) by 16 + (3 x 128 + 127) x 28 cycles, inside four passes.
+  localparam int EVICT_AGE_LIMIT  = 3;
+  localparam int EVICT_IDLE_FLOWS = 33;
+  localparam int AGEOUT_CYCLES    = (EVICT_AGE_LIMIT + 1) * PASS_CYCLES + SLOT_MARGIN;
+
+  // Slices 0 and 1 each hold an idle flow in set 8 and in every even set
+  // from 64, and take a record every four cycles on three flows of set 20.
+  // A record after an eviction hits the newest flow, and one after a hit
+  // brings the next flow, which evicts, three times in four, so that fewer
+  // than one record in two evicts. An operation can overtake an evicting
+  // record there, which then exports after the operation's own exports.
+  task automatic free_slot_evictions();
+    string      where;
+    bit [103:0] churn [2][3];
+    bit [31:0]  churn_sequence [2][3];
+    int         newest [2];
+    bit         evicted [2];
+    longint     ageouts_before [2];
+    longint     ageouts;
+    longint     start;
+    longint     aged_cycle [2];
+    longint     written;
+    bit [31:0]  value;
+    bit [511:0] record;
+    where = "evictions on two slices";
+    restart_stopped();
+
+    for (int s = 0; s < 2; s++) begin
+      send(key_in(s, 8, 16'h7C08), $urandom, 4);
+      for (int set = 64; set < 128; set += 2) send(key_in(s, set, 16'(16'h7C00 + set)), $urandom, 4);
+      for (int k = 0; k < 3; k++) begin
+        churn[s][k]          = key_in(s, 20, 16'(16'h7D00 + 16*s + k));
+        churn_sequence[s][k] = $urandom;
+      end
+      newest[s]  = 0;
+      evicted[s] = 1;
+    end
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(1000);
+    for (int s = 0; s < 4; s++) begin
+      engine_model.quiet[s]            = s >= 2;
+      engine_model.place_operations[s] = s < 2;
+    end
+    for (int s = 0; s < 2; s++) begin
+      ageouts_before[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT];
+      aged_cycle[s]     = -1;
+    end
+    hla_tb.set_age_limit(EVICT_AGE_LIMIT);
+    hla_tb.set_sweep_interval(16);
+    start = hla_tb.cycle;
+
+    fork
+      begin
+        hla_tb.u_traffic.running = 1;
+        while (hla_tb.u_traffic.running) begin
+          for (int s = 0; s < 2; s++) begin
+            if (!evicted[s] && $urandom_range(0, 3) != 0) begin
+              newest[s]  = (newest[s] + 1) % 3;
+              evicted[s] = 1;
+            end else begin
+              evicted[s] = 0;
+            end
+            record = random_record(churn[s][newest[s]],
+                                   hla_tb.u_traffic.next_sequence(churn_sequence[s][newest[s]]),
+                                   $urandom_range(1, 7));
+            hla_tb.u_traffic.send(record, 0);
+          end
+        end
+      end
+      begin
+        repeat (16) @(negedge hla_tb.core_clk);
+        hla_tb.u_ingress.hold_ready = 1;
+
+        // Idle flows
+        while (hla_tb.cycle - start < AGEOUT_CYCLES && (aged_cycle[0] < 0 || aged_cycle[1] < 0)) begin
+          @(negedge hla_tb.core_clk);
+          for (int s = 0; s < 2; s++) begin
+            ageouts = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
+            if (aged_cycle[s] < 0 && ageouts >= EVICT_IDLE_FLOWS) aged_cycle[s] = hla_tb.cycle - start;
+          end
+        end
+        for (int s = 0; s < 2; s++) begin
+          ageouts = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
+          if (aged_cycle[s] < 0) begin
+            hla_tb.fail($sformatf("%s: slice %0d aged out %0d of its %0d idle flows in %0d cycles", where, s, ageouts,
+                                  EVICT_IDLE_FLOWS, AGEOUT_CYCLES));
+          end else begin
+            $display("%s: slice %0d aged out its idle flows in %0d cycles", where, s, aged_cycle[s]);
+          end
+        end
+
+        // Flush of set 20 and of every other set while the records run
+        hla_tb.set_sweep_interval(0);
+        hla_tb.flush_begin();
+        written = hla_tb.flush_start_cycle;
+        do begin
+          hla_tb.csr_read(ADDR_CTRL, value);
+        end while (value[0] && hla_tb.cycle - written < PASS_CYCLES + SLOT_MARGIN);
+        if (value[0]) begin
+          hla_tb.fail($sformatf("%s: CTRL.FLUSH still 1 %0d cycles after it was written", where,
+                                hla_tb.cycle - written));
+        end else begin
+          $display("%s: CTRL.FLUSH read 0 %0d cycles after it was written", where, hla_tb.cycle - written);
+        end
+        hla_tb.u_ingress.hold_ready = 0;
+        hla_tb.u_traffic.running    = 0;
+      end
+    join
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    hla_tb.flush_wait(20000);
+
+    // Only the idle flows age out, each exactly once
+    for (int s = 0; s < 2; s++) begin
+      ageouts = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
+      if (ageouts != EVICT_IDLE_FLOWS) begin
+        hla_tb.fail($sformatf("%s: slice %0d made %0d age-outs, expected %0d", where, s, ageouts, EVICT_IDLE_FLOWS));
+      end
+    end
+
+    // The flows of set 20 inserted behind the flush leave now
+    hla_tb.flush_all(20000);
+    hla_tb.check_counters(where);
+  endtask
+
   // Case A spreads the records over the four slices, a record every eight
-  // cycles for each. Case B gives two slices a record every four cycles.
+  // cycles for each. Case B gives two slices a record every four cycles,
+  // and case C the same with evictions.
   task automatic free_slots();
     free_slot_sweep("records spread over four slices", 4);
     free_slot_sweep("records on two slices", 2);
+    free_slot_evictions();
     flush_beside_hot_slice();
   endtask
 
@@ -671,6 +799,15 @@ module hla_tests_flow;
       #0.01;
       hla_tb.start_engine(16, 0);
       free_slot_sweep("records on two slices", 2);
+      hla_tb.finish_test(0);
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("sweep_evict")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      free_slot_evictions();
       hla_tb.finish_test(0);
     end
   end
