@@ -17,7 +17,10 @@ region gates' enable registers, the scan order after the tree, the repair
 on the global route and the top's ECO stage), by a reviewer who had no
 part in them, added DR-29 to DR-34. A review of the top's power-grid
 alignment and of the global-route stage's new repair sessions, by a
-reviewer who had no part in them, added DR-35 to DR-41. Each finding was
+reviewer who had no part in them, added DR-35 to DR-41. A review of the
+sweeper's slot rule, the per-slice flush walk, the TAP's update edges and
+the top's constraint changes, by a reviewer who had no part in them,
+added DR-42 to DR-47. Each finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -516,3 +519,59 @@ by its record under ``runs/``.
      - low
      - Recorded in the T26 to T34 record and the run table.
      - ``runs/T26_top_straps.rst``
+   * - DR-42
+     - The sweeper's four flush flags and its slot wait count were
+       single flops without a gate of their own, on the middle block's
+       region clock. The tree's branch step took the region gate as
+       their branch and padded behind it, ahead of every group gate of
+       the middle block (T38: registers 771.3 to 996.4 ps at SS).
+     - high
+     - The six flops take the sweeper's group gate.
+     - T38 and T39 (``runs/T38_top_repairs.rst``); the early netlist
+       clocks them from ``u_sweeper.group_clk``
+   * - DR-43
+     - An operation may now overtake a record that the ingress port has
+       taken and the distributor has not yet sent, which the interface
+       allows, but the bench's model never placed an operation ahead of
+       an evicting record: two slices at a record every four cycles with
+       evictions gave 30 export mismatches on a correct design.
+     - medium
+     - The model places an operation ahead of any record whose export is
+       still owed; the specification's Design section says that the
+       distributor's send order rules.
+     - ``test=sweep`` (free slots with evicting records)
+   * - DR-44
+     - Comments said that a sweep never delays a record (a sweep can take
+       a slice's last two credits), that four taken cycles mean a record
+       every two or three cycles (a head record held for want of a
+       credit also takes them), and that the route stage's repair
+       reroutes what it changes.
+     - low
+     - Comments corrected.
+     - ``rtl/top/hla_distributor.sv``, ``rtl/top/hla_sweeper.sv``,
+       ``flow/hla_top/grt_repair.tcl``
+   * - DR-45
+     - An operation can take a slice's last two credits while a record
+       of that slice is staged or queued behind another slice's head,
+       so that record then waits for a credit at the queue head.
+     - low
+     - None. The bench's lowest credit count at a head record was 2,
+       and no credit stall was seen within 24 cycles of a sweep. Sending
+       only with three credits while such a record is in sight would
+       close it.
+     - open
+   * - DR-46
+     - While one slice's flush waits, no slice is swept, also those whose
+       flush has ended.
+     - low
+     - Stated in the specification's Flush section, as the design has
+       always behaved.
+     - specification, section Flush
+   * - DR-47
+     - The new path from the queue head through ``slot_busy`` into the
+       sweep's send decision fans out to the request registers, the
+       credits and the flush pointers, as deep as the old
+       ``record_pending`` path with more load.
+     - low
+     - Read on the laid-out top.
+     - T39 (``runs/T38_top_repairs.rst``)
