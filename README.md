@@ -50,7 +50,7 @@ and open, and `signoff/pending` holds every miss with its figure.
 ## Targets and results
 
 The function figures were measured on the RTL and bench of commit
-`40ed4ac` (merged by `dd53f56`). The layout figures come from the
+`7da7fdb`. The layout figures come from the
 runs recorded in `runs/`, each made with the flow scripts committed with
 its record. Figures of the first full pass (`S13`, `T20`) belong to the
 outline and clock structure that the revision replaced, and are marked
@@ -60,8 +60,10 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hot-slice throughput | at least 499.5 records per 1,000 cycles | 500.0 | bench `test=hot_slice` |
-| Bench | every run passes | 12 of 12, and the six runs of the bound-check bench (SRAM writes, gated clock edges at idle) | `make bench`; `[[extra_bench]]` |
-| Coverage | 90% of lines and branches | top 99.47% and 97.40%, slice 100% and 100% | `signoff --only coverage` |
+| Bench | every run passes | 12 of 12, and the six runs of the bound-check bench (SRAM writes, gated clock edges at idle and at rest after a record) | `make bench`; `[[extra_bench]]` |
+| Sweeps and flushes beside traffic | slices left idle by records are swept and flushed, a slice at a record every two cycles is not | records spread over the four slices (each slice a record every eight cycles) at SWEEP_INTERVAL 16: every idle flow aged out in 2,400 to 2,414 cycles, a flush ended 2,392 cycles after CTRL.FLUSH; two slices at a record every four cycles: 2,570 to 2,584 and 2,560 cycles; slices 1 to 3 flushed in 2,441 cycles beside slice 0 at a record every two cycles | bench `test=sweep` |
+| BIST request with tck stopped | REQ from the falling edge in Update-DR | the run starts and ends with tck stopped low (DONE 2,711 cycles after the drain) | bench `test=mbist` |
+| Coverage | 90% of lines and branches | top 99.65% and 97.58%, slice 100% and 100% | `signoff --only coverage` |
 | Mutants | at least 85% caught | top 29 of 30 (one proved equivalent), 19 of 20 in control; slice 28 of 30, 20 of 20 in control | `make mutants`; `signoff --only mutants` on the slice |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized at freeze, about 39,250 after the revision | `T01` |
@@ -104,8 +106,10 @@ the merge that added its record, plus diagnostic lines that print why a
 chain is passed over and do not change the database; `T25` ran with the
 flow and RTL of
 `ced60fa` on the views of `S15`'s first pass, before the sweep lead of
-DR-29 (`dd53f56`). The function figures of the last RTL (coverage,
-mutants, bench and bound checks) were measured at `40ed4ac`.
+DR-29 (`dd53f56`). `S16` rebuilt the slice with the flow of `1e745b2`,
+and `T38` ran with the RTL and flow of `97f2ebc`. The function figures
+of the last RTL (coverage, mutants, bench and bound checks) were
+measured at `7da7fdb`.
 
 ## Status
 
@@ -122,18 +126,33 @@ T23's tree as its reason (DR-28), launches each region gate's enable
 from one register beside the gate, loaded with the region's activity and
 a one-cycle lead of its outside events, and registers the sweep timer's
 lead (DR-29; merges `d5b2a7d`, `8db65f2`, `dd53f56`); the bound-check bench compares the new enable
-with the old formula in every cycle.
+with the old formula in every cycle. A third change repairs three faults
+that the bench had not shown: a slice that took a record every four to
+eight cycles was never swept and a flush never ended under such traffic,
+since the sweeper dropped an operation whenever a record for its slice
+was on its way; one busy slice held every other slice's flush at set 0;
+and the TAP took the instruction and `REQ` at the rising edge that leaves
+Update-IR and Update-DR, so a request waited while `tck` was stopped. An
+operation now waits up to four cycles for a request slot of its slice in
+which no record beat falls, each slice's flush walks its own sets, and
+the TAP updates on the falling edge (commits `ac288e0`, `f39f71c`). The
+top's SDC now times `scan_en` in shift with its 6 ns budget and counts
+30 ps of pin skew between `core_clk` and `reg_clk` on every path between
+them (implementation plan, section Clocks and modes). The bench has a
+test of each fault that failed before the change.
 
 Closed:
 - specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
   implementation plan (`doc/plan.rst`) with the revised outline, the
   power budget per contributor and the clock-tree limit, and the review
-  table (`doc/design_review.rst`, DR-01 to DR-41);
+  table (`doc/design_review.rst`, DR-01 to DR-47);
 - the whole RTL at full size, with `HOPS` = 4, and the self-checking bench
   and reference model, with mutants and coverage passing;
 - constraints for `func`, `mbist` and `shift` at both levels; the top's
-  SDC limits clock slew to 60 ps on every tree pin;
-- the revised slice, signed off (`S15`, `SIGNOFF PASS`): four SRAM
+  SDC limits clock slew to 60 ps on every tree pin, times `scan_en` in
+  shift and counts 30 ps of pin skew between `core_clk` and `reg_clk`;
+- the revised slice, signed off (`S15`, `SIGNOFF PASS`, and again when
+  `S16` rebuilt it from a clean build folder with identical views): four SRAM
   columns, pins placed by `flow/hla_slice/pins.tcl` in a fixed order, an
   outline that counts flops at their scan twins, a tree within 60 ps of
   clock slew at every pin at SS, route and ECO stages with no router
@@ -227,8 +246,22 @@ Weaknesses that are known and kept:
   and the top leaves TEST only when all are done) and, among the control
   mutants, the sketch terms of slice 3's busy flag stuck at 0 (the wake
   hold outlasts them by a cycle). One more top mutant is proved
-  equivalent. By the main bench alone, which binds at a release, the top
-  catches 90.0% and the slice 86.7%.
+  equivalent. A wake term held high (a slice kept awake after its last
+  record) is caught only by the bound-check bench's rest after a record.
+  By the main bench alone, which binds at a release, the top catches
+  86.7% (85.0% in control) and the slice 86.7%;
+- the bench's model accepts a sweep or flush operation ahead of any
+  record of its slice whose export is still owed, with no bound on how
+  far ahead, so a reorder across sets shows only where an operation's own
+  set reveals it; and the free-slot runs still pass with the
+  distributor's two-credit check or the sweeper's export-room check
+  removed (both unreached in those runs);
+- an operation can take a slice's last two credits while a record of
+  that slice waits behind another slice's head (DR-45, not seen in the
+  bench);
+- the tree's branch step takes the first clock gate above a register as
+  its branch and does not check that every top register stands behind
+  two gates (DR-42).
 
 ## Use
 
