@@ -327,9 +327,11 @@ while {$latest > $step / 2 && $delays < 60} {
 puts [format "Register tree of %s delayed by %d buffers, %.1f ps each" $clock $delays $step]
 
 set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
-# The first buffer's effect is measured, the count that it implies goes in
-# at once, and single buffers then close what is left, so that timing is
-# brought up to date a few times a slice rather than once a buffer.
+# Delay buffers go in before the slice's feed buffer in rounds of half the
+# count that the last measured delay a buffer implies, so that timing is
+# brought up to date a few times a slice rather than once a buffer, and a
+# delay a buffer judged from a short first round cannot overshoot. A round
+# is one buffer once less than four buffers' delay is left.
 proc pad_slice {feeds clock means name count delay_cell place} {
   set buffer [lindex [dict get $feeds $name] 1]
   for {set i 0} {$i < $count} {incr i} {
@@ -342,28 +344,22 @@ proc pad_slice {feeds clock means name count delay_cell place} {
 }
 
 dict for {name feed} $feeds {
-  set place [dict get $places $name]
-  set pads  0
-  set skew  [dict get [slice_skews $feeds $clock $means] $name]
-  if {$skew < -$step / 2} {
-    set feeds [pad_slice $feeds $clock $means $name 1 $delay_cell $place]
-    set pads  1
+  set place  [dict get $places $name]
+  set pads   0
+  set rounds 0
+  set per    $step
+  set skew   [dict get [slice_skews $feeds $clock $means] $name]
+  while {$skew < -$per / 2 && $pads < 40} {
+    set count [expr {max(1, min(40 - $pads, int(-$skew / $per / 2)))}]
+    set feeds [pad_slice $feeds $clock $means $name $count $delay_cell $place]
+    incr pads $count
+    incr rounds
     set after [dict get [slice_skews $feeds $clock $means] $name]
-    set per   [expr {max(5.0, $after - $skew)}]
+    set per   [expr {max(5.0, ($after - $skew) / $count)}]
     set skew  $after
-    set more  [expr {max(0, min(40 - $pads, int(round(-$skew / $per)) - 1))}]
-    if {$more > 0} {
-      set feeds [pad_slice $feeds $clock $means $name $more $delay_cell $place]
-      incr pads $more
-      set skew [dict get [slice_skews $feeds $clock $means] $name]
-    }
-    while {$skew < -$per / 2 && $pads < 40} {
-      set feeds [pad_slice $feeds $clock $means $name 1 $delay_cell $place]
-      incr pads
-      set skew [dict get [slice_skews $feeds $clock $means] $name]
-    }
   }
-  puts [format "Slice %s: %d delay buffers, skew %.1f ps between the corners" $name $pads $skew]
+  puts [format "Slice %s: %d delay buffers in %d rounds, %.1f ps each, skew %.1f ps between the corners" \
+    $name $pads $rounds $per $skew]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -36,7 +36,7 @@ module hla_distributor
   input  logic [SLICES-1:0][1:0]             rsp_credit,
 
   output logic [SLICES-1:0]                  slot_busy,
-  output logic [SLICES-1:0]                  credit_pair,
+  output logic [SLICES-1:0]                  sweep_credit,
   output logic [SLICES-1:0]                  credit_full,
   output logic [4:0]                         credit_used,
   output logic                               idle,
@@ -47,6 +47,12 @@ module hla_distributor
   localparam int FIRST_W   = REQ_W - 2;
   localparam int SECOND_W  = 3 * HOP_W;
   localparam int CREDITS   = RETURN_SLOTS;
+  // An operation costs two credits and goes only to a slice that keeps two
+  // more for its records. Its credits come back only once its ways are
+  // decided or their exports have left the return buffer, and a record at
+  // the queue head whose slice has no credit holds the records of every
+  // slice behind it.
+  localparam int SWEEP_CREDITS = 4;
 
   // Group gate of the registers without an enable
   logic group_clk;
@@ -146,7 +152,7 @@ module hla_distributor
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     assign available[s]   = 4'(credits[s]) + 4'(credit_in[s]);
-    assign credit_pair[s] = available[s] >= 4'd2;
+    assign sweep_credit[s] = available[s] >= 4'(SWEEP_CREDITS);
     assign credit_full[s] = credits[s] == 3'(CREDITS) & credit_in[s] == '0;
 
     always_ff @(posedge clk) begin
@@ -211,7 +217,7 @@ module hla_distributor
   // The sweeper offers an operation only into a slot of its slice that no
   // record beat takes, so a sweep never takes a record's request slot, and
   // records to other slices go beside it.
-  assign send_sweep  = ~sweep_busy & sweep_valid & credit_pair[sweep_slice];
+  assign send_sweep  = ~sweep_busy & sweep_valid & sweep_credit[sweep_slice];
 
   assign pop         = send_record;
   assign sweep_taken = send_sweep;

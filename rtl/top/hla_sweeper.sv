@@ -15,7 +15,7 @@ module hla_sweeper
   input  logic                         flush_toggle,
 
   input  logic [SLICES-1:0]            slot_busy,
-  input  logic [SLICES-1:0]            credit_pair,
+  input  logic [SLICES-1:0]            sweep_credit,
   input  logic [SLICES-1:0]            credit_full,
   input  logic                         sweep_room,
 
@@ -183,7 +183,7 @@ module hla_sweeper
   logic [1:0]                    waited;
   logic [SLICES-1:0][SET_W-1:0]  set_pointer;
 
-  assign wanted = (flush_busy ? remaining : pending) & credit_pair;
+  assign wanted = (flush_busy ? remaining : pending) & sweep_credit;
 
   always_comb begin
     logic found;

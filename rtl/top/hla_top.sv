@@ -269,7 +269,7 @@ module hla_top
   logic [KEY_W-1:0]        key;
   logic [SLICES-1:0]       key_full;
   logic [SLICES-1:0]       slot_busy;
-  logic [SLICES-1:0]       credit_pair;
+  logic [SLICES-1:0]       sweep_credit;
   logic [SLICES-1:0]       credit_full;
   logic [4:0]              credit_used;
   logic                    distributor_idle;
@@ -314,7 +314,7 @@ module hla_top
     .req_data      (req_data),
     .rsp_credit    (rsp_credit),
     .slot_busy     (slot_busy),
-    .credit_pair   (credit_pair),
+    .sweep_credit  (sweep_credit),
     .credit_full   (credit_full),
     .credit_used   (credit_used),
     .idle          (distributor_idle),
@@ -330,7 +330,7 @@ module hla_top
     .cfg_sweep_interval(cfg_sweep_interval),
     .flush_toggle      (flush_toggle),
     .slot_busy         (slot_busy),
-    .credit_pair       (credit_pair),
+    .sweep_credit      (sweep_credit),
     .credit_full       (credit_full),
     .sweep_room        (sweep_room),
     .sweep_valid       (sweep_valid),
