@@ -161,8 +161,9 @@ top-route: top-route-grt
 # changed (flow/hla_top/eco.tcl). The extraction before and after runs in
 # sessions of its own, since it drops the router's patches. The stage writes
 # 6_1_fill.odb, from which the final stage extracts, reports and writes the
-# GDS. It runs on four threads, so that the router's result repeats.
-TOP_ECO_THREADS    := 4
+# GDS. It runs on the router's twelve threads, since its detailed route
+# goes over some 13,000 nets, and a fixed count keeps its result the same.
+TOP_ECO_THREADS    := $(TOP_ROUTE_THREADS)
 TOP_ECO_ORFS        = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(TOP_ECO_THREADS),$(TOP_ORFS))
 TOP_ECO_RUN         = $(TOP_ECO_ORFS) run RUN_SCRIPT=flow/hla_top/eco.tcl
 
