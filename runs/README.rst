@@ -69,6 +69,10 @@ T35    top     global route (trial)     -261.1 (ac)  -6,763.0    see T26   1,384
 T36    top     global route (trial)     -371.4 (ac)  -65,239.2   see T26   1,969       n/a    see T26
 T28    top     global route             -415.8 (ad)  -205,043.1  -35.2     2,116       n/a    see T26
 T37    top     global route (failed)    -282.9 (ae)  -22,490.9   -76.4     1,947       n/a    see T26
+S16    slice   final, sign-off          +34.0 (af)   0.0         +4.2      0           0      9,562
+T38    top     global route (stopped)   -409.0 (ag)  -102,547.1  -203.4    3,004       n/a    83,038
+T39    top     route (ECO stopped)      -336.6 (ah)  -92,224.8   -145.1    3,600       512    82,980
+T40    top     global route (stopped)   -346.4 (ai)  -50,367.8   -26.6     3,383       n/a    82,826
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -216,3 +220,25 @@ passes (registers 622.7 to 662.7 ps at SS, T28 752.1 to 791.4 ps); WNS,
 TNS and hold on the route's parasitics at the end of the global-route
 stage's own part, overflow after its full route (CUGR 847). The repair
 session that follows stopped with RSZ-0074 and the stage failed.
+
+(af) S16: the slice rebuilt from a clean build folder with the flow of
+``1e745b2``; its views came out identical to S15's, and sign-off passed
+again (runs/S16_signoff.txt).
+
+(ag) T38: the repaired sweeper, distributor and TAP with the top's
+constraint changes, on S16's views; figures of the route session's last
+full route. Six flops of the repaired sweeper without a group gate put
+the middle block 200 ps late in the tree (runs/T38_top_repairs.rst).
+Stopped at the start of its detailed route.
+
+(ah) T39: the six flops behind the sweeper's group gate (``f39f71c``);
+WNS, TNS, hold and overflow of the route session's last full route, DRC
+the detailed route's violations after five rounds, all in the channel
+between slices 0 and 1. The ECO stage's own extraction read -421.6 ps
+and its repair -237.0 ps; its detailed route was stopped by the end of
+the session, so there is no final database.
+
+(ai) T40: T39's placement with the slice feeds padded in rounds, in a
+form that was not committed (every feed within 9.5 ps); figures as for
+T38. Stopped before its detailed route.
+

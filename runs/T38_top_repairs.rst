@@ -1,5 +1,5 @@
 =========================================================
-S16, T38 and T39: the repaired sweeper and TAP laid out
+S16, T38 to T40: the repaired sweeper and TAP laid out
 =========================================================
 
 These runs lay out the RTL after the sweeper, distributor and TAP repairs
@@ -78,3 +78,93 @@ The overflow is the sum of every gcell's excess; CUGR's own totals were
 route's, against the stage's placement estimate, and the ECO stage
 repairs hold on the routed top's extraction. All of it rests on T38's
 late middle block.
+
+T39: the six flops behind the group gate, to the detailed route
+===============================================================
+
+T39 built the top again from synthesis with the RTL and flow of commit
+``f39f71c`` on S16's views. The tree put the registers within 41 ps of
+each other at SS, but the feed step overshot slice 2 by 296 ps: it
+measured the delay of one buffer ahead of the feed, put in the whole
+count that it implied at once, and never took one out.
+
+::
+
+  Branches of core_clk after balance, slow: 771.0 to 847.6 ps; registers: 5% at 778.4, 50% at 806.2, 95% at 819.7 ps
+  Slice u_slice3: 17 delay buffers, skew 5.6 ps between the corners
+  Slice u_slice2: 36 delay buffers, skew 296.1 ps between the corners
+
+================================  ============  ==========  ===========
+Step (T39)                        Setup at SS   Hold at FF  Overflow
+================================  ============  ==========  ===========
+after the tree's repair           -218.2 ps     -64.1 ps    n/a
+end of the stage's own part       -313.1 ps     -32.3 ps    3,454
+repair phase, fresh full route    -303.1 ps     -146.7 ps   3,461
+route phase, repaired netlist     -336.6 ps     -145.1 ps   3,600
+routed, own extraction (ECO)      -421.6 ps     -106.0 ps   n/a
+ECO repair, before its route      -237.0 ps     +5.0 ps     n/a
+================================  ============  ==========  ===========
+
+The overflow is the sum of every gcell's excess (CUGR's own 1,667, 1,694
+and 1,762), 1,714 of it on M4 in the top's own area. The worst setup path
+on the route runs from ``u_csr.cfg_bin_shift`` on ``reg_clk`` into the
+distributor's queue entries, and on the routed top into
+``u_distributor.req_data[8]``. The repair session's gain (-303.1 to
+-234.2 ps at its end) was lost again in the full route of the repaired
+netlist.
+
+The detailed route (twelve threads, rounds 0 to 4) ran despite the
+overflow, in 104 minutes with a peak of 30.4 GB:
+
+=====  ==========
+Round  Violations
+=====  ==========
+0      14,843
+1      1,961
+2      1,335
+3      586
+4      512
+=====  ==========
+
+The 512 left lie in the channel between slices 0 and 1 (x 140 to 180 um,
+y 80 to 120 um), 370 of them against the slices' own obstructions, most
+of them shorts (151 on M6, about 70 on each of M2 to M5). The ECO stage
+then repaired the routed top on its own extraction: 507 buffers for 778
+slew misses, setup from -421.6 to -237.0 ps at SS (653 endpoints, 569
+left), 797 hold buffers, 3,063 cells new or changed and 13,092 nets to
+route again. Its detailed route, on four threads, had reached 80% of its
+first round with 18,655 violations after 67 minutes when the session
+ended and stopped it, so T39 has no final database.
+
+T40: the slice feeds in rounds
+==============================
+
+T40 built the tree again on T39's placement with the feeds padded in
+rounds, in a form that was not committed; commit ``8616777`` holds the
+committed form (rounds of half the count that the last round measured),
+which T41 is the first run of. Every feed then stood within 9.5 ps of
+the registers' mean (slice 2: 20 delay buffers, -9.5 ps), and hold on
+the stage's own route improved. Setup did not:
+
+================================  ============  ==========  ===========
+Step (T40)                        Setup at SS   Hold at FF  Overflow
+================================  ============  ==========  ===========
+end of the stage's own part       -278.5 ps     -25.4 ps    3,368
+repair phase, fresh full route    -293.0 ps     -90.1 ps    n/a
+route phase, repaired netlist     -346.4 ps     -26.6 ps    3,383
+================================  ============  ==========  ===========
+
+CUGR's own total after the stage's route was 1,702. T40 was stopped
+before its detailed route, so that T39's could have the memory.
+
+What is open after T39 and T40
+==============================
+
+- The overflow (3,383 to 3,600) is higher than T28's 2,116 on the same
+  outline. The detailed route still ends with 512 violations, all in the
+  channel between slices 0 and 1, which no trial so far has cleared.
+- The route session's repair does not survive its own full route
+  (DR-33): the repaired netlist's new route reads 30 to 50 ps worse than
+  the session's estimate.
+- The ECO stage's detailed route of some 13,000 nets took over an hour in
+  its first round on four threads; it now runs on the router's twelve.
