@@ -548,6 +548,7 @@ module hla_tb;
       "sweep_spread": return 100.0;
       "sweep_pair":   return 100.0;
       "sweep_evict":  return 100.0;
+      "sweep_rate":   return 100.0;
       "flush_busy":   return 100.0;
       "mbist_update": return 100.0;
       default:        return 10.0;

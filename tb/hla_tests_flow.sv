@@ -329,6 +329,7 @@ module hla_tests_flow;
 
     flush_with_records();
     free_slots();
+    ageout_rates();
     hla_tb.finish_test(1);
   endtask
 
@@ -763,6 +764,204 @@ module hla_tests_flow;
   endtask
 
   // ===========================================================================
+  // Record rate while flows age out
+  // ===========================================================================
+
+  // A record every two cycles for a few flows in each slice, the slice of
+  // every record drawn at random, while the sweeper ages flows out. An
+  // operation's credits stay out until its ways are decided or their
+  // exports have left the return buffer, and a record at the queue head
+  // whose slice has no credit holds the records of every slice behind it.
+  // Every record is drawn before the run, so that the engine's timing
+  // cannot change the draw, and the rate is taken over a fixed window.
+  localparam int RATE_START   = 20;
+  localparam int RATE_CYCLES  = 10000;
+  localparam int RATE_RECORDS = RATE_CYCLES / 2 + 64;
+
+  // Draws that fall below the goal when an operation may take the last two
+  // credits of its slice
+  localparam int RATE_DRAWS [2] = '{1, 2};
+
+  // Valid flows other than the busy ones, in one slice or in all (-1)
+  function automatic int idle_flows_left(input int slice, input bit [103:0] flows [$], input int per_slice);
+    int left;
+    left = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (slice < 0 || slice == s) begin
+        left += engine_model.valid_flows(s);
+        for (int f = 0; f < per_slice; f++) left -= engine_model.lookup(flow_hash(flows[s*per_slice + f])) >= 0;
+      end
+    end
+    return left;
+  endfunction
+
+  // Every record of a draw, the fill first
+  function automatic void draw_rate_records(input int draw, input int per_slice, input int rounds,
+                                            output bit [103:0] flows [$], output bit [511:0] fill [$],
+                                            output bit [511:0] stream [$]);
+    int        set;
+    int        pick;
+    bit        used [128];
+    bit [31:0] flow_sequence [64];
+    flows.delete();
+    fill.delete();
+    stream.delete();
+    void'($urandom(draw));
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 128; i++) begin
+          fill.push_back(random_record(key_in(s, i, 16'(16'h8000 + 128*round + i)), $urandom, 4));
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 128; i++) used[i] = 0;
+      for (int f = 0; f < per_slice; f++) begin
+        if (f % 2 == 0) begin
+          do set = $urandom_range(0, 127); while (used[set]);
+          used[set] = 1;
+        end
+        flows.push_back(key_in(s, set, 16'(16'h9000 + f)));
+        flow_sequence[s*per_slice + f] = $urandom;
+      end
+    end
+    for (int i = 0; i < RATE_RECORDS; i++) begin
+      pick = $urandom_range(0, 4 * per_slice - 1);
+      stream.push_back(random_record(flows[pick], hla_tb.u_traffic.next_sequence(flow_sequence[pick]), 4));
+    end
+  endfunction
+
+  // Case A: one flow per slice in a table of two flows per set, AGE_LIMIT 0.
+  // Case B: 16 flows per slice in a table that evicting records filled,
+  // AGE_LIMIT 3. Case B puts its flows in pairs, one set for each pair,
+  // because an idle flow that ages out beside a busy one shows no trace of
+  // its place among that flow's records, and the busy flow's recency bit
+  // then depends on it.
+  task automatic ageout_rate(input int draw, input bit evicted);
+    string      where;
+    int         per_slice;
+    int         rounds;
+    bit [103:0] flows [$];
+    bit [511:0] fill [$];
+    bit [511:0] stream [$];
+    int         idle [4];
+    int         idle_left [4];
+    longint     ageouts_before [4];
+    longint     ageouts [4];
+    longint     window_ageouts [4];
+    longint     exports_before;
+    longint     made_before;
+    longint     made;
+    longint     records_from;
+    longint     low_from;
+    longint     taken;
+    longint     low;
+    longint     waited;
+    real        rate;
+    per_slice = evicted ? 16 : 1;
+    rounds    = evicted ? 3 : 2;
+    where     = $sformatf("age-outs, %0d busy flows, draw %0d", 4 * per_slice, draw);
+
+    draw_rate_records(draw, per_slice, rounds, flows, fill, stream);
+
+    // Full table, then the flows of the draw take every slice's records
+    restart_stopped();
+    foreach (fill[i]) hla_tb.u_traffic.send(fill[i], 0);
+    hla_tb.u_ingress.wait_empty(10000);
+    hla_tb.u_export.wait_drained(5000);
+    exports_before = hla_tb.u_export.exports_seen;
+    made_before    = longint'(engine_model.count[CNT_EVICTIONS]) + engine_model.count[CNT_AGEOUTS]
+                   + engine_model.count[CNT_FLUSHED];
+    for (int s = 0; s < 4; s++) begin
+      engine_model.place_operations[s] = 1;
+      idle[s]           = engine_model.valid_flows(s) - per_slice;
+      ageouts_before[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT];
+    end
+    hla_tb.set_age_limit(evicted ? 3 : 0);
+    hla_tb.set_sweep_interval(16);
+
+    fork
+      foreach (stream[i]) hla_tb.u_traffic.send(stream[i], 0);
+      begin
+        repeat (RATE_START) @(negedge hla_tb.core_clk);
+        records_from = hla_tb.u_ingress.records_accepted;
+        low_from     = hla_tb.u_ingress.ready_low_cycles;
+        repeat (RATE_CYCLES) @(negedge hla_tb.core_clk);
+        taken = hla_tb.u_ingress.records_accepted - records_from;
+        low   = hla_tb.u_ingress.ready_low_cycles - low_from;
+        for (int s = 0; s < 4; s++) begin
+          window_ageouts[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
+          idle_left[s]      = idle_flows_left(s, flows, per_slice);
+        end
+      end
+    join
+    rate = 1000.0 * real'(taken) / real'(RATE_CYCLES);
+    $display("%s: %0.1f records per 1,000 cycles, ing_tready low %0d cycles, age-outs per slice %0d %0d %0d %0d",
+             where, rate, low, window_ageouts[0], window_ageouts[1], window_ageouts[2], window_ageouts[3]);
+    if (rate < 499.5) begin
+      hla_tb.fail($sformatf("%s: %0.1f records per 1,000 cycles while flows aged out, ing_tready low %0d cycles",
+                            where, rate, low));
+    end
+
+    // Each pass takes at most PASS_CYCLES, so in case A the idle flows have
+    // left within the window, and a record every eight cycles brings the
+    // busy flow back between at least two later visits.
+    for (int s = 0; s < 4; s++) begin
+      if (window_ageouts[s] == 0) hla_tb.fail($sformatf("%s: slice %0d made no age-out in the window", where, s));
+      if (!evicted && idle_left[s] > 0) begin
+        hla_tb.fail($sformatf("%s: slice %0d kept %0d of its %0d idle flows through the window", where, s,
+                              idle_left[s], idle[s]));
+      end
+      if (!evicted && window_ageouts[s] - idle[s] < 2) begin
+        hla_tb.fail($sformatf("%s: slice %0d's busy flow aged out %0d times in the window, expected 2 at least",
+                              where, s, window_ageouts[s] - idle[s]));
+      end
+    end
+
+    // The sweeper goes on until every idle flow has aged out
+    hla_tb.u_ingress.wait_empty(5000);
+    waited = 0;
+    while (idle_flows_left(-1, flows, per_slice) > 0 && waited < AGEOUT_CYCLES) begin
+      @(negedge hla_tb.core_clk);
+      waited++;
+    end
+    hla_tb.set_sweep_interval(0);
+    hla_tb.u_export.wait_drained(5000);
+
+    for (int s = 0; s < 4; s++) begin
+      ageouts[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
+      idle_left[s] = idle_flows_left(s, flows, per_slice);
+      if (idle_left[s] > 0) begin
+        hla_tb.fail($sformatf("%s: slice %0d kept %0d of its %0d idle flows", where, s, idle_left[s], idle[s]));
+      end
+    end
+    $display("%s: age-outs per slice %0d %0d %0d %0d, the last idle flow gone %0d cycles after the records", where,
+             ageouts[0], ageouts[1], ageouts[2], ageouts[3], waited);
+
+    // Every export seen is one that the model made
+    made = longint'(engine_model.count[CNT_EVICTIONS]) + engine_model.count[CNT_AGEOUTS]
+         + engine_model.count[CNT_FLUSHED] - made_before;
+    if (hla_tb.u_export.exports_seen - exports_before != made) begin
+      hla_tb.fail($sformatf("%s: %0d exports seen, the model made %0d", where,
+                            hla_tb.u_export.exports_seen - exports_before, made));
+    end
+    hla_tb.flush_all(20000);
+    hla_tb.check_counters(where);
+  endtask
+
+  // +draw=N runs the draw alone
+  task automatic ageout_rates();
+    int draw;
+    if ($value$plusargs("draw=%d", draw)) begin
+      ageout_rate(draw, 0);
+      ageout_rate(draw, 1);
+    end else begin
+      foreach (RATE_DRAWS[i]) ageout_rate(RATE_DRAWS[i], 0);
+      ageout_rate(RATE_DRAWS[0], 1);
+    end
+  endtask
+
+  // ===========================================================================
   // Start
   // ===========================================================================
 
@@ -808,6 +1007,15 @@ module hla_tests_flow;
       #0.01;
       hla_tb.start_engine(16, 0);
       free_slot_evictions();
+      hla_tb.finish_test(0);
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("sweep_rate")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      ageout_rates();
       hla_tb.finish_test(0);
     end
   end
