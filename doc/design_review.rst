@@ -553,13 +553,15 @@ by its record under ``runs/``.
    * - DR-45
      - An operation can take a slice's last two credits while a record
        of that slice is staged or queued behind another slice's head,
-       so that record then waits for a credit at the queue head.
-     - low
-     - None. The bench's lowest credit count at a head record was 2,
-       and no credit stall was seen within 24 cycles of a sweep. Sending
-       only with three credits while such a record is in sight would
-       close it.
-     - open
+       so that record then waits for a credit at the queue head and
+       holds every record behind it.
+     - medium
+     - Records spread over the slices at random while the sweeper ages
+       flows out took 496.9 to 498.8 records per 1,000 cycles. An
+       operation is armed and sent only for a slice with four
+       credits, so that two stay for its records (specification,
+       section Credits). The same draws then take 499.9 to 500.0.
+     - ``test=sweep`` (``+test=sweep_rate`` alone)
    * - DR-46
      - While one slice's flush waits, no slice is swept, also those whose
        flush has ended.

@@ -294,7 +294,7 @@ with more than two records in three evicting, or a slow collector, a flush
 waits for as long as that traffic lasts.
 
 The sweeper arms one operation at a time, for the next slice in rotation
-that has an operation due and two credits, and sends it three cycles later
+that has an operation due and four credits, and sends it three cycles later
 at the earliest, once the export queue has room for two export records
 beyond all that is already owed to it. The operation goes only into a
 two-cycle slot in which no record request of that slice is under way, and
@@ -303,6 +303,16 @@ operation is dropped and the slice is tried again on its next turn. A
 slice that receives a record every four cycles or less often is therefore
 swept and flushed, and one that receives a record every two or three
 cycles is not.
+
+An operation is sent only while its slice still has four credits, so that
+two stay for the slice's records. Its own two come back only once its ways
+are decided or their exports have left the return buffer, and a record at
+the queue head whose slice has no credit holds the records of every slice
+behind it. A slice with fewer than four credits is passed over when the
+next operation is armed, and an armed operation waits until they are back.
+A busy slice is therefore swept only while at most two of its credits are
+out, which at a record every four cycles leaves most of its turns, and
+while its own exports fill the return buffer it is not swept.
 
 Ingress back-pressure
 ---------------------

@@ -70,12 +70,13 @@ what   = "constant_output"
 names  = ["csr_bresp[0]", "csr_rresp[0]"]
 reason = "the CSR port answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# The chain that holds reg_clk and core_clk flops crosses between them
+# A chain that holds reg_clk and core_clk flops crosses between them
 # through a lockup latch, which the stitch adds (flow/common/scan_stitch.tcl).
+# How many chains cross follows from the placement.
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_0"]
-reason = "lockup latch between the reg_clk and core_clk parts of a scan chain"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the reg_clk and core_clk parts of a scan chain"
 
 # ==============================================================================
 # Crossings
@@ -94,6 +95,15 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.stage1", "u_reg_reset.stage1"]
 reason = "asynchronous reset into the core_clk and reg_clk reset synchronizers"
+
+# In shift, test_mode bypasses the reset synchronizers, and with scan_en
+# timed rather than held, rst_n reaches the capture paths of the registers
+# that it resets.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "with test_mode high the synchronizers hand rst_n to the scan pattern, which holds it through shift and capture; its bound is one shift cycle (top SDC, reset)"
 
 # trst_n resets the TAP at assertion and at release (specification, test
 # access: tms is high while trst_n is released).
