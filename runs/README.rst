@@ -71,8 +71,10 @@ T28    top     global route             -415.8 (ad)  -205,043.1  -35.2     2,116
 T37    top     global route (failed)    -282.9 (ae)  -22,490.9   -76.4     1,947       n/a    see T26
 S16    slice   final, sign-off          +34.0 (af)   0.0         +4.2      0           0      9,562
 T38    top     global route (stopped)   -409.0 (ag)  -102,547.1  -203.4    3,004       n/a    83,038
-T39    top     route (ECO stopped)      -336.6 (ah)  -92,224.8   -145.1    3,600       512    82,980
+T39    top     final (no ECO), sign-off -421.6 (ah)  -132,246.6  -106.0    3,600       512    82,980
 T40    top     global route (stopped)   -346.4 (ai)  -50,367.8   -26.6     3,383       n/a    82,826
+S17    slice   sign-off                 +34.0 (aj)   0.0         +4.2      0           0      9,562
+T41    top     ECO (stopped)            -686.8 (ak)  -96,527.8   -56.3     2,263       284    see T41
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -232,13 +234,26 @@ the middle block 200 ps late in the tree (runs/T38_top_repairs.rst).
 Stopped at the start of its detailed route.
 
 (ah) T39: the six flops behind the sweeper's group gate (``f39f71c``);
-WNS, TNS, hold and overflow of the route session's last full route, DRC
-the detailed route's violations after five rounds, all in the channel
-between slices 0 and 1. The ECO stage's own extraction read -421.6 ps
-and its repair -237.0 ps; its detailed route was stopped by the end of
-the session, so there is no final database.
+overflow of the route session's last full route, DRC the detailed
+route's violations after five rounds, all in the channel between slices
+0 and 1. The ECO stage's repair took its own extraction from -421.6 to
+-237.0 ps, but its detailed route was stopped by the end of the session.
+A final database written by hand from the route without the ECO stage
+went through a whole sign-off run (DRC, outline goals and IR drop pass);
+WNS, TNS and hold are that run's.
 
 (ai) T40: T39's placement with the slice feeds padded in rounds, in a
 form that was not committed (every feed within 9.5 ps); figures as for
 T38. Stopped before its detailed route.
+
+(aj) S17: the slice's whole sign-off run again, with ``signoff`` 1.6d, in
+T41's build on the slice that S16 built (runs/S17_signoff.txt): SIGNOFF
+PASS, 29 checks passed.
+
+(ak) T41: the top from synthesis with every repair, the credit change
+included (``03d35c7``); WNS, TNS and hold of the routed top's own
+extraction before the ECO, overflow of the route session's last full
+route, DRC the detailed route's violations after five rounds. The ECO's
+repair reached -494.0 ps with hold met; its detailed route had not ended
+when these figures were written (runs/T41_top_credits.rst).
 

@@ -136,6 +136,44 @@ route again. Its detailed route, on four threads, had reached 80% of its
 first round with 18,655 violations after 67 minutes when the session
 ended and stopped it, so T39 has no final database.
 
+T39's sign-off run
+==================
+
+To read the revised top's sign-off figures while T41 ran, T39's route
+database was copied to the ECO stage's output name by hand and the final
+stage's commands were run on it (extraction, reports and GDS, 7
+minutes), so this final database has no ECO and is not what ``make``
+builds. The whole sign-off run (``signoff run signoff/hla_top.toml -j 5``)
+took 65 minutes, 50 of them in the DRC deck, and ended ``SIGNOFF FAIL``
+with 20 checks passed (``runs/T39_signoff.txt``):
+
+=====================  ==========================================================
+Check                  T39 (RTL ``f39f71c``, route without ECO)
+=====================  ==========================================================
+drc, goals             pass: the deck finds nothing beyond a stock block's, and
+                       the outline goals are met, so both pending rows go
+grid, ir, power        pass, IR drop 0.98%
+equiv, gatesim, rtl    pass
+structure              fail: a second lockup latch (``scan_lockup_1``)
+crossings              fail: 1,029 crossings from ``rst_n`` in shift
+slack                  setup -421.6 ps at SS (701 endpoints,
+                       ``u_csr.cfg_sweep_interval[6]`` to
+                       ``u_distributor.req_data[8]``), hold -106.0 ps at FF
+clocks                 port skew 107.0 ps at SS, clock slew 61.6 ps at TT
+electrical             801 pins over the slew limit at SS
+routing, lvs           558 router violations and 10 shorts, all in the
+                       channel between slices 0 and 1
+levels                 open: the build held no sign-off run of the slice
+=====================  ==========================================================
+
+The two new failures come from the repairs. The leaf-ordered chains
+cross between ``reg_clk`` and ``core_clk`` in two places on T39's
+placement, and with ``scan_en`` timed in shift rather than held, the
+reset synchronizers' test bypass hands ``rst_n`` to the capture paths.
+The top's sign-off configuration now allows every ``scan_lockup_*``
+latch and lists ``rst_n`` in shift as a test-mode crossing; run again on
+T39 with only those two checks, both passed.
+
 T40: the slice feeds in rounds
 ==============================
 

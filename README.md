@@ -9,7 +9,7 @@ the flow is evicted, aged out or flushed. The engine holds 32 SRAMs and
 sustains one record every two cycles (530 M records/s) even when every flow
 hashes to one slice.
 
-![routed top of the first full pass (T20, 741.04 x 129.60 um): the export queue in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_routed.png)
+![detailed route of the revised top (T41, 694.55 x 140.94 um): the export queue in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_routed_t41.png)
 
 The design is **not signed off**. The first full pass (`S13`, `T20`)
 reached GDS and a whole `signoff` run at both levels and failed at both,
@@ -31,26 +31,37 @@ and its figures set the revision that the repository now holds:
   clock edges at idle, and the hand-off views (`make views`).
 
 The revised slice (`S15`) passes its whole sign-off run (`SIGNOFF
-PASS`): its tree puts the port registers at 275.8 ps at SS, against
-`S14`'s 375.4 ps, and its views are committed under `views/`. The
-revised top has been built on the slice's routed views through its tree
-and global route (`T24`, `T25`, and `T28` on the signed-off views): its
-region gates' enables come from registers beside the gates (DR-28), its
-M6 straps stand on the slices' tracks, and its route stage repairs setup
-on a full route's parasitics in sessions of its own. The global route
-still keeps 2,116 of overflow (`T28`), in the channel between slices 0
-and 1 and in the middle block's front end, and setup misses by 415.8 ps
-on its parasitics, led by clock-gating checks from the reset
-synchronizer. With the tree's delay chains cut in more passes (`T37`) the
-registers sit 130 ps earlier and the stage's own route reads -282.9 ps,
-but the repair session after it stopped (RSZ-0074). No detailed route has
-been started on the revised outline. Section "Status" lists what is closed
-and open, and `signoff/pending` holds every miss with its figure.
+PASS`), and passed again when `S16` rebuilt it from a clean build folder
+with identical views and when `S17` judged it once more in the build of
+the top's last run: its tree puts the port registers at 275.8 ps at SS,
+and its views are committed under `views/`. The revised top has been
+laid out on those views with every repair of the RTL and constraints
+(`T41`, from synthesis, RTL and flow of commit `03d35c7`): the region
+gates' enables from registers beside them, the sweeper's slot rule and
+per-slice flush walk, an operation sent only to a slice with four
+credits, the TAP's falling-edge update, `scan_en` timed in shift and
+30 ps of pin skew between `core_clk` and `reg_clk`. Its slices' feeds
+stand within 7.3 ps of the registers' mean, its global route keeps 2,263
+of overflow (1,203 on M4 in the middle block), and its detailed route
+ends with 284 violations, nearly all in the channel between slices 0
+and 1, most of them shorts against the slices' edges. Setup misses by
+686.8 ps at SS on the routed top's own extraction, led by a counter's
+enable into a clock gate's region copies across the middle block.
+Its ECO stage repaired the routed top on its own extraction to
+-494.0 ps at SS with hold met (+3.6 ps at FF), but its detailed route
+of some 9,600 nets had not ended when these figures were written, so
+`T41` has no final database or sign-off run. The last whole sign-off
+run of the top (`T39`, the RTL before the credit change, its final database written from the route
+without the ECO stage) passes DRC, the outline goals, the power grid,
+equivalence and the gate-level bench, and fails routing, LVS (10
+shorts), timing, clocks and electrical rules. Section "Status" lists
+what is closed and open, and `signoff/pending` holds every miss with its
+figure.
 
 ## Targets and results
 
 The function figures were measured on the RTL and bench of commit
-`7da7fdb`. The layout figures come from the
+`21d7613`. The layout figures come from the
 runs recorded in `runs/`, each made with the flow scripts committed with
 its record. Figures of the first full pass (`S13`, `T20`) belong to the
 outline and clock structure that the revision replaced, and are marked
@@ -60,10 +71,11 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hot-slice throughput | at least 499.5 records per 1,000 cycles | 500.0 | bench `test=hot_slice` |
+| Record rate while the sweeper ages flows out | at least 499.5 records per 1,000 cycles, records spread over the slices | one flow per slice, slice drawn at random for each record, AGE_LIMIT 0: 499.9 and 499.9; 64 flows at AGE_LIMIT 3: 500.0 (sixteen draws of each: 499.9 to 500.0) | bench `test=sweep` (`+test=sweep_rate` alone) |
 | Bench | every run passes | 12 of 12, and the six runs of the bound-check bench (SRAM writes, gated clock edges at idle and at rest after a record) | `make bench`; `[[extra_bench]]` |
 | Sweeps and flushes beside traffic | slices left idle by records are swept and flushed, a slice at a record every two cycles is not | records spread over the four slices (each slice a record every eight cycles) at SWEEP_INTERVAL 16: every idle flow aged out in 2,400 to 2,414 cycles, a flush ended 2,392 cycles after CTRL.FLUSH; two slices at a record every four cycles: 2,570 to 2,584 and 2,560 cycles; slices 1 to 3 flushed in 2,441 cycles beside slice 0 at a record every two cycles | bench `test=sweep` |
 | BIST request with tck stopped | REQ from the falling edge in Update-DR | the run starts and ends with tck stopped low (DONE 2,711 cycles after the drain) | bench `test=mbist` |
-| Coverage | 90% of lines and branches | top 99.65% and 97.58%, slice 100% and 100% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | top 99.6% and 97.6% (1,130 of 1,134 lines, 605 of 620 branches), slice 100% and 100% | `signoff --only coverage` |
 | Mutants | at least 85% caught | top 29 of 30 (one proved equivalent), 19 of 20 in control; slice 28 of 30, 20 of 20 in control | `make mutants`; `signoff --only mutants` on the slice |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized at freeze, about 39,250 after the revision | `T01` |
@@ -76,16 +88,17 @@ estimates.
 | Slice clocks, electrical, DRC (sign-off) | clean | pass; port skew 24.5 ps at SS (47.15 ps allowed) | `S15` |
 | Slice routing, LVS (sign-off) | clean | 0 router violations, 0 shorts, 0 opens | `S15` |
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `S15` |
-| Top global route | no overflow | 2,116 (`T28`, CUGR's own total 887), as the sum of every gcell's excess; trial routes with ideal clocks: 2,344 (`T26`) and 1,424 with the top's M6 straps on the slices' tracks (`T28`), 615 of it in the channel between slices 0 and 1 and 757 in the middle block; `T24` and `T25` read 3,249 and 3,302 with each gcell's excess rounded first (DR-35); M8 stays closed to signals, as the requirements keep it for power | `T26` to `T36`, `T28` |
-| Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T37` (`T28`'s placement, the tree's delay chains cut in up to ten passes): registers 622.7 to 662.7 ps at SS and 380.9 to 415.0 ps at FF (5% to 95%; `T28` 752.1 to 791.4 ps, its steady branch to 1,108 ps); the slices' feeds within 18.8 ps of the registers' mean on the route; setup -128.7 ps after the tree's repair, -282.9 ps and hold -76.4 ps at the end of the route stage's own part; the repair session after it stopped (RSZ-0074). `T28`'s final global route: setup -415.8 ps, hold -35.2 ps | `T28`, `T37` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`) | `S15`, `S16`, `S17` |
+| Top global route | no overflow | 2,263 (`T41`, CUGR's own total 1,022), as the sum of every gcell's excess, 1,203 of it on M4 in the middle block; `T39` 3,600 on the same flow with another placement; `T28` 2,116; trial routes with ideal clocks: 1,424 with the top's M6 straps on the slices' tracks (`T28`); M8 stays closed to signals, as the requirements keep it for power | `T41`, `T39`, `T26` to `T36` |
+| Top detailed route | no violation | 284 after five rounds (`T41`), 275 of the 279 in its report in the channel between slices 0 and 1; `T39` 512 | `T41`, `T39` |
+| Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T41`: registers 803.5 to 843.0 ps at SS and 496.8 to 541.0 ps at FF (5% to 95%); every slice feed within 7.3 ps of the registers' mean between the corners; setup -261.4 ps after the tree's repair, -379.0 ps and hold -37.1 ps at the end of the route stage's own part, -543.5 ps and -48.9 ps after its repair sessions | `T41` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Memory BIST on the final netlists | passes, every SRAM tested | first pass (`T20` with `S13`): 5 runs through the TAP, 32 of 32 SRAMs read and written at every word; stuck bits in a flow-table way, a sketch bank, a key store SRAM and an export queue file each named in `MBIST_STATUS` | `make mbist-gates`, `make mbist-faults` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
 | SLVT share, gated flops | at most 32%, at least 90% | first pass: engine 12.3% and 98.9% | `make figures` on `T20` |
 | Utilization per level | slice 55% to 61%, top's own 47% to 53%, die 51% to 55% | slice 60.4% (`S15`); first pass: top's own 65.2%, die 55.5% | slice half of `make figures` on `S15`; `make figures` on `T20` |
 | Clock slew at every tree pin | at most 60 ps | slice 58.1 ps at SS, 53.1 ps at FF, 52.8 ps at TT (`S15`); first pass: top `core_clk` 369.6 ps at SS (435 pins over) | slice half of `make figures` on `S15`; `make figures` on `T20` |
-| Top routed timing, routing, DRC, LVS, clocks (sign-off) | clean | first pass: setup -165.4 ps at SS, hold -6.4 ps at FF, 615 slew pins, port skew 118.9 ps, 1,506 router violations, 66 shorts, DRC 12 rules; IR drop passes (VDD 1.60%, VSS 1.21%) | `T20` |
+| Top routed timing, routing, DRC, LVS, clocks (sign-off) | clean | `T39` (final database from the route, ECO stage left out): setup -421.6 ps at SS (701 endpoints), hold -106.0 ps at FF (917), 801 slew pins at SS, port skew 107.0 ps at SS, clock slew 61.6 ps at TT (2 pins), 558 router violations by sign-off's count, in the channel between slices 0 and 1, 10 shorts; DRC deck, power grid, IR drop (0.98%), equivalence and gate-level bench pass; first pass (`T20`): setup -165.4 ps, hold -6.4 ps, 1,506 router violations, 66 shorts, DRC 12 rules | `T39`, `T20` |
 
 Runs and commits: each record in `runs/` names the flow it ran with.
 The first pass's records were added by S13 `4731573` and T20 (the commit
@@ -107,9 +120,16 @@ chain is passed over and do not change the database; `T25` ran with the
 flow and RTL of
 `ced60fa` on the views of `S15`'s first pass, before the sweep lead of
 DR-29 (`dd53f56`). `S16` rebuilt the slice with the flow of `1e745b2`,
-and `T38` ran with the RTL and flow of `97f2ebc`. The function figures
-of the last RTL (coverage, mutants, bench and bound checks) were
-measured at `7da7fdb`.
+and `T38` ran with the RTL and flow of `97f2ebc`. `T39` ran with the RTL
+and flow of `f39f71c`; its final database was written by hand from its
+route, without the ECO stage, and its sign-off run used the configuration
+of that commit. `T40` reused `T39`'s placement with an uncommitted form
+of the feed padding. `T41` ran with the RTL and flow of `03d35c7`, and
+`S17` is the slice's sign-off run (`signoff` 1.6d) in `T41`'s build on
+the slice that `S16` built. The function figures
+of the last RTL (coverage, mutants and bench) were measured at
+`21d7613`, and its bound checks at `7da7fdb`, whose RTL differs only in
+the credits that an operation needs.
 
 ## Status
 
@@ -135,7 +155,14 @@ and the TAP took the instruction and `REQ` at the rising edge that leaves
 Update-IR and Update-DR, so a request waited while `tck` was stopped. An
 operation now waits up to four cycles for a request slot of its slice in
 which no record beat falls, each slice's flush walks its own sets, and
-the TAP updates on the falling edge (commits `ac288e0`, `f39f71c`). The
+the TAP updates on the falling edge (commits `ac288e0`, `f39f71c`). A
+fourth change keeps the records' rate while the sweeper ages flows out:
+an operation's two credits come back only once its exports have left
+the return buffer, so an operation that took a slice's last credits held
+a record of that slice at the queue head, and every record behind it
+(496.9 to 498.8 records per 1,000 cycles with the records spread over
+the slices). An operation is now armed and sent only for a slice with
+four credits (commit `8616777`). The
 top's SDC now times `scan_en` in shift with its 6 ns budget and counts
 30 ps of pin skew between `core_clk` and `reg_clk` on every path between
 them (implementation plan, section Clocks and modes). The bench has a
@@ -152,7 +179,8 @@ Closed:
   SDC limits clock slew to 60 ps on every tree pin, times `scan_en` in
   shift and counts 30 ps of pin skew between `core_clk` and `reg_clk`;
 - the revised slice, signed off (`S15`, `SIGNOFF PASS`, and again when
-  `S16` rebuilt it from a clean build folder with identical views): four SRAM
+  `S16` rebuilt it from a clean build folder with identical views, and in
+  `S17`, run in `T41`'s build, `runs/S17_signoff.txt`): four SRAM
   columns, pins placed by `flow/hla_slice/pins.tcl` in a fixed order, an
   outline that counts flops at their scan twins, a tree within 60 ps of
   clock slew at every pin at SS, route and ECO stages with no router
@@ -179,6 +207,9 @@ Closed:
   run on `T28`), with the review's findings DR-35 to DR-41 fixed; the
   tree's delay chains cut back to the mean in passes until none is cut
   (`T37`: 179 delay buffers removed, registers 130 ps earlier at SS);
+  after `T39`: the slice feeds padded in rounds of half the measured
+  count (`T41`: every feed within 7.3 ps, where `T39` left slice 2
+  296 ps late) and the ECO stage's detailed route on twelve threads;
 - the project's own scripts, each with a planted fault that it catches:
   flat timing with port budgets from the top's own registers
   (`make flat-timing`), layout figures with utilization per level and of
@@ -194,25 +225,34 @@ Closed:
   pass's figures.
 
 Open (each with its figure in `signoff/pending`):
-- the top's global route must reach zero overflow before its detailed
-  route: `T28` keeps 2,116 (the sum of every gcell's excess; CUGR's own
-  total 887). With the top's M6 straps on the slices' tracks, what is
-  left lies in the channel between slices 0 and 1, whose vertical layers
-  are full at the corridor's top edge where slice 0's pin nets and its
-  interface registers' fanout turn down (516 tracks), and on M4 in the
-  middle block's front end. Ten trials (`T26` to `T36`, their record)
-  found no other change that lowered it. No detailed route, final
-  database or sign-off run exists on the revised outline, so every top
-  row of `signoff/pending` still holds the first pass's figure;
-- the top's timing on the route: setup -415.8 ps at SS and hold -35.2 ps
-  at FF on `T28`'s final global route, after the stage's repair on a
-  full route's parasitics (DR-33), led by clock-gating checks that the
-  reset synchronizer launched from the steady branch's end (1,079 ps at
-  SS). The tree's delay chains are now cut in passes until none is cut
-  (`T37`: registers near 646 ps at SS, setup -282.9 ps and hold -76.4 ps
-  at the end of the route stage's own part), but on `T37` the repair
-  session after the stage stopped with RSZ-0074, so the route stage as
-  committed fails there (DR-33, open);
+- `T41`'s ECO stage, final database and sign-off run: the ECO's repair
+  ended at -494.0 ps at SS with hold met, and its detailed route had
+  not ended when these figures were written, so `make top-final` must
+  run again from the ECO stage (in `T41`'s build the stages before it
+  are kept), and the whole sign-off run of the top follows;
+- the top's route: `T41`'s global route keeps 2,263 of overflow (CUGR's
+  own total 1,022), 1,203 of it on M4 in the middle block and 313 beside
+  slices 0 and 1, and its detailed route ends with 284 violations,
+  275 of the 279 in its report in the channel between slices 0 and 1
+  (x 140 to 180 um, y 80 to 120 um), most of them shorts against the slices' edges. `T39` ended
+  the same way in the same channel (overflow 3,600, 512 violations), and
+  its sign-off run read 10 shorts there. The ten trials of `T26` to `T36`
+  found no change that cleared that channel;
+- the top's timing: on `T41`'s routed top setup misses by 686.8 ps at SS
+  and by 315.4 ps at FF, and hold by 56.3 ps at FF, before the ECO. The
+  worst paths run from `u_counters.amount_held` into the enables of a
+  clock gate's region copies across the middle block (474 ps of slew at
+  the gate on the route), and from the CSR's configuration registers on
+  `reg_clk` into the distributor's request data (`T39`'s sign-off:
+  `u_csr.cfg_sweep_interval[6]` to `u_distributor.req_data[8]`,
+  -421.6 ps, through the sweeper's stop compare and the send decision).
+  The route session's repair does not survive its own full route
+  (DR-33): on `T41` it took the fresh route from -562.4 to -291.7 ps, and
+  the route of the repaired netlist read -543.5 ps again;
+- the top's clocks and electrical rules (`T39`'s sign-off): port skew
+  107.0 ps at SS (432 of 535 port registers, the export's output
+  registers early), clock slew 61.6 ps at TT on two pins, 801 pins over
+  the slew limit at SS;
 - the power ratios on the revised netlists: the budget's quarter-load
   projection must take the middle block's region gate open in every cycle
   at quarter load (DR-22), and the delay cells on the slices' feeds and
@@ -220,6 +260,11 @@ Open (each with its figure in `signoff/pending`):
 - the utilization bars leave little room between them (DR-23);
 - region fences are not made (DR-25);
 - release 1.0: not made, since the top is not signed off.
+
+No scripts or patches of earlier ECOs or metal changes are kept outside
+the build: the slice's ECO and clock ECO (`flow/hla_slice/eco.tcl`,
+`flow/hla_slice/eco_clock.tcl`) and the top's ECO stage
+(`flow/hla_top/eco.tcl`) are stages of the flow that `make` runs.
 
 Weaknesses that are known and kept:
 - in the slice's tree, the seven ungated port registers sit behind ten
@@ -253,12 +298,16 @@ Weaknesses that are known and kept:
 - the bench's model accepts a sweep or flush operation ahead of any
   record of its slice whose export is still owed, with no bound on how
   far ahead, so a reorder across sets shows only where an operation's own
-  set reveals it; and the free-slot runs still pass with the
-  distributor's two-credit check or the sweeper's export-room check
-  removed (both unreached in those runs);
-- an operation can take a slice's last two credits while a record of
-  that slice waits behind another slice's head (DR-45, not seen in the
-  bench);
+  set reveals it, and it cannot place an idle flow that ages out in the
+  same set as a busy one, so the rate runs keep the two apart; the
+  free-slot runs still pass with the sweeper's export-room check
+  removed;
+- with the records spread over the slices while the sweeper ages flows
+  out, `ing_tready` still falls for one or two cycles in 7 of 16 draws of
+  one flow per slice and 4 of 16 of 64 flows, in the first sweep pass,
+  where 1,020 age-outs need more beats than the export port carries; the
+  rate stays at 499.9 or more, and the test judges the rate, not these
+  drops;
 - the tree's branch step takes the first clock gate above a register as
   its branch and does not check that every top register stands behind
   two gates (DR-42).
@@ -290,8 +339,9 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make views`, `make views-faults` | the hand-off views of both levels from their final databases and sign-off's extraction, and their bad-input cases |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `09c4e72` with an empty `HOME` it passed in 14 minutes
-on this 15-core machine; the commits after it change documentation only. `build/` may be a
+clone of commit `5d17aba` with an empty `HOME` it passed in 17 minutes
+on this 15-core machine; the commits after it change documentation, run
+records and the pending list only. `build/` may be a
 link to a cache folder; every stage reruns when the content of its
 inputs changes.
 
