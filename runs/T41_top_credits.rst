@@ -100,10 +100,10 @@ after the ECO's repair      -494.0 ps     +3.6 ps     169
 Setup at FF read -315.4 ps before the repair and +8.9 ps after it. The
 repair changed 2,154 cells and left 9,593 nets to route again (3,870
 with new or moved pins and 5,723 beside them). Its detailed route, on
-twelve threads, was at 60% of its first round with 11,516 violations
-after 17 minutes when this record was written, and it had not ended
-when these figures were written, so T41 has no final database and no
-sign-off run. Running ``make top-final`` in T41's build again starts at
+twelve threads, ended its first round with 22,021 violations after
+about 30 minutes (more than the full route's first round), and it had
+not ended when these figures were written, so T41 has no final database
+and no sign-off run. Running ``make top-final`` in T41's build again starts at
 the ECO stage.
 
 What is open after T41
