@@ -330,6 +330,7 @@ module hla_tests_flow;
     flush_with_records();
     free_slots();
     ageout_rates();
+    empty_rates();
     hla_tb.finish_test(1);
   endtask
 
@@ -962,6 +963,155 @@ module hla_tests_flow;
   endtask
 
   // ===========================================================================
+  // Record rate while a flush or the sweeper empties a full table
+  // ===========================================================================
+
+  // Two flows in every set, then a record every two cycles from cycle 0.
+  // Each even record brings a new flow to a slice and set drawn at random,
+  // which evicts while the sets are full, and each odd record hits it.
+  // Evictions then take three quarters of the export port's beats, and the
+  // flush or the sweeper must fit in the rest without holding a record
+  // back. At EMPTY_START a flush is written and the rate is taken until
+  // CTRL.FLUSH reads 0, or the sweeper is started with AGE_LIMIT 0 and the
+  // rate is taken over SWEEP_RATE_CYCLES.
+  localparam int EMPTY_START       = 1000;
+  localparam int FLUSH_RATE_LIMIT  = 60000;
+  localparam int SWEEP_RATE_CYCLES = 10000;
+
+  localparam int EMPTY_DRAWS [2] = '{1, 2};
+
+  // The fill first, then the stream, long enough for the longest window
+  function automatic void draw_empty_records(input int draw, input int records, output bit [511:0] fill [$],
+                                             output bit [511:0] stream [$]);
+    bit [103:0] flow;
+    bit [31:0]  flow_sequence;
+    fill.delete();
+    stream.delete();
+    void'($urandom(draw));
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 128; set++) begin
+        for (int w = 0; w < 2; w++) fill.push_back(random_record(key_in(s, set, 16'(16'hC000 + w)), $urandom, 1));
+      end
+    end
+    for (int i = 0; i < records / 2; i++) begin
+      flow          = key_in($urandom_range(0, 3), $urandom_range(0, 127), 16'(i));
+      flow_sequence = $urandom;
+      stream.push_back(random_record(flow, flow_sequence, 4));
+      stream.push_back(random_record(flow, hla_tb.u_traffic.next_sequence(flow_sequence), 4));
+    end
+  endfunction
+
+  task automatic empty_rate(input int draw, input bit flush);
+    string      where;
+    bit [511:0] fill [$];
+    bit [511:0] stream [$];
+    bit         streaming;
+    bit [31:0]  value;
+    longint     exports_before;
+    longint     made_before;
+    longint     made;
+    longint     ageouts_before [4];
+    longint     window_ageouts [4];
+    longint     records_from;
+    longint     low_from;
+    longint     start;
+    longint     window;
+    longint     taken;
+    longint     low;
+    real        rate;
+    where = $sformatf("%s of a full table, one record in two evicting, draw %0d", flush ? "flush" : "sweep", draw);
+
+    draw_empty_records(draw, (EMPTY_START + (flush ? FLUSH_RATE_LIMIT : SWEEP_RATE_CYCLES)) / 2 + 64, fill,
+                       stream);
+
+    // Full table, drained
+    restart_stopped();
+    foreach (fill[i]) hla_tb.u_traffic.send(fill[i], 0);
+    hla_tb.u_ingress.wait_empty(10000);
+    hla_tb.u_export.wait_drained(5000);
+    exports_before = hla_tb.u_export.exports_seen;
+    made_before    = longint'(engine_model.count[CNT_EVICTIONS]) + engine_model.count[CNT_AGEOUTS]
+                   + engine_model.count[CNT_FLUSHED];
+    for (int s = 0; s < 4; s++) begin
+      engine_model.place_operations[s] = 1;
+      ageouts_before[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT];
+    end
+
+    streaming = 1;
+    value     = '0;
+    fork
+      for (int i = 0; i < stream.size() && streaming; i++) hla_tb.u_traffic.send(stream[i], 0);
+      begin
+        repeat (EMPTY_START) @(negedge hla_tb.core_clk);
+        start        = hla_tb.cycle;
+        records_from = hla_tb.u_ingress.records_accepted;
+        low_from     = hla_tb.u_ingress.ready_low_cycles;
+        if (flush) begin
+          hla_tb.flush_begin();
+          do begin
+            hla_tb.csr_read(ADDR_CTRL, value);
+          end while (value[0] && hla_tb.cycle - start < FLUSH_RATE_LIMIT);
+        end else begin
+          hla_tb.set_age_limit(0);
+          hla_tb.set_sweep_interval(16);
+          while (hla_tb.cycle - start < SWEEP_RATE_CYCLES) @(negedge hla_tb.core_clk);
+        end
+        window    = hla_tb.cycle - start;
+        taken     = hla_tb.u_ingress.records_accepted - records_from;
+        low       = hla_tb.u_ingress.ready_low_cycles - low_from;
+        streaming = 0;
+        for (int s = 0; s < 4; s++) begin
+          window_ageouts[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
+        end
+      end
+    join
+
+    rate = 1000.0 * real'(taken) / real'(window);
+    $display("%s: %0.1f records per 1,000 cycles over %0d cycles, ing_tready low %0d cycles", where, rate, window,
+             low);
+    if (value[0]) hla_tb.fail($sformatf("%s: CTRL.FLUSH still 1 %0d cycles after it was written", where, window));
+    if (rate < 499.5) begin
+      hla_tb.fail($sformatf("%s: %0.1f records per 1,000 cycles over %0d cycles, ing_tready low %0d cycles", where,
+                            rate, window, low));
+    end
+    if (!flush) begin
+      for (int s = 0; s < 4; s++) begin
+        if (window_ageouts[s] == 0) hla_tb.fail($sformatf("%s: slice %0d made no age-out in the window", where, s));
+      end
+    end
+
+    // Evictions of the last records can still leave after STATUS.FLUSH_DONE
+    // rises, so they are drained before it is read.
+    hla_tb.u_ingress.wait_empty(5000);
+    hla_tb.u_export.wait_drained(5000);
+    if (flush) hla_tb.flush_wait(FLUSH_RATE_LIMIT + 20000);
+    else hla_tb.set_sweep_interval(0);
+    hla_tb.u_export.wait_drained(5000);
+
+    // Every export seen is one that the model made
+    made = longint'(engine_model.count[CNT_EVICTIONS]) + engine_model.count[CNT_AGEOUTS]
+         + engine_model.count[CNT_FLUSHED] - made_before;
+    if (hla_tb.u_export.exports_seen - exports_before != made) begin
+      hla_tb.fail($sformatf("%s: %0d exports seen, the model made %0d", where,
+                            hla_tb.u_export.exports_seen - exports_before, made));
+    end
+    hla_tb.flush_all(20000);
+    hla_tb.check_counters(where);
+  endtask
+
+  // +draw=N runs the draw alone
+  task automatic empty_rates();
+    int draw;
+    if ($value$plusargs("draw=%d", draw)) begin
+      empty_rate(draw, 1);
+      empty_rate(draw, 0);
+    end else begin
+      foreach (EMPTY_DRAWS[i]) empty_rate(EMPTY_DRAWS[i], 1);
+      empty_rate(EMPTY_DRAWS[0], 0);
+    end
+  endtask
+
+  // ===========================================================================
   // Start
   // ===========================================================================
 
@@ -1016,6 +1166,15 @@ module hla_tests_flow;
       #0.01;
       hla_tb.start_engine(16, 0);
       ageout_rates();
+      hla_tb.finish_test(0);
+    end
+  end
+
+  initial begin
+    if (hla_tb.selected("flush_rate")) begin
+      #0.01;
+      hla_tb.start_engine(16, 0);
+      empty_rates();
       hla_tb.finish_test(0);
     end
   end
