@@ -20,7 +20,10 @@ alignment and of the global-route stage's new repair sessions, by a
 reviewer who had no part in them, added DR-35 to DR-41. A review of the
 sweeper's slot rule, the per-slice flush walk, the TAP's update edges and
 the top's constraint changes, by a reviewer who had no part in them,
-added DR-42 to DR-47. Each finding was
+added DR-42 to DR-47. The record rate during a flush beside evicting
+records added DR-48, and a review of the operations' pacing by spare
+merger beats, by a reviewer who had no part in it, added DR-49 on. Each
+finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -58,7 +61,8 @@ by its record under ``runs/``.
      - high
      - Credits reserve return room for two exports per operation,
        evictions win at the merger, and the sweeper issues only with room
-       for two export records reserved.
+       for two export records reserved and a balance of spare merger
+       beats that is not negative (DR-48).
      - ``test=sweep``: passes, 499.9 records per 1,000 cycles in the hot
        slice during the sweep
    * - DR-04
@@ -577,3 +581,16 @@ by its record under ``runs/``.
      - low
      - Read on the laid-out top.
      - T39 (``runs/T38_top_repairs.rst``)
+   * - DR-48
+     - The sweeper sent an operation whenever the export queue had room,
+       which tells nothing of the merger's spare beats. With records
+       spread over the slices and one in two evicting, a flush's exports
+       crowded the return buffers, evictions waited behind them with
+       their credits out, and the distributor's queue head stalled:
+       440.6 to 451.2 records per 1,000 cycles during the flush.
+     - high
+     - The merger keeps a balance of spare beats, and an operation is
+       sent only while it is not negative, so that age-outs and flushes
+       take at most half of the beats that evictions leave
+       (specification, section Credits).
+     - ``test=sweep`` (``+test=flush_rate`` alone)

@@ -109,9 +109,11 @@ Address       Name                  Type  Reset       Description
                                                       16 are not met, since the sweeper sends one
                                                       operation every four cycles over the four
                                                       slices. An operation due waits for a free
-                                                      slot, and an expiry that finds the slice's
-                                                      operation still waiting adds none. A new
-                                                      value takes effect when the running interval
+                                                      slot and for spare export beats
+                                                      (specification, section Credits), and an
+                                                      expiry that finds the slice's operation
+                                                      still waiting adds none. A new value
+                                                      takes effect when the running interval
                                                       ends, and 0 stops the sweeper at once (a
                                                       flush still runs).
 0x014         ``AGE_LIMIT``         RW    2           bits 1:0, the age at which a sweep ages a

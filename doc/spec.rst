@@ -288,21 +288,33 @@ eviction, when a sweep or flush way does not export, and when an export
 has left its return buffer. The distributor sends nothing to a slice
 whose counter is below the cost.
 
-The export merger gives evictions priority over age-outs and flushes.
-While evictions keep the export port busy, sweeps and flushes wait, so
-with more than two records in three evicting, or a slow collector, a flush
-waits for as long as that traffic lasts.
+The export merger gives evictions priority over age-outs and flushes,
+and the operations are paced by the merger's spare beats. The merger
+moves one row a cycle, so a backlog of exports waits in the slices'
+return buffers, where an eviction decided behind an operation's export
+leaves after it. The merger therefore keeps a balance of spare beats.
+Each cycle in which the export queue has room for a record and the
+merger has no row to write adds one beat, up to 31, and each age-out or
+flush export takes its three rows when its key is listed. Reset sets the
+balance to 31. Age-outs and flushes therefore take at most half of the
+beats that evictions leave, and evictions keep the merger's other beats
+to themselves. At one record in two evicting, evictions need three beats
+in four. A flush waits for as long as either of two kinds of traffic
+lasts: evictions that take every beat, because more than two records in
+three evict or the collector is slower than they are, and, at its own
+slice only, records that keep three of the slice's credits out, as an
+evicting record every four cycles does (see below).
 
 The sweeper arms one operation at a time, for the next slice in rotation
 that has an operation due and four credits, and sends it three cycles later
 at the earliest, once the export queue has room for two export records
-beyond all that is already owed to it. The operation goes only into a
-two-cycle slot in which no record request of that slice is under way, and
-if that slot is taken in four cycles in a row from the earliest send, the
-operation is dropped and the slice is tried again on its next turn. A
-slice that receives a record every four cycles or less often is therefore
-swept and flushed, and one that receives a record every two or three
-cycles is not.
+beyond all that is already owed to it and the balance of spare beats is
+not negative. The operation goes only into a two-cycle slot in which no
+record request of that slice is under way, and if that slot is taken in
+four cycles in a row from the earliest send, the operation is dropped and
+the slice is tried again on its next turn. A slice that receives a record
+every two or three cycles is therefore not swept or flushed while that
+lasts.
 
 An operation is sent only while its slice still has four credits, so that
 two stay for the slice's records. Its own two come back only once its ways
@@ -311,8 +323,13 @@ the queue head whose slice has no credit holds the records of every slice
 behind it. A slice with fewer than four credits is passed over when the
 next operation is armed, and an armed operation waits until they are back.
 A busy slice is therefore swept only while at most two of its credits are
-out, which at a record every four cycles leaves most of its turns, and
-while its own exports fill the return buffer it is not swept.
+out. A slice whose records hit and arrive every four cycles or less often
+keeps most of its turns, so it is swept and flushed. An evicting record
+keeps its credit until its export has left the return buffer, so a slice
+that takes an evicting record every four cycles keeps three credits out
+nearly all the time. Such a slice is not swept, and its flush waits for
+as long as that traffic lasts, as does that of a slice whose own exports
+fill its return buffer.
 
 Ingress back-pressure
 ---------------------

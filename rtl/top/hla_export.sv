@@ -28,6 +28,7 @@ module hla_export
 
   input  logic [4:0]                         credit_used,
   output logic                               sweep_room,
+  output logic [SLICES-1:0]                  export_owed,
 
   input  logic                               bist_active,
   input  logic [3:0]                         eq_write,
@@ -175,7 +176,8 @@ module hla_export
       end
     end
 
-    assign head_valid[s] = count != '0 | waiting;
+    assign head_valid[s]  = count != '0 | waiting;
+    assign export_owed[s] = returns != '0;
     assign head_beat[s]  = (count != '0) ? buffer[0] : arrival;
     assign stored[s]     = 3'(count) + 3'(waiting);
 
@@ -740,11 +742,47 @@ module hla_export
     end
   end
 
+  // Spare beats for operations
+  //
+  // Room in the queue does not show spare beats at the port: the merger
+  // moves one row a cycle, and a backlog waits in the slices' return
+  // buffers instead. Each cycle in which the merger has room and nothing
+  // to write adds a beat, and each age-out or flush export takes its three
+  // rows once its key is listed. Operations are sent only while the
+  // balance is not negative, so they take at most half of the beats that
+  // evictions leave. The cap of 7 lets about one operation's exports in
+  // after a quiet spell. At most 16 operation ways (48 rows) can be
+  // charged after a send, so seven bits hold the balance.
+  localparam logic [6:0] SPARE_MAX = 7'd7;
+
+  logic [6:0] spare_beats;
+  logic [3:0] operation_rows;
+  logic       spare_add;
+
+  always_comb begin
+    operation_rows = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (old_valid[s] & old_reason[s] != REASON_EVICT) begin
+        operation_rows = operation_rows + 4'd3;
+      end
+    end
+  end
+
+  assign spare_add = room & ~write & spare_beats != SPARE_MAX;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_beats <= SPARE_MAX;
+    end else if (spare_add | operation_rows != '0) begin
+      spare_beats <= spare_beats + 7'(spare_add) - 7'(operation_rows);
+    end
+  end
+
   always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       sweep_room <= 1'b0;
     end else begin
-      sweep_room <= owed_rows <= 8'(ROWS);
+      sweep_room <= (owed_rows <= 8'(ROWS)) & ~spare_beats[6];
     end
   end
 

@@ -18,6 +18,7 @@ module hla_sweeper
   input  logic [SLICES-1:0]            sweep_credit,
   input  logic [SLICES-1:0]            credit_full,
   input  logic                         sweep_room,
+  input  logic [SLICES-1:0]            export_owed,
 
   output logic                         sweep_valid,
   output logic                         sweep_armed,
@@ -183,7 +184,10 @@ module hla_sweeper
   logic [1:0]                    waited;
   logic [SLICES-1:0][SET_W-1:0]  set_pointer;
 
-  assign wanted = (flush_busy ? remaining : pending) & sweep_credit;
+  // A slice that still owes an export is passed over, since the
+  // operation's exports would join that backlog, and the slice's next
+  // evictions would wait behind them with their credits out.
+  assign wanted = (flush_busy ? remaining : pending) & sweep_credit & ~export_owed;
 
   always_comb begin
     logic found;

@@ -264,6 +264,7 @@ module hla_top
   logic [SET_W-1:0]        sweep_set;
   logic                    sweep_taken;
   logic                    sweep_room;
+  logic [SLICES-1:0]       export_owed;
   logic                    key_push;
   logic [1:0]              key_slice;
   logic [KEY_W-1:0]        key;
@@ -333,6 +334,7 @@ module hla_top
     .sweep_credit      (sweep_credit),
     .credit_full       (credit_full),
     .sweep_room        (sweep_room),
+    .export_owed       (export_owed),
     .sweep_valid       (sweep_valid),
     .sweep_armed       (sweep_armed),
     .sweep_slice       (sweep_slice),
@@ -434,6 +436,7 @@ module hla_top
     .exp_tready   (exp_tready),
     .credit_used  (credit_used),
     .sweep_room   (sweep_room),
+    .export_owed  (export_owed),
     .bist_active  (bist_active),
     .eq_write     (eq_write),
     .eq_read      (eq_read),
