@@ -22,8 +22,8 @@ sweeper's slot rule, the per-slice flush walk, the TAP's update edges and
 the top's constraint changes, by a reviewer who had no part in them,
 added DR-42 to DR-47. The record rate during a flush beside evicting
 records added DR-48, and a review of the operations' pacing by spare
-merger beats, by a reviewer who had no part in it, added DR-49 on. Each
-finding was
+merger beats, by a reviewer who had no part in it, added DR-49 to DR-53.
+Each finding was
 worked through a concrete case. The table gives the case, its severity,
 the fix or the reason for none, and the test or run that covers it. A
 bench run is named by its plusargs (``test=hazards``), and a layout run
@@ -593,4 +593,47 @@ by its record under ``runs/``.
        sent only while it is not negative, so that age-outs and flushes
        take at most half of the beats that evictions leave
        (specification, section Credits).
+     - ``test=sweep`` (``+test=flush_rate`` alone)
+   * - DR-49
+     - The balance is one count for the whole merger and cannot see a
+       backlog in one slice. Two slices at a record every four cycles,
+       one in two evicting, are flushed, and each operation's exports
+       went ahead of that slice's own evictions: 492.5 to 493.7 records
+       per 1,000 cycles during the flush.
+     - high
+     - An operation is armed only for a slice that owes no export
+       (specification, section Credits). The same case then reads 500.3.
+     - ``test=sweep`` (``+test=flush_rate`` alone)
+   * - DR-50
+     - Each exported flow now costs an operation six cycles of the
+       merger, so exporting sweeps run at half their earlier speed
+       (a full-table flush with no traffic took 3,101 cycles and takes
+       about 6,300), and the interface's SWEEP_INTERVAL row promised
+       every interval from 16 up.
+     - medium
+     - The SWEEP_INTERVAL row states the cost of an exported flow and
+       the interval that it needs.
+     - interface, SWEEP_INTERVAL
+   * - DR-51
+     - The balance can be negative when the middle block's gate closes,
+       so the first operation after an idle spell waits for it.
+     - low
+     - No change. The sweeper's wake opens the gate and the balance
+       comes back one beat a cycle, 48 cycles at most. Stated in the
+       specification, section Credits.
+     - specification, section Credits
+   * - DR-52
+     - At exactly two records in three evicting, evictions take every
+       beat, so a flush waits there as well, where the text said more
+       than two in three.
+     - low
+     - Text corrected.
+     - specification, section Credits
+   * - DR-53
+     - Half of the spare beats holds only over a long stretch: after a
+       quiet spell a cap of 31 let about 79 rows of operation exports
+       go out in one burst.
+     - low
+     - The cap is 7, and the text says over any long stretch. The
+       spread and pair cases hold their rate with it.
      - ``test=sweep`` (``+test=flush_rate`` alone)

@@ -112,10 +112,14 @@ Address       Name                  Type  Reset       Description
                                                       slot and for spare export beats
                                                       (specification, section Credits), and an
                                                       expiry that finds the slice's operation
-                                                      still waiting adds none. A new value
-                                                      takes effect when the running interval
-                                                      ends, and 0 stops the sweeper at once (a
-                                                      flush still runs).
+                                                      still waiting adds none. Each flow that a
+                                                      sweep ages out costs six cycles of the
+                                                      merger, so with no other traffic an
+                                                      interval is met only if it is at least 24
+                                                      cycles for each flow that an operation
+                                                      exports. A new value takes effect when the
+                                                      running interval ends, and 0 stops the
+                                                      sweeper at once (a flush still runs).
 0x014         ``AGE_LIMIT``         RW    2           bits 1:0, the age at which a sweep ages a
                                                       flow out; 0 ages out every valid flow
 0x020         ``CNT_RECORDS``       RO    0           records accepted

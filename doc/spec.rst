@@ -294,25 +294,32 @@ moves one row a cycle, so a backlog of exports waits in the slices'
 return buffers, where an eviction decided behind an operation's export
 leaves after it. The merger therefore keeps a balance of spare beats.
 Each cycle in which the export queue has room for a record and the
-merger has no row to write adds one beat, up to 31, and each age-out or
+merger has no row to write adds one beat, up to 7, and each age-out or
 flush export takes its three rows when its key is listed. Reset sets the
-balance to 31. Age-outs and flushes therefore take at most half of the
-beats that evictions leave, and evictions keep the merger's other beats
-to themselves. At one record in two evicting, evictions need three beats
-in four. A flush waits for as long as either of two kinds of traffic
-lasts: evictions that take every beat, because more than two records in
-three evict or the collector is slower than they are, and, at its own
-slice only, records that keep three of the slice's credits out, as an
-evicting record every four cycles does (see below).
+balance to 7. Over any long stretch, age-outs and flushes therefore take
+at most half of the beats that evictions leave, and an exported flow
+costs them six beats of the merger. At one record in two evicting,
+evictions need three beats in four, and a flush of a full table takes
+about 15,000 cycles, against about 6,300 with no traffic. A flush waits for as long as either of two kinds of
+traffic lasts: evictions that take every beat, because two records in
+three or more evict or the collector is slower than they are, and, at
+its own slice only, records that keep three of the slice's credits out,
+as an evicting record every four cycles does (see below). The first
+operation after an idle spell can wait for the balance to come back,
+for up to 48 cycles.
 
 The sweeper arms one operation at a time, for the next slice in rotation
 that has an operation due and four credits, and sends it three cycles later
 at the earliest, once the export queue has room for two export records
 beyond all that is already owed to it and the balance of spare beats is
-not negative. The operation goes only into a two-cycle slot in which no
-record request of that slice is under way, and if that slot is taken in
-four cycles in a row from the earliest send, the operation is dropped and
-the slice is tried again on its next turn. A slice that receives a record
+not negative. A slice that owes an export (one decided whose last beat
+has not reached the merger) is passed over when the operation is armed,
+since the operation's exports would join that backlog and the slice's
+next evictions would wait behind them. The operation goes only into a
+two-cycle slot in which no record request of that slice is under way,
+and if that slot is taken in four cycles in a row from the earliest send,
+the operation is dropped and the slice is tried again on its next turn.
+A slice that receives a record
 every two or three cycles is therefore not swept or flushed while that
 lasts.
 
@@ -324,7 +331,9 @@ behind it. A slice with fewer than four credits is passed over when the
 next operation is armed, and an armed operation waits until they are back.
 A busy slice is therefore swept only while at most two of its credits are
 out. A slice whose records hit and arrive every four cycles or less often
-keeps most of its turns, so it is swept and flushed. An evicting record
+keeps most of its turns, so it is swept and flushed, and so is one that
+takes a record every four cycles with one in two evicting, between its
+exports. An evicting record
 keeps its credit until its export has left the return buffer, so a slice
 that takes an evicting record every four cycles keeps three credits out
 nearly all the time. Such a slice is not swept, and its flush waits for

@@ -178,8 +178,8 @@ module hla_export
 
     assign head_valid[s]  = count != '0 | waiting;
     assign export_owed[s] = returns != '0;
-    assign head_beat[s]  = (count != '0) ? buffer[0] : arrival;
-    assign stored[s]     = 3'(count) + 3'(waiting);
+    assign head_beat[s]   = (count != '0) ? buffer[0] : arrival;
+    assign stored[s]      = 3'(count) + 3'(waiting);
 
     // -------------------------------------------------------------------------
     // Ready window
@@ -749,10 +749,10 @@ module hla_export
   // buffers instead. Each cycle in which the merger has room and nothing
   // to write adds a beat, and each age-out or flush export takes its three
   // rows once its key is listed. Operations are sent only while the
-  // balance is not negative, so they take at most half of the beats that
-  // evictions leave. The cap of 7 lets about one operation's exports in
-  // after a quiet spell. At most 16 operation ways (48 rows) can be
-  // charged after a send, so seven bits hold the balance.
+  // balance is not negative, so over a long stretch they take at most half
+  // of the beats that evictions leave. The cap of 7 lets about one
+  // operation's exports in after a quiet spell. At most 16 operation ways
+  // (48 rows) can be charged after a send, so seven bits hold the balance.
   localparam logic [6:0] SPARE_MAX = 7'd7;
 
   logic [6:0] spare_beats;
