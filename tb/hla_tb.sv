@@ -549,7 +549,7 @@ module hla_tb;
       "sweep_pair":   return 100.0;
       "sweep_evict":  return 100.0;
       "sweep_rate":   return 100.0;
-      "flush_rate":   return 100.0;
+      "flush_rate":   return 200.0;
       "flush_busy":   return 100.0;
       "mbist_update": return 100.0;
       default:        return 10.0;

@@ -974,17 +974,30 @@ module hla_tests_flow;
   // back. At EMPTY_START a flush is written and the rate is taken until
   // CTRL.FLUSH reads 0, or the sweeper is started with AGE_LIMIT 0 and the
   // rate is taken over SWEEP_RATE_CYCLES.
+  //
+  // The paired shape sends the records to slices 0 and 1 in turn, so each
+  // takes one every four cycles, one in two evicting. Those two slices must
+  // also be flushed while their records run. A flush export queued behind
+  // evictions that a slice still owes holds its next evictions, with their
+  // credits, behind it.
   localparam int EMPTY_START       = 1000;
   localparam int FLUSH_RATE_LIMIT  = 60000;
   localparam int SWEEP_RATE_CYCLES = 10000;
 
   localparam int EMPTY_DRAWS [2] = '{1, 2};
 
+  // The sweeper is stopped and no record frees a way, so every set is
+  // still full when the flush reaches it.
+  localparam int FLUSHED_PER_SLICE = 256;
+
   // The fill first, then the stream, long enough for the longest window
-  function automatic void draw_empty_records(input int draw, input int records, output bit [511:0] fill [$],
-                                             output bit [511:0] stream [$]);
+  function automatic void draw_empty_records(input int draw, input bit paired, input int records,
+                                             output bit [511:0] fill [$], output bit [511:0] stream [$]);
     bit [103:0] flow;
     bit [31:0]  flow_sequence;
+    bit [103:0] newest [2];
+    bit [31:0]  newest_sequence [2];
+    int         slice;
     fill.delete();
     stream.delete();
     void'($urandom(draw));
@@ -993,15 +1006,31 @@ module hla_tests_flow;
         for (int w = 0; w < 2; w++) fill.push_back(random_record(key_in(s, set, 16'(16'hC000 + w)), $urandom, 1));
       end
     end
-    for (int i = 0; i < records / 2; i++) begin
-      flow          = key_in($urandom_range(0, 3), $urandom_range(0, 127), 16'(i));
-      flow_sequence = $urandom;
-      stream.push_back(random_record(flow, flow_sequence, 4));
-      stream.push_back(random_record(flow, hla_tb.u_traffic.next_sequence(flow_sequence), 4));
+    if (!paired) begin
+      for (int i = 0; i < records / 2; i++) begin
+        flow          = key_in($urandom_range(0, 3), $urandom_range(0, 127), 16'(i));
+        flow_sequence = $urandom;
+        stream.push_back(random_record(flow, flow_sequence, 4));
+        stream.push_back(random_record(flow, hla_tb.u_traffic.next_sequence(flow_sequence), 4));
+      end
+      return;
+    end
+
+    // Slices 0 and 1 in turn. Both take their new flows back to back and
+    // then hit them, so that their evictions reach the merger together.
+    for (int i = 0; i < records; i++) begin
+      slice = i % 2;
+      if (i % 4 < 2) begin
+        newest[slice]          = key_in(slice, $urandom_range(0, 127), 16'(i));
+        newest_sequence[slice] = $urandom;
+        stream.push_back(random_record(newest[slice], newest_sequence[slice], 4));
+      end else begin
+        stream.push_back(random_record(newest[slice], hla_tb.u_traffic.next_sequence(newest_sequence[slice]), 4));
+      end
     end
   endfunction
 
-  task automatic empty_rate(input int draw, input bit flush);
+  task automatic empty_rate(input int draw, input bit flush, input bit paired);
     string      where;
     bit [511:0] fill [$];
     bit [511:0] stream [$];
@@ -1012,6 +1041,8 @@ module hla_tests_flow;
     longint     made;
     longint     ageouts_before [4];
     longint     window_ageouts [4];
+    longint     flushed_before [4];
+    longint     flushed [4];
     longint     records_from;
     longint     low_from;
     longint     start;
@@ -1019,9 +1050,14 @@ module hla_tests_flow;
     longint     taken;
     longint     low;
     real        rate;
-    where = $sformatf("%s of a full table, one record in two evicting, draw %0d", flush ? "flush" : "sweep", draw);
+    string      operation;
+    string      slices;
+    operation = flush ? "flush" : "sweep";
+    slices    = paired ? "slices 0 and 1" : "every slice";
+    where     = $sformatf("%s of a full table, records on %s, one record in two evicting, draw %0d", operation, slices,
+                          draw);
 
-    draw_empty_records(draw, (EMPTY_START + (flush ? FLUSH_RATE_LIMIT : SWEEP_RATE_CYCLES)) / 2 + 64, fill,
+    draw_empty_records(draw, paired, (EMPTY_START + (flush ? FLUSH_RATE_LIMIT : SWEEP_RATE_CYCLES)) / 2 + 64, fill,
                        stream);
 
     // Full table, drained
@@ -1035,6 +1071,7 @@ module hla_tests_flow;
     for (int s = 0; s < 4; s++) begin
       engine_model.place_operations[s] = 1;
       ageouts_before[s] = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT];
+      flushed_before[s] = hla_tb.u_export.exports_by_slice[s][REASON_FLUSH];
     end
 
     streaming = 1;
@@ -1088,6 +1125,18 @@ module hla_tests_flow;
     else hla_tb.set_sweep_interval(0);
     hla_tb.u_export.wait_drained(5000);
 
+    // Every slice flushed its whole table, each export matched by the model
+    if (flush) begin
+      for (int s = 0; s < 4; s++) begin
+        flushed[s] = hla_tb.u_export.exports_by_slice[s][REASON_FLUSH] - flushed_before[s];
+        if (flushed[s] != FLUSHED_PER_SLICE) begin
+          hla_tb.fail($sformatf("%s: slice %0d flushed %0d flows, expected %0d", where, s, flushed[s],
+                                FLUSHED_PER_SLICE));
+        end
+      end
+      $display("%s: flushed per slice %0d %0d %0d %0d", where, flushed[0], flushed[1], flushed[2], flushed[3]);
+    end
+
     // Every export seen is one that the model made
     made = longint'(engine_model.count[CNT_EVICTIONS]) + engine_model.count[CNT_AGEOUTS]
          + engine_model.count[CNT_FLUSHED] - made_before;
@@ -1103,11 +1152,13 @@ module hla_tests_flow;
   task automatic empty_rates();
     int draw;
     if ($value$plusargs("draw=%d", draw)) begin
-      empty_rate(draw, 1);
-      empty_rate(draw, 0);
+      empty_rate(draw, 1, 0);
+      empty_rate(draw, 1, 1);
+      empty_rate(draw, 0, 0);
     end else begin
-      foreach (EMPTY_DRAWS[i]) empty_rate(EMPTY_DRAWS[i], 1);
-      empty_rate(EMPTY_DRAWS[0], 0);
+      foreach (EMPTY_DRAWS[i]) empty_rate(EMPTY_DRAWS[i], 1, 0);
+      empty_rate(EMPTY_DRAWS[0], 1, 1);
+      empty_rate(EMPTY_DRAWS[0], 0, 0);
     end
   endtask
 
