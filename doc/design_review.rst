@@ -603,6 +603,9 @@ by its record under ``runs/``.
      - high
      - An operation is armed only for a slice that owes no export
        (specification, section Credits). The same case then reads 500.3.
+       The bench's case, whose two slices' evictions come back to back,
+       reads 496.7 to 499.1 in eight draws without the rule and 500.0
+       with it.
      - ``test=sweep`` (``+test=flush_rate`` alone)
    * - DR-50
      - Each exported flow now costs an operation six cycles of the

@@ -61,7 +61,7 @@ figure.
 ## Targets and results
 
 The function figures were measured on the RTL and bench of commit
-`21d7613`. The layout figures come from the
+`80d59d3`. The layout figures come from the
 runs recorded in `runs/`, each made with the flow scripts committed with
 its record. Figures of the first full pass (`S13`, `T20`) belong to the
 outline and clock structure that the revision replaced, and are marked
@@ -71,11 +71,12 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hot-slice throughput | at least 499.5 records per 1,000 cycles | 500.0 | bench `test=hot_slice` |
-| Record rate while the sweeper ages flows out | at least 499.5 records per 1,000 cycles, records spread over the slices | one flow per slice, slice drawn at random for each record, AGE_LIMIT 0: 499.9 and 499.9; 64 flows at AGE_LIMIT 3: 500.0 (sixteen draws of each: 499.9 to 500.0) | bench `test=sweep` (`+test=sweep_rate` alone) |
+| Record rate while the sweeper ages flows out | at least 499.5 records per 1,000 cycles, records spread over the slices | one flow per slice, slice drawn at random for each record, AGE_LIMIT 0: 500.0 and 500.0; 64 flows at AGE_LIMIT 3: 500.0 (sixteen draws of each at `8616777`, before the pacing: 499.9 to 500.0) | bench `test=sweep` (`+test=sweep_rate` alone) |
+| Record rate during a flush or sweep, one record in two evicting | at least 499.5 records per 1,000 cycles, records spread over the slices | full table, each new flow's slice and set drawn at random: flush 499.9 and 499.8 (windows of 15,141 and 15,221 cycles), sweeper at interval 16 and AGE_LIMIT 0: 500.0 (36 draws of each: 499.6 to 500.0; 436.8 and 474.0 before the pacing); records on slices 0 and 1, each flushed: 500.0 (eight draws: 500.0; 496.7 to 499.1 without the slice rule) | bench `test=sweep` (`+test=flush_rate` alone) |
 | Bench | every run passes | 12 of 12, and the six runs of the bound-check bench (SRAM writes, gated clock edges at idle and at rest after a record) | `make bench`; `[[extra_bench]]` |
-| Sweeps and flushes beside traffic | slices left idle by records are swept and flushed, a slice at a record every two cycles is not | records spread over the four slices (each slice a record every eight cycles) at SWEEP_INTERVAL 16: every idle flow aged out in 2,400 to 2,414 cycles, a flush ended 2,392 cycles after CTRL.FLUSH; two slices at a record every four cycles: 2,570 to 2,584 and 2,560 cycles; slices 1 to 3 flushed in 2,441 cycles beside slice 0 at a record every two cycles | bench `test=sweep` |
+| Sweeps and flushes beside traffic | slices left idle by records are swept and flushed, a slice at a record every two cycles is not | records spread over the four slices (each slice a record every eight cycles) at SWEEP_INTERVAL 16: every idle flow aged out in 2,878 to 2,892 cycles, a flush ended 2,392 cycles after CTRL.FLUSH; two slices at a record every four cycles: 2,942 to 2,956 and 2,560 cycles, with one record in two evicting: 13,643 and 14,237 and 2,808 cycles; slices 1 to 3 flushed in 2,441 cycles beside slice 0 at a record every two cycles | bench `test=sweep` |
 | BIST request with tck stopped | REQ from the falling edge in Update-DR | the run starts and ends with tck stopped low (DONE 2,711 cycles after the drain) | bench `test=mbist` |
-| Coverage | 90% of lines and branches | top 99.6% and 97.6% (1,130 of 1,134 lines, 605 of 620 branches), slice 100% and 100% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | top 99.7% and 97.6% (1,140 of 1,144 lines, 610 of 625 branches), slice 100% and 100% | `signoff --only coverage` |
 | Mutants | at least 85% caught | top 29 of 30 (one proved equivalent), 19 of 20 in control; slice 28 of 30, 20 of 20 in control | `make mutants`; `signoff --only mutants` on the slice |
 | Slice cells (HOPS = 4) | about 24,000 | 17,516 synthesized | `S01` |
 | Top's own cells | about 17,000 | 39,152 synthesized at freeze, about 39,250 after the revision | `T01` |
@@ -128,8 +129,8 @@ of the feed padding. `T41` ran with the RTL and flow of `03d35c7`, and
 `S17` is the slice's sign-off run (`signoff` 1.6d) in `T41`'s build on
 the slice that `S16` built. The function figures
 of the last RTL (coverage, mutants and bench) were measured at
-`21d7613`, and its bound checks at `7da7fdb`, whose RTL differs only in
-the credits that an operation needs.
+`80d59d3`, and its bound checks at `7da7fdb`, whose RTL differs in the
+credits that an operation needs and in the operations' pacing.
 
 ## Status
 
@@ -162,8 +163,17 @@ the return buffer, so an operation that took a slice's last credits held
 a record of that slice at the queue head, and every record behind it
 (496.9 to 498.8 records per 1,000 cycles with the records spread over
 the slices). An operation is now armed and sent only for a slice with
-four credits (commit `8616777`). The
-top's SDC now times `scan_en` in shift with its 6 ns budget and counts
+four credits (commit `8616777`). A fifth change keeps the rate during
+a flush or sweep of a full table while one record in two evicts: the
+sweeper sent an operation whenever the export queue had room, and the
+merger, which moves one row a cycle, let the operations' exports crowd
+the return buffers ahead of evictions, whose credits then stayed out
+(436.8 records per 1,000 cycles during the flush). Operations are now
+paced by a balance of the merger's spare beats and armed only for a
+slice that owes no export (commits `97c8315`, `a27165d`; DR-48, DR-49).
+The specification's Credits section now also says that a slice whose
+evicting records keep three credits out is not swept and its flush
+waits. The top's SDC now times `scan_en` in shift with its 6 ns budget and counts
 30 ps of pin skew between `core_clk` and `reg_clk` on every path between
 them (implementation plan, section Clocks and modes). The bench has a
 test of each fault that failed before the change.
@@ -172,7 +182,7 @@ Closed:
 - specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`),
   implementation plan (`doc/plan.rst`) with the revised outline, the
   power budget per contributor and the clock-tree limit, and the review
-  table (`doc/design_review.rst`, DR-01 to DR-47);
+  table (`doc/design_review.rst`, DR-01 to DR-53);
 - the whole RTL at full size, with `HOPS` = 4, and the self-checking bench
   and reference model, with mutants and coverage passing;
 - constraints for `func`, `mbist` and `shift` at both levels; the top's
@@ -294,7 +304,7 @@ Weaknesses that are known and kept:
   equivalent. A wake term held high (a slice kept awake after its last
   record) is caught only by the bound-check bench's rest after a record.
   By the main bench alone, which binds at a release, the top catches
-  86.7% (85.0% in control) and the slice 86.7%;
+  86.7% (90.0% in control) and the slice 86.7%;
 - the bench's model accepts a sweep or flush operation ahead of any
   record of its slice whose export is still owed, with no bound on how
   far ahead, so a reorder across sets shows only where an operation's own
@@ -308,6 +318,17 @@ Weaknesses that are known and kept:
   where 1,020 age-outs need more beats than the export port carries; the
   rate stays at 499.9 or more, and the test judges the rate, not these
   drops;
+- the record rate during a flush or sweep with one record in two
+  evicting holds with little margin: the lowest of 36 draws of each case
+  reads 499.6, with `ing_tready` low for up to 13 cycles of a
+  15,000-cycle flush;
+- operations that export now run at half their earlier speed: a flush
+  of a full table with no traffic takes about 6,300 cycles (3,101
+  before the pacing), and an exporting sweep needs 24 cycles of interval
+  for each flow that an operation exports (DR-50);
+- the bench's flush-end check (`flush_wait`) counts every export that
+  the model still owes, evictions too, so it reports a miss when it is
+  read while records still evict; the rate runs drain the exports first;
 - the tree's branch step takes the first clock gate above a register as
   its branch and does not check that every top register stands behind
   two gates (DR-42).
