@@ -75,6 +75,7 @@ T39    top     final (no ECO), sign-off -421.6 (ah)  -132,246.6  -106.0    3,600
 T40    top     global route (stopped)   -346.4 (ai)  -50,367.8   -26.6     3,383       n/a    82,826
 S17    slice   sign-off                 +34.0 (aj)   0.0         +4.2      0           0      9,562
 T41    top     ECO (stopped)            -686.8 (ak)  -96,527.8   -56.3     2,263       284    see T41
+S18    slice   final, sign-off          +34.0 (al)   0.0         +4.2      0           0      9,562
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -257,3 +258,10 @@ route, DRC the detailed route's violations after five rounds. The ECO's
 repair reached -494.0 ps with hold met; its detailed route had not ended
 when these figures were written (runs/T41_top_credits.rst).
 
+(al) S18: the slice rebuilt from a clean build folder with its files
+unchanged since S16 (2 h 33 min on six threads, eight for the router,
+beside the bench runs), views identical to the committed ones (``cmp``),
+and its whole sign-off run in T42's build with the engine RTL and bench
+of ``80d59d3`` (runs/S18_signoff.txt): SIGNOFF FAIL, 27 checks passed;
+gatesim (the engine bench's ``test=sweep`` at seed 2) and record (power
+24.302 mW against 26.464) failed.

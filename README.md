@@ -34,7 +34,12 @@ The revised slice (`S15`) passes its whole sign-off run (`SIGNOFF
 PASS`), and passed again when `S16` rebuilt it from a clean build folder
 with identical views and when `S17` judged it once more in the build of
 the top's last run: its tree puts the port registers at 275.8 ps at SS,
-and its views are committed under `views/`. The revised top has been
+and its views are committed under `views/`. `S18` rebuilt it again from
+a clean build folder with identical views, but its sign-off run now
+fails two checks that follow the engine's bench rather than the slice:
+the gate-level bench's `test=sweep` at seed 2 (an export mismatch of the
+bench's model against the paced sweeper, see Open) and the recorded
+power figure, whose activity comes from that bench. The revised top has been
 laid out on those views with every repair of the RTL and constraints
 (`T41`, from synthesis, RTL and flow of commit `03d35c7`): the region
 gates' enables from registers beside them, the sweeper's slot rule and
@@ -89,7 +94,7 @@ estimates.
 | Slice clocks, electrical, DRC (sign-off) | clean | pass; port skew 24.5 ps at SS (47.15 ps allowed) | `S15` |
 | Slice routing, LVS (sign-off) | clean | 0 router violations, 0 shorts, 0 opens | `S15` |
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`) | `S15`, `S16`, `S17` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`); `S18`, with the paced engine RTL in its bench: SIGNOFF FAIL, 27 passed, gatesim (`test=sweep` at seed 2) and record (power 24.302 against 26.464 mW) failed | `S15` to `S18` |
 | Top global route | no overflow | 2,263 (`T41`, CUGR's own total 1,022), as the sum of every gcell's excess, 1,203 of it on M4 in the middle block; `T39` 3,600 on the same flow with another placement; `T28` 2,116; trial routes with ideal clocks: 1,424 with the top's M6 straps on the slices' tracks (`T28`); M8 stays closed to signals, as the requirements keep it for power | `T41`, `T39`, `T26` to `T36` |
 | Top detailed route | no violation | 284 after five rounds (`T41`), 275 of the 279 in its report in the channel between slices 0 and 1; `T39` 512 | `T41`, `T39` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T41`: registers 803.5 to 843.0 ps at SS and 496.8 to 541.0 ps at FF (5% to 95%); every slice feed within 7.3 ps of the registers' mean between the corners; setup -261.4 ps after the tree's repair, -379.0 ps and hold -37.1 ps at the end of the route stage's own part, -543.5 ps and -48.9 ps after its repair sessions | `T41` |
@@ -360,9 +365,10 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make views`, `make views-faults` | the hand-off views of both levels from their final databases and sign-off's extraction, and their bad-input cases |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `5d17aba` with an empty `HOME` it passed in 17 minutes
-on this 15-core machine; the commits after it change documentation, run
-records and the pending list only. `build/` may be a
+clone of commit `177f600` with an empty `HOME` it passed in about 25
+minutes on this 15-core machine, beside a layout run and a sign-off run;
+the commits after it change documentation, run records and the pending
+list only. `build/` may be a
 link to a cache folder; every stage reruns when the content of its
 inputs changes.
 
