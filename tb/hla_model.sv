@@ -165,9 +165,12 @@ package hla_model_pkg;
     // so each record of such a slice is kept with the state of its set
     // before it, until the next operation on that set is placed. The SRAM
     // write checks take a record's writes when it is accepted, so they
-    // cannot judge a run that places operations. Past the depth, more than
-    // a sweep pass at one record every two cycles, the oldest are dropped.
-    localparam int PLACED_DEPTH = 2048;
+    // cannot judge a run that places operations. Sweeps are placed only
+    // when an age-out shows the pointer, which with AGE_LIMIT 3 is four
+    // passes after the first of them, so the depth holds four passes at one
+    // record every two cycles. Past it the oldest records are dropped, and an
+    // operation that went among them takes the place of the next one.
+    localparam int PLACED_DEPTH = 8192;
 
     bit             place_operations [4];
     placed_record_t since_operation  [4][128][$];

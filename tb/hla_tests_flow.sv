@@ -629,10 +629,14 @@ module hla_tests_flow;
   endtask
 
   // Idle flows leave at their fourth visit with AGE_LIMIT 3, so the last one
-  // (set 126) by 16 + (3 x 128 + 127) x 28 cycles, inside four passes.
-  localparam int EVICT_AGE_LIMIT  = 3;
-  localparam int EVICT_IDLE_FLOWS = 33;
-  localparam int AGEOUT_CYCLES    = (EVICT_AGE_LIMIT + 1) * PASS_CYCLES + SLOT_MARGIN;
+  // (set 126) by 16 + (3 x 128 + 127) x 28 cycles, inside four passes, if
+  // every turn is taken. A slice that owes an export is passed over at its
+  // turn, as the evictions of set 20 often make it, so a fifth pass is
+  // allowed.
+  localparam int EVICT_AGE_LIMIT     = 3;
+  localparam int EVICT_IDLE_FLOWS    = 33;
+  localparam int AGEOUT_CYCLES       = (EVICT_AGE_LIMIT + 1) * PASS_CYCLES + SLOT_MARGIN;
+  localparam int EVICT_AGEOUT_CYCLES = AGEOUT_CYCLES + PASS_CYCLES;
 
   // Slices 0 and 1 each hold an idle flow in set 8 and in every even set
   // from 64, and take a record every four cycles on three flows of set 20.
@@ -703,7 +707,7 @@ module hla_tests_flow;
         hla_tb.u_ingress.hold_ready = 1;
 
         // Idle flows
-        while (hla_tb.cycle - start < AGEOUT_CYCLES && (aged_cycle[0] < 0 || aged_cycle[1] < 0)) begin
+        while (hla_tb.cycle - start < EVICT_AGEOUT_CYCLES && (aged_cycle[0] < 0 || aged_cycle[1] < 0)) begin
           @(negedge hla_tb.core_clk);
           for (int s = 0; s < 2; s++) begin
             ageouts = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
@@ -714,7 +718,7 @@ module hla_tests_flow;
           ageouts = hla_tb.u_export.exports_by_slice[s][REASON_AGEOUT] - ageouts_before[s];
           if (aged_cycle[s] < 0) begin
             hla_tb.fail($sformatf("%s: slice %0d aged out %0d of its %0d idle flows in %0d cycles", where, s, ageouts,
-                                  EVICT_IDLE_FLOWS, AGEOUT_CYCLES));
+                                  EVICT_IDLE_FLOWS, EVICT_AGEOUT_CYCLES));
           end else begin
             $display("%s: slice %0d aged out its idle flows in %0d cycles", where, s, aged_cycle[s]);
           end
