@@ -76,6 +76,8 @@ T40    top     global route (stopped)   -346.4 (ai)  -50,367.8   -26.6     3,383
 S17    slice   sign-off                 +34.0 (aj)   0.0         +4.2      0           0      9,562
 T41    top     ECO (stopped)            -686.8 (ak)  -96,527.8   -56.3     2,263       284    see T41
 S18    slice   final, sign-off          +34.0 (al)   0.0         +4.2      0           0      9,562
+S19    slice   sign-off                 +34.0 (am)   0.0         +4.2      0           0      9,562
+T42    top     clock tree (running)     -193.6 (an)  -39,291.8   -20.5     n/a         n/a    see T42
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
 Area is the cell and SRAM area that the flow reports for the level (the
@@ -265,3 +267,15 @@ and its whole sign-off run in T42's build with the engine RTL and bench
 of ``80d59d3`` (runs/S18_signoff.txt): SIGNOFF FAIL, 27 checks passed;
 gatesim (the engine bench's ``test=sweep`` at seed 2) and record (power
 24.302 mW against 26.464) failed.
+
+(am) S19: S18's slice judged again with the bench of ``161489a``, whose
+model keeps four sweep passes of records (runs/S19_signoff.txt): every
+check passed but record, on the slice's power (24.302 mW against the
+26.464 of S15), which was then recorded again with ``--only power
+--record``; the gatesim row of the pending list had not yet been removed
+and failed for that reason alone.
+
+(an) T42: the top from synthesis with the operations' pacing
+(``177f600``) on S18's views; WNS and TNS after the tree's repair at SS,
+hold the worst that the tree's hold repair left. It was in its route
+stage when the record was written (runs/T42_top_pacing.rst).

@@ -16,7 +16,7 @@ hla_slice,excepted_endpoints,0
 hla_slice,exceptions,2
 hla_slice,hold_slack_ns,0.004245
 hla_slice,period_ns,0.943
-hla_slice,power_mw,26.4644
+hla_slice,power_mw,24.3018
 hla_slice,setup_slack_ns,0.033951
 hla_slice,synth_cells,16611
 hla_slice,timed_endpoints,31421

@@ -1,0 +1,104 @@
+===============================================================
+S18, S19 and T42: the paced sweeper laid out from a clean build
+===============================================================
+
+These runs lay out the engine after the fifth RTL change, which paces
+sweep and flush operations by the export merger's spare beats and arms
+an operation only for a slice that owes no export (commits ``97c8315``
+and ``a27165d``). The build folder was empty, so the slice was built
+again from its committed files first, and the top from synthesis.
+
+S18 and S19: the slice from a clean build folder
+================================================
+
+``make slice-abstract`` at commit ``b56838e`` (the slice's files are
+those of S16) rebuilt the slice in 2 h 33 min on six threads, eight for
+the router, beside the bench, coverage and mutant runs of the RTL
+change. The four views came out identical to the committed ones
+(``cmp``). Stage times:
+
+==========  ==========
+Stage       Time (min)
+==========  ==========
+synth       1.5
+floorplan   1.9
+place       7.4
+cts         4.9
+grt         9.2
+route       60.0
+eco         63.8
+eco_clock   0.7
+final       2.5
+abstract    1.2
+==========  ==========
+
+The slice's whole sign-off run (S18, ``runs/S18_signoff.txt``) judges
+the slice with the engine's bench, so it read the paced top RTL of
+``80d59d3``. It ended ``SIGNOFF FAIL`` with 27 checks passed. The
+gate-level bench's ``test=sweep``, which runs at seed 2, failed on both
+netlists with an export mismatch:
+
+::
+
+  ERROR 94958214 export: export mismatch
+    seen     slice 0 slot {1,20} reason 1 ... age 0 ...
+    expected slice 0 slot {1,20} reason 1 ... age 1 ...
+
+The RTL failed the same run at most seeds, and passed at every seed
+without the slice rule. The bench's model keeps 2,048 records per set to
+place the sweeps that export nothing, and places them only once an
+age-out shows the sweeper's pointer, four passes later at AGE_LIMIT 3.
+Once the slice rule sent an evicting slice's sweeps later, the first
+sweep of a busy set fell out of that history, and the model put each
+sweep where the next one went. Commit ``76c3958`` keeps 8,192 records, four
+passes at one record every two cycles:
+
+=============================  =====================  ===========
+Run                            2,048 records          8,192
+=============================  =====================  ===========
+``+test=sweep_evict``, 1-12     pass at seeds 3, 7     12 of 12
+``+test=sweep``, seeds 1-6      pass at seeds 1, 3     6 of 6
+=============================  =====================  ===========
+
+S19, the whole run again with that bench, passed the gate-level bench
+(24 of 25 items, the last one a pending row that no longer had a
+failure). Its record check still read the slice's power at 24.302 mW
+against the 26.464 mW that S15 recorded: the slice's netlist is S15's,
+and the activity comes from the engine bench, whose sweeps the pacing
+moved. The figure was recorded again with ``--only power --record``.
+
+T42: the top from synthesis
+===========================
+
+T42 runs ``make top-final`` with the RTL and flow of ``177f600`` on the
+views that S18 rebuilt. The tree stage took 102.7 minutes beside the
+sign-off runs (T41: 53.0), 97 of them in the tree's own steps after the
+build (``flow/hla_top/cts_post.tcl``). The feeds stand within 8.4 ps of
+the registers' mean between the corners:
+
+::
+
+  Branches of core_clk after balance, slow: 798.2 to 884.1 ps; registers: 5% at 825.0, 50% at 843.7, 95% at 863.9 ps
+  Slice u_slice3: 19 delay buffers in 6 rounds, 19.1 ps each, skew 4.7 ps between the corners
+  Slice u_slice2: 22 delay buffers in 5 rounds, 19.1 ps each, skew -8.4 ps between the corners
+  Slice u_slice1: 20 delay buffers in 5 rounds, 19.1 ps each, skew -3.3 ps between the corners
+  Slice u_slice0: 17 delay buffers in 6 rounds, 19.1 ps each, skew 0.6 ps between the corners
+
+==========================  ============  ===================
+Step (T42)                  Setup at SS   Hold, worst corner
+==========================  ============  ===================
+placed, after its repair    -63.5 ps      -301.2 ps
+after the tree's repair     -193.6 ps     -20.5 ps
+==========================  ============  ===================
+
+The placed die reads 51.6% utilization and the top's own area 46.6%.
+After the tree's repair 562 endpoints miss setup, the worst at a clock
+gate's enable (``_64581_/ENA``), and hold misses by 20.5 ps at
+``u_export.ready_seen``. T41 read -261.4 ps at the same point.
+
+What is open after T42
+======================
+
+The route stage, detailed route, ECO, final database and the top's
+sign-off run had not run when this record was written. ``make
+top-final`` in T42's build goes on from the last stage that ended.

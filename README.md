@@ -35,13 +35,16 @@ PASS`), and passed again when `S16` rebuilt it from a clean build folder
 with identical views and when `S17` judged it once more in the build of
 the top's last run: its tree puts the port registers at 275.8 ps at SS,
 and its views are committed under `views/`. `S18` rebuilt it again from
-a clean build folder with identical views, but its sign-off run now
-fails two checks that follow the engine's bench rather than the slice:
-the gate-level bench's `test=sweep` at seed 2 (an export mismatch of the
-bench's model against the paced sweeper, see Open) and the recorded
-power figure, whose activity comes from that bench. The revised top has been
+a clean build folder with identical views. Its sign-off runs follow the
+engine's bench: `S18` failed the gate-level bench's `test=sweep` at seed
+2, where the bench's model had lost the place of a sweep of a busy set
+once the paced sweeper sent an evicting slice's sweeps later, and `S19`
+passed it with the model's longer history (commit `76c3958`). The
+slice's power moved with the bench's activity (24.302 mW against the
+26.464 that `S15` recorded) and was recorded again. The revised top was
 laid out on those views with every repair of the RTL and constraints
-(`T41`, from synthesis, RTL and flow of commit `03d35c7`): the region
+before the operations' pacing (`T41`, from synthesis, RTL and flow of
+commit `03d35c7`): the region
 gates' enables from registers beside them, the sweeper's slot rule and
 per-slice flush walk, an operation sent only to a slice with four
 credits, the TAP's falling-edge update, `scan_en` timed in shift and
@@ -55,7 +58,9 @@ enable into a clock gate's region copies across the middle block.
 Its ECO stage repaired the routed top on its own extraction to
 -494.0 ps at SS with hold met (+3.6 ps at FF), but its detailed route
 of some 9,600 nets had not ended when these figures were written, so
-`T41` has no final database or sign-off run. The last whole sign-off
+`T41` has no final database or sign-off run. `T42` lays out the paced
+RTL from synthesis and had built its tree (setup -193.6 ps at SS after
+the tree's repair) when these figures were written. The last whole sign-off
 run of the top (`T39`, the RTL before the credit change, its final database written from the route
 without the ECO stage) passes DRC, the outline goals, the power grid,
 equivalence and the gate-level bench, and fails routing, LVS (10
@@ -66,7 +71,7 @@ figure.
 ## Targets and results
 
 The function figures were measured on the RTL and bench of commit
-`80d59d3`. The layout figures come from the
+`161489a`. The layout figures come from the
 runs recorded in `runs/`, each made with the flow scripts committed with
 its record. Figures of the first full pass (`S13`, `T20`) belong to the
 outline and clock structure that the revision replaced, and are marked
@@ -94,10 +99,10 @@ estimates.
 | Slice clocks, electrical, DRC (sign-off) | clean | pass; port skew 24.5 ps at SS (47.15 ps allowed) | `S15` |
 | Slice routing, LVS (sign-off) | clean | 0 router violations, 0 shorts, 0 opens | `S15` |
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`); `S18`, with the paced engine RTL in its bench: SIGNOFF FAIL, 27 passed, gatesim (`test=sweep` at seed 2) and record (power 24.302 against 26.464 mW) failed | `S15` to `S18` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`); `S18`, with the paced engine RTL in its bench: SIGNOFF FAIL, gatesim (`test=sweep` at seed 2) and record failed; `S19`, with the model's longer history: gatesim passes, record open on the power figure (24.302 against 26.464 mW), recorded again after it | `S15` to `S19` |
 | Top global route | no overflow | 2,263 (`T41`, CUGR's own total 1,022), as the sum of every gcell's excess, 1,203 of it on M4 in the middle block; `T39` 3,600 on the same flow with another placement; `T28` 2,116; trial routes with ideal clocks: 1,424 with the top's M6 straps on the slices' tracks (`T28`); M8 stays closed to signals, as the requirements keep it for power | `T41`, `T39`, `T26` to `T36` |
 | Top detailed route | no violation | 284 after five rounds (`T41`), 275 of the 279 in its report in the channel between slices 0 and 1; `T39` 512 | `T41`, `T39` |
-| Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T41`: registers 803.5 to 843.0 ps at SS and 496.8 to 541.0 ps at FF (5% to 95%); every slice feed within 7.3 ps of the registers' mean between the corners; setup -261.4 ps after the tree's repair, -379.0 ps and hold -37.1 ps at the end of the route stage's own part, -543.5 ps and -48.9 ps after its repair sessions | `T41` |
+| Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T42` (paced RTL): registers 825.0 to 863.9 ps at SS and 502.3 to 537.0 ps at FF, every slice feed within 8.4 ps between the corners, setup -193.6 ps after the tree's repair; `T41`: registers 803.5 to 843.0 ps at SS and 496.8 to 541.0 ps at FF (5% to 95%); every slice feed within 7.3 ps of the registers' mean between the corners; setup -261.4 ps after the tree's repair, -379.0 ps and hold -37.1 ps at the end of the route stage's own part, -543.5 ps and -48.9 ps after its repair sessions | `T42`, `T41` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Memory BIST on the final netlists | passes, every SRAM tested | first pass (`T20` with `S13`): 5 runs through the TAP, 32 of 32 SRAMs read and written at every word; stuck bits in a flow-table way, a sketch bank, a key store SRAM and an export queue file each named in `MBIST_STATUS` | `make mbist-gates`, `make mbist-faults` on `T20` |
 | Four-state reset | no control output unknown after reset | 11 of 11 known on the revised RTL and on `T20`'s final netlists | `make reset-x` |
@@ -132,9 +137,12 @@ route, without the ECO stage, and its sign-off run used the configuration
 of that commit. `T40` reused `T39`'s placement with an uncommitted form
 of the feed padding. `T41` ran with the RTL and flow of `03d35c7`, and
 `S17` is the slice's sign-off run (`signoff` 1.6d) in `T41`'s build on
-the slice that `S16` built. The function figures
+the slice that `S16` built. `S18` rebuilt the slice at `b56838e` (its
+files those of `S16`), `S18`'s and `S19`'s sign-off runs used the bench
+of `80d59d3` and `161489a`, and `T42` ran with the RTL and flow of
+`177f600`. The function figures
 of the last RTL (coverage, mutants and bench) were measured at
-`80d59d3`, and its bound checks at `7da7fdb`, whose RTL differs in the
+`161489a`, and its bound checks at `7da7fdb`, whose RTL differs in the
 credits that an operation needs and in the operations' pacing.
 
 ## Status
@@ -240,11 +248,20 @@ Closed:
   pass's figures.
 
 Open (each with its figure in `signoff/pending`):
-- `T41`'s ECO stage, final database and sign-off run: the ECO's repair
-  ended at -494.0 ps at SS with hold met, and its detailed route had
-  not ended when these figures were written, so `make top-final` must
-  run again from the ECO stage (in `T41`'s build the stages before it
-  are kept), and the whole sign-off run of the top follows;
+- the top laid out with every repair, the operations' pacing included:
+  `T42` (RTL and flow of `177f600`, from synthesis on the views that
+  `S18` rebuilt) had built its tree (setup -193.6 ps at SS after the
+  tree's repair, every slice feed within 8.4 ps of the registers' mean)
+  and was in its route stage when these figures were written. Its
+  detailed route, ECO stage, final database and the whole sign-off run
+  of the top are still to come (`make top-final`, then `make signoff`),
+  and the pending rows of the top give `T41`'s and `T39`'s figures until
+  then. `T41` (the RTL before the pacing) reached the ECO's repair,
+  -494.0 ps at SS with hold met, and its route of the ECO did not end;
+- the slice's whole sign-off run with the bench of `161489a`: `S19`
+  passed every check but the recorded power, which was recorded again
+  after it, so no single run of the slice has given SIGNOFF PASS with
+  the paced engine's bench yet;
 - the top's route: `T41`'s global route keeps 2,263 of overflow (CUGR's
   own total 1,022), 1,203 of it on M4 in the middle block and 313 beside
   slices 0 and 1, and its detailed route ends with 284 violations,
@@ -309,7 +326,7 @@ Weaknesses that are known and kept:
   equivalent. A wake term held high (a slice kept awake after its last
   record) is caught only by the bound-check bench's rest after a record.
   By the main bench alone, which binds at a release, the top catches
-  86.7% (90.0% in control) and the slice 86.7%;
+  86.7% (85.0% in control) and the slice 86.7%;
 - the bench's model accepts a sweep or flush operation ahead of any
   record of its slice whose export is still owed, with no bound on how
   far ahead, so a reorder across sets shows only where an operation's own
@@ -334,6 +351,17 @@ Weaknesses that are known and kept:
 - the bench's flush-end check (`flush_wait`) counts every export that
   the model still owes, evictions too, so it reports a miss when it is
   read while records still evict; the rate runs drain the exports first;
+- the bench's model places sweeps that export nothing from a history of
+  8,192 records per set, four passes at one record every two cycles, and
+  drops older ones without an error; where the history held 2,048, the
+  free-slot runs with evictions failed at eight of twelve seeds once the
+  slice rule sent an evicting slice's sweeps later (commit `76c3958`). It
+  still accepts an age seen above its own while sweeps may be pending,
+  so two planted faults of the age update on way 1 pass
+  `+test=sweep_evict` at some seeds, though `test=sweep` catches them at
+  every seed tried. That run allows five sweep passes for an evicting
+  slice's idle flows, one more than the other age-out runs, since the
+  slice rule skips the slice's turns while it owes an export;
 - the tree's branch step takes the first clock gate above a register as
   its branch and does not check that every top register stands behind
   two gates (DR-42).
