@@ -1,6 +1,6 @@
-===============================================================
-S18, S19 and T42: the paced sweeper laid out from a clean build
-===============================================================
+====================================================================
+S18, S19, S20 and T42: the paced sweeper laid out from a clean build
+====================================================================
 
 These runs lay out the engine after the fifth RTL change, which paces
 sweep and flush operations by the export merger's spare beats and arms
@@ -8,8 +8,8 @@ an operation only for a slice that owes no export (commits ``97c8315``
 and ``a27165d``). The build folder was empty, so the slice was built
 again from its committed files first, and the top from synthesis.
 
-S18 and S19: the slice from a clean build folder
-================================================
+S18 to S20: the slice from a clean build folder
+==============================================
 
 ``make slice-abstract`` at commit ``b56838e`` (the slice's files are
 those of S16) rebuilt the slice in 2 h 33 min on six threads, eight for
@@ -67,6 +67,11 @@ against the 26.464 mW that S15 recorded: the slice's netlist is S15's,
 and the activity comes from the engine bench, whose sweeps the pacing
 moved. The figure was recorded again with ``--only power --record``.
 
+S20 is the slice's whole sign-off run once more, in the same build with
+the bench of ``161489a`` and the power recorded after S19:
+``SIGNOFF PASS``, 29 checks passed (``runs/S20_signoff.txt``). It is the
+run that the top's check of its levels reads.
+
 T42: the top from synthesis
 ===========================
 
@@ -96,9 +101,55 @@ After the tree's repair 562 endpoints miss setup, the worst at a clock
 gate's enable (``_64581_/ENA``), and hold misses by 20.5 ps at
 ``u_export.ready_seen``. T41 read -261.4 ps at the same point.
 
+Global route
+============
+
+The route stage took 42 minutes in its own part, 23 in its repair
+phase, and its route phase was stopped by the end of a session after
+four minutes. The phase was then run by itself with the stage's own
+command (21 minutes), and the stage's key was written for it without
+running the stage again: the key covers the stage's command, inputs and
+settings, none of which had changed, so ``make`` takes the stage as done
+just as if it had run whole.
+
+==================================  ============  ==========  ==================
+Step (T42)                          Setup at SS   Hold at FF  Overflow
+==================================  ============  ==========  ==================
+end of the stage's own part         -383.9 ps     -167.1 ps   4,010
+repair phase, fresh full route      -466.5 ps     -140.0 ps   4,165
+repair phase, end of its repair     -246.5 ps     not read    n/a
+route phase, repaired netlist       -368.9 ps     -70.7 ps    4,383
+==================================  ============  ==========  ==================
+
+T41 read -379.0, -562.4, -291.7 and -543.5 ps at the same steps, with
+overflow 2,122 to 2,263. T42's overflow is nearly twice T41's on the same
+outline and flow. Of the 4,383, 2,913 lie in the top's own area (906 on
+M3, 1,303 on M4) and 1,465 beside slices 0 and 1 (505 on M4 outside
+slice 1, 309 on M6 in slice 1's band), against 1,950 and 313 on T41:
+
+::
+
+  region                    M2      M3      M4      M5      M6      M7    total
+  top                        0     906    1303     343     270      91     2913
+  u_slice0 band              0      35      26      22       4      43      130
+  u_slice0 outside           0      17     302      23      36      10      387
+  u_slice1 band              0       0      23       3     309      34      369
+  u_slice1 outside           0       0     505      27      31      16      579
+  u_slice2 band              0       0       0       0       0       0        0
+  u_slice2 outside           0       0       1       4       1       0        5
+  total                                                                    4383
+
+Slice 0's clock feed moved in the repair and route phases: at
+the end of the stage's own part every feed stood within 28.5 ps of the
+registers' mean at both corners, and after the route phase slice 0's
+feed is 120.9 ps late at SS and 100.6 ps at FF (slices 1 to 3 within
+31.4 ps). Its cause (the feed's route or a repair on the feed) was not
+read; the flow has no step that pads the feeds again after the route
+stage's last full route.
+
 What is open after T42
 ======================
 
-The route stage, detailed route, ECO, final database and the top's
-sign-off run had not run when this record was written. ``make
+The detailed route was running, and the ECO, final database and the
+top's sign-off run had not run, when this record was written. ``make
 top-final`` in T42's build goes on from the last stage that ended.

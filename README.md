@@ -41,7 +41,9 @@ engine's bench: `S18` failed the gate-level bench's `test=sweep` at seed
 once the paced sweeper sent an evicting slice's sweeps later, and `S19`
 passed it with the model's longer history (commit `76c3958`). The
 slice's power moved with the bench's activity (24.302 mW against the
-26.464 that `S15` recorded) and was recorded again. The revised top was
+26.464 that `S15` recorded) and was recorded again, and `S20`, the whole
+run once more with that bench, gives `SIGNOFF PASS` (29 checks,
+`runs/S20_signoff.txt`). The revised top was
 laid out on those views with every repair of the RTL and constraints
 before the operations' pacing (`T41`, from synthesis, RTL and flow of
 commit `03d35c7`): the region
@@ -59,8 +61,10 @@ Its ECO stage repaired the routed top on its own extraction to
 -494.0 ps at SS with hold met (+3.6 ps at FF), but its detailed route
 of some 9,600 nets had not ended when these figures were written, so
 `T41` has no final database or sign-off run. `T42` lays out the paced
-RTL from synthesis and had built its tree (setup -193.6 ps at SS after
-the tree's repair) when these figures were written. The last whole sign-off
+RTL from synthesis: setup -193.6 ps at SS after the tree's repair, and
+-368.9 ps with hold -70.7 ps at FF and an overflow of 4,383 (nearly
+twice `T41`'s) at the end of its route stage; its detailed route was
+running when these figures were written. The last whole sign-off
 run of the top (`T39`, the RTL before the credit change, its final database written from the route
 without the ECO stage) passes DRC, the outline goals, the power grid,
 equivalence and the gate-level bench, and fails routing, LVS (10
@@ -99,7 +103,7 @@ estimates.
 | Slice clocks, electrical, DRC (sign-off) | clean | pass; port skew 24.5 ps at SS (47.15 ps allowed) | `S15` |
 | Slice routing, LVS (sign-off) | clean | 0 router violations, 0 shorts, 0 opens | `S15` |
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`); `S18`, with the paced engine RTL in its bench: SIGNOFF FAIL, gatesim (`test=sweep` at seed 2) and record failed; `S19`, with the model's longer history: gatesim passes, record open on the power figure (24.302 against 26.464 mW), recorded again after it | `S15` to `S19` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`); `S18`, with the paced engine RTL in its bench: SIGNOFF FAIL, gatesim (`test=sweep` at seed 2) and record failed; `S19`, with the model's longer history: gatesim passes, record open on the power figure (24.302 against 26.464 mW), recorded again after it; `S20`, the same slice and bench: SIGNOFF PASS, 29 checks passed | `S15` to `S20` |
 | Top global route | no overflow | 2,263 (`T41`, CUGR's own total 1,022), as the sum of every gcell's excess, 1,203 of it on M4 in the middle block; `T39` 3,600 on the same flow with another placement; `T28` 2,116; trial routes with ideal clocks: 1,424 with the top's M6 straps on the slices' tracks (`T28`); M8 stays closed to signals, as the requirements keep it for power | `T41`, `T39`, `T26` to `T36` |
 | Top detailed route | no violation | 284 after five rounds (`T41`), 275 of the 279 in its report in the channel between slices 0 and 1; `T39` 512 | `T41`, `T39` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T42` (paced RTL): registers 825.0 to 863.9 ps at SS and 502.3 to 537.0 ps at FF, every slice feed within 8.4 ps between the corners, setup -193.6 ps after the tree's repair; `T41`: registers 803.5 to 843.0 ps at SS and 496.8 to 541.0 ps at FF (5% to 95%); every slice feed within 7.3 ps of the registers' mean between the corners; setup -261.4 ps after the tree's repair, -379.0 ps and hold -37.1 ps at the end of the route stage's own part, -543.5 ps and -48.9 ps after its repair sessions | `T42`, `T41` |
@@ -205,7 +209,9 @@ Closed:
   `S16` rebuilt it from a clean build folder with identical views, and in
   `S17`, run in `T41`'s build, `runs/S17_signoff.txt`): four SRAM
   columns, pins placed by `flow/hla_slice/pins.tcl` in a fixed order, an
-  outline that counts flops at their scan twins, a tree within 60 ps of
+  outline that counts flops at their scan twins, and `SIGNOFF PASS`
+  again with the paced engine's bench in `T42`'s build (`S20`,
+  `runs/S20_signoff.txt`), a tree within 60 ps of
   clock slew at every pin at SS, route and ECO stages with no router
   violation, GDS, abstract and timing views (committed under `views/`);
 - the revised top's outline, judged at a trial global route (`T22`), and
@@ -252,16 +258,14 @@ Open (each with its figure in `signoff/pending`):
   `T42` (RTL and flow of `177f600`, from synthesis on the views that
   `S18` rebuilt) had built its tree (setup -193.6 ps at SS after the
   tree's repair, every slice feed within 8.4 ps of the registers' mean)
-  and was in its route stage when these figures were written. Its
-  detailed route, ECO stage, final database and the whole sign-off run
-  of the top are still to come (`make top-final`, then `make signoff`),
+  and ended its route stage at -368.9 ps at SS, hold -70.7 ps at FF and
+  an overflow of 4,383, with slice 0's feed 120.9 ps late at SS after
+  the stage's last full route; its detailed route was running when these
+  figures were written. Its ECO stage, final database and the whole
+  sign-off run of the top are still to come (`make top-final`, then `make signoff`),
   and the pending rows of the top give `T41`'s and `T39`'s figures until
   then. `T41` (the RTL before the pacing) reached the ECO's repair,
   -494.0 ps at SS with hold met, and its route of the ECO did not end;
-- the slice's whole sign-off run with the bench of `161489a`: `S19`
-  passed every check but the recorded power, which was recorded again
-  after it, so no single run of the slice has given SIGNOFF PASS with
-  the paced engine's bench yet;
 - the top's route: `T41`'s global route keeps 2,263 of overflow (CUGR's
   own total 1,022), 1,203 of it on M4 in the middle block and 313 beside
   slices 0 and 1, and its detailed route ends with 284 violations,
