@@ -143,9 +143,52 @@ Slice 0's clock feed moved in the repair and route phases: at
 the end of the stage's own part every feed stood within 28.5 ps of the
 registers' mean at both corners, and after the route phase slice 0's
 feed is 120.9 ps late at SS and 100.6 ps at FF (slices 1 to 3 within
-31.4 ps). Its cause (the feed's route or a repair on the feed) was not
-read; the flow has no step that pads the feeds again after the route
-stage's last full route.
+31.4 ps). The feed's cells and their places are the same in both
+databases (the stage's own part had taken two of its delay buffers out,
+when it read 33.0 ps late), so its routed wires, whose last delay
+buffers stand in the channel between slices 0 and 1 at x 150 um, are
+what changed; the routes themselves were not read. The flow has no step
+that pads the feeds again after the route stage's last full route.
+
+The channel between slices 0 and 1
+==================================
+
+Two thirds of the route phase's overflow lie in one column: summed by
+25 um of x from its gcell list (``5_1_grt_routed_overflow_cells.csv``),
+x 125 to 175 um holds 2,961 of it (922 on M3, 1,107 on M4), and the
+next largest column, x 275 to 300 um at slice 1's east edge, 448. That
+column is the channel between slices 0 and 1, into which slice 0's pins
+face. A count of the cells whose centres lie in it (x 150 to 165 um,
+2,106 um2), taps and fill left out, read from the stages' databases:
+
+==============================  =======  ============  ==============
+Database (T42)                  Cells    Area (um2)    Hold buffers
+==============================  =======  ============  ==============
+placed (``3_place``)            1,913    389.2         0
+after the tree (``4_cts``)      2,525    468.1         280 (5,725 in all)
+after the route stage           3,484    566.3         1,223 (7,289 in all)
+==============================  =======  ============  ==============
+
+The route stage added 1,564 hold buffers, 943 of them in this channel.
+Of the 1,223 hold buffers there, followed down their chains, 853 end at
+the export's arrival registers (``u_export.g_slice[*].arrival``) and 121
+at ``u_export.row_held``. Of the 4,159 nets whose guides reach x 146
+to 166 um, 2,776 have every pin between x 150 and 165 um. The clocks that pass it moved
+with each full route: slice 0's feed (above), and the export's register
+files in the west strip, 58.2 ps after the mean at FF after the tree,
+61.8 ps at the end of the stage's own part, and 117.1 ps after its route
+phase (55.3 ps at SS). A later capture clock at the export lengthens the
+hold that its arrival registers need, and so the number of hold buffers
+that the stage puts beside them. These counts come from the databases;
+whether the late clocks come from detoured clock routes was not read.
+
+Detailed route
+==============
+
+The detailed route runs on twelve threads. Its first round took 86
+minutes and ended with 18,147 violations (T41: 14,689; T20's first round
+took 21.3 minutes), and its second round had reached 60% with 10,968
+violations after 75 minutes when this record was written.
 
 What is open after T42
 ======================

@@ -63,8 +63,10 @@ of some 9,600 nets had not ended when these figures were written, so
 `T41` has no final database or sign-off run. `T42` lays out the paced
 RTL from synthesis: setup -193.6 ps at SS after the tree's repair, and
 -368.9 ps with hold -70.7 ps at FF and an overflow of 4,383 (nearly
-twice `T41`'s) at the end of its route stage; its detailed route was
-running when these figures were written. The last whole sign-off
+twice `T41`'s, two thirds of it in the channel between slices 0 and 1)
+at the end of its route stage. Its detailed route's first round took 86
+minutes and left 18,147 violations, and the route was still running
+when these figures were written. The last whole sign-off
 run of the top (`T39`, the RTL before the credit change, its final database written from the route
 without the ECO stage) passes DRC, the outline goals, the power grid,
 equivalence and the gate-level bench, and fails routing, LVS (10
@@ -260,13 +262,21 @@ Open (each with its figure in `signoff/pending`):
   tree's repair, every slice feed within 8.4 ps of the registers' mean)
   and ended its route stage at -368.9 ps at SS, hold -70.7 ps at FF and
   an overflow of 4,383, with slice 0's feed 120.9 ps late at SS after
-  the stage's last full route; its detailed route was running when these
-  figures were written. Its ECO stage, final database and the whole
-  sign-off run of the top are still to come (`make top-final`, then `make signoff`),
+  the stage's last full route; its detailed route's first round took
+  86 minutes and left 18,147 violations, and the route was still running
+  when these figures were written. Its ECO stage, final database and the
+  whole sign-off run of the top are still to come (`make top-final`, then `make signoff`),
   and the pending rows of the top give `T41`'s and `T39`'s figures until
   then. `T41` (the RTL before the pacing) reached the ECO's repair,
   -494.0 ps at SS with hold met, and its route of the ECO did not end;
-- the top's route: `T41`'s global route keeps 2,263 of overflow (CUGR's
+- the top's route: on `T42`, 2,961 of the route stage's 4,383 of
+  overflow lie at x 125 to 175 um, the channel between slices 0 and 1,
+  into which slice 0's pins face. The cells in that channel grow from
+  1,913 at placement to 3,484 at the end of the route stage, 1,223 of
+  them hold buffers (853 of those end at the export's arrival
+  registers), while the export's register-file clocks move from 58.2
+  to 117.1 ps after the mean at FF (`runs/T42_top_pacing.rst`).
+  `T41`'s global route keeps 2,263 of overflow (CUGR's
   own total 1,022), 1,203 of it on M4 in the middle block and 313 beside
   slices 0 and 1, and its detailed route ends with 284 violations,
   275 of the 279 in its report in the channel between slices 0 and 1
