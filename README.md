@@ -407,10 +407,10 @@ Verilator, Icarus Verilog, KLayout and GNU make.
 | `make views`, `make views-faults` | the hand-off views of both levels from their final databases and sign-off's extraction, and their bad-input cases |
 
 The test command is `make -j2 ci`, which `.ci/run` calls. From a clean
-clone of commit `8b20592` with an empty `HOME` it passed in about 26
-minutes on this 15-core machine, beside a layout run and a sign-off run;
-the commits after it change documentation, run records and the pending
-list only. `build/` may be a
+clone of commit `91e7de5` with an empty `HOME` it passed in about 50
+minutes on this 15-core machine, beside the top's detailed route on
+twelve threads (about 26 minutes at `8b20592`); the commits after it
+change documentation, run records and the pending list only. `build/` may be a
 link to a cache folder; every stage reruns when the content of its
 inputs changes.
 
