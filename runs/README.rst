@@ -77,7 +77,7 @@ S17    slice   sign-off                 +34.0 (aj)   0.0         +4.2      0    
 T41    top     ECO (stopped)            -686.8 (ak)  -96,527.8   -56.3     2,263       284    see T41
 S18    slice   final, sign-off          +34.0 (al)   0.0         +4.2      0           0      9,562
 S19    slice   sign-off                 +34.0 (am)   0.0         +4.2      0           0      9,562
-T42    top     detailed route (running) -368.9 (an)  -162,422.6  -70.7     4,383       n/a    see T42
+T42    top     route (ECO stopped)      -544.7 (an)  -320,633.8  -174.7    4,383       1,545  see T42
 S20    slice   sign-off                 +34.0 (ao)   0.0         +4.2      0           0      9,562
 =====  ======  =======================  ===========  ==========  ========  ==========  =====  ==========
 
@@ -277,11 +277,11 @@ check passed but record, on the slice's power (24.302 mW against the
 and failed for that reason alone.
 
 (an) T42: the top from synthesis with the operations' pacing
-(``177f600``) on S18's views; WNS, TNS and hold at the end of the route
-stage, on the full route of the repaired netlist (its route phase),
-hold at FF (-76.6 ps at SS), overflow of that route. WNS after the tree's repair was -193.6 ps. The
-detailed route was running when the record was written
-(runs/T42_top_pacing.rst).
+(``177f600``) on S18's views; WNS, TNS and hold of the routed top's own
+extraction before the ECO, overflow of the route stage's last full
+route (-368.9 ps at its end), DRC the detailed route's violations after
+five rounds. WNS after the tree's repair was -193.6 ps. The ECO stage
+was stopped by the session's end (runs/T42_top_pacing.rst).
 
 (ao) S20: the slice's whole sign-off run in T42's build on the slice
 that S18 built, with the engine RTL and bench of ``734ec4a`` (those of

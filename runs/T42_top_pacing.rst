@@ -185,14 +185,48 @@ whether the late clocks come from detoured clock routes was not read.
 Detailed route
 ==============
 
-The detailed route runs on twelve threads. Its first round took 86
-minutes and ended with 18,147 violations (T41: 14,689; T20's first round
-took 21.3 minutes), and its second round had reached 60% with 10,968
-violations after 75 minutes when this record was written.
+The detailed route ran on twelve threads for 6 h 1 min (the stage 367.6
+minutes), against T20's 21.3 minutes for its first round:
+
+=====  ==========  ==========  ==========
+Round  Minutes     T42         T41
+=====  ==========  ==========  ==========
+0      85.9        18,147      14,689
+1      136.4       3,650       1,499
+2      69.7        2,900       895
+3      41.6        1,701       306
+4      27.2        1,545       284
+=====  ==========  ==========  ==========
+
+Of the 1,545 left (979 shorts, 279 end-of-line keep-outs, 124 cut
+spacings, 120 metal spacings), 1,533 lie at x 125 to 175 um by their
+boxes' west edges in the route's report, the channel between slices 0
+and 1.
+
+The ECO stage's first session read the routed top's own extraction:
+
+==========  ============  ===========  ================
+Corner      Setup WNS     Hold WNS     Pins over slew
+==========  ============  ===========  ================
+SS          -544.7 ps     -170.4 ps    1,049
+FF          -179.0 ps     -174.7 ps    898
+==========  ============  ===========  ================
+
+T41 read -686.8 ps at SS and -56.3 ps of hold at FF at the same point,
+with 775 pins over slew. The ECO's repair had begun when this record
+was written, and the session's end stopped it, so T42 has no final
+database yet. ``make top-final`` in T42's build starts again at the ECO
+stage.
 
 What is open after T42
 ======================
 
-The detailed route was running, and the ECO, final database and the
-top's sign-off run had not run, when this record was written. ``make
+The ECO stage, the final database and the top's sign-off run.
+
+``runs/top_routed_t42.png`` shows the routed top, drawn from the route
+stage's database by ``flow/hla_top/images.tcl`` (run by hand with
+``TOP_PICTURE_STAGE=5_route``) and scaled to 1,600 pixels wide with
+64 colours by ImageMagick's ``convert``. Its congestion picture came out empty,
+since a database read back holds no global route for the heat map, so
+none is committed. ``make
 top-final`` in T42's build goes on from the last stage that ended.

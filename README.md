@@ -9,7 +9,7 @@ the flow is evicted, aged out or flushed. The engine holds 32 SRAMs and
 sustains one record every two cycles (530 M records/s) even when every flow
 hashes to one slice.
 
-![detailed route of the revised top (T41, 694.55 x 140.94 um): the export queue in the west strip, slices 0 and 1, the middle block with the key store, slices 2 and 3](runs/top_routed_t41.png)
+![detailed route of the revised top (T42, 695.03 x 140.94 um): the export queue in the west strip, slices 0 and 1 with the channel between them, the middle block with the key store, slices 2 and 3](runs/top_routed_t42.png)
 
 The design is **not signed off**. The first full pass (`S13`, `T20`)
 reached GDS and a whole `signoff` run at both levels and failed at both,
@@ -64,9 +64,11 @@ of some 9,600 nets had not ended when these figures were written, so
 RTL from synthesis: setup -193.6 ps at SS after the tree's repair, and
 -368.9 ps with hold -70.7 ps at FF and an overflow of 4,383 (nearly
 twice `T41`'s, two thirds of it in the channel between slices 0 and 1)
-at the end of its route stage. Its detailed route's first round took 86
-minutes and left 18,147 violations, and the route was still running
-when these figures were written. The last whole sign-off
+at the end of its route stage. Its detailed route took 6 h 1 min and
+ends with 1,545 violations, 1,533 of them in that channel, and its
+routed top reads setup -544.7 ps at SS and hold -174.7 ps at FF on its
+own extraction; the ECO stage was stopped by the end of a session, so
+`T42` has no final database or sign-off run yet. The last whole sign-off
 run of the top (`T39`, the RTL before the credit change, its final database written from the route
 without the ECO stage) passes DRC, the outline goals, the power grid,
 equivalence and the gate-level bench, and fails routing, LVS (10
@@ -107,7 +109,7 @@ estimates.
 | Slice IR drop (sign-off) | at most 0.5% | VDD 0.28%, VSS 0.23% | `S15` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`S15`); 29 passed (`S16`, `S17`); `S18`, with the paced engine RTL in its bench: SIGNOFF FAIL, gatesim (`test=sweep` at seed 2) and record failed; `S19`, with the model's longer history: gatesim passes, record open on the power figure (24.302 against 26.464 mW), recorded again after it; `S20`, the same slice and bench: SIGNOFF PASS, 29 checks passed | `S15` to `S20` |
 | Top global route | no overflow | 2,263 (`T41`, CUGR's own total 1,022), as the sum of every gcell's excess, 1,203 of it on M4 in the middle block; `T39` 3,600 on the same flow with another placement; `T28` 2,116; trial routes with ideal clocks: 1,424 with the top's M6 straps on the slices' tracks (`T28`); M8 stays closed to signals, as the requirements keep it for power | `T41`, `T39`, `T26` to `T36` |
-| Top detailed route | no violation | 284 after five rounds (`T41`), 275 of the 279 in its report in the channel between slices 0 and 1; `T39` 512 | `T41`, `T39` |
+| Top detailed route | no violation | 1,545 after five rounds (`T42`), 1,533 of them in the channel between slices 0 and 1; 284 (`T41`), 275 of the 279 in its report in the channel between slices 0 and 1; `T39` 512 | `T42`, `T41`, `T39` |
 | Top after clock tree | 30 ps slice skew, 47.15 ps port skew | `T42` (paced RTL): registers 825.0 to 863.9 ps at SS and 502.3 to 537.0 ps at FF, every slice feed within 8.4 ps between the corners, setup -193.6 ps after the tree's repair; `T41`: registers 803.5 to 843.0 ps at SS and 496.8 to 541.0 ps at FF (5% to 95%); every slice feed within 7.3 ps of the registers' mean between the corners; setup -261.4 ps after the tree's repair, -379.0 ps and hold -37.1 ps at the end of the route stage's own part, -543.5 ps and -48.9 ps after its repair sessions | `T42`, `T41` |
 | Power ratios | idle 15%, quarter load 40% of full load | first pass (`T20`), with both levels' extracted parasitics: idle 27.3%, quarter load 47.1% (standard cells 5.367, 9.269 and 19.694 mW); the budget per contributor fails on the top's and the slices' ungated clock | `make power-ratios` on `T20` |
 | Memory BIST on the final netlists | passes, every SRAM tested | first pass (`T20` with `S13`): 5 runs through the TAP, 32 of 32 SRAMs read and written at every word; stuck bits in a flow-table way, a sketch bank, a key store SRAM and an export queue file each named in `MBIST_STATUS` | `make mbist-gates`, `make mbist-faults` on `T20` |
@@ -262,10 +264,12 @@ Open (each with its figure in `signoff/pending`):
   tree's repair, every slice feed within 8.4 ps of the registers' mean)
   and ended its route stage at -368.9 ps at SS, hold -70.7 ps at FF and
   an overflow of 4,383, with slice 0's feed 120.9 ps late at SS after
-  the stage's last full route; its detailed route's first round took
-  86 minutes and left 18,147 violations, and the route was still running
-  when these figures were written. Its ECO stage, final database and the
-  whole sign-off run of the top are still to come (`make top-final`, then `make signoff`),
+  the stage's last full route; its detailed route (6 h 1 min) ends with
+  1,545 violations, 1,533 of them in the channel between slices 0 and 1,
+  and the routed top reads setup -544.7 ps at SS, hold -174.7 ps at FF
+  and 1,049 pins over slew on its own extraction. Its ECO stage (stopped
+  by the end of a session, `make top-final` starts there), final
+  database and the whole sign-off run of the top are still to come (`make top-final`, then `make signoff`),
   and the pending rows of the top give `T41`'s and `T39`'s figures until
   then. `T41` (the RTL before the pacing) reached the ECO's repair,
   -494.0 ps at SS with hold met, and its route of the ECO did not end;
