@@ -148,7 +148,9 @@ of the feed padding. `T41` ran with the RTL and flow of `03d35c7`, and
 the slice that `S16` built. `S18` rebuilt the slice at `b56838e` (its
 files those of `S16`), `S18`'s and `S19`'s sign-off runs used the bench
 of `80d59d3` and `161489a`, and `T42` ran with the RTL and flow of
-`177f600`. The function figures
+`177f600` (the last phase of its route stage by itself with the stage's
+own command after a session's end, as its record says), with `S20` the
+slice's sign-off run in its build. The function figures
 of the last RTL (coverage, mutants and bench) were measured at
 `161489a`, and its bound checks at `7da7fdb`, whose RTL differs in the
 credits that an operation needs and in the operations' pacing.
