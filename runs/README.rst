@@ -281,7 +281,8 @@ and failed for that reason alone.
 extraction before the ECO, overflow of the route stage's last full
 route (-368.9 ps at its end), DRC the detailed route's violations after
 five rounds. WNS after the tree's repair was -193.6 ps. The ECO stage
-was stopped by the session's end (runs/T42_top_pacing.rst).
+was stopped in its repair, since it could not end before the session
+did (runs/T42_top_pacing.rst).
 
 (ao) S20: the slice's whole sign-off run in T42's build on the slice
 that S18 built, with the engine RTL and bench of ``734ec4a`` (those of

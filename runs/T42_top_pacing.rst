@@ -214,7 +214,8 @@ FF          -179.0 ps     -174.7 ps    898
 
 T41 read -686.8 ps at SS and -56.3 ps of hold at FF at the same point,
 with 775 pins over slew. The ECO's repair had begun when this record
-was written, and the session's end stopped it, so T42 has no final
+was written, and it was stopped there, since its repair and route
+could not end before the session did, so T42 has no final
 database yet. ``make top-final`` in T42's build starts again at the ECO
 stage.
 

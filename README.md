@@ -67,7 +67,8 @@ twice `T41`'s, two thirds of it in the channel between slices 0 and 1)
 at the end of its route stage. Its detailed route took 6 h 1 min and
 ends with 1,545 violations, 1,533 of them in that channel, and its
 routed top reads setup -544.7 ps at SS and hold -174.7 ps at FF on its
-own extraction; the ECO stage was stopped by the end of a session, so
+own extraction; the ECO stage was stopped in its repair, since it could
+not end before the session did, so
 `T42` has no final database or sign-off run yet. The last whole sign-off
 run of the top (`T39`, the RTL before the credit change, its final database written from the route
 without the ECO stage) passes DRC, the outline goals, the power grid,
@@ -270,7 +271,8 @@ Open (each with its figure in `signoff/pending`):
   1,545 violations, 1,533 of them in the channel between slices 0 and 1,
   and the routed top reads setup -544.7 ps at SS, hold -174.7 ps at FF
   and 1,049 pins over slew on its own extraction. Its ECO stage (stopped
-  by the end of a session, `make top-final` starts there), final
+  in its repair, since it could not end before the session did; `make
+  top-final` starts there), final
   database and the whole sign-off run of the top are still to come (`make top-final`, then `make signoff`),
   and the pending rows of the top give `T41`'s and `T39`'s figures until
   then. `T41` (the RTL before the pacing) reached the ECO's repair,
